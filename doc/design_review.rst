@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets across boundaries
+and corners, clocks, power, and the design's own hazards. Every finding
+below has a failing case, and the plan was changed where a fix is given.
+Rows 14 and 15 come from a second review of the fixed plan, which reopened
+the reset handshake and the write-back rule.
+
+Testbench runs are named by their ``+test=`` value. The Murphi models are
+run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two hits on one table word, the second issued at the edge at which
+       the first was decided. The first is written in the cycle in which
+       the second reads the word, so the read is undefined, and the
+       two-deep bypass no longer held the first when the second was tested.
+       The second missed its trigger, and its whole-word write corrupted
+       the other half.
+     - high
+     - The bank keeps the last three decided words with their addresses,
+       and the newest match wins over the macro's read data.
+     - ``+test=same_word`` (one word, 1 to 4 cycles apart, both halves),
+       ``+test=model_cases``, Murphi bank pipeline model with a same-cycle
+       read returning any value
+   * - 2
+     - Hits issued a whole beat at a time. One hit per bank per beat and a
+       write-back on one bank stall the whole beat, giving 64 hits in 17
+       cycles (3.76 per cycle). A beat with three hits for bank 0 holds a
+       bank-2 hit for 7 or 8 cycles, past the 6-cycle limit.
+     - high
+     - A 4-deep FIFO per bank. A beat is taken when the FIFOs it needs have
+       room, and an empty FIFO is bypassed.
+     - ``+test=workload`` (``hits_per_cycle``), ``+test=bank_conflict``
+       (decision at edge 5 on an empty bank FIFO)
+   * - 3
+     - The word of the trigger hit was never scored. Windows of REACH on
+       each side of the 3-residue word against 2 x REACH lane reads: two
+       identical windows of a residue that scores 4 against itself give
+       512 instead of 524. Adding the word to one side makes 67 residues
+       and 17 cycles.
+     - high
+     - The right direction starts at the hit's first residue and covers
+       REACH residues, and the left direction covers the REACH before it.
+     - ``+test=workload`` (identical windows, full score, both edge flags,
+       ``cycles_per_extension``), ``+test=random``
+   * - 4
+     - A pending mark reached into the next subject. At REACH 96 with
+       L = 300, a trigger at s = 290 left a mark at 386 while the next base
+       was 364, so the next subject's hits at 5 and 20 (coordinates 369 and
+       384) were dropped.
+     - high
+     - The base advances by L + REACH, and the table is cleared when
+       base + 1023 + REACH would pass 32,767. REACH is now limited to 48 to
+       64 and the pending mark is c + 3 (row 15).
+     - ``+test=subject_boundary`` (triggers in the last REACH residues of
+       a subject, pairs at the start of the next), at the configured REACH
+   * - 5
+     - Port 0 of the subject buffer was booked twice, by the stream (two
+       words per beat) and by the window loader. With the stream first a
+       window takes 23 cycles, and with the loader first the stream gets 5
+       cycles in 16.
+     - medium
+     - The loader uses port 1 every cycle and port 0 in at most 7 cycles of
+       16. The stream keeps 9 of 16 (54 residues) through a two-beat
+       buffer.
+     - ``+test=workload`` (next subject streamed throughout,
+       ``cycles_per_extension``)
+   * - 6
+     - A cleared entry of {0, 0} acted as a first hit at coordinate 0. The
+       first hit at s = 20 on any diagonal after reset triggered without a
+       partner and left a mark that dropped real pairs.
+     - high
+     - The clear writes {1, 0}, which every later hit passes as a first
+       hit.
+     - ``+test=core_reset`` (first subject after reset, hits below 40),
+       ``+test=subject_boundary`` (first subject after a base-wrap clear)
+   * - 7
+     - Core reset alone raced an AXI transfer. With ``rst_n`` falling 20 ns
+       after ``s_axi_awvalid`` and ``s_axi_wvalid`` rose, the readies were
+       still high at the next AXI edge, so a write was taken while the
+       registers were in reset, or a read was taken and never answered.
+     - high
+     - The slave sees the core reset through a synchroniser, lowers its
+       readies, and answers SLVERR to every transaction taken but not yet
+       answered. Either response is allowed only within 4 ``s_axi_aclk``
+       cycles before ``rst_n`` fell.
+     - ``+test=core_reset`` (``rst_n`` in the AW and W cycle, during an
+       open read, access in the first cycle after release),
+       ``+test=axi_access``
+   * - 8
+     - Reset status crossed the domains as data. ``rst_n`` falling 0.1 ns
+       before an ``s_axi_aclk`` edge cleared acknowledge flops that the
+       slave samples on a timed path. ``s_axi_aresetn`` alone cleared a
+       request that the core had just taken, and the stale acknowledge
+       paired with the next request.
+     - medium
+     - Neither domain samples the other's reset as data. Each side clears
+       its half of the handshake from its own synchronised copy of each
+       reset, so no stale acknowledge remains (completed in row 14).
+     - ``+test=core_reset``, ``+test=axi_reset``, crossings check in
+       sign-off
+   * - 9
+     - Row-end macros blocked their side pins. Row A holds 2,602 um of
+       macros in about 2,950 um. Flush with the core edge, the address,
+       write-enable and select pins on the outer side faces of the first
+       table bank and of the subject buffer had 1 um of access.
+     - high
+     - A placement-blocked pin-access gap of 20 um at every row end, and
+       channels of at least 60 um.
+     - Floorplan check in CI, global route congestion map (runs/)
+   * - 10
+     - The cell ceiling of 68,000 is loose. Sign-off allows 1.5 times the
+       setting, so a netlist of 102,000 cells would pass against a plan of
+       34,000.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The size is held by the first
+       synthesis count and the REACH setting, which the README reports.
+     - First synthesis cell count (runs/)
+   * - 11
+     - The sizing rule drove REACH to 96, where an extension takes 24
+       cycles and one trigger in 64 hits allows 2.67 hits per cycle. A
+       workload of one trigger per REACH hits and a goal scaled by 64/REACH
+       still passed.
+     - high
+     - The workload sends one trigger in 64 hits with full-length
+       extensions, the extension goal is not scaled, and REACH is chosen
+       from 48 to 64.
+     - ``+test=workload`` against the locked goals ``hits_per_cycle`` at
+       least 3.9 and ``cycles_per_extension`` at most 16.5
+   * - 12
+     - The trigger queue was too small for its credits. Sixteen undecided
+       hits reserved all 16 entries, so any trigger waiting for a window
+       set blocked issue, giving 3.4 to 3.75 hits per cycle at the balanced
+       load.
+     - high
+     - A 32-entry queue, with credits for undecided hits and for triggers
+       not yet dequeued. A hit that does not trigger returns its credit at
+       the decision.
+     - ``+test=workload``, ``+test=backpressure`` (assertion that an issued
+       op never stalls)
+   * - 13
+     - With the table banks mirrored, the write port and most address pins
+       face the spine, so each bank drives about 53 nets around its macro
+       and about 500 nets cross row A, not only triggers and write-backs.
+     - medium
+     - The write register and a copy of the read-address register are
+       placed beside the faces that carry them, and the row A channels are
+       sized from the net count.
+     - Global route congestion map (runs/), floorplan check in CI
+   * - 14
+     - Asynchronous clears crossed the domains. With the fix of rows 7 and
+       8 as first written, either reset cleared handshake flops and AXI
+       readies of both domains asynchronously. A core reset falling just
+       before an ``s_axi_aclk`` edge then changed slave-side state inside
+       that edge's setup window, and an AXI reset did the same to core-side
+       state against ``clk``.
+     - high
+     - Each reset reaches the other domain only through a two-flop
+       synchroniser whose flops are set and cleared on the clock, not
+       asynchronously. The AXI readies are driven low synchronously.
+     - ``+test=core_reset``, ``+test=axi_reset``, crossings check in
+       sign-off
+   * - 15
+     - A late write-back lost valid two-hit triggers. With the pending mark
+       at c + REACH, a trigger at 100 left {1, 164} and its extension ended
+       at 110. While the trigger waited in a busy queue, hits at 120 and
+       140 on that diagonal were dropped behind the mark, so their pair,
+       past the end of the extension, never triggered.
+     - high
+     - The pending mark is c + 3, and the write-back stores {1, e} only if
+       e is above the stored coordinate. A late write-back can then only
+       repeat an extension.
+     - ``+test=writeback_window``, Murphi table-word model

@@ -1,0 +1,665 @@
+hsp_engine specification
+========================
+
+The engine is one protein database-search unit for sky130 (sky130_fd_sc_hd).
+It takes up to four word hits per cycle from the abutting seed-lookup block,
+finds pairs of non-overlapping hits within 40 residues on one diagonal in a
+last-hit table, extends each pair without gaps by X-drop, and returns the
+high-scoring segment pairs (HSPs) to the seed-lookup block. It runs at
+80 MHz, holds about 34,000 cells and ten SRAM macros, and is built and
+signed off flat as one level named ``hsp_engine``. The card's search ASIC
+carries four of them.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+
+The sizing parameter is ``REACH``, the window reach on each side of a hit.
+We plan 64. REACH is chosen from 48 to 64 in steps of 4 after the first
+synthesis, to come nearest the planned cell count. If the count is still
+short, the planned size is corrected, and no logic is added to reach it.
+Above 64 an extension takes longer than the 16 cycles that one trigger in 64
+hits allows, so larger values are not used.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 54 20
+
+   * - Module
+     - Count
+     - Function
+     - Cells at REACH 64 (estimate)
+   * - ``hit_ingress``
+     - 1
+     - port registers and skid buffer, diagonal and bank of each hit,
+       four 4-deep bank FIFOs, trigger credits
+     - 2,500
+   * - ``diag_bank``
+     - 4
+     - table bank pipeline (issue, read, test and bypass, write) with its
+       write-back port and its table macro
+     - 4 x 1,200
+   * - ``trigger_queue``
+     - 1
+     - collects up to four triggers per cycle, 32-entry FIFO, credit count
+     - 2,000
+   * - ``subject_fill``
+     - 1
+     - unpacks the 64-bit stream into 32-bit words, two subject slots,
+       subject buffer macro
+     - 700
+   * - ``window_loader``
+     - 1
+     - reads query and subject buffers on both ports into the idle window
+       set, query buffer macro
+     - 1,500
+   * - ``window_set``
+     - 2
+     - residue shift registers, 2 directions x 2 sequences x REACH x 5 bits
+     - 2 x 3,000
+   * - ``xdrop_lane``
+     - 8
+     - matrix address, score capture
+     - 8 x 300
+   * - ``xdrop_unit``
+     - 2
+     - prefix sums, drop test, best score and end, one per direction
+     - 2 x 1,500
+   * - ``extend_control``
+     - 1
+     - starts and swaps window sets, sums both directions, end write-back
+     - 800
+   * - ``hsp_output``
+     - 1
+     - threshold, 64-bit record, 8-entry FIFO
+     - 1,500
+   * - ``axi_regs``
+     - 1
+     - AXI4-Lite slave, registers, counters, query and matrix programming
+     - 2,500
+   * - wrappers
+     -
+     - ``sram_256x32``, ``sram_512x32``, ``sram_1024x8``, ``clock_gate``,
+       ``reset_sync``, ``sync_bit``
+     - 400
+   * - total
+     -
+     -
+     - about 28,000 before scan
+
+The top ``hsp_engine`` instantiates ``hit_ingress``, the four banks
+(``u_bank0`` to ``u_bank3``), ``trigger_queue``, ``axi_regs`` and one
+``extender`` (``u_extender``), which holds every unit from
+``subject_fill`` to ``hsp_output``. Shared widths and the trigger and
+write-back records are in the package ``hsp_pkg``. Every macro sits behind a
+wrapper of its size, and the macro inside each wrapper is named
+``u_macro``. The cell counts are the plan's estimates; the first synthesis
+replaces them.
+
+Hit pipeline
+------------
+
+A hit is counted from the edge at which it is transferred at the port
+(edge 0). When its bank FIFO is empty it goes through the bank without
+waiting:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - transfer at the port
+   * - 1
+     - ``hit_ingress`` registers the beat, forms the diagonals and banks, and
+       writes each hit into its bank's FIFO in lane order
+   * - 2
+     - the bank's issue register takes the head of the FIFO (an empty FIFO
+       is bypassed)
+   * - 3
+     - the macro latches the read address; data follows the falling edge
+   * - 4
+     - the wrapper registers the read data
+   * - 5
+     - window test against the read entry and the three newer decided words,
+       bypass select, trigger decision and new entry registered
+   * - 6
+     - the new word is written on port 0
+
+A beat is taken into the FIFOs only when every FIFO it needs has room for
+its hits, so a busy bank holds back only the beats that need it. A
+write-back takes the issue slot ahead of hits and delays only its own bank
+by one cycle, which gives the decision at edge 6 at most.
+
+An op issued at edge n is decided at edge n+3 and written after the falling
+edge of cycle n+4. The op issued at edge n+3 reads the word in that same
+cycle, and its read is undefined. The bank therefore keeps the last three
+decided words with their word addresses, and the newest match replaces the
+macro's read data. Banks write whole words, so both halves of a word follow
+the bypass.
+
+Credits keep the bank pipelines from stalling after issue. A hit issues only
+while the trigger queue has a free entry for every issued hit not yet
+decided (at most 16) and every trigger or subject marker not yet dequeued.
+A hit that does not trigger returns its credit at the decision. The queue
+therefore accepts every trigger, write-backs are always accepted, and the
+cycle of a full queue stalling the banks while the extender waits cannot
+form.
+
+Extender
+--------
+
+Triggers wait in ``trigger_queue``. The extender dequeues one only when a
+window set is free. ``window_loader`` fills that set with the 2 x REACH
+residues of query and subject around the trigger (the REACH residues from
+the hit's first residue rightwards and the REACH before it), while the
+other set extends. It reads port 1 of each buffer every cycle and port 0 in
+at most 7 of every 16 cycles.
+
+The active set shifts four residues per cycle into each direction's four
+lanes. Each lane forms the matrix address (query residue x 32 + subject
+residue) and reads one score per cycle. The four matrix copies are each read
+on both ports, one port per lane. Port-0 reads of the matrix are captured
+in band D and take one registered hop across row B, and the port-1 lanes
+carry a matching stage, so all eight lanes have the same latency.
+
+``xdrop_unit`` runs the recurrence of ``interface.rst`` four steps per
+cycle. It is retimed so that the loop-carried state is the drop below the
+best score. The prefix sums of the four scores are formed one stage
+earlier, so the loop holds one add, one compare and a select. A stop inside
+a group of four ignores the later steps of the group. An extension ends when
+both directions have stopped or reached their edge, and the next one starts
+in the following cycle. ``extend_control`` adds the two bests, forms the
+record and the end, and sends the write-back to the trigger's bank.
+``hsp_output`` applies the threshold and holds up to eight records.
+
+The boundary between the top's units and ``extender`` carries these
+signals, all in the ``clk`` domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Signal
+     - From
+     - Use
+   * - ``clk``, ``rst_n`` (synchronised), ``scan_en``
+     - top
+     -
+   * - ``run``, ``query_length[10:0]``, ``xdrop[7:0]``,
+       ``threshold[15:0]``
+     - top
+     - register values, stable while running
+   * - ``query_write_valid``, ``query_write_address[7:0]``,
+       ``query_write_data[31:0]``, ``query_write_mask[3:0]``
+     - top
+     - one query word write while stopped, performed the cycle after
+   * - ``matrix_write_valid``, ``matrix_write_address[9:0]``,
+       ``matrix_write_data[7:0]``
+     - top
+     - one entry into all four matrix copies while stopped
+   * - ``hold_subject``
+     - top
+     - 1 during reset and table clear, holds ``subj_ready`` low
+   * - ``slot_loaded[1:0]``, ``slot_length0``, ``slot_length1``
+     - extender
+     - slot holds a complete subject, and its length L
+   * - ``trigger_valid``, ``trigger_ready``, ``trigger``
+     - top, extender
+     - head of the trigger queue (``trigger_t``); kind 1 closes the subject
+       in ``slot``
+   * - ``writeback_valid``, ``writeback``
+     - extender
+     - one end write-back (``writeback_t``), always accepted
+   * - ``extender_idle``
+     - extender
+     - no trigger held, no window loading, no extension running, no
+       write-back pending
+   * - ``hsp_sent``
+     - extender
+     - one pulse per record taken at the port
+
+The subject and HSP ports belong to ``extender``. After the beat with
+``hit_last`` the top waits until every hit of the subject has been decided
+and then enqueues a kind-1 marker for the subject's slot. When the marker
+reaches the extender, every earlier trigger's windows have loaded, so the
+extender clears ``slot_loaded`` for that slot and frees it for the stream.
+
+Data flow
+---------
+
+* Hits enter at the bottom edge, are registered and steered in band B, and
+  reach the four bank pipelines beside their table macros in row A.
+* Triggers leave the banks upwards across row A to the trigger queue in the
+  spine between the rows. Write-backs return the same way.
+* The subject stream enters at the bottom edge, is unpacked in band B and
+  written on port 0 of the subject buffer, whose port 1 faces the spine.
+* The loader reads the query and subject buffers into the window sets in
+  the spine, the lanes read the matrix copies of row B, and the X-drop units
+  and ``extend_control`` sit beside them.
+* Records go down across row A to ``hsp_output`` in band B and leave at
+  the bottom edge.
+* Register, query and matrix writes come from the AXI4-Lite slave at the
+  left edge. Query and matrix writes use port 0 of their macros from
+  band D.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 20 18
+
+   * - Instance
+     - Macro (size in um)
+     - Use
+     - Port 0
+     - Port 1
+   * - ``u_table`` in each of ``u_bank0`` to ``u_bank3``
+     - sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5)
+     - last-hit table, 512 diagonals per bank, two per word
+     - write
+     - read
+   * - ``u_subject``
+     - sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54)
+     - subject buffer, two slots of 256 words, 6 residues per word
+     - stream write in at least 9 of 16 cycles, window read
+     - window read
+   * - ``u_query``
+     - sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5)
+     - query buffer, up to 1,024 residues
+     - AXI write, window read
+     - window read
+   * - ``u_matrix0`` to ``u_matrix3``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8 (455.3 x 446.46)
+     - four copies of the substitution matrix
+     - AXI write, lane read
+     - lane read
+
+Each wrapper has active-high enables and registered read data. The unit
+drives address and enable from a flop in cycle c, the macro latches them at
+edge c+1, and the wrapper's capture flop registers the read data at edge
+c+2. The capture flops are the only loads of the macro's data pins.
+
+The macros return read data after the falling edge (0.34 to 0.48 ns after
+it in the typical view, with at most 27.6 fF on each data pin), so every
+read is registered by a flop within about 50 um of the pin and logic starts
+after that register. A read and a write of one address in one cycle return
+an undefined word. The table banks avoid it by the bypass. The loader does not
+read a slot that the stream is writing, and the query and matrix are
+written only while the engine is stopped.
+
+Ordering rules
+--------------
+
+* Within a bank, ops are decided in arrival order, and a hit that shares a
+  word with one of the last three decided ops takes that op's word, newest
+  first.
+  Order across banks is free.
+* A trigger writes the pending mark ``{1, c + 3}``. The extender returns the
+  end e through the bank pipeline as a write-back op, which has priority at
+  issue and writes ``{1, e}`` only if e is above the stored coordinate. A
+  late write-back can only repeat an extension, never lose one.
+  ``interface.rst`` states both outcomes and the bound on their window.
+* Credits hold a queue entry for every undecided hit and every trigger not
+  yet dequeued, so issued ops never stall.
+* Records leave in the order of extension completion. ``hsp_ready`` low
+  fills the output FIFO, then stops the extender, then the trigger queue,
+  then ``hit_ready``.
+* Hits of subject k are taken once subject k is complete in its slot, and
+  the slot is freed after its last window has loaded.
+* The table is cleared at reset and at the base wrap, after the extender
+  has drained, so no write-back meets a clear.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 12.5 ns
+     - everything except the AXI4-Lite slave
+   * - ``s_axi_aclk``
+     - 25 ns
+     - AXI4-Lite slave, rising edges aligned with every other ``clk`` edge
+
+The AXI clock comes phase-aligned from the card's clock generator, so both
+clocks are timed together with no clock groups, and every path between the
+domains is an ordinary timed path of 12.5 ns. The registers sit in the
+``clk`` domain. The slave exchanges one request and one response with them
+through registered handshakes and needs no data synchroniser.
+
+Each domain has its own reset (``rst_n``, ``s_axi_aresetn``), brought into
+each domain through ``reset_sync``: two flops, asserted asynchronously,
+released on the clock. Each reset's state reaches the other domain only
+through ``sync_bit``, two flops set and cleared on the clock, so no flop of
+one domain is ever cleared asynchronously by the other domain's reset.
+
+* Core reset alone clears the pipelines, queues, FIFOs, subject slots, base,
+  subject index, counters and registers, then clears the table in 256
+  cycles. The slave sees "core in reset" through its ``sync_bit``, drives
+  its readies low synchronously, and answers SLVERR to any transaction
+  taken but not answered.
+* AXI reset alone returns the slave to idle and drops an open transaction.
+  The core clears its half of the handshake through its own synchroniser of
+  ``s_axi_aresetn``, so no stale acknowledge pairs with a later request.
+  The engine keeps running.
+* Datapath registers have no reset.
+
+The port-visible effects of each reset are given in ``interface.rst``.
+
+Modes are ``func`` and ``shift``. In shift mode both clocks run at 40 ns
+(25 MHz) from the tester, in phase. ``scan_mode`` makes ``reset_sync``
+pass the reset pins straight through, so the tester controls every reset.
+
+Scan
+----
+
+Full scan is inserted by the flow after synthesis. Flops are swapped for
+scan flops after the floorplan, and eight chains of equal length are
+stitched by location after global placement. The chain length is the
+synthesized flop count divided by eight. A lockup latch is placed where
+a chain passes from one clock domain to the other. In the RTL
+``scan_out`` is tied to 0 and ``scan_in`` is not read.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
+GATE on the enable and SCE on ``scan_en``, so every gated flop shifts. They
+gate the window sets, the lanes, the bank stages and the register file.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle whose core holds the cells and the ten
+macros at 45% starting utilization. The macros stand in two rows across the
+width, with three bands of logic around them:
+
+.. code-block:: text
+
+   +----------------------------------------------------------------+
+   | band D: matrix and query port-0 capture and address            |
+   | [M0] [M1] [Q] [M2] [M3]            row B, MX, port 1 down      |
+   | spine C: trigger queue, loader, window sets, lanes, X-drop     |
+   | [T0] [T1] [T2] [T3] MX         [S] R0         row A            |
+   | band B: hit ingress, bank pipelines, subject fill, HSP output  |
+   +---hits-------------------subject----------------HSPs-----------+
+     AXI4-Lite, clocks, resets and scan on the left edge
+
+* In row A the four table macros are mirrored (MX), so their read data
+  (``dout1``) faces down into band B, where the bank pipelines sit over
+  the hit pins. In MX the write port (``din0``, ``wmask0``, ``clk0``) and
+  most address pins face the top and the upper side faces, so each bank's
+  write register and a copy of its read-address register are placed
+  beside those faces.
+* The subject buffer stands unmirrored (R0) at the right of row A, so its
+  port 0 faces the stream logic in band B and its port 1 feeds the loader
+  in the spine.
+* In row B the matrix copies and the query buffer are mirrored, so port 1
+  faces down into the spine. Their port-0 pins face band D.
+* Channels between macros are at least 60 um. Every macro has met3 pins on
+  both side faces, so the macros at each row end keep a placement-blocked
+  pin-access gap of 20 um to the core edge. Row pieces shorter than 25 um
+  beside a macro are removed, so the gaps hold no cells. Soft blockages
+  keep the placer out of the channel mouths.
+* Macros are placed by a script that finds them by master, and pins by
+  name.
+
+Pins
+~~~~
+
+The three wide interfaces sit on the bottom edge in the seed-lookup block's
+order: hits on the left part under the table banks, the subject stream in
+the middle, HSPs on the right part. Within each group the ports follow the
+module's port order and every bus runs with its bits ascending from left to
+right. The bottom pins are on met2.
+
+The left edge holds ``clk``, ``rst_n``, the AXI4-Lite ports and the scan
+ports on met3, in the module's port order from bottom to top, along the
+spine between the two macro rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Group
+     - Pins
+     - Edge
+   * - hits
+     - 87
+     - bottom, left part
+   * - subject stream
+     - 67
+     - bottom, middle
+   * - HSPs
+     - 66
+     - bottom, right part
+   * - core clock and reset
+     - 2
+     - left
+   * - AXI4-Lite with its clock and reset
+     - 108
+     - left
+   * - scan
+     - 18
+     - left
+
+Power grid
+----------
+
+The supplies are ``vccd1`` and ``vssd1``. The grid has met1 rails along
+the standard-cell rows, met4 vertical straps and met5 horizontal straps.
+The met5 straps also cross every macro and join its met4 supply pins. The
+block is fed at the left and right ends of its met5 straps only, and the
+sign-off IR analysis takes those points as its sources. Signals route on
+met1 to met4.
+
+The static IR drop must stay within 3% of the supply on each rail, with
+each macro taken as 8 mW. The analysis runs at the typical corner, 1.80 V,
+so the limit is 54 mV per rail.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - setup corner
+     - ss, 1.60 V, 100 C
+   * - hold corner
+     - ff, 1.95 V, -40 C (hold is also met at ss)
+   * - uncertainty
+     - 0.35 ns setup, 0.05 ns hold
+   * - on-chip variation
+     - 5%
+   * - ``hit_``, ``subj_``, ``hsp_`` ports
+     - 5.0 ns input delay, 5.6 ns output delay, both from the ``clk`` edge
+       (0.2 ns and 0 ns for hold)
+   * - ``s_axi_`` ports
+     - 12.5 ns input and output delay from the ``s_axi_aclk`` edge
+       (0.2 ns and 0 ns for hold)
+   * - paths between ``clk`` and ``s_axi_aclk``
+     - 12.5 ns (phase-aligned clocks)
+   * - shift mode
+     - 40 ns on both clocks
+
+Every port has a flop right behind it, and the ready outputs come from
+flops through skid buffers. The neighbour's budgets leave 7.5 ns from an
+input pin to its first flop and 6.9 ns from the last flop to an output
+pin, and the AXI budgets leave 12.5 ns each way. Every unit boundary that
+crosses a macro row is a register-to-register hop.
+
+A macro read leaves its data 0.48 ns after the falling edge at worst in the
+typical view, 0.53 ns with the 10% derating we apply at the slow corner.
+The capture flop then has 6.25 - 0.53 - 0.35 = 5.37 ns less its setup time,
+about 5.2 ns. That is enough for a flop at the pin and too little for logic
+in front of it, so the wrapper captures first. The kit has only a typical
+view of these macros, so every figure that rests on SRAM timing is an
+estimate.
+
+Each stage of the flow times with a setup margin above the sign-off
+uncertainty, stepping down to it at detailed route. Each margin covers the
+slack that the stage's 200 worst endpoints lose by sign-off, and runs/
+records how each was measured.
+
+Sizes and margins
+-----------------
+
+Die
+~~~
+
+The core area is (cell area + macro area) / 0.45, and the core is 1.6
+times as wide as it is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Each
+     - Total
+   * - five 32x256 macros (479.78 x 397.5 um)
+     - 0.1907 mm2
+     - 0.9536 mm2
+   * - four 8x1024 macros (455.3 x 446.46 um)
+     - 0.2033 mm2
+     - 0.8131 mm2
+   * - one 32x512 macro (683.1 x 416.54 um)
+     - 0.2845 mm2
+     - 0.2845 mm2
+   * - macro area
+     -
+     - 2.051 mm2
+   * - **standard-cell area (measured at first synthesis)**
+     -
+     - **to be entered from the first synthesis**
+   * - core area at 45%
+     -
+     - (cells + 2.051 mm2) / 0.45
+   * - core width x height
+     -
+     - sqrt(1.6 x area) x sqrt(area / 1.6)
+
+The macros alone need 4.56 mm2 of core at 45%, that is a core 2.70 mm
+wide. Row A needs more than that (below), so row A sets a floor on the
+width.
+
+Rows
+~~~~
+
+Row A holds four table macros and the subject buffer: 4 x 479.78 + 683.1
+= 2,602.2 um of macros, four 60 um channels and two 20 um row-end gaps, in
+all 2,882.2 um. Row B holds four matrix copies and the query buffer:
+4 x 455.3 + 479.78 = 2,301.0 um, with the same channels and gaps 2,581.0
+um. Row A therefore needs a core at least 2,882 um wide, which at 1.6:1 is
+5.19 mm2 of core and so 2.34 mm2 of cells and macros at 45%. If the first
+synthesis gives less than 0.285 mm2 of cells, we keep the width at row A's
+length and the utilization falls below 45%. Any width above 2,882 um goes
+into the channels.
+
+The two rows take 416.54 + 446.46 = 863 um of height. Band B gets 300 um
+for the ingress and the four bank pipelines, band D 200 um for the port-0
+capture of row B, and the spine between the rows takes the rest of the
+core height (about 440 um at the 2,882 um minimum width) for the extender.
+The die adds a core margin of 10 um on each side.
+
+Channels
+~~~~~~~~
+
+The macros block met1 to met4, so signals cross a macro row only through
+its channels and row-end gaps. About 550 nets cross row A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Nets
+     - Count (about)
+   * - write and read-address registers of four banks, 55 each
+     - 220
+   * - triggers from four banks
+     - 180
+   * - write-backs
+     - 30
+   * - HSP records to ``hsp_output``
+     - 65
+   * - subject buffer port-0 reads for the loader
+     - 45
+   * - credits, subject markers and status
+     - 10
+
+The vertical layers are met2 (0.46 um pitch) and met4 (0.92 um pitch in the
+kit's technology LEF). A 60 um channel holds 130 met2 and 65 met4 tracks,
+195 in all, less the met4 straps in it. Four channels give about 780
+tracks for 550 nets, about 70% before straps, and the two row-end gaps add
+about 130 tracks. That is a high load for a global route, so we start at
+60 um and widen the channels from the first global route's congestion map,
+using any core width above 2,882 um. Row B carries only the port-0 traffic
+of the matrix copies and the query buffer, at most about 200 nets.
+
+Latency
+~~~~~~~
+
+The hit pipeline above decides a hit at edge 5 when its bank FIFO is
+empty. A write-back at the issue slot adds one cycle, which gives edge 6,
+the limit. The same-diagonal forward is one cycle (edge 5: window test on
+the in-flight word, then bypass select).
+
+Window load
+~~~~~~~~~~~
+
+A window is 2 x REACH consecutive residues of the query and of the subject.
+At 6 residues per word, 2 x REACH residues at any alignment touch at most
+floor((2 x REACH - 1) / 6) + 2 words, which is 23 words at REACH 64 and 17
+at REACH 48. Port 1 every cycle gives 16 words in 16 cycles and port 0 in
+7 of them gives 7 more, so each buffer delivers 23 words within one
+extension time of REACH/4 = 16 cycles.
+
+Stream rate
+~~~~~~~~~~~
+
+The stream keeps port 0 of the subject buffer in at least 9 of every 16
+cycles. A beat is two words, so 9 words carry 54 residues per 16 cycles,
+and ``subject_fill`` holds two beats to ride over the loader's cycles. A
+subject of 1,024 residues is 171 words and fills in about 304 cycles.
+
+Throughput
+~~~~~~~~~~
+
+Each bank issues one op per cycle. At the balanced load of four hits per
+beat to four banks and one trigger in 64 hits, each bank spends about one
+issue slot in 64 on a write-back, so the engine takes 4 x 63/64 = 3.94 hits
+per cycle. A trigger then arrives every 16.25 cycles on average, and an
+extension that reaches both edges takes REACH/4 = 16 cycles with four
+lanes a direction, so the extender keeps up. The locked goals are
+``hits_per_cycle`` at least 3.9 and ``cycles_per_extension`` at most 16.5.
+
+IR drop
+~~~~~~~
+
+Ten macros at 8 mW and about 30 mW of logic (the plan's estimate, until the
+workload's activity gives a figure) draw about 110 mW, or 61 mA at 1.80 V. A
+strap fed at both ends with its load spread along it drops I x R / 8 at its
+middle. For the met5 straps (0.0285 ohm per square) over a width of about
+2.9 mm to stay within 54 mV, their total width per rail must be at least::
+
+    61 mA x 0.0285 ohm x 2,900 um / (8 x 54 mV) = about 12 um
+
+The grid lays a 3.2 um met5 strap of each rail every 81.6 um of height,
+about 22 straps or 70 um per rail, so most of the budget is left for the
+met4 straps, the vias and the met1 rails, which the sign-off IR analysis
+measures.
+
+Protocol models
+---------------
+
+The Murphi models of the table word and of the bank pipeline, what they
+check and what they found are listed in ``model/README.rst``.
