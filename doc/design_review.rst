@@ -180,6 +180,9 @@ run by ``make model``.
        past the end of the extension, never triggered.
      - high
      - The pending mark is c + 3, and the write-back stores {1, e} only if
-       e is above the stored coordinate. A late write-back can then only
-       repeat an extension.
+       e is above the stored coordinate. Hits past the end then have one
+       outcome. The table-word model found a narrower case that no table
+       rule can remove (a hit inside the extended range reaching the bank
+       before the write-back becomes a first hit, so a later pair can
+       differ). The interface allows both results there.
      - ``+test=writeback_window``, Murphi table-word model

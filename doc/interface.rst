@@ -683,10 +683,19 @@ of earlier triggers on the same bank, among the hits on its diagonal. Under
 the conditions of the bound W, it is applied before every hit that arrives
 W or more cycles after its trigger hit.
 
-A late write-back can only add extensions whose first hit lies inside the
-range that the earlier extension covered. It cannot lose one, because a
-hit at or past c + 3 is not held back by a pending mark and a write-back
-does not lower a stored coordinate.
+A late write-back never holds back a hit at or past the end e, because a
+hit at or past c + 3 is not held back by the pending mark and a write-back
+does not lower a stored coordinate. Hits beyond e therefore have one outcome
+whenever no earlier hit of the range c + 3 to e reached the bank before the
+write-back. When one did, it became a first hit, and a later hit can pair
+with it, be dropped as overlapping it, or replace it, so that later pairs on
+that diagonal differ between the two orders. For example, with hits at 200
+and 203 (a trigger with right length 4, so e = 207), then 206 and 207 before
+the write-back, and then 246, the order above gives no trigger at 246 (206
+is the first hit, 207 overlaps it, and 246 is 40 past 206), while the
+write-back first gives the pair 207 and 246. Both results are permitted. The
+protocol model of one table word shows that no rule local to the table can
+remove this case, since the bank learns e only from the write-back.
 
 Resets
 ------
