@@ -73,8 +73,10 @@ module hsp_output
   end
 
   always_ff @(posedge clk) begin
+    // The pointer never reaches 7, but the guard keeps every read inside
+    // the seven-entry array, so the reference has no unknown word.
     if (fifo_read) begin
-      hsp_data <= entry_q[read_pointer_q];
+      hsp_data <= entry_q[(read_pointer_q < 3'(DEPTH)) ? read_pointer_q : 3'd0];
     end else if (direct) begin
       hsp_data <= record;
     end
