@@ -1,0 +1,20 @@
+# SYNTHESIS
+# $(SYNTH) TECH_DIR SDC OUTPUT_DIR THREADS SOURCES...
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_VERSION = $(shell gatesyn --version 2>&1)
+SYNTH_FILES := tools/synth.tcl
+
+# PLACE AND ROUTE
+# $(PNR) STAGE_SCRIPT, with the stage's inputs and outputs in the environment
+PNR := laypnr -no_splash -no_init -exit
+PNR_VERSION = $(shell laypnr --version 2>&1)
+
+# SIMULATION
+SIM := poppy
+SIM_VERSION = $(shell poppy --version 2>&1)
+
+# EQUIVALENCE
+# $(EQUIV) NETLIST STAGES_DIR WORK_DIR TECH_DIR THREADS SOURCES...
+EQUIV := tools/eqcheck.sh
+EQUIV_VERSION = $(shell eqcheck --version 2>&1) $(SYNTH_VERSION)
+EQUIV_FILES := tools/eqcheck.sh
