@@ -18,3 +18,10 @@ SIM_VERSION = $(shell poppy --version 2>&1)
 EQUIV := tools/eqcheck.sh
 EQUIV_VERSION = $(shell eqcheck --version 2>&1) $(SYNTH_VERSION)
 EQUIV_FILES := tools/eqcheck.sh
+
+# PRESENCE
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tool_check
+tool_check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
