@@ -2,10 +2,13 @@ include = "signoff/hsp_engine.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 
+[vars]
+layout = "build/pnr/final"
+
 [files]
 synth = "build/synth/hsp_engine.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -15,18 +18,73 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+# The specification budgets the functional ports in func mode; shift mode
+# keeps the same budgets, and the scan ports get a quarter of the shift period.
+[[timing.port]]
+name = ["hit_*", "subj_*", "hsp_*"]
+modes = ["shift"]
+input_ns = [0.2, 5.0]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.2, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.2, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell of the library meets; the SDC's 0.75 ns design limit holds them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "scan_mode routes both reset ports straight to the clears, and the tester holds them steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset's level reaches the other clock domain through a two-flop synchroniser whose flops have no asynchronous clear"
+
+# MACROS
+# The layout uses run-time copies of the SRAM views with an antenna gate
+# area on every input pin, which the kit's views lack.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/tech/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
+# SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,99 @@
+# DESIGN
+set design_name hsp_engine
+set thread_count 8
+
+# OUTLINE
+# Core area = (cell area + macro area) / utilization, width:height = aspect
+set core_utilization 0.45
+set core_aspect 1.6
+set core_margin 10.0                    ;# die edge to core edge, um
+set utilization_limits {0.43 0.55}      ;# placed design, taps included
+
+# MACRO ROWS
+# Each row lists its macros from left to right as {master, instance pattern,
+# orientation}. A slot takes the first unplaced instance, by name, that matches.
+set row_a_macros {
+  {sky130_sram_1kbyte_1rw1r_32x256_8 *u_table* MX}
+  {sky130_sram_1kbyte_1rw1r_32x256_8 *u_table* MX}
+  {sky130_sram_1kbyte_1rw1r_32x256_8 *u_table* MX}
+  {sky130_sram_1kbyte_1rw1r_32x256_8 *u_table* MX}
+  {sky130_sram_2kbyte_1rw1r_32x512_8 *u_subject* R0}
+}
+set row_b_macros {
+  {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
+  {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
+  {sky130_sram_1kbyte_1rw1r_32x256_8 *u_query* MX}
+  {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
+  {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
+}
+set band_b_height 300.0                 ;# core bottom to row A
+set band_d_height 200.0                 ;# row B to core top
+set channel_min_width 60.0
+set row_end_gap 20.0                    ;# pin-access gap between a row's end macro and the core edge
+set macro_halo 4.0
+
+# SRAM top edges are put 0.8 um above a multiple of 6.9 um, where their
+# pins were seen to route cleanly.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# ROWS AND TAPS
+set tap_distance 14.0
+set min_row_segment 25.0                ;# shorter row pieces beside macros are removed
+
+# PINS
+# Bottom edge, left to right, each group spread over its share of the core
+# width. Buses run with bit 0 on the left.
+set pin_layer_bottom met2
+set pin_layer_left met3
+set pins_bottom {
+  {hits    0.03 0.42 {hit_valid hit_ready hit_mask hit_qpos hit_spos hit_last}}
+  {subject 0.46 0.66 {subj_valid subj_ready subj_data subj_last}}
+  {hsps    0.70 0.95 {hsp_valid hsp_ready hsp_data}}
+}
+# Left edge, bottom to top, within the spine between the macro rows
+set pins_left {
+  {clocks  {clk rst_n}}
+  {axi     {s_axi_aclk s_axi_aresetn s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb
+            s_axi_wvalid s_axi_wready s_axi_bresp s_axi_bvalid s_axi_bready s_axi_araddr s_axi_arvalid
+            s_axi_arready s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready}}
+  {scan    {scan_mode scan_en scan_in scan_out}}
+}
+set pin_left_margin 20.0                ;# keep left pins this far from the macro rows
+
+# ROUTING LAYERS
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# POWER GRID
+set supply_layers {met1 met4 met5}
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 110.4
+set strap4_offset 20.0
+set strap5_width 3.2
+set strap5_pitch 81.6
+set strap5_offset 30.0
+set supply_pin_length 6.0               ;# block pins at each end of the met5 straps
+
+# PLACEMENT
+set placement_density 0.70
+set placement_seed 2
+set cell_padding 1                      ;# sites each side in global placement
+
+# SCAN
+set scan_chain_count 8
+set scan_band_height 60.0               ;# height of the serpentine bands that order each chain
+# Synchronizer first stages never end a chain: each is stitched straight into
+# its own second stage.
+set synchronizer_first_stage *stage1*
+set synchronizer_second_stage *stage2*
+
+# SETUP MARGINS BY STAGE (ns)
+set setup_margin_place 0.40
+set setup_margin_cts 0.25
+set setup_margin_groute 0.15
+set setup_margin_droute 0.0
+set hold_margin 0.05

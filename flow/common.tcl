@@ -1,0 +1,88 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/block.tcl
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stage_fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+set tech_dir [env_or TECH_DIR build/tech]
+set report_dir [env_or REPORT_DIR build/pnr/reports]
+file mkdir $report_dir
+source $tech_dir/cells.tcl
+set scan_lockup_cell [lindex $lockup_cells 0]
+lassign $tie_low_port scan_tie_cell scan_tie_pin
+set_thread_count $thread_count
+
+# TECHNOLOGY AND LIBRARIES
+source $tech_dir/kit.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $lib_ss_100C_1v60
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[env_or DB_IN ""] ne ""} {
+  read_db $::env(DB_IN)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $design_name
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+
+# CONSTRAINTS
+# Every warning while the SDC is read fails the stage, so that a line which
+# matches nothing cannot pass unseen.
+set sdc_file [env_or SDC_FILE constraints/func.sdc]
+utl::redirectStringBegin
+set sdc_error [catch {read_sdc $sdc_file} sdc_message]
+set sdc_log [utl::redirectStringEnd]
+puts -nonewline $sdc_log
+if {$sdc_error} {
+  stage_fail "reading $sdc_file: $sdc_message"
+}
+set sdc_warnings [regexp -all -inline -line {^.*WARNING.*$} $sdc_log]
+if {[llength $sdc_warnings] > 0} {
+  stage_fail "$sdc_file gave [llength $sdc_warnings] warnings"
+}
+
+# PARASITICS
+# The fitted per-layer table replaces the LEF values once it exists.
+set rc_table [env_or RC_TABLE $flow_dir/rc_table.tcl]
+if {[file exists $rc_table]} {
+  source $rc_table
+} else {
+  puts "NOTE: no RC table at $rc_table, wire RC taken from the technology LEF"
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+}
+
+set_dont_use $dont_use_cells
+
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc save_stage {} {
+  set db_out $::env(DB_OUT)
+  file mkdir [file dirname $db_out]
+  write_db $db_out
+}

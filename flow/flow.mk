@@ -1,0 +1,64 @@
+# LAYOUT STAGES
+# Each stage is one script run as $(PNR) flow/NAME.tcl, reading the previous
+# stage's database and saving its own. A stage reruns when the content of
+# its script, settings, inputs or tools changes.
+PNR_DIR := $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
+PNR_SDC ?= constraints/func.sdc
+PNR_SETTINGS := flow/block.tcl flow/common.tcl
+PNR_ENV = TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$(PNR_DIR)/reports
+
+PLACED_NETLIST := $(PNR_DIR)/5_place.v
+PLACED_DEF := $(PNR_DIR)/5_place.def
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
+
+.PHONY: floorplan power_grid global_place scan_stitch place layout_picture floorplan_check_bad
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+power_grid: $(PNR_DIR)/2_power_grid.odb
+global_place: $(PNR_DIR)/3_global_place.odb
+scan_stitch: $(PNR_DIR)/4_scan_stitch.odb
+place: $(PNR_DIR)/5_place.odb
+
+$(STAMPS)/pnr_1_floorplan.sum: $(PNR_NETLIST) $(BUILD)/tech/cells.tcl FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_NETLIST) $(PNR_SDC) $(TECH_FILES) "text=$(PNR_VERSION)"
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/pnr_1_floorplan.sum
+	$(call run,floorplan    $@,$(PNR_DIR)/1_floorplan.log,env $(PNR_ENV) NETLIST=$(PNR_NETLIST) DB_OUT=$@ $(PNR) flow/floorplan.tcl)
+
+# $(call pnr_stage,NUMBER_NAME,SCRIPT,INPUT_DATABASE)
+define pnr_stage
+$(STAMPS)/pnr_$(1).sum: $(3) FORCE
+	@$$(STAMP) $$@ flow/$(2).tcl $$(PNR_SETTINGS) $(3) $$(PNR_SDC) $$(TECH_FILES) "text=$$(PNR_VERSION)"
+
+$(PNR_DIR)/$(1).odb: $(STAMPS)/pnr_$(1).sum
+	$$(call run,$(2) $$@,$(PNR_DIR)/$(1).log,env $$(PNR_ENV) DB_IN=$(3) DB_OUT=$$@ $$(PNR) flow/$(2).tcl)
+endef
+
+$(eval $(call pnr_stage,2_power_grid,power_grid,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_global_place,global_place,$(PNR_DIR)/2_power_grid.odb))
+$(eval $(call pnr_stage,4_scan_stitch,scan_stitch,$(PNR_DIR)/3_global_place.odb))
+$(eval $(call pnr_stage,5_place,place,$(PNR_DIR)/4_scan_stitch.odb))
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/5_place.odb
+	@test -f $@
+
+# PICTURE
+layout_picture: $(PNR_DIR)/place.png
+
+$(PNR_DIR)/place.png: $(PLACED_DEF)
+	$(call run,picture  $@,$(PNR_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(BUILD)/tech DEF=$< IMAGE=$@ openroad -no_init -exit scripts/layout_picture.tcl)
+
+# FLOORPLAN CHECK ON A BAD CASE
+# The check must refuse this placed design: it passes only if every expected
+# complaint is printed and the check fails.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+
+floorplan_check_bad:
+	@mkdir -p $(LOGS)
+	@if $(FLOORPLAN_CHECK) $(FLOORPLAN_BAD)/placed.def > $(LOGS)/floorplan_check_bad.log 2>&1; then \
+	  echo "FAILED: floorplan check passed a bad floorplan"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(LOGS)/floorplan_check_bad.log || { echo "FAILED: no complaint: $$line"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected.txt
+	@echo "floorplan check refused $(FLOORPLAN_BAD): $$(grep -c '^FAIL' $(LOGS)/floorplan_check_bad.log) complaints"
