@@ -6,7 +6,7 @@ STAMP := scripts/stamp.sh
 SIGNOFF_CONFIG := signoff/hsp_engine.toml
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS ?= 4
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -104,7 +104,7 @@ BENCH_OUT ?= $(BUILD)/signoff_bench
 EARLY_OUT ?= $(BUILD)/signoff_early
 
 bench:
-	$(call run,bench    $(BENCH_OUT),$(LOGS)/bench.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(BENCH_OUT))
+	$(call run,bench    $(BENCH_OUT),$(LOGS)/bench.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BENCH_OUT))
 	@tail -n 1 $(LOGS)/bench.log
 
 EARLY_DEF ?= $(PLACED_DEF)
