@@ -127,7 +127,8 @@ order are in the hand-off netlist.
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1``, 1.80 V nominal. The block's grid
+The supply nets are ``VDD`` and ``VSS``, 1.80 V nominal, joined to the
+macros' ``vccd1`` and ``vssd1`` pins. The block's grid
 uses met4 vertical and met5 horizontal straps, and it is fed at the left and
 right ends of its met5 straps. The chip grid connects there. Signals inside
 the block use met1 to met4, and the chip routes no signal over the block.

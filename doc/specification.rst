@@ -94,8 +94,10 @@ The top ``hsp_engine`` instantiates ``hit_ingress``, the four banks
 ``subject_fill`` to ``hsp_output``. Shared widths and the trigger and
 write-back records are in the package ``hsp_pkg``. Every macro sits behind a
 wrapper of its size, and the macro inside each wrapper is named
-``u_macro``. The cell counts are the plan's estimates; the first synthesis
-replaces them.
+``u_macro``. The first synthesis at REACH 64 gave 32,250 cells and
+11,592 flip-flops before scan (run r01), against the planned 34,000. A
+smaller REACH only moves the count further from the plan, so REACH stays
+at 64.
 
 Hit pipeline
 ------------
@@ -409,6 +411,12 @@ width, with three bands of logic around them:
   keep the placer out of the channel mouths.
 * Macros are placed by a script that finds them by master, and pins by
   name.
+* In the placed design, band B holds little logic. The placer draws the
+  bank pipelines into the spine, where the write ports of the mirrored
+  banks and the trigger queue are, and a region that forced them into
+  band B made global routing far worse (runs/r02_floorplan_trials.rst).
+  The write-register copies beside the upper faces are therefore not
+  needed.
 
 Pins
 ~~~~
@@ -452,7 +460,8 @@ spine between the two macro rows.
 Power grid
 ----------
 
-The supplies are ``vccd1`` and ``vssd1``. The grid has met1 rails along
+The supply nets are ``VDD`` and ``VSS``, which join the macros' ``vccd1``
+and ``vssd1`` pins. The grid has met1 rails along
 the standard-cell rows, met4 vertical straps and met5 horizontal straps.
 The met5 straps also cross every macro and join its met4 supply pins. The
 block is fed at the left and right ends of its met5 straps only, and the
@@ -538,15 +547,15 @@ times as wide as it is high.
    * - macro area
      -
      - 2.051 mm2
-   * - **standard-cell area (measured at first synthesis)**
+   * - standard-cell area (synthesis, runs r01 and r03)
      -
-     - **to be entered from the first synthesis**
+     - 0.385 mm2
    * - core area at 45%
      -
-     - (cells + 2.051 mm2) / 0.45
+     - (0.385 + 2.051) mm2 / 0.45 = 5.414 mm2
    * - core width x height
      -
-     - sqrt(1.6 x area) x sqrt(area / 1.6)
+     - sqrt(1.6 x area) x sqrt(area / 1.6) = 2,943.5 x 1,841.4 um
 
 The macros alone need 4.56 mm2 of core at 45%, that is a core 2.70 mm
 wide. Row A needs more than that (below), so row A sets a floor on the

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at
+ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
+"ideal" marks slack with ideal clocks and wire estimates from the technology
+LEF. Area is the standard-cell area without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - working tree before 32320d3
+     - synthesis
+     - -2.62 (no sizing)
+     - -59.3
+     - n/a
+     - n/a
+     - n/a
+     - 385,425
+     - `r01_first_synthesis.rst`_
+   * - r02
+     - working tree before b180be9
+     - placement trials
+     - n/a
+     - n/a
+     - n/a
+     - 0 to 16,183
+     - n/a
+     - n/a
+     - `r02_floorplan_trials.rst`_
+   * - r03
+     - 24a1d59
+     - placement
+     - +1.01 (ideal)
+     - 0
+     - n/a
+     - 6,382 (trial route)
+     - n/a
+     - 385,121 (synthesis)
+     - `r03_placement.rst`_
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
+.. _r03_placement.rst: r03_placement.rst
