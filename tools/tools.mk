@@ -11,6 +11,7 @@ PNR_VERSION = $(shell laypnr --version 2>&1)
 
 # SIMULATION
 SIM := poppy
+SIM_RUN := $(SIM) sim
 SIM_VERSION = $(shell poppy --version 2>&1)
 
 # EQUIVALENCE
