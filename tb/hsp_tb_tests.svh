@@ -884,6 +884,75 @@
     edge_case(500, 400, 200, spoil);
   endtask
 
+  // DROPS INSIDE ONE GROUP OF FOUR STEPS
+  // Scores depend on the subject residue alone. Each pattern drops by exactly
+  // the XDROP of 20 from one earlier step of its group to a later one (every
+  // pair of the four steps once), never from the best before the group, and a
+  // later step would give a new best, so a drop taken late or missed changes
+  // the record.
+  localparam int GROUP_SCORES [13] = '{10, -20, 5, 50, -5, -15, 60, -2, -13, 15, 0, -30, 4};
+  localparam int GROUP_FILL = 11;
+  localparam int GROUP_PATTERNS [6][5] = '{
+    '{0, 1, 2, 3, 11},     // 10 -20 5 50: steps 1 to 2
+    '{0, 4, 5, 6, 11},     // 10 -5 -15 60: steps 1 to 3
+    '{0, 4, 7, 8, 6},      // 10 -5 -2 -13, then 60: steps 1 to 4
+    '{4, 9, 1, 9, 3},      // -5 15 -20 15, then 50: steps 2 to 3
+    '{4, 9, 4, 5, 6},      // -5 15 -5 -15, then 60: steps 2 to 4
+    '{4, 10, 9, 1, 6}      // -5 0 15 -20, then 60: steps 3 to 4
+  };
+
+  task automatic xdrop_group_cases();
+    bit [7:0] entries [1024];
+    longint keys [$];
+    int steps [$];
+    int s;
+    int offset;
+    int cases;
+    if (model.xdrop != 20)
+      fail($sformatf("group drop patterns need XDROP 20, not %0d", model.xdrop));
+    stop_engine();
+    for (int i = 0; i < 1024; i++)
+      entries[i] = 8'(GROUP_SCORES[(i % 32 < 13) ? i % 32 : GROUP_FILL]);
+    program_matrix(entries);
+    start_engine();
+
+    // Each pattern after 0 to 3 neutral steps, on the left and on the right
+    for (int half = 0; half < 2; half++) begin
+      keys.delete();
+      model.begin_subject(30 * 25);
+      for (int i = 0; i < model.subject_length; i++)
+        model.subject[i] = 5'(GROUP_FILL);
+      cases = 0;
+      for (int p = 0; p < 6; p++) begin
+        for (int shift = 0; shift < 4; shift++) begin
+          steps.delete();
+          repeat (shift)
+            steps.push_back(10);
+          for (int k = 0; k < 5; k++)
+            steps.push_back(GROUP_PATTERNS[p][k]);
+          s = 20 + 30 * cases;
+          foreach (steps[k]) begin
+            if (half == 0)
+              model.subject[s - 1 - k] = 5'(steps[k]);
+            else
+              model.subject[s + k] = 5'(steps[k]);
+          end
+          if (half == 0)
+            model.subject[s] = 5'(12);
+          offset = s - random_range(100, 900);
+          add_pair(keys, s - 10, s, offset);
+          cases++;
+        end
+      end
+      push_subject(0, 0);
+      if (send_keys(keys) != cases)
+        fail("group drop stimulus: not every pair triggered");
+      void'(model.end_subject());
+    end
+    finish_traffic();
+    check_counters();
+  endtask
+
   task automatic test_subject_boundary();
     longint keys [$];
     int carried [$];
@@ -1001,6 +1070,9 @@
                      beat_cycle[next_first_beat] - beat_cycle[wrap_last_beat]));
     note($sformatf("base wrap: next hit beat %0d cycles after the closing beat, clear seen in %0d STATUS reads",
                    beat_cycle[next_first_beat] - beat_cycle[wrap_last_beat], clearing_seen));
+
+    // Drops inside one group, with their own matrix
+    xdrop_group_cases();
   endtask
 
   // AXI ACCESS
