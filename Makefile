@@ -118,7 +118,9 @@ floorplan_check: $(PLACED_DEF)
 
 # The project's own checks (scan shift, four-state simulation and others)
 # are make targets listed in SIGNOFF_CHECKS.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad
+
+include scripts/checks.mk
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call run,signoff  $(BUILD)/signoff/$(TOP),$(LOGS)/signoff.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG))
