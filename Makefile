@@ -135,6 +135,8 @@ ci:
 	@$(MAKE) early
 	@$(MAKE) floorplan_check
 	@$(MAKE) floorplan_check_bad
+	@$(MAKE) scan_shift scan_shift_bad
+	@$(MAKE) four_state four_state_bad
 
 # EVERYTHING
 all: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)

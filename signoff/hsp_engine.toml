@@ -58,13 +58,7 @@ reason = "scan_mode routes both reset ports straight to the clears, and the test
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in each clock domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["func"]
-reason = "each reset's level reaches the other clock domain through a two-flop synchroniser whose flops have no asynchronous clear"
+reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in each clock domain, and its level reaches the other domain only through a two-flop synchroniser without a clear"
 
 # MACROS
 # The layout uses run-time copies of the SRAM views with an antenna gate
@@ -90,3 +84,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from the clk domain to the s_axi_aclk domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register access is a whole 32-bit word, so the byte address bits are ignored as the interface specifies"
