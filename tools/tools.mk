@@ -6,7 +6,7 @@ SYNTH_FILES := tools/synth.tcl
 
 # PLACE AND ROUTE
 # $(PNR) STAGE_SCRIPT, with the stage's inputs and outputs in the environment
-PNR := laypnr -no_splash -no_init -exit
+PNR := env PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_splash -no_init -exit
 PNR_VERSION = $(shell laypnr --version 2>&1)
 
 # SIMULATION
@@ -26,3 +26,6 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 .PHONY: tool_check
 tool_check:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Files that the layout stages read from here
+PNR_TOOL_FILES := tools/pnr_hooks.tcl

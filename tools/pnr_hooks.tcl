@@ -1,0 +1,3 @@
+# Options of the router's own build, which upstream OpenROAD lacks
+set clock_tree_options [list -max_skew $clock_max_skew]
+set route_options [list -droute_time_limit $droute_time_limit]
