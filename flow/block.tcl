@@ -92,8 +92,46 @@ set synchronizer_first_stage *stage1*
 set synchronizer_second_stage *stage2*
 
 # SETUP MARGINS BY STAGE (ns)
-set setup_margin_place 0.40
-set setup_margin_cts 0.25
-set setup_margin_groute 0.15
+set setup_margin_place 0.55
+set setup_margin_cts 0.55
+set setup_margin_groute 0.10
 set setup_margin_droute 0.0
 set hold_margin 0.05
+
+# CORNERS
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+# EXTRACTION
+# Slow corner with the maximum rules, typical with the nominal, fast with
+# the minimum, as sign-off does.
+set rcx_rules(ss_100C_1v60) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules(tt_025C_1v80) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set rcx_rules(ff_n40C_1v95) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# PORTS AND TIES
+set port_buffer sky130_fd_sc_hd__buf_4
+set tie_separation 1.0                  ;# um between a tie cell and its load
+set enable_fanout_limit 20              ;# the SDC's set_max_fanout, held by the scan_en tree
+
+# CLOCK TREE
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_ndr none
+set clock_max_skew 0.25                 ;# ns, used by the router's own option only
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.10             ;# ns, the AXI clock's mean arrival within this of clk's
+set clock_balance_stages 16
+
+# REPAIR
+set repair_slew_margin 10               ;# percent of each slew limit kept in hand
+set repair_cap_margin 20                ;# percent of each capacitance limit kept in hand
+set eco_setup_margin 0.10               ;# ns, routed repair aims past zero
+
+# GLOBAL ROUTE
+set groute_adjustments {met1 0.10 met2 0.15 met3 0.10 met4 0.10}
+set groute_iterations 100
+set antenna_ratio_margin 30             ;# percent
+
+# DETAILED ROUTE
+set droute_end_iteration 64
+set droute_time_limit 1200              ;# s, used by the router's own option only

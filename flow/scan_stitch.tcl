@@ -103,7 +103,8 @@ foreach entry [lsort -integer -decreasing -index 1 $domain_order] {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  # Sort by position along the band first, then by band: the last sort wins.
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set inst [lindex $item 2]
     lappend sequence $inst
     if {[dict exists $follower $inst]} {

@@ -221,10 +221,30 @@ foreach sram $srams {
   write_text [file join $output ${sram}_TT_1p8V_25C.lib] $text
 }
 
+# CELL VIEWS
+# The kit's cell abstract gives the diode's pin a gate area as well as its
+# diffusion area, so the router counted every diode as a load and passed
+# nets that sign-off's antenna check fails. The copy keeps the diffusion
+# area only.
+set lines {}
+set macro ""
+set removed 0
+foreach line [split [read_text $cell_lef] \n] {
+  regexp {^MACRO\s+(\S+)} $line -> macro
+  if {[string match *__diode_* $macro] && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+    incr removed
+    continue
+  }
+  lappend lines $line
+}
+if {$removed < 1} { fail "no diode gate area found in $cell_lef" }
+set run_cell_lef [file join $output sky130_fd_sc_hd.lef]
+write_text $run_cell_lef [join $lines \n]
+
 # KIT PATHS
 set text ""
 append text "set tech_lef $tech_lef\n"
-append text "set cell_lef $cell_lef\n"
+append text "set cell_lef $run_cell_lef\n"
 append text "set site unithd\n"
 foreach corner $corners {
   append text "set lib_$corner [file join $cell_kit lib sky130_fd_sc_hd__$corner.lib]\n"

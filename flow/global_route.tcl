@@ -1,0 +1,51 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CORNERS
+source $flow_dir/corners.tcl
+estimate_parasitics -placement
+read_sdc $sdc_file
+free_scan_enable
+
+# GLOBAL ROUTE
+# Capacity is cut on the lower layers, where pin access and the rails take
+# tracks that the global router does not see. A route with overflow stops
+# the stage.
+foreach {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $scan_tie_cell -left 1 -right 1
+global_route -verbose -congestion_iterations $groute_iterations -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "routed:"
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin_groute
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "repaired:"
+
+# ANTENNAS
+# The SRAM inputs carry an antenna gate area in the run-time LEF copies, so
+# the nets into them are repaired here as well.
+repair_antennas [lindex $antenna_port 0] -ratio_margin $antenna_ratio_margin
+set antenna_violations [check_antennas -report_file $report_dir/grt_antenna.rpt]
+puts "antenna violations after repair: $antenna_violations"
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corners "global route:"
+report_clock_skew -setup
+report_clock_skew -hold
+report_timing_files grt
+report_design_area
+
+save_stage

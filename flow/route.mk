@@ -1,0 +1,63 @@
+# ROUTING STAGES
+# Clock tree to final database, each a script run as $(PNR) flow/NAME.tcl
+# like the placement stages, reading the previous database and saving its
+# own. The GDS is streamed by KLayout, and the hand-off views are written
+# one corner to a session.
+ROUTE_SETTINGS := $(PNR_SETTINGS) flow/corners.tcl $(PNR_TOOL_FILES)
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+FINAL_NETLIST := $(PNR_DIR)/final.v
+
+.PHONY: clock_tree global_route detailed_route eco fill finish gds views
+
+clock_tree: $(PNR_DIR)/6_cts.odb
+global_route: $(PNR_DIR)/7_grt.odb
+detailed_route: $(PNR_DIR)/8_route.odb
+eco: $(PNR_DIR)/9_eco.odb
+fill: $(PNR_DIR)/10_fill.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(FINAL_GDS)
+
+# $(call route_stage,NUMBER_NAME,SCRIPT,INPUT_DATABASE)
+define route_stage
+$(STAMPS)/pnr_$(1).sum: $(3) FORCE
+	@$$(STAMP) $$@ flow/$(2).tcl $$(ROUTE_SETTINGS) $(3) $$(PNR_SDC) $$(TECH_FILES) "text=$$(PNR_VERSION)"
+
+$(PNR_DIR)/$(1).odb: $(STAMPS)/pnr_$(1).sum
+	$$(call run,$(2) $$@,$(PNR_DIR)/$(1).log,env $$(PNR_ENV) DB_IN=$(3) DB_OUT=$$@ $$(PNR) flow/$(2).tcl)
+endef
+
+$(eval $(call route_stage,6_cts,clock_tree,$(PNR_DIR)/5_place.odb))
+$(eval $(call route_stage,7_grt,global_route,$(PNR_DIR)/6_cts.odb))
+$(eval $(call route_stage,8_route,detailed_route,$(PNR_DIR)/7_grt.odb))
+$(eval $(call route_stage,9_eco,eco,$(PNR_DIR)/8_route.odb))
+$(eval $(call route_stage,10_fill,fill,$(PNR_DIR)/9_eco.odb))
+$(eval $(call route_stage,final,finish,$(PNR_DIR)/10_fill.odb))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
+	@test -f $@
+
+# GDS
+GDS_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach sram,$(SRAM_MASTERS),$(BUILD)/tech/$(sram).lef)
+GDS_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	$(call run,gds      $@,$(PNR_DIR)/gds.log,klayout -zz -r scripts/gds_merge.py -rd def=$< -rd gds=$@ \
+	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd map=$(GDS_MAP))
+
+# HAND-OFF VIEWS
+# The slow session also writes the abstract, the netlist and the SDC.
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+views: $(VIEW_LIBS) $(FINAL_GDS)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run,views    $@,$(VIEW_DIR)/views_$*.log,env $(PNR_ENV) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) DB_IN=$< $(PNR) flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP)_ss_100C_1v60.lib
+	@test -f $@
