@@ -71,4 +71,33 @@ if {$corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
   write_verilog -remove_cells [concat $tap_cells $decap_cells $fill_cells] $view_dir/$design_name.v
   write_sdc $view_dir/$design_name.sdc
+
+  # PIN ORDER
+  # One line a pin: edge, position along the edge in um, layer, name. Bottom
+  # pins run left to right and left pins bottom to top.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [$block getDefUnits]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [[$box getTechLayer] getName]
+        if {$y <= [$die yMin] + 2 * $units} {
+          lappend pins [list bottom $x $layer [$bterm getName]]
+        } elseif {$x <= [$die xMin] + 2 * $units} {
+          lappend pins [list left $y $layer [$bterm getName]]
+        }
+      }
+    }
+  }
+  set channel [open $view_dir/$design_name.pin_order w]
+  foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $pin edge position layer name
+    puts $channel [format "%-6s %10.3f %-5s %s" $edge [expr {double($position) / $units}] $layer $name]
+  }
+  close $channel
 }
