@@ -1,0 +1,74 @@
+# RC TABLE AND STAGE MARGINS
+# make rc_fit FLOW_RUN=DIR fits flow/rc_table.tcl to the routed database of
+# the run in DIR. rc_check and margin_check measure a run against the table
+# and against the margins of flow/block.tcl. Their _bad twins must fail.
+FLOW_RUN ?= $(PNR_DIR)
+FLOW_CHECK_DIR ?= $(BUILD)/flow_checks
+RC_TABLE_FILE := flow/rc_table.tcl
+RC_DUMP := scripts/rc_dump.tcl
+RC_SCALED_TABLE := $(FLOW_CHECK_DIR)/rc_table_scaled.tcl
+
+.PHONY: rc_fit rc_check rc_check_bad margin_check margin_check_bad
+
+# $(call rc_dump,NAME,DATABASE,PARASITICS,CLOCKS,TABLE)
+# The nets file is the target, and the endpoint file comes with it.
+define rc_dump
+$(FLOW_CHECK_DIR)/$(1)_nets.tsv: $(2) $(RC_DUMP) $(5) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC)
+	$$(call run,rc dump  $(1) ($(3)),$(LOGS)/rc_dump_$(1).log,env $$(PNR_ENV) REPORT_DIR=$(FLOW_CHECK_DIR) \
+	  RC_TABLE=$(if $(5),$(5),$(FLOW_CHECK_DIR)/no_table.tcl) DB_IN=$(2) PARASITICS=$(3) CLOCKS=$(4) \
+	  NETS_OUT=$$@ ENDPOINTS_OUT=$(FLOW_CHECK_DIR)/$(1)_endpoints.tsv $$(PNR) $(RC_DUMP))
+
+$(FLOW_CHECK_DIR)/$(1)_endpoints.tsv: $(FLOW_CHECK_DIR)/$(1)_nets.tsv
+	@test -f $$@
+endef
+
+# Without a table the estimate's per-layer lengths are still exact, and
+# the fit needs nothing else from the global-route dump.
+$(eval $(call rc_dump,fit_groute,$(FLOW_RUN)/7_grt.odb,global_route,propagated,))
+$(eval $(call rc_dump,route,$(FLOW_RUN)/8_route.odb,extracted,propagated,))
+$(eval $(call rc_dump,signoff,$(FLOW_RUN)/final.odb,extracted,propagated,))
+$(eval $(call rc_dump,place,$(FLOW_RUN)/5_place.odb,placement,ideal,$(RC_TABLE_FILE)))
+$(eval $(call rc_dump,cts,$(FLOW_RUN)/6_cts.odb,placement,propagated,$(RC_TABLE_FILE)))
+$(eval $(call rc_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route,propagated,$(RC_TABLE_FILE)))
+$(eval $(call rc_dump,groute_scaled,$(FLOW_RUN)/7_grt.odb,global_route,propagated,$(RC_SCALED_TABLE)))
+
+# FIT
+rc_fit: $(FLOW_CHECK_DIR)/route_nets.tsv $(FLOW_CHECK_DIR)/fit_groute_nets.tsv
+	$(call run,rc fit   $(RC_TABLE_FILE),$(LOGS)/rc_fit.log,python3 scripts/rc_fit.py $< $(RC_TABLE_FILE) \
+	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv \
+	  --source "$(FLOW_RUN)/8_route.odb (md5 $$(md5sum < $(FLOW_RUN)/8_route.odb | cut -c1-12)) and 7_grt.odb")
+	@sed -n '/^met\|^mcon\|^via\|within\|percentile/s/^/         /p' $(LOGS)/rc_fit.log
+
+# ESTIMATE AGAINST EXTRACTION
+RC_CHECK = python3 scripts/rc_check.py $(FLOW_CHECK_DIR)/$(1)_nets.tsv $(FLOW_CHECK_DIR)/$(1)_endpoints.tsv \
+  $(FLOW_CHECK_DIR)/route_nets.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv --list $(FLOW_CHECK_DIR)/$(1)_compare.tsv
+
+rc_check: $(FLOW_CHECK_DIR)/groute_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv
+	@mkdir -p $(LOGS)
+	@$(call RC_CHECK,groute) > $(LOGS)/rc_check.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/rc_check.log; exit $$status
+
+# The fitted capacitance scaled by 0.7 must fail the check.
+$(RC_SCALED_TABLE): $(RC_TABLE_FILE)
+	@mkdir -p $(dir $@)
+	@awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") $$(i + 1) = sprintf("%.4e", $$(i + 1) * 0.7); print }' $< > $@
+
+rc_check_bad: $(FLOW_CHECK_DIR)/groute_scaled_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv
+	$(call run,rc check  capacitance scaled by 0.7 (must fail),$(LOGS)/rc_check_bad.log,{ { ! $(call RC_CHECK,groute_scaled); } && grep -q "RC CHECK FAIL" $(LOGS)/rc_check_bad.log; })
+	@grep "within\|RC CHECK" $(LOGS)/rc_check_bad.log | sed 's/^/         /'
+
+# STAGE MARGINS
+MARGIN_CHECK := python3 scripts/margin_check.py --settings flow/block.tcl --signoff $(FLOW_CHECK_DIR)/signoff_endpoints.tsv \
+  --place $(FLOW_CHECK_DIR)/place_endpoints.tsv --cts $(FLOW_CHECK_DIR)/cts_endpoints.tsv \
+  --groute $(FLOW_CHECK_DIR)/groute_endpoints.tsv --droute $(FLOW_CHECK_DIR)/route_endpoints.tsv
+MARGIN_DUMPS := $(addprefix $(FLOW_CHECK_DIR)/,$(addsuffix _endpoints.tsv,signoff place cts groute route))
+
+margin_check: $(MARGIN_DUMPS)
+	@mkdir -p $(LOGS)
+	@$(MARGIN_CHECK) > $(LOGS)/margin_check.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/margin_check.log; exit $$status
+
+# Margins of zero before detailed route must fail.
+margin_check_bad: $(MARGIN_DUMPS)
+	$(call run,margin check  zero margins (must fail),$(LOGS)/margin_check_bad.log,{ { ! $(MARGIN_CHECK) --margin place=0 --margin cts=0 --margin groute=0; } && grep -q "MARGIN CHECK FAIL" $(LOGS)/margin_check_bad.log; })
+	@grep "MARGIN CHECK" $(LOGS)/margin_check_bad.log | sed 's/^/         /'

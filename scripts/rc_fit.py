@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import sys
+
+import numpy
+
+
+def read_dump(path):
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.reader(handle, delimiter="\t")
+            header = next(reader, [])
+            rows = [row for row in reader if len(row) == len(header)]
+    except OSError as error:
+        sys.exit(f"rc_fit: cannot read {path}: {error.strerror}")
+    return header, rows
+
+
+def fit_relative(matrix, target, iterations=50):
+    """Fit on the relative error, so that every net counts alike whatever its
+    length. Least squares gives the start, and reweighting then takes it to
+    the least absolute relative error, the median fit, which a few nets far
+    off the line do not pull."""
+    scaled = matrix / target[:, None]
+    ones = numpy.ones_like(target)
+    solution, _, rank, _ = numpy.linalg.lstsq(scaled, ones, rcond=None)
+    if rank < matrix.shape[1]:
+        sys.exit(f"rc_fit: the long nets do not determine all {matrix.shape[1]} values (rank {rank})")
+    for _ in range(iterations):
+        weights = numpy.sqrt(1.0 / numpy.maximum(numpy.abs(scaled @ solution - ones), 1e-3))
+        solution = numpy.linalg.lstsq(scaled * weights[:, None], ones * weights, rcond=None)[0]
+    return solution
+
+
+def within(predicted, actual, tolerance):
+    return float(numpy.mean(numpy.abs(predicted - actual) <= tolerance * actual))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fit per-layer wire resistance and capacitance and per-cut "
+                                     "via resistance to extraction, and write the flow's RC table.")
+    parser.add_argument("dump", help="nets file of an extracted dump of the routed database")
+    parser.add_argument("--estimate", help="nets file of a global-route dump of the same run, whose "
+                        "per-layer lengths the capacitance is then fitted on")
+    parser.add_argument("table", help="Tcl table to write")
+    parser.add_argument("--source", required=True, help="run named in the table's first line")
+    parser.add_argument("--min-length", type=float, default=100.0, help="um of routed wire a net needs to take part")
+    parser.add_argument("--tolerance", type=float, default=0.10)
+    args = parser.parse_args()
+
+    header, rows = read_dump(args.dump)
+    if header[:4] != ["net", "cap_ff", "res_ohm", "coupling_ff"]:
+        sys.exit(f"rc_fit: {args.dump} is not a nets dump")
+    columns = header[4:]
+    wire_layers = [name for name in columns if name.startswith("met")]
+    cut_layers = [name for name in columns if name not in wire_layers]
+    if not wire_layers or not cut_layers:
+        sys.exit(f"rc_fit: {args.dump} gives no lengths or via counts; was it written with extracted parasitics?")
+
+    names = [row[0] for row in rows]
+    try:
+        cap = numpy.array([float(row[1]) for row in rows])
+        res = numpy.array([float(row[2]) for row in rows])
+        coupling = numpy.array([float(row[3]) for row in rows])
+        lengths = numpy.array([[float(row[4 + columns.index(name)]) for name in wire_layers] for row in rows])
+        cuts = numpy.array([[float(row[4 + columns.index(name)]) for name in cut_layers] for row in rows])
+    except ValueError as error:
+        sys.exit(f"rc_fit: {args.dump}: {error}; was it written with extracted parasitics?")
+
+    # Long nets only, and only those the extraction saw
+    chosen = (lengths.sum(axis=1) >= args.min_length) & (cap > 0) & (res > 0)
+    count = int(chosen.sum())
+    if count < 10 * (len(wire_layers) + len(cut_layers)):
+        sys.exit(f"rc_fit: only {count} nets over {args.min_length:g} um")
+
+    # CAPACITANCE
+    # Vias add no capacitance in the estimate, so the fit gives it to the
+    # wires. The global router puts wires on other layers than the detailed
+    # router does, and its lengths run from gcell centres, so with a
+    # global-route dump the capacitance is fitted on the estimate's own
+    # lengths.
+    cap_lengths = lengths
+    if args.estimate:
+        estimate_header, estimate_rows = read_dump(args.estimate)
+        if estimate_header != header:
+            sys.exit(f"rc_fit: {args.estimate} has other columns than {args.dump}")
+        estimate_lengths = {}
+        for row in estimate_rows:
+            try:
+                estimate_lengths[row[0]] = [float(row[4 + columns.index(name)]) for name in wire_layers]
+            except ValueError:
+                continue
+        missing = [name for name, used in zip(names, chosen) if used and name not in estimate_lengths]
+        if len(missing) > 0.05 * count:
+            sys.exit(f"rc_fit: {len(missing)} of {count} long nets have no global-route lengths in {args.estimate}")
+        chosen &= numpy.array([name in estimate_lengths for name in names])
+        count = int(chosen.sum())
+        cap_lengths = numpy.array([estimate_lengths.get(name, [0.0] * len(wire_layers)) for name in names])
+        print("global-route / routed length: "
+              + "  ".join(f"{name} {cap_lengths[chosen][:, index].sum() / lengths[chosen][:, index].sum():.2f}"
+                          for index, name in enumerate(wire_layers)))
+    cap_per_um = fit_relative(cap_lengths[chosen], cap[chosen])
+    cap_predicted = cap_lengths[chosen] @ cap_per_um
+
+    # RESISTANCE
+    res_values = fit_relative(numpy.hstack([lengths[chosen], cuts[chosen]]), res[chosen])
+    res_per_um = res_values[: len(wire_layers)]
+    res_per_cut = res_values[len(wire_layers):]
+    res_predicted = numpy.hstack([lengths[chosen], cuts[chosen]]) @ res_values
+
+    if (cap_per_um <= 0).any() or (res_values <= 0).any():
+        sys.exit(f"rc_fit: a fitted value is not positive: cap {cap_per_um}, res {res_values}")
+
+    # REPORT
+    print(f"nets over {args.min_length:g} um: {count} of {len(rows)}")
+    for name, value in zip(wire_layers, cap_per_um):
+        share = lengths[chosen][:, wire_layers.index(name)].sum() / lengths[chosen].sum()
+        print(f"{name:5s} {value:.4f} fF/um  {res_per_um[wire_layers.index(name)]:.4f} ohm/um  ({100 * share:.0f}% of length)")
+    for name, value in zip(cut_layers, res_per_cut):
+        print(f"{name:5s} {value:.3f} ohm/cut")
+    print(f"capacitance from {'global-route' if args.estimate else 'routed'} lengths within {100 * args.tolerance:g}%: {100 * within(cap_predicted, cap[chosen], args.tolerance):.1f}% of nets")
+    print(f"resistance from routed lengths within {100 * args.tolerance:g}%: {100 * within(res_predicted, res[chosen], args.tolerance):.1f}% of nets")
+    spread = cap[chosen] / cap_predicted
+    print("extracted / fitted capacitance, 5th 50th 95th percentile: "
+          + " ".join(f"{value:.3f}" for value in numpy.percentile(spread, [5, 50, 95])))
+
+    # SPREAD
+    # What a per-layer value cannot follow: the share of capacitance to
+    # neighbouring nets, the capacitance to ground alone, and the extra
+    # capacitance of vias and pin stubs, seen against vias per length.
+    ground = cap[chosen] - coupling[chosen]
+    ground_predicted = cap_lengths[chosen] @ fit_relative(cap_lengths[chosen], ground)
+    coupling_share = coupling[chosen] / cap[chosen]
+    print("coupling share of extracted capacitance, 5th 50th 95th percentile: "
+          + " ".join(f"{value:.2f}" for value in numpy.percentile(coupling_share, [5, 50, 95])))
+    print(f"ground capacitance alone within {100 * args.tolerance:g}%: "
+          f"{100 * within(ground_predicted, ground, args.tolerance):.1f}% of nets")
+    via_density = 100.0 * cuts[chosen].sum(axis=1) / lengths[chosen].sum(axis=1)
+    for low, high in ((0, 2), (2, 4), (4, 8), (8, None)):
+        band = (via_density >= low) & ((via_density < high) if high else True)
+        if band.any():
+            label = f"{low}-{high}" if high else f"{low} or more"
+            print(f"vias per 100 um {label:9s}: {int(band.sum()):5d} nets, extracted / fitted median "
+                  f"{numpy.median(spread[band]):.3f}, within {100 * args.tolerance:g}% {100 * within(cap_predicted[band], cap[chosen][band], args.tolerance):.1f}%")
+
+    # TABLE
+    # The timer's units are kilohm and picofarad, so values are per um in those.
+    with open(args.table, "w") as table:
+        table.write(f"# Generated by scripts/rc_fit.py from {args.source}, {count} nets over {args.min_length:g} um\n")
+        table.write(f"# Capacitance fitted on {'global-route' if args.estimate else 'routed'} lengths, resistance on routed lengths and via cuts\n")
+        for index, name in enumerate(wire_layers):
+            table.write(f"set_layer_rc -layer {name} -resistance {res_per_um[index] / 1e3:.4e} -capacitance {cap_per_um[index] / 1e3:.4e}\n")
+        for index, name in enumerate(cut_layers):
+            table.write(f"set_layer_rc -via {name} -resistance {res_per_cut[index] / 1e3:.4e}\n")
+        table.write("set_wire_rc -signal -layers {met2 met3}\n")
+        table.write("set_wire_rc -clock -layers {met3 met4}\n")
+
+
+if __name__ == "__main__":
+    main()
