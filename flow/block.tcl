@@ -92,9 +92,12 @@ set synchronizer_first_stage *stage1*
 set synchronizer_second_stage *stage2*
 
 # SETUP MARGINS BY STAGE (ns)
-set setup_margin_place 0.55
-set setup_margin_cts 0.55
-set setup_margin_groute 0.10
+# Each covers the largest loss of its stage's 200 worst endpoints by
+# sign-off, measured by margin_check on the run of 19:31 with the fitted
+# RC table (1.345, 0.560 and 0.346 ns).
+set setup_margin_place 1.35
+set setup_margin_cts 0.70
+set setup_margin_groute 0.35
 set setup_margin_droute 0.0
 set hold_margin 0.05
 
