@@ -64,11 +64,14 @@ set_input_delay {*}$outside -min 0.2 $axi_inputs
 set_output_delay {*}$outside -max 12.5 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
-# Scan data, timed as in shift mode. The chains are stitched after layout.
+# Scan data. The tester drives the scan ports in shift mode only, and the
+# chains are stitched after layout. In this mode they keep the budget of
+# the abutted ports, so their paths to the chain ends stay timed: a chain
+# end can lie across the die from its left-edge pin.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.2 [get_ports scan_in*]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS

@@ -20,7 +20,8 @@ sdc = ["constraints/shift.sdc"]
 
 # PORTS
 # The specification budgets the functional ports in func mode; shift mode
-# keeps the same budgets, and the scan ports get a quarter of the shift period.
+# keeps the same budgets. The scan ports get a quarter of the shift period in
+# shift mode and the abutted ports' budget in func mode.
 [[timing.port]]
 name = ["hit_*", "subj_*", "hsp_*"]
 modes = ["shift"]
@@ -35,6 +36,13 @@ output_ns = [0.0, 12.5]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.2, 5.0]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_ns = [0.2, 10.0]
 output_ns = [0.0, 10.0]
 
