@@ -103,3 +103,8 @@ reason = "lockup latch where scan chain 7 passes from the clk domain to the s_ax
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register access is a whole 32-bit word, so the byte address bits are ignored as the interface specifies"
+
+# EQUIVALENCE
+[[retimed]]
+registers = ["u_extender.u_left_unit.*", "u_extender.u_right_unit.*"]
+reason = "synthesis re-encodes the prefix, peak and fall registers of the two X-drop units, which the register-by-register comparison with the RTL cannot follow; make equivalence proves the placed netlist equal to the RTL with registers unpaired"
