@@ -120,14 +120,22 @@ floorplan_check: $(PLACED_DEF)
 
 # The project's own checks (scan shift, four-state simulation and others)
 # are make targets listed in SIGNOFF_CHECKS.
-SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad
+SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
+  floorplan_check rc_check margin_check
 
 include scripts/checks.mk
 
+# Every check runs even when an earlier one fails; the target fails if any did.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(call run,signoff  $(BUILD)/signoff/$(TOP),$(LOGS)/signoff.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG))
-	@tail -n 1 $(LOGS)/signoff.log
-	@for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || exit 1; done
+	@echo "signoff  $(BUILD)/signoff/$(TOP)"
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 || failed=" signoff"; \
+	tail -n 1 $(LOGS)/signoff.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "FAILED:$$failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 ci:
