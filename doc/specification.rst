@@ -672,3 +672,33 @@ Protocol models
 
 The Murphi models of the table word and of the bank pipeline, what they
 check and what they found are listed in ``model/README.rst``.
+
+The models decided these points, which the RTL and the testbench follow:
+
+* Hits of one subject arrive in non-decreasing subject position, never
+  twice at one position on a diagonal.
+* An extension end e lies between the trigger coordinate c and the lower of
+  c + REACH and the subject's end, and write-backs return in trigger order.
+  A write-back may land after the base has advanced, where it changes
+  nothing.
+* The table clear starts only once the engine has drained, and no hit is
+  taken until it ends.
+* The bypass holds the words decided at the last three edges. A dropped hit
+  enters it with its word unchanged and writes nothing to the macro.
+* The credit test uses the counts from before the edge. A trigger enters the
+  queue at the next edge, and a dequeue at that edge frees its slot first.
+* A write-back is issued at the next edge and is never refused.
+
+They found these cases, each replayed by the ``model_cases`` run:
+
+* With two bypass stages, a hit on a word that was written in the cycle of
+  its read uses a garbage word (three stages are needed).
+* Without credits, the fourth back-to-back trigger of a bank finds the
+  queue full after issue.
+* With a base advance of L alone, an old first hit at the end of one subject
+  pairs with a hit at the start of the next.
+* With the pending mark at c + REACH, hits past the extension end are
+  dropped while the write-back is pending, so a trigger is lost.
+* With the mark at c + 3, a hit inside the extended range that reaches the
+  bank before the write-back becomes a first hit, so a later pair can
+  differ between the two orders (see the interface, Write-back window).
