@@ -49,7 +49,40 @@ LEF. Area is the standard-cell area without fill, in um2.
      - n/a
      - 385,121 (synthesis)
      - `r03_placement.rst`_
+   * - r04
+     - working tree of 18:43 (scratch layout)
+     - sign-off (drc not finished)
+     - -0.032
+     - -0.032
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - `r04_first_route.rst`_
+   * - r05
+     - 2d5f829
+     - sign-off (drc and lvs not finished)
+     - -0.033
+     - -0.033
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - `r05_second_signoff.rst`_
+   * - r06
+     - 7fcc1f9
+     - sign-off
+     - +2.084
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 546,059 (placed)
+     - `r06_final_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
 .. _r03_placement.rst: r03_placement.rst
+.. _r04_first_route.rst: r04_first_route.rst
+.. _r05_second_signoff.rst: r05_second_signoff.rst
+.. _r06_final_signoff.rst: r06_final_signoff.rst
