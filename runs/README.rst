@@ -6,6 +6,10 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
+``signoff.csv`` holds the main figures of run r06 for the sign-off's record
+check. It is written by the sign-off command (``signoff run ... --record``),
+not by hand.
+
 .. list-table::
    :header-rows: 1
 
