@@ -63,3 +63,9 @@ min = 3.9
 [[goal]]
 figure = "bench_cycles_per_extension"
 max = 16.5
+
+# Outline at RTL freeze: 1.6:1 at 45% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 5450000
+max = 5530000
