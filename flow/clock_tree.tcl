@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Options that only the router's own build takes come from its hook file.
 set clock_tree_options {}
+set hold_repair_options {}
 if {[env_or PNR_HOOKS ""] ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -12,52 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/corners.tcl
 free_scan_enable
 
-# PORT BUFFERS
-# Every port that switches gets a buffer of its own. buffer_ports leaves out
-# the ports held by case analysis, so scan_mode is buffered by hand.
-buffer_ports -inputs -outputs
-set mode_net [[$block findBTerm scan_mode] getNet]
-insert_buffer -net [$mode_net getName] -buffer_cell $port_buffer \
-  -buffer_name scan_mode_port -net_name scan_mode_port
-
-# TIE CELLS
-# Placement put buffers behind some tie cells to reach loads far apart, and
-# their long wires break the slew limit, which sign-off checks on constant
-# nets too. Each load gets a tie cell of its own instead.
-proc tie_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
-      lappend found [$inst getName]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[tie_buffers [$output getNet]]
-        }
-      }
-    }
-  }
-  return $found
-}
-set behind_ties {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_tie_cell} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend behind_ties {*}[tie_buffers [$iterm getNet]]
-    }
-  }
-}
-puts "buffers behind tie cells: [llength $behind_ties]"
-if {[llength $behind_ties] > 0} {
-  remove_buffers {*}[get_cells $behind_ties]
-}
-foreach port [list [lindex $tie_high_port 1] [lindex $tie_low_port 1]] {
-  repair_tie_fanout -separation $tie_separation [get_name [get_libs sky130_fd_sc_hd__$slow_corner]]/$scan_tie_cell/$port
-}
+# conb_1 beside some cells breaks npc.2, so it keeps a site clear each side.
 set_placement_padding -masters $scan_tie_cell -left 1 -right 1
-detailed_placement
 
 # CLOCK TREE
 # The gated branches behind the sdlclkp cells are balanced with the free
@@ -113,7 +70,7 @@ report_clock_skew -hold
 
 # REPAIR AND LEGALIZE
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,6 +2,73 @@ source [file join [file dirname [info script]] common.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own before placement.
+# buffer_ports leaves out the ports held by case analysis, so scan_mode is
+# buffered by hand. The scan ports are buffered once the chains are
+# stitched, so their nets are held until then.
+set scan_port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend scan_port_nets [$bterm getNet]
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+buffer_ports -inputs -outputs
+foreach net $scan_port_nets {
+  $net setDoNotTouch 0
+}
+set mode_net [[$block findBTerm scan_mode] getNet]
+insert_buffer -net [$mode_net getName] -buffer_cell $port_buffer \
+  -buffer_name scan_mode_port -net_name scan_mode_port
+
+# TIE CELLS
+# Synthesis leaves buffers behind some tie cells to reach loads far apart,
+# and their long wires break the slew limit, which sign-off checks on
+# constant nets too. Each load gets a tie cell of its own instead. The SCD
+# tie is held, since the stitch takes over its loads.
+proc tie_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tie_buffers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set behind_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_tie_cell} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend behind_ties {*}[tie_buffers [$iterm getNet]]
+    }
+  }
+}
+puts "buffers behind tie cells: [llength $behind_ties]"
+if {[llength $behind_ties] > 0} {
+  remove_buffers {*}[get_cells $behind_ties]
+}
+foreach port [list [lindex $tie_high_port 1] [lindex $tie_low_port 1]] {
+  repair_tie_fanout -separation $tie_separation [get_name [get_libs sky130_fd_sc_hd__$slow_corner]]/$scan_tie_cell/$port
+}
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_tie_cell} {
+    incr ties
+  }
+}
+set scd_loads [expr {[llength [[$block findNet scan_data_tie] getITerms]] - 1}]
+puts "tie cells: $ties, SCD tie loads: $scd_loads"
+
+# GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven \
   -density $placement_density -random_seed $placement_seed \
   -pad_left $cell_padding -pad_right $cell_padding

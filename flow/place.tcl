@@ -2,6 +2,23 @@ source [file join [file dirname [info script]] common.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SCAN PORT BUFFERS
+# The chains are stitched now, so the scan ports get their buffers. The
+# other ports were buffered before global placement and are held.
+set held_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [regexp {^scan_(in|out)\[} [$bterm getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+set buffers_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "scan port buffers: [expr {[llength [$block getInsts]] - $buffers_before}]"
+
 # REPAIR AND LEGALIZE
 # conb_1 beside some cells breaks npc.2, so it keeps a site clear each side.
 set_placement_padding -masters $scan_tie_cell -left 1 -right 1
