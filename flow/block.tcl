@@ -91,14 +91,16 @@ set scan_band_height 60.0               ;# height of the serpentine bands that o
 set synchronizer_first_stage *stage1*
 set synchronizer_second_stage *stage2*
 
-# SETUP MARGINS BY STAGE (ns)
-# Each covers the largest loss of its stage's 200 worst endpoints by
-# sign-off, measured by margin_check on the run of 19:31 with the fitted
-# RC table (1.345, 0.560 and 0.346 ns).
-set setup_margin_place 1.35
-set setup_margin_cts 0.70
-set setup_margin_groute 0.35
-set setup_margin_droute 0.0
+# MARGINS BY STAGE (ns)
+# Each setup margin is the largest loss of its stage's 200 worst endpoints
+# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. The
+# detailed-route margin is held by the ECO and covers what fill costs. The
+# hold margin covers the hold lost from global route to sign-off, plus a
+# guard of 0.05 ns.
+set setup_margin_place 1.78
+set setup_margin_cts 1.06
+set setup_margin_groute 0.51
+set setup_margin_droute 0.20
 set hold_margin 0.05
 
 # CORNERS
@@ -128,7 +130,6 @@ set clock_balance_stages 16
 # REPAIR
 set repair_slew_margin 10               ;# percent of each slew limit kept in hand
 set repair_cap_margin 20                ;# percent of each capacitance limit kept in hand
-set eco_setup_margin 0.10               ;# ns, routed repair aims past zero
 
 # GLOBAL ROUTE
 set groute_adjustments {met1 0.10 met2 0.15 met3 0.10 met4 0.10}

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Options that only the router's own build takes come from its hook file.
 set route_options {}
+set hold_repair_options {}
 if {[env_or PNR_HOOKS ""] ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -16,16 +17,7 @@ read_sdc $sdc_file
 free_scan_enable
 
 # PARASITICS
-# Sign-off's own SPEF files are used where a sign-off run has left them, so
-# that the repair sees the slacks that sign-off reported.
-set spef_dir [env_or ECO_SPEF_DIR ""]
-if {$spef_dir ne "" && [file exists $spef_dir/$slow_corner.spef] && [file exists $spef_dir/$fast_corner.spef]} {
-  foreach scene [list $slow_corner $fast_corner] {
-    read_spef -corner $scene $spef_dir/$scene.spef
-  }
-} else {
-  extract_corners [file dirname $::env(DB_OUT)]/spef_eco_in
-}
+extract_corners [file dirname $::env(DB_OUT)]/spef_eco_in
 report_corners "before ECO:"
 
 proc net_pins {} {
@@ -43,8 +35,10 @@ proc net_pins {} {
 }
 
 # REPAIR
-# Cells that stand now are locked while the new and resized ones are
-# legalized, so that routed neighbours stay where they are.
+# Hold was repaired before routing with its margin, so the ECO mends only
+# the ends that extraction shows to miss. Cells that stand now are locked
+# while the new and resized ones are legalized, so that routed neighbours
+# stay where they are.
 set pins_before [net_pins]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -52,8 +46,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin_droute
+repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -87,7 +81,14 @@ dict for {name pins} $pins_after {
   }
   incr touched
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets to route again"
+set resized 0
+dict for {name master} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $resized resized, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ROUTE

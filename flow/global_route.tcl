@@ -1,6 +1,12 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
+# Options that only the router's own build takes come from its hook file.
+set hold_repair_options {}
+if {[env_or PNR_HOOKS ""] ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CORNERS
@@ -25,7 +31,7 @@ report_corners "routed:"
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin_groute
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 estimate_parasitics -global_routing

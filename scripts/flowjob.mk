@@ -60,8 +60,9 @@ rc_check_bad: $(FLOW_CHECK_DIR)/groute_scaled_endpoints.tsv $(FLOW_CHECK_DIR)/ro
 # STAGE MARGINS
 MARGIN_CHECK := python3 scripts/margin_check.py --settings flow/block.tcl --signoff $(FLOW_CHECK_DIR)/signoff_endpoints.tsv \
   --place $(FLOW_CHECK_DIR)/place_endpoints.tsv --cts $(FLOW_CHECK_DIR)/cts_endpoints.tsv \
-  --groute $(FLOW_CHECK_DIR)/groute_endpoints.tsv --droute $(FLOW_CHECK_DIR)/route_endpoints.tsv
-MARGIN_DUMPS := $(addprefix $(FLOW_CHECK_DIR)/,$(addsuffix _endpoints.tsv,signoff place cts groute route))
+  --groute $(FLOW_CHECK_DIR)/groute_endpoints.tsv --droute $(FLOW_CHECK_DIR)/route_endpoints.tsv \
+  --hold-groute $(FLOW_CHECK_DIR)/groute_hold.tsv --hold-signoff $(FLOW_CHECK_DIR)/signoff_hold.tsv
+MARGIN_DUMPS := $(addprefix $(FLOW_CHECK_DIR)/,$(addsuffix _endpoints.tsv,signoff place cts groute route) groute_hold.tsv signoff_hold.tsv)
 
 margin_check: $(MARGIN_DUMPS)
 	@mkdir -p $(LOGS)
@@ -72,3 +73,18 @@ margin_check: $(MARGIN_DUMPS)
 margin_check_bad: $(MARGIN_DUMPS)
 	$(call run,margin check  zero margins (must fail),$(LOGS)/margin_check_bad.log,{ { ! $(MARGIN_CHECK) --margin place=0 --margin cts=0 --margin groute=0; } && grep -q "MARGIN CHECK FAIL" $(LOGS)/margin_check_bad.log; })
 	@grep "MARGIN CHECK" $(LOGS)/margin_check_bad.log | sed 's/^/         /'
+
+# HOLD MARGIN
+# Hold slack at the fast corner after global route and on the routed
+# database, for the hold margin of the clock tree and global-route repairs.
+HOLD_DUMP := scripts/hold_dump.tcl
+
+# $(call hold_dump,NAME,DATABASE,PARASITICS)
+define hold_dump
+$(FLOW_CHECK_DIR)/$(1)_hold.tsv: $(2) $(HOLD_DUMP) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC)
+	$$(call run,hold dump  $(1) ($(3)),$(LOGS)/hold_dump_$(1).log,env $$(PNR_ENV) REPORT_DIR=$(FLOW_CHECK_DIR) \
+	  DB_IN=$(2) PARASITICS=$(3) ENDPOINTS_OUT=$$@ $$(PNR) $(HOLD_DUMP))
+endef
+
+$(eval $(call hold_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route))
+$(eval $(call hold_dump,signoff,$(FLOW_RUN)/final.odb,extracted))

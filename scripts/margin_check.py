@@ -40,6 +40,10 @@ def read_margins(path):
         if not match:
             fail(f"{path} sets no setup_margin_{stage}")
         margins[stage] = float(match.group(1))
+    match = re.search(r"^\s*set\s+hold_margin\s+([-0-9.eE]+)", text, re.MULTILINE)
+    if not match:
+        fail(f"{path} sets no hold_margin")
+    margins["hold"] = float(match.group(1))
     return margins
 
 
@@ -54,6 +58,10 @@ def main():
                         help="use this margin in place of the settings' one")
     for stage in STAGES:
         parser.add_argument(f"--{stage}", required=True, metavar="FILE", help=f"endpoint dump at {stage}")
+    parser.add_argument("--hold-groute", required=True, metavar="FILE",
+                        help="fast-corner hold endpoint dump at global route")
+    parser.add_argument("--hold-signoff", required=True, metavar="FILE",
+                        help="fast-corner hold endpoint dump of the routed database, extracted")
     args = parser.parse_args()
 
     margins = read_margins(args.settings)
@@ -62,14 +70,16 @@ def main():
         if stage not in margins:
             fail(f"no stage {stage}")
         margins[stage] = float(value)
-    signoff = read_slacks(args.signoff)
+    setup_signoff = read_slacks(args.signoff)
+    hold_signoff = read_slacks(args.hold_signoff)
+    rows = [(stage, getattr(args, stage), setup_signoff) for stage in STAGES]
+    rows.append(("hold", args.hold_groute, hold_signoff))
 
     # Loss is the stage's slack less sign-off's at the same endpoint; the
     # margin must cover the largest loss among the stage's worst endpoints.
     print(f"{'stage':8s} {'margin':>7s} {'largest':>8s} {'mean':>7s} {'95th':>7s} {'over':>5s}  worst endpoint")
     failures = []
-    for stage in STAGES:
-        path = getattr(args, stage)
+    for stage, path, signoff in rows:
         slacks = read_slacks(path)
         worst = sorted(slacks, key=slacks.get)[: args.endpoints]
         absent = [pin for pin in worst if pin not in signoff]
