@@ -31,6 +31,8 @@ set band_d_height 200.0                 ;# row B to core top
 set channel_min_width 60.0
 set row_end_gap 20.0                    ;# pin-access gap between a row's end macro and the core edge
 set macro_halo 4.0
+set pin_face_band 20.0                  ;# um above row A held to a lower density
+set pin_face_density 50                 ;# percent
 
 # SRAM top edges are put 0.8 um above a multiple of 6.9 um, where their
 # pins were seen to route cleanly.

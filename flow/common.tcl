@@ -13,6 +13,9 @@ proc stage_fail {message} {
   exit 1
 }
 
+# Seed trials place the block at other seeds.
+set placement_seed [env_or PLACEMENT_SEED $placement_seed]
+
 set tech_dir [env_or TECH_DIR build/tech]
 set report_dir [env_or REPORT_DIR build/pnr/reports]
 file mkdir $report_dir

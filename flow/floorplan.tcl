@@ -200,6 +200,17 @@ foreach row [list [lrange $placed_macros 0 [expr {[llength $row_a_macros] - 1}]]
   }
 }
 
+# The table banks and the subject buffer face the spine with their busiest
+# pins, and the trial routes were tightest along that face. A band above
+# row A holds the cell density down there to leave room for pin access.
+foreach inst [lrange $placed_macros 0 [expr {[llength $row_a_macros] - 1}]] {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$y1 + $macro_halo}]] \
+    [dbu $x1] [dbu [expr {$y1 + $macro_halo + $pin_face_band}]]]
+  $blockage setSoft
+  $blockage setMaxDensity $pin_face_density
+}
+
 # TAPS
 # Row pieces too short for a tap are dropped, so the row-end gaps hold no cells.
 tapcell -tapcell_master $tap_cell -distance $tap_distance \

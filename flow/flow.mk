@@ -5,8 +5,8 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
-PNR_SETTINGS := flow/block.tcl flow/common.tcl
-PNR_ENV = TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$(PNR_DIR)/reports
+PNR_SETTINGS := flow/block.tcl flow/common.tcl flow/rc_table.tcl
+PNR_ENV = TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$(PNR_DIR)/reports PLACEMENT_SEED=
 
 PLACED_NETLIST := $(PNR_DIR)/5_place.v
 PLACED_DEF := $(PNR_DIR)/5_place.def
@@ -62,3 +62,27 @@ floorplan_check_bad:
 	  grep -qF -- "$$line" $(LOGS)/floorplan_check_bad.log || { echo "FAILED: no complaint: $$line"; exit 1; }; \
 	done < $(FLOORPLAN_BAD)/expected.txt
 	@echo "floorplan check refused $(FLOORPLAN_BAD): $$(grep -c '^FAIL' $(LOGS)/floorplan_check_bad.log) complaints"
+
+# SEED TRIALS
+# The placement stages again at other seeds, each in a folder of its own,
+# with the overflow of the placement stage's trial global route. The main
+# stages clear PLACEMENT_SEED, so only these trials take another seed.
+SEED_TRIALS ?= 1 3
+SEED_TRIAL_DIR := $(BUILD)/seed_trials
+
+.PHONY: seed_trials
+
+seed_trials: $(PNR_DIR)/2_power_grid.odb
+	@for seed in $(SEED_TRIALS); do \
+	  dir=$(SEED_TRIAL_DIR)/seed$$seed; mkdir -p $$dir; \
+	  echo "seed trial $$seed  $$dir"; \
+	  input=$(PNR_DIR)/2_power_grid.odb; \
+	  for stage in 3_global_place:global_place 4_scan_stitch:scan_stitch 5_place:place; do \
+	    name=$${stage%%:*}; script=$${stage##*:}; \
+	    env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$$dir/reports PLACEMENT_SEED=$$seed \
+	      DB_IN=$$input DB_OUT=$$dir/$$name.odb $(PNR) flow/$$script.tcl > $$dir/$$name.log 2>&1 \
+	      || { tail -n 20 $$dir/$$name.log; echo "FAILED: seed trial $$seed $$name"; exit 1; }; \
+	    input=$$dir/$$name.odb; \
+	  done; \
+	  grep -h "Overflow:" $$dir/5_place.log | tail -n 1 | sed "s/^/         seed $$seed: /"; \
+	done

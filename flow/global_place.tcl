@@ -22,6 +22,18 @@ set mode_net [[$block findBTerm scan_mode] getNet]
 insert_buffer -net [$mode_net getName] -buffer_cell $port_buffer \
   -buffer_name scan_mode_port -net_name scan_mode_port
 
+# Timing repair takes out buffers that it finds useless, port buffers
+# included, so the net between each port and its buffer is held.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1
+      || [lsearch -exact $scan_port_nets $net] >= 0} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # TIE CELLS
 # Synthesis leaves buffers behind some tie cells to reach loads far apart,
 # and their long wires break the slew limit, which sign-off checks on

@@ -17,6 +17,12 @@ buffer_ports -inputs -outputs
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
 puts "scan port buffers: [expr {[llength [$block getInsts]] - $buffers_before}]"
 
 # REPAIR AND LEGALIZE
