@@ -71,6 +71,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # flow/flow.mk gives the rules of the layout stages and names their outputs.
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include scripts/flowjob.mk
 
 PLACED_NETLIST ?= $(BUILD)/pnr/3_global_place.v

@@ -47,17 +47,3 @@ GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	$(call run,gds      $@,$(PNR_DIR)/gds.log,klayout -zz -r scripts/gds_merge.py -rd def=$< -rd gds=$@ \
 	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd map=$(GDS_MAP))
-
-# HAND-OFF VIEWS
-# The slow session also writes the abstract, the netlist and the SDC.
-VIEW_DIR := $(BUILD)/views
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
-
-views: $(VIEW_LIBS) $(FINAL_GDS)
-
-$(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl
-	$(call run,views    $@,$(VIEW_DIR)/views_$*.log,env $(PNR_ENV) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) DB_IN=$< $(PNR) flow/views.tcl)
-
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP)_ss_100C_1v60.lib
-	@test -f $@
