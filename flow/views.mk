@@ -9,14 +9,15 @@ VIEW_SLOW := ss_100C_1v60
 VIEW_DB := $(PNR_DIR)/final.odb
 VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
 VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
-VIEW_SLOW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v _pg.v _func.sdc .pin_order)
-VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW_FILES) \
+VIEW_SLOW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.v _pg.v _func.sdc .pin_order) $(VIEW_WORK)/$(TOP)_abstract.lef
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW_FILES) \
   $(VIEW_DIR)/$(TOP)_shift.sdc
 
-.PHONY: views
+.PHONY: views lef_check lef_check_bad
 
 views: $(VIEW_DIR)/$(TOP).manifest
 
@@ -35,6 +36,11 @@ $(VIEW_SLOW_FILES): $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
 $(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
 	$(call run,views    $@,$(VIEW_WORK)/views_shift.log,env $(VIEW_ENV) VIEW_CORNER=$(VIEW_SLOW) VIEW_MODE=shift $(PNR) flow/views.tcl)
 
+# write_abstract_lef blocks met5 over the supply pins at the strap ends,
+# so the pins are given ports of their own and the obstruction is cut back.
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_WORK)/$(TOP)_abstract.lef scripts/lef_supply_pins.py
+	$(call run,lef      $@,$(VIEW_WORK)/lef_supply_pins.log,python3 scripts/lef_supply_pins.py $< $@ --tech-lef $(TECH_LEF))
+
 $(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	@cp $< $@
@@ -43,5 +49,29 @@ $(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
 # checksum of each view.
 $(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES)
 	@{ echo "commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
-	  cd $(VIEW_DIR) && sha256sum $(notdir $(VIEW_FILES)); } > $@
+	  cd $(VIEW_DIR) && sha256sum $(notdir $(filter-out $(VIEW_WORK)/%,$(VIEW_FILES))); } > $@
 	@echo "views    $(VIEW_DIR): $$(head -n 1 $@)"
+
+# ABSTRACT CHECK
+# make lef_check LEF_CHECK_FILE=build/views/work/hsp_engine_abstract.lef
+# shows the abstract as written, which the check must refuse.
+LEF_CHECK_FILE ?= $(VIEW_DIR)/$(TOP).lef
+LEF_CHECK = python3 scripts/lef_check.py --tech-lef $(TECH_LEF) --settings flow/block.tcl
+LEF_BAD := tests/cases/lef_bad
+
+lef_check: $(LEF_CHECK_FILE)
+	@mkdir -p $(LOGS)
+	@$(LEF_CHECK) $(LEF_CHECK_FILE) > $(LOGS)/lef_check.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/lef_check.log; exit $$status
+
+# Each bad abstract must fail with every complaint listed beside it.
+lef_check_bad:
+	@mkdir -p $(LOGS)
+	@for case in blocked open; do \
+	  if $(LEF_CHECK) $(LEF_BAD)/$$case.lef > $(LOGS)/lef_check_$$case.log 2>&1; then \
+	    echo "FAILED: lef check passed $(LEF_BAD)/$$case.lef"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qF -- "$$line" $(LOGS)/lef_check_$$case.log || { echo "FAILED: no complaint: $$line"; exit 1; }; \
+	  done < $(LEF_BAD)/$$case.expected; \
+	  echo "lef check refused $(LEF_BAD)/$$case.lef: $$(grep -c '^FAIL' $(LOGS)/lef_check_$$case.log) complaints"; \
+	done

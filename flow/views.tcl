@@ -111,8 +111,10 @@ if {$corner ne $slow_corner} {
 
 # CORNER-FREE VIEWS
 # The abstract, netlists, SDC and pin order are the same at every corner
-# and are written with the slow view.
-write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+# and are written with the slow view. The abstract blocks met5 over the
+# whole die, its supply pins included, and is cut back by
+# scripts/lef_supply_pins.py.
+write_abstract_lef -bloat_occupied_layers $work_dir/${design_name}_abstract.lef
 write_verilog -remove_cells [concat $tap_cells $decap_cells $fill_cells] $view_dir/$design_name.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $view_dir/${design_name}_pg.v
 write_mode_sdc $view_dir/${design_name}_func.sdc
