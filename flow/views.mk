@@ -17,7 +17,7 @@ VIEW_SLOW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.v _pg.v _func.sdc .pin_order)
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW_FILES) \
   $(VIEW_DIR)/$(TOP)_shift.sdc
 
-.PHONY: views lef_check lef_check_bad
+.PHONY: views lef_check lef_check_bad liberty_compare liberty_compare_bad
 
 views: $(VIEW_DIR)/$(TOP).manifest
 
@@ -75,3 +75,31 @@ lef_check_bad:
 	  done < $(LEF_BAD)/$$case.expected; \
 	  echo "lef check refused $(LEF_BAD)/$$case.lef: $$(grep -c '^FAIL' $(LOGS)/lef_check_$$case.log) complaints"; \
 	done
+
+# LIBERTY AGAINST THE BLOCK
+# Each corner's model is held to the block's own timing of the routed
+# database at that corner, for a few ports of every interface. The bad
+# run holds the slow model to the fast corner's timing.
+COMPARE_DIR := $(VIEW_DIR)/compare
+COMPARE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+COMPARE_PORTS := hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk \
+  hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk \
+  s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
+LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_CORNERS),\
+  --corner $(corner) $(VIEW_DIR)/$(TOP)_$(corner).lib $(COMPARE_DIR)/$(corner)_block.tsv)
+
+$(COMPARE_DIR)/%_block.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func.sdc scripts/liberty_compare.tcl
+	$(call run,compare  $@,$(COMPARE_DIR)/block_$*.log,env TECH_DIR=$(BUILD)/tech DB_IN=$(VIEW_DB) VIEW_CORNER=$* \
+	  SPEF=$(VIEW_DIR)/$(TOP)_$*.spef SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS="$(COMPARE_PORTS)" OUT=$@ \
+	  $(PNR) scripts/liberty_compare.tcl)
+
+liberty_compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
+	@mkdir -p $(LOGS)
+	@$(LIBERTY_COMPARE) --out $(COMPARE_DIR)/compare.tsv > $(LOGS)/liberty_compare.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/liberty_compare.log; exit $$status
+
+liberty_compare_bad: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
+	$(call run,liberty compare  slow model against fast timing (must fail),$(LOGS)/liberty_compare_bad.log,\
+	  { ! python3 scripts/liberty_compare.py --corner $(VIEW_SLOW) $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib \
+	  $(COMPARE_DIR)/ff_n40C_1v95_block.tsv && grep -q "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log; })
+	@grep "LIBERTY COMPARE" $(LOGS)/liberty_compare_bad.log | sed 's/^/         /'
