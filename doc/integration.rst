@@ -4,47 +4,71 @@ Integration notes
 ``hsp_engine`` is a hard block for sky130A with sky130_fd_sc_hd and the
 kit's SRAM macros. It abuts the seed-lookup block along its bottom edge and
 reaches the host bridge over AXI4-Lite on its left edge. It is built and
-signed off flat, and its ten SRAM macros are placed inside it. The card's
-search ASIC places four copies.
+signed off flat, its ten SRAM macros are placed inside it, and the die is
+2963.78 x 1863.20 um. The card's search ASIC places four copies.
 
-The function, ports, registers and reset behaviour are specified in
-``interface.rst``, and the design, floorplan and budgets in
-``specification.rst``.
+The function, ports, registers and reset behaviour are specified in the
+interface description (``interface.rst``), and the design, floorplan and
+budgets in the specification (``specification.rst``).
+
+Figures marked "views build" come from ``make views`` and the checks below,
+run on the layout that ``make all`` gives at commit ddb9117. Figures marked
+r06 come from the sign-off run of that record (``runs/r06_final_signoff.rst``),
+whose layout the same flow reproduces.
 
 Pins and edges
 --------------
 
+Every signal pin lies on the bottom or the left edge, 348 in all. Positions
+are the pin centres along the edge, from the pin order file of the views
+build.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 16 8 44 32
 
    * - Edge
      - Layer
-     - Pins
-   * - bottom, left part
+     - Pins, in order
+     - Position (um)
+   * - bottom
      - met2
      - ``hit_valid``, ``hit_ready``, ``hit_mask[3:0]``, ``hit_qpos[39:0]``,
        ``hit_spos[39:0]``, ``hit_last``
-   * - bottom, middle
+     - x 98.21 to 1246.37
+   * - bottom
      - met2
      - ``subj_valid``, ``subj_ready``, ``subj_data[63:0]``, ``subj_last``
-   * - bottom, right part
+     - x 1364.13 to 1952.93
+   * - bottom
      - met2
      - ``hsp_valid``, ``hsp_ready``, ``hsp_data[63:0]``
-   * - left, between the macro rows
+     - x 2070.69 to 2806.69
+   * - left
      - met3
-     - ``clk``, ``rst_n``, the ``s_axi_`` ports with ``s_axi_aclk`` and
-       ``s_axi_aresetn``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, from bottom to top
+     - ``clk``, ``rst_n``, ``s_axi_aclk``, ``s_axi_aresetn``, the other
+       ``s_axi_`` ports in the module's port order, ``scan_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 752.42 to 1183.54, 3.4 um apart
 
 The bottom edge follows the seed-lookup block's order, and every bus runs
-with its bits ascending from left to right. The pin order file in the
-hand-off gives the exact sequence and is the reference for the neighbour's
-pins. Every input goes straight to a flop and every output comes from a
-flop, so the block has no path from an input to an output.
+with bit 0 on the left. The left-edge pins run from bottom to top in the
+order above. A bottom pin is 0.14 um wide and 0.49 um deep, a left pin
+0.30 um high and 0.80 um deep. The pin order file
+(``hsp_engine.pin_order``) gives one line a pin (edge, position in um,
+layer, name) and is the reference for the neighbour's pins.
 
-Port budgets
-------------
+Every input goes straight to a flop and every output comes from a flop, so
+the block has no path from an input to an output. Most inputs present 3 to
+7 fF in the ss model. Some bits of ``s_axi_wdata``, ``hit_qpos``,
+``hit_spos`` and ``scan_in`` reach 35 to 63 fF, and ``clk`` presents 37 fF.
+
+The pin order file is for the block placed unmirrored (R0). A copy mirrored
+about the y axis reverses the bottom-edge order and moves the left-edge pins
+to the right edge, so its neighbour must be mirrored alike.
+
+Port budgets and latencies
+--------------------------
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +83,24 @@ Port budgets
    * - ``s_axi_``
      - 0.2 ns, 12.5 ns from ``s_axi_aclk``
      - 0 ns, 12.5 ns from ``s_axi_aclk``
+   * - ``scan_in``, ``scan_out`` (func mode)
+     - 0.2 ns, 5.0 ns from ``clk``
+     - 0 ns, 5.6 ns from ``clk``
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 0.2 ns, 10.0 ns from ``clk``
+     - 0 ns, 10.0 ns from ``clk``
 
-The hit, subject and HSP budgets assume abutment, with the neighbour's own
-port flops next to the shared edge. The AXI4-Lite budgets cover the route
-to the host bridge across the die.
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The hit, subject and HSP budgets assume abutment, with
+the neighbour's own port flops next to the shared edge and clocked together
+with the block's registers. The AXI4-Lite budgets cover the route to the
+host bridge across the die. In shift mode the functional ports keep their
+functional budgets.
+
+The latencies that the neighbour sees, from a hit's arrival to its trigger
+decision and from a trigger to its HSP record, are specified in the
+interface description, section Latency and throughput. The order in which
+records leave is given there in section HSP records.
 
 Clocks
 ------
@@ -89,17 +127,57 @@ comes out of the block's 0.35 ns setup and 0.05 ns hold uncertainty, and
 the chip timing must show that the two arrivals match within it. In shift
 mode the tester drives both clocks at 25 MHz, in phase.
 
+The block's own clock trees are long, and the Liberty model gives their
+insertion delay from each clock pin to the registers as clock tree paths
+(views build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock pin
+     - ss_100C_1v60, min to max (ns)
+     - ff_n40C_1v95, min to max (ns)
+   * - ``clk``
+     - 3.55 to 3.98
+     - 1.31 to 1.44
+   * - ``s_axi_aclk``
+     - 3.77 to 3.83
+     - 1.37 to 1.40
+
+The neighbour's port flops must be clocked with the block's registers, so
+the chip tree must reach the block's clock pins earlier than those flops by
+about this insertion delay. Timed with ideal clocks, before the chip's tree
+is built, the timer takes the insertion delay off the block's clock pin, so
+the model's arcs then count from the block's registers. With propagated
+clocks they count from the pin, as in the comparison below.
+
 Resets
 ------
 
 ``rst_n`` (core) and ``s_axi_aresetn`` (AXI4-Lite) are active low and
-asynchronous to both clocks. Each is synchronised inside the block, so the
-chip needs no reset synchroniser of its own. Either may be asserted alone,
-at any time. Each must stay low for at least 4 ``s_axi_aclk`` cycles with
-both clocks running, so that the other domain sees it. After a core reset
-the block clears its table for 256 cycles before it takes hits or subject
-beats. In test mode (``scan_mode`` high) the reset pins act on the flops
-directly.
+asynchronous to both clocks. Each is synchronised inside the block in each
+domain, so the chip needs no reset synchroniser of its own. Either may be
+asserted alone, at any time, with both clocks running.
+
+* Core reset: ``rst_n`` low for at least 4 ``s_axi_aclk`` cycles.
+  ``hit_ready``, ``subj_ready`` and ``hsp_valid`` fall with it. After it
+  rises, the block clears its table for 256 ``clk`` cycles, and
+  ``hit_ready`` and ``subj_ready`` stay low until the clear has ended and
+  the host has set CONTROL.run again.
+* AXI reset: ``s_axi_aresetn`` low for at least 4 ``s_axi_aclk`` cycles.
+  The slave drops an open transaction and takes requests again within 4
+  cycles after the rise.
+
+A core reset alone loses every hit, trigger, extension, record and subject
+in flight and returns the counters and registers to their reset values,
+while the query and matrix memories keep their contents. The slave answers
+SLVERR to transactions taken during it. An AXI reset alone leaves the
+engine running with its registers, counters and memories, and leaves the
+hit, subject and HSP ports unaffected. Both together act as a core reset,
+with the AXI side as in an AXI reset. The exact outcomes at every port are
+in the interface description, section Resets. In test mode (``scan_mode``
+high) the reset pins act on the flops directly.
 
 Scan
 ----
@@ -114,60 +192,367 @@ Scan
      - high in test, low in functional use
    * - ``scan_en``
      - high to shift, also the test enable of every clock gate
-   * - ``scan_in[7:0]``
-     - inputs of the eight chains
-   * - ``scan_out[7:0]``
-     - outputs of the eight chains
+   * - ``scan_in[i]``
+     - input of chain i, i from 0 to 7
+   * - ``scan_out[i]``
+     - output of chain i
 
-The chains are of equal length and cover every flop of the block. They
-contain lockup latches where they pass from one clock domain to the other,
-so the chip can shift them with both clocks in phase. The chain length and
-order are in the hand-off netlist.
+The eight chains hold every flop of the block, 11,604 in the views build:
+chains 0 to 3 have 1,451 flops and chains 4 to 7 have 1,450. Chain 7
+passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
+lockup latch (``scan_lockup_7_0``), so the chip shifts all chains with
+both clocks in phase. Each chain is stitched by location, and its order is
+in the hand-off netlist. In shift mode the chains run at 25 MHz (40 ns)
+with the budgets of the table above, and the shift-mode SDC
+(``hsp_engine_shift.sdc``) holds them.
 
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``, 1.80 V nominal, joined to the
-macros' ``vccd1`` and ``vssd1`` pins. The block's grid
-uses met4 vertical and met5 horizontal straps, and it is fed at the left and
-right ends of its met5 straps. The chip grid connects there. Signals inside
-the block use met1 to met4, and the chip routes no signal over the block.
+macros' ``vccd1`` and ``vssd1`` pins. The grid has met1 rails, met4
+vertical straps and met5 horizontal straps 3.2 um wide, each rail's straps
+81.6 um apart. The block is fed only at the left and right ends of its met5
+straps, and the chip grid connects there on met5. Signals inside the block
+use met1 to met4, and the abstract obstructs every layer up to met5 over
+the whole die, so the chip routes nothing over the block.
 
-The static IR limit is 3% of the supply on each rail, with each macro taken
-as 8 mW. Signed off flat, the whole 3% belongs to this block and is measured
-from its met5 feed points. Inside a chip hierarchy the drops of the levels
-add, so the 3% is shared out between the chip grid up to the feed points
-and the block, and the block is then checked against its own share.
+The abstract carries each strap end as a port of its own (views build,
+checked by ``make lef_check``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Net
+     - Straps
+     - Port at each end (met5)
+     - Strap positions, bottom edge of the port
+   * - ``VSS``
+     - 23
+     - 6.0 x 3.2 um, at x 0 to 6.0 and x 2957.78 to 2963.78
+     - y 39.28 + k x 81.6 um, k = 0 to 22 (up to y 1834.48)
+   * - ``VDD``
+     - 22
+     - 6.0 x 3.2 um, at x 0 to 6.0 and x 2957.78 to 2963.78
+     - y 80.08 + k x 81.6 um, k = 0 to 21 (up to y 1793.68)
+
+The met5 obstruction is cut back 1.6 um (the met5 spacing) around every
+port and covers the rest of the die. The abstract as written by the
+router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
+gives the abstract its strap-end ports and cuts the obstruction back, and
+``make lef_check`` refused the abstract as written (the obstruction
+covered all 88 VDD and 92 VSS port shapes) and passes the cut-back one.
+
+The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
+with each macro taken as 8 mW. The block's own drop is measured from its
+strap ends, with every end of both edges taken as a source. In the chip
+the drop of the chip grid up to the strap ends adds to it, so the chip grid
+gets what the block leaves of the 3%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block drop (r06)
+     - Limit
+     - Left to the chip grid
+   * - ``VDD``
+     - 13.3 mV (0.74%)
+     - 54 mV (3%)
+     - 40.7 mV (2.26%)
+   * - ``VSS``
+     - 12.2 mV (0.68%)
+     - 54 mV (3%)
+     - 41.8 mV (2.32%)
+
+The block's drop rests on 154 mW (r06, an estimate), or about 86 mA on
+each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
+end, against about 32 mA of average current that a 3.2 um met5 strap may
+carry (the kit's limit at 90 C). The drop figure holds only if the chip
+joins every strap end on both edges. With fewer ends joined the block's
+drop rises, which has not been measured.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a tagged checkout of the repository:
+``make views`` builds every view from the routed database
+(``build/pnr/final.odb``) into ``build/views``, with one session for each
+corner and one for the shift-mode SDC. The manifest
+(``hsp_engine.manifest``) names the commit and the checksum of each view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - full layout, standard cells and SRAM macros merged
-   * - LEF
-     - abstract with pins, supply straps and obstructions
-   * - Liberty
-     - timing model at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
-       (1.95 V, -40 C)
-   * - netlist
-     - gate-level Verilog with the scan chains
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - pin order file
+   * - ``hsp_engine.gds``
+     - full layout, standard cells and SRAM macros merged, pin shapes on
+       the drawing and the pin purpose
+   * - ``hsp_engine.lef``
+     - abstract with the signal pins, the supply ports at the strap ends
+       and obstructions on every layer
+   * - ``hsp_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - func-mode timing model at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and
+       ff (1.95 V, -40 C), each written in a session with only its own
+       corner loaded
+   * - ``hsp_engine.v``
+     - gate-level netlist with the scan chains, without supply pins, taps,
+       decaps and fill
+   * - ``hsp_engine_pg.v``
+     - the same netlist with supply pins, taps and decaps
+   * - ``hsp_engine_ss_100C_1v60.spef`` and the tt and ff files
+     - parasitics extracted at each corner (maximum, nominal and minimum
+       rules)
+   * - ``hsp_engine_func.sdc``, ``hsp_engine_shift.sdc``
+     - constraints of each mode as read by the timer
+   * - ``hsp_engine.pin_order``
      - sequence of the pins on each edge
 
-The kit has only a typical timing view of the SRAM macros, so the block's
-slow and fast Liberty rest on a derated typical model of their read and
-setup times and are estimates for those arcs. The flow, its technology
-set-up, the RC table and the stage margins come with the repository, and
-the next block starts from them.
+Each SDC stands alone. It sources no file and names no driving cell, and
+the views session fails if it does. Its port budgets count from the clock
+arrival at one register near the mean arrival, named in the file with
+``-reference_pin`` and chosen at ss. The timing models were written from
+the same constraints without a driving cell, so no driver of the block's
+own is counted into their arcs.
+
+Liberty model against the block
+-------------------------------
+
+``make liberty_compare`` times a few ports of each interface on the routed
+database at ss and at ff, one corner a session with that corner's SPEF, and
+reads the same figures from each corner's model. Both sides take a delay
+of 0 at the port's clock pin, zero slew on data and clock, and no external
+load, which are the first points of the model's tables. The block is timed
+as signed off, with 5% OCV and the clock uncertainty. Setup and hold are
+given at the port, from the clock edge at the clock pin; clock-to-output
+as the latest (max) and earliest (min) change. All figures are in ns
+(views build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 10 10 10 10
+
+   * - Port
+     - Check
+     - ss model
+     - ss block
+     - ss diff.
+     - ff model
+     - ff block
+     - ff diff.
+   * - ``hit_valid``
+     - setup
+     - 0.431
+     - 0.781
+     - -0.350
+     - 0.040
+     - 0.390
+     - -0.350
+   * - ``hit_valid``
+     - hold
+     - 2.794
+     - 2.844
+     - -0.050
+     - 1.039
+     - 1.089
+     - -0.050
+   * - ``hit_ready``
+     - max
+     - 6.277
+     - 6.929
+     - -0.652
+     - 2.210
+     - 2.668
+     - -0.459
+   * - ``hit_ready``
+     - min
+     - 6.228
+     - 5.866
+     - 0.361
+     - 2.189
+     - 2.030
+     - 0.159
+   * - ``subj_data[63]``
+     - setup
+     - -2.274
+     - -1.924
+     - -0.350
+     - -0.923
+     - -0.573
+     - -0.350
+   * - ``subj_data[63]``
+     - hold
+     - 3.180
+     - 3.231
+     - -0.050
+     - 1.242
+     - 1.292
+     - -0.050
+   * - ``subj_ready``
+     - max
+     - 7.002
+     - 7.691
+     - -0.689
+     - 2.468
+     - 2.940
+     - -0.472
+   * - ``subj_ready``
+     - min
+     - 6.090
+     - 5.736
+     - 0.354
+     - 2.126
+     - 1.970
+     - 0.156
+   * - ``hsp_ready``
+     - setup
+     - 0.267
+     - 0.617
+     - -0.350
+     - -0.052
+     - 0.298
+     - -0.350
+   * - ``hsp_ready``
+     - hold
+     - 3.083
+     - 3.133
+     - -0.050
+     - 1.157
+     - 1.207
+     - -0.050
+   * - ``hsp_data[0]``
+     - max
+     - 5.294
+     - 5.902
+     - -0.608
+     - 1.868
+     - 2.310
+     - -0.442
+   * - ``hsp_data[0]``
+     - min
+     - 5.066
+     - 4.764
+     - 0.303
+     - 1.820
+     - 1.679
+     - 0.141
+   * - ``s_axi_wdata[0]``
+     - setup
+     - -2.323
+     - -1.973
+     - -0.350
+     - -0.912
+     - -0.562
+     - -0.350
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 3.025
+     - 3.075
+     - -0.050
+     - 1.128
+     - 1.178
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.640
+     - 5.221
+     - -0.581
+     - 1.628
+     - 2.059
+     - -0.431
+   * - ``s_axi_rdata[0]``
+     - min
+     - 4.567
+     - 4.291
+     - 0.277
+     - 1.621
+     - 1.490
+     - 0.131
+   * - ``scan_in[0]``
+     - setup
+     - -1.254
+     - -0.904
+     - -0.350
+     - -0.521
+     - -0.171
+     - -0.350
+   * - ``scan_in[0]``
+     - hold
+     - 2.105
+     - 2.155
+     - -0.050
+     - 0.825
+     - 0.875
+     - -0.050
+   * - ``scan_out[0]``
+     - max
+     - 6.103
+     - 6.747
+     - -0.645
+     - 2.138
+     - 2.594
+     - -0.456
+   * - ``scan_out[0]``
+     - min
+     - 5.926
+     - 5.580
+     - 0.346
+     - 2.115
+     - 1.959
+     - 0.156
+
+The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
+``s_axi_bvalid``, with the same pattern. The differences have these
+causes:
+
+* The model carries no clock uncertainty. The chip adds its own, so every
+  setup and max figure of the block is 0.35 ns above the model's and every
+  hold and min figure 0.05 ns below.
+* The model keeps the block's 5% OCV on its setup and hold times, but not
+  on its clock-to-output times. The max and min differences therefore add
+  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.08 to 0.12 ns at
+  ff) to the uncertainty.
+* With these two taken out, 51 of the 56 figures agree within 3 ps. The
+  model's max clock-to-output at ss lies 7 to 11 ps above the block's on
+  five ports (on the safe side), and ``make liberty_compare`` fails beyond
+  20 ps.
+* The input arcs include the block's clock insertion delay. An input's
+  data reaches its flop about as late as the flop's clock does (3.71 and
+  3.90 ns for ``hit_valid`` at ss without OCV), so setup is small or negative and hold
+  is large, 2 to 3 ns at ss. The neighbour meets that hold only when its
+  flops are clocked with the block's registers (see Clocks).
+* The model is characterised at zero to 0.75 ns of clock and data slew and
+  from the port's own net (1.1 to 1.9 fF) to 0.27 pF of output load at ss
+  (0.17 pF at ff). At the SDC's 10 fF the clock-to-output rises by 0.08 to
+  0.13 ns at ss and 0.03 to 0.06 ns at ff.
+
+The tt model is written the same way and was not compared. The models
+cover func mode only, and shift-mode timing at the chip rests on the
+shift-mode SDC with the netlist and SPEF.
+
+Four engines on the card
+------------------------
+
+The card's search ASIC places four copies of the block. Each copy has its
+own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
+host bridge, its own resets, its own eight scan chains and its own supply
+ports at its strap ends. The four copies draw about 4 x 154 mW = 0.62 W
+(an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
+drop to every strap end of every copy within the share in the table above,
+and the chip clock tree must meet the clock relations above at each copy.
+
+Estimates
+---------
+
+The kit has only a typical timing view of the SRAM macros. The block's ss
+and ff models rest on a derated typical model of their read and setup
+times wherever a path passes through a macro, so the models' internal
+figures (minimum period among them) are estimates there. The port arcs
+above do not pass through a macro. The block's power and IR drop rest on
+the macros' typical power and are estimates too. The block is not signed
+off, as the README states, and the powered netlist has not been through an
+LVS run of its own.
