@@ -1,0 +1,274 @@
+Flow notes
+==========
+
+The flow takes ``hsp_engine`` from RTL to GDS and hand-off views on
+sky130A with sky130_fd_sc_hd and sky130_sram_macros. It is our own Tcl, one
+script per layout stage, driven by make. Each stage reads the previous
+stage's database and saves its own, and the tools behind the make variables
+are named in ``tools/README.rst``. The next block starts from this flow,
+with its own ``flow/block.tcl``, RC table and margins.
+
+Figures marked r06 come from the sign-off run of that record
+(``runs/r06_final_signoff.rst``).
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech.tcl`` on the installed kit and writes the
+set-up into ``build/tech``. Nothing of the kit is copied into the
+repository, and the set-up is made again whenever a kit file that it reads
+changes.
+
+* Tracks and directions (``tracks.tcl``) come from the PITCH, OFFSET and
+  DIRECTION of met1 to met5 in the kit's technology LEF. Tracks are laid in
+  both directions at each layer's pitch, so the router has off-direction
+  tracks for pin access.
+* Cell lists (``cells.tcl``) start from the cells that have both a layout
+  and a slow-corner timing view, and only remove cells from that set. Probe,
+  low-power and spare cells and the weakest drive strengths (``*_0``) are
+  never used. The lists are:
+
+  * logic: every remaining cell that is not a clock, delay, tie, decap,
+    antenna, latch, three-state or flop cell, plus the rising-edge flops
+    with one output, at most one of set and clear, and a scan twin
+  * clock tree: ``clkbuf_2`` to ``clkbuf_16``, the largest as the root
+    buffer
+  * hold repair: the ``dlygate`` and ``dlymetal`` delay cells with
+    ``buf_1`` and ``buf_2``
+  * tie: ``conb_1``, with its HI and LO ports
+  * fill, decap and tap: ``fill_*``, ``decap_*`` and ``tapvpwrvgnd_1``
+  * clock gates ``sdlclkp_*``, lockup latch ``dlxtn_1``, antenna diode
+    ``diode_2``, and the scan twin of each flop
+
+  Layout may insert only logic, scan flop, clock buffer, clock gate,
+  lockup, hold, tie, antenna and decap cells, and every other cell is on
+  its don't-use list. Synthesis may
+  use only logic, tie and clock-gate cells.
+* Run-time views (``kit.tcl`` names them): the cell abstract without the
+  diode's gate area, which made the router count each diode as a load;
+  each SRAM abstract with an antenna gate area of 0.06 um2 on every input
+  pin, which the kit's abstracts lack; and each SRAM's typical Liberty
+  without its 0.04 ns transition limit on address and mask pins, which no
+  cell meets and which the SDC replaces with its 0.75 ns design limit.
+
+The script fails on an empty list, on too few cells, and on an SRAM view
+whose inputs or limits differ from what it expects.
+
+Block values
+------------
+
+Every value that belongs to this block stands in ``flow/block.tcl``, and
+the stage scripts read them from there. A new block sets these sections:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Section
+     - Values
+   * - DESIGN
+     - design name, thread count
+   * - OUTLINE
+     - utilization, aspect ratio, core margin, accepted utilization range
+   * - MACRO ROWS
+     - each row's macros from left to right (master, instance pattern,
+       orientation), band heights, channel width, row-end gap, halo
+   * - PINS
+     - pin layers, the bottom-edge groups with their share of the width,
+       the left-edge groups
+   * - POWER GRID
+     - supply nets and layers, rail width, strap widths, pitches and
+       offsets, supply pin length
+   * - SCAN
+     - chain count, band height, synchroniser stage patterns
+   * - CORNERS, EXTRACTION
+     - slow and fast corner, extraction rules of each corner
+   * - SETUP MARGINS BY STAGE
+     - measured for the block (below)
+
+The rest (rows and taps, routing layers, placement, ports and ties, clock
+tree, repair, global and detailed route) holds kit values and settings that
+a sky130hd block starts from and changes only on evidence. The SRAM top-edge
+grid (6.9 um, 0.8 um above it) is one of them: it is where these macros'
+pins were seen to route cleanly.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - make target
+     - Script
+     - Writes (under ``build/``)
+   * - ``tech``
+     - ``flow/tech.tcl``
+     - ``tech/``: ``kit.tcl``, ``cells.tcl``, ``tracks.tcl``, run-time views
+   * - ``synth``
+     - ``tools/synth.tcl``
+     - ``synth/hsp_engine.v`` with its stages, reports and summary
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``pnr/1_floorplan.odb``
+   * - ``power_grid``
+     - ``flow/power_grid.tcl``
+     - ``pnr/2_power_grid.odb``, with the supply pins at the met5 strap
+       ends
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - ``pnr/3_global_place.odb``
+   * - ``scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``pnr/4_scan_stitch.odb``, ``pnr/reports/scan_chains.txt``
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``pnr/5_place.odb``, ``.def`` and ``.v``, placement reports
+   * - ``clock_tree``
+     - ``flow/clock_tree.tcl``
+     - ``pnr/6_cts.odb``, ``cts_`` reports
+   * - ``global_route``
+     - ``flow/global_route.tcl``
+     - ``pnr/7_grt.odb``, ``grt_`` reports
+   * - ``detailed_route``
+     - ``flow/detailed_route.tcl``
+     - ``pnr/8_route.odb``, ``pnr/spef_route/``, ``drt_`` reports
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``pnr/9_eco.odb``, ``pnr/spef_eco_in/`` and ``pnr/spef_eco/``,
+       ``eco_`` reports
+   * - ``fill``
+     - ``flow/fill.tcl``
+     - ``pnr/10_fill.odb``, ``fill_`` reports
+   * - ``finish``
+     - ``flow/finish.tcl``
+     - ``pnr/final.odb``, ``final.def``, ``final.v``, ``final.sdc``
+   * - ``gds``
+     - ``scripts/gds_merge.py``
+     - ``pnr/final.gds``
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``: the hand-off views and their manifest
+
+Each stage logs to ``pnr/NAME.log`` (the views to ``views/work/``), and
+the reports go to ``pnr/reports``. ``make all`` runs every stage to the
+GDS, about three and a half minutes on eight threads.
+
+A stage is redone only when the content of what it reads changes: its
+script, ``flow/block.tcl``, ``flow/common.tcl``, the SDC, the technology
+set-up, the input netlist or database, or the tool's version, and from the
+clock tree on also ``flow/corners.tcl`` and the tool's hook file. Each stage keeps a
+checksum of these in ``build/stamps/pnr_NAME.sum``. To redo a stage by
+hand, remove its stamp and make its target (for example
+``rm build/stamps/pnr_7_grt.sum; make global_route``). A later stage then
+reruns only if the database that it reads has changed.
+
+RC table
+--------
+
+Before extraction the timer estimates wire parasitics from
+``flow/rc_table.tcl``: a resistance and capacitance per um for met1 to
+met4 and a resistance per cut for each via. ``scripts/rc_fit.py`` writes
+the table from a routed run, ``make rc_fit FLOW_RUN=DIR``. It fits each
+layer's capacitance on the global router's layer lengths of
+``7_grt.odb`` against the extracted capacitance of ``8_route.odb``, and
+the resistances on the routed lengths and cuts, over the nets with more
+than 100 um of wire. The fit works on the relative error and reweights
+towards the median, so that a few nets far off the line do not pull it.
+
+``make rc_check`` measures the table on a run: the global-route estimate
+of ``7_grt.odb`` with the table against extraction of ``8_route.odb``. It
+passes when 90% of the nets over 100 um come within 10% of the extracted
+capacitance and the 100 worst setup endpoints' slacks agree within 0.4 ns.
+``make rc_check_bad`` must see it fail with the capacitance scaled by 0.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Measure (r06)
+     - Target
+     - Result
+   * - nets over 100 um within 10% of extraction
+     - 90%
+     - 64.4%
+   * - 100 worst setup slacks within 0.4 ns
+     - 100
+     - 99 (largest 0.417 ns)
+
+A per-layer table cannot reach the net target. The record of run r06
+gives the reasons, measured on run r05: the estimate has no via
+capacitance, coupling takes 12% to 60% of a net's capacitance, and the
+global router's layers differ from the detailed router's.
+
+Stage margins
+-------------
+
+Placement, clock tree and global route repair setup to a margin above the
+sign-off uncertainty (``setup_margin_place``, ``_cts`` and ``_groute`` in
+``flow/block.tcl``). At detailed route the margin steps down to zero
+(``setup_margin_droute``). The ECO after routing
+repairs to ``eco_setup_margin`` (0.10 ns) and fixes hold. Each margin must
+cover the slack that the stage's 200 worst endpoints lose by sign-off.
+
+``make margin_check`` measures it: for each stage's database it times the
+200 worst setup endpoints with that stage's parasitics, and it takes each
+endpoint's loss against extracted timing of ``final.odb`` at ss. A stage
+fails where a loss exceeds its margin. ``make margin_check_bad`` must see
+it fail with margins of zero before detailed route. A margin is set at or
+above the largest loss measured, and measured again on the run that it
+gives, since a larger margin changes the repairs and with them the losses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Margin (ns)
+     - Largest loss, r06 (ns)
+     - Result
+   * - placement
+     - 1.35
+     - 0.689
+     - met
+   * - clock tree
+     - 0.70
+     - 0.599
+     - met
+   * - global route
+     - 0.35
+     - 0.179
+     - met
+   * - detailed route
+     - 0
+     - 0.065
+     - not met
+
+Hand-off views
+--------------
+
+``make views`` writes the views from ``final.odb``, one session for each
+corner with only that corner's Liberty loaded, and one for the shift-mode
+SDC. The mode SDCs are read without their ``set_driving_cell`` lines, so no
+driver is counted into the timing models, and the written SDCs stand
+alone. ``scripts/lef_supply_pins.py`` gives the abstract its supply ports
+at the met5 strap ends. ``make lef_check`` and ``make liberty_compare`` hold
+the abstract and the models to the layout, and their ``_bad`` targets must
+fail. What the views hold, and the comparison of the models with the
+block's timing, are in ``integration.rst``.
+
+Open results
+------------
+
+* The RC table misses its net target (64.4% against 90%) and one of the
+  100 worst slacks (0.417 ns against 0.4 ns), run r06.
+* The detailed-route margin of zero is short by 0.065 ns on 196 of the 200
+  worst endpoints, because the ECO's hold buffers cost setup, run r06.
+* The stamps do not cover ``flow/rc_table.tcl``, so a refitted table redoes
+  no stage by itself. After ``make rc_fit`` the stamps from placement on
+  must be removed by hand.
+* Not every block value stands in ``flow/block.tcl`` yet. The SRAM masters
+  are also listed in ``flow/tech.tcl``, the Makefile and the SDCs' derates,
+  and the corners in ``flow/tech.tcl`` and ``flow/views.mk``.
+* The timing models cover func mode only, and the tt model has not been
+  compared with the block's timing.
