@@ -1,0 +1,105 @@
+# HAND-OFF VIEWS
+# Written from the routed database by flow/views.tcl, one session for each
+# corner and one for the shift mode's SDC. The slow session also writes the
+# abstract, both netlists, the func SDC and the pin order file.
+VIEW_DIR := $(BUILD)/views
+VIEW_WORK := $(VIEW_DIR)/work
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SLOW := ss_100C_1v60
+VIEW_DB := $(PNR_DIR)/final.odb
+VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
+VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_SLOW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.v _pg.v _func.sdc .pin_order) $(VIEW_WORK)/$(TOP)_abstract.lef
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW_FILES) \
+  $(VIEW_DIR)/$(TOP)_shift.sdc
+
+.PHONY: views lef_check lef_check_bad liberty_compare liberty_compare_bad
+
+views: $(VIEW_DIR)/$(TOP).manifest
+
+$(STAMPS)/views.sum: $(VIEW_DB) FORCE
+	@$(STAMP) $@ $(VIEW_INPUTS) $(VIEW_DB) $(TECH_FILES) "text=$(PNR_VERSION)"
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(STAMPS)/views.sum
+	$(call run,views    $@,$(VIEW_WORK)/views_$*.log,env $(VIEW_ENV) VIEW_CORNER=$* VIEW_MODE=func $(PNR) flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/$(TOP)_%.lib
+	@test -f $@
+
+$(VIEW_SLOW_FILES): $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
+	@test -f $@
+
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
+	$(call run,views    $@,$(VIEW_WORK)/views_shift.log,env $(VIEW_ENV) VIEW_CORNER=$(VIEW_SLOW) VIEW_MODE=shift $(PNR) flow/views.tcl)
+
+# write_abstract_lef blocks met5 over the supply pins at the strap ends,
+# so the pins are given ports of their own and the obstruction is cut back.
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_WORK)/$(TOP)_abstract.lef scripts/lef_supply_pins.py
+	$(call run,lef      $@,$(VIEW_WORK)/lef_supply_pins.log,python3 scripts/lef_supply_pins.py $< $@ --tech-lef $(TECH_LEF))
+
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+# The manifest names the commit that the views were built from, and the
+# checksum of each view.
+$(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES)
+	@{ echo "commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  cd $(VIEW_DIR) && sha256sum $(notdir $(filter-out $(VIEW_WORK)/%,$(VIEW_FILES))); } > $@
+	@echo "views    $(VIEW_DIR): $$(head -n 1 $@)"
+
+# ABSTRACT CHECK
+# make lef_check LEF_CHECK_FILE=build/views/work/hsp_engine_abstract.lef
+# shows the abstract as written, which the check must refuse.
+LEF_CHECK_FILE ?= $(VIEW_DIR)/$(TOP).lef
+LEF_CHECK = python3 scripts/lef_check.py --tech-lef $(TECH_LEF) --settings flow/block.tcl
+LEF_BAD := tests/cases/lef_bad
+
+lef_check: $(LEF_CHECK_FILE)
+	@mkdir -p $(LOGS)
+	@$(LEF_CHECK) $(LEF_CHECK_FILE) > $(LOGS)/lef_check.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/lef_check.log; exit $$status
+
+# Each bad abstract must fail with every complaint listed beside it.
+lef_check_bad:
+	@mkdir -p $(LOGS)
+	@for case in blocked open; do \
+	  if $(LEF_CHECK) $(LEF_BAD)/$$case.lef > $(LOGS)/lef_check_$$case.log 2>&1; then \
+	    echo "FAILED: lef check passed $(LEF_BAD)/$$case.lef"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qF -- "$$line" $(LOGS)/lef_check_$$case.log || { echo "FAILED: no complaint: $$line"; exit 1; }; \
+	  done < $(LEF_BAD)/$$case.expected; \
+	  echo "lef check refused $(LEF_BAD)/$$case.lef: $$(grep -c '^FAIL' $(LOGS)/lef_check_$$case.log) complaints"; \
+	done
+
+# LIBERTY AGAINST THE BLOCK
+# Each corner's model is held to the block's own timing of the routed
+# database at that corner, for a few ports of every interface. The bad
+# run holds the slow model to the fast corner's timing.
+COMPARE_DIR := $(VIEW_DIR)/compare
+COMPARE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+COMPARE_PORTS := hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk \
+  hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk \
+  s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
+LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_CORNERS),\
+  --corner $(corner) $(VIEW_DIR)/$(TOP)_$(corner).lib $(COMPARE_DIR)/$(corner)_block.tsv)
+
+$(COMPARE_DIR)/%_block.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func.sdc scripts/liberty_compare.tcl
+	$(call run,compare  $@,$(COMPARE_DIR)/block_$*.log,env TECH_DIR=$(BUILD)/tech DB_IN=$(VIEW_DB) VIEW_CORNER=$* \
+	  SPEF=$(VIEW_DIR)/$(TOP)_$*.spef SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS="$(COMPARE_PORTS)" OUT=$@ \
+	  $(PNR) scripts/liberty_compare.tcl)
+
+liberty_compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
+	@mkdir -p $(LOGS)
+	@$(LIBERTY_COMPARE) --out $(COMPARE_DIR)/compare.tsv > $(LOGS)/liberty_compare.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/liberty_compare.log; exit $$status
+
+liberty_compare_bad: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
+	$(call run,liberty compare  slow model against fast timing (must fail),$(LOGS)/liberty_compare_bad.log,\
+	  { ! python3 scripts/liberty_compare.py --corner $(VIEW_SLOW) $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib \
+	  $(COMPARE_DIR)/ff_n40C_1v95_block.tsv && grep -q "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log; })
+	@grep "LIBERTY COMPARE" $(LOGS)/liberty_compare_bad.log | sed 's/^/         /'
