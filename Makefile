@@ -122,7 +122,7 @@ floorplan_check: $(PLACED_DEF)
 # The project's own checks (scan shift, four-state simulation and others)
 # are make targets listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
-  floorplan_check rc_check margin_check
+  floorplan_check rc_check margin_check lef_check lef_check_bad liberty_compare liberty_compare_bad
 
 include scripts/checks.mk
 
@@ -148,6 +148,7 @@ ci:
 	@$(MAKE) floorplan_check_bad
 	@$(MAKE) scan_shift scan_shift_bad
 	@$(MAKE) four_state four_state_bad
+	@$(MAKE) lef_check_bad
 
 # EVERYTHING
 all: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)

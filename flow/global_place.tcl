@@ -85,6 +85,14 @@ global_placement -timing_driven -routability_driven \
   -density $placement_density -random_seed $placement_seed \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# The partial blockages along the pin faces guide global placement only.
+# DEF readers refuse a blockage that is both soft and partial, so they go.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
