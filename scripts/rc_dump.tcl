@@ -79,11 +79,19 @@ set caps [wire_caps]
 # with 1 fF/um on that layer and none on the others. These lengths include
 # the pin stubs and gcell detours that the routed lengths lack, and the
 # layers that the global router chose. The table is overwritten, so this
-# comes after the slacks.
+# comes after the slacks. Every other routing layer is zeroed, li1 and met5
+# included, because the estimate leads a few stubs at the SRAM pins over
+# met5.
 set estimate_lengths {}
 if {$parasitics eq "global_route"} {
+  set all_routing_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend all_routing_layers [$layer getName]
+    }
+  }
   foreach layer $routing_layers {
-    foreach other $routing_layers {
+    foreach other $all_routing_layers {
       set_layer_rc -layer $other -capacitance [expr {$other eq $layer ? 1e-3 : 0.0}]
     }
     estimate_parasitics -global_routing
