@@ -38,6 +38,29 @@ def within(predicted, actual, tolerance):
     return float(numpy.mean(numpy.abs(predicted - actual) <= tolerance * actual))
 
 
+def fit_within(matrix, target, start, tolerance):
+    """Raise the share of nets within the tolerance, which is what the check
+    counts, from a start such as the median fit. Each value, and then all
+    together, is scaled up or down by a step while that helps, and the step
+    is halved when nothing does."""
+    solution = numpy.array(start, dtype=float)
+    best = within(matrix @ solution, target, tolerance)
+    step = 0.05
+    while step > 2e-4:
+        improved = False
+        for index in list(range(len(solution))) + [None]:
+            for factor in (1 + step, 1 / (1 + step)):
+                trial = solution * factor if index is None else solution.copy()
+                if index is not None:
+                    trial[index] *= factor
+                share = within(matrix @ trial, target, tolerance)
+                if share > best:
+                    solution, best, improved = trial, share, True
+        if not improved:
+            step /= 2
+    return solution
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fit per-layer wire resistance and capacitance and per-cut "
                                      "via resistance to extraction, and write the flow's RC table.")
@@ -76,11 +99,13 @@ def main():
         sys.exit(f"rc_fit: only {count} nets over {args.min_length:g} um")
 
     # CAPACITANCE
-    # Vias add no capacitance in the estimate, so the fit gives it to the
-    # wires. The global router puts wires on other layers than the detailed
-    # router does, and its lengths run from gcell centres, so with a
-    # global-route dump the capacitance is fitted on the estimate's own
-    # lengths.
+    # The global-route estimate takes set_layer_rc -via -capacitance but
+    # ignores it (1 pF a cut changed no net), so the wire values must carry
+    # the vias, as they carry the coupling. The global router puts wires on
+    # other layers than the detailed router does, and its lengths run from
+    # gcell centres, so with a global-route dump the capacitance is fitted on
+    # the estimate's own lengths. The median fit is then tuned to the share of
+    # nets within the tolerance, which is what the check counts.
     cap_lengths = lengths
     if args.estimate:
         estimate_header, estimate_rows = read_dump(args.estimate)
@@ -101,7 +126,8 @@ def main():
         print("global-route / routed length: "
               + "  ".join(f"{name} {cap_lengths[chosen][:, index].sum() / lengths[chosen][:, index].sum():.2f}"
                           for index, name in enumerate(wire_layers)))
-    cap_per_um = fit_relative(cap_lengths[chosen], cap[chosen])
+    cap_median = fit_relative(cap_lengths[chosen], cap[chosen])
+    cap_per_um = fit_within(cap_lengths[chosen], cap[chosen], cap_median, args.tolerance)
     cap_predicted = cap_lengths[chosen] @ cap_per_um
 
     # RESISTANCE
@@ -120,7 +146,8 @@ def main():
         print(f"{name:5s} {value:.4f} fF/um  {res_per_um[wire_layers.index(name)]:.4f} ohm/um  ({100 * share:.0f}% of length)")
     for name, value in zip(cut_layers, res_per_cut):
         print(f"{name:5s} {value:.3f} ohm/cut")
-    print(f"capacitance from {'global-route' if args.estimate else 'routed'} lengths within {100 * args.tolerance:g}%: {100 * within(cap_predicted, cap[chosen], args.tolerance):.1f}% of nets")
+    print(f"capacitance from {'global-route' if args.estimate else 'routed'} lengths within {100 * args.tolerance:g}%: {100 * within(cap_predicted, cap[chosen], args.tolerance):.1f}% of nets "
+          f"({100 * within(cap_lengths[chosen] @ cap_median, cap[chosen], args.tolerance):.1f}% with the median fit)")
     print(f"resistance from routed lengths within {100 * args.tolerance:g}%: {100 * within(res_predicted, res[chosen], args.tolerance):.1f}% of nets")
     spread = cap[chosen] / cap_predicted
     print("extracted / fitted capacitance, 5th 50th 95th percentile: "
@@ -145,11 +172,45 @@ def main():
             print(f"vias per 100 um {label:9s}: {int(band.sum()):5d} nets, extracted / fitted median "
                   f"{numpy.median(spread[band]):.3f}, within {100 * args.tolerance:g}% {100 * within(cap_predicted[band], cap[chosen][band], args.tolerance):.1f}%")
 
+    # Nets that run mostly on one layer show how far the capacitance per um
+    # of one layer varies with the neighbours.
+    routed_total = lengths[chosen].sum(axis=1)
+    for index, name in enumerate(wire_layers):
+        single = lengths[chosen][:, index] >= 0.85 * routed_total
+        if single.sum() >= 20:
+            per_um = cap[chosen][single] / routed_total[single]
+            print(f"{name} nets with 85% of their length on it: {int(single.sum())}, extracted fF per routed um, "
+                  "5th 50th 95th percentile: " + " ".join(f"{value:.3f}" for value in numpy.percentile(per_um, [5, 50, 95])))
+
+    # Even the routed lengths and via cuts, which the estimate never sees,
+    # fit no better than the global-route lengths. Their values folded into
+    # one value per layer (each cut shared by the layers it joins) carry the
+    # mean coupling and vias per um onto global-route lengths.
+    routed_matrix = numpy.hstack([lengths[chosen], cuts[chosen]])
+    routed_values = fit_within(routed_matrix, cap[chosen],
+                               numpy.maximum(fit_relative(routed_matrix, cap[chosen]), 1e-4), args.tolerance)
+    print(f"routed lengths and via cuts within {100 * args.tolerance:g}%: "
+          f"{100 * within(routed_matrix @ routed_values, cap[chosen], args.tolerance):.1f}% of nets")
+    if args.estimate:
+        joins = numpy.zeros((len(cut_layers), len(wire_layers)))
+        for index in range(len(cut_layers)):
+            above = min(index, len(wire_layers) - 1)
+            below = max(index - 1, 0)
+            joins[index, above] += 0.5
+            joins[index, below] += 0.5
+        layer_cap = (routed_values[: len(wire_layers)] * lengths[chosen].sum(axis=0)
+                     + (routed_values[len(wire_layers):] * cuts[chosen].sum(axis=0)) @ joins)
+        folded = layer_cap / cap_lengths[chosen].sum(axis=0)
+        print("folded per-layer values, fF per global-route um: "
+              + "  ".join(f"{name} {value:.4f}" for name, value in zip(wire_layers, folded))
+              + f", within {100 * args.tolerance:g}%: {100 * within(cap_lengths[chosen] @ folded, cap[chosen], args.tolerance):.1f}% of nets")
+
     # TABLE
     # The timer's units are kilohm and picofarad, so values are per um in those.
     with open(args.table, "w") as table:
-        table.write(f"# Generated by scripts/rc_fit.py from {args.source}, {count} nets over {args.min_length:g} um\n")
-        table.write(f"# Capacitance fitted on {'global-route' if args.estimate else 'routed'} lengths, resistance on routed lengths and via cuts\n")
+        table.write(f"# Generated by scripts/rc_fit.py (make rc_fit) from {args.source}, {count} nets over {args.min_length:g} um; do not edit\n")
+        table.write(f"# Capacitance fitted on {'global-route' if args.estimate else 'routed'} lengths to the share of nets within "
+                    f"{100 * args.tolerance:g}%, resistance on routed lengths and via cuts\n")
         for index, name in enumerate(wire_layers):
             table.write(f"set_layer_rc -layer {name} -resistance {res_per_um[index] / 1e3:.4e} -capacitance {cap_per_um[index] / 1e3:.4e}\n")
         for index, name in enumerate(cut_layers):
