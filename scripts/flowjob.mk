@@ -8,6 +8,10 @@ RC_TABLE_FILE := flow/rc_table.tcl
 RC_DUMP := scripts/rc_dump.tcl
 RC_SCALED_TABLE := $(FLOW_CHECK_DIR)/rc_table_scaled.tcl
 
+# Every layout stage sources the table, so a new fit reruns them all.
+PNR_SETTINGS += $(RC_TABLE_FILE)
+ROUTE_SETTINGS += $(RC_TABLE_FILE)
+
 .PHONY: rc_fit rc_check rc_check_bad margin_check margin_check_bad
 
 # $(call rc_dump,NAME,DATABASE,PARASITICS,CLOCKS,TABLE)
