@@ -95,14 +95,15 @@ set synchronizer_second_stage *stage2*
 
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
-# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. The
-# detailed-route margin is held by the ECO and covers what fill costs. The
-# hold margin covers the hold lost from global route to sign-off, plus a
-# guard of 0.05 ns.
-set setup_margin_place 1.78
-set setup_margin_cts 1.06
-set setup_margin_groute 0.51
-set setup_margin_droute 0.20
+# by sign-off timing, measured by margin_check on the run before (0.869,
+# 0.651, 0.112 and 0.060 ns, runs/r07_closure_flow.rst), plus a guard of
+# 0.1 ns. The detailed-route margin is held by the ECO and covers what fill
+# costs. The hold margin covers the hold lost from global route to sign-off
+# (0.002 ns) with a guard of 0.05 ns.
+set setup_margin_place 0.97
+set setup_margin_cts 0.75
+set setup_margin_groute 0.21
+set setup_margin_droute 0.16
 set hold_margin 0.05
 
 # CORNERS
