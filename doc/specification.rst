@@ -12,6 +12,11 @@ carries four of them.
 
 What is seen at the ports and registers is specified in ``interface.rst``.
 
+The RTL is frozen at commit 7fcc1f9. A later change to it needs a reason
+from a report, a design review finding or a failing test, named in its
+commit message, and a layout run of its own. The die outline is held at
+the size of that netlist (below).
+
 The sizing parameter is ``REACH``, the window reach on each side of a hit.
 We plan 64. REACH is chosen from 48 to 64 in steps of 4 after the first
 synthesis, to come nearest the planned cell count. If the count is still
@@ -515,9 +520,8 @@ view of these macros, so every figure that rests on SRAM timing is an
 estimate.
 
 Each stage of the flow times with a setup margin above the sign-off
-uncertainty, stepping down to it at detailed route. Each margin covers the
-slack that the stage's 200 worst endpoints lose by sign-off, and runs/
-records how each was measured.
+uncertainty, stepping down towards it at detailed route. The margins are
+derived under Sizes and margins.
 
 Sizes and margins
 -----------------
@@ -526,7 +530,9 @@ Die
 ~~~
 
 The core area is (cell area + macro area) / 0.45, and the core is 1.6
-times as wide as it is high.
+times as wide as it is high. The die is 2,963.78 x 1,863.2 um, or
+5,522,113 um2, and is held there from the RTL freeze on (the outline goal
+is 5,450,000 to 5,530,000 um2).
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +619,51 @@ about 130 tracks. That is a high load for a global route, so we start at
 60 um and widen the channels from the first global route's congestion map,
 using any core width above 2,882 um. Row B carries only the port-0 traffic
 of the matrix copies and the query buffer, at most about 200 nets.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each layout stage repairs setup to a margin, and clock-tree and global-route
+stages repair hold to one. A margin must cover what the stage's estimate
+loses against sign-off timing of the routed, filled database. We measure the
+loss on the 200 worst endpoints of each stage (``make margin_check``) and
+set each margin to the largest loss of the run before, plus a guard of
+0.1 ns for setup and 0.05 ns for hold. The next run must then show every
+loss inside its margin, since a margin changes which endpoints the repair
+lifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Loss measured
+     - Margin
+     - Loss in the next run
+   * - placement (ideal clocks)
+     - 0.869 ns
+     - 0.97 ns
+     - 0.675 ns
+   * - clock tree
+     - 0.651 ns
+     - 0.75 ns
+     - 0.599 ns
+   * - global route
+     - 0.112 ns
+     - 0.21 ns
+     - 0.129 ns
+   * - detailed route (held by the ECO)
+     - 0.060 ns
+     - 0.16 ns
+     - 0.038 ns
+   * - hold, after global route
+     - 0.002 ns
+     - 0.05 ns
+     - 0.013 ns
+
+The placement loss is mostly clock skew, which placement cannot see. The
+detailed-route loss comes from the fill stage, after the ECO. The figures
+are from run r07.
 
 Latency
 ~~~~~~~
