@@ -8,8 +8,7 @@ stage's database and saves its own, and the tools behind the make variables
 are named in ``tools/README.rst``. The next block starts from this flow,
 with its own ``flow/block.tcl``, RC table and margins.
 
-Figures marked r06 come from the sign-off run of that record
-(``runs/r06_final_signoff.rst``).
+Figures name the run that made them; runs/ holds their records.
 
 Technology set-up
 -----------------
@@ -117,13 +116,15 @@ Stages
        ends
    * - ``global_place``
      - ``flow/global_place.tcl``
-     - ``pnr/3_global_place.odb``
+     - ``pnr/3_global_place.odb``, with the port buffers and one tie cell
+       for each load, inserted ahead of global placement
    * - ``scan_stitch``
      - ``flow/scan_stitch.tcl``
      - ``pnr/4_scan_stitch.odb``, ``pnr/reports/scan_chains.txt``
    * - ``place``
      - ``flow/place.tcl``
-     - ``pnr/5_place.odb``, ``.def`` and ``.v``, placement reports
+     - ``pnr/5_place.odb``, ``.def`` and ``.v``, placement reports, the
+       scan ports' buffers
    * - ``clock_tree``
      - ``flow/clock_tree.tcl``
      - ``pnr/6_cts.odb``, ``cts_`` reports
@@ -136,7 +137,7 @@ Stages
    * - ``eco``
      - ``flow/eco.tcl``
      - ``pnr/9_eco.odb``, ``pnr/spef_eco_in/`` and ``pnr/spef_eco/``,
-       ``eco_`` reports
+       ``eco_`` reports; it reads nothing but the routed database
    * - ``fill``
      - ``flow/fill.tcl``
      - ``pnr/10_fill.odb``, ``fill_`` reports
@@ -155,13 +156,18 @@ the reports go to ``pnr/reports``. ``make all`` runs every stage to the
 GDS, about three and a half minutes on eight threads.
 
 A stage is redone only when the content of what it reads changes: its
-script, ``flow/block.tcl``, ``flow/common.tcl``, the SDC, the technology
+script, ``flow/block.tcl``, ``flow/common.tcl``, ``flow/rc_table.tcl``, the SDC, the technology
 set-up, the input netlist or database, or the tool's version, and from the
 clock tree on also ``flow/corners.tcl`` and the tool's hook file. Each stage keeps a
 checksum of these in ``build/stamps/pnr_NAME.sum``. To redo a stage by
 hand, remove its stamp and make its target (for example
 ``rm build/stamps/pnr_7_grt.sum; make global_route``). A later stage then
 reruns only if the database that it reads has changed.
+
+``make seed_trials`` runs the placement stages again at other placement
+seeds (1 and 3 by default), each in ``build/seed_trials/``, and prints the
+overflow of each trial global route. It is a robustness check of the
+floorplan and placement set-up, not a way to choose a seed (run r07).
 
 RC table
 --------
@@ -186,38 +192,48 @@ capacitance and the 100 worst setup endpoints' slacks agree within 0.4 ns.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Measure (r06)
+   * - Measure (layout of 8d1e72a, runs r08 and r09)
      - Target
      - Result
    * - nets over 100 um within 10% of extraction
      - 90%
-     - 64.4%
+     - 65.1%
    * - 100 worst setup slacks within 0.4 ns
      - 100
-     - 99 (largest 0.417 ns)
+     - 100 (largest 0.297 ns)
 
-A per-layer table cannot reach the net target. The record of run r06
-gives the reasons, measured on run r05: the estimate has no via
-capacitance, coupling takes 12% to 60% of a net's capacitance, and the
-global router's layers differ from the detailed router's.
+A per-layer table cannot reach the net target. Three attempts are on
+record (``runs/r06_final_signoff.rst`` and ``runs/r08_rc_table.rst``): a
+per-layer least-squares fit, the router's rule-based estimate, and layer
+adjustments derived from the routed use with a fit to the share of nets
+within 10%. Each net's capacitance follows its neighbours (0.11 to 0.24
+fF/um on every layer), which no per-layer value can carry. The global-route
+estimate also ignores via capacitance. ``make rc_fit FLOW_RUN=DIR`` refits
+the table to a run, and the table is an input of every layout stage, so a
+new fit redoes the layout.
 
 Stage margins
 -------------
 
 Placement, clock tree and global route repair setup to a margin above the
 sign-off uncertainty (``setup_margin_place``, ``_cts`` and ``_groute`` in
-``flow/block.tcl``). At detailed route the margin steps down to zero
-(``setup_margin_droute``). The ECO after routing
-repairs to ``eco_setup_margin`` (0.10 ns) and fixes hold. Each margin must
-cover the slack that the stage's 200 worst endpoints lose by sign-off.
+``flow/block.tcl``). The ECO repairs setup on the routed database's
+extraction to ``setup_margin_droute``, which covers what the fill stage
+costs afterwards. Hold is repaired before routing, at the clock-tree and
+global-route stages, to ``hold_margin``, and the ECO mends only the
+endpoints that miss hold on extraction. Each margin must cover the slack
+that the stage's 200 worst endpoints lose by sign-off.
 
 ``make margin_check`` measures it: for each stage's database it times the
 200 worst setup endpoints with that stage's parasitics, and it takes each
-endpoint's loss against extracted timing of ``final.odb`` at ss. A stage
-fails where a loss exceeds its margin. ``make margin_check_bad`` must see
-it fail with margins of zero before detailed route. A margin is set at or
-above the largest loss measured, and measured again on the run that it
-gives, since a larger margin changes the repairs and with them the losses.
+endpoint's loss against extracted timing of ``final.odb`` at ss. For hold,
+it takes the 200 worst endpoints at ff after global route against
+extracted ``final.odb``. A stage fails where a loss exceeds its margin.
+``make margin_check_bad`` must see it fail with margins of zero before
+detailed route. Each margin is the largest loss of the run before plus a
+guard (0.1 ns for setup, 0.05 ns for hold), and the next run is measured
+again, since a margin changes the repairs and with them the losses. The
+derivation is in the specification (Sizes and margins, Stage margins).
 
 .. list-table::
    :header-rows: 1
@@ -225,24 +241,28 @@ gives, since a larger margin changes the repairs and with them the losses.
 
    * - Stage
      - Margin (ns)
-     - Largest loss, r06 (ns)
+     - Largest loss, 8d1e72a (ns)
      - Result
    * - placement
-     - 1.35
-     - 0.689
+     - 0.97
+     - 0.675
      - met
    * - clock tree
-     - 0.70
+     - 0.75
      - 0.599
      - met
    * - global route
-     - 0.35
-     - 0.179
+     - 0.21
+     - 0.129
      - met
    * - detailed route
-     - 0
-     - 0.065
-     - not met
+     - 0.16
+     - 0.038
+     - met
+   * - hold, after global route
+     - 0.05
+     - 0.013
+     - met
 
 Hand-off views
 --------------
@@ -260,13 +280,8 @@ block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (64.4% against 90%) and one of the
-  100 worst slacks (0.417 ns against 0.4 ns), run r06.
-* The detailed-route margin of zero is short by 0.065 ns on 196 of the 200
-  worst endpoints, because the ECO's hold buffers cost setup, run r06.
-* The stamps do not cover ``flow/rc_table.tcl``, so a refitted table redoes
-  no stage by itself. After ``make rc_fit`` the stamps from placement on
-  must be removed by hand.
+* The RC table misses its net target (65.1% against 90%) on the final
+  layout; its slack half passes (largest difference 0.297 ns).
 * Not every block value stands in ``flow/block.tcl`` yet. The SRAM masters
   are also listed in ``flow/tech.tcl``, the Makefile and the SDCs' derates,
   and the corners in ``flow/tech.tcl`` and ``flow/views.mk``.
