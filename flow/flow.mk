@@ -12,7 +12,7 @@ PLACED_NETLIST := $(PNR_DIR)/5_place.v
 PLACED_DEF := $(PNR_DIR)/5_place.def
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
 
-.PHONY: floorplan power_grid global_place scan_stitch place layout_picture floorplan_check_bad
+.PHONY: floorplan power_grid global_place scan_stitch place layout_picture final_picture floorplan_check_bad
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 power_grid: $(PNR_DIR)/2_power_grid.odb
@@ -45,6 +45,11 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/5_place.odb
 
 # PICTURE
 layout_picture: $(PNR_DIR)/place.png
+final_picture: $(PNR_DIR)/final.png
+
+# doc/images/layout.png is a copy of final.png from the run that the README names.
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def
+	$(call run,picture  $@,$(PNR_DIR)/final_picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(BUILD)/tech DEF=$< IMAGE=$@ openroad -no_init -exit scripts/layout_picture.tcl)
 
 $(PNR_DIR)/place.png: $(PLACED_DEF)
 	$(call run,picture  $@,$(PNR_DIR)/picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(BUILD)/tech DEF=$< IMAGE=$@ openroad -no_init -exit scripts/layout_picture.tcl)
