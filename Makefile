@@ -127,11 +127,12 @@ SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_s
 include scripts/checks.mk
 
 # Every check runs even when an earlier one fails; the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "signoff  $(BUILD)/signoff/$(TOP)"
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 || failed=" signoff"; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || failed=" signoff"; \
 	tail -n 1 $(LOGS)/signoff.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
