@@ -12,6 +12,7 @@ package hsp_model_pkg;
     int best;
     int length;
     bit at_edge;
+    int steps;      // stop step, or the available pairs when it never stops
   } direction_t;
 
   typedef struct {
@@ -166,6 +167,7 @@ package hsp_model_pkg;
         end
       end
       result.at_edge = (steps == reach) && !dropped;
+      result.steps = steps;
       return result;
     endfunction
 

@@ -641,7 +641,126 @@
       close_subject();
       finish_traffic();
     end
+
+    // Record latency from the trigger hit
+    hsp_latency_cases();
     check_counters();
+  endtask
+
+  // HSP LATENCY
+  // Lone triggers on an idle engine with hsp_ready high, one subject each.
+  // hsp_valid must rise 41 + G edges after the trigger hit, G being the
+  // groups of the direction that runs longer. A window at s = 3 mod 6 spans
+  // 23 subject words and loads in the same time wherever it falls in the
+  // port-0 schedule, so only those cases are exact.
+  localparam int HSP_LATENCY_BASE = 41;
+
+  typedef struct {
+    int left_match;
+    int right_match;
+    int q;          // -1: a full reach of query on both sides
+    int s;
+    int length;
+  } latency_case_t;
+
+  // The diagonal through (q, s) matches for left_match residues to the left
+  // of s and right_match from s on, then mismatches, so that with the
+  // identity matrix and XDROP 20 each direction stops 5 steps later.
+  function automatic void latency_subject(int length, int q, int s, int left_match, int right_match);
+    random_subject_residues(length);
+    for (int j = 0; j < model.reach + 8 && s + j < length && q + j < model.query_length; j++)
+      model.subject[s + j] = (j < right_match) ? query_residues[q + j] : other_residue(query_residues[q + j]);
+    for (int j = 1; j <= model.reach + 8 && s - j >= 0 && q - j >= 0; j++)
+      model.subject[s - j] = (j <= left_match) ? query_residues[q - j] : other_residue(query_residues[q - j]);
+  endfunction
+
+  function automatic int direction_groups(direction_t direction);
+    return (direction.steps <= 4) ? 1 : (direction.steps + 3) / 4;
+  endfunction
+
+  task automatic hsp_latency_cases();
+    latency_case_t cases [$];
+    int r;
+    int q;
+    int s;
+    int distance;
+    int id;
+    int groups;
+    int expected;
+    int presented;
+    longint start;
+    direction_t left;
+    direction_t right;
+    bit [63:0] record;
+    hit_kind_t kind;
+    stop_engine();
+    axi_write(THRESHOLD, 32'h0);
+    model.threshold = 0;
+    start_engine();
+    hsp_ready_mode = 0;
+    r = model.reach;
+    if (r != 64)
+      fail($sformatf("HSP latency is specified at REACH 64, PARAMETERS gives %0d", r));
+    cases = '{
+      '{0, 0, -1, 201, 400},
+      '{0, 4, -1, 201, 400},
+      '{0, 12, -1, 201, 400},
+      '{0, 27, -1, 201, 400},
+      '{0, r - 6, -1, 201, 400},
+      '{0, r - 5, -1, 201, 400},
+      '{0, r, -1, 201, 400},
+      '{8, 0, -1, 201, 400},
+      '{r - 14, 0, -1, 201, 400},
+      '{r, r, -1, 201, 400},
+      '{0, r, -1, 201, 211},
+      '{r, 0, 20, 201, 400},
+      '{r, r, 3, 3, 6},
+      '{0, r, -1, 200, 400},
+      '{0, 0, -1, 202, 400},
+      '{r, r, -1, 204, 400}
+    };
+    foreach (cases[i]) begin
+      wait_engine_idle();
+      repeat (20) @(posedge clk);
+      s = cases[i].s;
+      q = (cases[i].q >= 0) ? cases[i].q : random_range(r + 8, model.query_length - r - 8);
+      latency_subject(cases[i].length, q, s, cases[i].left_match, cases[i].right_match);
+      push_subject(0, 0);
+      distance = random_range(3, q < 39 ? q : 39);
+      push_single(q - distance, s - distance, 0);
+      kind = model.apply_hit(q - distance, s - distance);
+      if (kind != HIT_FIRST && kind != HIT_REPLACE)
+        fail($sformatf("latency stimulus: first hit is %s", kind.name()));
+      id = hit_beat_total;
+      push_single(q, s, 10, 1'b1);
+      apply_expect(q, s, HIT_TRIGGER, "latency trigger");
+      left = model.extend_direction(q, s, 1'b0);
+      right = model.extend_direction(q, s, 1'b1);
+      record = model.last_record;
+      void'(model.end_subject());
+      start = cycle;
+      while (record_cycle(record) < 0 && cycle - start < 2000)
+        @(posedge clk);
+      if (record_cycle(record) < 0) begin
+        fail($sformatf("latency case %0d: no record %s", i, describe_record(record)));
+        continue;
+      end
+      groups = direction_groups(left);
+      if (direction_groups(right) > groups)
+        groups = direction_groups(right);
+      expected = HSP_LATENCY_BASE + groups;
+      // hsp_ready is held high, so the record leaves one edge after hsp_valid rose
+      presented = int'(record_cycle(record) - 1 - beat_cycle[id]);
+      note($sformatf("HSP latency case %0d: s %0d, steps %0d left %0d right, %0d groups, hsp_valid %0d edges after the trigger hit, %0d expected",
+                     i, s, left.steps, right.steps, groups, presented, expected));
+      if (s % 6 == 3 && presented != expected)
+        fail($sformatf("HSP latency case %0d: hsp_valid %0d edges after the trigger hit, expected %0d",
+                       i, presented, expected));
+      if (s % 6 != 3 && presented != expected && presented != expected - 1)
+        fail($sformatf("HSP latency case %0d: hsp_valid %0d edges after the trigger hit, expected %0d or %0d",
+                       i, presented, expected - 1, expected));
+    end
+    finish_traffic();
   endtask
 
   // BACKPRESSURE
