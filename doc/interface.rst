@@ -621,6 +621,53 @@ The stretch leaves out the first subjects of the run, while the pipeline
 fills. The workload run prints each figure as a line ``FIGURE name
 value``.
 
+HSP latency
+~~~~~~~~~~~
+
+An extension ends at the edge at which its result is registered, that is,
+its record and the end e of its write-back (call it edge E). A record that
+passes the threshold is presented at edge E + 1, with ``hsp_valid`` high
+and the record on ``hsp_data`` from that edge on, when at that edge the HSP
+output holds no other record or its only record is transferred. The HSP
+latency is therefore one cycle. Otherwise the record waits behind the
+records ahead of it and is presented at the edge at which the record ahead
+of it is transferred, so waiting records leave at consecutive edges while
+``hsp_ready`` is high.
+
+For a lone trigger the end follows from the ports. Count the edge at which
+the trigger hit is transferred as edge 0, under the conditions of W and
+with ``hsp_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Edge
+   * - trigger decided
+     - 5
+   * - trigger dequeued by the extender
+     - 7
+   * - windows loaded, extension started
+     - 30
+   * - extension ends (E)
+     - 40 + G
+   * - ``hsp_valid`` raised with the record
+     - 41 + G
+
+G is the number of groups of four steps of the direction that runs longer.
+A direction that stops at step t takes ceil(t / 4) groups, one that uses all
+of its n available pairs without stopping takes ceil(n / 4), and G is at
+least 1. At REACH 64 an extension that reaches both edges has G = 16, and
+its record is presented at edge 57.
+
+The edge of 30 holds when the subject window spans 23 buffer words, which
+at REACH 64 is the case when s mod 6 = 3. A window of 22 words can be loaded
+one cycle sooner, depending on where its load falls in the 16-cycle schedule
+of the subject buffer's port 0, and every later edge then comes one cycle
+sooner as well. ``hsp_valid`` therefore rises at edge 41 + G exactly when
+s mod 6 = 3, and at edge 40 + G or 41 + G otherwise.
+
 Where requests meet
 -------------------
 
