@@ -191,6 +191,16 @@
     endcase
   end
 
+  // Edge at which each record appeared at the port
+  longint hsp_presented [bit [63:0]];
+  bit hsp_port_fresh = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on && hsp_valid === 1'b1 && hsp_port_fresh)
+      hsp_presented[hsp_data] = cycle - 1;
+    hsp_port_fresh = !rst_n || hsp_valid !== 1'b1 || hsp_ready === 1'b1;
+  end
+
   function automatic void receive_hsp(logic [63:0] record);
     int found;
     hsp_received++;

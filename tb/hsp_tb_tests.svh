@@ -648,11 +648,11 @@
   endtask
 
   // HSP LATENCY
-  // Lone triggers on an idle engine with hsp_ready high, one subject each.
-  // hsp_valid must rise 41 + G edges after the trigger hit, G being the
-  // groups of the direction that runs longer. A window at s = 3 mod 6 spans
-  // 23 subject words and loads in the same time wherever it falls in the
-  // port-0 schedule, so only those cases are exact.
+  // Lone triggers on an idle engine, one subject each. hsp_valid must rise
+  // 41 + G edges after the trigger hit, G being the groups of the direction
+  // that runs longer. A window at s = 3 mod 6 spans 23 subject words and
+  // loads in the same time wherever it falls in the port-0 schedule, so
+  // only those cases are exact.
   localparam int HSP_LATENCY_BASE = 41;
 
   typedef struct {
@@ -678,29 +678,74 @@
     return (direction.steps <= 4) ? 1 : (direction.steps + 3) / 4;
   endfunction
 
+  // Sends one lone trigger and returns its record and the trigger hit's edge
+  task automatic lone_trigger(latency_case_t one, output bit [63:0] record, output int groups,
+                              output int beat);
+    int q;
+    int distance;
+    direction_t left;
+    direction_t right;
+    hit_kind_t kind;
+    wait_engine_idle();
+    repeat (20) @(posedge clk);
+    q = (one.q >= 0) ? one.q : random_range(model.reach + 8, model.query_length - model.reach - 8);
+    latency_subject(one.length, q, one.s, one.left_match, one.right_match);
+    push_subject(0, 0);
+    distance = random_range(3, q < 39 ? q : 39);
+    push_single(q - distance, one.s - distance, 0);
+    kind = model.apply_hit(q - distance, one.s - distance);
+    if (kind != HIT_FIRST && kind != HIT_REPLACE)
+      fail($sformatf("latency stimulus: first hit is %s", kind.name()));
+    beat = hit_beat_total;
+    push_single(q, one.s, 10, 1'b1);
+    apply_expect(q, one.s, HIT_TRIGGER, "latency trigger");
+    left = model.extend_direction(q, one.s, 1'b0);
+    right = model.extend_direction(q, one.s, 1'b1);
+    groups = direction_groups(left);
+    if (direction_groups(right) > groups)
+      groups = direction_groups(right);
+    record = model.last_record;
+    void'(model.end_subject());
+    wait_streams();
+  endtask
+
+  // Edges from the trigger hit to the record at the port, against 41 + G
+  function automatic void check_latency(string what, int s, bit [63:0] record, int groups, int beat);
+    int expected;
+    int presented;
+    if (!hsp_presented.exists(record)) begin
+      fail($sformatf("%s: record %s never presented", what, describe_record(record)));
+      return;
+    end
+    expected = HSP_LATENCY_BASE + groups;
+    presented = int'(hsp_presented[record] - beat_cycle[beat]);
+    note($sformatf("%s: s %0d, %0d groups, hsp_valid %0d edges after the trigger hit, %0d expected",
+                   what, s, groups, presented, expected));
+    if (s % 6 == 3 && presented != expected)
+      fail($sformatf("%s: hsp_valid %0d edges after the trigger hit, expected %0d", what, presented, expected));
+    if (s % 6 != 3 && presented != expected && presented != expected - 1)
+      fail($sformatf("%s: hsp_valid %0d edges after the trigger hit, expected %0d or %0d", what, presented,
+                     expected - 1, expected));
+  endfunction
+
   task automatic hsp_latency_cases();
     latency_case_t cases [$];
     int r;
-    int q;
-    int s;
-    int distance;
-    int id;
     int groups;
-    int expected;
-    int presented;
+    int beat;
     longint start;
-    direction_t left;
-    direction_t right;
     bit [63:0] record;
-    hit_kind_t kind;
+    bit [63:0] queued [3];
     stop_engine();
     axi_write(THRESHOLD, 32'h0);
     model.threshold = 0;
     start_engine();
-    hsp_ready_mode = 0;
     r = model.reach;
     if (r != 64)
       fail($sformatf("HSP latency is specified at REACH 64, PARAMETERS gives %0d", r));
+
+    // One record at a time, hsp_ready high
+    hsp_ready_mode = 0;
     cases = '{
       '{0, 0, -1, 201, 400},
       '{0, 4, -1, 201, 400},
@@ -720,46 +765,41 @@
       '{r, r, -1, 204, 400}
     };
     foreach (cases[i]) begin
-      wait_engine_idle();
-      repeat (20) @(posedge clk);
-      s = cases[i].s;
-      q = (cases[i].q >= 0) ? cases[i].q : random_range(r + 8, model.query_length - r - 8);
-      latency_subject(cases[i].length, q, s, cases[i].left_match, cases[i].right_match);
-      push_subject(0, 0);
-      distance = random_range(3, q < 39 ? q : 39);
-      push_single(q - distance, s - distance, 0);
-      kind = model.apply_hit(q - distance, s - distance);
-      if (kind != HIT_FIRST && kind != HIT_REPLACE)
-        fail($sformatf("latency stimulus: first hit is %s", kind.name()));
-      id = hit_beat_total;
-      push_single(q, s, 10, 1'b1);
-      apply_expect(q, s, HIT_TRIGGER, "latency trigger");
-      left = model.extend_direction(q, s, 1'b0);
-      right = model.extend_direction(q, s, 1'b1);
-      record = model.last_record;
-      void'(model.end_subject());
+      lone_trigger(cases[i], record, groups, beat);
       start = cycle;
-      while (record_cycle(record) < 0 && cycle - start < 2000)
+      while (!hsp_presented.exists(record) && cycle - start < 2000)
         @(posedge clk);
-      if (record_cycle(record) < 0) begin
-        fail($sformatf("latency case %0d: no record %s", i, describe_record(record)));
-        continue;
-      end
-      groups = direction_groups(left);
-      if (direction_groups(right) > groups)
-        groups = direction_groups(right);
-      expected = HSP_LATENCY_BASE + groups;
-      // hsp_ready is held high, so the record leaves one edge after hsp_valid rose
-      presented = int'(record_cycle(record) - 1 - beat_cycle[id]);
-      note($sformatf("HSP latency case %0d: s %0d, steps %0d left %0d right, %0d groups, hsp_valid %0d edges after the trigger hit, %0d expected",
-                     i, s, left.steps, right.steps, groups, presented, expected));
-      if (s % 6 == 3 && presented != expected)
-        fail($sformatf("HSP latency case %0d: hsp_valid %0d edges after the trigger hit, expected %0d",
-                       i, presented, expected));
-      if (s % 6 != 3 && presented != expected && presented != expected - 1)
-        fail($sformatf("HSP latency case %0d: hsp_valid %0d edges after the trigger hit, expected %0d or %0d",
-                       i, presented, expected - 1, expected));
+      check_latency($sformatf("HSP latency case %0d", i), cases[i].s, record, groups, beat);
     end
+
+    // hsp_ready low: the first record is still presented on time, the next
+    // two wait, and all three leave on consecutive edges once it rises
+    hsp_ready_mode = 3;
+    cases = '{'{0, 12, -1, 201, 400}, '{r, r, -1, 207, 400}, '{8, 0, -1, 213, 400}};
+    foreach (cases[i]) begin
+      lone_trigger(cases[i], queued[i], groups, beat);
+      if (i == 0) begin
+        start = cycle;
+        while (!hsp_presented.exists(queued[0]) && cycle - start < 2000)
+          @(posedge clk);
+        check_latency("HSP latency with hsp_ready low", cases[i].s, queued[0], groups, beat);
+      end
+    end
+    wait_engine_idle();
+    repeat (20) @(posedge clk);
+    hsp_ready_mode = 0;
+    start = cycle;
+    while (record_cycle(queued[2]) < 0 && cycle - start < 200)
+      @(posedge clk);
+    for (int i = 1; i < 3; i++) begin
+      if (record_cycle(queued[i]) < 0 || record_cycle(queued[i]) != record_cycle(queued[i - 1]) + 1 ||
+          !hsp_presented.exists(queued[i]) || hsp_presented[queued[i]] != record_cycle(queued[i - 1]))
+        fail($sformatf("queued record %0d presented at %0d and taken at %0d, the one ahead taken at %0d", i,
+                       hsp_presented.exists(queued[i]) ? hsp_presented[queued[i]] : -1,
+                       record_cycle(queued[i]), record_cycle(queued[i - 1])));
+    end
+    note($sformatf("queued records taken at edges %0d, %0d and %0d", record_cycle(queued[0]),
+                   record_cycle(queued[1]), record_cycle(queued[2])));
     finish_traffic();
   endtask
 
