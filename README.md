@@ -55,7 +55,8 @@ existed yet; it was recorded afterwards from the same layout by a
 passes or does not apply. Two of the project's own measurements of the flow
 miss their targets, so `make signoff` fails as well. The open items stand in
 `signoff/pending` with their figures. Commits after 7fcc1f9 change documents,
-records and make targets only, not the RTL, constraints or flow settings.
+records, make targets and the testbench only, not the RTL, constraints or
+flow settings.
 
 Closed:
 
@@ -85,11 +86,16 @@ Open:
   of zero at that stage.
 - The `record` check: a whole sign-off run must confirm the figures
   recorded after r06.
-- Three mutants survive within the mutant bars, because what they change is
-  not visible at the ports under the current specification: the reset of
-  one bank's decision register (the synchronised release hides it), extra
-  idle reads of the subject buffer, and a one-cycle later HSP when the
-  output FIFO is bypassed (HSP latency is left free).
+- Two mutants of the default draw survive within the mutant bars, and
+  neither can change anything at the ports: the missing reset of one
+  bank's decision register, and extra idle reads of the subject buffer.
+  `doc/verification.rst` gives the argument for each. The third survivor
+  of r06, a one-cycle later HSP when the output FIFO is not bypassed, is
+  caught by the HSP latency check that the interface now specifies.
+- The write-back bound W of the interface (54 edges at REACH 64) is two
+  cycles short of the RTL, which needs 56. The `writeback_window` run
+  tests the bound one cycle late, where both orders give the same result
+  (`doc/verification.rst`, Open).
 - Band B under the table banks holds little logic: the placer draws the
   bank pipelines into the spine, and forcing them down made global routing
   far worse (`runs/r02_floorplan_trials.rst`).
@@ -127,6 +133,6 @@ every result and is never committed.
 | `flow/` | Technology set-up generator, block values (`block.tcl`), one script per layout stage, RC table |
 | `scripts/` | Own checks: floorplan, netlist, scan shift, four-state, RC fit and stage margins, GDS merge, pictures |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
-| `doc/` | Specification, interface, plan review, integration notes |
+| `doc/` | Specification, interface, test plan, plan review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
