@@ -566,33 +566,37 @@ most 6 cycles after it arrives whenever its bank is free.
 
 The trigger-to-write-back latency is the time from a trigger hit's arrival
 to the moment its write-back takes the issue slot of its bank. We give it
-as a derived bound W for the case where the trigger hit found its bank
-free and, at the trigger's decision, the trigger queue is empty, no window
-set is loading or extending, and the HSP output has room:
+as a bound W for the case where the trigger hit found its bank free and,
+at the trigger's decision, the trigger queue is empty, no window set is
+loading or extending, and the HSP output has room. The steps below are the
+RTL's, for an extension that reaches both window edges:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Step
-     - Cycles
+     - Edge
    * - trigger decided
      - 5
-   * - enqueued, then dequeued by the extender
-     - 2
-   * - window load, 2 x REACH residues of query and subject
-     - REACH/4 + 4
-   * - extension reaching both edges, with the lane pipeline
-     - REACH/4 + 8
-   * - end formed and write-back issued at the bank
-     - 3
+   * - trigger dequeued by the extender
+     - 7
+   * - windows loaded, extension started
+     - REACH/4 + 14 (30 at REACH 64)
+   * - extension ends, end e registered
+     - REACH/2 + 24 (56)
+   * - write-back takes the bank's issue slot
+     - REACH/2 + 26 (58)
    * - W
-     - REACH/2 + 22 (54 at REACH 64)
+     - REACH/2 + 24 (56 at REACH 64)
 
 A hit on the trigger's diagonal that arrives at least W cycles after the
-trigger hit, at a free bank, is tested after the write-back. W is a bound
-derived from the pipeline, not a measured latency. The RTL must meet it, and
-the testbench may check it loosely.
+trigger hit, at a free bank, is tested after the write-back, because a
+hit takes its bank's issue slot two edges after it arrives and the
+write-back takes the slot ahead of it. The
+window load can finish one cycle sooner (see `HSP latency`_), which only
+moves the write-back earlier. The testbench places a pair of hits at W
+and W + 1 cycles after the trigger hit and expects the write-back's result.
 
 With one trigger in 64 hits, four hits per beat to four different banks,
 every extension reaching both window edges, the next subject streamed

@@ -318,21 +318,25 @@ The bars are 26 of 30 and 14 of 20. The sign-off still lists 24 and 91 as
 survivors, since its own proof did not settle them. The gate-level runs of
 the sign-off were not repeated with the new cases.
 
+Findings
+--------
+
+* The write-back bound W was first derived as REACH/2 + 22 (54 at REACH
+  64). In the RTL a lone trigger whose extension reaches both edges ends
+  at edge 56, and its write-back enters the bank's issue register at edge
+  58, so a hit on its diagonal must arrive at edge 56 or later to be tested
+  after it. The ``writeback_window`` run then sent its bound hits at edges
+  55 and 56, where both orders give the same result, and passed; with
+  those hits at edges 54 and 55 it failed (the pair triggered again, an
+  extra HSP of score 320, and TRIGGER_COUNT one above the model). The
+  interface now gives the bound from the RTL's steps, W = REACH/2 + 24
+  (56), and the bound case sends its first hit exactly W cycles after the
+  trigger hit. The first hit's own order is not visible in that case: only
+  the second hit decides whether the pair triggers again.
+
 Open
 ----
 
-* The write-back bound W (interface, Latency and throughput) is derived as
-  REACH/2 + 22, that is 54 edges at REACH 64. In the RTL a lone trigger
-  whose extension reaches both edges ends at edge 56, and its write-back
-  enters the bank's issue register at edge 58, so a hit on its diagonal
-  must arrive at edge 56 or later to be tested after it. The
-  ``writeback_window`` run sends its two bound hits at edges 55 and 56,
-  where both orders give the same result, so it passes. In a copy of the
-  bench with those hits at edges 54 and 55 the run fails: the pair
-  triggers again (an unexpected HSP of score 320) and TRIGGER_COUNT is one
-  above the model. Either the interface gives W = REACH/2 + 24 (56), which
-  the RTL meets, and the bound case moves to arrive at exactly W, or the
-  RTL changes. Until then the bound is tested one cycle late.
 * The review draw ``--seed 2`` (mutants only, commit e0807af) catches 28
   of 30 and 17 of 20, within the bars, and leaves five survivors that are
   not yet analysed: the base advance of slot 1 (``hit_ingress.sv:277``),

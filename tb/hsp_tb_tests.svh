@@ -361,7 +361,7 @@
     delays = '{0, 0, 1, 3, 6, 12, -1, -1, -2, -2, -10, -12, -14, -16, -18, -22};
     early = 0;
     early_seen = optional_seen;
-    bound = model.reach / 2 + 22;
+    bound = model.reach / 2 + 24;
     foreach (delays[i]) begin
       q0 = random_range(200, 700);
       offset = 100 - q0;
@@ -381,7 +381,7 @@
           bound_beats.push_back(trigger_beat);
           bound_records.push_back(model.last_record);
         end
-        push_single(108 - offset, 108, delays[i] == -2 ? bound : 0);
+        push_single(108 - offset, 108, delays[i] == -2 ? bound - 1 : 0);
         push_single(116 - offset, 116, 0);
         if (model.apply_hit_settled(108 - offset, 108) != HIT_DROP ||
             model.apply_hit_settled(116 - offset, 116) != HIT_DROP)
