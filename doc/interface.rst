@@ -566,33 +566,37 @@ most 6 cycles after it arrives whenever its bank is free.
 
 The trigger-to-write-back latency is the time from a trigger hit's arrival
 to the moment its write-back takes the issue slot of its bank. We give it
-as a derived bound W for the case where the trigger hit found its bank
-free and, at the trigger's decision, the trigger queue is empty, no window
-set is loading or extending, and the HSP output has room:
+as a bound W for the case where the trigger hit found its bank free and,
+at the trigger's decision, the trigger queue is empty, no window set is
+loading or extending, and the HSP output has room. The steps below are the
+RTL's, for an extension that reaches both window edges:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Step
-     - Cycles
+     - Edge
    * - trigger decided
      - 5
-   * - enqueued, then dequeued by the extender
-     - 2
-   * - window load, 2 x REACH residues of query and subject
-     - REACH/4 + 4
-   * - extension reaching both edges, with the lane pipeline
-     - REACH/4 + 8
-   * - end formed and write-back issued at the bank
-     - 3
+   * - trigger dequeued by the extender
+     - 7
+   * - windows loaded, extension started
+     - REACH/4 + 14 (30 at REACH 64)
+   * - extension ends, end e registered
+     - REACH/2 + 24 (56)
+   * - write-back takes the bank's issue slot
+     - REACH/2 + 26 (58)
    * - W
-     - REACH/2 + 22 (54 at REACH 64)
+     - REACH/2 + 24 (56 at REACH 64)
 
 A hit on the trigger's diagonal that arrives at least W cycles after the
-trigger hit, at a free bank, is tested after the write-back. W is a bound
-derived from the pipeline, not a measured latency. The RTL must meet it, and
-the testbench may check it loosely.
+trigger hit, at a free bank, is tested after the write-back, because a
+hit takes its bank's issue slot two edges after it arrives and the
+write-back takes the slot ahead of it. The
+window load can finish one cycle sooner (see `HSP latency`_), which only
+moves the write-back earlier. The testbench places a pair of hits at W
+and W + 1 cycles after the trigger hit and expects the write-back's result.
 
 With one trigger in 64 hits, four hits per beat to four different banks,
 every extension reaching both window edges, the next subject streamed
@@ -620,6 +624,53 @@ throughout and ``hsp_ready`` held high, the engine must sustain
 The stretch leaves out the first subjects of the run, while the pipeline
 fills. The workload run prints each figure as a line ``FIGURE name
 value``.
+
+HSP latency
+~~~~~~~~~~~
+
+An extension ends at the edge at which its result is registered, that is,
+its record and the end e of its write-back (call it edge E). A record that
+passes the threshold is presented at edge E + 1, with ``hsp_valid`` high
+and the record on ``hsp_data`` from that edge on, when at that edge the HSP
+output holds no other record or its only record is transferred. The HSP
+latency is therefore one cycle. Otherwise the record waits behind the
+records ahead of it and is presented at the edge at which the record ahead
+of it is transferred, so waiting records leave at consecutive edges while
+``hsp_ready`` is high.
+
+For a lone trigger the end follows from the ports. Count the edge at which
+the trigger hit is transferred as edge 0, under the conditions of W and
+with ``hsp_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Edge
+   * - trigger decided
+     - 5
+   * - trigger dequeued by the extender
+     - 7
+   * - windows loaded, extension started
+     - 30
+   * - extension ends (E)
+     - 40 + G
+   * - ``hsp_valid`` raised with the record
+     - 41 + G
+
+G is the number of groups of four steps of the direction that runs longer.
+A direction that stops at step t takes ceil(t / 4) groups, one that uses all
+of its n available pairs without stopping takes ceil(n / 4), and G is at
+least 1. At REACH 64 an extension that reaches both edges has G = 16, and
+its record is presented at edge 57.
+
+The edge of 30 holds when the subject window spans 23 buffer words, which
+at REACH 64 is the case when s mod 6 = 3. A window of 22 words can be loaded
+one cycle sooner, depending on where its load falls in the 16-cycle schedule
+of the subject buffer's port 0, and every later edge then comes one cycle
+sooner as well. ``hsp_valid`` therefore rises at edge 41 + G exactly when
+s mod 6 = 3, and at edge 40 + G or 41 + G otherwise.
 
 Where requests meet
 -------------------

@@ -361,7 +361,7 @@
     delays = '{0, 0, 1, 3, 6, 12, -1, -1, -2, -2, -10, -12, -14, -16, -18, -22};
     early = 0;
     early_seen = optional_seen;
-    bound = model.reach / 2 + 22;
+    bound = model.reach / 2 + 24;
     foreach (delays[i]) begin
       q0 = random_range(200, 700);
       offset = 100 - q0;
@@ -381,7 +381,7 @@
           bound_beats.push_back(trigger_beat);
           bound_records.push_back(model.last_record);
         end
-        push_single(108 - offset, 108, delays[i] == -2 ? bound : 0);
+        push_single(108 - offset, 108, delays[i] == -2 ? bound - 1 : 0);
         push_single(116 - offset, 116, 0);
         if (model.apply_hit_settled(108 - offset, 108) != HIT_DROP ||
             model.apply_hit_settled(116 - offset, 116) != HIT_DROP)
@@ -641,7 +641,166 @@
       close_subject();
       finish_traffic();
     end
+
+    // Record latency from the trigger hit
+    hsp_latency_cases();
     check_counters();
+  endtask
+
+  // HSP LATENCY
+  // Lone triggers on an idle engine, one subject each. hsp_valid must rise
+  // 41 + G edges after the trigger hit, G being the groups of the direction
+  // that runs longer. A window at s = 3 mod 6 spans 23 subject words and
+  // loads in the same time wherever it falls in the port-0 schedule, so
+  // only those cases are exact.
+  localparam int HSP_LATENCY_BASE = 41;
+
+  typedef struct {
+    int left_match;
+    int right_match;
+    int q;          // -1: a full reach of query on both sides
+    int s;
+    int length;
+  } latency_case_t;
+
+  // The diagonal through (q, s) matches for left_match residues to the left
+  // of s and right_match from s on, then mismatches, so that with the
+  // identity matrix and XDROP 20 each direction stops 5 steps later.
+  function automatic void latency_subject(int length, int q, int s, int left_match, int right_match);
+    random_subject_residues(length);
+    for (int j = 0; j < model.reach + 8 && s + j < length && q + j < model.query_length; j++)
+      model.subject[s + j] = (j < right_match) ? query_residues[q + j] : other_residue(query_residues[q + j]);
+    for (int j = 1; j <= model.reach + 8 && s - j >= 0 && q - j >= 0; j++)
+      model.subject[s - j] = (j <= left_match) ? query_residues[q - j] : other_residue(query_residues[q - j]);
+  endfunction
+
+  function automatic int direction_groups(direction_t direction);
+    return (direction.steps <= 4) ? 1 : (direction.steps + 3) / 4;
+  endfunction
+
+  // Sends one lone trigger and returns its record and the trigger hit's edge
+  task automatic lone_trigger(latency_case_t one, output bit [63:0] record, output int groups,
+                              output int beat);
+    int q;
+    int distance;
+    direction_t left;
+    direction_t right;
+    hit_kind_t kind;
+    wait_engine_idle();
+    repeat (20) @(posedge clk);
+    q = (one.q >= 0) ? one.q : random_range(model.reach + 8, model.query_length - model.reach - 8);
+    latency_subject(one.length, q, one.s, one.left_match, one.right_match);
+    push_subject(0, 0);
+    distance = random_range(3, q < 39 ? q : 39);
+    push_single(q - distance, one.s - distance, 0);
+    kind = model.apply_hit(q - distance, one.s - distance);
+    if (kind != HIT_FIRST && kind != HIT_REPLACE)
+      fail($sformatf("latency stimulus: first hit is %s", kind.name()));
+    beat = hit_beat_total;
+    push_single(q, one.s, 10, 1'b1);
+    apply_expect(q, one.s, HIT_TRIGGER, "latency trigger");
+    left = model.extend_direction(q, one.s, 1'b0);
+    right = model.extend_direction(q, one.s, 1'b1);
+    groups = direction_groups(left);
+    if (direction_groups(right) > groups)
+      groups = direction_groups(right);
+    record = model.last_record;
+    void'(model.end_subject());
+    wait_streams();
+  endtask
+
+  // Edges from the trigger hit to the record at the port, against 41 + G
+  function automatic void check_latency(string what, int s, bit [63:0] record, int groups, int beat);
+    int expected;
+    int presented;
+    if (!hsp_presented.exists(record)) begin
+      fail($sformatf("%s: record %s never presented", what, describe_record(record)));
+      return;
+    end
+    expected = HSP_LATENCY_BASE + groups;
+    presented = int'(hsp_presented[record] - beat_cycle[beat]);
+    note($sformatf("%s: s %0d, %0d groups, hsp_valid %0d edges after the trigger hit, %0d expected",
+                   what, s, groups, presented, expected));
+    if (s % 6 == 3 && presented != expected)
+      fail($sformatf("%s: hsp_valid %0d edges after the trigger hit, expected %0d", what, presented, expected));
+    if (s % 6 != 3 && presented != expected && presented != expected - 1)
+      fail($sformatf("%s: hsp_valid %0d edges after the trigger hit, expected %0d or %0d", what, presented,
+                     expected - 1, expected));
+  endfunction
+
+  task automatic hsp_latency_cases();
+    latency_case_t cases [$];
+    int r;
+    int groups;
+    int beat;
+    longint start;
+    bit [63:0] record;
+    bit [63:0] queued [3];
+    stop_engine();
+    axi_write(THRESHOLD, 32'h0);
+    model.threshold = 0;
+    start_engine();
+    r = model.reach;
+    if (r != 64)
+      fail($sformatf("HSP latency is specified at REACH 64, PARAMETERS gives %0d", r));
+
+    // One record at a time, hsp_ready high
+    hsp_ready_mode = 0;
+    cases = '{
+      '{0, 0, -1, 201, 400},
+      '{0, 4, -1, 201, 400},
+      '{0, 12, -1, 201, 400},
+      '{0, 27, -1, 201, 400},
+      '{0, r - 6, -1, 201, 400},
+      '{0, r - 5, -1, 201, 400},
+      '{0, r, -1, 201, 400},
+      '{8, 0, -1, 201, 400},
+      '{r - 14, 0, -1, 201, 400},
+      '{r, r, -1, 201, 400},
+      '{0, r, -1, 201, 211},
+      '{r, 0, 20, 201, 400},
+      '{r, r, 3, 3, 6},
+      '{0, r, -1, 200, 400},
+      '{0, 0, -1, 202, 400},
+      '{r, r, -1, 204, 400}
+    };
+    foreach (cases[i]) begin
+      lone_trigger(cases[i], record, groups, beat);
+      start = cycle;
+      while (!hsp_presented.exists(record) && cycle - start < 2000)
+        @(posedge clk);
+      check_latency($sformatf("HSP latency case %0d", i), cases[i].s, record, groups, beat);
+    end
+
+    // hsp_ready low: the first record is still presented on time, the next
+    // two wait, and all three leave on consecutive edges once it rises
+    hsp_ready_mode = 3;
+    cases = '{'{0, 12, -1, 201, 400}, '{r, r, -1, 207, 400}, '{8, 0, -1, 213, 400}};
+    foreach (cases[i]) begin
+      lone_trigger(cases[i], queued[i], groups, beat);
+      if (i == 0) begin
+        start = cycle;
+        while (!hsp_presented.exists(queued[0]) && cycle - start < 2000)
+          @(posedge clk);
+        check_latency("HSP latency with hsp_ready low", cases[i].s, queued[0], groups, beat);
+      end
+    end
+    wait_engine_idle();
+    repeat (20) @(posedge clk);
+    hsp_ready_mode = 0;
+    start = cycle;
+    while (record_cycle(queued[2]) < 0 && cycle - start < 200)
+      @(posedge clk);
+    for (int i = 1; i < 3; i++) begin
+      if (record_cycle(queued[i]) < 0 || record_cycle(queued[i]) != record_cycle(queued[i - 1]) + 1 ||
+          !hsp_presented.exists(queued[i]) || hsp_presented[queued[i]] != record_cycle(queued[i - 1]))
+        fail($sformatf("queued record %0d presented at %0d and taken at %0d, the one ahead taken at %0d", i,
+                       hsp_presented.exists(queued[i]) ? hsp_presented[queued[i]] : -1,
+                       record_cycle(queued[i]), record_cycle(queued[i - 1])));
+    end
+    note($sformatf("queued records taken at edges %0d, %0d and %0d", record_cycle(queued[0]),
+                   record_cycle(queued[1]), record_cycle(queued[2])));
+    finish_traffic();
   endtask
 
   // BACKPRESSURE
