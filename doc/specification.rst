@@ -620,6 +620,12 @@ about 130 tracks. That is a high load for a global route, so we start at
 using any core width above 2,882 um. Row B carries only the port-0 traffic
 of the matrix copies and the query buffer, at most about 200 nets.
 
+The core width left channels of 75 um in row A. The final global route has
+no overflow, and the trial routes at three placement seeds end without
+overflow too (run r07). Their tightest spots sat on row A's top faces,
+where each table bank has 74 pins, so global placement holds a 20 um band
+above row A to 50% density.
+
 Stage margins
 ~~~~~~~~~~~~~
 
