@@ -192,15 +192,15 @@ capacitance and the 100 worst setup endpoints' slacks agree within 0.4 ns.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Measure (layout of 8d1e72a, runs r08 and r09)
+   * - Measure (run r09)
      - Target
      - Result
    * - nets over 100 um within 10% of extraction
      - 90%
-     - 65.1%
+     - 66.1%
    * - 100 worst setup slacks within 0.4 ns
      - 100
-     - 100 (largest 0.297 ns)
+     - 100 (largest 0.377 ns)
 
 A per-layer table cannot reach the net target. Three attempts are on
 record (``runs/r06_final_signoff.rst`` and ``runs/r08_rc_table.rst``): a
@@ -280,8 +280,8 @@ block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (65.1% against 90%) on the final
-  layout; its slack half passes (largest difference 0.297 ns).
+* The RC table misses its net target (66.1% against 90%) on the final
+  layout (run r09); its slack half passes (largest difference 0.377 ns).
 * Not every block value stands in ``flow/block.tcl`` yet. The SRAM masters
   are also listed in ``flow/tech.tcl``, the Makefile and the SDCs' derates,
   and the corners in ``flow/tech.tcl`` and ``flow/views.mk``.

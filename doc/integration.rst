@@ -11,10 +11,9 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Figures marked "views build" come from ``make views`` and the checks below,
-run on the layout that ``make all`` gives at commit ddb9117. Figures marked
-r06 come from the sign-off run of that record (``runs/r06_final_signoff.rst``),
-whose layout the same flow reproduces.
+Figures marked r09 come from the whole sign-off run r09
+(``runs/r09_signoff.rst``) and from the views and checks that ``make
+signoff`` built on the same layout.
 
 Pins and edges
 --------------
@@ -99,7 +98,12 @@ functional budgets.
 
 The latencies that the neighbour sees, from a hit's arrival to its trigger
 decision and from a trigger to its HSP record, are specified in the
-interface description, section Latency and throughput. The order in which
+interface description, section Latency and throughput. In short, a hit
+whose bank is free is decided 5 cycles after it arrives (6 at most), and
+a record leaves one cycle after its extension ends when the HSP output is
+empty and ``hsp_ready`` is high. For a lone trigger at REACH 64 whose
+extension reaches both window edges, ``hsp_valid`` rises 57 cycles after
+the trigger hit arrives. The order in which
 records leave is given there in section HSP records.
 
 Clocks
@@ -129,7 +133,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long, and the Liberty model gives their
 insertion delay from each clock pin to the registers as clock tree paths
-(views build):
+(r09):
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +143,11 @@ insertion delay from each clock pin to the registers as clock tree paths
      - ss_100C_1v60, min to max (ns)
      - ff_n40C_1v95, min to max (ns)
    * - ``clk``
-     - 3.55 to 3.98
-     - 1.31 to 1.44
+     - 3.60 to 4.01
+     - 1.33 to 1.45
    * - ``s_axi_aclk``
-     - 3.77 to 3.83
-     - 1.37 to 1.40
+     - 3.71 to 3.73
+     - 1.33 to 1.35
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -197,7 +201,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,604 in the views build:
+The eight chains hold every flop of the block, 11,604 in r09:
 chains 0 to 3 have 1,451 flops and chains 4 to 7 have 1,450. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
 lockup latch (``scan_lockup_7_0``), so the chip shifts all chains with
@@ -217,7 +221,7 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-The abstract carries each strap end as a port of its own (views build,
+The abstract carries each strap end as a port of its own (r09,
 checked by ``make lef_check``):
 
 .. list-table::
@@ -255,19 +259,19 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r06)
+     - Block drop (r09)
      - Limit
      - Left to the chip grid
    * - ``VDD``
-     - 13.3 mV (0.74%)
+     - 13.2 mV (0.73%)
      - 54 mV (3%)
-     - 40.7 mV (2.26%)
+     - 40.8 mV (2.27%)
    * - ``VSS``
      - 12.2 mV (0.68%)
      - 54 mV (3%)
      - 41.8 mV (2.32%)
 
-The block's drop rests on 154 mW (r06, an estimate), or about 86 mA on
+The block's drop rests on 154 mW (r09, an estimate), or about 86 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -330,7 +334,7 @@ load, which are the first points of the model's tables. The block is timed
 as signed off, with 5% OCV and the clock uncertainty. Setup and hold are
 given at the port, from the clock edge at the clock pin; clock-to-output
 as the latest (max) and earliest (min) change. All figures are in ns
-(views build).
+(r09).
 
 .. list-table::
    :header-rows: 1
@@ -346,164 +350,164 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.431
-     - 0.781
+     - 0.220
+     - 0.570
      - -0.350
-     - 0.040
-     - 0.390
+     - -0.089
+     - 0.261
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.794
-     - 2.844
+     - 2.726
+     - 2.776
      - -0.050
-     - 1.039
-     - 1.089
+     - 1.016
+     - 1.065
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.277
-     - 6.929
-     - -0.652
-     - 2.210
-     - 2.668
-     - -0.459
+     - 7.009
+     - 7.697
+     - -0.688
+     - 2.440
+     - 2.909
+     - -0.469
    * - ``hit_ready``
      - min
-     - 6.228
-     - 5.866
-     - 0.361
-     - 2.189
-     - 2.030
-     - 0.159
+     - 6.996
+     - 6.597
+     - 0.400
+     - 2.432
+     - 2.260
+     - 0.172
    * - ``subj_data[63]``
      - setup
-     - -2.274
-     - -1.924
+     - -2.418
+     - -2.068
      - -0.350
-     - -0.923
-     - -0.573
+     - -0.988
+     - -0.638
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.180
-     - 3.231
+     - 3.351
+     - 3.401
      - -0.050
-     - 1.242
-     - 1.292
+     - 1.280
+     - 1.331
      - -0.050
    * - ``subj_ready``
      - max
-     - 7.002
-     - 7.691
-     - -0.689
-     - 2.468
-     - 2.940
-     - -0.472
+     - 6.440
+     - 7.101
+     - -0.661
+     - 2.240
+     - 2.701
+     - -0.461
    * - ``subj_ready``
      - min
-     - 6.090
-     - 5.736
-     - 0.354
-     - 2.126
-     - 1.970
-     - 0.156
+     - 5.732
+     - 5.396
+     - 0.336
+     - 2.031
+     - 1.879
+     - 0.151
    * - ``hsp_ready``
      - setup
-     - 0.267
-     - 0.617
+     - 0.309
+     - 0.659
      - -0.350
-     - -0.052
-     - 0.298
+     - -0.070
+     - 0.280
      - -0.350
    * - ``hsp_ready``
      - hold
-     - 3.083
-     - 3.133
+     - 2.885
+     - 2.935
      - -0.050
-     - 1.157
-     - 1.207
+     - 1.085
+     - 1.135
      - -0.050
    * - ``hsp_data[0]``
      - max
-     - 5.294
-     - 5.902
-     - -0.608
-     - 1.868
-     - 2.310
-     - -0.442
+     - 4.929
+     - 5.526
+     - -0.596
+     - 1.764
+     - 2.200
+     - -0.436
    * - ``hsp_data[0]``
      - min
-     - 5.066
-     - 4.764
-     - 0.303
-     - 1.820
-     - 1.679
-     - 0.141
+     - 4.791
+     - 4.502
+     - 0.289
+     - 1.728
+     - 1.591
+     - 0.136
    * - ``s_axi_wdata[0]``
      - setup
-     - -2.323
-     - -1.973
+     - -2.780
+     - -2.429
      - -0.350
-     - -0.912
-     - -0.562
+     - -1.042
+     - -0.692
      - -0.350
    * - ``s_axi_wdata[0]``
      - hold
-     - 3.025
-     - 3.075
+     - 3.403
+     - 3.453
      - -0.050
-     - 1.128
-     - 1.178
+     - 1.247
+     - 1.297
      - -0.050
    * - ``s_axi_rdata[0]``
      - max
-     - 4.640
-     - 5.221
-     - -0.581
-     - 1.628
-     - 2.059
-     - -0.431
+     - 4.649
+     - 5.231
+     - -0.582
+     - 1.611
+     - 2.041
+     - -0.430
    * - ``s_axi_rdata[0]``
      - min
-     - 4.567
-     - 4.291
-     - 0.277
-     - 1.621
-     - 1.490
-     - 0.131
+     - 4.546
+     - 4.271
+     - 0.276
+     - 1.598
+     - 1.468
+     - 0.130
    * - ``scan_in[0]``
      - setup
-     - -1.254
-     - -0.904
+     - -1.334
+     - -0.984
      - -0.350
-     - -0.521
-     - -0.171
+     - -0.556
+     - -0.206
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 2.105
-     - 2.155
+     - 2.114
+     - 2.164
      - -0.050
-     - 0.825
-     - 0.875
+     - 0.816
+     - 0.866
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.103
-     - 6.747
-     - -0.645
-     - 2.138
-     - 2.594
-     - -0.456
+     - 6.321
+     - 6.977
+     - -0.656
+     - 2.250
+     - 2.711
+     - -0.460
    * - ``scan_out[0]``
      - min
-     - 5.926
-     - 5.580
-     - 0.346
-     - 2.115
-     - 1.959
-     - 0.156
+     - 6.298
+     - 5.933
+     - 0.365
+     - 2.215
+     - 2.054
+     - 0.161
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -516,13 +520,13 @@ causes:
   on its clock-to-output times. The max and min differences therefore add
   5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.08 to 0.12 ns at
   ff) to the uncertainty.
-* With these two taken out, 51 of the 56 figures agree within 3 ps. The
-  model's max clock-to-output at ss lies 7 to 11 ps above the block's on
-  five ports (on the safe side), and ``make liberty_compare`` fails beyond
+* With these two taken out, 52 of the 56 figures agree within 3 ps. The
+  model's max clock-to-output at ss lies 9 to 11 ps above the block's on
+  four ports (on the safe side), and ``make liberty_compare`` fails beyond
   20 ps.
 * The input arcs include the block's clock insertion delay. An input's
-  data reaches its flop about as late as the flop's clock does (3.71 and
-  3.90 ns for ``hit_valid`` at ss without OCV), so setup is small or negative and hold
+  data reaches its flop about as late as the flop's clock does, so setup
+  is small or negative and hold
   is large, 2 to 3 ns at ss. The neighbour meets that hold only when its
   flops are clocked with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and

@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r06 for the sign-off's record
+``signoff.csv`` holds the main figures of run r09 for the sign-off's record
 check. It is written by the sign-off command (``signoff run ... --record``),
 not by hand.
 
@@ -83,6 +83,36 @@ not by hand.
      - 0
      - 546,059 (placed)
      - `r06_final_signoff.rst`_
+   * - r07
+     - 3b9f63e to 8d1e72a
+     - flow trials to GDS
+     - +2.204 (flow)
+     - 0
+     - +0.057 (flow)
+     - 0
+     - 0 (router)
+     - 540,272 (placed)
+     - `r07_closure_flow.rst`_
+   * - r08
+     - ee3dd37 to 4bfc9ec
+     - RC table trials
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - `r08_rc_table.rst`_
+   * - r09
+     - 2ece610
+     - sign-off, recorded
+     - +2.261
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 540,272 (placed)
+     - `r09_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -90,3 +120,6 @@ not by hand.
 .. _r04_first_route.rst: r04_first_route.rst
 .. _r05_second_signoff.rst: r05_second_signoff.rst
 .. _r06_final_signoff.rst: r06_final_signoff.rst
+.. _r07_closure_flow.rst: r07_closure_flow.rst
+.. _r08_rc_table.rst: r08_rc_table.rst
+.. _r09_signoff.rst: r09_signoff.rst

@@ -84,10 +84,14 @@ Results
      - 65.4%
      - 12.2% / 22.4%
      - 0.680 ns (33 beyond 0.4)
-   * - final layout of 8d1e72a, new table
+   * - trial at 5cd3481, new table
      - 65.1%
      - 12.4% / 22.5%
      - 0.297 ns (0 beyond 0.4)
+   * - final layout, run r09
+     - 66.1%
+     - 11.4% / 22.5%
+     - 0.377 ns (0 beyond 0.4)
 
 On the final layout the slack half of the check passes and the net share
 fails. The 33 outliers of the trial at 4bfc9ec were all in
@@ -108,7 +112,7 @@ Why it misses
   (about 82 mm of met1), where the detailed router uses met3. Their
   estimates run about 17% high.
 
-The item stays open in signoff/pending at 65.1%. Meeting 90% needs an
+The item stays open in signoff/pending at 66.1% (run r09). Meeting 90% needs an
 estimate that sees neighbours, such as extraction of the global routes
 with coupling, which set_layer_rc cannot express.
 

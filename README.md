@@ -12,96 +12,93 @@ holds about 32,000 cells and ten SRAM macros and is signed off flat as level
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of run r04 (2963.78 x 1863.20 um): table banks and the subject
+Routed layout of run r09 (2963.78 x 1863.20 um): table banks and the subject
 buffer in the lower macro row, matrix copies and the query buffer in the
 upper row, the extender in the spine between them, and the hit, subject and
 HSP pins along the bottom edge.
 
 ## Targets and results
 
-All figures come from run r06: the flow from a clean checkout of commit
-7fcc1f9 (`make all`), then the whole sign-off run of `signoff/hsp_engine.toml`
-and the project's own checks on that layout. Slack is at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold, from extracted parasitics with 5% OCV and
-10% on the SRAMs. The SRAMs have a typical view only, so paths through them
-and their power are estimates.
+All figures come from run r09: the whole sign-off run of
+`signoff/hsp_engine.toml` and the project's own checks (`make signoff`) at
+commit 2ece610, on the layout that the flow of 8d1e72a builds. The RTL is
+frozen at 7fcc1f9. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
+hold, from extracted parasitics with 5% OCV and 10% on the SRAMs. The SRAMs
+have a typical view only, so paths through them and their power are
+estimates.
 
-| Target | Specification | Measured (r06) |
+| Target | Specification | Measured (r09) |
 |---|---|---|
-| Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.084 ns (func), +12.74 ns (shift) |
-| Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.108 ns |
+| Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.261 ns (func), +12.25 ns (shift) |
+| Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.058 ns |
 | AXI4-Lite clock `s_axi_aclk` | 40 MHz, phase-aligned, timed with `clk` | timed together with 12.5 ns between the domains, met |
 | Modes | func, and shift at 25 MHz | both modes pass setup and hold at every corner |
-| Scan | full scan, eight chains, clock gating | 8 chains of 1,450 or 1,451 flops, one lockup latch, 182 clock gates with scan enable; scan shift simulation of the routed netlist passes |
-| Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns each way on `s_axi_` | held by the SDC from the mean clock arrival, sign-off `sdc` and `slack` pass |
-| Outline | 1.6:1 at 45% starting utilization | die 2963.78 x 1863.20 um, core 2943.54 x 1841.44 um (1.60:1) at 45%; 48.9% after routing with taps |
+| Scan | full scan, eight chains, clock gating | 8 chains of 1,450 or 1,451 flops, one lockup latch, clock gates with scan enable; scan shift simulation of the routed netlist passes |
+| Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns each way on `s_axi_` | held by the SDC from the mean clock arrival; sign-off `sdc` and `slack` pass; port skew 0.157 ns |
+| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | die 2963.78 x 1863.20 um = 5,522,115 um2, core 2943.54 x 1841.44 um (1.60:1) at 45%; 48.8% after routing with taps |
 | Pins | hits, subject, HSPs on the bottom edge, bits ascending left to right; AXI4-Lite, clocks, resets, scan on the left | floorplan check passes |
 | Layers | signals met1 to met4; power met4 and met5 | sign-off `routing` passes |
-| Static IR drop | 3% per rail, each macro 8 mW | 0.74% (13.3 mV) on VDD and 0.68% (12.2 mV) on VSS at 154 mW (estimate) |
+| Static IR drop | 3% per rail, each macro 8 mW | 0.73% (13.2 mV) on VDD and 0.68% (12.2 mV) on VSS at 154 mW (estimate) |
 | Throughput | at least 3.9 hits per cycle, at most 16.5 cycles per extension | 3.93 hits per cycle, 16.29 cycles per extension (workload run) |
 | Trigger decision | at most 6 cycles after arrival on a free bank | 5 cycles (`bank_conflict` run) |
-| Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,766 placed cells |
+| HSP latency | one cycle from the end of an extension, FIFO empty, `hsp_ready` high (`doc/interface.rst`) | checked in the `bank_conflict` run: 41 + G edges after a lone trigger hit |
+| Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 43,161 placed cells |
 | DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean |
-| Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.1% of branches covered; 29 of 30 and 18 of 20 mutants caught |
-| RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 64.4% of nets; 99 of the 100 slacks within 0.4 ns (largest 0.417 ns): not met |
-| Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 1.35 ns (loss up to 0.69), clock tree 0.70 (0.60), global route 0.35 (0.18): met; detailed route 0 (loss up to 0.065 ns from the ECO): not met |
+| Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.1% of branches covered; 29 of 30 and 19 of 20 mutants caught |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty at three corners, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (56 figures within 11.5 ps) pass |
+| RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 66.1% of nets: not met; slacks within 0.377 ns: met |
+| Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.97 ns (loss 0.675), clock tree 0.75 (0.599), global route 0.21 (0.129), detailed route 0.16 (0.038), hold 0.05 (0.013): met |
 
 ## Status
 
-The block is not signed off. The sign-off command's verdict on run r06 is
-SIGNOFF FAIL on one check alone, `record`, because no `runs/signoff.csv`
-existed yet; it was recorded afterwards from the same layout by a
-`--record` run of the checks that make the figures. Every other check
-passes or does not apply. Two of the project's own measurements of the flow
-miss their targets, so `make signoff` fails as well. The open items stand in
-`signoff/pending` with their figures. Commits after 7fcc1f9 change documents,
-records, make targets and the testbench only, not the RTL, constraints or
-flow settings.
+The sign-off command's verdict on run r09 is SIGNOFF PASS for
+`hsp_engine`: every check passes or does not apply. That run wrote
+`runs/signoff.csv`, so its `record` check did not compare; the next whole
+run confirms it. One of the project's own flow measurements, the RC table,
+misses its target, so `make signoff` ends with `FAILED: rc_check`. It stands
+in `signoff/pending` with its figure and cause.
 
 Closed:
 
-- Specification, interface and plan review (`doc/`), with every review
-  finding and both later cases covered by a named test or run.
+- Specification, interface, test plan and plan review (`doc/`), with every
+  review finding covered by a named test or run.
 - Murphi models of the table word and the bank pipeline (`make model`), whose
   counterexamples are replayed by the testbench.
-- RTL of every unit at REACH 64, and the testbench with its reference model:
-  twelve runs pass on RTL and both netlists, coverage is above 90%, and the
-  mutant bars are met.
-- Flow from synthesis to GDS, hand-off views and pin order file, with the
-  technology set-up generated from the kit and block values in
-  `flow/block.tcl`.
-- Every check of the whole sign-off run of r06 apart from those listed
-  below, in both modes and at every corner.
+- RTL of every unit at REACH 64, frozen at 7fcc1f9, and the testbench with
+  its reference model: twelve runs pass on RTL and both netlists, coverage
+  is above 90%, and the mutant bars are met.
+- The HSP latency and the write-back bound W are specified from the RTL and
+  tested (`doc/interface.rst`, `doc/verification.rst`).
+- Flow from synthesis to GDS with the technology set-up generated from the
+  kit and block values in `flow/block.tcl`. Port buffers and tie cells go in
+  ahead of global placement, hold is repaired before routing, the ECO mends
+  only what extraction shows, and each stage margin is derived from the
+  measured loss (`runs/r07_closure_flow.rst`).
+- Every check of the whole sign-off, in both modes and at every corner.
+- Hand-off views with supply ports at the met5 strap ends, checked by
+  `make lef_check`, and timing models compared with the block's own timing
+  (`doc/integration.rst`, `doc/flow_notes.rst`).
 - Scan shift and four-state simulations, each seen to fail on a bad input.
-- The outline follows from the final netlist (`doc/specification.rst`, Sizes
-  and margins), so the RTL is ready to freeze.
 
 Open:
 
-- RC table: with per-layer values fitted to extraction, 64.4% of nets over
-  100 um come within 10%, against 90%; one of the 100 worst setup slacks
-  differs by 0.417 ns (`runs/r06_final_signoff.rst`).
-- Detailed-route margin: the routed database loses up to 0.065 ns by
-  sign-off because the ECO adds hold buffers after routing, against a margin
-  of zero at that stage.
-- The `record` check: a whole sign-off run must confirm the figures
-  recorded after r06.
-- Two mutants of the default draw survive within the mutant bars, and
-  neither can change anything at the ports: the missing reset of one
-  bank's decision register, and extra idle reads of the subject buffer.
-  `doc/verification.rst` gives the argument for each. The third survivor
-  of r06, a one-cycle later HSP when the output FIFO is not bypassed, is
-  caught by the HSP latency check that the interface now specifies.
-- The write-back bound W of the interface (54 edges at REACH 64) is two
-  cycles short of the RTL, which needs 56. The `writeback_window` run
-  tests the bound one cycle late, where both orders give the same result
-  (`doc/verification.rst`, Open).
-- Band B under the table banks holds little logic: the placer draws the
-  bank pipelines into the spine, and forcing them down made global routing
-  far worse (`runs/r02_floorplan_trials.rst`).
+- RC table: 66.1% of nets over 100 um come within 10% of extraction,
+  against 90%. Three attempts miss because each net's capacitance follows
+  its neighbours, which no per-layer value can carry
+  (`runs/r08_rc_table.rst`).
+- Two mutants of the default draw survive within the bars: the missing
+  reset of one bank's decision register and extra idle reads of the subject
+  buffer. `doc/verification.rst` argues that neither can change anything at
+  the ports; the arguments are not proofs. A review draw (`--seed 2`) leaves
+  five survivors that are not yet analysed.
+- Band B under the table banks and the right end of the spine hold little
+  logic; the placer draws the bank pipelines into the spine
+  (`runs/r02_floorplan_trials.rst`).
 - The scan shift simulation is zero-delay, so it shows the chains' order and
   length but not their hold timing (which static timing covers in shift
   mode).
+- The timing models cover func mode only, and the tt model is not compared
+  with the block's timing.
 
 ## Building and testing
 
@@ -115,8 +112,9 @@ Every command line of the four project tools is kept in `tools/`.
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants through sign-off, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and its failing case, the scan shift and four-state simulations and their failing cases |
 | `make all` | Synthesis to GDS: `build/pnr/final.def`, `final.gds` |
-| `make views` | Hand-off views in `build/views`: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC and the pin order file |
-| `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest |
+| `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
+| `make seed_trials` | The placement stages again at placement seeds 1 and 3, with the trial route's overflow |
 | `make model` | The Murphi protocol models (outside CI, needs the `rumur` package) |
 
 A stage is redone only when the content of its inputs changes. `build/` holds
@@ -131,7 +129,7 @@ every result and is never committed.
 | `model/` | Murphi models of the table word and the bank pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Technology set-up generator, block values (`block.tcl`), one script per layout stage, RC table |
-| `scripts/` | Own checks: floorplan, netlist, scan shift, four-state, RC fit and stage margins, GDS merge, pictures |
+| `scripts/` | Own checks: floorplan, netlist, scan shift, four-state, RC fit and stage margins, abstract LEF and Liberty comparison, GDS merge, pictures |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface, test plan, plan review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
