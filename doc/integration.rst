@@ -285,6 +285,8 @@ Hand-off views
 (``build/pnr/final.odb``) into ``build/views``, with one session for each
 corner and one for the shift-mode SDC. The manifest
 (``hsp_engine.manifest``) names the commit and the checksum of each view.
+The views of release 1.0 were built by run r10 from a clean checkout of
+tag ``v1.0``, on the layout of run r09.
 
 .. list-table::
    :header-rows: 1

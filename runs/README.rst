@@ -113,6 +113,16 @@ not by hand.
      - 0
      - 540,272 (placed)
      - `r09_signoff.rst`_
+   * - r10
+     - v1.0 (3bbad36)
+     - release sign-off, clean checkout
+     - +2.261
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 540,272 (placed)
+     - `r10_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -123,3 +133,4 @@ not by hand.
 .. _r07_closure_flow.rst: r07_closure_flow.rst
 .. _r08_rc_table.rst: r08_rc_table.rst
 .. _r09_signoff.rst: r09_signoff.rst
+.. _r10_release.rst: r10_release.rst

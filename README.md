@@ -12,22 +12,22 @@ holds about 32,000 cells and ten SRAM macros and is signed off flat as level
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of run r09 (2963.78 x 1863.20 um): table banks and the subject
+Routed layout of release 1.0, runs r09 and r10 (2963.78 x 1863.20 um): table banks and the subject
 buffer in the lower macro row, matrix copies and the query buffer in the
 upper row, the extender in the spine between them, and the hit, subject and
 HSP pins along the bottom edge.
 
 ## Targets and results
 
-All figures come from run r09: the whole sign-off run of
-`signoff/hsp_engine.toml` and the project's own checks (`make signoff`) at
-commit 2ece610, on the layout that the flow of 8d1e72a builds. The RTL is
-frozen at 7fcc1f9. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
+All figures come from run r10, the release run: `make signoff` and
+`make views` on a clean checkout of tag `v1.0` (commit 3bbad36), which
+rebuilt the layout of run r09 and confirmed r09's recorded figures. The
+RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
 hold, from extracted parasitics with 5% OCV and 10% on the SRAMs. The SRAMs
 have a typical view only, so paths through them and their power are
 estimates.
 
-| Target | Specification | Measured (r09) |
+| Target | Specification | Measured (r10) |
 |---|---|---|
 | Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.261 ns (func), +12.25 ns (shift) |
 | Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.058 ns |
@@ -51,12 +51,14 @@ estimates.
 
 ## Status
 
-The sign-off command's verdict on run r09 is SIGNOFF PASS for
-`hsp_engine`: every check passes or does not apply. That run wrote
-`runs/signoff.csv`, so its `record` check did not compare; the next whole
-run confirms it. One of the project's own flow measurements, the RC table,
-misses its target, so `make signoff` ends with `FAILED: rc_check`. It stands
-in `signoff/pending` with its figure and cause.
+Release 1.0 is tagged `v1.0`. The sign-off command's verdict on the release
+run r10 is SIGNOFF PASS for `hsp_engine`: every check passes or does not
+apply, and the `record` check confirms the figures that run r09 wrote to
+`runs/signoff.csv`. The release run with `--release` on the same build,
+which applies the release bars, gives SIGNOFF PASS too. One of the project's
+own flow measurements, the RC table, misses its target, so `make signoff`
+ends with `FAILED: rc_check`. It stands in `signoff/pending` with its figure
+and cause.
 
 Closed:
 
