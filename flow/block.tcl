@@ -26,7 +26,7 @@ set row_b_macros {
   {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
   {sky130_sram_1kbyte_1rw1r_8x1024_8 *u_matrix* MX}
 }
-set band_b_height 300.0                 ;# core bottom to row A
+set band_b_height 150.0                 ;# core bottom to row A
 set band_d_height 200.0                 ;# row B to core top
 set channel_min_width 60.0
 set row_end_gap 20.0                    ;# pin-access gap between a row's end macro and the core edge
