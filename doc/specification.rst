@@ -237,8 +237,8 @@ extender clears ``slot_loaded`` for that slot and frees it for the stream.
 Data flow
 ---------
 
-* Hits enter at the bottom edge, are registered and steered in band B, and
-  reach the four bank pipelines beside their table macros in row A.
+* Hits enter at the bottom edge, cross band B and a channel of row A, and
+  are registered and steered in the spine beside the four bank pipelines.
 * Triggers leave the banks upwards across row A to the trigger queue in the
   spine between the rows. Write-backs return the same way.
 * The subject stream enters at the bottom edge, is unpacked in band B and
@@ -246,7 +246,7 @@ Data flow
 * The loader reads the query and subject buffers into the window sets in
   the spine, the lanes read the matrix copies of row B, and the X-drop units
   and ``extend_control`` sit beside them.
-* Records go down across row A to ``hsp_output`` in band B and leave at
+* Records leave ``hsp_output`` in the spine and go down across row A to
   the bottom edge.
 * Register, query and matrix writes come from the AXI4-Lite slave at the
   left edge. Query and matrix writes use port 0 of their macros from
@@ -392,18 +392,18 @@ width, with three bands of logic around them:
    +----------------------------------------------------------------+
    | band D: matrix and query port-0 capture and address            |
    | [M0] [M1] [Q] [M2] [M3]            row B, MX, port 1 down      |
-   | spine C: trigger queue, loader, window sets, lanes, X-drop     |
+   | spine C: hit ingress, bank pipelines, trigger queue, loader,   |
+   |          window sets, lanes, X-drop, HSP output                |
    | [T0] [T1] [T2] [T3] MX         [S] R0         row A            |
-   | band B: hit ingress, bank pipelines, subject fill, HSP output  |
+   | band B: port buffers, read-data capture, subject fill          |
    +---hits-------------------subject----------------HSPs-----------+
      AXI4-Lite, clocks, resets and scan on the left edge
 
 * In row A the four table macros are mirrored (MX), so their read data
-  (``dout1``) faces down into band B, where the bank pipelines sit over
-  the hit pins. In MX the write port (``din0``, ``wmask0``, ``clk0``) and
-  most address pins face the top and the upper side faces, so each bank's
-  write register and a copy of its read-address register are placed
-  beside those faces.
+  (``dout1``) faces down into band B, where it is captured. In MX the
+  write port (``din0``, ``wmask0``, ``clk0``) and most address pins face
+  the top and the upper side faces, that is the spine, where the bank
+  pipelines are placed.
 * The subject buffer stands unmirrored (R0) at the right of row A, so its
   port 0 faces the stream logic in band B and its port 1 feeds the loader
   in the spine.
@@ -416,12 +416,12 @@ width, with three bands of logic around them:
   keep the placer out of the channel mouths.
 * Macros are placed by a script that finds them by master, and pins by
   name.
-* In the placed design, band B holds little logic. The placer draws the
-  bank pipelines into the spine, where the write ports of the mirrored
-  banks and the trigger queue are, and a region that forced them into
-  band B made global routing far worse (runs/r02_floorplan_trials.rst).
-  The write-register copies beside the upper faces are therefore not
-  needed.
+* The placer draws the hit ingress and the bank pipelines into the
+  spine, where the write ports of the mirrored banks and the trigger queue
+  are. A region that held them in band B made global routing far worse
+  (runs/r02_floorplan_trials.rst, runs/r12_band_b.rst), so band B is
+  sized for what is placed there (under Rows) and the spine takes the
+  rest. The write-register copies beside the upper faces are not needed.
 
 Pins
 ~~~~
@@ -580,11 +580,26 @@ synthesis gives less than 0.285 mm2 of cells, we keep the width at row A's
 length and the utilization falls below 45%. Any width above 2,882 um goes
 into the channels.
 
-The two rows take 416.54 + 446.46 = 863 um of height. Band B gets 300 um
-for the ingress and the four bank pipelines, band D 200 um for the port-0
-capture of row B, and the spine between the rows takes the rest of the
-core height (about 440 um at the 2,882 um minimum width) for the extender.
-The die adds a core margin of 10 um on each side.
+The two rows take 416.54 + 446.46 = 863 um of height. Band D gets 200 um
+for the port-0 capture of row B. Band B gets 150 um, sized from what is
+placed there:
+
+* Its cells are the port buffers along the bottom edge, the port-1
+  read-data capture of the four banks and the subject fill's beat and
+  port-0 registers, about 15,000 um2 in all, or 3.5% of the band. They sit
+  in a few rows at the pins and under row A.
+* The band is mainly a routing space from the bottom pins to the channels
+  of row A. The busiest vertical cut, at the left edge of the subject
+  buffer, carries about 217 nets. A 150 um band has 441 met1 and 220 met3
+  tracks there, so the cut uses about a third of them.
+
+The spine between the rows takes the rest of the core height for the hit
+ingress, the bank pipelines and the extender: about 590 um at the 2,882 um
+minimum width, and 623 um in the placed core of 1,841.44 um. Against a
+300 um band, this took 1.6% off the trial-route wire and 14% off the
+first-route overflow over three placement seeds, with placed timing
+unchanged, while a 100 um band gave no further gain in overflow
+(runs/r12_band_b.rst). The die adds a core margin of 10 um on each side.
 
 Channels
 ~~~~~~~~
