@@ -123,6 +123,16 @@ not by hand.
      - 0
      - 540,272 (placed)
      - `r10_release.rst`_
+   * - r12
+     - dd5de56
+     - placement trials, three seeds
+     - +1.56 (ideal)
+     - 0
+     - n/a
+     - 0 (trial route)
+     - n/a
+     - 507,887 (placed, no taps)
+     - `r12_band_b.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -134,3 +144,4 @@ not by hand.
 .. _r08_rc_table.rst: r08_rc_table.rst
 .. _r09_signoff.rst: r09_signoff.rst
 .. _r10_release.rst: r10_release.rst
+.. _r12_band_b.rst: r12_band_b.rst
