@@ -15,7 +15,7 @@ the place stage's log and reports (the trial global route after placement,
 and setup at ss_100C_1v60 with ideal clocks) and from the placed DEF.
 Cells were given to units by instance name; the unnamed gates that
 synthesis leaves were given the unit of the named cells they connect to.
-Seed 2 at 150 um was placed twice and gave the same DEF both times.
+Each seed at 150 um was placed twice and gave the same DEF both times.
 
 What band B holds
 -----------------
