@@ -32,12 +32,22 @@ endef
 
 .PHONY: all tech synth equivalence model bench early signoff ci floorplan_check
 
+# BLOCK VALUES
+# The masters and corners that make needs are read from flow/block.tcl.
+block_value = $(shell echo 'source flow/block.tcl; puts $$$(1)' | tclsh)
+SRAM_MASTERS := $(call block_value,sram_masters)
+SLOW_CORNER := $(call block_value,slow_corner)
+TYPICAL_CORNER := $(call block_value,typical_corner)
+FAST_CORNER := $(call block_value,fast_corner)
+ifeq ($(and $(SRAM_MASTERS),$(SLOW_CORNER),$(TYPICAL_CORNER),$(FAST_CORNER)),)
+$(error flow/block.tcl gave no SRAM masters or no slow, typical or fast corner)
+endif
+
 # TECHNOLOGY SET-UP
 KIT := $(PDK_ROOT)/sky130A/libs.ref
-SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/lef/$(sram).lef $(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 TECH_FILES := $(addprefix $(BUILD)/tech/,kit.tcl cells.tcl tracks.tcl) \
   $(foreach sram,$(SRAM_MASTERS),$(BUILD)/tech/$(sram).lef $(BUILD)/tech/$(sram)_TT_1p8V_25C.lib)
@@ -45,7 +55,7 @@ TECH_FILES := $(addprefix $(BUILD)/tech/,kit.tcl cells.tcl tracks.tcl) \
 tech: $(BUILD)/tech/cells.tcl
 
 $(STAMPS)/tech.sum: FORCE
-	@$(STAMP) $@ flow/tech.tcl $(KIT_FILES)
+	@$(STAMP) $@ flow/tech.tcl flow/block.tcl $(KIT_FILES)
 
 $(BUILD)/tech/cells.tcl: $(STAMPS)/tech.sum
 	$(call run,tech     $(BUILD)/tech,$(LOGS)/tech.log,tclsh flow/tech.tcl $(BUILD)/tech)

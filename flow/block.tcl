@@ -9,6 +9,15 @@ set core_aspect 1.6
 set core_margin 10.0                    ;# die edge to core edge, um
 set utilization_limits {0.43 0.55}      ;# placed design, taps included
 
+# MACROS
+# Every master of the macro rows, once. The technology set-up prepares
+# run-time views of these only.
+set sram_masters {
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+
 # MACRO ROWS
 # Each row lists its macros from left to right as {master, instance pattern,
 # orientation}. A slot takes the first unplaced instance, by name, that matches.
@@ -107,15 +116,18 @@ set setup_margin_droute 0.16
 set hold_margin 0.05
 
 # CORNERS
+# Setup is closed at the slow corner and hold at the slow and fast ones.
+# The hand-off views are written at all three.
 set slow_corner ss_100C_1v60
+set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
 
 # EXTRACTION
 # Slow corner with the maximum rules, typical with the nominal, fast with
 # the minimum, as sign-off does.
-set rcx_rules(ss_100C_1v60) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set rcx_rules(tt_025C_1v80) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-set rcx_rules(ff_n40C_1v95) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set rcx_rules($slow_corner) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules($typical_corner) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set rcx_rules($fast_corner) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # PORTS AND TIES
 set port_buffer sky130_fd_sc_hd__buf_4

@@ -31,7 +31,7 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty $lib_ss_100C_1v60
+read_liberty $slow_lib
 foreach lib $sram_libs {
   read_liberty $lib
 }

@@ -2,7 +2,7 @@
 # Setup is closed at the slow corner and hold at both. The SRAMs have a
 # typical view only, so both scenes share it; the SDC derates them.
 set mode [get_name [lindex [get_modes] 0]]
-read_liberty $lib_ff_n40C_1v95
+read_liberty [set lib_$fast_corner]
 set sram_libraries {}
 foreach library [get_libs sky130_sram*] {
   lappend sram_libraries [get_name $library]

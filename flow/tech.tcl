@@ -5,6 +5,7 @@ if {[llength $argv] != 1 || ![info exists env(PDK_ROOT)]} {
   exit 2
 }
 set output [file normalize [lindex $argv 0]]
+source [file join [file dirname [file normalize [info script]]] block.tcl]
 set kit [file join $env(PDK_ROOT) sky130A libs.ref]
 set cell_kit [file join $kit sky130_fd_sc_hd]
 set sram_kit [file join $kit sky130_sram_macros]
@@ -12,12 +13,7 @@ set prefix sky130_fd_sc_hd__
 
 set tech_lef [file join $cell_kit techlef sky130_fd_sc_hd__nom.tlef]
 set cell_lef [file join $cell_kit lef sky130_fd_sc_hd.lef]
-set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set srams {
-  sky130_sram_1kbyte_1rw1r_32x256_8
-  sky130_sram_2kbyte_1rw1r_32x512_8
-  sky130_sram_1kbyte_1rw1r_8x1024_8
-}
+set corners [list $slow_corner $typical_corner $fast_corner]
 
 proc fail {message} {
   puts stderr "tech: $message"
@@ -88,7 +84,7 @@ foreach line [split [read_text $cell_lef] \n] {
   if {[regexp "^MACRO\\s+${prefix}(\\S+)" $line -> name]} { lappend physical $name }
 }
 set timed {}
-set slow_lib [file join $cell_kit lib sky130_fd_sc_hd__[lindex $corners 0].lib]
+set slow_lib [file join $cell_kit lib sky130_fd_sc_hd__$slow_corner.lib]
 foreach {-> name} [regexp -all -inline -line "^\\s*cell\\s*\\(\\s*\"?${prefix}(\\w+)" [read_text $slow_lib]] {
   lappend timed $name
 }
@@ -198,7 +194,7 @@ write_text [file join $output cells.tcl] $text
 # SRAM VIEWS
 # The kit's SRAM abstracts have no antenna data, so each input pin gets a
 # gate area and the router can repair the nets into it.
-foreach sram $srams {
+foreach sram $sram_masters {
   set lines {}
   set inputs 0
   foreach line [split [read_text [file join $sram_kit lef $sram.lef]] \n] {
@@ -249,7 +245,8 @@ append text "set site unithd\n"
 foreach corner $corners {
   append text "set lib_$corner [file join $cell_kit lib sky130_fd_sc_hd__$corner.lib]\n"
 }
-append text "set sram_masters {[join $srams]}\n"
-append text "set sram_lefs {[lmap sram $srams { file join $output $sram.lef }]}\n"
-append text "set sram_libs {[lmap sram $srams { file join $output ${sram}_TT_1p8V_25C.lib }]}\n"
+append text "set slow_lib $slow_lib\n"
+append text "set sram_masters {[join $sram_masters]}\n"
+append text "set sram_lefs {[lmap sram $sram_masters { file join $output $sram.lef }]}\n"
+append text "set sram_libs {[lmap sram $sram_masters { file join $output ${sram}_TT_1p8V_25C.lib }]}\n"
 write_text [file join $output kit.tcl] $text

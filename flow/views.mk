@@ -4,8 +4,8 @@
 # abstract, both netlists, the func SDC and the pin order file.
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEW_DIR)/work
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_SLOW := ss_100C_1v60
+VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+VIEW_SLOW := $(SLOW_CORNER)
 VIEW_DB := $(PNR_DIR)/final.odb
 VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
 VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
@@ -81,7 +81,7 @@ lef_check_bad:
 # database at that corner, for a few ports of every interface. The bad
 # run holds the slow model to the fast corner's timing.
 COMPARE_DIR := $(VIEW_DIR)/compare
-COMPARE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+COMPARE_CORNERS := $(SLOW_CORNER) $(FAST_CORNER)
 COMPARE_PORTS := hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk \
   hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk \
   s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
