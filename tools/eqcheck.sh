@@ -21,7 +21,7 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
-slow_lib=$(sed -n 's/^set lib_ss_100C_1v60 //p' "$tech/kit.tcl")
+slow_lib=$(sed -n 's/^set slow_lib //p' "$tech/kit.tcl")
 sram_libs=$(sed -n 's/^set sram_libs {\(.*\)}/\1/p' "$tech/kit.tcl")
 libraries=("$slow_lib" $sram_libs)
 library_flags=()

@@ -12,7 +12,7 @@ set_thread_count $threads
 
 # LIBRARIES
 # The slow corner comes first and sets the units, the SRAMs come last.
-read_liberty $lib_ss_100C_1v60
+read_liberty $slow_lib
 foreach lib $sram_libs {
   read_liberty $lib
 }
