@@ -19,13 +19,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view only, so their delays get twice the margin.
-foreach master {
-  sky130_sram_1kbyte_1rw1r_32x256_8
-  sky130_sram_2kbyte_1rw1r_32x512_8
-  sky130_sram_1kbyte_1rw1r_8x1024_8
-} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$master]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$master]
+# Their masters are found from the design's memory instances.
+foreach master [get_lib_cells -of_objects [get_cells -hierarchical -filter is_memory *]] {
+  set_timing_derate -early -cell_delay 0.90 $master
+  set_timing_derate -late -cell_delay 1.10 $master
 }
 
 # TEST PORTS
