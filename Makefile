@@ -1,14 +1,26 @@
-TOP := hsp_engine
 BUILD := build
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 STAMP := scripts/stamp.sh
-SIGNOFF_CONFIG := signoff/hsp_engine.toml
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 SIGNOFF_JOBS ?= 4
 
 export PDK_ROOT ?= /opt/pdk
+
+# BLOCK VALUES
+# The design name, masters and corners that make needs are read from
+# flow/block.tcl.
+block_value = $(shell echo 'source flow/block.tcl; puts $$$(1)' | tclsh)
+TOP := $(call block_value,design_name)
+SRAM_MASTERS := $(call block_value,sram_masters)
+SLOW_CORNER := $(call block_value,slow_corner)
+TYPICAL_CORNER := $(call block_value,typical_corner)
+FAST_CORNER := $(call block_value,fast_corner)
+ifeq ($(and $(TOP),$(SRAM_MASTERS),$(SLOW_CORNER),$(TYPICAL_CORNER),$(FAST_CORNER)),)
+$(error flow/block.tcl gave no design name, SRAM masters or slow, typical or fast corner)
+endif
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -20,6 +32,7 @@ include tools/tools.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+CLOCK_PORTS := $(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('$(DESIGN_JSON)'))['clocks']))" 2>/dev/null)
 comma := ,
 
 # Run a step quietly: one line on the terminal, the rest in its log.
@@ -31,17 +44,6 @@ define run
 endef
 
 .PHONY: all tech synth equivalence model bench early signoff ci floorplan_check
-
-# BLOCK VALUES
-# The masters and corners that make needs are read from flow/block.tcl.
-block_value = $(shell echo 'source flow/block.tcl; puts $$$(1)' | tclsh)
-SRAM_MASTERS := $(call block_value,sram_masters)
-SLOW_CORNER := $(call block_value,slow_corner)
-TYPICAL_CORNER := $(call block_value,typical_corner)
-FAST_CORNER := $(call block_value,fast_corner)
-ifeq ($(and $(SRAM_MASTERS),$(SLOW_CORNER),$(TYPICAL_CORNER),$(FAST_CORNER)),)
-$(error flow/block.tcl gave no SRAM masters or no slow, typical or fast corner)
-endif
 
 # TECHNOLOGY SET-UP
 KIT := $(PDK_ROOT)/sky130A/libs.ref
