@@ -1,8 +1,8 @@
 #!/bin/bash
 set -euo pipefail
 
-if [ $# -lt 6 ]; then
-  echo "usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR TECH_DIR THREADS SOURCES..." >&2
+if [ $# -lt 6 ] || [ -z "${TOP:-}" ] || [ -z "${CLOCKS:-}" ]; then
+  echo "usage: TOP=NAME CLOCKS='PORT...' tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR TECH_DIR THREADS SOURCES..." >&2
   exit 2
 fi
 
@@ -32,7 +32,7 @@ done
 # REFERENCE
 # Scan outputs are driven only once the chains are stitched, so they are
 # taken off both sides. The scan enable is held low in the job.
-gatesyn ref --top hsp_engine "${library_flags[@]}" --remove-port scan_out \
+gatesyn ref --top "$TOP" "${library_flags[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" --threads "$threads" -o "$work/in/ref.v" "${sources[@]}" \
   > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; exit 1; }
 
@@ -42,8 +42,8 @@ grep -E '^(x|z|undriven|full_case|parallel_case|latch)\b' "$work/in/ref.findings
 
 # CANDIDATE
 # The port scan_out becomes an unread wire of the copy.
-awk '
-  !done && /^module +hsp_engine *\(/ { header = 1; text = "" }
+awk -v top="$TOP" '
+  !done && $0 ~ "^module +" top " *\\(" { header = 1; text = "" }
   header {
     text = text $0 "\n"
     if ($0 ~ /\);/) {
@@ -55,28 +55,29 @@ awk '
     }
     next
   }
-  /^ *output +(\[7:0\] +)?scan_out *;/ { sub(/output/, "wire") }
+  /^ *output +(\[[0-9]+:0\] +)?scan_out *;/ { sub(/output/, "wire") }
   { print }
 ' "$netlist" > "$work/in/net.v"
-header=$(awk '/^module +hsp_engine *\(/ { on = 1 } on { print } on && /\);/ { exit }' "$work/in/net.v")
-if grep -q 'scan_out' <<< "$header" || grep -Eq '^ *output +(\[7:0\] +)?scan_out *;' "$work/in/net.v"; then
+header=$(awk -v top="$TOP" '$0 ~ "^module +" top " *\\(" { on = 1 } on { print } on && /\);/ { exit }' "$work/in/net.v")
+if grep -q 'scan_out' <<< "$header" || grep -Eq '^ *output +(\[[0-9]+:0\] +)?scan_out *;' "$work/in/net.v"; then
   echo "eqcheck: could not take scan_out off the candidate netlist" >&2
   exit 1
 fi
 
 # JOB
 quoted=$(printf "'%s', " "${libraries[@]}")
+clock_list=$(printf "'%s', " $CLOCKS)
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'hsp_engine'
-verilog_design2_top: 'hsp_engine'
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
 liberty_files: [${quoted%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk', 's_axi_aclk']
+clock: [${clock_list%, }]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']

@@ -1,8 +1,9 @@
-if {[llength $argv] < 5} {
-  puts stderr "usage: gatesyn tools/synth.tcl TECH_DIR SDC OUTPUT_DIR THREADS SOURCES..."
+if {[llength $argv] < 5 || ![info exists ::env(TOP)] || $::env(TOP) eq ""} {
+  puts stderr "usage: TOP=NAME gatesyn tools/synth.tcl TECH_DIR SDC OUTPUT_DIR THREADS SOURCES..."
   exit 2
 }
 lassign $argv tech sdc output threads
+set top $::env(TOP)
 set sources [lrange $argv 4 end]
 source $tech/kit.tcl
 source $tech/cells.tcl
@@ -26,7 +27,7 @@ set_tie_cells -high $tie_high_port -low $tie_low_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops
-read_rtl -top hsp_engine {*}$sources
+read_rtl -top $top {*}$sources
 link_design
 
 # The instantiated clock gates stay as written, also those whose enable
@@ -50,7 +51,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # SYNTHESIS
 file delete -force $output/stages
 synthesize -stages $output/stages
-write_netlist $output/hsp_engine.v
+write_netlist $output/$top.v
 
 # REPORTS
 report_results > $output/results.txt

@@ -1,6 +1,6 @@
 # SYNTHESIS
-# $(SYNTH) TECH_DIR SDC OUTPUT_DIR THREADS SOURCES...
-SYNTH := gatesyn tools/synth.tcl
+# $(SYNTH) TECH_DIR SDC OUTPUT_DIR THREADS SOURCES..., for the top named by TOP
+SYNTH = env TOP=$(TOP) gatesyn tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version 2>&1)
 SYNTH_FILES := tools/synth.tcl
 
@@ -15,8 +15,9 @@ SIM_RUN := $(SIM) sim
 SIM_VERSION = $(shell poppy --version 2>&1)
 
 # EQUIVALENCE
-# $(EQUIV) NETLIST STAGES_DIR WORK_DIR TECH_DIR THREADS SOURCES...
-EQUIV := tools/eqcheck.sh
+# $(EQUIV) NETLIST STAGES_DIR WORK_DIR TECH_DIR THREADS SOURCES..., for the top
+# named by TOP with the clock ports of CLOCK_PORTS
+EQUIV = env TOP=$(TOP) CLOCKS="$(CLOCK_PORTS)" tools/eqcheck.sh
 EQUIV_VERSION = $(shell eqcheck --version 2>&1) $(SYNTH_VERSION)
 EQUIV_FILES := tools/eqcheck.sh
 
