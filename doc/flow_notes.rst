@@ -14,9 +14,10 @@ Technology set-up
 -----------------
 
 ``make tech`` runs ``flow/tech.tcl`` on the installed kit and writes the
-set-up into ``build/tech``. Nothing of the kit is copied into the
-repository, and the set-up is made again whenever a kit file that it reads
-changes.
+set-up into ``build/tech``. It takes the SRAM masters and the corners from
+``flow/block.tcl``. Nothing of the kit is copied into the repository, and
+the set-up is made again whenever ``flow/block.tcl`` or a kit file that it
+reads changes.
 
 * Tracks and directions (``tracks.tcl``) come from the PITCH, OFFSET and
   DIRECTION of met1 to met5 in the kit's technology LEF. Tracks are laid in
@@ -43,7 +44,8 @@ changes.
   lockup, hold, tie, antenna and decap cells, and every other cell is on
   its don't-use list. Synthesis may
   use only logic, tie and clock-gate cells.
-* Run-time views (``kit.tcl`` names them): the cell abstract without the
+* Run-time views (``kit.tcl`` names them, with the slow Liberty and the
+  Liberty of each corner): the cell abstract without the
   diode's gate area, which made the router count each diode as a load;
   each SRAM abstract with an antenna gate area of 0.06 um2 on every input
   pin, which the kit's abstracts lack; and each SRAM's typical Liberty
@@ -56,8 +58,13 @@ whose inputs or limits differ from what it expects.
 Block values
 ------------
 
-Every value that belongs to this block stands in ``flow/block.tcl``, and
-the stage scripts read them from there. A new block sets these sections:
+Every value that belongs to this block stands in ``flow/block.tcl``. The
+stage scripts and the technology set-up source it, and make reads the few
+values that it needs with one ``tclsh`` line each (``block_value`` in the
+Makefile): the design name, the SRAM masters, which name the kit files of
+the set-up and of the GDS merge, and the three corners, which name the slow
+Liberty and the hand-off views. make stops when any of them is missing. A
+new block sets these sections:
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +76,8 @@ the stage scripts read them from there. A new block sets these sections:
      - design name, thread count
    * - OUTLINE
      - utilization, aspect ratio, core margin, accepted utilization range
+   * - MACROS
+     - the SRAM masters, each once
    * - MACRO ROWS
      - each row's macros from left to right (master, instance pattern,
        orientation), band heights, channel width, row-end gap, halo
@@ -81,8 +90,8 @@ the stage scripts read them from there. A new block sets these sections:
    * - SCAN
      - chain count, band height, synchroniser stage patterns
    * - CORNERS, EXTRACTION
-     - slow and fast corner, extraction rules of each corner
-   * - SETUP MARGINS BY STAGE
+     - slow, typical and fast corner, extraction rules of each corner
+   * - MARGINS BY STAGE
      - measured for the block (below)
 
 The rest (rows and taps, routing layers, placement, ports and ties, clock
@@ -90,6 +99,38 @@ tree, repair, global and detailed route) holds kit values and settings that
 a sky130hd block starts from and changes only on evidence. The SRAM top-edge
 grid (6.9 um, 0.8 um above it) is one of them: it is where these macros'
 pins were seen to route cleanly.
+
+The mode SDCs find the SRAMs by query. Their derates for the typical-only
+views go to the library cells of the design's memory instances
+(``get_cells -hierarchical -filter is_memory``), so the SDCs name no master
+and read alike in synthesis, in the layout stages and in sign-off, which
+loads them on its own on the flat design. The stand-alone SDCs of the
+hand-off views are written from them and name the masters.
+
+A few values stay outside ``flow/block.tcl``, each for a reason:
+
+* The constraints of each mode (clocks, uncertainty, derates, port budgets,
+  driving cell, loads and design limits) stand in ``constraints/func.sdc``
+  and ``constraints/shift.sdc``, since sign-off reads those files without
+  the flow. ``enable_fanout_limit`` repeats the SDC's ``set_max_fanout``
+  (20) for the check of the scan enable tree, and must change with it.
+* The sign-off configuration (``signoff/hsp_engine.toml``, its limits file
+  and ``design.json``) names the top, its clocks, the SRAM masters with
+  their models and the corners, in the sign-off command's own format. The
+  Makefile takes the RTL files and the clock ports of the equivalence
+  check from ``design.json``.
+* The scan ports (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)
+  are named in the stages that stitch the chains and in the equivalence
+  check, and the reset synchronisers' output net (``sync_reset_n``) in
+  synthesis, which keeps it. They are conventions of the flow, so every
+  block built on it must use these names.
+* Kit names that every sky130hd block shares stay where they are used: the
+  cell library and its files, the SRAM views' single typical corner
+  (``TT_1p8V_25C``), the extraction rule files, and the one-site padding
+  that keeps the tie cell clear of npc.2 in the placement stages.
+  ``flow/corners.tcl`` finds the SRAM libraries by the kit's name
+  (``sky130_sram*``), and ``scripts/check_floorplan.py`` reads every SRAM
+  abstract of the kit, so neither names a master.
 
 Stages
 ------
@@ -282,8 +323,9 @@ Open results
 
 * The RC table misses its net target (66.1% against 90%) on the final
   layout (run r09); its slack half passes (largest difference 0.377 ns).
-* Not every block value stands in ``flow/block.tcl`` yet. The SRAM masters
-  are also listed in ``flow/tech.tcl``, the Makefile and the SDCs' derates,
-  and the corners in ``flow/tech.tcl`` and ``flow/views.mk``.
+* Some block values still stand in scripts: the two clock ports in the
+  clock tree stage, the compared ports and, in the bad run, the fast
+  corner in the Liberty comparison of ``flow/views.mk``, and the corners
+  and ports of the model table in ``scripts/liberty_table.py``.
 * The timing models cover func mode only, and the tt model has not been
   compared with the block's timing.
