@@ -1,14 +1,26 @@
-TOP := hsp_engine
 BUILD := build
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 STAMP := scripts/stamp.sh
-SIGNOFF_CONFIG := signoff/hsp_engine.toml
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 SIGNOFF_JOBS ?= 4
 
 export PDK_ROOT ?= /opt/pdk
+
+# BLOCK VALUES
+# The design name, masters and corners that make needs are read from
+# flow/block.tcl.
+block_value = $(shell echo 'source flow/block.tcl; puts $$$(1)' | tclsh)
+TOP := $(call block_value,design_name)
+SRAM_MASTERS := $(call block_value,sram_masters)
+SLOW_CORNER := $(call block_value,slow_corner)
+TYPICAL_CORNER := $(call block_value,typical_corner)
+FAST_CORNER := $(call block_value,fast_corner)
+ifeq ($(and $(TOP),$(SRAM_MASTERS),$(SLOW_CORNER),$(TYPICAL_CORNER),$(FAST_CORNER)),)
+$(error flow/block.tcl gave no design name, SRAM masters or slow, typical or fast corner)
+endif
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -20,6 +32,7 @@ include tools/tools.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+CLOCK_PORTS := $(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('$(DESIGN_JSON)'))['clocks']))" 2>/dev/null)
 comma := ,
 
 # Run a step quietly: one line on the terminal, the rest in its log.
@@ -34,10 +47,9 @@ endef
 
 # TECHNOLOGY SET-UP
 KIT := $(PDK_ROOT)/sky130A/libs.ref
-SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/lef/$(sram).lef $(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 TECH_FILES := $(addprefix $(BUILD)/tech/,kit.tcl cells.tcl tracks.tcl) \
   $(foreach sram,$(SRAM_MASTERS),$(BUILD)/tech/$(sram).lef $(BUILD)/tech/$(sram)_TT_1p8V_25C.lib)
@@ -45,7 +57,7 @@ TECH_FILES := $(addprefix $(BUILD)/tech/,kit.tcl cells.tcl tracks.tcl) \
 tech: $(BUILD)/tech/cells.tcl
 
 $(STAMPS)/tech.sum: FORCE
-	@$(STAMP) $@ flow/tech.tcl $(KIT_FILES)
+	@$(STAMP) $@ flow/tech.tcl flow/block.tcl $(KIT_FILES)
 
 $(BUILD)/tech/cells.tcl: $(STAMPS)/tech.sum
 	$(call run,tech     $(BUILD)/tech,$(LOGS)/tech.log,tclsh flow/tech.tcl $(BUILD)/tech)
