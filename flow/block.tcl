@@ -135,12 +135,13 @@ set tie_separation 1.0                  ;# um between a tie cell and its load
 set enable_fanout_limit 20              ;# the SDC's set_max_fanout, held by the scan_en tree
 
 # CLOCK TREE
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_ndr none
-set clock_max_skew 0.25                 ;# ns, used by the router's own option only
+set clock_max_skew 0.25                 ;# ns, target spread of clock arrivals at the slow corner
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.10             ;# ns, the AXI clock's mean arrival within this of clk's
-set clock_balance_stages 16
+set clock_balance_stages 24
 
 # REPAIR
 set repair_slew_margin 10               ;# percent of each slew limit kept in hand
