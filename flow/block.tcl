@@ -134,6 +134,14 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set tie_separation 1.0                  ;# um between a tie cell and its load
 set enable_fanout_limit 20              ;# the SDC's set_max_fanout, held by the scan_en tree
 
+# RESET TREES
+set reset_net_pattern *sync_reset_n     ;# the bypass mux behind each reset synchroniser
+set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_leaf_fanout 16                ;# clears on a leaf buffer
+set reset_leaf_span 150.0               ;# um, twice as much at each level above
+set reset_buffer sky130_fd_sc_hd__buf_16
+set reset_fanout 4                      ;# buffers on each buffer above the leaves
+
 # CLOCK TREE
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8

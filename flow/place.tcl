@@ -25,6 +25,116 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan port buffers: [expr {[llength [$block getInsts]] - $buffers_before}]"
 
+# RESET TREES
+# Each synchronised reset leaves the bypass mux behind its synchroniser for
+# the asynchronous clears of its domain. Repair before this stage strings
+# its buffers along the loads, so they are taken out, and the clears get a
+# tree: leaf buffers over nearby clears, then levels of buffers over a few
+# nearby groups, each level twice as wide, up to one root buffer. Each
+# buffer stands at the mean position of its group, and the tree below the
+# root is held against later repairs. The wire from the mux to the root is
+# left to the repairs.
+proc load_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list [um $x] [um $y] $iterm]
+  }
+  return $points
+}
+
+proc chain_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[chain_buffers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Groups are cut at the median of their longer extent, in proportion to the
+# groups on either side, until each holds at most the fanout within the span.
+proc split_points {points groups span} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$groups <= 1} {
+    if {max($width, $height) <= $span || [llength $points] < 2} {
+      return [list $points]
+    }
+    set groups 2
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set lower_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $points]) * $lower_groups / $groups)}]
+  return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $lower_groups $span] \
+    [split_points [lrange $points $cut end] [expr {$groups - $lower_groups}] $span]]
+}
+
+set reset_cells {}
+set reset_tree_nets {}
+set reset_nets {}
+foreach net [$block getNets] {
+  if {[string match $reset_net_pattern [$net getName]]} {
+    lappend reset_nets [$net getName]
+  }
+}
+if {[llength $reset_nets] == 0} {
+  stage_fail "no net matches $reset_net_pattern"
+}
+foreach name $reset_nets {
+  set net [$block findNet $name]
+  set buffers [chain_buffers $net]
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}[lmap inst $buffers {sta::db_to_sta_inst $inst}]
+  }
+  set clears [llength [load_points $net]]
+  set level 0
+  set fanout $reset_leaf_fanout
+  set span $reset_leaf_span
+  while {[llength [load_points $net]] > 1} {
+    set points [load_points $net]
+    set groups [expr {int(ceil(double([llength $points]) / $fanout))}]
+    foreach group [split_points $points $groups $span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set buffer [insert_buffer -load_pins [lmap point $group {sta::db_to_sta_pin [lindex $point 2]}] \
+        -buffer_cell [expr {$level == 0 ? $reset_leaf_buffer : $reset_buffer}] -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name reset_tree -net_name reset_tree]
+      lappend reset_cells [get_name $buffer]
+    }
+    incr level
+    set fanout $reset_fanout
+    set span [expr {$span * 2}]
+  }
+  puts "reset tree [$net getName]: $clears loads, [llength $buffers] buffers removed, $level levels"
+}
+foreach name $reset_cells {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+puts "reset tree buffers: [llength $reset_cells]"
+
 # REPAIR AND LEGALIZE
 # conb_1 beside some cells breaks npc.2, so it keeps a site clear each side.
 set_placement_padding -masters $scan_tie_cell -left 1 -right 1
