@@ -23,7 +23,12 @@ insert_buffer -net [$mode_net getName] -buffer_cell $port_buffer \
   -buffer_name scan_mode_port -net_name scan_mode_port
 
 # Timing repair takes out buffers that it finds useless, port buffers
-# included, so the net between each port and its buffer is held.
+# included, so the net between each port and its buffer is held. Global
+# placement would draw each buffer towards its loads and leave the held net
+# long, so the buffer is put just inside the core at its pin and kept there
+# while the rest is placed.
+set core [$block getCoreArea]
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1
@@ -31,8 +36,15 @@ foreach bterm [$block getBTerms] {
   set inst [[lindex [$net getITerms] 0] getInst]
   if {[regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
     $net setDoNotTouch 1
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend port_buffers $inst
   }
 }
+puts "port buffers held at their pins: [llength $port_buffers]"
 
 # TIE CELLS
 # Synthesis leaves buffers behind some tie cells to reach loads far apart,
@@ -84,6 +96,10 @@ puts "tie cells: $ties, SCD tie loads: $scd_loads"
 global_placement -timing_driven -routability_driven \
   -density $placement_density -random_seed $placement_seed \
   -pad_left $cell_padding -pad_right $cell_padding
+
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # The partial blockages along the pin faces guide global placement only.
 # DEF readers refuse a blockage that is both soft and partial, so they go.
