@@ -92,3 +92,22 @@ endef
 
 $(eval $(call hold_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route))
 $(eval $(call hold_dump,signoff,$(FLOW_RUN)/final.odb,extracted))
+
+# CLOCK REPORT
+# Clock arrival by group of sinks, and the clock network's cells and wire,
+# at the slow and fast corners, one session each, from the flow's own
+# extraction of the final database.
+CLOCK_REPORT_CORNERS := $(SLOW_CORNER) $(FAST_CORNER)
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_REPORT_CORNERS),$(FLOW_CHECK_DIR)/clock_$(corner).txt)
+
+.PHONY: clock_report
+
+clock_report: $(CLOCK_REPORTS)
+	@cat $^
+
+$(FLOW_CHECK_DIR)/clock_%.txt: $(FLOW_RUN)/final.odb scripts/clock_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	@mkdir -p $(dir $@)
+	$(call run,clock report  $*,$(LOGS)/clock_report_$*.log,env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) CORNER=$* DB_IN=$< SPEF_OUT=$(FLOW_CHECK_DIR)/clock_$*.spef \
+	  $(PNR) scripts/clock_report.tcl)
+	@sed -n '/^clock arrival at/,$$p' $(LOGS)/clock_report_$*.log > $@
+	@grep -q "^clock network:" $@ || { echo "FAILED: clock report $* has no clock network section"; exit 1; }
