@@ -44,6 +44,15 @@ GDS_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
 GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
-	$(call run,gds      $@,$(PNR_DIR)/gds.log,klayout -zz -r scripts/gds_merge.py -rd def=$< -rd gds=$@ \
-	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd map=$(GDS_MAP))
+# The GDS is dated with the commit time of HEAD, or SOURCE_DATE_EPOCH outside
+# a git checkout, so two builds of one commit give the same file. It is
+# merged again when the date changes.
+GDS_DATE = $(or $(shell git log -1 --format=%ct HEAD 2>/dev/null),$(SOURCE_DATE_EPOCH))
+
+$(STAMPS)/gds.sum: $(FINAL_DEF) FORCE
+	@test -n "$(GDS_DATE)" || { echo "FAILED: gds: no commit date (no git checkout and no SOURCE_DATE_EPOCH)"; exit 1; }
+	@$(STAMP) $@ $(FINAL_DEF) scripts/gds_merge.py $(GDS_LEFS) $(GDS_LAYOUTS) $(GDS_MAP) "text=date $(GDS_DATE)"
+
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	$(call run,gds      $@,$(PNR_DIR)/gds.log,klayout -zz -r scripts/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@ \
+	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd map=$(GDS_MAP) -rd date=$(GDS_DATE))

@@ -1,14 +1,19 @@
 import os
+import struct
+import time
 
 import klayout.db as db
 
-# klayout -zz -r scripts/gds_merge.py -rd def=... -rd gds=... -rd lefs=... -rd layouts=... -rd map=...
+# klayout -zz -r scripts/gds_merge.py -rd def=... -rd gds=... -rd lefs=... -rd layouts=...
+#   -rd map=... -rd date=SECONDS
 # defines each -rd value as a global of the script. Under KLayout sys.exit()
 # ends with status 0, so a failure raises an exception instead.
-arguments = {name: globals().get(name) for name in ("def", "gds", "lefs", "layouts", "map")}
+arguments = {name: globals().get(name) for name in ("def", "gds", "lefs", "layouts", "map", "date")}
 missing = [name for name, value in arguments.items() if not value]
 if missing:
     raise RuntimeError("gds_merge: missing -rd " + ", ".join(missing))
+if not arguments["date"].isdigit():
+    raise RuntimeError(f"gds_merge: date {arguments['date']} is not a count of seconds")
 
 # CELL AND MACRO LAYOUTS
 # Every master of the DEF must come from a layout, never from its LEF
@@ -56,5 +61,36 @@ for layer_number in (67, 68, 69, 70, 71, 72):
     top.shapes(drawing_index).insert(region)
     copied += region.count()
 
-design.write(arguments["gds"])
-print(f"gds_merge: {arguments['gds']} with {len(macro_layouts)} layouts, {copied} pin shapes copied")
+# DATE
+# The writer stamps the library and every cell with the time of writing.
+# They are written as zero and then set to the given date (UTC), so two
+# merges of one layout give the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+design.write(arguments["gds"], save_options)
+
+date = time.gmtime(int(arguments["date"]))
+stamp = struct.pack(">6h", date.tm_year, date.tm_mon, date.tm_mday, date.tm_hour, date.tm_min, date.tm_sec) * 2
+with open(arguments["gds"], "rb") as stream:
+    data = bytearray(stream.read())
+position = 0
+dated = 0
+while position + 4 <= len(data):
+    length, kind = struct.unpack_from(">HH", data, position)
+    if length < 4:
+        raise RuntimeError(f"gds_merge: record of length {length} at byte {position}")
+    if kind in (0x0102, 0x0502):
+        if length != 28 or data[position + 4:position + 28] != bytes(24):
+            raise RuntimeError(f"gds_merge: unexpected date record at byte {position}")
+        data[position + 4:position + 28] = stamp
+        dated += 1
+    position += length
+    if kind == 0x0400:
+        break
+if kind != 0x0400:
+    raise RuntimeError("gds_merge: no end of library")
+with open(arguments["gds"], "wb") as stream:
+    stream.write(data)
+
+print(f"gds_merge: {arguments['gds']} with {len(macro_layouts)} layouts, {copied} pin shapes copied, "
+      f"{dated} records dated {time.strftime('%Y-%m-%d %H:%M:%S', date)} UTC")
