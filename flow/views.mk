@@ -45,10 +45,14 @@ $(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	@cp $< $@
 
-# The manifest names the commit that the views were built from, and the
-# checksum of each view.
-$(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES)
-	@{ echo "commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+# The manifest names the commit that the views were built from in full, with
+# "dirty" when tracked files differ from it, the date written into the GDS and
+# the checksum of each view. It is written again on every run, so that it
+# names the commit of the last build.
+$(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES) FORCE
+	@commit=$$(git rev-parse --verify -q HEAD) || { echo "FAILED: views: no commit to name in the manifest"; exit 1; }; \
+	  test -z "$$(git status --porcelain --untracked-files=no)" || commit="$$commit dirty"; \
+	  { echo "commit $$commit"; echo "gds_date $$(date -u -d @$(GDS_DATE) +%Y-%m-%dT%H:%M:%SZ)"; \
 	  cd $(VIEW_DIR) && sha256sum $(notdir $(filter-out $(VIEW_WORK)/%,$(VIEW_FILES))); } > $@
 	@echo "views    $(VIEW_DIR): $$(head -n 1 $@)"
 
