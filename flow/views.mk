@@ -1,17 +1,20 @@
 # HAND-OFF VIEWS
 # Written from the routed database by flow/views.tcl, one session for each
-# corner and one for the shift mode's SDC. The slow session also writes the
-# abstract, both netlists, the func SDC and the pin order file.
+# corner and mode. The slow func session also writes the abstract, both
+# netlists, the func SDC and the pin order file, and the slow shift session
+# the shift SDC.
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SLOW := ss_100C_1v60
+VIEW_SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_DB := $(PNR_DIR)/final.odb
 VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
 VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+  $(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEW_DIR)/$(TOP)_shift_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_SLOW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.v _pg.v _func.sdc .pin_order) $(VIEW_WORK)/$(TOP)_abstract.lef
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW_FILES) \
@@ -33,8 +36,12 @@ $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/$(TOP)_%.lib
 $(VIEW_SLOW_FILES): $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
 	@test -f $@
 
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib
-	$(call run,views    $@,$(VIEW_WORK)/views_shift.log,env $(VIEW_ENV) VIEW_CORNER=$(VIEW_SLOW) VIEW_MODE=shift $(PNR) flow/views.tcl)
+# A shift session reads the SPEF that the func session of its corner wrote.
+$(VIEW_DIR)/$(TOP)_shift_%.lib: $(VIEW_DIR)/$(TOP)_%.lib
+	$(call run,views    $@,$(VIEW_WORK)/views_shift_$*.log,env $(VIEW_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_shift_$(VIEW_SLOW).lib
+	@test -f $@
 
 # write_abstract_lef blocks met5 over the supply pins at the strap ends,
 # so the pins are given ports of their own and the obstruction is cut back.

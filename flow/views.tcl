@@ -22,7 +22,8 @@ proc write_text {path text} {
 # Each corner's timing view is written in a session of its own, with only
 # that corner's Liberty loaded: with several corners in one session, the
 # fast view took the slow clock-to-output times. A session of mode shift
-# writes that mode's SDC alone, from the slow corner's parasitics.
+# reads the parasitics that the func session of its corner wrote, and
+# writes that mode's timing view, and at the slow corner its SDC.
 set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
@@ -94,18 +95,20 @@ proc write_mode_sdc {path} {
   }
 }
 
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $corner eq $slow_corner} {
   write_mode_sdc $view_dir/${design_name}_shift.sdc
-  exit 0
 }
 
 report_worst_slack -max
 report_worst_slack -min
 
 # TIMING VIEW
-write_timing_model -library_name ${design_name}_$corner $view_dir/${design_name}_$corner.lib
+# The func views keep the names of release 1.0, and the other modes carry
+# the mode in their name.
+set model_name [expr {$mode eq "func" ? "${design_name}_$corner" : "${design_name}_${mode}_$corner"}]
+write_timing_model -library_name $model_name $view_dir/$model_name.lib
 
-if {$corner ne $slow_corner} {
+if {$mode ne "func" || $corner ne $slow_corner} {
   exit 0
 }
 
