@@ -88,29 +88,41 @@ lef_check_bad:
 	done
 
 # LIBERTY AGAINST THE BLOCK
-# Each corner's model is held to the block's own timing of the routed
-# database at that corner, for a few ports of every interface. The bad
-# run holds the slow model to the fast corner's timing.
+# Each model is held to the block's own timing of the routed database at
+# its corner and in its mode, for a few ports of every interface. The bad
+# run holds each slow model to the fast corner's timing of its mode.
 COMPARE_DIR := $(VIEW_DIR)/compare
-COMPARE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+COMPARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 COMPARE_PORTS := hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk \
   hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk \
   s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
+COMPARE_SHIFT_PORTS := $(COMPARE_PORTS) scan_in[7]:clk scan_out[7]:s_axi_aclk
+COMPARE_TABLES := $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv) \
+  $(foreach corner,$(VIEW_SHIFT_CORNERS),$(COMPARE_DIR)/shift_$(corner)_block.tsv)
 LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_CORNERS),\
-  --corner $(corner) $(VIEW_DIR)/$(TOP)_$(corner).lib $(COMPARE_DIR)/$(corner)_block.tsv)
+  --corner $(corner) $(VIEW_DIR)/$(TOP)_$(corner).lib $(COMPARE_DIR)/$(corner)_block.tsv) \
+  $(foreach corner,$(VIEW_SHIFT_CORNERS),\
+  --corner shift_$(corner) $(VIEW_DIR)/$(TOP)_shift_$(corner).lib $(COMPARE_DIR)/shift_$(corner)_block.tsv)
+
+# $(call compare_block,MODE,CORNER,PORTS)
+compare_block = env TECH_DIR=$(BUILD)/tech DB_IN=$(VIEW_DB) VIEW_CORNER=$(2) SPEF=$(VIEW_DIR)/$(TOP)_$(2).spef \
+  SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc PORTS="$(3)" OUT=$@ $(PNR) scripts/liberty_compare.tcl
 
 $(COMPARE_DIR)/%_block.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func.sdc scripts/liberty_compare.tcl
-	$(call run,compare  $@,$(COMPARE_DIR)/block_$*.log,env TECH_DIR=$(BUILD)/tech DB_IN=$(VIEW_DB) VIEW_CORNER=$* \
-	  SPEF=$(VIEW_DIR)/$(TOP)_$*.spef SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS="$(COMPARE_PORTS)" OUT=$@ \
-	  $(PNR) scripts/liberty_compare.tcl)
+	$(call run,compare  $@,$(COMPARE_DIR)/block_$*.log,$(call compare_block,func,$*,$(COMPARE_PORTS)))
 
-liberty_compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
+$(COMPARE_DIR)/shift_%_block.tsv: $(VIEW_DIR)/$(TOP)_shift_%.lib $(VIEW_DIR)/$(TOP)_shift.sdc scripts/liberty_compare.tcl
+	$(call run,compare  $@,$(COMPARE_DIR)/block_shift_$*.log,$(call compare_block,shift,$*,$(COMPARE_SHIFT_PORTS)))
+
+liberty_compare: $(COMPARE_TABLES)
 	@mkdir -p $(LOGS)
 	@$(LIBERTY_COMPARE) --out $(COMPARE_DIR)/compare.tsv > $(LOGS)/liberty_compare.log 2>&1; status=$$?; \
 	  sed 's/^/         /' $(LOGS)/liberty_compare.log; exit $$status
 
-liberty_compare_bad: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv)
-	$(call run,liberty compare  slow model against fast timing (must fail),$(LOGS)/liberty_compare_bad.log,\
+liberty_compare_bad: $(COMPARE_TABLES)
+	$(call run,liberty compare  slow models against fast timing (must fail),$(LOGS)/liberty_compare_bad.log,\
 	  { ! python3 scripts/liberty_compare.py --corner $(VIEW_SLOW) $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib \
-	  $(COMPARE_DIR)/ff_n40C_1v95_block.tsv && grep -q "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log; })
+	  $(COMPARE_DIR)/ff_n40C_1v95_block.tsv && ! python3 scripts/liberty_compare.py --corner shift_$(VIEW_SLOW) \
+	  $(VIEW_DIR)/$(TOP)_shift_$(VIEW_SLOW).lib $(COMPARE_DIR)/shift_ff_n40C_1v95_block.tsv \
+	  && test $$(grep -c "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log) -eq 2; })
 	@grep "LIBERTY COMPARE" $(LOGS)/liberty_compare_bad.log | sed 's/^/         /'

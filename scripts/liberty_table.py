@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the model-against-block table of doc/integration.rst from compare.tsv."""
+"""Print a model-against-block table of doc/integration.rst from compare.tsv."""
 
 import argparse
 import csv
@@ -7,27 +7,38 @@ import sys
 
 SHOWN = ["hit_valid", "hit_ready", "subj_data[63]", "subj_ready", "hsp_ready", "hsp_data[0]",
          "s_axi_wdata[0]", "s_axi_rdata[0]", "scan_in[0]", "scan_out[0]"]
-CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+
+
+def label(corner):
+    # shift_ss_100C_1v60 and ss_100C_1v60 are both headed "ss"
+    return next((part for part in corner.split("_") if part in ("ss", "tt", "ff")), corner)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("compare", help="build/views/compare/compare.tsv")
+    parser.add_argument("--corners", nargs="+", default=CORNERS, help="names as in the corner column")
+    parser.add_argument("--ports", nargs="+", default=SHOWN)
     args = parser.parse_args()
     rows = {}
     with open(args.compare, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             rows[(row["corner"], row["port"], row["check"])] = row
-    print(".. list-table::\n   :header-rows: 1\n   :widths: 16 8 10 10 10 10 10 10\n")
-    print("   * - Port\n     - Check\n     - ss model\n     - ss block\n     - ss diff.\n"
-          "     - ff model\n     - ff block\n     - ff diff.")
-    for port in SHOWN:
-        checks = [check for (corner, name, check) in rows if corner == CORNERS[0] and name == port]
+
+    widths = " ".join(["16", "8"] + ["8"] * (3 * len(args.corners)))
+    print(f".. list-table::\n   :header-rows: 1\n   :widths: {widths}\n")
+    print("   * - Port\n     - Check")
+    for corner in args.corners:
+        for column in ("model", "block", "diff."):
+            print(f"     - {label(corner)} {column}")
+    for port in args.ports:
+        checks = [check for (corner, name, check) in rows if corner == args.corners[0] and name == port]
         if not checks:
-            sys.exit(f"{args.compare} has no figures for {port}")
+            sys.exit(f"{args.compare} has no figures for {port} at {args.corners[0]}")
         for check in checks:
             cells = []
-            for corner in CORNERS:
+            for corner in args.corners:
                 row = rows.get((corner, port, check))
                 if row is None:
                     sys.exit(f"{args.compare} has no {check} of {port} at {corner}")
