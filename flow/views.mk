@@ -126,3 +126,49 @@ liberty_compare_bad: $(COMPARE_TABLES)
 	  $(VIEW_DIR)/$(TOP)_shift_$(VIEW_SLOW).lib $(COMPARE_DIR)/shift_ff_n40C_1v95_block.tsv \
 	  && test $$(grep -c "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log) -eq 2; })
 	@grep "LIBERTY COMPARE" $(LOGS)/liberty_compare_bad.log | sed 's/^/         /'
+
+# LVS OF THE POWERED NETLIST
+# Magic extracts the GDS and Netgen compares it with the netlist with supply
+# pins, each with the kit's set-up. The SRAMs are read from their LEF, so
+# both sides hold them as black boxes with pins. The escaped names of the
+# netlist are renamed to plain ones first, so the result does not rest on
+# how Netgen reads their dots and brackets. The bad case swaps two pins of
+# one scan flop in the netlist, and the comparison must fail.
+LVS_DIR := $(VIEW_DIR)/lvs
+LVS_MACRO_LEFS := $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+LVS_EXTRACT = env GDS=$< TOP=$(TOP) MACRO_LEFS="$(LVS_MACRO_LEFS)" OUT=$@ \
+  magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc scripts/lvs_extract.tcl
+# $(call lvs_compare,SCHEMATIC,REPORT)
+lvs_compare = env MAGIC_EXT_USE_GDS=1 LAYOUT=$(LVS_DIR)/$(TOP).spice SCHEMATIC=$(1) TOP=$(TOP) \
+  CELL_SPICE=$(KIT)/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
+  SETUP=$(PDK_ROOT)/sky130A/libs.tech/netgen/sky130A_setup.tcl REPORT=$(2) netgen -batch source scripts/lvs_compare.tcl
+LVS_MATCH := Final result: Circuits match uniquely.
+
+.PHONY: views_lvs views_lvs_bad
+
+$(LVS_DIR)/$(TOP).spice: $(VIEW_DIR)/$(TOP).gds scripts/lvs_extract.tcl
+	$(call run,extract  $@,$(LVS_DIR)/extract.log,$(LVS_EXTRACT))
+	@grep -q "^LVS EXTRACT DONE" $(LVS_DIR)/extract.log || { echo "FAILED: extraction did not finish (log $(LVS_DIR)/extract.log)"; exit 1; }
+
+$(LVS_DIR)/$(TOP)_pg.v: $(VIEW_DIR)/$(TOP)_pg.v scripts/lvs_names.py
+	$(call run,names    $@,$(LVS_DIR)/names.log,python3 scripts/lvs_names.py $< $@ --map $(LVS_DIR)/names.tsv)
+
+$(LVS_DIR)/$(TOP)_pg_bad.v: $(VIEW_DIR)/$(TOP)_pg.v scripts/lvs_names.py
+	$(call run,names    $@,$(LVS_DIR)/names_bad.log,python3 scripts/lvs_names.py $< $@ \
+	  --miswire sky130_fd_sc_hd__sdfxtp_1 D SCD)
+
+views_lvs: $(LVS_DIR)/$(TOP).spice $(LVS_DIR)/$(TOP)_pg.v
+	@rm -f $(LVS_DIR)/lvs.report
+	$(call run,lvs      $(VIEW_DIR)/$(TOP)_pg.v against $(VIEW_DIR)/$(TOP).gds,$(LVS_DIR)/lvs.log,\
+	  $(call lvs_compare,$(LVS_DIR)/$(TOP)_pg.v,$(LVS_DIR)/lvs.report))
+	@grep -qF "$(LVS_MATCH)" $(LVS_DIR)/lvs.report || { grep -i "final result\|mismatch" $(LVS_DIR)/lvs.report | head; \
+	  echo "FAILED: lvs (report $(LVS_DIR)/lvs.report)"; exit 1; }
+	@echo "         $(LVS_MATCH)"
+
+views_lvs_bad: $(LVS_DIR)/$(TOP).spice $(LVS_DIR)/$(TOP)_pg_bad.v
+	@rm -f $(LVS_DIR)/lvs_bad.report
+	$(call run,lvs      swapped pins against $(VIEW_DIR)/$(TOP).gds (must fail),$(LVS_DIR)/lvs_bad.log,\
+	  $(call lvs_compare,$(LVS_DIR)/$(TOP)_pg_bad.v,$(LVS_DIR)/lvs_bad.report))
+	@grep -q "^Final result:" $(LVS_DIR)/lvs_bad.report || { echo "FAILED: no result in $(LVS_DIR)/lvs_bad.report"; exit 1; }
+	@! grep -qF "$(LVS_MATCH)" $(LVS_DIR)/lvs_bad.report || { echo "FAILED: lvs passed the swapped pins"; exit 1; }
+	@grep "^Final result:" $(LVS_DIR)/lvs_bad.report | sed 's/^/         /'
