@@ -150,6 +150,9 @@ Stages
    * - ``views``
      - ``flow/views.tcl``
      - ``views/``: the hand-off views and their manifest
+   * - ``views_lvs``
+     - ``scripts/lvs_extract.tcl``, ``scripts/lvs_compare.tcl``
+     - ``views/lvs/``: the extracted netlist and the LVS report
 
 Each stage logs to ``pnr/NAME.log`` (the views to ``views/work/``), and
 the reports go to ``pnr/reports``. ``make all`` runs every stage to the
@@ -268,14 +271,29 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from ``final.odb``, one session for each
-corner with only that corner's Liberty loaded, and one for the shift-mode
-SDC. The mode SDCs are read without their ``set_driving_cell`` lines, so no
-driver is counted into the timing models, and the written SDCs stand
-alone. ``scripts/lef_supply_pins.py`` gives the abstract its supply ports
-at the met5 strap ends. ``make lef_check`` and ``make liberty_compare`` hold
-the abstract and the models to the layout, and their ``_bad`` targets must
-fail. What the views hold, and the comparison of the models with the
-block's timing, are in ``integration.rst``.
+corner and mode with only that corner's Liberty loaded: func mode at ss, tt
+and ff, shift mode at ss and ff. A shift session reads the SPEF that the
+func session of its corner extracted. The mode SDCs are read without their
+``set_driving_cell`` lines, so no driver is counted into the timing models,
+and the written SDCs stand alone. ``scripts/lef_supply_pins.py`` gives the
+abstract its supply ports at the met5 strap ends.
+
+The GDS merge writes the commit time of HEAD into the GDS header, or
+``SOURCE_DATE_EPOCH`` outside a git checkout, and fails without either. Two
+builds of one commit therefore give the same GDS, and the merge runs again
+when the commit changes. The manifest names the full commit, marked
+``dirty`` when tracked files differ from it, and is written on every run.
+
+``make lef_check`` and ``make liberty_compare`` hold the abstract and the
+models to the layout, and ``make views_lvs`` compares the netlist with
+supply pins with the GDS. Their ``_bad`` targets must fail. The LVS uses
+Magic and Netgen with the kit's set-up files. The SRAMs are read from their
+LEF before the GDS, so each is compared as a black box by its pins.
+``scripts/lvs_names.py`` gives every escaped Verilog name a plain one
+first, so the result does not rest on how Netgen reads the dots and
+brackets in them. The extraction takes about 20 minutes and the comparison
+3 (run r13). What the views hold, and the comparison of the models with
+the block's timing, are in ``integration.rst``.
 
 Open results
 ------------
@@ -285,5 +303,8 @@ Open results
 * Not every block value stands in ``flow/block.tcl`` yet. The SRAM masters
   are also listed in ``flow/tech.tcl``, the Makefile and the SDCs' derates,
   and the corners in ``flow/tech.tcl`` and ``flow/views.mk``.
-* The timing models cover func mode only, and the tt model has not been
-  compared with the block's timing.
+* The reset arcs of the timing models are not compared with the block,
+  since the SDCs bound the resets with a maximum delay that a model cannot
+  hold.
+* The LVS of the netlist with supply pins compares the SRAMs by their pins
+  only. Their insides are the kit's and have no netlist in the kit.

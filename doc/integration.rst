@@ -13,7 +13,8 @@ budgets in the specification (``specification.rst``).
 
 Figures marked r09 come from the whole sign-off run r09
 (``runs/r09_signoff.rst``) and from the views and checks that ``make
-signoff`` built on the same layout.
+signoff`` built on the same layout. Figures marked r13 come from the views
+run r13 (``runs/r13_views.rst``) on that layout.
 
 Pins and edges
 --------------
@@ -283,10 +284,13 @@ Hand-off views
 
 ``make views`` builds every view from the routed database
 (``build/pnr/final.odb``) into ``build/views``, with one session for each
-corner and one for the shift-mode SDC. The manifest
-(``hsp_engine.manifest``) names the commit and the checksum of each view.
-The views of release 1.0 were built by run r10 from a clean checkout of
-tag ``v1.0``, on the layout of run r09.
+corner and mode. The manifest (``hsp_engine.manifest``) names the full
+hash of the commit that the views were built from, followed by ``dirty``
+when tracked files differed from it, then the date written into the GDS
+and the checksum of each view. The GDS carries the commit time of that
+commit as its date, so two builds of one commit give the same checksums
+(r13). The views of release 1.0 were built by run r10 from a clean
+checkout of tag ``v1.0``, on the layout of run r09.
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +309,16 @@ tag ``v1.0``, on the layout of run r09.
      - func-mode timing model at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and
        ff (1.95 V, -40 C), each written in a session with only its own
        corner loaded
+   * - ``hsp_engine_shift_ss_100C_1v60.lib``,
+       ``_shift_ff_n40C_1v95.lib``
+     - shift-mode timing model at ss and ff, written in the same way from
+       the shift-mode SDC
    * - ``hsp_engine.v``
      - gate-level netlist with the scan chains, without supply pins, taps,
        decaps and fill
    * - ``hsp_engine_pg.v``
-     - the same netlist with supply pins, taps and decaps
+     - the same netlist with supply pins, taps and decaps, compared with
+       the GDS by ``make views_lvs``
    * - ``hsp_engine_ss_100C_1v60.spef`` and the tt and ff files
      - parasitics extracted at each corner (maximum, nominal and minimum
        rules)
@@ -329,24 +338,27 @@ Liberty model against the block
 -------------------------------
 
 ``make liberty_compare`` times a few ports of each interface on the routed
-database at ss and at ff, one corner a session with that corner's SPEF, and
-reads the same figures from each corner's model. Both sides take a delay
-of 0 at the port's clock pin, zero slew on data and clock, and no external
-load, which are the first points of the model's tables. The block is timed
-as signed off, with 5% OCV and the clock uncertainty. Setup and hold are
-given at the port, from the clock edge at the clock pin; clock-to-output
-as the latest (max) and earliest (min) change. All figures are in ns
-(r09).
+database at ss, tt and ff in func mode, and at ss and ff in shift mode, one
+corner and mode a session with that corner's SPEF, and reads the same
+figures from each model. Both sides take a delay of 0 at the port's clock
+pin, zero slew on data and clock, and no external load, which are the first
+points of the model's tables. The block is timed as signed off, with 5% OCV
+and the clock uncertainty. Setup and hold are given at the port, from the
+clock edge at the clock pin, and clock-to-output as the latest (max) and
+earliest (min) change. All figures are in ns (r13).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 10 10 10 10 10 10
+   :widths: 16 8 8 8 8 8 8 8 8 8 8
 
    * - Port
      - Check
      - ss model
      - ss block
      - ss diff.
+     - tt model
+     - tt block
+     - tt diff.
      - ff model
      - ff block
      - ff diff.
@@ -354,6 +366,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - setup
      - 0.220
      - 0.570
+     - -0.350
+     - -0.042
+     - 0.308
      - -0.350
      - -0.089
      - 0.261
@@ -363,6 +378,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 2.726
      - 2.776
      - -0.050
+     - 1.520
+     - 1.570
+     - -0.050
      - 1.016
      - 1.065
      - -0.050
@@ -371,6 +389,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 7.009
      - 7.697
      - -0.688
+     - 3.755
+     - 4.286
+     - -0.531
      - 2.440
      - 2.909
      - -0.469
@@ -379,6 +400,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 6.996
      - 6.597
      - 0.400
+     - 3.748
+     - 3.511
+     - 0.237
      - 2.432
      - 2.260
      - 0.172
@@ -386,6 +410,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - setup
      - -2.418
      - -2.068
+     - -0.350
+     - -1.408
+     - -1.058
      - -0.350
      - -0.988
      - -0.638
@@ -395,6 +422,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 3.351
      - 3.401
      - -0.050
+     - 1.900
+     - 1.950
+     - -0.050
      - 1.280
      - 1.331
      - -0.050
@@ -403,6 +433,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 6.440
      - 7.101
      - -0.661
+     - 3.451
+     - 3.968
+     - -0.517
      - 2.240
      - 2.701
      - -0.461
@@ -411,6 +444,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 5.732
      - 5.396
      - 0.336
+     - 3.103
+     - 2.898
+     - 0.205
      - 2.031
      - 1.879
      - 0.151
@@ -418,6 +454,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - setup
      - 0.309
      - 0.659
+     - -0.350
+     - 0.021
+     - 0.371
      - -0.350
      - -0.070
      - 0.280
@@ -427,6 +466,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 2.885
      - 2.935
      - -0.050
+     - 1.624
+     - 1.674
+     - -0.050
      - 1.085
      - 1.135
      - -0.050
@@ -435,6 +477,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 4.929
      - 5.526
      - -0.596
+     - 2.680
+     - 3.162
+     - -0.481
      - 1.764
      - 2.200
      - -0.436
@@ -443,6 +488,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 4.791
      - 4.502
      - 0.289
+     - 2.615
+     - 2.435
+     - 0.180
      - 1.728
      - 1.591
      - 0.136
@@ -450,6 +498,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - setup
      - -2.780
      - -2.429
+     - -0.350
+     - -1.545
+     - -1.195
      - -0.350
      - -1.042
      - -0.692
@@ -459,6 +510,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 3.403
      - 3.453
      - -0.050
+     - 1.852
+     - 1.902
+     - -0.050
      - 1.247
      - 1.297
      - -0.050
@@ -467,6 +521,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 4.649
      - 5.231
      - -0.582
+     - 2.468
+     - 2.940
+     - -0.472
      - 1.611
      - 2.041
      - -0.430
@@ -475,6 +532,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 4.546
      - 4.271
      - 0.276
+     - 2.431
+     - 2.260
+     - 0.171
      - 1.598
      - 1.468
      - 0.130
@@ -482,6 +542,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - setup
      - -1.334
      - -0.984
+     - -0.350
+     - -0.791
+     - -0.442
      - -0.350
      - -0.556
      - -0.206
@@ -491,6 +554,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 2.114
      - 2.164
      - -0.050
+     - 1.201
+     - 1.251
+     - -0.050
      - 0.816
      - 0.866
      - -0.050
@@ -499,6 +565,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 6.321
      - 6.977
      - -0.656
+     - 3.451
+     - 3.967
+     - -0.516
      - 2.250
      - 2.711
      - -0.460
@@ -507,6 +576,9 @@ as the latest (max) and earliest (min) change. All figures are in ns
      - 6.298
      - 5.933
      - 0.365
+     - 3.400
+     - 3.180
+     - 0.220
      - 2.215
      - 2.054
      - 0.161
@@ -520,25 +592,81 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.08 to 0.12 ns at
-  ff) to the uncertainty.
-* With these two taken out, 52 of the 56 figures agree within 3 ps. The
-  model's max clock-to-output at ss lies 9 to 11 ps above the block's on
-  four ports (on the safe side), and ``make liberty_compare`` fails beyond
-  20 ps.
+  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.12 to 0.19 ns at
+  tt, 0.08 to 0.12 ns at ff) to the uncertainty.
+* With these two taken out, 137 of the 148 figures of both modes agree
+  within 3 ps. The model's max clock-to-output lies 9 to 11.5 ps above the
+  block's on four ports at ss and 5 to 6 ps on three ports at tt (on the
+  safe side), and ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold
-  is large, 2 to 3 ns at ss. The neighbour meets that hold only when its
-  flops are clocked with the block's registers (see Clocks).
+  is small or negative and hold is large, 2 to 3 ns at ss. The neighbour
+  meets that hold only when its flops are clocked with the block's
+  registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and
   from the port's own net (1.1 to 1.9 fF) to 0.27 pF of output load at ss
   (0.17 pF at ff). At the SDC's 10 fF the clock-to-output rises by 0.08 to
   0.13 ns at ss and 0.03 to 0.06 ns at ff.
 
-The tt model is written the same way and was not compared. The models
-cover func mode only, and shift-mode timing at the chip rests on the
-shift-mode SDC with the netlist and SPEF.
+The shift models give every data and scan port the same arcs as the func
+models of their corner, within 0.2 ps, since every input goes straight to a
+flop and every output comes from one, and a scan flop checks both its data
+and its scan input in either mode. The shift comparison also covers chain
+7, whose output is launched by ``s_axi_aclk`` after the lockup latch
+(r13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 8 8 8 8
+
+   * - Port
+     - Check
+     - ss model
+     - ss block
+     - ss diff.
+     - ff model
+     - ff block
+     - ff diff.
+   * - ``scan_in[7]``
+     - setup
+     - -1.520
+     - -1.169
+     - -0.350
+     - -0.641
+     - -0.291
+     - -0.350
+   * - ``scan_in[7]``
+     - hold
+     - 2.277
+     - 2.328
+     - -0.050
+     - 0.867
+     - 0.917
+     - -0.050
+   * - ``scan_out[7]``
+     - max
+     - 5.750
+     - 6.387
+     - -0.637
+     - 2.006
+     - 2.454
+     - -0.448
+   * - ``scan_out[7]``
+     - min
+     - 5.720
+     - 5.385
+     - 0.334
+     - 1.971
+     - 1.823
+     - 0.149
+
+The two models differ only at the reset pins. In shift mode ``rst_n`` and
+``s_axi_aresetn`` reach the clears of the flops directly, and the models
+give them a setup time against the clock, for ``rst_n`` at ss 4.35 ns in
+shift mode against -3.35 ns in func mode. The SDCs bound the resets with a
+maximum delay instead (5 ns in func mode, 20 ns in shift mode), which a
+model cannot hold, so the reset arcs are not compared, and the chip times
+the resets with the netlist, SPEF and SDC of each mode.
 
 Four engines on the card
 ------------------------

@@ -114,7 +114,8 @@ Every command line of the four project tools is kept in `tools/`.
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants through sign-off, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and its failing case, the scan shift and four-state simulations and their failing cases |
 | `make all` | Synthesis to GDS: `build/pnr/final.def`, `final.gds` |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
+| `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, about 25 minutes); `views_lvs_bad` must fail |
 | `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
 | `make seed_trials` | The placement stages again at placement seeds 1 and 3, with the trial route's overflow |
 | `make model` | The Murphi protocol models (outside CI, needs the `rumur` package) |
