@@ -596,7 +596,7 @@ causes:
   tt, 0.08 to 0.12 ns at ff) to the uncertainty.
 * With these two taken out, 137 of the 148 figures of both modes agree
   within 3 ps. The model's max clock-to-output lies 9 to 11.5 ps above the
-  block's on four ports at ss and 5 to 6 ps on three ports at tt (on the
+  block's on four ports at ss and 5 to 6.3 ps on three ports at tt (on the
   safe side), and ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
@@ -682,11 +682,12 @@ and the chip clock tree must meet the clock relations above at each copy.
 Estimates
 ---------
 
-The kit has only a typical timing view of the SRAM macros. The block's ss
-and ff models rest on a derated typical model of their read and setup
-times wherever a path passes through a macro, so the models' internal
-figures (minimum period among them) are estimates there. The port arcs
-above do not pass through a macro. The block's power and IR drop rest on
-the macros' typical power and are estimates too. The block is not signed
-off, as the README states, and the powered netlist has not been through an
-LVS run of its own.
+The kit has only a typical timing view of the SRAM macros. The block's
+models at every corner and mode rest on a derated typical model of their
+read and setup times wherever a path passes through a macro, so the models'
+internal figures (minimum period among them) are estimates there. The port
+arcs above do not pass through a macro. The block's power and IR drop rest
+on the macros' typical power and are estimates too. The block is not signed
+off, as the README states. The netlist with supply pins matches the GDS in
+an LVS run of its own (r13), in which the SRAMs are compared by their pins
+only.

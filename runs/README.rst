@@ -123,6 +123,16 @@ not by hand.
      - 0
      - 540,272 (placed)
      - `r10_release.rst`_
+   * - r13
+     - f6fc88a
+     - views and LVS of the r09 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r13_views.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -134,3 +144,4 @@ not by hand.
 .. _r08_rc_table.rst: r08_rc_table.rst
 .. _r09_signoff.rst: r09_signoff.rst
 .. _r10_release.rst: r10_release.rst
+.. _r13_views.rst: r13_views.rst
