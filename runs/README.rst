@@ -133,6 +133,16 @@ not by hand.
      - n/a
      - 507,887 (placed, no taps)
      - `r12_band_b.rst`_
+   * - r13
+     - f6fc88a
+     - views and LVS of the r09 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r13_views.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -145,3 +155,4 @@ not by hand.
 .. _r09_signoff.rst: r09_signoff.rst
 .. _r10_release.rst: r10_release.rst
 .. _r12_band_b.rst: r12_band_b.rst
+.. _r13_views.rst: r13_views.rst
