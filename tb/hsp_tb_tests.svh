@@ -1112,6 +1112,37 @@
     check_counters();
   endtask
 
+  // SUBJECT INDEX PAST 4096
+  // Closing beats alone up to subject 4094, then a pair in each of subjects
+  // 4094 to 4097 with the trigger hit in the closing beat. The trigger of
+  // 4095 is decided after the index has moved to 4096, and a beat of 4096
+  // follows at once, so its record must still carry 4095.
+  task automatic subject_index_cases();
+    int length;
+    int offset;
+    hit_kind_t kind;
+    while (model.subject_index < 4094) begin
+      length = random_range(1, 12);
+      random_subject_residues(length);
+      push_subject(0, 0);
+      close_subject();
+    end
+    for (int k = 0; k < 4; k++) begin
+      random_subject_residues(48);
+      push_subject(0, 0);
+      offset = -random_range(0, 900);
+      push_single(10 - offset, 10, k == 1 ? 60 : 0);
+      kind = model.apply_hit(10 - offset, 10);
+      if (kind != HIT_FIRST && kind != HIT_REPLACE)
+        fail($sformatf("subject index stimulus: first hit is %s", kind.name()));
+      push_single(30 - offset, 30, 0, 1'b1);
+      apply_expect(30 - offset, 30, HIT_TRIGGER, "subject index trigger");
+      void'(model.end_subject());
+    end
+    finish_traffic();
+    check_counters();
+  endtask
+
   task automatic test_subject_boundary();
     longint keys [$];
     int carried [$];
@@ -1123,6 +1154,10 @@
     int next_first_beat;
     int clearing_seen;
     int old_offsets [$];
+    int wrap_target;
+    int wrap_length;
+    int step_left;
+    int fillers_left;
     bit wrapped;
     logic [31:0] data;
     random_query();
@@ -1180,11 +1215,29 @@
       void'(model.end_subject());
     end
 
-    // Enough subjects to wrap the base
+    // Enough subjects to wrap the base. The last fillers share out the
+    // remaining step evenly, so that the wrapping subject lands the base
+    // exactly one past the limit. It is a slot-1 subject whose length is 2
+    // or 3 mod 4, so a base that is short by 2 would not wrap.
+    wrap_target = 32768 - 1023 - model.reach;
+    wrap_length = 4 * random_range(75, 255) + random_range(2, 3);
+    fillers_left = 0;
     wrapped = 1'b0;
     while (!wrapped) begin
       keys.delete();
-      length = random_chance(80) ? 1024 : random_range(300, 1023);
+      step_left = wrap_target - wrap_length - model.reach - model.base;
+      if (step_left > 0 && fillers_left == 0 && step_left <= 4 * (1024 + model.reach))
+        fillers_left = (model.subject_index % 2 == 0) ? 5 : 4;
+      if (step_left == 0) begin
+        if (model.subject_index % 2 != 1)
+          fail("wrap stimulus: the wrapping subject is not in slot 1");
+        length = wrap_length;
+      end else if (fillers_left > 0) begin
+        length = (step_left + fillers_left - 1) / fillers_left - model.reach;
+        fillers_left--;
+      end else begin
+        length = random_chance(80) ? 1024 : random_range(300, 1023);
+      end
       random_subject_residues(length);
       push_subject(0, 0);
       offset = -random_range(0, 10);
@@ -1232,6 +1285,8 @@
 
     // Drops inside one group, with their own matrix
     xdrop_group_cases();
+
+    subject_index_cases();
   endtask
 
   // AXI ACCESS
