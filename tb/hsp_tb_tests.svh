@@ -1766,5 +1766,31 @@
       fail($sformatf("THRESHOLD after a write cut by AXI reset: response %0d data %0d", response, data));
     if (ar_accept_axi_cycle - release_axi > 4)
       fail("first read after the AXI reset accepted late");
+
+    // Test mode: scan_mode high takes the reset pins straight to the flops,
+    // so each reset still clears its own side as it falls
+    repeat (4) @(posedge s_axi_aclk);
+    #(0.3 * period_ns);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge s_axi_aclk);
+    #(0.3 * period_ns);
+    assert_axi_reset();
+    repeat (4) @(posedge s_axi_aclk);
+    #(0.3 * period_ns);
+    release_axi = axi_cycle;
+    s_axi_aresetn = 1'b1;
+    first_read(CONTROL, 32'h0, release_axi, "AXI reset in test mode");
+    axi_check(THRESHOLD, data, "after AXI reset in test mode");
+    #(0.3 * period_ns);
+    assert_core_reset();
+    repeat (4) @(posedge s_axi_aclk);
+    #(0.3 * period_ns);
+    release_core_reset();
+    first_read(STATUS, 32'h3, core_release_axi_cycle, "core reset in test mode");
+    axi_check(THRESHOLD, 32'h0, "after core reset in test mode");
+    axi_check(HIT_COUNT, 32'h0, "after core reset in test mode");
+    wait_clear_done();
+    scan_mode = 1'b0;
+    repeat (4) @(posedge s_axi_aclk);
   endtask
 
