@@ -46,7 +46,9 @@ Checks
   is known to be clear or before its subject is complete.
 * Resets: ``hit_ready``, ``subj_ready`` and ``hsp_valid`` are low during
   core reset and during the table clear after it, and no core control
-  output is unknown after reset has acted.
+  output is unknown after reset has acted. With ``scan_mode`` high each
+  reset pin still clears its side as it falls, since in test mode the
+  reset pins act on the flops directly (integration notes, Resets).
 * AXI4-Lite: every response within eight ``s_axi_aclk`` edges and stable
   until taken, no response without a taken request, readies low during an
   AXI reset and within the hand-over time of a core reset, and the first
@@ -106,7 +108,11 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
        extensions cut by the ends of the query and subject one residue
        either side of REACH, short and odd lengths, a base wrap with its
        table clear seen in STATUS, and X-drop stops at every position of a
-       group of four.
+       group of four. The wrapping subject is in slot 1, has a length of 2
+       or 3 mod 4 and lands the base exactly one past the wrap limit. The
+       run then sends short subjects up to subject 4097, with a trigger in
+       the closing beat of each of 4094 to 4097, so that the record of 4095
+       is built after the subject index has reached 4096.
    * - ``test=axi_access``
      - Reset values, strobes, ignored address bits, read-only registers,
        write-only windows, unmapped addresses, write and read on one edge,
@@ -120,7 +126,9 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
    * - ``test=axi_reset``
      - AXI reset during reads, writes and slow responses while traffic
        runs, one held for 200 cycles (hits must still be taken), the first
-       access after each release, and a write cut by the reset.
+       access after each release, and a write cut by the reset. Then an AXI
+       reset and a core reset with ``scan_mode`` high, each with its first
+       read and the register values after it.
    * - ``test=model_cases``
      - Replays every counterexample of the protocol models
        (``tests/cases/model_counterexamples.txt``) at the ports and checks
@@ -149,7 +157,8 @@ s mod 6 = 3, and 40 + G or 41 + G otherwise.
 Coverage
 --------
 
-All runs together, from the sign-off run of commit e0807af (see Results):
+All runs together, from ``signoff run --only bench,coverage`` on commit
+74568b2 (runs/r14_mutant_draws.rst):
 
 .. list-table::
    :header-rows: 1
@@ -162,15 +171,16 @@ All runs together, from the sign-off run of commit e0807af (see Results):
      - 1,116 of 1,122 (99.5%)
      - ``axi_regs.sv`` 203, 204, 211, 212 and two more
    * - branches
-     - 423 of 427 (99.1%)
-     - ``axi_regs.sv`` 203 and 211, ``extend_control.sv`` 221,
-       ``reset_sync.sv`` 23 (``scan_mode`` high)
+     - 424 of 427 (99.3%)
+     - ``axi_regs.sv`` 203 and 211, ``extend_control.sv`` 221
 
 Lines 203 and 211 of ``axi_regs.sv`` need a core reset to fall while the
 slave holds a request that it has not yet passed to the core. Line 221 of
 ``extend_control.sv`` needs a trigger with no pair on either side, which
 no legal hit gives, because the right direction always holds the hit's own
-residue. ``scan_mode`` belongs to the scan shift simulation.
+residue. The branch of ``reset_sync.sv`` 23 with ``scan_mode`` high, which
+e0807af missed, is now reached by the test-mode part of the ``axi_reset``
+run.
 
 Mutants
 -------
@@ -285,6 +295,307 @@ The mutant therefore changes only the macro's port-0 pins in idle cycles
 and the value of a capture register that nothing reads then. It is
 equivalent at the ports and changes power only.
 
+Review draws
+~~~~~~~~~~~~
+
+A review draw (``--seed N``) takes another 30 mutants over all modules and
+20 more in control logic. We ran seeds 2 and 3 with ``signoff run
+signoff/hsp_engine.toml --only mutants --seed N`` on commit 3aaea8b, whose
+bench is the one of the default draw above. Both draws were within the
+bars and left eleven survivors, five in seed 2 and six in seed 3
+(runs/r14_mutant_draws.rst). Three now fail a better test, five are
+equivalent at the ports (arguments below), and three are open because the
+interface allows what they change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 36 16 36
+
+   * - Seed
+     - #
+     - Mutant
+     - Verdict
+     - Answer
+   * - 2
+     - 22
+     - ``hit_ingress.sv:277``, bit 1 of ``step1`` (L + REACH of a slot-1
+       subject) stuck at 0
+     - caught by ``test=subject_boundary``
+     - The base grows by 2 less after a slot-1 subject of length 2 or 3
+       mod 4, so a wrap can come one subject late. The wrapping subject
+       now lands the base exactly one past the limit, and the next hits
+       come before the clear would have ended.
+   * - 2
+     - 23
+     - ``axi_regs.sv:161``, ``~ack`` stuck at 1 in ``handshake_idle``
+     - equivalent
+     - see below
+   * - 2
+     - 103
+     - ``xdrop_lane.sv:19``, ``port_enable`` of right lane 3 stuck at 1
+     - equivalent
+     - see below
+   * - 2
+     - 105
+     - ``window_loader.sv:136``, ``next_valid_q`` is never reset
+     - equivalent
+     - see below
+   * - 2
+     - 107
+     - ``hit_ingress.sv:143``, write select of ``slot_subject`` bit 28
+       (bit 12 of the slot-1 subject index) stuck at 1
+     - caught by ``test=subject_boundary``
+     - Bit 12 of the slot-1 index follows the port's index. With the
+       mutant the record of subject 4095 carries 8191 and fails the
+       scoreboard.
+   * - 3
+     - 15
+     - ``reset_sync.sv:23``, ``reset_n`` of the AXI synchroniser stuck at 1
+       in the ``scan_mode`` bypass
+     - caught by ``test=axi_reset``
+     - In test mode the AXI reset is lost. The readies stay high as
+       ``s_axi_aresetn`` falls.
+   * - 3
+     - 18
+     - ``hsp_engine.sv:132``, ``axi_in_reset`` stuck at 0
+     - open
+     - see below
+   * - 3
+     - 31
+     - ``xdrop_unit.sv:221``, ``step7_q[0]`` of the left unit stuck at 1
+     - equivalent
+     - see below
+   * - 3
+     - 95
+     - ``extend_control.sv:246``, ``current_valid_q`` inverted in
+       ``early_end``
+     - open
+     - see below
+   * - 3
+     - 103
+     - ``reset_sync.sv:23``, ``scan_mode`` stuck at 1 in the core
+       synchroniser's bypass
+     - open
+     - see below
+   * - 3
+     - 104
+     - ``xdrop_unit.sv:317``, ``result_valid`` of the left unit is never
+       reset
+     - equivalent
+     - see below
+
+Each new test was run against the sign-off's own build of the draw's
+mutants (``+signoff_mutant=N``) before the draws were repeated. Mutant 22
+fails ``subject_boundary`` with "hits accepted 56 cycles after the
+wrapping subject closed, within the table clear", mutant 107 fails it with
+an unexpected record of subject 8191, and mutant 15 fails ``axi_reset``
+with "AXI ports not low as s_axi_aresetn fell". Every run still passes
+without a mutant.
+
+Handshake idle term (seed 2, mutant 23)
+"""""""""""""""""""""""""""""""""""""""
+
+The mutant lets the slave start a request whenever ``req`` is low, without
+waiting for ``ack`` to fall. It can differ from the RTL only at an
+``s_axi_aclk`` edge at which ``req`` is low, ``ack`` is high and a request
+is ready (``write_ready`` or ``read_ready``). No legal input reaches that
+state:
+
+#. ``ack`` is set at a ``clk`` edge only by a request, which needs ``req``
+   high, or at the fourth edge of a matrix write, which such a request
+   started. It is cleared at every ``clk`` edge at which the core sees
+   ``req`` low, and at every edge of a core reset or of an AXI reset seen
+   by the core.
+#. The slave lowers ``req`` at an AXI edge in three cases only: the
+   response is taken (``ack`` high), the request is aborted because the
+   core is seen in reset, or the AXI reset is low.
+#. ``s_axi_aclk`` has twice the period of ``clk`` and its rising edges fall
+   on every other ``clk`` edge (interface, Ports). After ``req`` falls at
+   an AXI edge, the core sees it low at the next ``clk`` edge, half an AXI
+   period later, and clears ``ack`` before the next AXI edge. When the
+   response was taken, the matrix write that set ``ack`` has ended and
+   nothing sets it again.
+#. An abort happens while the core is in reset, because a core reset lasts
+   at least the hand-over time and the slave sees it within three AXI
+   edges. The reset holds ``matrix_busy`` clear and ``ack`` low, and once
+   the core leaves the reset ``req`` is low and no request starts while the
+   slave still sees the core in reset.
+#. During an AXI reset ``aw_full``, ``w_full`` and ``ar_full`` are
+   cleared, so no request is ready until a new address and data are taken
+   after the release, and by then ``ack`` has been low for several edges.
+
+The mutant can be seen only if an AXI edge follows the fall of ``req``
+before the core has had a ``clk`` edge to clear ``ack``, which the
+interface's clock relation rules out. It is equivalent for every legal
+input sequence.
+
+Idle matrix reads (seed 2, mutant 103)
+""""""""""""""""""""""""""""""""""""""
+
+Port 0 of matrix copy 3 is enabled in every cycle. Its write bit, address
+and data are those of the RTL, so the only new activity is a read at the
+held address in each cycle in which the RTL leaves the port idle.
+
+#. Memory contents are the same. Port 1 of the copy (left lane 3) is the
+   same, because the macro model returns an undefined word on port 1 only
+   for a port-0 write to the same address, and the mutant adds no write.
+#. ``right_score[3]`` is the capture of ``dout0`` at every edge. It can
+   differ only two edges after a cycle in which the RTL's port was idle.
+   The right unit's ``valid_q`` chain is loaded from ``group_valid`` at the
+   same edge as the lane's ``port_enable``, so in such a cycle
+   ``valid_q[2]`` is low.
+   With ``valid_q[2]`` high the port read the same address at the same
+   edge as in the RTL, and the score is the same.
+#. Scores pass through stage registers that load at every edge. State that
+   outlives a group is loaded only from valid stages: ``drop_q``,
+   ``sum_q``, ``group_q`` and ``alive_q`` with ``valid_q[5]``, and
+   ``best_q`` and ``length_q`` with ``active8_q``. A changed score
+   therefore reaches only stage registers of cycles whose valid bit is
+   low, and ``result_best``, ``result_length`` and ``result_edge`` in
+   cycles without ``result_valid``. ``extend_control`` reads a direction
+   result only with ``result_valid``.
+#. A core reset clears ``port_enable`` and the whole valid chain together,
+   so the relation holds across resets.
+
+The mutant changes only the macro's pins in idle cycles and capture
+registers that nothing reads then. It is equivalent at the ports and
+changes power only.
+
+Loader trigger register reset (seed 2, mutant 105)
+""""""""""""""""""""""""""""""""""""""""""""""""""
+
+Without its reset, ``next_valid_q`` of the window loader keeps its value
+through a core reset until the loader's ``start`` clears it. The mutant can
+differ from the RTL only when the flop was 1 as the reset fell.
+
+#. At least one ``clk`` edge falls inside every core reset, as shown for
+   mutant 24.
+#. During the reset ``current_valid_q`` of the loader and of
+   ``extend_control`` are held low, so ``set_shift`` is low,
+   ``load_allowed`` is high for both sets, and ``start`` equals
+   ``next_valid_q``. ``prep2_q`` is held low. At the first edge in reset
+   the mutant's ``next_valid_q`` loads 0 and agrees with the RTL from then
+   on.
+#. At that edge the mutant's ``start`` also loads the word-issue registers
+   (``current_set_q``, ``current_slot_q``, ``base_q``, ``right_q``,
+   ``left_q``, ``offset_q``, ``remaining_q``, ``one_left_q``,
+   ``two_left_q``) from the ``next_*`` registers. None has a reset. They
+   are read through ``issue0``, ``issue1`` and ``last_issue``, which need
+   ``current_valid_q``, and by the address registers of the subject and
+   query buffers while their port enables are low. ``current_valid_q``
+   rises only at a ``start`` after the reset, which loads all of them
+   again from a trigger that passed ``prep0_q`` to ``prep2_q`` after the
+   reset.
+#. Before that edge ``next_valid_q`` also drives the loader's ``busy`` and
+   ``can_take``. ``busy`` reaches only ``extender_idle`` and through it the
+   ``busy`` and ``clearing`` flops of ``hit_ingress``, which the reset
+   holds. ``can_take`` matters only with ``trigger_valid``, which the reset
+   holds low.
+
+The mutant is equivalent for every legal input sequence.
+
+Left step 0 (seed 3, mutant 31)
+"""""""""""""""""""""""""""""""
+
+``step7_q[0]`` of the left unit says that a group holds at least one step
+of the left direction. It is 0 only in a group whose ``steps`` is 0, that
+is, when ``left_remaining_q`` is 0.
+
+#. Every trigger hit has q >= 3 and s >= 3. A trigger needs f = 0 and
+   c - x >= 3 on its diagonal. An entry with f = 0 was written by a first
+   hit or a replace of the same subject, because the base moves REACH past
+   each subject's end, which is more than the two-hit window. That hit lies
+   on the same diagonal at least 3 residues earlier, so q - 3 >= 0 and
+   s - 3 >= 0. The left direction therefore has min(q, s, REACH) >= 3
+   pairs, and its first group has 3 or 4 steps.
+#. ``left_remaining_q`` falls by 4 per group, so a group with no step
+   comes only after the group in which the direction's pairs end. After
+   that group, and after a drop, ``alive_q`` is 0, so every later group of
+   the extension is inactive (``active`` low).
+#. In an inactive group the changed bit reaches ``drop_at``, ``best_at``,
+   ``done`` and the edge flag, and through them only stage-8 registers and
+   result fields of cycles in which ``active8_q`` and ``result_valid`` are
+   low. ``best_q`` and ``length_q`` load only with ``active8_q``, and
+   ``extend_control`` reads a result only with ``result_valid``.
+
+The mutant is equivalent for every hit that the interface allows. The same
+property leaves line 221 of ``extend_control.sv`` uncovered (Coverage).
+
+Left result reset (seed 3, mutant 104)
+""""""""""""""""""""""""""""""""""""""
+
+Without its reset, ``result_valid`` of the left unit loads ``active8_q &&
+done8_q`` at every ``clk`` edge. At least one edge falls inside every core
+reset (mutant 24), and there ``active8_q`` is held low, so the mutant loads
+0 and agrees with the RTL from then on. Before that edge the flop drives
+``left_held_q``, which the reset holds, and the loads of ``left_best_q``,
+``left_length_q`` and ``left_edge_q``, which have no reset. Those three are
+read only at ``retire``, which needs ``left_held_q``, and ``left_held_q`` is
+set again only by a ``result_valid`` after the reset, which loads all three
+again. The mutant is equivalent for every legal input sequence.
+
+Core side of the AXI reset (seed 3, mutant 18, open)
+""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+With ``axi_in_reset`` stuck at 0 the core never sees the AXI reset. ``ack``
+is still cleared once the slave drops ``req`` at the first AXI edge of the
+reset, and a request reaches the core no later than in the RTL, so
+register and query writes are performed or not exactly as in the RTL. The
+one change is a matrix write, which the core writes as four single bytes
+on four ``clk`` edges: the RTL stops at the first edge at which it sees
+the AXI reset, and the mutant always writes all four.
+
+A short bench that reads the matrix macros of the RTL directly (not kept,
+since the project's bench reads only ports) shows the RTL's side. An AXI
+reset that falls 25 to 60 ns after the write's handshake leaves one, two or
+three of the four bytes written. Earlier, nothing is written. Later, all
+four are. The interface says that an open write cut by an AXI reset has
+either been performed or not, so the mutant's outcome is the permitted one
+and the RTL's partial write is not. A test of that rule on matrix writes
+would catch the mutant only by failing on the RTL, so none was added. The
+partial write is listed under Open.
+
+Early end of an extension (seed 3, mutant 95, open)
+"""""""""""""""""""""""""""""""""""""""""""""""""""
+
+``early_end`` stops the group sequence of an extension once both
+directions have returned their results and no other extension is in
+flight. With the mutant the window set shifts on for every group that the
+available pairs give (up to REACH/4), even when both directions stopped
+sooner. Records, write-backs and their edges follow ``retire`` and are
+unchanged. What moves is the edge at which the next extension can start,
+when its windows were loaded before the groups of the previous one ran
+out, and the end of ``busy`` by a few cycles.
+
+The interface gives edges only for a trigger that finds the extender idle
+(W and the HSP latency) and a throughput for extensions that reach both
+edges (REACH/4 groups, where the mutant changes nothing). Under the
+conditions of W a trigger is decided after the previous extension has
+ended, at edge 41 or later after that extension's trigger hit, and its
+windows are loaded 25 edges after its decision. By then the previous set
+has shifted its last group, at edge 46 at the latest, so the extra groups
+never delay it. They delay only a trigger that was decided while the
+previous extension was still loading, as in a burst of triggers that stop
+early. We found no interface rule that the mutant breaks, so it stays
+open. The bench could catch it with an interface figure for back-to-back
+extensions that stop early, such as cycles per extension when every
+direction stops within its first group.
+
+Core reset synchroniser bypass (seed 3, mutant 103, open)
+"""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The core's reset follows ``rst_n`` directly, as in test mode, so the core
+leaves reset as ``rst_n`` rises instead of at the second ``clk`` edge after
+it. Assertion is asynchronous in both, and the slave sees the core reset
+through its own synchroniser, which the mutant does not touch, so the only
+change at the ports is that the table clear after a core reset ends two
+cycles sooner, and ``hit_ready`` and ``subj_ready`` can rise two cycles
+sooner. The interface gives the clear as 256 cycles and says that each
+reset is released on its own clock, but not the edge at which the release
+takes effect. The bench checks that the core ports stay low for 256 cycles
+after ``rst_n`` rises, which both meet. It stays open until the interface
+gives the first edge at which ``hit_ready`` may rise after a core reset.
+
 Results
 -------
 
@@ -318,6 +629,38 @@ The bars are 26 of 30 and 14 of 20. The sign-off still lists 24 and 91 as
 survivors, since its own proof did not settle them. The gate-level runs of
 the sign-off were not repeated with the new cases.
 
+The review draws before and after the new tests come from ``signoff run
+--only mutants --seed N`` on commit 3aaea8b and on commit 74568b2
+(runs/r14_mutant_draws.rst). The RTL is the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Draw
+     - 3aaea8b
+     - 74568b2
+   * - seed 2, all
+     - 28 of 30 caught, survivors 22 and 23
+     - 29 of 30 caught (22 by ``subject_boundary``), survivor 23
+       (equivalent)
+   * - seed 2, control
+     - 17 of 20 caught, 2 proved equivalent (97, 102), survivors 103, 105
+       and 107
+     - 18 of 20 caught (107 by ``subject_boundary``), 2 proved equivalent,
+       survivors 103 and 105 (equivalent)
+   * - seed 3, all
+     - 27 of 30 caught, 1 proved equivalent (27), 2 set aside (10, 11),
+       survivors 15, 18 and 31
+     - 28 of 30 caught (15 by ``axi_reset``), 1 proved equivalent, 2 set
+       aside, survivors 18 (open) and 31 (equivalent)
+   * - seed 3, control
+     - 17 of 20 caught, survivors 95, 103 and 104
+     - 17 of 20 caught, survivors 95 and 103 (open) and 104 (equivalent)
+
+On 74568b2 the default draw still catches 29 of 30 and 19 of 20, with
+survivors 24 and 91 (equivalent, above), and the twelve runs pass.
+
 Findings
 --------
 
@@ -334,13 +677,34 @@ Findings
   trigger hit. The first hit's own order is not visible in that case: only
   the second hit decides whether the pair triggers again.
 
+* A matrix write cut by an AXI reset can be left partly performed. The
+  core writes a matrix word as four bytes on four ``clk`` edges and stops
+  at the first edge at which it sees the AXI reset, so an AXI reset that
+  falls 25 to 60 ns after the write's handshake leaves one to three of the
+  four bytes written. The interface says that an open write cut by an AXI
+  reset has either been performed or not. With the RTL frozen, either the
+  interface states the partial matrix write, or an ECO makes the design
+  finish or drop the whole word. The bench does not test this case, since
+  the test would fail on the RTL. It was seen with a short bench that
+  reads the macros directly, which is not kept (runs/r14_mutant_draws.rst).
+
 Open
 ----
 
-* The review draw ``--seed 2`` (mutants only, commit e0807af) catches 28
-  of 30 and 17 of 20, within the bars, and leaves five survivors that are
-  not yet analysed: the base advance of slot 1 (``hit_ingress.sv:277``),
-  the AXI handshake idle term (``axi_regs.sv:161``), a matrix lane enable
-  stuck at 1 (``xdrop_lane.sv:19``), the loader's ``next_valid_q`` without
-  reset (``window_loader.sv:136``) and a bit of ``slot_subject``
-  (``hit_ingress.sv:143``).
+* Three survivors of the review draws stay open. The interface allows
+  what each of them changes, so no test written from it can fail them
+  (Review draws).
+
+  * Seed 3, mutant 18: the core does not see the AXI reset, and a cut
+    matrix write is always completed, which is the outcome the interface
+    asks for. The RTL's partial write is the one at odds with it.
+  * Seed 3, mutant 95: extensions that stop early keep their window set
+    shifting, which delays only a following extension that was loaded
+    before the groups ran out, outside the conditions of W.
+  * Seed 3, mutant 103: the core reset is released without its
+    synchroniser, and the table clear after it ends two cycles sooner.
+
+  Mutants 95 and 103 can be caught once the interface gives a figure for
+  them. Mutant 18 differs from the RTL only where the RTL itself departs
+  from the interface, so no test can catch it while the RTL stands.
+* The partial matrix write under an AXI reset (Findings).
