@@ -123,6 +123,16 @@ not by hand.
      - 0
      - 540,272 (placed)
      - `r10_release.rst`_
+   * - r14
+     - 3aaea8b to 74568b2
+     - mutant draws on the RTL (seeds 2 and 3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r14_mutant_draws.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -134,3 +144,4 @@ not by hand.
 .. _r08_rc_table.rst: r08_rc_table.rst
 .. _r09_signoff.rst: r09_signoff.rst
 .. _r10_release.rst: r10_release.rst
+.. _r14_mutant_draws.rst: r14_mutant_draws.rst

@@ -91,8 +91,13 @@ Open:
 - Two mutants of the default draw survive within the bars: the missing
   reset of one bank's decision register and extra idle reads of the subject
   buffer. `doc/verification.rst` argues that neither can change anything at
-  the ports; the arguments are not proofs. A review draw (`--seed 2`) leaves
-  five survivors that are not yet analysed.
+  the ports; the arguments are not proofs. The review draws with seeds 2
+  and 3 leave eleven survivors within the bars. Three now fail better
+  tests, five are argued equivalent, and three stay open because the
+  interface allows what they change (`runs/r14_mutant_draws.rst`).
+- A matrix write cut by an AXI reset can be left partly performed, against
+  the interface's rule that a cut write is performed or not
+  (`doc/verification.rst`, Findings).
 - Band B under the table banks and the right end of the spine hold little
   logic; the placer draws the bank pipelines into the spine
   (`runs/r02_floorplan_trials.rst`).
