@@ -569,12 +569,11 @@ out, and the end of ``busy`` by a few cycles.
 
 The interface gives edges only for a trigger that finds the extender idle
 (W and the HSP latency) and a throughput for extensions that reach both
-edges (REACH/4 groups, where the mutant changes nothing). Under the
-conditions of W a trigger is decided after the previous extension has
-ended, at edge 41 or later after that extension's trigger hit, and its
-windows are loaded 25 edges after its decision. By then the previous set
-has shifted its last group, at edge 46 at the latest, so the extra groups
-never delay it. They delay only a trigger that was decided while the
+edges (REACH/4 groups, where the mutant changes nothing). An extension
+that starts at edge S ends at S + 10 + G and has shifted its last group by
+S + REACH/4 (S + 16). Under the conditions of W the next trigger is decided
+after that end, and its windows are loaded 25 edges after its decision, so
+the extra groups never delay it. They delay only a trigger that was decided while the
 previous extension was still loading, as in a burst of triggers that stop
 early. We found no interface rule that the mutant breaks, so it stays
 open. The bench could catch it with an interface figure for back-to-back
