@@ -136,6 +136,9 @@ not by hand.
    * - r13
      - f6fc88a
      - views and LVS of the r09 layout
+   * - r14
+     - 3aaea8b to 74568b2
+     - mutant draws on the RTL (seeds 2 and 3)
      - n/a
      - n/a
      - n/a
@@ -143,6 +146,7 @@ not by hand.
      - n/a
      - n/a
      - `r13_views.rst`_
+     - `r14_mutant_draws.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -156,3 +160,4 @@ not by hand.
 .. _r10_release.rst: r10_release.rst
 .. _r12_band_b.rst: r12_band_b.rst
 .. _r13_views.rst: r13_views.rst
+.. _r14_mutant_draws.rst: r14_mutant_draws.rst
