@@ -136,6 +136,13 @@ not by hand.
    * - r13
      - f6fc88a
      - views and LVS of the r09 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r13_views.rst`_
    * - r14
      - 3aaea8b to 74568b2
      - mutant draws on the RTL (seeds 2 and 3)
@@ -145,7 +152,6 @@ not by hand.
      - n/a
      - n/a
      - n/a
-     - `r13_views.rst`_
      - `r14_mutant_draws.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
