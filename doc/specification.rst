@@ -477,6 +477,108 @@ The static IR drop must stay within 3% of the supply on each rail, with
 each macro taken as 8 mW. The analysis runs at the typical corner, 1.80 V,
 so the limit is 54 mV per rail.
 
+Clock tree
+----------
+
+Sinks
+~~~~~
+
+The clock-tree stage finds the sinks by query and prints their map. The
+figures below are from run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Sinks of ``clk``
+     - Count
+     - Where
+   * - free registers
+     - 3,920
+     - spine 3,028, band D 388, band B 297, beside row B 152, beside row A 55
+   * - clock gates (``sdlclkp``)
+     - 180
+     - spine 179, band D 1
+   * - registers behind the gates
+     - 7,564
+     - spine 7,464, beside row A 56, band D 36, beside row B 8
+   * - SRAM clock pins
+     - 20
+     - ``clk0`` and ``clk1`` of each macro, on its faces
+   * - lockup latch
+     - 1
+     - spine
+
+Each gate drives 10 to 216 registers: the window-set words (30 each), the
+lane ports (10 and 18, spread up to 1.7 mm along the matrix row), the queue
+entries (64), the bank stages (32 to 134) and the steering stage of the hit
+ingress (216). ``s_axi_aclk`` has 53 registers and two gates with 68 more,
+all in the spine at the left edge.
+
+Both clocks enter on met3 at the left edge (``clk`` at y = 600 um). The
+centre of the ``clk`` sinks lies at (1465, 918) um, about 1.5 mm from the
+pin, and the farthest sinks are 2.9 mm away at the right end of the spine.
+
+Structure
+~~~~~~~~~
+
+* Before the tree is built, each clock gate takes the strongest size
+  (``sdlclkp_4``) and moves to the centre of its registers. Synthesis gives
+  every gate the smallest size, and placement leaves it near its enable
+  logic, so a weak gate far from its registers made the slowest branch to
+  which every free branch was padded.
+* The tree builder makes every level from the port down, joins far cells
+  in twos to fours, and balances the gated branches against the free ones.
+  Its buffers are ``clkbuf_2`` to ``clkbuf_16``, with ``clkbuf_8`` at the
+  leaves. The tree of r11 has up to 14 levels.
+* The SRAM clock pins are sinks like the registers, balanced to the same
+  arrival. A macro's read data leaves after the falling edge and is captured
+  by a flop at the wrapper (under Timing plan), so its read paths have half
+  a cycle and need no skew on purpose.
+* The AXI clock gets a tree of its own, and a chain of ``clkbuf_2`` cells at
+  its root brings its mean arrival within 0.1 ns of that of ``clk`` at ss,
+  since the two domains are timed together.
+* Clock nets route on met3 and met4 with the default width and spacing.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each synchronised reset leaves the bypass mux behind its ``reset_sync``
+(net ``sync_reset_n``) for the asynchronous clears of its domain: 485 for the
+core reset and 18 for the AXI reset. The placement stage takes out the
+buffers that earlier repair strung along the clears, and builds a tree:
+``buf_8`` leaves over up to 16 clears within 150 um, then ``buf_16`` levels
+over up to four groups, each level twice as wide, up to one root. Each
+buffer stands at the mean position of its group, and the tree below the root
+is held against later repairs. The core reset's tree has five levels.
+
+Targets
+~~~~~~~
+
+At ss a clock buffer costs 0.28 to 0.35 ns with a light load, and more
+where it drives a long wire. Reaching 11,500 sinks over 2.9 mm takes about
+eight levels of fanout four to six, or more of fanout two, so the tree
+cannot arrive much before 3.5 ns at ss. The trials of run r11 bear this out:
+the earliest register of any tree arrived after 3.4 ns.
+
+We aim at a spread of clock arrivals of at most 0.25 ns at ss as the tree
+stage estimates it (``clock_max_skew``), which the stage reports. Sign-off
+adds 5% of on-chip variation, late on the launch and early on the capture
+clock, over the part of their paths that two registers do not share. With
+4 to 5 ns of insertion and paths whose clocks part near the root, that is
+up to 0.4 ns on top of the spread, so the sign-off skew cannot reach
+0.25 ns with this insertion. The sign-off figures are in run r11 and the
+release run.
+
+A tree of the flow's own levels (root, split levels, taps, mid buffers or
+gates, leaves), balanced by sizing, was built and timed (run r11). Its
+earliest registers came 0.4 ns sooner, but its arrivals spread over 1.0 to
+1.3 ns at ss: a gate is slower than a buffer, and the gated groups range
+from 30 registers in 100 um to 216 registers or 1.7 mm, which equal depths
+cannot balance. It also broke the fanout and slew limits on the nets that
+carried the large gates. The builder pads the free branches instead, and
+stays.
+
 Timing plan
 -----------
 
@@ -662,29 +764,32 @@ lifts.
      - Margin
      - Loss in the next run
    * - placement (ideal clocks)
-     - 0.869 ns
-     - 0.97 ns
-     - 0.675 ns
+     - 0.442 ns, then 0.857 ns
+     - 0.96 ns
+     - 0.601 ns
    * - clock tree
-     - 0.651 ns
-     - 0.75 ns
-     - 0.599 ns
+     - 0.561 ns
+     - 0.67 ns
+     - 0.474 ns
    * - global route
-     - 0.112 ns
-     - 0.21 ns
-     - 0.129 ns
+     - 0.156 ns
+     - 0.26 ns
+     - 0.116 ns
    * - detailed route (held by the ECO)
-     - 0.060 ns
-     - 0.16 ns
-     - 0.038 ns
+     - 0.029 ns
+     - 0.13 ns
+     - 0.032 ns
    * - hold, after global route
-     - 0.002 ns
-     - 0.05 ns
-     - 0.013 ns
+     - 0.042 ns
+     - 0.09 ns
+     - 0.022 ns
 
-The placement loss is mostly clock skew, which placement cannot see. The
-detailed-route loss comes from the fill stage, after the ECO. The figures
-are from run r07.
+The placement loss is mostly clock skew, which placement cannot see. A
+placement margin of 0.55 ns, from the first measured loss, let two other
+endpoints lose 0.857 ns, so the margin takes the larger loss. The clock-tree
+and global-route margins fell with the new tree, the global-route and hold
+margins rose. The detailed-route loss comes from the fill stage, after the
+ECO. The figures are from run r11.
 
 Latency
 ~~~~~~~

@@ -104,16 +104,18 @@ set synchronizer_second_stage *stage2*
 
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
-# by sign-off timing, measured by margin_check on the run before (0.869,
-# 0.651, 0.112 and 0.060 ns, runs/r07_closure_flow.rst), plus a guard of
-# 0.1 ns. The detailed-route margin is held by the ECO and covers what fill
-# costs. The hold margin covers the hold lost from global route to sign-off
-# (0.002 ns) with a guard of 0.05 ns.
-set setup_margin_place 0.97
-set setup_margin_cts 0.75
-set setup_margin_groute 0.21
-set setup_margin_droute 0.16
-set hold_margin 0.05
+# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns
+# (runs/r11_clock_tree.rst). The placement margin takes the larger loss of
+# the last two runs (0.857 ns), since a smaller margin let other endpoints
+# lose more; the others the run before (0.561, 0.156 and 0.029 ns). The
+# detailed-route margin is held by the ECO and covers what fill costs. The
+# hold margin covers the hold lost from global route to sign-off (0.042 ns)
+# with a guard of 0.05 ns.
+set setup_margin_place 0.96
+set setup_margin_cts 0.67
+set setup_margin_groute 0.26
+set setup_margin_droute 0.13
+set hold_margin 0.09
 
 # CORNERS
 # Setup is closed at the slow corner and hold at the slow and fast ones.
