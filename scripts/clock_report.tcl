@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-reset_timing_derate
+unset_timing_derate
 extract_parasitics -ext_model_file $rcx_rules($corner)
 write_spef $::env(SPEF_OUT)
 read_spef $::env(SPEF_OUT)
@@ -104,7 +104,7 @@ foreach group [lsort [dict keys $groups]] {
 
 # CLOCK NETWORK
 # Buffers, inverters and gates from each clock port to the sinks, and the
-# routed wire of their nets.
+# routed wire of their nets. Antenna diodes drive nothing and are left out.
 set cells [dict create]
 set wire 0.0
 set nets 0
@@ -123,12 +123,15 @@ foreach port {clk s_axi_aclk} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock] || ([$master isSequential] && [lsearch -exact $clock_gate_cells [$master getName]] < 0)} continue
-      dict incr cells [$master getName]
+      set outputs {}
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend outputs [$output getNet]
         }
       }
+      if {[llength $outputs] == 0} continue
+      dict incr cells [$master getName]
+      lappend pending {*}$outputs
     }
   }
 }
