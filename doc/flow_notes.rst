@@ -158,17 +158,19 @@ Stages
    * - ``global_place``
      - ``flow/global_place.tcl``
      - ``pnr/3_global_place.odb``, with the port buffers and one tie cell
-       for each load, inserted ahead of global placement
+       for each load, inserted ahead of global placement; the port buffers
+       are held at their pins while the rest is placed
    * - ``scan_stitch``
      - ``flow/scan_stitch.tcl``
      - ``pnr/4_scan_stitch.odb``, ``pnr/reports/scan_chains.txt``
    * - ``place``
      - ``flow/place.tcl``
      - ``pnr/5_place.odb``, ``.def`` and ``.v``, placement reports, the
-       scan ports' buffers
+       scan ports' buffers, a tree for each synchronised reset
    * - ``clock_tree``
      - ``flow/clock_tree.tcl``
-     - ``pnr/6_cts.odb``, ``cts_`` reports
+     - ``pnr/6_cts.odb``, ``cts_`` reports; the log gives the sink map and
+       the spread of clock arrivals against ``clock_max_skew``
    * - ``global_route``
      - ``flow/global_route.tcl``
      - ``pnr/7_grt.odb``, ``grt_`` reports
@@ -256,6 +258,30 @@ estimate also ignores via capacitance. ``make rc_fit FLOW_RUN=DIR`` refits
 the table to a run, and the table is an input of every layout stage, so a
 new fit redoes the layout.
 
+Clock and reset trees
+---------------------
+
+The clock-tree stage prints the sink map of each clock (registers, gates,
+the registers behind each gate, SRAM clock pins, by floorplan region), then
+sizes every clock gate to ``clock_gate_cell`` and moves it to the centre of
+its registers, and leaves the levels to the tree builder without a skew
+bound. A chain of ``clock_balance_buffer`` cells at the AXI clock's root
+brings its mean arrival within ``clock_balance_step`` of that of ``clk`` at
+ss. The log closes with the spread of clock arrivals at ss against
+``clock_max_skew``. The specification (Clock tree) gives the reasons and run
+r11 the trials.
+
+``make clock_report`` times ``final.odb`` at ss and at ff, one session each
+with the flow's own extraction and no derate, and gives the arrival by group
+of sinks (SRAM pins, registers by region, each clock), and the clock
+network's cells and routed wire (``flow_checks/clock_CORNER.txt``).
+
+The placement stage builds a tree for each net that matches
+``reset_net_pattern``, the bypass mux behind a reset synchroniser: the
+buffers that earlier repair strung along the clears come out, and leaf
+buffers and levels above them go in at the mean position of their groups.
+The tree below its root is held, so that later repairs keep it.
+
 Stage margins
 -------------
 
@@ -285,27 +311,27 @@ derivation is in the specification (Sizes and margins, Stage margins).
 
    * - Stage
      - Margin (ns)
-     - Largest loss, 8d1e72a (ns)
+     - Largest loss, run r11 (ns)
      - Result
    * - placement
-     - 0.97
-     - 0.675
+     - 0.96
+     - 0.601
      - met
    * - clock tree
-     - 0.75
-     - 0.599
+     - 0.67
+     - 0.474
      - met
    * - global route
-     - 0.21
-     - 0.129
+     - 0.26
+     - 0.116
      - met
    * - detailed route
-     - 0.16
-     - 0.038
+     - 0.13
+     - 0.032
      - met
    * - hold, after global route
-     - 0.05
-     - 0.013
+     - 0.09
+     - 0.022
      - met
 
 Hand-off views

@@ -133,8 +133,9 @@ the chip timing must show that the two arrivals match within it. In shift
 mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long, and the Liberty model gives their
-insertion delay from each clock pin to the registers as clock tree paths
-(r09):
+insertion delay from each clock pin to the registers as clock tree paths.
+The arrivals at the registers, latches and SRAM clock pins of the released
+layout (``make clock_report``, no derate, run r15) are:
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +145,14 @@ insertion delay from each clock pin to the registers as clock tree paths
      - ss_100C_1v60, min to max (ns)
      - ff_n40C_1v95, min to max (ns)
    * - ``clk``
-     - 3.60 to 4.01
-     - 1.33 to 1.45
+     - 4.40 to 4.98
+     - 1.62 to 1.79
    * - ``s_axi_aclk``
-     - 3.71 to 3.73
-     - 1.33 to 1.35
+     - 4.68 to 4.71
+     - 1.66 to 1.69
+
+Release 1.0 had 3.60 to 4.01 ns at ss. The specification (Clock tree) says
+what sets the insertion, and run r11 compares the trees tried.
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by

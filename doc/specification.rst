@@ -495,13 +495,13 @@ figures below are from run r11.
      - Where
    * - free registers
      - 3,920
-     - spine 3,028, band D 388, band B 297, beside row B 152, beside row A 55
+     - spine 3,027, band D 389, band B 297, beside row B 150, beside row A 57
    * - clock gates (``sdlclkp``)
      - 180
      - spine 179, band D 1
    * - registers behind the gates
      - 7,564
-     - spine 7,464, beside row A 56, band D 36, beside row B 8
+     - spine 7,459, beside row A 61, band D 36, beside row B 8
    * - SRAM clock pins
      - 20
      - ``clk0`` and ``clk1`` of each macro, on its faces
@@ -530,7 +530,7 @@ Structure
 * The tree builder makes every level from the port down, joins far cells
   in twos to fours, and balances the gated branches against the free ones.
   Its buffers are ``clkbuf_2`` to ``clkbuf_16``, with ``clkbuf_8`` at the
-  leaves. The tree of r11 has up to 14 levels.
+  leaves. The tree of r11 has up to 13 levels.
 * The SRAM clock pins are sinks like the registers, balanced to the same
   arrival. A macro's read data leaves after the falling edge and is captured
   by a flop at the wrapper (under Timing plan), so its read paths have half
@@ -559,7 +559,8 @@ At ss a clock buffer costs 0.28 to 0.35 ns with a light load, and more
 where it drives a long wire. Reaching 11,500 sinks over 2.9 mm takes about
 eight levels of fanout four to six, or more of fanout two, so the tree
 cannot arrive much before 3.5 ns at ss. The trials of run r11 bear this out:
-the earliest register of any tree arrived after 3.4 ns.
+no tree brought any register in before 3.4 ns (the stage's estimate, with
+the 5% late derate).
 
 We aim at a spread of clock arrivals of at most 0.25 ns at ss as the tree
 stage estimates it (``clock_max_skew``), which the stage reports. Sign-off

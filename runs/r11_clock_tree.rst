@@ -92,11 +92,15 @@ builder did not work either. The builder does not balance a gate's own
 branch against the taps' when they are built as separate trees, so the
 gated registers came up to 2.3 ns late.
 
-With the builder making every level, the gates' step helped: a weak gate
-placed near its enable logic was the slowest branch, and the builder padded
-every free branch to it. Without the 0.25 ns bound the builder spends skew
-where it pays and does not hold the tree back, and insertion fell by 1.4 ns
-against the bounded tree on the same placement.
+With the builder making every level, two changes moved the tree. Without
+the 0.25 ns bound the builder spends skew where it pays and does not hold
+the tree back: insertion fell by 1.4 ns against the bounded tree on the
+same placement. The gates' step (each gate at ``sdlclkp_4``, at the centre
+of its registers) keeps a weak gate near its enable logic from being the
+slowest branch, to which the builder pads the free ones. On the final
+placement of this run, built once with it and once without, the stage
+measured 4.56 to 4.95 ns with it and 5.12 to 5.33 ns without: 0.5 ns less
+insertion for 0.19 ns more spread.
 
 Port buffers and reset trees
 ----------------------------

@@ -1,0 +1,60 @@
+Release notes
+=============
+
+Each release is an annotated tag on ``main``. A copy of the repository may
+carry branch ``main`` alone, so every release is also named here by its
+commit, and the views manifest of a build names the commit that it was
+built from. A release's run is recorded under ``runs/`` after the tag, in
+the commit that follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+   * - 1.1
+     - see below
+     - see below
+     - see below
+   * - 1.0
+     - 3bbad36
+     - r10 (``runs/r10_release.rst``)
+     - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
+       ``FAILED: rc_check``
+
+1.1
+---
+
+The RTL is unchanged (frozen at 7fcc1f9). The flow, the floorplan, the
+tests and the documents changed:
+
+* The clock gates are sized and placed at the centre of their registers
+  before the tree is built, and the builder no longer holds every branch to
+  a skew bound. The clock tree is specified from its sink map
+  (specification, Clock tree), and ``make clock_report`` gives insertion
+  and spread by group of sinks at ss and ff.
+* The core and AXI resets reach their clears through a tree from the
+  bypass mux behind each synchroniser, in place of a repair chain.
+* Band B is 150 um high (was 300), and the spine takes the height
+  (``runs/r12_band_b.rst``). Port buffers are held at their pins during
+  global placement.
+* Block values stand in ``flow/block.tcl``: the SRAM masters, the corners
+  and the top name; the SDCs find the SRAMs for their derates by query.
+* The GDS carries the commit date, so two builds of one commit are equal,
+  and the views manifest names the full commit.
+* Shift-mode timing models at ss and ff; the tt and shift models are held
+  to the block's timing; the netlist with supply pins has an LVS of its own
+  (``make views_lvs``).
+* The review draws of mutants (seeds 2 and 3) are answered by three new
+  test cases and five equivalence arguments; three stay open
+  (``doc/verification.rst``).
+
+1.0
+---
+
+First hand-off of the block: RTL, testbench, flow from synthesis to GDS,
+sign-off configuration and hand-off views (``runs/r09_signoff.rst``,
+``runs/r10_release.rst``).

@@ -7,58 +7,65 @@ abutting seed-lookup block, loads residue windows that reach 64 residues each
 side from its subject and query buffers, scores them in eight X-drop lanes
 against four copies of the substitution matrix, and returns high-scoring
 segment pairs (HSPs) as 64-bit records. Registers sit on AXI4-Lite. The block
-holds about 32,000 cells and ten SRAM macros and is signed off flat as level
+holds about 32,000 cells and ten SRAM macros and is checked flat as level
 `hsp_engine`.
+
+**Status: not signed off.** On the release 1.1 layout (run r15, commit
+a0323cb) the sign-off command's verdict is SIGNOFF PASS for `hsp_engine`,
+but one of the project's own checks fails: the RC table (`rc_check`, 63.5%
+of nets within 10% against 90%), so `make signoff` ends with
+`FAILED: rc_check`. By the specification's rule the block is signed off
+only when the command passes and the project's checks pass. The miss stands
+in `signoff/pending` after three attempts, and the hand-off goes on from
+this layout.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of release 1.0, runs r09 and r10 (2963.78 x 1863.20 um): table banks and the subject
-buffer in the lower macro row, matrix copies and the query buffer in the
-upper row, the extender in the spine between them, and the hit, subject and
-HSP pins along the bottom edge.
+Routed layout of run r15 (2963.78 x 1863.20 um): table banks and the
+subject buffer in the lower macro row, matrix copies and the query buffer
+in the upper row, the extender in the spine between them, and the hit,
+subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-All figures come from run r10, the release run: `make signoff` and
-`make views` on a clean checkout of tag `v1.0` (commit 3bbad36), which
-rebuilt the layout of run r09 and confirmed r09's recorded figures. The
-RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for
-hold, from extracted parasitics with 5% OCV and 10% on the SRAMs. The SRAMs
-have a typical view only, so paths through them and their power are
-estimates.
+All figures come from run r15 (commit a0323cb), the recorded whole sign-off
+of the release 1.1 layout; `doc/release_notes.rst` names each release's
+commit and run. The RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, from extracted parasitics with 5% OCV and
+10% on the SRAMs. The SRAMs have a typical view only, so paths through them
+and their power are estimates.
 
-| Target | Specification | Measured (r10) |
+| Target | Specification | Measured (r15) |
 |---|---|---|
-| Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.261 ns (func), +12.25 ns (shift) |
-| Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.058 ns |
+| Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.037 ns (func) |
+| Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.071 ns |
 | AXI4-Lite clock `s_axi_aclk` | 40 MHz, phase-aligned, timed with `clk` | timed together with 12.5 ns between the domains, met |
 | Modes | func, and shift at 25 MHz | both modes pass setup and hold at every corner |
 | Scan | full scan, eight chains, clock gating | 8 chains of 1,450 or 1,451 flops, one lockup latch, clock gates with scan enable; scan shift simulation of the routed netlist passes |
-| Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns each way on `s_axi_` | held by the SDC from the mean clock arrival; sign-off `sdc` and `slack` pass; port skew 0.157 ns |
-| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | die 2963.78 x 1863.20 um = 5,522,115 um2, core 2943.54 x 1841.44 um (1.60:1) at 45%; 48.8% after routing with taps |
+| Clock tree | spread of clock arrivals at most 0.25 ns at ss (`flow/block.tcl`) | clk insertion 4.40 to 4.98 ns at ss, 1.62 to 1.79 ns at ff; sign-off skew 0.530 ns, not met (specification, Clock tree) |
+| Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns each way on `s_axi_` | held by the SDC from the mean clock arrival; sign-off `sdc` and `slack` pass; port skew 0.171 ns |
+| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | die 2963.78 x 1863.20 um = 5,522,115 um2, core 2943.54 x 1841.44 um (1.60:1) at 45%; 49.0% after routing with taps |
 | Pins | hits, subject, HSPs on the bottom edge, bits ascending left to right; AXI4-Lite, clocks, resets, scan on the left | floorplan check passes |
 | Layers | signals met1 to met4; power met4 and met5 | sign-off `routing` passes |
-| Static IR drop | 3% per rail, each macro 8 mW | 0.73% (13.2 mV) on VDD and 0.68% (12.2 mV) on VSS at 154 mW (estimate) |
+| Static IR drop | 3% per rail, each macro 8 mW | 0.79% (14.2 mV) on VDD and 0.63% (11.4 mV) on VSS at 155 mW (estimate) |
 | Throughput | at least 3.9 hits per cycle, at most 16.5 cycles per extension | 3.93 hits per cycle, 16.29 cycles per extension (workload run) |
 | Trigger decision | at most 6 cycles after arrival on a free bank | 5 cycles (`bank_conflict` run) |
 | HSP latency | one cycle from the end of an extension, FIFO empty, `hsp_ready` high (`doc/interface.rst`) | checked in the `bank_conflict` run: 41 + G edges after a lone trigger hit |
-| Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 43,161 placed cells |
-| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean |
-| Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.1% of branches covered; 29 of 30 and 19 of 20 mutants caught |
-| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty at three corners, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (56 figures within 11.5 ps) pass |
-| RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 66.1% of nets: not met; slacks within 0.377 ns: met |
-| Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.97 ns (loss 0.675), clock tree 0.75 (0.599), global route 0.21 (0.129), detailed route 0.16 (0.038), hold 0.05 (0.013): met |
+| Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,168 placed cells |
+| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS (`make views_lvs`, run r13 on the release 1.0 layout) |
+| Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.3% of branches covered; 29 of 30 and 19 of 20 mutants caught |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (148 figures within 11.6 ps) pass; two builds of one commit give equal checksums (run r13) |
+| RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 63.5% of nets: not met; slacks within 0.334 ns: met |
+| Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.96 ns (loss 0.601), clock tree 0.67 (0.474), global route 0.26 (0.116), detailed route 0.13 (0.032), hold 0.09 (0.022): met |
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. The sign-off command's verdict on the release
-run r10 is SIGNOFF PASS for `hsp_engine`: every check passes or does not
-apply, and the `record` check confirms the figures that run r09 wrote to
-`runs/signoff.csv`. The release run with `--release` on the same build,
-which applies the release bars, gives SIGNOFF PASS too. One of the project's
-own flow measurements, the RC table, misses its target, so `make signoff`
-ends with `FAILED: rc_check`. It stands in `signoff/pending` with its figure
-and cause.
+Release 1.0 is tag `v1.0` (commit 3bbad36, run r10). Release 1.1 is tagged
+`v1.1` once run r15's figures are committed, and its release run on a clean
+checkout is recorded under `runs/`. The sign-off command's verdict on run
+r15 is SIGNOFF PASS: every check passes or does not apply, and the figures
+are written to `runs/signoff.csv` for the next whole run to confirm. The
+block is not signed off while `rc_check` fails.
 
 Closed:
 
@@ -67,27 +74,41 @@ Closed:
 - Murphi models of the table word and the bank pipeline (`make model`), whose
   counterexamples are replayed by the testbench.
 - RTL of every unit at REACH 64, frozen at 7fcc1f9, and the testbench with
-  its reference model: twelve runs pass on RTL and both netlists, coverage
+  its reference model: every run passes on RTL and both netlists, coverage
   is above 90%, and the mutant bars are met.
 - The HSP latency and the write-back bound W are specified from the RTL and
   tested (`doc/interface.rst`, `doc/verification.rst`).
-- Flow from synthesis to GDS with the technology set-up generated from the
-  kit and block values in `flow/block.tcl`. Port buffers and tie cells go in
-  ahead of global placement, hold is repaired before routing, the ECO mends
-  only what extraction shows, and each stage margin is derived from the
-  measured loss (`runs/r07_closure_flow.rst`).
+- Flow from synthesis to GDS with every block value in `flow/block.tcl`.
+  Port buffers and tie cells go in ahead of global placement, the port
+  buffers are held at their pins, each synchronised reset gets a tree, the
+  clock gates are sized and placed before the tree is built, hold is
+  repaired before routing, the ECO mends only what extraction shows, and
+  each stage margin is derived from the measured loss
+  (`runs/r11_clock_tree.rst`).
+- The clock tree is specified from its sink map, and `make clock_report`
+  gives insertion and spread by group of sinks (specification, Clock tree).
+- Band B is sized from what it holds (150 um, `runs/r12_band_b.rst`).
 - Every check of the whole sign-off, in both modes and at every corner.
-- Hand-off views with supply ports at the met5 strap ends, checked by
-  `make lef_check`, and timing models compared with the block's own timing
-  (`doc/integration.rst`, `doc/flow_notes.rst`).
+- Hand-off views with supply ports at the met5 strap ends, timing models in
+  both modes at every corner compared with the block's own timing, an LVS
+  of the netlist with supplies, and a GDS that two builds of one commit give
+  alike (`doc/integration.rst`, `runs/r13_views.rst`).
 - Scan shift and four-state simulations, each seen to fail on a bad input.
+- Release notes with each release's commit (`doc/release_notes.rst`).
 
 Open:
 
-- RC table: 66.1% of nets over 100 um come within 10% of extraction,
+- RC table: 63.5% of nets over 100 um come within 10% of extraction,
   against 90%. Three attempts miss because each net's capacitance follows
   its neighbours, which no per-layer value can carry
   (`runs/r08_rc_table.rst`).
+- Clock tree: sign-off skew 0.530 ns against the 0.25 ns aim, and 4.7 ns of
+  insertion at ss (release 1.0: 0.445 and 3.9 ns). With 4 to 5 ns of
+  insertion, on-chip variation alone adds up to 0.4 ns to the skew, and no
+  tree tried came in much under 3.5 ns at ss (`runs/r11_clock_tree.rst`).
+- The core reset's wire from its bypass mux to the tree's root was left to
+  the repairs, which strung 13 buffers along it (3.1 ns at ss,
+  `runs/r15_signoff.rst`).
 - Two mutants of the default draw survive within the bars: the missing
   reset of one bank's decision register and extra idle reads of the subject
   buffer. `doc/verification.rst` argues that neither can change anything at
@@ -97,15 +118,13 @@ Open:
   interface allows what they change (`runs/r14_mutant_draws.rst`).
 - A matrix write cut by an AXI reset can be left partly performed, against
   the interface's rule that a cut write is performed or not
-  (`doc/verification.rst`, Findings).
-- Band B under the table banks and the right end of the spine hold little
-  logic; the placer draws the bank pipelines into the spine
-  (`runs/r02_floorplan_trials.rst`).
+  (`doc/verification.rst`, Findings). The RTL is frozen, so this needs an
+  interface change or an ECO.
 - The scan shift simulation is zero-delay, so it shows the chains' order and
   length but not their hold timing (which static timing covers in shift
   mode).
-- The timing models cover func mode only, and the tt model is not compared
-  with the block's timing.
+- The reset arcs of the timing models are not compared with the block, and
+  the LVS of the netlist with supplies compares the SRAMs by their pins.
 
 ## Building and testing
 
@@ -122,6 +141,7 @@ Every command line of the four project tools is kept in `tools/`.
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
 | `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, about 25 minutes); `views_lvs_bad` must fail |
 | `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
+| `make clock_report` | Clock arrival by group of sinks, clock cells and wire of `final.odb` at ss and ff |
 | `make seed_trials` | The placement stages again at placement seeds 1 and 3, with the trial route's overflow |
 | `make model` | The Murphi protocol models (outside CI, needs the `rumur` package) |
 
