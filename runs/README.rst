@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r09 for the sign-off's record
+``signoff.csv`` holds the main figures of run r15 for the sign-off's record
 check. It is written by the sign-off command (``signoff run ... --record``),
 not by hand.
 
@@ -123,6 +123,16 @@ not by hand.
      - 0
      - 540,272 (placed)
      - `r10_release.rst`_
+   * - r11
+     - 3e8686c to a0323cb
+     - clock tree trials, sign-off timing of each
+     - +1.66 to +2.12
+     - 0
+     - +0.017 to +0.048
+     - 0
+     - n/a
+     - n/a
+     - `r11_clock_tree.rst`_
    * - r12
      - dd5de56
      - placement trials, three seeds
@@ -153,6 +163,16 @@ not by hand.
      - n/a
      - n/a
      - `r14_mutant_draws.rst`_
+   * - r15
+     - a0323cb
+     - sign-off, recorded
+     - +2.037
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 549,421 (placed)
+     - `r15_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -164,6 +184,8 @@ not by hand.
 .. _r08_rc_table.rst: r08_rc_table.rst
 .. _r09_signoff.rst: r09_signoff.rst
 .. _r10_release.rst: r10_release.rst
+.. _r11_clock_tree.rst: r11_clock_tree.rst
 .. _r12_band_b.rst: r12_band_b.rst
 .. _r13_views.rst: r13_views.rst
 .. _r14_mutant_draws.rst: r14_mutant_draws.rst
+.. _r15_signoff.rst: r15_signoff.rst

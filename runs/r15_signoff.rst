@@ -1,5 +1,5 @@
 r15: whole sign-off of the release 1.1 layout, recorded
-======================================================
+=======================================================
 
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran at commit
 a0323cb on the layout that its flow built: the clock gates' step and the
