@@ -11,10 +11,11 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Figures marked r09 come from the whole sign-off run r09
-(``runs/r09_signoff.rst``) and from the views and checks that ``make
-signoff`` built on the same layout. Figures marked r13 come from the views
-run r13 (``runs/r13_views.rst``) on that layout.
+Figures marked r15 come from the whole sign-off run r15
+(``runs/r15_signoff.rst``) and from the views and checks that ``make
+signoff`` built on the same layout, the layout of release 1.1. Figures
+marked r13 come from the views run r13 (``runs/r13_views.rst``) on the
+layout of release 1.0.
 
 Pins and edges
 --------------
@@ -49,7 +50,7 @@ build.
      - ``clk``, ``rst_n``, ``s_axi_aclk``, ``s_axi_aresetn``, the other
        ``s_axi_`` ports in the module's port order, ``scan_mode``,
        ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 752.42 to 1183.54, 3.4 um apart
+     - y 600.10 to 1183.54, 3.4 um apart
 
 The bottom edge follows the seed-lookup block's order, and every bus runs
 with bit 0 on the left. The left-edge pins run from bottom to top in the
@@ -206,7 +207,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,604 in r09:
+The eight chains hold every flop of the block, 11,604 in r15:
 chains 0 to 3 have 1,451 flops and chains 4 to 7 have 1,450. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
 lockup latch (``scan_lockup_7_0``), so the chip shifts all chains with
@@ -226,7 +227,7 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-The abstract carries each strap end as a port of its own (r09,
+The abstract carries each strap end as a port of its own (r15,
 checked by ``make lef_check``):
 
 .. list-table::
@@ -264,19 +265,19 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r09)
+     - Block drop (r15)
      - Limit
      - Left to the chip grid
    * - ``VDD``
-     - 13.2 mV (0.73%)
+     - 14.2 mV (0.79%)
      - 54 mV (3%)
-     - 40.8 mV (2.27%)
+     - 39.8 mV (2.21%)
    * - ``VSS``
-     - 12.2 mV (0.68%)
+     - 11.4 mV (0.63%)
      - 54 mV (3%)
-     - 41.8 mV (2.32%)
+     - 42.6 mV (2.37%)
 
-The block's drop rests on 154 mW (r09, an estimate), or about 86 mA on
+The block's drop rests on 155 mW (r15, an estimate), or about 86 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -349,7 +350,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r13).
+earliest (min) change. All figures are in ns (r15).
 
 .. list-table::
    :header-rows: 1
@@ -368,224 +369,224 @@ earliest (min) change. All figures are in ns (r13).
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.220
-     - 0.570
+     - -0.661
+     - -0.311
      - -0.350
-     - -0.042
-     - 0.308
+     - -0.483
+     - -0.134
      - -0.350
-     - -0.089
-     - 0.261
+     - -0.373
+     - -0.023
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.726
-     - 2.776
+     - 3.565
+     - 3.615
      - -0.050
-     - 1.520
-     - 1.570
+     - 1.969
+     - 2.019
      - -0.050
-     - 1.016
-     - 1.065
+     - 1.302
+     - 1.352
      - -0.050
    * - ``hit_ready``
      - max
-     - 7.009
-     - 7.697
-     - -0.688
-     - 3.755
-     - 4.286
-     - -0.531
-     - 2.440
-     - 2.909
-     - -0.469
+     - 6.685
+     - 7.357
+     - -0.672
+     - 3.614
+     - 4.138
+     - -0.524
+     - 2.368
+     - 2.834
+     - -0.467
    * - ``hit_ready``
      - min
-     - 6.996
-     - 6.597
-     - 0.400
-     - 3.748
-     - 3.511
-     - 0.237
-     - 2.432
-     - 2.260
-     - 0.172
+     - 6.648
+     - 6.266
+     - 0.382
+     - 3.593
+     - 3.363
+     - 0.230
+     - 2.351
+     - 2.183
+     - 0.168
    * - ``subj_data[63]``
      - setup
-     - -2.418
-     - -2.068
+     - -2.659
+     - -2.309
      - -0.350
-     - -1.408
-     - -1.058
+     - -1.566
+     - -1.216
      - -0.350
-     - -0.988
-     - -0.638
+     - -1.107
+     - -0.757
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.351
-     - 3.401
+     - 3.595
+     - 3.645
      - -0.050
-     - 1.900
-     - 1.950
+     - 2.057
+     - 2.107
      - -0.050
-     - 1.280
-     - 1.331
+     - 1.404
+     - 1.454
      - -0.050
    * - ``subj_ready``
      - max
-     - 6.440
-     - 7.101
-     - -0.661
-     - 3.451
-     - 3.968
-     - -0.517
-     - 2.240
-     - 2.701
-     - -0.461
+     - 8.152
+     - 8.899
+     - -0.747
+     - 4.410
+     - 4.975
+     - -0.565
+     - 2.881
+     - 3.374
+     - -0.493
    * - ``subj_ready``
      - min
-     - 5.732
-     - 5.396
-     - 0.336
-     - 3.103
-     - 2.898
-     - 0.205
-     - 2.031
-     - 1.879
-     - 0.151
+     - 6.700
+     - 6.315
+     - 0.385
+     - 3.622
+     - 3.391
+     - 0.231
+     - 2.380
+     - 2.211
+     - 0.169
    * - ``hsp_ready``
      - setup
-     - 0.309
-     - 0.659
+     - -0.326
+     - 0.024
      - -0.350
-     - 0.021
-     - 0.371
+     - -0.347
+     - 0.003
      - -0.350
-     - -0.070
-     - 0.280
+     - -0.318
+     - 0.032
      - -0.350
    * - ``hsp_ready``
      - hold
-     - 2.885
-     - 2.935
+     - 3.325
+     - 3.375
      - -0.050
-     - 1.624
-     - 1.674
+     - 1.885
+     - 1.935
      - -0.050
-     - 1.085
-     - 1.135
+     - 1.284
+     - 1.334
      - -0.050
    * - ``hsp_data[0]``
      - max
-     - 4.929
-     - 5.526
-     - -0.596
-     - 2.680
-     - 3.162
-     - -0.481
-     - 1.764
-     - 2.200
-     - -0.436
+     - 6.036
+     - 6.680
+     - -0.644
+     - 3.272
+     - 3.784
+     - -0.513
+     - 2.152
+     - 2.609
+     - -0.457
    * - ``hsp_data[0]``
      - min
-     - 4.791
-     - 4.502
-     - 0.289
-     - 2.615
-     - 2.435
-     - 0.180
-     - 1.728
-     - 1.591
-     - 0.136
+     - 5.811
+     - 5.471
+     - 0.340
+     - 3.157
+     - 2.949
+     - 0.207
+     - 2.087
+     - 1.933
+     - 0.154
    * - ``s_axi_wdata[0]``
      - setup
-     - -2.780
-     - -2.429
+     - -3.739
+     - -3.389
      - -0.350
-     - -1.545
-     - -1.195
+     - -2.057
+     - -1.707
      - -0.350
-     - -1.042
-     - -0.692
+     - -1.372
+     - -1.022
      - -0.350
    * - ``s_axi_wdata[0]``
      - hold
-     - 3.403
-     - 3.453
+     - 4.549
+     - 4.599
      - -0.050
-     - 1.852
-     - 1.902
+     - 2.463
+     - 2.513
      - -0.050
-     - 1.247
-     - 1.297
+     - 1.631
+     - 1.681
      - -0.050
    * - ``s_axi_rdata[0]``
      - max
-     - 4.649
-     - 5.231
-     - -0.582
-     - 2.468
-     - 2.940
-     - -0.472
-     - 1.611
-     - 2.041
-     - -0.430
+     - 5.445
+     - 6.065
+     - -0.620
+     - 2.883
+     - 3.376
+     - -0.493
+     - 1.884
+     - 2.327
+     - -0.444
    * - ``s_axi_rdata[0]``
      - min
-     - 4.546
-     - 4.271
-     - 0.276
-     - 2.431
-     - 2.260
-     - 0.171
-     - 1.598
-     - 1.468
-     - 0.130
+     - 5.358
+     - 5.042
+     - 0.316
+     - 2.856
+     - 2.664
+     - 0.192
+     - 1.875
+     - 1.731
+     - 0.143
    * - ``scan_in[0]``
      - setup
-     - -1.334
-     - -0.984
+     - -1.577
+     - -1.227
      - -0.350
-     - -0.791
-     - -0.442
+     - -0.957
+     - -0.607
      - -0.350
-     - -0.556
-     - -0.206
+     - -0.672
+     - -0.322
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 2.114
-     - 2.164
+     - 2.523
+     - 2.573
      - -0.050
-     - 1.201
-     - 1.251
+     - 1.439
+     - 1.489
      - -0.050
-     - 0.816
-     - 0.866
+     - 0.978
+     - 1.028
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.321
-     - 6.977
-     - -0.656
-     - 3.451
-     - 3.967
-     - -0.516
-     - 2.250
-     - 2.711
-     - -0.460
+     - 6.762
+     - 7.440
+     - -0.678
+     - 3.638
+     - 4.165
+     - -0.527
+     - 2.368
+     - 2.835
+     - -0.467
    * - ``scan_out[0]``
      - min
-     - 6.298
-     - 5.933
-     - 0.365
-     - 3.400
-     - 3.180
-     - 0.220
-     - 2.215
-     - 2.054
-     - 0.161
+     - 6.497
+     - 6.122
+     - 0.375
+     - 3.530
+     - 3.304
+     - 0.227
+     - 2.324
+     - 2.158
+     - 0.166
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -596,12 +597,13 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.12 to 0.19 ns at
-  tt, 0.08 to 0.12 ns at ff) to the uncertainty.
-* With these two taken out, 137 of the 148 figures of both modes agree
-  within 3 ps. The model's max clock-to-output lies 9 to 11.5 ps above the
-  block's on four ports at ss and 5 to 6.3 ps on three ports at tt (on the
-  safe side), and ``make liberty_compare`` fails beyond 20 ps.
+  5% of the clock-to-output time (0.27 to 0.41 ns at ss, 0.14 to 0.22 ns at
+  tt, 0.09 to 0.14 ns at ff) to the uncertainty.
+* With these two taken out, 131 of the 148 figures of both modes agree
+  within 3 ps (run r15). The model's max clock-to-output lies 5 to 11.6 ps
+  above the block's on six ports at ss, in both modes, and 3.4 to 6.2 ps on
+  four ports at tt (on the safe side), and ``make liberty_compare`` fails
+  beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
   is small or negative and hold is large, 2 to 3 ns at ss. The neighbour
@@ -617,7 +619,7 @@ models of their corner, within 0.2 ps, since every input goes straight to a
 flop and every output comes from one, and a scan flop checks both its data
 and its scan input in either mode. The shift comparison also covers chain
 7, whose output is launched by ``s_axi_aclk`` after the lockup latch
-(r13):
+(r15):
 
 .. list-table::
    :header-rows: 1
@@ -633,36 +635,36 @@ and its scan input in either mode. The shift comparison also covers chain
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -1.520
-     - -1.169
+     - -2.656
+     - -2.307
      - -0.350
-     - -0.641
-     - -0.291
+     - -1.011
+     - -0.661
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.277
-     - 2.328
+     - 3.470
+     - 3.519
      - -0.050
-     - 0.867
-     - 0.917
+     - 1.280
+     - 1.330
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 5.750
-     - 6.387
-     - -0.637
-     - 2.006
-     - 2.454
-     - -0.448
+     - 6.746
+     - 7.428
+     - -0.682
+     - 2.333
+     - 2.797
+     - -0.464
    * - ``scan_out[7]``
      - min
-     - 5.720
-     - 5.385
-     - 0.334
-     - 1.971
-     - 1.823
-     - 0.149
+     - 6.724
+     - 6.339
+     - 0.385
+     - 2.303
+     - 2.138
+     - 0.165
 
 The two models differ only at the reset pins. In shift mode ``rst_n`` and
 ``s_axi_aresetn`` reach the clears of the flops directly, and the models
@@ -678,7 +680,7 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 154 mW = 0.62 W
+ports at its strap ends. The four copies draw about 4 x 155 mW = 0.62 W
 (an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
 drop to every strap end of every copy within the share in the table above,
 and the chip clock tree must meet the clock relations above at each copy.
