@@ -89,10 +89,16 @@ new block sets these sections:
        offsets, supply pin length
    * - SCAN
      - chain count, band height, synchroniser stage patterns
+   * - CLOCK TREE
+     - the clock ports, the core clock first (each other clock's mean
+       arrival is balanced to it)
    * - CORNERS, EXTRACTION
      - slow, typical and fast corner, extraction rules of each corner
    * - MARGINS BY STAGE
      - measured for the block (below)
+   * - HAND-OFF VIEWS
+     - the ports, as port:clock, whose timing the Liberty comparison holds
+       each model to
 
 The rest (rows and taps, routing layers, placement, ports and ties, clock
 tree, repair, global and detailed route) holds kit values and settings that
@@ -365,12 +371,9 @@ the block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (66.1% against 90%) on the final
-  layout (run r09); its slack half passes (largest difference 0.377 ns).
-* Some block values still stand in scripts: the two clock ports in the
-  clock tree stage, the compared ports of the Liberty comparison in
-  ``flow/views.mk``, and the ports of the model table in
-  ``scripts/liberty_table.py``.
+* The RC table misses its net target (63.5% against 90%) on the release
+  1.1 layout (run r15); its slack half passes (largest difference
+  0.334 ns).
 * The reset arcs of the timing models are not compared with the block,
   since the SDCs bound the resets with a maximum delay that a model cannot
   hold.

@@ -350,7 +350,10 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r15).
+earliest (min) change. All figures are in ns (r15). The tables are
+generated from ``build/views/compare/compare.tsv`` by
+``scripts/liberty_table.py`` (``--corners`` and ``--ports`` name the
+columns and rows shown).
 
 .. list-table::
    :header-rows: 1

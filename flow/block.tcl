@@ -145,12 +145,16 @@ set reset_buffer sky130_fd_sc_hd__buf_16
 set reset_fanout 4                      ;# buffers on each buffer above the leaves
 
 # CLOCK TREE
+# The clock ports, the core clock first: every other clock's mean arrival
+# at its registers is brought up to the core clock's. The SDCs name each
+# clock after its port.
+set clock_ports {clk s_axi_aclk}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_ndr none
 set clock_max_skew 0.25                 ;# ns, target spread of clock arrivals at the slow corner
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_balance_step 0.10             ;# ns, the AXI clock's mean arrival within this of clk's
+set clock_balance_step 0.10             ;# ns, each other clock's mean arrival within this of the core clock's
 set clock_balance_stages 24
 
 # REPAIR
@@ -165,3 +169,13 @@ set antenna_ratio_margin 30             ;# percent
 # DETAILED ROUTE
 set droute_end_iteration 64
 set droute_time_limit 1200              ;# s, used by the router's own option only
+
+# HAND-OFF VIEWS
+# Ports whose timing each Liberty model is held to, as port:clock, a few of
+# every interface; the shift models also at the last scan chain's ports.
+set compare_ports {
+  hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk
+  hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk
+  s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
+}
+set compare_shift_ports {scan_in[7]:clk scan_out[7]:s_axi_aclk}

@@ -116,7 +116,7 @@ proc sink_map {net} {
 }
 
 set gates {}
-foreach port {clk s_axi_aclk} {
+foreach port $clock_ports {
   set net [[$block findBTerm $port] getNet]
   sink_map $net
   foreach iterm [sink_pins $net] {
@@ -168,7 +168,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # A clock with only a few registers can be left without a tree. Its port
 # then drives register pins directly, which sign-off refuses.
-foreach clock_port {clk s_axi_aclk} {
+foreach clock_port $clock_ports {
   set net [[$block findBTerm $clock_port] getNet]
   set direct 0
   foreach iterm [$net getITerms] {
@@ -204,14 +204,17 @@ proc mean_arrival {clock} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-set axi_root [[$block findBTerm s_axi_aclk] getNet]
-for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
-  set lag [expr {[mean_arrival clk] - [mean_arrival s_axi_aclk]}]
-  puts [format "clock balance: s_axi_aclk %.3f ns ahead of clk" $lag]
-  if {$lag < $clock_balance_step} break
-  insert_buffer -net [$axi_root getName] -buffer_cell $clock_balance_buffer \
-    -buffer_name axi_clock_delay -net_name axi_clock_delay
-  estimate_parasitics -placement
+set core_clock [lindex $clock_ports 0]
+foreach port [lrange $clock_ports 1 end] {
+  set root [[$block findBTerm $port] getNet]
+  for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+    set lag [expr {[mean_arrival $core_clock] - [mean_arrival $port]}]
+    puts [format "clock balance: %s %.3f ns ahead of %s" $port $lag $core_clock]
+    if {$lag < $clock_balance_step} break
+    insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
+      -buffer_name ${port}_delay -net_name ${port}_delay
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -263,7 +266,7 @@ puts "scan_en tree: $enable_loads loads, $enable_depth levels, widest net $enabl
 report_corners "tree repaired:"
 report_clock_skew -setup
 report_clock_skew -hold
-foreach clock {clk s_axi_aclk} {
+foreach clock $clock_ports {
   set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   puts [format "clock arrival %s: %.3f to %.3f ns, spread %.3f ns against a target of %.3f ns%s" $clock \

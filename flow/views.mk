@@ -93,10 +93,8 @@ lef_check_bad:
 # run holds each slow model to the fast corner's timing of its mode.
 COMPARE_DIR := $(VIEW_DIR)/compare
 COMPARE_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-COMPARE_PORTS := hit_valid:clk hit_qpos[39]:clk hit_ready:clk subj_data[63]:clk subj_ready:clk \
-  hsp_ready:clk hsp_data[0]:clk hsp_valid:clk s_axi_wdata[0]:s_axi_aclk s_axi_arvalid:s_axi_aclk \
-  s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
-COMPARE_SHIFT_PORTS := $(COMPARE_PORTS) scan_in[7]:clk scan_out[7]:s_axi_aclk
+COMPARE_PORTS := $(strip $(call block_value,compare_ports))
+COMPARE_SHIFT_PORTS := $(COMPARE_PORTS) $(call block_value,compare_shift_ports)
 COMPARE_TABLES := $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv) \
   $(foreach corner,$(VIEW_SHIFT_CORNERS),$(COMPARE_DIR)/shift_$(corner)_block.tsv)
 LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_CORNERS),\

@@ -108,7 +108,7 @@ foreach group [lsort [dict keys $groups]] {
 set cells [dict create]
 set wire 0.0
 set nets 0
-foreach port {clk s_axi_aclk} {
+foreach port $clock_ports {
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]

@@ -5,10 +5,6 @@ import argparse
 import csv
 import sys
 
-SHOWN = ["hit_valid", "hit_ready", "subj_data[63]", "subj_ready", "hsp_ready", "hsp_data[0]",
-         "s_axi_wdata[0]", "s_axi_rdata[0]", "scan_in[0]", "scan_out[0]"]
-CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-
 
 def label(corner):
     # shift_ss_100C_1v60 and ss_100C_1v60 are both headed "ss"
@@ -18,8 +14,8 @@ def label(corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("compare", help="build/views/compare/compare.tsv")
-    parser.add_argument("--corners", nargs="+", default=CORNERS, help="names as in the corner column")
-    parser.add_argument("--ports", nargs="+", default=SHOWN)
+    parser.add_argument("--corners", nargs="+", required=True, help="names as in the corner column")
+    parser.add_argument("--ports", nargs="+", required=True, help="ports as in the port column")
     args = parser.parse_args()
     rows = {}
     with open(args.compare, newline="") as handle:
