@@ -47,18 +47,25 @@ def main():
 
     if args.miswire:
         cell, first, second = args.miswire
-        instance = re.search(rf"^\s*{re.escape(cell)}\s+\w+\s*\((.*?)\);", result, re.MULTILINE | re.DOTALL)
-        if instance is None:
-            sys.exit(f"lvs_names: no instance of {cell}")
-        body = instance.group(1)
-        nets = {pin: re.search(rf"\.{pin}\(([^)]*)\)", body) for pin in (first, second)}
-        if None in nets.values():
-            sys.exit(f"lvs_names: {cell} has no pin {first} or {second}")
+        # The first instance whose two pins are on different nets: a
+        # synchroniser's second stage has its scan input on its first
+        # stage's output, as its data input is, and a swap there changes
+        # nothing.
+        for instance in re.finditer(rf"^\s*{re.escape(cell)}\s+\w+\s*\((.*?)\);", result, re.MULTILINE | re.DOTALL):
+            body = instance.group(1)
+            nets = {pin: re.search(rf"\.{pin}\(([^)]*)\)", body) for pin in (first, second)}
+            if None in nets.values():
+                sys.exit(f"lvs_names: {cell} has no pin {first} or {second}")
+            if nets[first].group(1).strip() != nets[second].group(1).strip():
+                break
+        else:
+            sys.exit(f"lvs_names: no instance of {cell} with {first} and {second} on different nets")
         swapped = re.sub(rf"\.({first}|{second})\(([^)]*)\)",
                          lambda match: f".{match.group(1)}({nets[second if match.group(1) == first else first].group(1)})",
                          body)
         result = result[:instance.start(1)] + swapped + result[instance.end(1):]
-        print(f"lvs_names: {first} and {second} swapped on {instance.group(0).split('(')[0].split()[-1]}")
+        print(f"lvs_names: {first} ({nets[first].group(1).strip()}) and {second} ({nets[second].group(1).strip()})"
+              f" swapped on {instance.group(0).split('(')[0].split()[-1]}")
 
     with open(args.out, "w") as handle:
         handle.write(result)
