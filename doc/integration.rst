@@ -13,7 +13,9 @@ budgets in the specification (``specification.rst``).
 
 Figures marked r15 come from the whole sign-off run r15
 (``runs/r15_signoff.rst``) and from the views and checks that ``make
-signoff`` built on the same layout, the layout of release 1.1. Figures
+signoff`` built on the same layout, the layout of release 1.1. The release
+run r16 (``runs/r16_release.rst``, tag ``v1.1``, commit 7068543) rebuilt
+that layout from a clean checkout and gave the same figures. Figures
 marked r13 come from the views run r13 (``runs/r13_views.rst``) on the
 layout of release 1.0.
 
@@ -698,5 +700,5 @@ internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. The block is not signed
 off, as the README states. The netlist with supply pins matches the GDS in
-an LVS run of its own (r13), in which the SRAMs are compared by their pins
-only.
+an LVS run of its own (r13, and r16 on the release 1.1 layout), in which
+the SRAMs are compared by their pins only.

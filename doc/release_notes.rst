@@ -16,9 +16,10 @@ the commit that follows it.
      - Run
      - Verdict
    * - 1.1
-     - see below
-     - see below
-     - see below
+     - 7068543
+     - r16 (``runs/r16_release.rst``)
+     - SIGNOFF PASS with and without ``--release``, ``record`` confirmed
+       (figures of r15); ``make signoff`` ended with ``FAILED: rc_check``
    * - 1.0
      - 3bbad36
      - r10 (``runs/r10_release.rst``)
@@ -41,13 +42,15 @@ tests and the documents changed:
 * Band B is 150 um high (was 300), and the spine takes the height
   (``runs/r12_band_b.rst``). Port buffers are held at their pins during
   global placement.
-* Block values stand in ``flow/block.tcl``: the SRAM masters, the corners
-  and the top name; the SDCs find the SRAMs for their derates by query.
+* Block values stand in ``flow/block.tcl``: the SRAM masters, the corners,
+  the top name, the clock ports and the ports of the Liberty comparison;
+  the SDCs find the SRAMs for their derates by query.
 * The GDS carries the commit date, so two builds of one commit are equal,
   and the views manifest names the full commit.
 * Shift-mode timing models at ss and ff; the tt and shift models are held
   to the block's timing; the netlist with supply pins has an LVS of its own
-  (``make views_lvs``).
+  (``make views_lvs``), whose failing case miswires a flop whose data and
+  scan inputs are on different nets.
 * The review draws of mutants (seeds 2 and 3) are answered by three new
   test cases and five equivalence arguments; three stay open
   (``doc/verification.rst``).

@@ -7,8 +7,8 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 LEF. Area is the standard-cell area without fill, in um2.
 
 ``signoff.csv`` holds the main figures of run r15 for the sign-off's record
-check. It is written by the sign-off command (``signoff run ... --record``),
-not by hand.
+check; run r16 confirmed them. It is written by the sign-off command
+(``signoff run ... --record``), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,16 @@ not by hand.
      - 0
      - 549,421 (placed)
      - `r15_signoff.rst`_
+   * - r16
+     - v1.1 (7068543)
+     - release sign-off, clean checkout
+     - +2.037
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 549,421 (placed)
+     - `r16_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -189,3 +199,4 @@ not by hand.
 .. _r13_views.rst: r13_views.rst
 .. _r14_mutant_draws.rst: r14_mutant_draws.rst
 .. _r15_signoff.rst: r15_signoff.rst
+.. _r16_release.rst: r16_release.rst

@@ -10,9 +10,10 @@ segment pairs (HSPs) as 64-bit records. Registers sit on AXI4-Lite. The block
 holds about 32,000 cells and ten SRAM macros and is checked flat as level
 `hsp_engine`.
 
-**Status: not signed off.** On the release 1.1 layout (run r15, commit
-a0323cb) the sign-off command's verdict is SIGNOFF PASS for `hsp_engine`,
-but one of the project's own checks fails: the RC table (`rc_check`, 63.5%
+**Status: not signed off.** On release 1.1 (tag `v1.1`, commit 7068543,
+release run r16 from a clean checkout) the sign-off command's verdict is
+SIGNOFF PASS for `hsp_engine`, with `record` confirming the figures of run
+r15, but one of the project's own checks fails: the RC table (`rc_check`, 63.5%
 of nets within 10% against 90%), so `make signoff` ends with
 `FAILED: rc_check`. By the specification's rule the block is signed off
 only when the command passes and the project's checks pass. The miss stands
@@ -21,21 +22,22 @@ this layout.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of run r15 (2963.78 x 1863.20 um): table banks and the
+Routed layout of run r16, commit 7068543 (2963.78 x 1863.20 um): table banks and the
 subject buffer in the lower macro row, matrix copies and the query buffer
 in the upper row, the extender in the spine between them, and the hit,
 subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-All figures come from run r15 (commit a0323cb), the recorded whole sign-off
-of the release 1.1 layout; `doc/release_notes.rst` names each release's
+All figures come from the release run r16 (tag `v1.1`, commit 7068543),
+whose sign-off confirmed the figures that run r15 (commit a0323cb, the same
+layout) recorded; `doc/release_notes.rst` names each release's
 commit and run. The RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold, from extracted parasitics with 5% OCV and
 10% on the SRAMs. The SRAMs have a typical view only, so paths through them
 and their power are estimates.
 
-| Target | Specification | Measured (r15) |
+| Target | Specification | Measured (r16) |
 |---|---|---|
 | Core clock `clk` | 80 MHz (12.5 ns) at ss, 1.60 V, 100 C, 0.35 ns setup uncertainty | met, worst setup slack +2.037 ns (func) |
 | Hold | met at ff, 50 ps uncertainty | met, worst hold slack +0.071 ns |
@@ -52,20 +54,21 @@ and their power are estimates.
 | Trigger decision | at most 6 cycles after arrival on a free bank | 5 cycles (`bank_conflict` run) |
 | HSP latency | one cycle from the end of an extension, FIFO empty, `hsp_ready` high (`doc/interface.rst`) | checked in the `bank_conflict` run: 41 + G edges after a lone trigger hit |
 | Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,168 placed cells |
-| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS (`make views_lvs`, run r13 on the release 1.0 layout) |
+| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS and a miswired copy fails (`make views_lvs`, run r16) |
 | Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.3% of branches covered; 29 of 30 and 19 of 20 mutants caught |
-| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (148 figures within 11.6 ps) pass; two builds of one commit give equal checksums (run r13) |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (148 figures within 11.6 ps) pass; two clean builds of one commit give equal checksums (run r16) |
 | RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 63.5% of nets: not met; slacks within 0.334 ns: met |
 | Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.96 ns (loss 0.601), clock tree 0.67 (0.474), global route 0.26 (0.116), detailed route 0.13 (0.032), hold 0.09 (0.022): met |
 
 ## Status
 
-Release 1.0 is tag `v1.0` (commit 3bbad36, run r10). Release 1.1 is tagged
-`v1.1` once run r15's figures are committed, and its release run on a clean
-checkout is recorded under `runs/`. The sign-off command's verdict on run
-r15 is SIGNOFF PASS: every check passes or does not apply, and the figures
-are written to `runs/signoff.csv` for the next whole run to confirm. The
-block is not signed off while `rc_check` fails.
+Release 1.0 is tag `v1.0` (commit 3bbad36, run r10). Release 1.1 is tag
+`v1.1` (commit 7068543, run r16): on a clean checkout `make signoff`,
+`make views`, `make views_lvs` and the `--release` sign-off ran to the end.
+The sign-off command's verdict is SIGNOFF PASS, with and without the
+release bars: every check passes or does not apply, and `record` confirms
+the 18 figures of run r15 in `runs/signoff.csv`. The block is not signed
+off while `rc_check` fails (`runs/r16_release.rst`).
 
 Closed:
 
@@ -125,6 +128,8 @@ Open:
   mode).
 - The reset arcs of the timing models are not compared with the block, and
   the LVS of the netlist with supplies compares the SRAMs by their pins.
+  That LVS (`make views_lvs`) is not part of
+  `make signoff` and runs beside it.
 
 ## Building and testing
 
@@ -139,7 +144,7 @@ Every command line of the four project tools is kept in `tools/`.
 | `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants through sign-off, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and its failing case, the scan shift and four-state simulations and their failing cases |
 | `make all` | Synthesis to GDS: `build/pnr/final.def`, `final.gds` |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
-| `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, about 25 minutes); `views_lvs_bad` must fail |
+| `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, 15 minutes in run r16); `views_lvs_bad` must fail |
 | `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
 | `make clock_report` | Clock arrival by group of sinks, clock cells and wire of `final.odb` at ss and ff |
 | `make seed_trials` | The placement stages again at placement seeds 1 and 3, with the trial route's overflow |
