@@ -98,7 +98,7 @@ new block sets these sections:
      - measured for the block (below)
    * - HAND-OFF VIEWS
      - the ports, as port:clock, whose timing the Liberty comparison holds
-       each model to
+       each model to, and the asynchronous resets among them
 
 The rest (rows and taps, routing layers, placement, ports and ties, clock
 tree, repair, global and detailed route) holds kit values and settings that
@@ -374,8 +374,8 @@ Open results
 * The RC table misses its net target (63.5% against 90%) on the release
   1.1 layout (run r15); its slack half passes (largest difference
   0.334 ns).
-* The reset arcs of the timing models are not compared with the block,
-  since the SDCs bound the resets with a maximum delay that a model cannot
-  hold.
+* The timing models cannot carry the SDCs' delay bounds on the resets.
+  Their reset arcs are compared with the block's plain setup and recovery
+  checks (run r17), and the chip times the bounds from the views' SDCs.
 * The LVS of the netlist with supply pins compares the SRAMs by their pins
   only. Their insides are the kit's and have no netlist in the kit.

@@ -179,3 +179,8 @@ set compare_ports {
   s_axi_rdata[0]:s_axi_aclk s_axi_bvalid:s_axi_aclk scan_in[0]:clk scan_out[0]:clk
 }
 set compare_shift_ports {scan_in[7]:clk scan_out[7]:s_axi_aclk}
+# The asynchronous resets, in both modes, against each clock. A model holds
+# their synchronisers' setup and recovery at the clock pin and no hold; the
+# SDC's delay bound on them has no form in Liberty and stays in the views'
+# SDCs.
+set compare_reset_ports {rst_n:clk rst_n:s_axi_aclk s_axi_aresetn:clk s_axi_aresetn:s_axi_aclk}

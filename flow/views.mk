@@ -95,6 +95,7 @@ COMPARE_DIR := $(VIEW_DIR)/compare
 COMPARE_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 COMPARE_PORTS := $(strip $(call block_value,compare_ports))
 COMPARE_SHIFT_PORTS := $(COMPARE_PORTS) $(call block_value,compare_shift_ports)
+COMPARE_RESET_PORTS := $(strip $(call block_value,compare_reset_ports))
 COMPARE_TABLES := $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/$(corner)_block.tsv) \
   $(foreach corner,$(VIEW_SHIFT_CORNERS),$(COMPARE_DIR)/shift_$(corner)_block.tsv)
 LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_CORNERS),\
@@ -104,12 +105,12 @@ LIBERTY_COMPARE = python3 scripts/liberty_compare.py $(foreach corner,$(COMPARE_
 
 # $(call compare_block,MODE,CORNER,PORTS)
 compare_block = env TECH_DIR=$(BUILD)/tech DB_IN=$(VIEW_DB) VIEW_CORNER=$(2) SPEF=$(VIEW_DIR)/$(TOP)_$(2).spef \
-  SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc PORTS="$(3)" OUT=$@ $(PNR) scripts/liberty_compare.tcl
+  SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc PORTS="$(3)" RESET_PORTS="$(COMPARE_RESET_PORTS)" OUT=$@ $(PNR) scripts/liberty_compare.tcl
 
-$(COMPARE_DIR)/%_block.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func.sdc scripts/liberty_compare.tcl
+$(COMPARE_DIR)/%_block.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func.sdc scripts/liberty_compare.tcl flow/block.tcl
 	$(call run,compare  $@,$(COMPARE_DIR)/block_$*.log,$(call compare_block,func,$*,$(COMPARE_PORTS)))
 
-$(COMPARE_DIR)/shift_%_block.tsv: $(VIEW_DIR)/$(TOP)_shift_%.lib $(VIEW_DIR)/$(TOP)_shift.sdc scripts/liberty_compare.tcl
+$(COMPARE_DIR)/shift_%_block.tsv: $(VIEW_DIR)/$(TOP)_shift_%.lib $(VIEW_DIR)/$(TOP)_shift.sdc scripts/liberty_compare.tcl flow/block.tcl
 	$(call run,compare  $@,$(COMPARE_DIR)/block_shift_$*.log,$(call compare_block,shift,$*,$(COMPARE_SHIFT_PORTS)))
 
 liberty_compare: $(COMPARE_TABLES)
@@ -117,12 +118,21 @@ liberty_compare: $(COMPARE_TABLES)
 	@$(LIBERTY_COMPARE) --out $(COMPARE_DIR)/compare.tsv > $(LOGS)/liberty_compare.log 2>&1; status=$$?; \
 	  sed 's/^/         /' $(LOGS)/liberty_compare.log; exit $$status
 
+# A third run gives the block no hold check at one data input, as at a
+# reset, while the model has one there.
+COMPARE_NO_HOLD := $(COMPARE_DIR)/bad_no_hold.tsv
+COMPARE_NO_HOLD_PORT := $(firstword $(subst :, ,$(firstword $(COMPARE_PORTS))))
+
 liberty_compare_bad: $(COMPARE_TABLES)
-	$(call run,liberty compare  slow models against fast timing (must fail),$(LOGS)/liberty_compare_bad.log,\
+	@awk -F'\t' -v OFS='\t' '$$3 == "$(COMPARE_NO_HOLD_PORT)" && $$6 == "hold" { $$7 = "none" } 1' \
+	  $(COMPARE_DIR)/$(VIEW_SLOW)_block.tsv > $(COMPARE_NO_HOLD)
+	$(call run,liberty compare  slow models against fast timing and a hold the block lacks (must fail),$(LOGS)/liberty_compare_bad.log,\
 	  { ! python3 scripts/liberty_compare.py --corner $(VIEW_SLOW) $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib \
 	  $(COMPARE_DIR)/$(FAST_CORNER)_block.tsv && ! python3 scripts/liberty_compare.py --corner shift_$(VIEW_SLOW) \
 	  $(VIEW_DIR)/$(TOP)_shift_$(VIEW_SLOW).lib $(COMPARE_DIR)/shift_$(FAST_CORNER)_block.tsv \
-	  && test $$(grep -c "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log) -eq 2; })
+	  && ! python3 scripts/liberty_compare.py --corner $(VIEW_SLOW) $(VIEW_DIR)/$(TOP)_$(VIEW_SLOW).lib $(COMPARE_NO_HOLD) \
+	  && test $$(grep -c "LIBERTY COMPARE FAIL" $(LOGS)/liberty_compare_bad.log) -eq 3 \
+	  && grep -q "has a hold arc to clk$(comma) which the block does not time" $(LOGS)/liberty_compare_bad.log; })
 	@grep "LIBERTY COMPARE" $(LOGS)/liberty_compare_bad.log | sed 's/^/         /'
 
 # LVS OF THE POWERED NETLIST

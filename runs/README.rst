@@ -183,6 +183,16 @@ check; run r16 confirmed them. It is written by the sign-off command
      - 0
      - 549,421 (placed)
      - `r16_release.rst`_
+   * - r17
+     - after 13d93c8 (layout of r16)
+     - views, reset arcs compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r17_reset_arcs.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -200,3 +210,4 @@ check; run r16 confirmed them. It is written by the sign-off command
 .. _r14_mutant_draws.rst: r14_mutant_draws.rst
 .. _r15_signoff.rst: r15_signoff.rst
 .. _r16_release.rst: r16_release.rst
+.. _r17_reset_arcs.rst: r17_reset_arcs.rst

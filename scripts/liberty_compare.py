@@ -208,7 +208,10 @@ def read_block(path):
         fail(f"{path} holds no figures")
     figures = {}
     for row in rows:
-        figures[(row["port"], row["check"], row["condition"])] = row
+        key = (row["port"], row["clock"], row["check"], row["condition"])
+        if key in figures:
+            fail(f"{path} gives {' '.join(key)} twice")
+        figures[key] = row
     return figures
 
 
@@ -229,27 +232,39 @@ def main():
     # Each model figure is held to the block's figure timed that way.
     expected_condition = {"setup": "derated", "hold": "derated", "max": "bare", "min": "bare"}
     table = []
+    absences = []
     worst = 0.0
     for corner, liberty, block_path in args.corner:
         model = Model(liberty)
         block = read_block(block_path)
         ports = []
-        for (port, check, condition), row in block.items():
-            if condition == "signoff" and (port, row["clock"]) not in [(name, clock) for name, clock, _ in ports]:
-                ports.append((port, row["clock"], row["direction"]))
+        for (port, clock, check, condition), row in block.items():
+            if condition == "signoff" and (port, clock) not in [(name, other) for name, other, _ in ports]:
+                ports.append((port, clock, row["direction"]))
         for port, clock, direction in ports:
             for check in (("setup", "hold") if direction == "input" else ("max", "min")):
+                rows = {condition: block.get((port, clock, check, condition)) for condition in ("signoff", "derated", "bare")}
+                if None in rows.values():
+                    fail(f"{block_path} lacks a {check} figure of {port} against {clock}")
+                # A check that the block does not time (the hold side of an
+                # asynchronous reset) must be absent from the model too.
+                absent = [row["value_ns"] == "none" for row in rows.values()]
+                if any(absent):
+                    if not all(absent):
+                        fail(f"{block_path} times {check} of {port} against {clock} in some conditions only")
+                    arcs = model.arcs(port, clock, {f"{check}_rising"})
+                    if arcs:
+                        fail(f"{liberty}: {port} has a {check} arc to {clock}, which the block does not time")
+                    absences.append(f"{corner} {port} {check} to {clock}")
+                    continue
                 if direction == "input":
                     value = model.check(port, clock, check)
                 else:
                     value = model.clock_to_output(port, clock, check)
-                rows = {condition: block.get((port, check, condition)) for condition in ("signoff", "derated", "bare")}
-                if None in rows.values():
-                    fail(f"{block_path} lacks a {check} figure of {port}")
                 figures = {condition: float(row["value_ns"]) for condition, row in rows.items()}
                 residual = value - figures[expected_condition[check]]
                 worst = max(worst, abs(residual))
-                table.append([corner, port, check, value, figures["signoff"], value - figures["signoff"],
+                table.append([corner, port, clock, check, value, figures["signoff"], value - figures["signoff"],
                               figures["derated"], figures["bare"], residual, rows["signoff"]["other_end"]])
         for clock in sorted({clock for _, clock, _ in ports}):
             latency = model.clock_tree(clock)
@@ -257,19 +272,22 @@ def main():
                 print(f"{corner} {clock} clock tree in the model: min {latency.get('min', float('nan')):.3f} ns, "
                       f"max {latency.get('max', float('nan')):.3f} ns")
 
-    header = ["corner", "port", "check", "model", "signoff", "difference", "derated", "bare", "residual", "other_end"]
-    print(f"{'corner':14s} {'port':16s} {'check':6s} {'model':>7s} {'signoff':>8s} {'diff':>7s} {'derated':>8s} {'bare':>7s} {'resid':>7s}")
+    header = ["corner", "port", "clock", "check", "model", "signoff", "difference", "derated", "bare", "residual", "other_end"]
+    print(f"{'corner':18s} {'port':16s} {'clock':10s} {'check':6s} {'model':>7s} {'signoff':>8s} {'diff':>7s} "
+          f"{'derated':>8s} {'bare':>7s} {'resid':>7s}")
     for row in table:
-        print(f"{row[0]:14s} {row[1]:16s} {row[2]:6s} " + " ".join(f"{value:8.3f}" for value in row[3:9]))
+        print(f"{row[0]:18s} {row[1]:16s} {row[2]:10s} {row[3]:6s} " + " ".join(f"{value:8.3f}" for value in row[4:10]))
     if args.out:
         with open(args.out, "w", newline="") as handle:
             writer = csv.writer(handle, delimiter="\t")
             writer.writerow(header)
-            writer.writerows([row[:3] + [f"{value:.4f}" for value in row[3:9]] + row[9:] for row in table])
+            writer.writerows([row[:4] + [f"{value:.4f}" for value in row[4:10]] + row[10:] for row in table])
 
-    misses = [row for row in table if abs(row[8]) > args.tolerance]
+    for absence in absences:
+        print(f"{absence}: not timed by the block, and no arc in the model")
+    misses = [row for row in table if abs(row[9]) > args.tolerance]
     for row in misses:
-        print(f"FAIL: {row[0]} {row[1]} {row[2]}: model {row[3]:.4f} ns, block {row[3] - row[8]:.4f} ns")
+        print(f"FAIL: {row[0]} {row[1]} {row[3]} against {row[2]}: model {row[4]:.4f} ns, block {row[4] - row[9]:.4f} ns")
     if misses:
         fail(f"{len(misses)} of {len(table)} figures differ from the block by more than {args.tolerance} ns")
     print(f"LIBERTY COMPARE PASS: {len(table)} figures within {worst * 1000:.1f} ps of the block's own timing")

@@ -5,7 +5,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {TECH_DIR DB_IN VIEW_CORNER SPEF SDC PORTS OUT} {
+foreach name {TECH_DIR DB_IN VIEW_CORNER SPEF SDC PORTS RESET_PORTS OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -52,6 +52,29 @@ foreach item $::env(PORTS) {
     fail "port $name is $direction"
   }
   lappend ports [list $name $clock $direction]
+}
+
+# RESET PORTS
+# An asynchronous reset has a bound on its delay and no hold check in the
+# SDC. The model writer cannot express the bound, so a model gives the
+# synchronisers' plain setup and recovery against the clock pin, with no
+# hold arc. The block is timed the same way here: the bound is taken off
+# the setup side, and the reset is launched by one clock at a time and
+# held to the registers of that clock.
+set reset_ports {}
+foreach item $::env(RESET_PORTS) {
+  lassign [split $item :] name clock
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1 || [llength [get_clocks -quiet $clock]] != 1} {
+    fail "no reset port $name or no clock $clock"
+  }
+  if {[get_property $port direction] ne "input"} {
+    fail "reset port $name is not an input"
+  }
+  lappend reset_ports [list $name $clock]
+}
+if {[llength $reset_ports] > 0} {
+  unset_path_exceptions -setup -from [get_ports [lsort -unique [lmap item $reset_ports {lindex $item 0}]]]
 }
 
 # A load set after the parasitics is timed wrongly until they are read again.
@@ -122,13 +145,59 @@ proc measure {condition} {
   }
 }
 
+# Each reset port is launched by one clock at a time. Its setup figure is
+# taken as for any input, from the worst path to that clock's registers.
+# Its hold figure must be absent: a hold path that is timed is an error.
+proc measure_resets {condition} {
+  foreach item $::reset_ports {
+    lassign $item name clock
+    set port [get_ports $name]
+    foreach other [all_clocks] {
+      unset_input_delay -clock $other $port
+    }
+    set_input_delay 0 -clock $clock $port
+    set worst ""
+    foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max -group_path_count 1] {
+      if {[get_name [get_property $path startpoint_clock]] ne $clock} continue
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      fail "no max path from $name launched by $clock to its registers"
+    }
+    set slack [get_property $worst slack]
+    if {$slack > 1e6} {
+      fail "the max path from $name to $clock is not constrained"
+    }
+    set capture [ns [$worst target_clk_time]]
+    set launch [get_property [lindex [get_property $worst points] 0] arrival]
+    set value [expr {$capture - $launch - $slack}]
+    lappend ::rows [join [list $::corner $condition $name input $clock setup [format %.4f $value] \
+      [format %.4f [ns [$worst target_clk_delay]]] [get_full_name [get_property $worst endpoint]]] \t]
+    set timed 0
+    foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay min -group_path_count 1] {
+      if {[get_property $path slack] < 1e6} {
+        incr timed
+      }
+    }
+    if {$timed > 0} {
+      fail "$name has a timed hold path to $clock"
+    }
+    lappend ::rows [join [list $::corner $condition $name input $clock hold none "" ""] \t]
+  }
+}
+
 measure signoff
+measure_resets signoff
 
 set_clock_uncertainty 0 [all_clocks]
 measure derated
+measure_resets derated
 
 unset_timing_derate
 measure bare
+measure_resets bare
 
 # REPORT
 set channel [open $::env(OUT) w]

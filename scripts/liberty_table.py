@@ -20,7 +20,7 @@ def main():
     rows = {}
     with open(args.compare, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            rows[(row["corner"], row["port"], row["check"])] = row
+            rows[(row["corner"], row["port"], row["clock"], row["check"])] = row
 
     widths = " ".join(["16", "8"] + ["8"] * (3 * len(args.corners)))
     print(f".. list-table::\n   :header-rows: 1\n   :widths: {widths}\n")
@@ -29,17 +29,20 @@ def main():
         for column in ("model", "block", "diff."):
             print(f"     - {label(corner)} {column}")
     for port in args.ports:
-        checks = [check for (corner, name, check) in rows if corner == args.corners[0] and name == port]
+        checks = [(clock, check) for (corner, name, clock, check) in rows if corner == args.corners[0] and name == port]
         if not checks:
             sys.exit(f"{args.compare} has no figures for {port} at {args.corners[0]}")
-        for check in checks:
+        # A port timed against more than one clock names the clock.
+        clocks = {clock for clock, _ in checks}
+        for clock, check in checks:
             cells = []
             for corner in args.corners:
-                row = rows.get((corner, port, check))
+                row = rows.get((corner, port, clock, check))
                 if row is None:
-                    sys.exit(f"{args.compare} has no {check} of {port} at {corner}")
+                    sys.exit(f"{args.compare} has no {check} of {port} against {clock} at {corner}")
                 cells += [f"{float(row[key]):.3f}" for key in ("model", "signoff", "difference")]
-            print(f"   * - ``{port}``\n     - {check}")
+            shown = f"{check} ({clock})" if len(clocks) > 1 else check
+            print(f"   * - ``{port}``\n     - {shown}")
             for cell in cells:
                 print(f"     - {cell}")
 

@@ -56,7 +56,7 @@ and their power are estimates.
 | Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,168 placed cells |
 | DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS and a miswired copy fails (`make views_lvs`, run r16) |
 | Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.3% of branches covered; 29 of 30 and 19 of 20 mutants caught |
-| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (148 figures within 11.6 ps) pass; two clean builds of one commit give equal checksums (run r16) |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (168 figures within 11.6 ps, the reset arcs included, run r17) pass; two clean builds of one commit give equal checksums (run r16) |
 | RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 63.5% of nets: not met; slacks within 0.334 ns: met |
 | Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.96 ns (loss 0.601), clock tree 0.67 (0.474), global route 0.26 (0.116), detailed route 0.13 (0.032), hold 0.09 (0.022): met |
 
@@ -126,10 +126,10 @@ Open:
 - The scan shift simulation is zero-delay, so it shows the chains' order and
   length but not their hold timing (which static timing covers in shift
   mode).
-- The reset arcs of the timing models are not compared with the block, and
-  the LVS of the netlist with supplies compares the SRAMs by their pins.
-  That LVS (`make views_lvs`) is not part of
-  `make signoff` and runs beside it.
+- The timing models cannot carry the SDCs' delay bounds on the resets; the
+  chip takes them from the views' SDCs. The LVS of the netlist with
+  supplies compares the SRAMs by their pins. That LVS (`make views_lvs`)
+  is not part of `make signoff` and runs beside it.
 
 ## Building and testing
 
