@@ -193,6 +193,16 @@ check; run r16 confirmed them. It is written by the sign-off command
      - n/a
      - n/a
      - `r17_reset_arcs.rst`_
+   * - r18
+     - 374aa31 and trials on it
+     - clock tree trials; one layout to sign-off timing
+     - +1.871 (trial D)
+     - 0
+     - +0.037 (trial D)
+     - n/a
+     - n/a
+     - n/a
+     - `r18_clock_trials.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -211,3 +221,4 @@ check; run r16 confirmed them. It is written by the sign-off command
 .. _r15_signoff.rst: r15_signoff.rst
 .. _r16_release.rst: r16_release.rst
 .. _r17_reset_arcs.rst: r17_reset_arcs.rst
+.. _r18_clock_trials.rst: r18_clock_trials.rst
