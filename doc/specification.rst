@@ -578,7 +578,10 @@ earliest registers came 0.4 ns sooner, but its arrivals spread over 1.0 to
 from 30 registers in 100 um to 216 registers or 1.7 mm, which equal depths
 cannot balance. It also broke the fanout and slew limits on the nets that
 carried the large gates. The builder pads the free branches instead, and
-stays.
+stays. Run r18 tried the builder with copies of the gates, with longer
+spans and with larger leaf clusters, and an evening out of the routed tree
+on extracted parasitics: each lowered the skew by 0.05 to 0.1 ns and added
+0.25 to 0.36 ns of insertion, and none was adopted.
 
 Timing plan
 -----------

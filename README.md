@@ -109,6 +109,8 @@ Open:
   insertion at ss (release 1.0: 0.445 and 3.9 ns). With 4 to 5 ns of
   insertion, on-chip variation alone adds up to 0.4 ns to the skew, and no
   tree tried came in much under 3.5 ns at ss (`runs/r11_clock_tree.rst`).
+  Four further trials each traded 0.05 to 0.1 ns of skew for 0.25 to
+  0.36 ns of insertion and were not adopted (`runs/r18_clock_trials.rst`).
 - The core reset's wire from its bypass mux to the tree's root was left to
   the repairs, which strung 13 buffers along it (3.1 ns at ss,
   `runs/r15_signoff.rst`).
