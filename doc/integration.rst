@@ -17,7 +17,8 @@ signoff`` built on the same layout, the layout of release 1.1. The release
 run r16 (``runs/r16_release.rst``, tag ``v1.1``, commit 7068543) rebuilt
 that layout from a clean checkout and gave the same figures. Figures
 marked r13 come from the views run r13 (``runs/r13_views.rst``) on the
-layout of release 1.0.
+layout of release 1.0, and those marked r17 from the views that run r17
+(``runs/r17_reset_arcs.rst``) built on the release 1.1 layout.
 
 Pins and edges
 --------------
@@ -62,9 +63,10 @@ order above. A bottom pin is 0.14 um wide and 0.49 um deep, a left pin
 layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
-the block has no path from an input to an output. Most inputs present 3 to
-7 fF in the ss model. Some bits of ``s_axi_wdata``, ``hit_qpos``,
-``hit_spos`` and ``scan_in`` reach 35 to 63 fF, and ``clk`` presents 37 fF.
+the block has no path from an input to an output. In the ss model of the
+release 1.1 layout (r17) nine inputs in ten present at most 24 fF (median
+8 fF); 22 bits of ``subj_data``, ``hit_qpos``, ``hit_spos`` and
+``hit_mask`` and ``scan_en`` reach 24 to 39 fF. ``clk`` presents 22 fF and ``s_axi_aclk`` 5 fF.
 
 The pin order file is for the block placed unmirrored (R0). A copy mirrored
 about the y axis reverses the bottom-edge order and moves the left-edge pins
