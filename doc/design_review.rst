@@ -157,7 +157,10 @@ run by ``make model``.
      - medium
      - The write register and a copy of the read-address register are
        placed beside the faces that carry them, and the row A channels are
-       sized from the net count.
+       sized from the net count. As built, the placer draws the bank
+       pipelines into the spine beside the faces of the mirrored banks,
+       so the copies are not needed and the RTL has none (specification,
+       Floorplan; runs/r02_floorplan_trials.rst, runs/r12_band_b.rst).
      - Global route congestion map (runs/), floorplan check in CI
    * - 14
      - Asynchronous clears crossed the domains. With the fix of rows 7 and
