@@ -218,7 +218,8 @@ reruns only if the database that it reads has changed.
 
 ``make seed_trials`` runs the placement stages again at other placement
 seeds (1 and 3 by default), each in ``build/seed_trials/``, and prints the
-overflow of each trial global route. It is a robustness check of the
+total overflow of each trial global route from its final congestion
+report, and fails where the report is missing. It is a robustness check of the
 floorplan and placement set-up, not a way to choose a seed (run r07).
 
 RC table

@@ -70,7 +70,8 @@ floorplan_check_bad:
 
 # SEED TRIALS
 # The placement stages again at other seeds, each in a folder of its own,
-# with the overflow of the placement stage's trial global route. The main
+# with the total overflow of the placement stage's trial global route from
+# its final congestion report. The main
 # stages clear PLACEMENT_SEED, so only these trials take another seed.
 SEED_TRIALS ?= 1 3
 SEED_TRIAL_DIR := $(BUILD)/seed_trials
@@ -89,5 +90,7 @@ seed_trials: $(PNR_DIR)/2_power_grid.odb
 	      || { tail -n 20 $$dir/$$name.log; echo "FAILED: seed trial $$seed $$name"; exit 1; }; \
 	    input=$$dir/$$name.odb; \
 	  done; \
-	  grep -h "Overflow:" $$dir/5_place.log | tail -n 1 | sed "s/^/         seed $$seed: /"; \
+	  total=$$(sed -n '/Final congestion report/,/^Total/p' $$dir/5_place.log | awk '/^Total/ { print $$NF }' | tail -n 1); \
+	  test -n "$$total" || { echo "FAILED: seed trial $$seed: no final congestion report in $$dir/5_place.log"; exit 1; }; \
+	  echo "         seed $$seed: trial route overflow $$total after its last iteration"; \
 	done
