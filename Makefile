@@ -134,18 +134,23 @@ floorplan_check: $(PLACED_DEF)
 # The project's own checks (scan shift, four-state simulation and others)
 # are make targets listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
-  floorplan_check rc_check margin_check lef_check lef_check_bad liberty_compare liberty_compare_bad
+  floorplan_check rc_check margin_check lef_check lef_check_bad liberty_compare liberty_compare_bad \
+  views_lvs views_lvs_bad
 
 include scripts/checks.mk
 
 # Every check runs even when an earlier one fails; the target fails if any did.
-# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run. The GDS
+# of the views is extracted for their LVS on one core beside the sign-off
+# run, which takes about as long.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "signoff  $(BUILD)/signoff/$(TOP)"
 	@mkdir -p $(LOGS)
 	@failed=""; \
+	$(MAKE) $(LVS_DIR)/$(TOP).spice > $(LOGS)/views_lvs_extract.log 2>&1 & extract=$$!; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || failed=" signoff"; \
 	tail -n 1 $(LOGS)/signoff.log; \
+	wait $$extract || { tail -n 5 $(LOGS)/views_lvs_extract.log; failed="$$failed views_lvs_extract"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
 	done; \

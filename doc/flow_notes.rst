@@ -360,7 +360,9 @@ when the commit changes. The manifest names the full commit, marked
 
 ``make lef_check`` and ``make liberty_compare`` hold the abstract and the
 models to the layout, and ``make views_lvs`` compares the netlist with
-supply pins with the GDS. Their ``_bad`` targets must fail. The LVS uses
+supply pins with the GDS. Their ``_bad`` targets must fail, and all six
+are among the own checks of ``make signoff``, which extracts the GDS for
+the LVS on one core beside the sign-off run. The LVS uses
 Magic and Netgen with the kit's set-up files. The SRAMs are read from their
 LEF before the GDS, so each is compared as a black box by its pins.
 ``scripts/lvs_names.py`` gives every escaped Verilog name a plain one

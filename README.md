@@ -130,8 +130,7 @@ Open:
   mode).
 - The timing models cannot carry the SDCs' delay bounds on the resets; the
   chip takes them from the views' SDCs. The LVS of the netlist with
-  supplies compares the SRAMs by their pins. That LVS (`make views_lvs`)
-  is not part of `make signoff` and runs beside it.
+  supplies compares the SRAMs by their pins.
 
 ## Building and testing
 
@@ -147,7 +146,7 @@ Every command line of the four project tools is kept in `tools/`.
 | `make all` | Synthesis to GDS: `build/pnr/final.def`, `final.gds` |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
 | `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, 15 minutes in run r16); `views_lvs_bad` must fail |
-| `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
+| `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison, LVS of the netlist with supplies, whose extraction runs beside the sign-off); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
 | `make clock_report` | Clock arrival by group of sinks, clock cells and wire of `final.odb` at ss and ff |
 | `make seed_trials` | The placement stages again at placement seeds 1 and 3, with the trial route's overflow |
 | `make model` | The Murphi protocol models (outside CI, needs the `rumur` package) |
