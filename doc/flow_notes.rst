@@ -346,7 +346,7 @@ Hand-off views
 
 ``make views`` writes the views from ``final.odb``, one session for each
 corner and mode with only that corner's Liberty loaded: func mode at ss, tt
-and ff, shift mode at ss and ff. A shift session reads the SPEF that the
+and ff, and shift mode at the same three. A shift session reads the SPEF that the
 func session of its corner extracted. The mode SDCs are read without their
 ``set_driving_cell`` lines, so no driver is counted into the timing models,
 and the written SDCs stand alone. ``scripts/lef_supply_pins.py`` gives the

@@ -319,8 +319,8 @@ checkout of tag ``v1.0``, on the layout of run r09.
        ff (1.95 V, -40 C), each written in a session with only its own
        corner loaded
    * - ``hsp_engine_shift_ss_100C_1v60.lib``,
-       ``_shift_ff_n40C_1v95.lib``
-     - shift-mode timing model at ss and ff, written in the same way from
+       ``_shift_tt_025C_1v80.lib``, ``_shift_ff_n40C_1v95.lib``
+     - shift-mode timing model at ss, tt and ff, written in the same way from
        the shift-mode SDC
    * - ``hsp_engine.v``
      - gate-level netlist with the scan chains, without supply pins, taps,
@@ -347,7 +347,7 @@ Liberty model against the block
 -------------------------------
 
 ``make liberty_compare`` times a few ports of each interface on the routed
-database at ss, tt and ff in func mode, and at ss and ff in shift mode, one
+database at ss, tt and ff in func mode and in shift mode, one
 corner and mode a session with that corner's SPEF, and reads the same
 figures from each model. Both sides take a delay of 0 at the port's clock
 pin, zero slew on data and clock, and no external load, which are the first

@@ -56,7 +56,7 @@ and their power are estimates.
 | Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,168 placed cells |
 | DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS and a miswired copy fails (`make views_lvs`, run r16) |
 | Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.3% of branches covered; 29 of 30 and 19 of 20 mutants caught |
-| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func at ss, tt, ff and for shift at ss, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (168 figures within 11.6 ps, the reset arcs included, run r17) pass; two clean builds of one commit give equal checksums (run r16) |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func and shift at ss, tt, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (168 figures within 11.6 ps, the reset arcs included, run r17) pass; two clean builds of one commit give equal checksums (run r16) |
 | RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 63.5% of nets: not met; slacks within 0.334 ns: met |
 | Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.96 ns (loss 0.601), clock tree 0.67 (0.474), global route 0.26 (0.116), detailed route 0.13 (0.032), hold 0.09 (0.022): met |
 
@@ -144,7 +144,7 @@ Every command line of the four project tools is kept in `tools/`.
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants through sign-off, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and its failing case, the scan shift and four-state simulations and their failing cases |
 | `make all` | Synthesis to GDS: `build/pnr/final.def`, `final.gds` |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss, tt and ff, netlists with and without supplies, an SDC for each mode, the pin order file and a manifest naming the commit |
 | `make views_lvs` | LVS of the netlist with supplies against the GDS (Magic and Netgen, 15 minutes in run r16); `views_lvs_bad` must fail |
 | `make signoff` | The whole sign-off run of `signoff/hsp_engine.toml`, then the project's own checks (scan shift, four-state, floorplan, RC table, stage margins, abstract LEF, Liberty comparison, LVS of the netlist with supplies, whose extraction runs beside the sign-off); `SIGNOFF_FLAGS=--record` or `--release` passes to the sign-off |
 | `make clock_report` | Clock arrival by group of sinks, clock cells and wire of `final.odb` at ss and ff |
