@@ -17,8 +17,9 @@ signoff`` built on the same layout, the layout of release 1.1. The release
 run r16 (``runs/r16_release.rst``, tag ``v1.1``, commit 7068543) rebuilt
 that layout from a clean checkout and gave the same figures. Figures
 marked r13 come from the views run r13 (``runs/r13_views.rst``) on the
-layout of release 1.0, and those marked r17 from the views that run r17
-(``runs/r17_reset_arcs.rst``) built on the release 1.1 layout.
+layout of release 1.0, and those marked r17 and r19 from the views that
+runs r17 (``runs/r17_reset_arcs.rst``) and r19 (``runs/r19_signoff.rst``)
+built on the release 1.1 layout after the tag.
 
 Pins and edges
 --------------
@@ -684,8 +685,8 @@ block's plain setup or recovery check at the register that the reset
 reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
-registers. It fails if either side has a hold figure for a reset. The 20
-reset figures of both modes agree within 0.1 ps. Figures in ns (run r17,
+registers. It fails if either side has a hold figure for a reset. The 24
+reset figures of both modes agree within 0.1 ps. Figures in ns (run r19,
 on the layout of r16):
 
 .. list-table::
@@ -755,13 +756,16 @@ other two figures are those of func mode:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 8 8 8 8 8 8
+   :widths: 16 8 8 8 8 8 8 8 8 8 8
 
    * - Port
      - Check
      - ss model
      - ss block
      - ss diff.
+     - tt model
+     - tt block
+     - tt diff.
      - ff model
      - ff block
      - ff diff.
@@ -769,6 +773,9 @@ other two figures are those of func mode:
      - setup (clk)
      - 2.563
      - 2.913
+     - -0.350
+     - 1.227
+     - 1.577
      - -0.350
      - 0.756
      - 1.106
@@ -778,6 +785,9 @@ other two figures are those of func mode:
      - -3.742
      - -3.392
      - -0.350
+     - -2.073
+     - -1.723
+     - -0.350
      - -1.385
      - -1.035
      - -0.350
@@ -786,6 +796,9 @@ other two figures are those of func mode:
      - -3.167
      - -2.817
      - -0.350
+     - -1.793
+     - -1.443
+     - -0.350
      - -1.206
      - -0.856
      - -0.350
@@ -793,6 +806,9 @@ other two figures are those of func mode:
      - setup (s_axi_aclk)
      - -1.676
      - -1.326
+     - -0.350
+     - -0.998
+     - -0.648
      - -0.350
      - -0.711
      - -0.361

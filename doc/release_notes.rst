@@ -26,6 +26,24 @@ the commit that follows it.
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
 
+After 1.1 (on main, not released)
+---------------------------------
+
+The layout is that of 1.1 (``final.def`` equal byte for byte). Run r19
+(commit 2e5b255) gave the same sign-off verdict and figures.
+
+* The reset arcs of the timing models are compared with the block, and
+  the comparison fails where one side has a hold check that the other
+  lacks (``runs/r17_reset_arcs.rst``).
+* A shift-mode timing model at tt, so the views hold both modes at every
+  corner.
+* ``make signoff`` runs the LVS of the netlist with supplies and its
+  miswired case among its own checks.
+* Seed trials print the trial route's total overflow from its final
+  congestion report.
+* Clock tree trials on the 1.1 layout, none adopted
+  (``runs/r18_clock_trials.rst``).
+
 1.1
 ---
 

@@ -7,7 +7,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 LEF. Area is the standard-cell area without fill, in um2.
 
 ``signoff.csv`` holds the main figures of run r15 for the sign-off's record
-check; run r16 confirmed them. It is written by the sign-off command
+check; runs r16 and r19 confirmed them. It is written by the sign-off command
 (``signoff run ... --record``), not by hand.
 
 .. list-table::
@@ -203,6 +203,16 @@ check; run r16 confirmed them. It is written by the sign-off command
      - n/a
      - n/a
      - `r18_clock_trials.rst`_
+   * - r19
+     - 2e5b255
+     - sign-off on main after 1.1 (layout of r16)
+     - +2.037
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 549,421 (placed)
+     - `r19_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -222,3 +232,4 @@ check; run r16 confirmed them. It is written by the sign-off command
 .. _r16_release.rst: r16_release.rst
 .. _r17_reset_arcs.rst: r17_reset_arcs.rst
 .. _r18_clock_trials.rst: r18_clock_trials.rst
+.. _r19_signoff.rst: r19_signoff.rst

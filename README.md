@@ -18,7 +18,8 @@ of nets within 10% against 90%), so `make signoff` ends with
 `FAILED: rc_check`. By the specification's rule the block is signed off
 only when the command passes and the project's checks pass. The miss stands
 in `signoff/pending` after three attempts, and the hand-off goes on from
-this layout.
+this layout. The same holds on `main` at commit 2e5b255 (run r19), whose
+later commits change the views' checks and the documents, not the layout.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
@@ -31,8 +32,9 @@ subject and HSP pins along the bottom edge.
 
 All figures come from the release run r16 (tag `v1.1`, commit 7068543),
 whose sign-off confirmed the figures that run r15 (commit a0323cb, the same
-layout) recorded; `doc/release_notes.rst` names each release's
-commit and run. The RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for
+layout) recorded, unless a row names another run; run r19 (commit
+2e5b255 on `main`, the same layout) gave every sign-off figure again.
+`doc/release_notes.rst` names each release's commit and run. The RTL is frozen at 7fcc1f9. Slack is at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold, from extracted parasitics with 5% OCV and
 10% on the SRAMs. The SRAMs have a typical view only, so paths through them
 and their power are estimates.
@@ -54,9 +56,9 @@ and their power are estimates.
 | Trigger decision | at most 6 cycles after arrival on a free bank | 5 cycles (`bank_conflict` run) |
 | HSP latency | one cycle from the end of an extension, FIFO empty, `hsp_ready` high (`doc/interface.rst`) | checked in the `bank_conflict` run: 41 + G edges after a lone trigger hit |
 | Size | about 34,000 cells, REACH 48 to 64 | 32,198 cells after synthesis at REACH 64, 44,168 placed cells |
-| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS and a miswired copy fails (`make views_lvs`, run r16) |
+| DRC and LVS | clean | DRC clean (kit deck, no waiver); LVS clean; the netlist with supplies matches the GDS and a miswired copy fails (`make views_lvs`, runs r16 and r19) |
 | Verification | testbench, gate-level, coverage, mutants, equivalence, crossings | all pass; 99.5% of lines and 99.3% of branches covered; 29 of 30 and 19 of 20 mutants caught |
-| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func and shift at ss, tt, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (168 figures within 11.6 ps, the reset arcs included, run r17) pass; two clean builds of one commit give equal checksums (run r16) |
+| Hand-off views | GDS, LEF with supply ports at the met5 strap ends, Liberty for func and shift at ss, tt, ff, netlists, SPEF, SDC per mode, pin order | built by `make views`; the LEF check and the Liberty comparison (204 figures within 11.6 ps, the reset arcs included, run r19 at commit 2e5b255) pass; two clean builds of one commit give equal checksums (run r16) |
 | RC table | global-route estimate within 10% of extraction on 90% of nets over 100 um, 100 worst setup slacks within 0.4 ns | 63.5% of nets: not met; slacks within 0.334 ns: met |
 | Stage margins | cover the slack that each stage's 200 worst endpoints lose by sign-off | placement 0.96 ns (loss 0.601), clock tree 0.67 (0.474), global route 0.26 (0.116), detailed route 0.13 (0.032), hold 0.09 (0.022): met |
 
@@ -67,8 +69,12 @@ Release 1.0 is tag `v1.0` (commit 3bbad36, run r10). Release 1.1 is tag
 `make views`, `make views_lvs` and the `--release` sign-off ran to the end.
 The sign-off command's verdict is SIGNOFF PASS, with and without the
 release bars: every check passes or does not apply, and `record` confirms
-the 18 figures of run r15 in `runs/signoff.csv`. The block is not signed
-off while `rc_check` fails (`runs/r16_release.rst`).
+the 18 figures of run r15 in `runs/signoff.csv`. Run r19 repeated `make
+signoff` on `main` at commit 2e5b255, which adds the shift-mode model at
+tt, compares the models' reset arcs and runs the LVS of the netlist with
+supplies within `make signoff`: the same verdict and figures, and the same
+single miss. The block is not signed
+off while `rc_check` fails (`runs/r16_release.rst`, `runs/r19_signoff.rst`).
 
 Closed:
 
