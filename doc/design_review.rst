@@ -6,7 +6,12 @@ it: area and pins against the floorplan, timing budgets across boundaries
 and corners, clocks, power, and the design's own hazards. Every finding
 below has a failing case, and the plan was changed where a fix is given.
 Rows 14 and 15 come from a second review of the fixed plan, which reopened
-the reset handshake and the write-back rule.
+the reset handshake and the write-back rule. Rows 16 to 22 come from the
+review of release 1.2's change to the reset rules, which makes a write cut
+by a reset whole or absent (``eco/``). It worked each reset falling at
+every ``clk`` edge from the handshake of a matrix, query or register write
+or a read to a few edges past its response, staggered resets, power-up
+with every flop unknown, and the shortest legal reset.
 
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
@@ -189,3 +194,74 @@ run by ``make model``.
        before the write-back becomes a first hit, so a later pair can
        differ). The interface allows both results there.
      - ``+test=writeback_window``, Murphi table-word model
+   * - 16
+     - A read taken at the same edge as a matrix write waits behind it, and
+       the core samples it at the tenth ``clk`` edge after the take. A core
+       reset falling 4 to 5.5 ``s_axi_aclk`` cycles after the take, outside
+       the hand-over time of the old rule, aborts the read with SLVERR,
+       where the rule promised the response of an earlier transaction.
+     - high
+     - The interface gives OKAY or SLVERR for a transaction taken within 6
+       ``s_axi_aclk`` cycles before ``rst_n`` fell (Resets, Core reset
+       alone).
+     - ``+test=core_reset`` (a write and a STATUS read taken at one edge,
+       ``rst_n`` falling 4.5 and 5.25 cycles later)
+   * - 17
+     - The plan listed when ``ack`` is set for memory writes, reads and
+       register writes, but not for a refused write (a QUERY or MATRIX
+       write while running, or an address from 0xC00), which would then
+       never be answered.
+     - medium
+     - ``ack`` is set for every request taken while ``rst_n`` is high that
+       is not an allowed query or matrix write, one cycle after an allowed
+       query write from its registered valid, and at the fourth byte of a
+       matrix word. It is cleared by the AXI reset and when ``req`` falls.
+     - ``+test=axi_access`` (refused writes answer SLVERR)
+   * - 18
+     - The sequencer clear after four cycles of ``rst_n`` low could meet a
+       matrix word that started at the edge at which ``rst_n`` fell, in the
+       same edge as the word's last byte, with no margin.
+     - medium
+     - Six flops of reset history, so the clear comes two edges after the
+       latest possible end of a word. At power-up the sequencer is clear
+       before the core reset can be released.
+     - ``+test=core_reset`` (core reset at every edge of a matrix write),
+       four-state simulation
+   * - 19
+     - Without their asynchronous clear, the lanes' ``port_enable`` and the
+       query buffer's port 0 enable would sample the extension pipeline's
+       valids as the core reset clears them, a new reset crossing into the
+       SRAM chip selects.
+     - medium
+     - Each enable is the OR of a read enable that keeps its clear and a
+       write enable without one, so reads stop at once and only an issued
+       write runs on.
+     - ``+test=core_reset`` (core reset during extensions, then the matrix
+       and query read back), crossings check in sign-off
+   * - 20
+     - The rule for both resets did not say what happens when they fall
+       apart: a read aborted by the core reset can be answered before the
+       AXI reset falls, and the slave's readies follow the later release.
+     - medium
+     - Each reset acts from its own fall. A response handshaked before
+       ``s_axi_aresetn`` fell stands, none is presented after it, and the
+       slave takes requests again within the hand-over time after the later
+       rise (Resets, Both resets).
+     - ``+test=core_reset`` (resets falling together and 2 and 5 cycles
+       apart, AXI reset released first)
+   * - 21
+     - A query write acknowledged from its registered valid was requested
+       again in the next cycle and written twice.
+     - low
+     - The query write waits for its valid to fall before it can start
+       again.
+     - Bench reference model (query contents after every write)
+   * - 22
+     - The core reset clears CONTROL.run, so STATUS.stopped and with it the
+       write permission change as ``rst_n`` falls. A write request at that
+       edge could be performed while its response captured SLVERR.
+     - medium
+     - A memory write is answered from its own registers with OKAY, so the
+       response follows the write that was issued.
+     - ``+test=core_reset`` (core reset at every edge of a query and a
+       matrix write)

@@ -767,15 +767,25 @@ Core reset alone
 * Hits, triggers, extensions, write-backs, records in the HSP output and
   subject slots (with a partly sent subject) are lost. The base, the
   subject index and the counters return to 0, and every register to its
-  reset value. The query and matrix memories keep their contents.
+  reset value. The query and matrix memories keep their contents, apart
+  from a write in progress (below).
 * The AXI slave lowers ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` within the hand-over time after ``rst_n`` falls, and
   keeps them low until at most the hand-over time after ``rst_n`` rises.
   A transaction taken after ``rst_n`` fell answers SLVERR and is not
-  performed (a read returns 0). A transaction taken within the hand-over
-  time before ``rst_n`` fell answers either OKAY (performed, read data
-  valid) or SLVERR (not performed). The response of a transaction taken
-  earlier is not affected.
+  performed (a read returns 0).
+* A transaction taken within 6 ``s_axi_aclk`` cycles before ``rst_n``
+  fell answers either OKAY or SLVERR. The window is longer than the
+  hand-over time because a read can wait behind a matrix write taken at
+  the same edge. OKAY means that the transaction was performed. A read
+  then returns a value that the register had in some cycle before
+  ``rst_n`` fell, a query or matrix write has written every strobed byte,
+  and a register write took effect before the reset returned the register
+  to its reset value. SLVERR means that nothing changed. The response of a
+  transaction taken earlier is not affected.
+* A query or matrix write is never left partly performed. A write that the
+  engine has started is finished during the reset, so its last bytes can
+  reach the memory after ``rst_n`` fell.
 * After ``rst_n`` rises the table is cleared. ``hit_ready`` and
   ``subj_ready`` stay low until the clear has ended and CONTROL.run has
   been set again. The next subject beat starts subject 0, and the next hit
@@ -792,15 +802,28 @@ AXI reset alone
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
   and ``s_axi_rvalid`` go low as ``s_axi_aresetn`` falls.
 * An open transaction is dropped and never answered. An open write has
-  either been performed or not, and a read can tell which.
+  been performed whole (every strobed byte of a query or matrix word) or
+  not at all. A read of the register tells which for a register write,
+  and extensions that score the written entries tell which for the query
+  and matrix. A write that the engine has started is finished during the
+  AXI reset.
 * The engine keeps running. Registers, counters and memories keep their
-  values, and the hit, subject and HSP ports are not affected.
+  values, apart from the write that is finished, and the hit, subject and
+  HSP ports are not affected.
 * The slave takes requests again within the hand-over time after
   ``s_axi_aresetn`` rises. A transaction offered in the first cycle after
   the rise is answered normally, and no response of a dropped transaction
   appears.
 
-Both resets together act as core reset, with the AXI side as in AXI reset.
+Both resets
+~~~~~~~~~~~
+
+When both resets are low, each acts from its own fall: the engine as in
+core reset and the AXI side as in AXI reset. A response whose handshake
+took place before ``s_axi_aresetn`` fell stands, and no response is
+presented after that fall, so a write still open at it has been performed
+whole or not at all and is never answered. The slave takes requests again
+within the hand-over time after the later of the two rises.
 
 Functional use of the test pins
 -------------------------------
