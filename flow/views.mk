@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# Written from the routed database by flow/views.tcl, one session for each
-# corner and mode. The slow func session also writes the abstract, both
+# Written from the functional ECO's routed database by flow/views.tcl, one
+# session for each corner and mode. The slow func session also writes the abstract, both
 # netlists, the func SDC and the pin order file, and the slow shift session
 # the shift SDC.
 VIEW_DIR := $(BUILD)/views
@@ -8,7 +8,8 @@ VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 VIEW_SLOW := $(SLOW_CORNER)
 VIEW_SHIFT_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-VIEW_DB := $(PNR_DIR)/final.odb
+VIEW_DB := $(ECO_PNR_DIR)/final.odb
+VIEW_GDS := $(ECO_PNR_DIR)/final.gds
 VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
 VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -48,7 +49,7 @@ $(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_shift_$(VIEW_SLOW).lib
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_WORK)/$(TOP)_abstract.lef scripts/lef_supply_pins.py
 	$(call run,lef      $@,$(VIEW_WORK)/lef_supply_pins.log,python3 scripts/lef_supply_pins.py $< $@ --tech-lef $(TECH_LEF))
 
-$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_GDS)
 	@mkdir -p $(dir $@)
 	@cp $< $@
 

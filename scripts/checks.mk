@@ -20,16 +20,19 @@ scan_shift_bad: $(SCAN_NETLIST) $(SCAN_REPORT)
 	@rm -f $(SCAN_WORK)/crossed.v
 
 # FOUR-STATE SIMULATION
+# make four_state FOUR_STATE_RTL=DIR runs a copy of rtl/, such as the ECO's.
 FOUR_STATE_WORK := $(BUILD)/four_state
 FOUR_STATE_BAD_RTL := $(FOUR_STATE_WORK)/bad_rtl
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_NETLIST ?= $(SYNTH_NETLIST)
 
 four_state:
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN (the simulator command) is not set"; exit 1; }
-	$(call run,four-state   $(TOP) from unknown state,$(LOGS)/four_state.log,env SIM="$(SIM_RUN)" scripts/four_state.sh $(FOUR_STATE_WORK)/rtl.log)
+	$(call run,four-state   $(FOUR_STATE_RTL) from unknown state,$(LOGS)/four_state.log,env SIM="$(SIM_RUN)" scripts/four_state.sh $(FOUR_STATE_WORK)/rtl.log $(FOUR_STATE_RTL))
 
-four_state_netlist: $(SYNTH_NETLIST)
+four_state_netlist: $(FOUR_STATE_NETLIST)
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN (the simulator command) is not set"; exit 1; }
-	$(call run,four-state   $(SYNTH_NETLIST) from unknown state,$(LOGS)/four_state_netlist.log,env SIM="$(SIM_RUN)" scripts/four_state.sh $(FOUR_STATE_WORK)/netlist.log $(SYNTH_NETLIST))
+	$(call run,four-state   $(FOUR_STATE_NETLIST) from unknown state,$(LOGS)/four_state_netlist.log,env SIM="$(SIM_RUN)" scripts/four_state.sh $(FOUR_STATE_WORK)/netlist.log $(FOUR_STATE_NETLIST))
 
 # A copy of the RTL whose hsp_valid flop has lost its reset, so the run must fail.
 four_state_bad:
