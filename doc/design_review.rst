@@ -255,7 +255,8 @@ run by ``make model``.
      - low
      - The query write waits for its valid to fall before it can start
        again.
-     - Bench reference model (query contents after every write)
+     - No test: both writes carry the same word, so no port shows the
+       second
    * - 22
      - The core reset clears CONTROL.run, so STATUS.stopped and with it the
        write permission change as ``rst_n`` falls. A write request at that

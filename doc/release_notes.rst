@@ -15,6 +15,10 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.2
+     - tag ``v1.2``
+     - r22, recorded after the tag
+     - ECO signed off alone in run r21 (SIGNOFF PASS, ``record`` written)
    * - 1.1
      - 7068543
      - r16 (``runs/r16_release.rst``)
@@ -26,23 +30,61 @@ the commit that follows it.
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
 
-After 1.1 (on main, not released)
----------------------------------
+1.2
+---
 
-The layout is that of 1.1 (``final.def`` equal byte for byte). Run r19
-(commit 2e5b255) gave the same sign-off verdict and figures.
+Release 1.2 is release 1.1's routed layout with a functional ECO. The RTL
+and the flow of 1.1 are unchanged, so make still rebuilds the 1.1 layout,
+and the ECO is a stage on that database (``make eco``).
 
-* The reset arcs of the timing models are compared with the block, and
-  the comparison fails where one side has a hold check that the other
-  lacks (``runs/r17_reset_arcs.rst``).
-* A shift-mode timing model at tt, so the views hold both modes at every
-  corner.
-* ``make signoff`` runs the LVS of the netlist with supplies and its
-  miswired case among its own checks.
-* Seed trials print the trial route's total overflow from its final
-  congestion report.
-* Clock tree trials on the 1.1 layout, none adopted
+* A query or matrix write cut by a reset is performed whole or not at all.
+  In 1.1 an AXI reset or a core reset could leave one to three bytes of a
+  matrix word written, and a core reset could answer OKAY for a query
+  write that it dropped. The interface states the outcome of every reset
+  case (Resets), after a review of the change (``doc/design_review.rst``,
+  rows 16 to 22).
+* ``eco/`` holds the RTL and bench patches, which make applies to a copy
+  of the sources. The patched bench cuts writes at every ``clk`` edge with
+  each reset and with both, and reads the memories back through scoring.
+  It fails on the 1.1 RTL.
+* The ECO changes about 290 cells, moves no cell of 1.1, is proved equal
+  to the patched RTL before routing, and has its own sign-off
+  configuration with a ``[frozen]`` table on the 1.1 layout and its own
+  targets (``signoff/hsp_engine_eco1.toml``, ``runs/r20_functional_eco.rst``).
+* ``make signoff`` signs off both levels, and ``make views`` builds the
+  views from the ECO's database.
+* Also after 1.1, on the 1.1 layout (run r19, commit 2e5b255): the reset
+  arcs of the timing models are compared with the block
+  (``runs/r17_reset_arcs.rst``), a shift-mode model at tt, the LVS of the
+  netlist with supplies within ``make signoff``, the seed trials' overflow
+  from the final congestion report, and clock tree trials, none adopted
   (``runs/r18_clock_trials.rst``).
+* The README is short, and its history moved here (below).
+
+Not changed in 1.2, and still open: the RC table (``signoff/pending``),
+the clock tree's skew of 0.530 ns against the 0.25 ns aim with 0.8 ns
+more insertion and 0.22 ns less setup slack than 1.0, and the core
+reset's wire of 13 repair buffers from its bypass mux to its tree root.
+
+Delivered by 1.1
+~~~~~~~~~~~~~~~~
+
+* Specification, interface, test plan and plan review (``doc/``), with
+  every review finding covered by a named test or run.
+* Murphi models of the table word and the bank pipeline (``make model``),
+  whose counterexamples are replayed by the testbench.
+* RTL of every unit at REACH 64, frozen at 7fcc1f9, and the testbench with
+  its reference model: every run passes on RTL and both netlists,
+  coverage is above 90%, and the mutant bars are met.
+* Flow from synthesis to GDS with every block value in ``flow/block.tcl``,
+  each stage margin derived from the measured loss
+  (``runs/r11_clock_tree.rst``), and the clock tree specified from its sink
+  map (``make clock_report``).
+* Hand-off views with supply ports at the met5 strap ends, timing models in
+  both modes at every corner compared with the block's own timing, an LVS
+  of the netlist with supplies, and a GDS that two builds of one commit
+  give alike (``doc/integration.rst``, ``runs/r13_views.rst``).
+* Scan shift and four-state simulations, each seen to fail on a bad input.
 
 1.1
 ---

@@ -660,6 +660,54 @@ The review draws before and after the new tests come from ``signoff run
 On 74568b2 the default draw still catches 29 of 30 and 19 of 20, with
 survivors 24 and 91 (equivalent, above), and the twelve runs pass.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 is release 1.1's layout with a functional ECO (``eco/``). Its
+bench is ``tb/`` with ``eco/tb.patch``, run on the patched copy of the RTL
+by ``signoff/hsp_engine_eco1.toml`` (``make eco_bench`` in CI). It keeps
+the twelve runs above and adds to two of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Added checks
+   * - ``test=axi_reset``
+     - Full-strobe and partly strobed matrix words, query words and
+       THRESHOLD writes cut by an AXI reset at ``clk`` edges 0 to 13 after
+       the write is taken. Each strobed byte of each of the four matrix
+       copies is then read back by an extension of its own, in which lane
+       pair k scores it from copy k at a known step, and query residues by
+       a matrix column that scores each residue differently. The word must
+       be whole or unchanged. A transaction in the first cycle after each
+       release is answered normally.
+   * - ``test=core_reset``
+     - The same cuts by a core reset and by both resets together, where
+       OKAY must mean the whole word and SLVERR no change, and a write
+       taken 6 ``s_axi_aclk`` cycles or more before ``rst_n`` fell must
+       answer OKAY. The review's cases: a write and a STATUS read taken at
+       one edge with ``rst_n`` falling 4.5 and 5.25 cycles later, a core
+       reset followed by an AXI reset 2 and 5 cycles later and released
+       after it, and core resets during extensions, which must leave the
+       matrix and query unchanged.
+
+On the frozen RTL both runs fail: under an AXI reset a matrix word is left
+with some bytes written (four words, cut 2.3 to 4.3 periods after they were
+taken), and under a core reset a query write answers OKAY with nothing
+written, and matrix words are left partial with either response. On the
+patched RTL the bench passes (run r21). The sign-off's fault
+``frozen_write_cut`` puts the frozen RTL back in the ECO's copy and must
+fail the bench.
+
+Coverage of the patched RTL is 99.5% of lines and 99.3% of branches, and
+the mutants of its draw are caught 28 of 30 and 19 of 20 (run r21). The survivor
+``u_regs.matrix_byte[1]`` inverted changes only the order in which the four
+bytes of a word are written, which no port shows. The reference model
+returns the registers to their reset values on a core reset and holds the
+rule for what a cut write may leave.
+
 Findings
 --------
 
@@ -676,16 +724,14 @@ Findings
   trigger hit. The first hit's own order is not visible in that case: only
   the second hit decides whether the pair triggers again.
 
-* A matrix write cut by an AXI reset can be left partly performed. The
-  core writes a matrix word as four bytes on four ``clk`` edges and stops
-  at the first edge at which it sees the AXI reset, so an AXI reset that
-  falls 25 to 60 ns after the write's handshake leaves one to three of the
-  four bytes written. The interface says that an open write cut by an AXI
-  reset has either been performed or not. With the RTL frozen, either the
-  interface states the partial matrix write, or an ECO makes the design
-  finish or drop the whole word. The bench does not test this case, since
-  the test would fail on the RTL. It was seen with a short bench that
-  reads the macros directly, which is not kept (runs/r14_mutant_draws.rst).
+* A matrix write cut by an AXI reset can be left partly performed in
+  release 1.1. The core writes a matrix word as four bytes on four ``clk``
+  edges and stops at the first edge at which it sees the AXI reset, so an
+  AXI reset that falls 25 to 60 ns after the write's handshake leaves one
+  to three of the four bytes written. A core reset does the same, and can
+  also answer OKAY for a query write that it dropped. Release 1.2 fixes
+  both by a functional ECO, and the interface states the outcome of every
+  reset case (Release 1.2 bench, runs/r20_functional_eco.rst).
 
 Open
 ----
@@ -704,6 +750,6 @@ Open
     synchroniser, and the table clear after it ends two cycles sooner.
 
   Mutants 95 and 103 can be caught once the interface gives a figure for
-  them. Mutant 18 differs from the RTL only where the RTL itself departs
-  from the interface, so no test can catch it while the RTL stands.
-* The partial matrix write under an AXI reset (Findings).
+  them. Mutant 18 differs from the release 1.1 RTL only where that RTL
+  departs from the interface. The review draws were not run again on the
+  patched RTL of release 1.2.

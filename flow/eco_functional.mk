@@ -160,3 +160,11 @@ eco_report_bad:
 	done < $(ECO_REPORT_BAD)/expected.txt
 	@echo "eco report refused $(ECO_REPORT_BAD): $$(grep -c '^FAIL' $(LOGS)/eco_report_bad.log) complaints"
 
+
+# PICTURE
+# doc/images/layout.png is a copy of this picture from the run that the README names.
+.PHONY: eco_picture
+eco_picture: $(ECO_PNR_DIR)/final.png
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.def
+	$(call run,picture  $@,$(ECO_PNR_DIR)/final_picture.log,env QT_QPA_PLATFORM=offscreen TECH_DIR=$(BUILD)/tech DEF=$< IMAGE=$@ openroad -no_init -exit scripts/layout_picture.tcl)

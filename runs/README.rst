@@ -7,8 +7,9 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 LEF. Area is the standard-cell area without fill, in um2.
 
 ``signoff.csv`` holds the main figures of run r15 for the sign-off's record
-check; runs r16 and r19 confirmed them. It is written by the sign-off command
-(``signoff run ... --record``), not by hand.
+check of ``hsp_engine`` (runs r16 and r19 confirmed them), and those of run
+r21 for the ECO's configuration ``hsp_engine_eco1``. It is written by the
+sign-off command (``signoff run ... --record``), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +214,26 @@ check; runs r16 and r19 confirmed them. It is written by the sign-off command
      - 0
      - 549,421 (placed)
      - `r19_signoff.rst`_
+   * - r20
+     - a47ffa8 and the states before it
+     - functional ECO on the release 1.1 layout, routed and filled
+     - +1.955 (stage's own)
+     - 0
+     - +0.087 (stage's own)
+     - n/a
+     - 0
+     - 550,130
+     - `r20_functional_eco.rst`_
+   * - r21
+     - bffcba6
+     - sign-off of the ECO (``hsp_engine_eco1``), record written
+     - +2.038
+     - 0
+     - +0.070
+     - n/a
+     - 0
+     - 550,130 (placed)
+     - `r21_eco_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -233,3 +254,5 @@ check; runs r16 and r19 confirmed them. It is written by the sign-off command
 .. _r17_reset_arcs.rst: r17_reset_arcs.rst
 .. _r18_clock_trials.rst: r18_clock_trials.rst
 .. _r19_signoff.rst: r19_signoff.rst
+.. _r20_functional_eco.rst: r20_functional_eco.rst
+.. _r21_eco_signoff.rst: r21_eco_signoff.rst

@@ -15,3 +15,20 @@ hsp_engine,setup_slack_ns,2.03715
 hsp_engine,synth_cells,32198
 hsp_engine,timed_endpoints,48848
 hsp_engine,wire_length_um,2.89892e+06
+hsp_engine_eco1,bench_cycles_per_extension,16.281
+hsp_engine_eco1,bench_hits_per_cycle,3.93
+hsp_engine_eco1,bench_window_reach,64
+hsp_engine_eco1,cell_area_um2,550130
+hsp_engine_eco1,core_area_um2,5.42035e+06
+hsp_engine_eco1,die_area_um2,5.52211e+06
+hsp_engine_eco1,eco_cells_changed,286
+hsp_engine_eco1,excepted_endpoints,1038
+hsp_engine_eco1,exceptions,8
+hsp_engine_eco1,hold_slack_ns,0.069873
+hsp_engine_eco1,max_delays_ns,25
+hsp_engine_eco1,period_ns,12.5
+hsp_engine_eco1,power_mw,154.363
+hsp_engine_eco1,setup_slack_ns,2.03789
+hsp_engine_eco1,synth_cells,32322
+hsp_engine_eco1,timed_endpoints,48837
+hsp_engine_eco1,wire_length_um,2.93605e+06
