@@ -754,7 +754,9 @@ Resets
 Each reset is asserted asynchronously and released on its own clock. Both
 clocks run during and after a reset. We call 4 ``s_axi_aclk`` cycles the
 hand-over time. Each reset must stay low for at least the hand-over time,
-so that the other domain sees it.
+so that the other domain sees it. At power-up both resets must be low
+together for the hand-over time: each side's registers are set only by its
+own reset, and the core's write acknowledge only by the AXI reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

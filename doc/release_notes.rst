@@ -16,9 +16,10 @@ the commit that follows it.
      - Run
      - Verdict
    * - 1.2
-     - tag ``v1.2``
-     - r22, recorded after the tag
-     - ECO signed off alone in run r21 (SIGNOFF PASS, ``record`` written)
+     - f22995c
+     - r22 (``runs/r22_release.rst``)
+     - SIGNOFF PASS for both levels, ``record`` confirmed (figures of r15
+       and r21); ``make signoff`` ended with ``FAILED: rc_check``
    * - 1.1
      - 7068543
      - r16 (``runs/r16_release.rst``)

@@ -7,8 +7,9 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 LEF. Area is the standard-cell area without fill, in um2.
 
 ``signoff.csv`` holds the main figures of run r15 for the sign-off's record
-check of ``hsp_engine`` (runs r16 and r19 confirmed them), and those of run
-r21 for the ECO's configuration ``hsp_engine_eco1``. It is written by the
+check of ``hsp_engine`` (runs r16, r19 and r22 confirmed them), and those of
+run r21 for the ECO's configuration ``hsp_engine_eco1`` (r22 confirmed
+them). It is written by the
 sign-off command (``signoff run ... --record``), not by hand.
 
 .. list-table::
@@ -234,6 +235,16 @@ sign-off command (``signoff run ... --record``), not by hand.
      - 0
      - 550,130 (placed)
      - `r21_eco_signoff.rst`_
+   * - r22
+     - f22995c (``v1.2``)
+     - release 1.2 from a clean checkout, both levels and views
+     - +2.038
+     - 0
+     - +0.070
+     - n/a
+     - 0
+     - 550,130 (placed)
+     - `r22_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -256,3 +267,4 @@ sign-off command (``signoff run ... --record``), not by hand.
 .. _r19_signoff.rst: r19_signoff.rst
 .. _r20_functional_eco.rst: r20_functional_eco.rst
 .. _r21_eco_signoff.rst: r21_eco_signoff.rst
+.. _r22_release.rst: r22_release.rst

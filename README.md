@@ -9,26 +9,27 @@ returns high-scoring segment pairs (HSPs) as 64-bit records. Registers sit on
 AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
-**Status: not signed off.** Release 1.2 is the routed layout of release 1.1
-with a functional ECO that makes a write cut by a reset whole or absent
-(`eco/`). The sign-off command gives SIGNOFF PASS for both levels: the
-release 1.1 database (`signoff/hsp_engine.toml`, run r19) and the ECO
-(`signoff/hsp_engine_eco1.toml`, with its `[frozen]` table and targets, run
-r21 on commit bffcba6). Of the project's own checks, the RC table
-(`rc_check`) fails and stays listed in `signoff/pending`, so the block is not
-signed off.
+**Status: not signed off.** Release 1.2 (tag `v1.2`, commit f22995c, release
+run r22 from a clean checkout) is the routed layout of release 1.1 with a
+functional ECO that makes a write cut by a reset whole or absent (`eco/`).
+`make signoff` gave SIGNOFF PASS for both levels, the release 1.1 database
+(`signoff/hsp_engine.toml`) and the ECO (`signoff/hsp_engine_eco1.toml`,
+with its `[frozen]` table, targets and fault), with `record` confirming the
+figures of runs r15 and r21. Every project check passed but the RC table
+(`rc_check`), which stays listed in `signoff/pending`, so the block is not
+signed off (`runs/r22_release.rst`).
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of the ECO, run r21 (commit bffcba6, 2963.78 x 1863.20 um):
+Routed layout of release 1.2, the ECO's layout of runs r21 and r22 (2963.78 x 1863.20 um):
 table banks and the subject buffer in the lower macro row, matrix copies and
 the query buffer in the upper row, the extender in the spine between them,
 and the hit, subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-Figures of the ECO's sign-off, run r21 (commit bffcba6), unless a row names
-another run. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+Figures of the ECO's sign-off in the release run r22 (tag `v1.2`, commit
+f22995c), which equal those of run r21, unless a row names another run. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
 from extracted parasitics with 5% OCV. The SRAMs have a typical view only,
 so paths through them and power are estimates.
 
@@ -49,7 +50,7 @@ so paths through them and power are estimates.
 | DRC and LVS | clean | clean |
 | Verification | bench, gate level, coverage, mutants, equivalence, crossings | pass; 99.5% of lines, 99.3% of branches; 28 of 30 and 19 of 20 mutants |
 | Functional ECO | whole-or-absent writes under reset; at most 350 cells changed, none moved, setup and hold kept | 286 cells changed, 0 moved, 673 nets rerouted; fails on the 1.1 RTL, passes on the patched RTL and the ECO netlist |
-| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 63.5% (run r19, release 1.1 layout) |
+| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 63.5% (release 1.1 stages) |
 
 ## Building
 
