@@ -21,7 +21,6 @@ ifeq ($(and $(TOP),$(SRAM_MASTERS),$(SLOW_CORNER),$(TYPICAL_CORNER),$(FAST_CORNE
 $(error flow/block.tcl gave no design name, SRAM masters or slow, typical or fast corner)
 endif
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -44,7 +43,7 @@ define run
 @$(3) > $(2) 2>&1 || { tail -n 30 $(2); echo "FAILED: $(1) (log $(2))"; exit 1; }
 endef
 
-.PHONY: all tech synth equivalence model bench eco_bench early signoff ci floorplan_check
+.PHONY: all tech synth equivalence model bench early signoff ci floorplan_check
 
 # TECHNOLOGY SET-UP
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -84,7 +83,6 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # flow/flow.mk gives the rules of the layout stages and names their outputs.
 include flow/flow.mk
 include flow/route.mk
-include flow/eco_functional.mk
 include flow/views.mk
 include scripts/flowjob.mk
 
@@ -124,13 +122,6 @@ bench:
 	$(call run,bench    $(BENCH_OUT),$(LOGS)/bench.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BENCH_OUT))
 	@tail -n 1 $(LOGS)/bench.log
 
-# The ECO's patched bench on its patched RTL
-ECO_BENCH_OUT ?= $(BUILD)/signoff_eco_bench
-
-eco_bench: $(ECO_SRC)/patched.txt
-	$(call run,eco bench $(ECO_BENCH_OUT),$(LOGS)/eco_bench.log,signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(ECO_BENCH_OUT))
-	@tail -n 1 $(LOGS)/eco_bench.log
-
 EARLY_DEF ?= $(PLACED_DEF)
 
 early: $(EARLY_DEF)
@@ -141,43 +132,32 @@ floorplan_check: $(PLACED_DEF)
 	$(call run,floorplan check,$(LOGS)/floorplan_check.log,$(FLOORPLAN_CHECK) $(PLACED_DEF))
 
 # The project's own checks (scan shift, four-state simulation and others)
-# are make targets listed in SIGNOFF_CHECKS. They run on the ECO's layout,
-# its patched RTL and its views; the floorplan, RC table and stage margins
-# belong to the release stages, which the ECO leaves as they are.
+# are make targets listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
   floorplan_check rc_check margin_check lef_check lef_check_bad liberty_compare liberty_compare_bad \
-  views_lvs views_lvs_bad eco_report eco_report_bad
-ECO_CHECK_VARIABLES = SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(ECO_PNR_DIR)/reports/scan_chains.txt \
-  FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_NETLIST=$(ECO_SYNTH_NETLIST)
+  views_lvs views_lvs_bad
 include scripts/checks.mk
 
-# Both levels, one sign-off run at a time: the release 1.1 database against
-# signoff/hsp_engine.toml, then the functional ECO against its own
-# configuration, then the project's checks. Every check runs even when an
-# earlier one fails; the target fails if any did. SIGNOFF_FLAGS passes
-# --record or --release to both sign-off runs. The GDS of the views is
-# extracted for their LVS on one core beside the ECO's sign-off run, which
-# takes about as long.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
+# Sign-off of the routed layout, then the project's checks. Every check runs
+# even when an earlier one fails; the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run. The GDS of
+# the views is extracted for their LVS on one core beside the sign-off run.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "signoff  $(BUILD)/signoff/$(TOP)"
 	@mkdir -p $(LOGS)
 	@failed=""; \
+	$(MAKE) $(LVS_DIR)/$(TOP).spice > $(LOGS)/views_lvs_extract.log 2>&1 & extract=$$!; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || failed=" signoff"; \
 	tail -n 1 $(LOGS)/signoff.log; \
-	echo "signoff  $(BUILD)/signoff/$(TOP)_eco1"; \
-	$(MAKE) $(LVS_DIR)/$(TOP).spice > $(LOGS)/views_lvs_extract.log 2>&1 & extract=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_eco.log 2>&1 || failed="$$failed signoff_eco"; \
-	tail -n 1 $(LOGS)/signoff_eco.log; \
 	wait $$extract || { tail -n 5 $(LOGS)/views_lvs_extract.log; failed="$$failed views_lvs_extract"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_VARIABLES) || failed="$$failed $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "FAILED:$$failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 ci:
 	@$(MAKE) bench
-	@$(MAKE) eco_bench
 	@$(MAKE) $(PLACED_NETLIST) $(PLACED_DEF)
 	@$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	@$(MAKE) early

@@ -8,7 +8,7 @@ below has a failing case, and the plan was changed where a fix is given.
 Rows 14 and 15 come from a second review of the fixed plan, which reopened
 the reset handshake and the write-back rule. Rows 16 to 22 come from the
 review of release 1.2's change to the reset rules, which makes a write cut
-by a reset whole or absent (``eco/``). It worked each reset falling at
+by a reset whole or absent (release 1.2). It worked each reset falling at
 every ``clk`` edge from the handshake of a matrix, query or register write
 or a read to a few edges past its response, staggered resets, power-up
 with every flop unknown, and the shortest legal reset.

@@ -21,7 +21,7 @@ layout of release 1.0, and those marked r17 and r19 from the views that
 runs r17 (``runs/r17_reset_arcs.rst``) and r19 (``runs/r19_signoff.rst``)
 built on the release 1.1 layout after the tag.
 
-Release 1.2 is the release 1.1 layout with a functional ECO (``eco/``,
+Release 1.2 is the release 1.1 layout with a functional ECO (
 ``runs/r20_functional_eco.rst``) that changes about 290 cells inside the
 core and nothing at its edges. The ECO's sign-off (``[frozen]``) holds
 ports, pins, pin order and outline unchanged, and the clock tree apart
@@ -301,8 +301,8 @@ drop rises, which has not been measured.
 Hand-off views
 --------------
 
-``make views`` builds every view from the ECO's routed database
-(``build/eco/pnr/final.odb``) into ``build/views``, with one session for each
+``make views`` builds every view from the routed database
+(``build/pnr/final.odb``) into ``build/views``, with one session for each
 corner and mode. The manifest (``hsp_engine.manifest``) names the full
 hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS

@@ -31,6 +31,24 @@ the commit that follows it.
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
 
+1.3 (in progress)
+-----------------
+
+* The RTL and bench of release 1.2 are folded into ``rtl/`` and ``tb/``.
+  The RTL changes after the freeze at 7fcc1f9 because the cut-write runs
+  (``axi_reset``, ``core_reset``) fail on the frozen RTL (runs r20 and
+  r21, design review rows 16 to 22). The layout is built from these sources
+  by the whole flow, so the functional ECO level is retired: its sign-off
+  configuration ``hsp_engine_eco1``, ``make eco``, its bench in CI, the
+  patches in ``eco/`` and the scripts of that stage
+  (``flow/eco_functional.tcl``, ``flow/eco_route.tcl``,
+  ``scripts/eco_cones.py``, ``scripts/eco_report.py``). They copy the
+  cones of one patch by its register names and are not kept as a template.
+  The block's ECO template is the routed database's timing ECO stage,
+  ``flow/eco.tcl``, which every run of the flow uses.
+* Release 1.2 is rebuilt from its commit f22995c with the commands of run
+  r22 (``make all``, ``make eco``, ``make signoff``).
+
 1.2
 ---
 

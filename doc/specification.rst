@@ -12,9 +12,10 @@ carries four of them.
 
 What is seen at the ports and registers is specified in ``interface.rst``.
 
-The RTL is frozen at commit 7fcc1f9. A later change to it needs a reason
-from a report, a design review finding or a failing test, named in its
-commit message, and a layout run of its own. The die outline is held at
+The RTL was frozen at commit 7fcc1f9, and release 1.2's change to the reset
+rules (design review rows 16 to 22) is folded in since. A later change to
+it needs a reason from a report, a design review finding or a failing
+test, named in its commit message, and a layout run of its own. The die outline is held at
 the size of that netlist (below).
 
 The sizing parameter is ``REACH``, the window reach on each side of a hit.

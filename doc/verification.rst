@@ -663,10 +663,10 @@ survivors 24 and 91 (equivalent, above), and the twelve runs pass.
 Release 1.2 bench
 -----------------
 
-Release 1.2 is release 1.1's layout with a functional ECO (``eco/``). Its
-bench is ``tb/`` with ``eco/tb.patch``, run on the patched copy of the RTL
-by ``signoff/hsp_engine_eco1.toml`` (``make eco_bench`` in CI). It keeps
-the twelve runs above and adds to two of them:
+Release 1.2 was release 1.1's layout with a functional ECO, whose bench
+and RTL were patches on ``tb/`` and ``rtl/``. Both are folded in since,
+so ``tb/`` is that bench. It keeps the twelve runs above and adds to two
+of them:
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +697,9 @@ On the frozen RTL both runs fail: under an AXI reset a matrix word is left
 with some bytes written (four words, cut 2.3 to 4.3 periods after they were
 taken), and under a core reset a query write answers OKAY with nothing
 written, and matrix words are left partial with either response. On the
-patched RTL the bench passes (run r21). The sign-off's fault
-``frozen_write_cut`` puts the frozen RTL back in the ECO's copy and must
-fail the bench.
+patched RTL the bench passes (run r21). In release 1.2 the sign-off's
+fault ``frozen_write_cut`` put the frozen RTL back in the ECO's copy and
+failed the bench.
 
 Coverage of the patched RTL is 99.5% of lines and 99.3% of branches, and
 the mutants of its draw are caught 28 of 30 and 19 of 20 (run r21). The survivor

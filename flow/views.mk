@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# Written from the functional ECO's routed database by flow/views.tcl, one
+# Written from the routed database by flow/views.tcl, one
 # session for each corner and mode. The slow func session also writes the abstract, both
 # netlists, the func SDC and the pin order file, and the slow shift session
 # the shift SDC.
@@ -8,8 +8,8 @@ VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 VIEW_SLOW := $(SLOW_CORNER)
 VIEW_SHIFT_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-VIEW_DB := $(ECO_PNR_DIR)/final.odb
-VIEW_GDS := $(ECO_PNR_DIR)/final.gds
+VIEW_DB := $(PNR_DIR)/final.odb
+VIEW_GDS := $(FINAL_GDS)
 VIEW_INPUTS := flow/views.tcl flow/block.tcl constraints/func.sdc constraints/shift.sdc $(PNR_TOOL_FILES)
 VIEW_ENV = TECH_DIR=$(BUILD)/tech VIEW_DIR=$(VIEW_DIR) DB_IN=$(VIEW_DB)
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef

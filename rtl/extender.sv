@@ -180,7 +180,9 @@ module extender
       .port_wdata      (right_wdata[k])
     );
 
-    xdrop_lane u_left_lane (
+    xdrop_lane #(
+      .WRITABLE (1'b0)
+    ) u_left_lane (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),

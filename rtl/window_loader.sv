@@ -239,8 +239,9 @@ module window_loader #(
   end
 
   // QUERY BUFFER
-  logic        query0_enable_q;
+  logic        query0_read_q;
   logic        query0_write_q;
+  logic        query0_enable;
   logic [3:0]  query0_mask_q;
   logic [7:0]  query0_address_q;
   logic [31:0] query0_wdata_q;
@@ -251,15 +252,20 @@ module window_loader #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      query0_enable_q <= 1'b0;
-      query0_write_q <= 1'b0;
+      query0_read_q <= 1'b0;
       query1_enable_q <= 1'b0;
     end else begin
-      query0_enable_q <= query_write_valid | issue0[1];
-      query0_write_q <= query_write_valid;
+      query0_read_q <= issue0[1];
       query1_enable_q <= issue1[1];
     end
   end
+
+  // A query write that was issued is not cut by the core reset
+  always_ff @(posedge clk) begin
+    query0_write_q <= query_write_valid;
+  end
+
+  assign query0_enable = query0_read_q | query0_write_q;
 
   always_ff @(posedge clk) begin
     if (query_write_valid) begin
@@ -274,7 +280,7 @@ module window_loader #(
 
   sram_256x32 u_query (
     .clk        (clk),
-    .p0_enable  (query0_enable_q),
+    .p0_enable  (query0_enable),
     .p0_write   (query0_write_q),
     .p0_mask    (query0_mask_q),
     .p0_address (query0_address_q),

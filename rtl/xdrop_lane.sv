@@ -1,5 +1,7 @@
 // X-drop lane: substitution-matrix address for one residue pair per cycle.
-module xdrop_lane (
+module xdrop_lane #(
+  parameter bit WRITABLE = 1'b1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -16,14 +18,33 @@ module xdrop_lane (
 );
 
   // PORT CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_enable <= 1'b0;
-      port_write <= 1'b0;
-    end else begin
-      port_enable <= read_valid | write_valid;
+  // A matrix write that was issued is not cut by the core reset, while reads stop at once
+  if (WRITABLE) begin : g_writable
+    logic read_enable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable <= 1'b0;
+      end else begin
+        read_enable <= read_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       port_write <= write_valid;
     end
+
+    assign port_enable = read_enable | port_write;
+  end else begin : g_read_only
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_enable <= 1'b0;
+      end else begin
+        port_enable <= read_valid;
+      end
+    end
+
+    assign port_write = 1'b0;
   end
 
   // ADDRESS AND WRITE DATA

@@ -20,7 +20,7 @@ scan_shift_bad: $(SCAN_NETLIST) $(SCAN_REPORT)
 	@rm -f $(SCAN_WORK)/crossed.v
 
 # FOUR-STATE SIMULATION
-# make four_state FOUR_STATE_RTL=DIR runs a copy of rtl/, such as the ECO's.
+# make four_state FOUR_STATE_RTL=DIR runs a copy of rtl/.
 FOUR_STATE_WORK := $(BUILD)/four_state
 FOUR_STATE_BAD_RTL := $(FOUR_STATE_WORK)/bad_rtl
 FOUR_STATE_RTL ?= rtl

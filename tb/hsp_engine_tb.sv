@@ -206,6 +206,7 @@ module hsp_engine_tb;
   `include "hsp_tb_stimulus.svh"
   `include "hsp_tb_tests.svh"
   `include "hsp_tb_cases.svh"
+  `include "hsp_tb_cuts.svh"
 
   // WATCHDOG
   longint watchdog_cycles = 200000;
@@ -237,7 +238,7 @@ module hsp_engine_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "subject_boundary": watchdog_cycles = 120000;
-      "core_reset": watchdog_cycles = 120000;
+      "core_reset": watchdog_cycles = 160000;
       default: watchdog_cycles = 80000;
     endcase
 

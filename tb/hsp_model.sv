@@ -81,9 +81,12 @@ package hsp_model_pkg;
       end
     endfunction
 
-    // Core reset: table, base, subject index and counters
+    // Core reset: table, base, subject index, counters and registers
     function void reset();
       clear_table();
+      query_length = 0;
+      xdrop = 20;
+      threshold = 0;
       base = 0;
       subject_index = 0;
       hit_count = 0;
@@ -108,6 +111,41 @@ package hsp_model_pkg;
       for (int b = 0; b < 4; b++)
         if (strobe[b])
           matrix[4*word + b] = data[8*b +: 8];
+    endfunction
+
+    function bit [31:0] matrix_word(int word);
+      bit [31:0] data;
+      for (int b = 0; b < 4; b++)
+        data[8*b +: 8] = matrix[4*word + b];
+      return data;
+    endfunction
+
+    // WRITES CUT BY A RESET
+    // A query or matrix write cut by a reset leaves either the word it found
+    // or that word with every strobed byte replaced. OKAY after a core reset
+    // allows only the second and SLVERR only the first. A write dropped by
+    // the AXI reset (response -1) may have left either.
+    function bit [31:0] strobed_word(bit [31:0] previous, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] after;
+      after = previous;
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          after[8*b +: 8] = data[8*b +: 8];
+      return after;
+    endfunction
+
+    function bit cut_permitted(bit [31:0] previous, bit [31:0] data, bit [3:0] strobe, int response,
+                               bit [31:0] seen, bit [31:0] care);
+      bit unchanged;
+      bit whole;
+      unchanged = ((seen ^ previous) & care) == 0;
+      whole = ((seen ^ strobed_word(previous, data, strobe)) & care) == 0;
+      case (response)
+        0: return whole;
+        2: return unchanged;
+        -1: return unchanged || whole;
+        default: return 1'b0;
+      endcase
     endfunction
 
     function bit [4:0] query_residue(int position);

@@ -170,6 +170,8 @@
   int hsp_received = 0;
   int optional_seen = 0;
   bit discard_unexpected = 1'b0;   // records of traffic cut by a core reset
+  bit probe_capture = 1'b0;        // records of probe subjects, judged by their test
+  bit [63:0] probe_records [int];  // by subject index
   bit [63:0] hsp_record_log [$];
   longint hsp_cycle_log [$];
 
@@ -210,6 +212,12 @@
     hsp_cycle_log.push_back(cycle);
     if ($isunknown(record)) begin
       fail($sformatf("HSP record has unknown bits: %h", record));
+      return;
+    end
+    if (probe_capture) begin
+      if (probe_records.exists(int'(record[59:44])))
+        fail($sformatf("second HSP %s of a probe subject", describe_record(record)));
+      probe_records[int'(record[59:44])] = record;
       return;
     end
     found = model.take_record(record);

@@ -1660,6 +1660,14 @@
     start_engine();
     finish_traffic();
     check_counters();
+
+    // Matrix, query and register writes cut at every edge
+    stop_engine();
+    run_cut(ACTION_SETUP);
+    cut_writes(CUT_CORE);
+    cut_writes(CUT_BOTH);
+    mixed_cuts();
+    extension_cuts();
   endtask
 
   // Hits for the subject already in the model, after its stream was queued
@@ -1792,5 +1800,9 @@
     wait_clear_done();
     scan_mode = 1'b0;
     repeat (4) @(posedge s_axi_aclk);
+
+    // Matrix, query and register writes cut at every edge
+    run_cut(ACTION_SETUP);
+    cut_writes(CUT_AXI);
   endtask
 

@@ -11,13 +11,19 @@ checked flat as level `hsp_engine`.
 
 **Status: not signed off.** Release 1.2 (tag `v1.2`, commit f22995c, release
 run r22 from a clean checkout) is the routed layout of release 1.1 with a
-functional ECO that makes a write cut by a reset whole or absent (`eco/`).
+functional ECO that makes a write cut by a reset whole or absent.
 `make signoff` gave SIGNOFF PASS for both levels, the release 1.1 database
-(`signoff/hsp_engine.toml`) and the ECO (`signoff/hsp_engine_eco1.toml`,
+(`signoff/hsp_engine.toml`) and the ECO (`signoff/hsp_engine_eco1.toml` at f22995c,
 with its `[frozen]` table, targets and fault), with `record` confirming the
 figures of runs r15 and r21. Every project check passed but the RC table
 (`rc_check`), which stays listed in `signoff/pending`, so the block is not
 signed off (`runs/r22_release.rst`).
+
+Since then the release 1.2 RTL and bench are folded into `rtl/` and `tb/`,
+and the layout is rebuilt by the whole flow from these sources for release
+1.3. Until that layout is signed off, the figures below are those of
+release 1.2; it is rebuilt from commit f22995c with `make all`, `make eco`
+and `make signoff`.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
@@ -61,11 +67,10 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run`): bench, coverage and mutants, the ECO's bench, the flow through placement with its equivalence, the early sign-off and the floorplan, scan and four-state checks |
-| `make all` | Release 1.1's layout from synthesis to GDS in `build/pnr/` |
-| `make eco` | The functional ECO on that layout, in `build/eco/`, with its report |
-| `make views` | Hand-off views of the ECO's layout in `build/views` |
-| `make signoff` | Sign-off of both levels and the project's own checks |
+| `make ci` | The test command (`.ci/run`): bench, coverage and mutants, the flow through placement with its equivalence, the early sign-off and the floorplan, scan and four-state checks |
+| `make all` | The layout from synthesis to GDS in `build/pnr/` |
+| `make views` | Hand-off views of the layout in `build/views` |
+| `make signoff` | Sign-off and the project's own checks |
 
 A stage is redone only when the content of its inputs changes, and `build/`
 is never committed. The releases are listed in `doc/release_notes.rst`, the
@@ -76,7 +81,6 @@ runs in `runs/README.rst`, and the design in `doc/`.
 - RC table: 63.5% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
 - Clock tree: skew 0.533 ns against the 0.25 ns aim. Release 1.1's tree has 4.40 to 4.98 ns of insertion at ss, 0.8 ns more than 1.0's, 0.530 ns of skew against 0.445, and 0.22 ns less setup slack; the ECO leaves it unchanged (`runs/r11_clock_tree.rst`, `runs/r18_clock_trials.rst`).
 - Core reset wire from the bypass mux to its tree root: 13 repair buffers, 3.1 ns at ss (`runs/r15_signoff.rst`).
-- ECO cone comparison copies twelve unchanged cones again, which it cannot prove equal (`runs/r20_functional_eco.rst`).
 - Mutant survivors rest on arguments, not proofs (`doc/verification.rst`).
 - Scan shift simulation is zero-delay (`doc/verification.rst`).
 - Reset delay bounds stand in the views' SDCs, not in Liberty (`doc/integration.rst`).
