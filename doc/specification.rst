@@ -485,7 +485,8 @@ Sinks
 ~~~~~
 
 The clock-tree stage finds the sinks by query and prints their map. The
-figures below are from run r11.
+figures below are from the placement of the sources with release 1.2's
+change folded in (the flow's synthesis gives 32,322 cells).
 
 .. list-table::
    :header-rows: 1
@@ -495,51 +496,99 @@ figures below are from run r11.
      - Count
      - Where
    * - free registers
-     - 3,920
-     - spine 3,027, band D 389, band B 297, beside row B 150, beside row A 57
+     - 3,925
+     - spine 3,350, band B 389, beside row B 128, beside row A 30, band D 28
    * - clock gates (``sdlclkp``)
      - 180
-     - spine 179, band D 1
+     - spine
    * - registers behind the gates
-     - 7,564
-     - spine 7,459, beside row A 61, band D 36, beside row B 8
+     - 7,565
+     - spine 7,450, beside row A 77, band D 34, beside row B 4
    * - SRAM clock pins
      - 20
-     - ``clk0`` and ``clk1`` of each macro, on its faces
+     - ``clk0`` and ``clk1`` of each macro, at opposite corners
    * - lockup latch
      - 1
      - spine
 
 Each gate drives 10 to 216 registers: the window-set words (30 each), the
 lane ports (10 and 18, spread up to 1.7 mm along the matrix row), the queue
-entries (64), the bank stages (32 to 134) and the steering stage of the hit
-ingress (216). ``s_axi_aclk`` has 53 registers and two gates with 68 more,
-all in the spine at the left edge.
+entries (64, each spread over about 300 by 450 um), the bank stages (40 to
+134, spread up to 860 um) and the steering stage of the hit ingress (216).
+The placer puts registers by their data, so the registers of one gate are
+rarely close together. ``s_axi_aclk`` has 53 registers and two gates with
+68 more, all in the spine at the left edge.
 
 Both clocks enter on met3 at the left edge (``clk`` at y = 600 um). The
-centre of the ``clk`` sinks lies at (1465, 918) um, about 1.5 mm from the
+centre of the ``clk`` sinks lies at (1464, 846) um, about 1.5 mm from the
 pin, and the farthest sinks are 2.9 mm away at the right end of the spine.
 
 Structure
 ~~~~~~~~~
 
-* Before the tree is built, each clock gate takes the strongest size
-  (``sdlclkp_4``) and moves to the centre of its registers. Synthesis gives
-  every gate the smallest size, and placement leaves it near its enable
-  logic, so a weak gate far from its registers made the slowest branch to
-  which every free branch was padded.
-* The tree builder makes every level from the port down, joins far cells
-  in twos to fours, and balances the gated branches against the free ones.
-  Its buffers are ``clkbuf_2`` to ``clkbuf_16``, with ``clkbuf_8`` at the
-  leaves. The tree of r11 has up to 13 levels.
-* The SRAM clock pins are sinks like the registers, balanced to the same
-  arrival. A macro's read data leaves after the falling edge and is captured
-  by a flop at the wrapper (under Timing plan), so its read paths have half
-  a cycle and need no skew on purpose.
-* The AXI clock gets a tree of its own, and a chain of ``clkbuf_2`` cells at
-  its root brings its mean arrival within 0.1 ns of that of ``clk`` at ss,
-  since the two domains are timed together.
+Every register of ``clk`` is the same number of cells from the pin, and
+gated and free branches have the same levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Cell
+     - Placement and load
+   * - root
+     - ``clkbuf_16``
+     - at the pin, drives the trunk
+   * - trunk
+     - ``clkbuf_16``
+     - at the centre of the sinks, 1.5 mm from the pin, drives two branches
+   * - branches
+     - ``clkbuf_16``
+     - five levels that cut their sinks in two at the median of the longer
+       extent, each buffer at the centre of its two branches; 32 taps
+   * - taps
+     - ``clkbuf_16``
+     - at the centre of its gates and mid buffers, up to 12 loads
+   * - gates and mid buffers
+     - ``sdlclkp_4``, ``clkbuf_4`` to ``clkbuf_16``
+     - a gate drives the leaves of its registers, a mid buffer those of free
+       registers; up to 6 leaves within 400 um each
+   * - leaves
+     - ``clkbuf_8`` or ``clkbuf_16``
+     - up to 20 sinks within 250 um, at their centre
+
+* A gate whose leaves are more than six or spread over more than 400 um is
+  cloned, and each copy stands at the centre of its own leaves. The
+  steering stage's gate (216 registers) becomes two to three copies, each
+  lane gate one per 400 um of its row, and a gate of 10 registers within
+  100 um stays one gate with one leaf. A copy takes the gate's enable and
+  test enable nets, so scan and the enable's timing see one more load.
+* Free registers, the lockup latch and the SRAM clock pins form leaves in
+  one pool. Their leaves hang on mid buffers, which stand where a gate
+  would and bring the free branches to the gates' depth.
+* The cuts of the leaf, mid and branch levels follow the sinks' positions
+  at placement, in proportion to the number of groups on either side, so
+  every group holds about as many loads.
+* Sizing evens the tree out after it is built. With the flow's estimate
+  of the placement's wires at ss, each leaf, mid buffer and gate takes the
+  size from the stage's list whose arrival at its registers lies nearest
+  the mean, as long as the clock slew at them stays within limits.
+* The values (levels, fanouts, spans and cells) are in ``flow/block.tcl``,
+  and the tree is built by ``flow/clock_tree.tcl`` from the placed sinks.
+  The tree builder is used only for ``s_axi_aclk``, whose sinks lie within
+  100 um of the left edge, and a chain of ``clkbuf_2`` cells at its root
+  brings its mean arrival within 0.1 ns of that of ``clk`` at ss, since the
+  two domains are timed together.
 * Clock nets route on met3 and met4 with the default width and spacing.
+* The SRAM clock pins are sinks like the registers, balanced to the same
+  arrival. A macro's read data leaves after the falling edge and is
+  captured by a flop at the wrapper (under Timing plan), so its read paths
+  have half a cycle and need no skew on purpose.
+
+At ss, with a 0.15 ns input slew, the Liberty tables give about 0.56 ns for
+the root on the trunk (0.30 pF), 0.30 to 0.46 ns for a branch buffer (0.05
+to 0.2 pF), 0.65 ns for a gate on six leaves (0.1 pF) and 0.35 to 0.43 ns
+for a leaf (0.1 pF). Nine cells then come to about 3.5 ns at ss.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -552,37 +601,31 @@ buffers that earlier repair strung along the clears, and builds a tree:
 over up to four groups, each level twice as wide, up to one root. Each
 buffer stands at the mean position of its group, and the tree below the root
 is held against later repairs. The core reset's tree has five levels.
+Its root stands near the centre of the die, 1.5 mm from the synchroniser
+at the left edge. A ``buf_16`` beside the mux drives that wire and is held
+like the tree, so that repair does not string buffers along it (13 in
+release 1.1, 3.1 ns at ss).
 
 Targets
 ~~~~~~~
 
-At ss a clock buffer costs 0.28 to 0.35 ns with a light load, and more
-where it drives a long wire. Reaching 11,500 sinks over 2.9 mm takes about
-eight levels of fanout four to six, or more of fanout two, so the tree
-cannot arrive much before 3.5 ns at ss. The trials of run r11 bear this out:
-no tree brought any register in before 3.4 ns (the stage's estimate, with
-the 5% late derate).
+We aim at a spread of ``clk`` arrivals of at most 0.25 ns at ss as the
+tree stage estimates it (``clock_max_skew``), a mean insertion of at most
+3.8 ns at ss on the routed layout and at most 1,300 clock cells on ``clk``.
+Sign-off adds 5% of on-chip variation, late on the launch and early on the
+capture clock, over the part of their paths that two registers do not
+share. Two registers under one tap share all but the gate or mid buffer
+and the leaf (about 1 ns), which adds 0.1 ns. Registers under different
+halves of the tree share only the root and trunk, which adds about 0.25
+ns, but few paths join them. The sign-off skew is held at 0.40 ns.
 
-We aim at a spread of clock arrivals of at most 0.25 ns at ss as the tree
-stage estimates it (``clock_max_skew``), which the stage reports. Sign-off
-adds 5% of on-chip variation, late on the launch and early on the capture
-clock, over the part of their paths that two registers do not share. With
-4 to 5 ns of insertion and paths whose clocks part near the root, that is
-up to 0.4 ns on top of the spread, so the sign-off skew cannot reach
-0.25 ns with this insertion. The sign-off figures are in run r11 and the
-release run.
-
-A tree of the flow's own levels (root, split levels, taps, mid buffers or
-gates, leaves), balanced by sizing, was built and timed (run r11). Its
-earliest registers came 0.4 ns sooner, but its arrivals spread over 1.0 to
-1.3 ns at ss: a gate is slower than a buffer, and the gated groups range
-from 30 registers in 100 um to 216 registers or 1.7 mm, which equal depths
-cannot balance. It also broke the fanout and slew limits on the nets that
-carried the large gates. The builder pads the free branches instead, and
-stays. Run r18 tried the builder with copies of the gates, with longer
-spans and with larger leaf clusters, and an evening out of the routed tree
-on extracted parasitics: each lowered the skew by 0.05 to 0.1 ns and added
-0.25 to 0.36 ns of insertion, and none was adopted.
+Release 1.1's tree came from the tree builder: 2,552 cells on ``clk``
+(1,892 ``clkbuf_8`` leaves with about six sinks each), 288 mm of clock wire
+and 4.40 to 4.98 ns of insertion at ss, with the free branches padded to
+the gated ones (runs r11 and r18). A first tree of the flow's own levels
+(run r11) left the gates uncloned, so a gate of 216 registers or one
+spread over 1.7 mm was far slower than a buffer of its level, and its
+arrivals spread over 1.0 ns.
 
 Timing plan
 -----------
