@@ -1,10 +1,16 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/block.tcl
+set stage $::env(STAGE)                 ;# cts, groute or final
 set corner $::env(CORNER)
 set tech_dir $::env(TECH_DIR)
 source $tech_dir/kit.tcl
 source $tech_dir/cells.tcl
 set_thread_count 4
+
+proc report_fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
 
 # DESIGN AT ONE CORNER
 read_lef $tech_lef
@@ -22,9 +28,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_timing_derate
-extract_parasitics -ext_model_file $rcx_rules($corner)
-write_spef $::env(SPEF_OUT)
-read_spef $::env(SPEF_OUT)
+
+# PARASITICS
+# The clock tree and global-route stages are timed on the estimates that
+# those stages use, from the fitted table. The routed database is extracted.
+switch -- $stage {
+  cts {
+    source $flow_dir/rc_table.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+  groute {
+    source $flow_dir/rc_table.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route"
+  }
+  final {
+    extract_parasitics -ext_model_file $rcx_rules($corner)
+    write_spef $::env(SPEF_OUT)
+    read_spef $::env(SPEF_OUT)
+    set parasitics "extracted"
+  }
+  default {
+    report_fail "STAGE must be cts, groute or final, not $stage"
+  }
+}
 
 proc um {value} {
   return [expr {double($value) / [$::block getDefUnits]}]
@@ -41,8 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $bottoms] == 0} {
-  puts "ERROR: no macros in $::env(DB_IN)"
-  exit 1
+  report_fail "no macros in $::env(DB_IN)"
 }
 set bottoms [lsort -real $bottoms]
 set tops [lsort -real $tops]
@@ -64,16 +93,29 @@ proc region {y} {
   return band_d
 }
 
+proc summary {values} {
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  return [list [llength $values] $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+}
+
 # SINKS BY GROUP
-# Each clock pin of a register, latch or SRAM, with its late arrival.
+# Each clock pin of a register, latch or SRAM, with its late arrival. Clock
+# gates are not sinks and are counted with the network below.
 set groups [dict create]
+set clocks {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
+  lappend clocks $name
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
-      puts "ERROR: no arrival at [get_full_name $pin]"
-      exit 1
+      report_fail "no arrival at [get_full_name $pin]"
     }
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -86,38 +128,40 @@ foreach clock [get_clocks *] {
     dict lappend groups $group $arrival
     dict lappend groups "$name all" $arrival
   }
-}
-
-puts [format "clock arrival at %s (ns, rising edge, no derate)" $corner]
-puts [format "%-32s %6s %7s %7s %7s %7s" group sinks min mean max spread]
-foreach group [lsort [dict keys $groups]] {
-  set values [lsort -real [dict get $groups $group]]
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
+  if {![dict exists $groups "$name all"]} {
+    report_fail "clock $name reaches no register, latch or SRAM"
   }
-  set low [lindex $values 0]
-  set high [lindex $values end]
-  puts [format "%-32s %6d %7.3f %7.3f %7.3f %7.3f" $group [llength $values] $low \
-    [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
 }
 
 # CLOCK NETWORK
-# Buffers, inverters and gates from each clock port to the sinks, and the
-# routed wire of their nets. Antenna diodes drive nothing and are left out.
+# Buffers, inverters and gates from each clock port to the sinks, and their
+# nets. Antenna diodes drive nothing and are left out.
+proc cell_kind {master} {
+  if {[lsearch -exact $::clock_gate_cells $master] >= 0} {
+    return gates
+  }
+  set cell [get_lib_cells */$master]
+  if {[get_property $cell is_buffer]} {
+    return buffers
+  }
+  if {[get_property $cell is_inverter]} {
+    return inverters
+  }
+  return other
+}
+
 set cells [dict create]
-set wire 0.0
-set nets 0
+set kinds [dict create]
+set clock_nets [dict create]
 foreach port $clock_ports {
+  if {[lsearch -exact $clocks $port] < 0} {
+    report_fail "clock port $port has no clock of its name in $::env(SDC_FILE)"
+  }
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    incr nets
-    set net_wire [$net getWire]
-    if {$net_wire ne "NULL"} {
-      set wire [expr {$wire + [um [$net_wire getLength]]}]
-    }
+    dict lappend clock_nets $port $net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -130,15 +174,155 @@ foreach port $clock_ports {
         }
       }
       if {[llength $outputs] == 0} continue
-      dict incr cells [$master getName]
+      dict incr cells "$port [$master getName]"
+      dict incr kinds "$port [cell_kind [$master getName]]"
       lappend pending {*}$outputs
     }
   }
 }
-puts "clock network: $nets nets, [format %.0f $wire] um of routed wire"
-set total 0
-foreach master [lsort [dict keys $cells]] {
-  puts [format "  %-32s %5d" $master [dict get $cells $master]]
-  incr total [dict get $cells $master]
+
+# CLOCK WIRE
+# Every stage gets the half perimeter of each net's pin box, so that the
+# stages compare. The main figure is the routed length where the database
+# is routed and the global route's own length at global route.
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [um [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
-puts "  total cells                      $total"
+
+set box_wire [dict create]
+set wire [dict create]
+foreach port $clock_ports {
+  dict set box_wire $port 0.0
+  dict set wire $port 0.0
+  foreach net [dict get $clock_nets $port] {
+    dict set box_wire $port [expr {[dict get $box_wire $port] + [pin_box $net]}]
+  }
+}
+
+switch -- $stage {
+  cts {
+    set wire_kind pin_box
+    set wire $box_wire
+  }
+  groute {
+    # The global router's lengths come by net from its report file.
+    set wire_kind global_route
+    set wire_file [file rootname $::env(FIGURES_OUT)]_wire.txt
+    foreach port $clock_ports {
+      set names [lmap net [dict get $clock_nets $port] {$net getName}]
+      report_wire_length -net $names -global_route -file $wire_file
+      set lengths [dict create]
+      set handle [open $wire_file]
+      foreach line [split [read $handle] \n] {
+        if {[llength $line] == 4 && [lindex $line 0] eq "grt:"} {
+          dict set lengths [lindex $line 1] [lindex $line 2]
+        }
+      }
+      close $handle
+      foreach name $names {
+        if {![dict exists $lengths $name]} {
+          report_fail "no global route length for clock net $name"
+        }
+        dict set wire $port [expr {[dict get $wire $port] + [dict get $lengths $name]}]
+      }
+    }
+  }
+  final {
+    set wire_kind routed
+    foreach port $clock_ports {
+      foreach net [dict get $clock_nets $port] {
+        set net_wire [$net getWire]
+        if {$net_wire eq "NULL"} {
+          report_fail "clock net [$net getName] is not routed"
+        }
+        dict set wire $port [expr {[dict get $wire $port] + [um [$net_wire getLength]]}]
+      }
+    }
+  }
+}
+
+# REPORT
+set wire_names {pin_box "the half perimeter of each net's pin box" global_route "the global route's length" routed "the routed length"}
+set report [open $::env(REPORT_OUT) w]
+set figures [open $::env(FIGURES_OUT) w]
+puts $figures "stage $stage"
+puts $figures "corner $corner"
+puts $figures "parasitics [string map {" " _} $parasitics]"
+puts $figures "wire_kind $wire_kind"
+
+puts $report "clock report: $stage ([file tail $::env(DB_IN)]) at $corner, parasitics $parasitics"
+puts $report "(ns, rising edge, no derate)"
+puts $report ""
+puts $report "INSERTION"
+puts $report [format "%-12s %6s %7s %7s %7s %7s" clock sinks min mean max spread]
+foreach port $clock_ports {
+  lassign [summary [dict get $groups "$port all"]] count low mean high spread
+  puts $report [format "%-12s %6d %7.3f %7.3f %7.3f %7.3f" $port $count $low $mean $high $spread]
+  puts $figures "${port}_sinks $count"
+  puts $figures [format "%s_insertion_min_ns %.3f" $port $low]
+  puts $figures [format "%s_insertion_mean_ns %.3f" $port $mean]
+  puts $figures [format "%s_insertion_max_ns %.3f" $port $high]
+  puts $figures [format "%s_spread_ns %.3f" $port $spread]
+}
+
+puts $report ""
+puts $report "ARRIVAL BY GROUP"
+puts $report [format "%-32s %6s %7s %7s %7s %7s" group sinks min mean max spread]
+foreach group [lsort [dict keys $groups]] {
+  puts $report [format "%-32s %6d %7.3f %7.3f %7.3f %7.3f" $group {*}[summary [dict get $groups $group]]]
+}
+
+puts $report ""
+puts $report "CLOCK CELLS"
+foreach port $clock_ports {
+  set total 0
+  puts $report $port
+  foreach key [lsort [dict keys $cells "$port *"]] {
+    puts $report [format "  %-32s %5d" [lindex $key 1] [dict get $cells $key]]
+    incr total [dict get $cells $key]
+  }
+  set counts {}
+  foreach kind {buffers inverters gates other} {
+    set count [expr {[dict exists $kinds "$port $kind"] ? [dict get $kinds "$port $kind"] : 0}]
+    lappend counts "$count $kind"
+    puts $figures "${port}_${kind} $count"
+  }
+  puts $report "  [join $counts {, }], total $total"
+  puts $figures "${port}_cells $total"
+}
+
+puts $report ""
+puts $report "CLOCK WIRE"
+puts $report [format "%-12s %6s %10s %10s" clock nets "wire um" "box um"]
+foreach port $clock_ports {
+  set nets [llength [dict get $clock_nets $port]]
+  puts $report [format "%-12s %6d %10.0f %10.0f" $port $nets [dict get $wire $port] [dict get $box_wire $port]]
+  puts $figures "${port}_nets $nets"
+  puts $figures [format "%s_wire_um %.0f" $port [dict get $wire $port]]
+  puts $figures [format "%s_pin_box_um %.0f" $port [dict get $box_wire $port]]
+}
+puts $report "wire um: [dict get $wire_names $wire_kind]"
+puts $report "box um: [dict get $wire_names pin_box]"
+close $report
+close $figures

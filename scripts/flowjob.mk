@@ -94,20 +94,45 @@ $(eval $(call hold_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route))
 $(eval $(call hold_dump,signoff,$(FLOW_RUN)/final.odb,extracted))
 
 # CLOCK REPORT
-# Clock arrival by group of sinks, and the clock network's cells and wire,
-# at the slow and fast corners, one session each, from the flow's own
-# extraction of the final database.
+# Clock arrival by group of sinks, and each clock's cells and wire, at the
+# slow and fast corners, one session each. The clock tree and global-route
+# databases are timed on the estimates of their stages, the routed one on
+# the flow's own extraction. Each report has a figures file beside it.
 CLOCK_REPORT_CORNERS := $(SLOW_CORNER) $(FAST_CORNER)
-CLOCK_REPORTS := $(foreach corner,$(CLOCK_REPORT_CORNERS),$(FLOW_CHECK_DIR)/clock_$(corner).txt)
+CLOCK_REPORT_SECTIONS := INSERTION "ARRIVAL BY GROUP" "CLOCK CELLS" "CLOCK WIRE"
+clock_reports = $(foreach corner,$(CLOCK_REPORT_CORNERS),$(FLOW_CHECK_DIR)/clock_$(1)_$(corner).txt)
 
-.PHONY: clock_report
+.PHONY: clock_report_cts clock_report_groute clock_report
 
-clock_report: $(CLOCK_REPORTS)
+clock_report_cts: $(call clock_reports,cts)
 	@cat $^
 
-$(FLOW_CHECK_DIR)/clock_%.txt: $(FLOW_RUN)/final.odb scripts/clock_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
-	@mkdir -p $(dir $@)
-	$(call run,clock report  $*,$(LOGS)/clock_report_$*.log,env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) CORNER=$* DB_IN=$< SPEF_OUT=$(FLOW_CHECK_DIR)/clock_$*.spef \
+clock_report_groute: $(call clock_reports,groute)
+	@cat $^
+
+clock_report: $(call clock_reports,final)
+	@cat $^
+
+# $(call clock_report,STAGE,DATABASE)
+# A report that lacks a section or a clock fails, and leaves no figures.
+define clock_report
+$(FLOW_CHECK_DIR)/clock_$(1)_%.txt: $(2) scripts/clock_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@ $$(basename $$@).figures
+	$$(call run,clock report  $(1) $$*,$(LOGS)/clock_report_$(1)_$$*.log,env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) \
+	  STAGE=$(1) CORNER=$$* DB_IN=$(2) REPORT_OUT=$$@ FIGURES_OUT=$$(basename $$@).figures SPEF_OUT=$$(basename $$@).spef \
 	  $(PNR) scripts/clock_report.tcl)
-	@sed -n '/^clock arrival at/,$$p' $(LOGS)/clock_report_$*.log > $@
-	@grep -q "^clock network:" $@ || { echo "FAILED: clock report $* has no clock network section"; exit 1; }
+	@for section in $(CLOCK_REPORT_SECTIONS); do \
+	  grep -qx "$$$$section" $$@ || { echo "FAILED: clock report $(1) $$* has no $$$$section section"; rm -f $$@ $$(basename $$@).figures; exit 1; }; \
+	done
+	@for clock in $(CLOCK_PORTS); do \
+	  grep -q "^$$$${clock}_insertion_mean_ns " $$(basename $$@).figures || { echo "FAILED: clock report $(1) $$* has no arrivals of $$$$clock"; rm -f $$@ $$(basename $$@).figures; exit 1; }; \
+	done
+
+$(FLOW_CHECK_DIR)/clock_$(1)_%.figures: $(FLOW_CHECK_DIR)/clock_$(1)_%.txt
+	@test -f $$@
+endef
+
+$(eval $(call clock_report,cts,$(FLOW_RUN)/6_cts.odb))
+$(eval $(call clock_report,groute,$(FLOW_RUN)/7_grt.odb))
+$(eval $(call clock_report,final,$(FLOW_RUN)/final.odb))
