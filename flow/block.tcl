@@ -153,6 +153,8 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_ndr none
 set clock_max_skew 0.25                 ;# ns, target spread of clock arrivals at the slow corner
+set clock_max_insertion 3.8             ;# ns, mean clk arrival on the routed database at the slow corner
+set clock_max_cells 1300                ;# buffers, inverters and gates on clk
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.10             ;# ns, each other clock's mean arrival within this of the core clock's
 set clock_balance_stages 24

@@ -102,7 +102,7 @@ CLOCK_REPORT_CORNERS := $(SLOW_CORNER) $(FAST_CORNER)
 CLOCK_REPORT_SECTIONS := INSERTION "ARRIVAL BY GROUP" "CLOCK CELLS" "CLOCK WIRE"
 clock_reports = $(foreach corner,$(CLOCK_REPORT_CORNERS),$(FLOW_CHECK_DIR)/clock_$(1)_$(corner).txt)
 
-.PHONY: clock_report_cts clock_report_groute clock_report
+.PHONY: clock_report_cts clock_report_groute clock_report clock_check clock_check_bad
 
 clock_report_cts: $(call clock_reports,cts)
 	@cat $^
@@ -136,3 +136,29 @@ endef
 $(eval $(call clock_report,cts,$(FLOW_RUN)/6_cts.odb))
 $(eval $(call clock_report,groute,$(FLOW_RUN)/7_grt.odb))
 $(eval $(call clock_report,final,$(FLOW_RUN)/final.odb))
+
+# CLOCK CHECK
+# The core clock's figures at the slow corner against the clock tree limits
+# of flow/block.tcl.
+CLOCK_CHECK = python3 scripts/clock_check.py --corner $(SLOW_CORNER) --clock $(firstword $(call block_value,clock_ports)) \
+  --max-skew "$(call block_value,clock_max_skew)" --max-insertion "$(call block_value,clock_max_insertion)" \
+  --max-cells "$(call block_value,clock_max_cells)"
+
+clock_check: $(foreach stage,cts groute final,$(FLOW_CHECK_DIR)/clock_$(stage)_$(SLOW_CORNER).figures)
+	@mkdir -p $(LOGS)
+	@$(CLOCK_CHECK) $(FLOW_CHECK_DIR) > $(LOGS)/clock_check.log 2>&1; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/clock_check.log; exit $$status
+
+# Release 1.2's figures, typed in from its run records, must fail the check
+# with every expected complaint.
+CLOCK_CHECK_BAD := tests/cases/clock_check_bad
+
+clock_check_bad:
+	@mkdir -p $(LOGS)
+	@if $(CLOCK_CHECK) $(CLOCK_CHECK_BAD) > $(LOGS)/clock_check_bad.log 2>&1; then \
+	  echo "FAILED: clock check passed release 1.2's clock figures"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF -- "$$line" $(LOGS)/clock_check_bad.log || { echo "FAILED: no complaint: $$line"; exit 1; }; \
+	done < $(CLOCK_CHECK_BAD)/expected.txt
+	@echo "clock check refused $(CLOCK_CHECK_BAD): $$(grep -c '^CLOCK CHECK FAIL' $(LOGS)/clock_check_bad.log) complaints"
+	@grep "^CLOCK CHECK" $(LOGS)/clock_check_bad.log | sed 's/^/         /'
