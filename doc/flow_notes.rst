@@ -279,9 +279,17 @@ ss. The log closes with the spread of clock arrivals at ss against
 r11 the trials.
 
 ``make clock_report`` times ``final.odb`` at ss and at ff, one session each
-with the flow's own extraction and no derate, and gives the arrival by group
-of sinks (SRAM pins, registers by region, each clock), and the clock
-network's cells and routed wire (``flow_checks/clock_CORNER.txt``).
+with the flow's own extraction and no derate, and gives each clock's
+insertion, the arrival by group of sinks (SRAM pins, registers by region,
+each clock), and each clock's cells and routed wire
+(``flow_checks/clock_final_CORNER.txt``, with its figures in
+``clock_final_CORNER.figures``). ``make clock_report_cts`` and ``make
+clock_report_groute`` report ``6_cts.odb`` and ``7_grt.odb`` on the
+estimates of those stages, with the half perimeter of each net's pin box
+and the global route's length as their wire. ``make clock_check`` holds
+``clk`` at ss to ``clock_max_skew`` at the clock tree stage and to
+``clock_max_insertion`` and ``clock_max_cells`` on the routed database, and
+must refuse release 1.2's figures (``make clock_check_bad``).
 
 The placement stage builds a tree for each net that matches
 ``reset_net_pattern``, the bypass mux behind a reset synchroniser: the
