@@ -149,12 +149,41 @@ set reset_fanout 4                      ;# buffers on each buffer above the leav
 # at its registers is brought up to the core clock's. The SDCs name each
 # clock after its port.
 set clock_ports {clk s_axi_aclk}
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_tree_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_ndr none
 set clock_max_skew 0.25                 ;# ns, target spread of clock arrivals at the slow corner
 set clock_max_insertion 3.8             ;# ns, mean clk arrival on the routed database at the slow corner
 set clock_max_cells 1300                ;# buffers, inverters and gates on clk
+
+# Core clock levels, from the pin: root, trunk and branch levels (each cut
+# into the given number of parts), taps, gates or mid buffers, leaves
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_branching {clk {4 6} s_axi_aclk {}}   ;# branch levels above the taps
+set clock_tap_fanout 20
+set clock_tap_span 800.0                ;# um
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_mid_cell sky130_fd_sc_hd__clkbuf_8
+set clock_gate_fanout 3                 ;# leaves on a gate
+set clock_gate_span 200.0               ;# um
+set clock_mid_fanout 6                  ;# leaves on a mid buffer
+set clock_mid_span 300.0                ;# um
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_fanout 20
+set clock_leaf_span 300.0               ;# um
+
+# Sizing after the tree, at the slow corner with the placement's wires
+set clock_sizing_rounds 3
+set clock_sizing_quantile 0.75          ;# of each level's arrivals, the target
+set clock_sink_slew 0.22                ;# ns at a register clock pin, about 0.15 ns at typical
+set clock_branch_slew 0.50              ;# ns at the output of a sized cell
+set clock_branch_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set clock_mid_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+
+
+# The AXI clock's mean arrival is brought up to the core clock's.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.10             ;# ns, each other clock's mean arrival within this of the core clock's
 set clock_balance_stages 24

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Options that only the router's own build takes come from its hook file.
-set clock_tree_options {}
 set hold_repair_options {}
 if {[env_or PNR_HOOKS ""] ne ""} {
   source $::env(PNR_HOOKS)
@@ -115,15 +114,8 @@ proc sink_map {net} {
   puts [format "  centre of the sinks %.0f %.0f um" $x $y]
 }
 
-set gates {}
 foreach port $clock_ports {
-  set net [[$block findBTerm $port] getNet]
-  sink_map $net
-  foreach iterm [sink_pins $net] {
-    if {[sink_kind $iterm] eq "gate"} {
-      lappend gates [[$iterm getInst] getName]
-    }
-  }
+  sink_map [[$block findBTerm $port] getNet]
 }
 
 # A new cell of the tree goes to its place and is moved clear of the
@@ -144,42 +136,321 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# CLOCK GATES
-# Synthesis gives each gate the smallest size, and placement leaves it by
-# its enable logic, however far its registers lie. Each gate takes the
-# strongest size and moves to the centre of its registers, so that its
-# branch is no slower than a buffer's and the builder need not hold the
-# free branches back to meet it.
-foreach gate $gates {
-  set inst [$block findInst $gate]
-  $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
-  set location [clear_of_macros {*}[sink_centre [[$inst findITerm GCLK] getNet]]]
-  $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
+proc centre_of {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [clear_of_macros [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc pin_points {iterms} {
+  return [lmap iterm $iterms {list {*}[pin_location $iterm] $iterm}]
+}
+
+# One buffer over each group of points, all loads of one net, at the
+# group's centre. Returns the new instances.
+proc buffer_groups {groups cell name} {
+  set buffers {}
+  foreach group $groups {
+    set buffer [insert_buffer -load_pins [lmap point $group {sta::db_to_sta_pin [lindex $point 2]}] \
+      -buffer_cell $cell -location [centre_of $group] -buffer_name $name -net_name $name]
+    lappend buffers [$::block findInst [get_name $buffer]]
+  }
+  return $buffers
+}
+
+proc input_points {insts} {
+  set points {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" && [$iterm getNet] ne "NULL"} {
+        if {[lsearch -exact {A CLK} [[$iterm getMTerm] getName]] >= 0} {
+          lappend points [list {*}[pin_location $iterm] $iterm]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+proc group_count {points fanout} {
+  return [expr {int(ceil(double([llength $points]) / $fanout))}]
+}
+
+# TREES
+# Every register of a clock is the same number of cells from its pin:
+# root, trunk, branch levels, tap, gate or mid buffer, leaf. The gates are
+# copied by their registers' positions, so that a gate's load is no larger
+# than a mid buffer's, and the free leaves hang on mid buffers at the
+# gates' level. Each clock's cells are kept by level for the sizing below.
+set tree_levels [dict create]
+
+# Below the branch levels the loads are cut into taps by count and span,
+# as the leaves are, so that no tap drives a long wire. A branch buffer
+# stands at the centre of the buffers below it.
+proc build_branch {clock points level} {
+  set branching [dict get $::clock_branching $clock]
+  if {$level == [llength $branching]} {
+    set children [buffer_groups [split_points $points [group_count $points $::clock_tap_fanout] $::clock_tap_span] \
+      $::clock_branch_cell clock_tap]
+    dict lappend ::tree_levels "$clock tap" {*}$children
+    if {[llength $children] == 1} {
+      return [lindex $children 0]
+    }
+  } else {
+    set children {}
+    foreach part [split_points $points [lindex $branching $level] 1e9] {
+      lappend children [build_branch $clock $part [expr {$level + 1}]]
+    }
+  }
+  set child_points {}
+  foreach child $children {
+    lassign [$child getLocation] x y
+    lappend child_points [list [um $x] [um $y] [$child findITerm A]]
+  }
+  set branch [lindex [buffer_groups [list $child_points] $::clock_branch_cell clock_branch] 0]
+  dict lappend ::tree_levels "$clock branch [expr {$level + 1}]" $branch
+  return $branch
+}
+
+foreach clock $clock_ports {
+  set net [[$block findBTerm $clock] getNet]
+  set clock_gates {}
+  set free_sinks {}
+  foreach iterm [sink_pins $net] {
+    if {[sink_kind $iterm] eq "gate"} {
+      lappend clock_gates [$iterm getInst]
+    } else {
+      lappend free_sinks $iterm
+    }
+  }
+
+  # LEAVES
+  set free_leaves [buffer_groups [split_points [pin_points $free_sinks] \
+    [group_count $free_sinks $clock_leaf_fanout] $clock_leaf_span] $clock_leaf_cell clock_leaf]
+  dict lappend tree_levels "$clock leaf" {*}$free_leaves
+  set gate_leaves [dict create]
+  foreach gate $clock_gates {
+    set registers [sink_pins [[$gate findITerm GCLK] getNet]]
+    set leaves [buffer_groups [split_points [pin_points $registers] \
+      [group_count $registers $clock_leaf_fanout] $clock_leaf_span] $clock_leaf_cell clock_leaf]
+    dict set gate_leaves [$gate getName] $leaves
+    dict lappend tree_levels "$clock leaf" {*}$leaves
+  }
+
+  # GATE COPIES
+  # A copy shares the gate's clock, enable and test enable nets and takes a
+  # group of the gate's leaves. Every gate takes the strongest size and
+  # stands at the centre of its group.
+  set copies 0
+  foreach gate $clock_gates {
+    set points [input_points [dict get $gate_leaves [$gate getName]]]
+    set groups [split_points $points [group_count $points $clock_gate_fanout] $clock_gate_span]
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set cell $gate
+      } else {
+        set name "[$gate getName]_copy$index"
+        set cell [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set gated_net [odb::dbNet_create $block ${name}_gclk]
+        $gated_net setSigType CLOCK
+        [$cell findITerm GCLK] connect $gated_net
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $gated_net
+        }
+        incr copies
+      }
+      lassign [centre_of $group] x y
+      $cell setLocation [dbu $x] [dbu $y]
+      $cell setPlacementStatus PLACED
+      dict lappend tree_levels "$clock gate" $cell
+      incr index
+    }
+  }
+
+  # MID BUFFERS
+  set free_points [input_points $free_leaves]
+  set mids [buffer_groups [split_points $free_points [group_count $free_points $clock_mid_fanout] \
+    $clock_mid_span] $clock_mid_cell clock_mid]
+  dict lappend tree_levels "$clock mid" {*}$mids
+
+  # BRANCHES AND ROOT
+  # The root stands at the pin and drives the trunk to the centre of the
+  # sinks.
+  set trunk [build_branch $clock [input_points [concat [dict get $tree_levels "$clock gate"] $mids]] 0]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set root [insert_buffer -net [$net getName] -buffer_cell $clock_root_cell \
+    -location [list [um [$pin_box xMax]] [um [$pin_box yMin]]] -buffer_name ${clock}_root -net_name ${clock}_trunk]
+  dict set tree_levels "$clock root" [$block findInst [get_name $root]]
+  puts [format "clock tree of %s: %d leaves, %d gates with %d copies, %d mid buffers, %d taps, trunk at %s um" \
+    $clock [llength [dict get $tree_levels "$clock leaf"]] [llength $clock_gates] $copies [llength $mids] \
+    [llength [dict get $tree_levels "$clock tap"]] [lmap value [$trunk getLocation] {format %.0f [um $value]}]]
 }
 detailed_placement
 
-# CLOCK TREE
-# The builder makes every level below the port and balances the gated
-# branches against the free ones.
+# SIZING
+# With the placement's wire estimate at the slow corner, the levels are
+# sized from the top down, so that each level evens out what the levels
+# above it left, within the slew limits.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_scan_enable
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_buffer $clock_tree_buffer -apply_ndr $clock_ndr {*}$clock_tree_options
 
-# A clock with only a few registers can be left without a tree. Its port
-# then drives register pins directly, which sign-off refuses.
-foreach clock_port $clock_ports {
-  set net [[$block findBTerm $clock_port] getNet]
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      incr direct
+proc load_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins {*}[lmap load [sink_pins [$iterm getNet]] {sta::db_to_sta_pin $load}]
     }
   }
-  if {$direct > 0} {
-    puts "$clock_port drives $direct registers directly, buffering it"
-    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+  return $pins
+}
+
+# A leaf is judged by its earliest and latest register, the levels above
+# by the mean at their loads.
+proc level_error {pins target extremes} {
+  if {!$extremes} {
+    return [expr {abs([mean_of $pins] - $target)}]
+  }
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [expr {max(abs([lindex $arrivals 0] - $target), abs([lindex $arrivals end] - $target))}]
+}
+
+proc mean_of {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Each level is sized towards a late quantile of its cells' arrivals at
+# their loads, set in the first round and kept, so that later rounds do not
+# raise it. A leaf is judged by its earliest and latest register, the
+# levels above by the mean at their loads.
+set level_targets [dict create]
+proc size_level {level cells candidates slew_limit} {
+  set loads [dict create]
+  set arrivals {}
+  foreach cell $cells {
+    set pins [load_pins $cell]
+    dict set loads [$cell getName] $pins
+    lappend arrivals [mean_of $pins]
+  }
+  if {![dict exists $::level_targets $level]} {
+    dict set ::level_targets $level \
+      [lindex [lsort -real $arrivals] [expr {int($::clock_sizing_quantile * ([llength $arrivals] - 1))}]]
+  }
+  set target [dict get $::level_targets $level]
+  set extremes [string match "* leaf" $level]
+  set changed 0
+  foreach cell $cells {
+    set pins [dict get $loads [$cell getName]]
+    set sta_cell [sta::db_to_sta_inst $cell]
+    set original [[$cell getMaster] getName]
+    set best $original
+    set best_error [level_error $pins $target $extremes]
+    foreach candidate $candidates {
+      if {$candidate eq $original} continue
+      replace_cell $sta_cell $candidate
+      set error [level_error $pins $target $extremes]
+      if {$error < $best_error && [worst_slew $pins] <= $slew_limit} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    replace_cell $sta_cell $best
+    if {$best ne $original} {
+      incr changed
+    }
+  }
+  set errors [lsort -real [lmap cell $cells {expr {[mean_of [dict get $loads [$cell getName]]] - $target}}]]
+  return [format "%d of %d to %.3f (%+.3f to %+.3f)" $changed [llength $cells] $target [lindex $errors 0] [lindex $errors end]]
+}
+
+proc report_spread {clock label} {
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
+  set count [llength $arrivals]
+  puts [format "%s %s arrival %.3f to %.3f ns (5%% %.3f, 95%% %.3f), spread %.3f ns" $label $clock \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 20}]] \
+    [lindex $arrivals [expr {$count - 1 - $count / 20}]] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
+# The sizing runs down the levels of each clock in turn, and the limits
+# and sizes of each level come from flow/block.tcl.
+proc level_sizes {kind} {
+  switch $kind {
+    gate { return [list $::clock_gate_sizes $::clock_branch_slew] }
+    mid { return [list $::clock_mid_sizes $::clock_branch_slew] }
+    leaf { return [list $::clock_leaf_sizes $::clock_sink_slew] }
+    default { return [list $::clock_branch_sizes $::clock_branch_slew] }
+  }
+}
+
+foreach clock $clock_ports {
+  set levels {}
+  set depth [llength [dict get $clock_branching $clock]]
+  for {set level 2} {$level <= $depth + 1} {incr level} {
+    lappend levels "$clock branch $level"
+  }
+  lappend levels "$clock tap" "$clock gate" "$clock mid" "$clock leaf"
+  set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
+  set best_spread [report_spread $clock "before sizing:"]
+  set best_sizes [lmap cell $cells {[$cell getMaster] getName}]
+  for {set round 1} {$round <= $clock_sizing_rounds} {incr round} {
+    set moves {}
+    foreach level $levels {
+      if {![dict exists $tree_levels $level]} continue
+      lappend moves "[lrange $level 1 end] [size_level $level [dict get $tree_levels $level] {*}[level_sizes [lindex $level 1]]]"
+    }
+    puts "clock sizing of $clock, round $round: [join $moves {, }]"
+    set spread [report_spread $clock "sizing round $round:"]
+    if {$spread < $best_spread} {
+      set best_spread $spread
+      set best_sizes [lmap cell $cells {[$cell getMaster] getName}]
+    }
+  }
+
+  # A later round can undo an earlier one, so the sizes of the round with
+  # the least spread are kept.
+  foreach cell $cells size $best_sizes {
+    replace_cell [sta::db_to_sta_inst $cell] $size
+  }
+  report_spread $clock "sized:"
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set slow [lmap pin $pins {expr {[get_property $pin slew_max_rise] > $clock_sink_slew ? $pin : [continue]}}]
+  puts [format "clock slew of %s: worst %.3f ns at the sinks, %d over %.2f ns" $clock [worst_slew $pins] \
+    [llength $slow] $clock_sink_slew]
+}
+
+# The trees' cells and nets are held, so that later repairs cannot add
+# levels to some branches.
+foreach cell [concat {*}[dict values $tree_levels]] {
+  $cell setDoNotTouch 1
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
   }
 }
 

@@ -89,3 +89,27 @@ proc save_stage {} {
   file mkdir [file dirname $db_out]
   write_db $db_out
 }
+
+# POINT GROUPS
+# Points are lists of x and y in um followed by any item.
+# Groups are cut at the median of their longer extent, in proportion to the
+# groups on either side, until each holds at most the fanout within the span.
+proc split_points {points groups span} {
+  set groups [expr {min($groups, [llength $points])}]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$groups <= 1} {
+    if {max($width, $height) <= $span || [llength $points] < 2} {
+      return [list $points]
+    }
+    set groups 2
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set lower_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $points]) * $lower_groups / $groups)}]
+  return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $lower_groups $span] \
+    [split_points [lrange $points $cut end] [expr {$groups - $lower_groups}] $span]]
+}

@@ -142,6 +142,7 @@ set logic [without $usable [concat $clock_cells $delay_cells $tie_cells $decap_c
 set logic [concat $logic $plain_flops]
 
 set clock_buffers [without [matching $clock_cells {clkbuf_*}] [matching $clock_cells {clkbuf_1}]]
+set clock_delay_buffers [matching $clock_cells {clkdlybuf4s*_2}]
 set clock_gates [matching $latch_cells {sdlclkp_*}]
 set lockup_latches [matching $latch_cells {dlxtn_1}]
 set fill_cells [lsort -dictionary [matching $physical {fill_*}]]
@@ -150,12 +151,12 @@ set hold_buffers [concat $delay_cells [matching $logic {buf_1 buf_2}]]
 
 # Layout may insert logic, scan, clock, hold, tie and antenna cells; all
 # other cells of the library are barred from its repairs.
-set layout_cells [concat $logic $scan_flops $clock_buffers $clock_gates $lockup_latches $hold_buffers \
+set layout_cells [concat $logic $scan_flops $clock_buffers $clock_delay_buffers $clock_gates $lockup_latches $hold_buffers \
   $tie_cells $antenna_cells $decap_cells]
 set dont_use [without $cells $layout_cells]
 set synthesis_dont_use [without $cells [concat $logic $tie_cells $clock_gates]]
 
-foreach {label list} [list logic $logic clock_buffers $clock_buffers hold_buffers $hold_buffers \
+foreach {label list} [list logic $logic clock_buffers $clock_buffers clock_delay_buffers $clock_delay_buffers hold_buffers $hold_buffers \
     tie $tie_cells fill $fill_cells decap $decap_cells tap $tap_cells antenna $antenna_cells \
     clock_gates $clock_gates lockup $lockup_latches plain_flops $plain_flops] {
   if {![llength $list]} { fail "the $label list is empty" }
@@ -168,6 +169,7 @@ foreach {variable list} [list \
     synthesis_dont_use_cells $synthesis_dont_use \
     logic_cells $logic \
     clock_buffers $clock_buffers \
+    clock_delay_buffers $clock_delay_buffers \
     hold_buffers $hold_buffers \
     tie_cells $tie_cells \
     fill_cells $fill_cells \
