@@ -43,3 +43,29 @@ four_state_bad:
 	@sed -i "s/hsp_valid <= 1'b0;/hsp_valid <= hsp_valid;/" $(FOUR_STATE_BAD_RTL)/hsp_output.sv
 	@! cmp -s rtl/hsp_output.sv $(FOUR_STATE_BAD_RTL)/hsp_output.sv || { echo "four_state_bad: reset of hsp_valid not found"; exit 1; }
 	$(call run,four-state   reset of hsp_valid removed (must fail),$(LOGS)/four_state_bad.log,{ ! env SIM="$(SIM_RUN)" scripts/four_state.sh $(FOUR_STATE_WORK)/bad.log $(FOUR_STATE_BAD_RTL) && grep -q "FOUR STATE FAIL" $(FOUR_STATE_WORK)/bad.log; })
+
+# POWER GROUPS
+# make power_groups POWER_TABLE=FILE POWER_DEF=FILE groups another sign-off run.
+POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_DEF ?= $(FINAL_DEF)
+POWER_VIEWS := --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib \
+  $(foreach sram,$(SRAM_MASTERS),--liberty $(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib) \
+  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+POWER_GROUPS_BAD := tests/cases/power_groups_bad
+
+.PHONY: power_groups power_groups_bad
+
+power_groups:
+	@python3 scripts/power_groups.py $(POWER_TABLE) $(POWER_DEF) $(POWER_VIEWS) $(foreach port,$(CLOCK_PORTS),--clock $(port))
+
+# The good table must pass, and each bad one must fail with its own message.
+power_groups_bad:
+	@mkdir -p $(LOGS)
+	@python3 scripts/power_groups.py $(POWER_GROUPS_BAD)/good.tsv $(POWER_GROUPS_BAD)/layout.def $(POWER_VIEWS) --clock clk \
+	  > $(LOGS)/power_groups_good.log 2>&1 || { cat $(LOGS)/power_groups_good.log; echo "FAILED: power groups refused the good table"; exit 1; }
+	@while IFS='	' read -r table message; do \
+	  if python3 scripts/power_groups.py $(POWER_GROUPS_BAD)/$$table $(POWER_GROUPS_BAD)/layout.def $(POWER_VIEWS) --clock clk \
+	    > $(LOGS)/power_groups_bad.log 2>&1; then echo "FAILED: power groups passed $$table"; exit 1; fi; \
+	  grep -qF -- "$$message" $(LOGS)/power_groups_bad.log || { cat $(LOGS)/power_groups_bad.log; echo "FAILED: $$table: no complaint: $$message"; exit 1; }; \
+	  echo "power groups refused $$table: $$(tail -n 1 $(LOGS)/power_groups_bad.log)"; \
+	done < $(POWER_GROUPS_BAD)/expected.txt
