@@ -328,6 +328,27 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops"
 
+# Clock gates that synthesis inferred come with SCE tied off. It goes on
+# scan_en, so that the gated flops shift, and a tie left without loads goes.
+set rewired 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] < 0} continue
+  set test_enable [$inst findITerm SCE]
+  set tied [$test_enable getNet]
+  if {$tied eq $scan_enable_net} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  incr rewired
+  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    if {[lsearch -exact $tie_cells [[$driver getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+    }
+  }
+}
+puts "Clock gates put on scan_en: $rewired"
+
 # Nothing may be inserted between the two stages of a synchronizer.
 set held 0
 foreach inst [$block getInsts] {
