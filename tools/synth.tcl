@@ -48,6 +48,14 @@ if {[llength $reset_nets]} {
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# CLOCK GATING
+# Enables of registers become clock gates where synthesis finds them. Their
+# test enable is left tied, and the floorplan puts it on scan_en like that
+# of the instantiated gates. Any number of bits up to 32 may share a gate:
+# the defaults gated the same 265 bits with 45 gates, and a limit of 32
+# alone left 118 of them ungated in small sets.
+set_clock_gating -cells [lindex $clock_gate_cells 0] -min_bits 1 -max_bits 32
+
 # SYNTHESIS
 file delete -force $output/stages
 synthesize -stages $output/stages
