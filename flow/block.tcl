@@ -117,6 +117,11 @@ set setup_margin_groute 0.26
 set setup_margin_droute 0.13
 set hold_margin 0.09
 
+# The global-route and ECO repairs aim at this slack on top of their
+# margins, so that sign-off keeps the setup slack of release 1.2 (+2.037
+# ns). Fewer than a hundred endpoints lie below it.
+set setup_target 2.10
+
 # CORNERS
 # Setup is closed at the slow corner and hold at the slow and fast ones.
 # The hand-off views are written at all three.
@@ -163,7 +168,7 @@ set clock_tap_span 800.0                ;# um
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_mid_cell sky130_fd_sc_hd__clkbuf_8
 set clock_gate_fanout 3                 ;# leaves on a gate
-set clock_gate_span 200.0               ;# um
+set clock_gate_span 250.0               ;# um
 set clock_mid_fanout 6                  ;# leaves on a mid buffer
 set clock_mid_span 300.0                ;# um
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
@@ -173,9 +178,10 @@ set clock_leaf_span 300.0               ;# um
 # Sizing after the tree, at the slow corner with the placement's wires
 set clock_sizing_rounds 3
 set clock_sizing_quantile 0.75          ;# of each level's arrivals, the target
-set clock_sink_slew 0.22                ;# ns at a register clock pin, about 0.15 ns at typical
-set clock_branch_slew 0.50              ;# ns at the output of a sized cell
-set clock_branch_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_size_tolerance 0.04          ;# ns of arrival traded for a smaller cell
+set clock_sink_slew 0.19                ;# ns at a register clock pin, about 0.15 ns at typical
+set clock_branch_slew 0.65              ;# ns at the output of a sized cell
+set clock_branch_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_mid_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}

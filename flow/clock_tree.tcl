@@ -343,48 +343,88 @@ proc worst_slew {pins} {
   return $worst
 }
 
-# Each level is sized towards a late quantile of its cells' arrivals at
-# their loads, set in the first round and kept, so that later rounds do not
-# raise it. A leaf is judged by its earliest and latest register, the
-# levels above by the mean at their loads.
-set level_targets [dict create]
-proc size_level {level cells candidates slew_limit} {
-  set loads [dict create]
-  set arrivals {}
-  foreach cell $cells {
-    set pins [load_pins $cell]
-    dict set loads [$cell getName] $pins
-    lappend arrivals [mean_of $pins]
-  }
-  if {![dict exists $::level_targets $level]} {
-    dict set ::level_targets $level \
-      [lindex [lsort -real $arrivals] [expr {int($::clock_sizing_quantile * ([llength $arrivals] - 1))}]]
-  }
-  set target [dict get $::level_targets $level]
-  set extremes [string match "* leaf" $level]
+# The branch levels and the taps are sized towards one arrival for the
+# whole clock, a late quantile of its registers' arrivals before sizing,
+# each cell by the mean of the registers below it.
+proc size_level {cells candidates slew_limit target} {
   set changed 0
   foreach cell $cells {
-    set pins [dict get $loads [$cell getName]]
-    set sta_cell [sta::db_to_sta_inst $cell]
-    set original [[$cell getMaster] getName]
-    set best $original
-    set best_error [level_error $pins $target $extremes]
-    foreach candidate $candidates {
-      if {$candidate eq $original} continue
-      replace_cell $sta_cell $candidate
-      set error [level_error $pins $target $extremes]
-      if {$error < $best_error && [worst_slew $pins] <= $slew_limit} {
-        set best $candidate
-        set best_error $error
+    incr changed [size_towards $cell $candidates $slew_limit [clocked_pins $cell] $target 0]
+  }
+  return "$changed of [llength $cells]"
+}
+
+# Below each tap the gates, mid buffers and leaves are sized towards the
+# tap's own target, a late quantile of its registers' arrivals, so that the
+# registers of one tap, which share most paths, arrive together. Leaves are
+# sized before and after their gate or mid buffer, whose delay follows their
+# input load.
+proc tree_children {inst} {
+  set children {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [sink_pins [$iterm getNet]] {
+      set child [$load getInst]
+      set master [$child getMaster]
+      if {![$master isBlock] && (![$master isSequential] || [lsearch -exact $::clock_gate_cells [$master getName]] >= 0)} {
+        lappend children $child
       }
     }
-    replace_cell $sta_cell $best
-    if {$best ne $original} {
-      incr changed
+  }
+  return $children
+}
+
+proc clocked_pins {inst} {
+  set pins [lmap load [load_pins $inst] {
+    set master [[[sta::sta_to_db_pin $load] getInst] getMaster]
+    expr {[$master isBlock] || ([$master isSequential] && [lsearch -exact $::clock_gate_cells [$master getName]] < 0) ? $load : [continue]}
+  }]
+  foreach child [tree_children $inst] {
+    lappend pins {*}[clocked_pins $child]
+  }
+  return $pins
+}
+
+# Of the sizes within clock_size_tolerance of the least error, the one of
+# least area is taken, since the clock's power follows its cells' size.
+proc size_towards {cell candidates slew_limit pins target extremes} {
+  set sta_cell [sta::db_to_sta_inst $cell]
+  set limit_pins [load_pins $cell]
+  set original [[$cell getMaster] getName]
+  set choices [list [list $original [level_error $pins $target $extremes] [[$cell getMaster] getArea]]]
+  foreach candidate $candidates {
+    if {$candidate eq $original} continue
+    replace_cell $sta_cell $candidate
+    if {[worst_slew $limit_pins] <= $slew_limit} {
+      lappend choices [list $candidate [level_error $pins $target $extremes] [[$cell getMaster] getArea]]
     }
   }
-  set errors [lsort -real [lmap cell $cells {expr {[mean_of [dict get $loads [$cell getName]]] - $target}}]]
-  return [format "%d of %d to %.3f (%+.3f to %+.3f)" $changed [llength $cells] $target [lindex $errors 0] [lindex $errors end]]
+  set least [lindex [lsort -real -index 1 $choices] 0 1]
+  set near [lmap choice $choices {expr {[lindex $choice 1] <= $least + $::clock_size_tolerance ? $choice : [continue]}}]
+  set best [lindex [lsort -integer -index 2 $near] 0 0]
+  replace_cell $sta_cell $best
+  return [expr {$best ne $original}]
+}
+
+proc size_below_tap {tap} {
+  set pins [clocked_pins $tap]
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set target [lindex $arrivals [expr {int($::clock_sizing_quantile * ([llength $arrivals] - 1))}]]
+  set changed 0
+  foreach parent [tree_children $tap] {
+    set kind [expr {[lsearch -exact $::clock_gate_cells [[$parent getMaster] getName]] >= 0 ? "gate" : "mid"}]
+    set leaves [tree_children $parent]
+    foreach step {leaves parent leaves} {
+      if {$step eq "parent"} {
+        incr changed [size_towards $parent {*}[level_sizes $kind] [clocked_pins $parent] $target 0]
+        continue
+      }
+      foreach leaf $leaves {
+        incr changed [size_towards $leaf {*}[level_sizes leaf] [clocked_pins $leaf] $target 1]
+      }
+    }
+  }
+  return $changed
 }
 
 proc report_spread {clock label} {
@@ -393,7 +433,7 @@ proc report_spread {clock label} {
   puts [format "%s %s arrival %.3f to %.3f ns (5%% %.3f, 95%% %.3f), spread %.3f ns" $label $clock \
     [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 20}]] \
     [lindex $arrivals [expr {$count - 1 - $count / 20}]] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  return [expr {[lindex $arrivals [expr {$count - 1 - $count / 100}]] - [lindex $arrivals [expr {$count / 100}]]}]
 }
 
 # The sizing runs down the levels of each clock in turn, and the limits
@@ -416,14 +456,21 @@ foreach clock $clock_ports {
   lappend levels "$clock tap" "$clock gate" "$clock mid" "$clock leaf"
   set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
   set best_spread [report_spread $clock "before sizing:"]
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
+  set target [lindex $arrivals [expr {int($clock_sizing_quantile * ([llength $arrivals] - 1))}]]
   set best_sizes [lmap cell $cells {[$cell getMaster] getName}]
   for {set round 1} {$round <= $clock_sizing_rounds} {incr round} {
     set moves {}
     foreach level $levels {
-      if {![dict exists $tree_levels $level]} continue
-      lappend moves "[lrange $level 1 end] [size_level $level [dict get $tree_levels $level] {*}[level_sizes [lindex $level 1]]]"
+      if {![dict exists $tree_levels $level] || [lindex $level 1] in {gate mid leaf}} continue
+      lappend moves "[lrange $level 1 end] [size_level [dict get $tree_levels $level] {*}[level_sizes [lindex $level 1]] $target]"
     }
-    puts "clock sizing of $clock, round $round: [join $moves {, }]"
+    set changed 0
+    foreach tap [dict get $tree_levels "$clock tap"] {
+      incr changed [size_below_tap $tap]
+    }
+    lappend moves "below the taps $changed"
+    puts [format "clock sizing of %s towards %.3f ns, round %d: %s" $clock $target $round [join $moves {, }]]
     set spread [report_spread $clock "sizing round $round:"]
     if {$spread < $best_spread} {
       set best_spread $spread
@@ -432,11 +479,50 @@ foreach clock $clock_ports {
   }
 
   # A later round can undo an earlier one, so the sizes of the round with
-  # the least spread are kept.
+  # the least spread between the first and last percentile are kept.
   foreach cell $cells size $best_sizes {
     replace_cell [sta::db_to_sta_inst $cell] $size
   }
   report_spread $clock "sized:"
+
+  # LEAF SPLITS
+  # A leaf whose registers see too slow an edge at its largest size is
+  # split in two by position. The new leaf shares its input and both are
+  # sized towards the arrival that the leaf had, and the cell that drives
+  # them towards its own.
+  set splits 0
+  foreach leaf [dict get $tree_levels "$clock leaf"] {
+    set pins [clocked_pins $leaf]
+    if {[llength $pins] < 2 || [worst_slew $pins] <= $clock_sink_slew} continue
+    set target [mean_of $pins]
+    set parent_net [[$leaf findITerm A] getNet]
+    set parent [lindex [lmap iterm [$parent_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set parent_target [mean_of [clocked_pins $parent]]
+    set output_net [[$leaf findITerm X] getNet]
+    lassign [split_points [pin_points [sink_pins $output_net]] 2 1e9] kept moved
+    set name "[$leaf getName]_split"
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach point $moved {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach cell [list $leaf $copy] group [list $kept $moved] {
+      lassign [centre_of $group] x y
+      $cell setLocation [dbu $x] [dbu $y]
+      $cell setPlacementStatus PLACED
+      size_towards $cell $clock_leaf_sizes $clock_sink_slew [clocked_pins $cell] $target 1
+    }
+    set kind [expr {[lsearch -exact $clock_gate_cells [[$parent getMaster] getName]] >= 0 ? "gate" : "mid"}]
+    size_towards $parent {*}[level_sizes $kind] [clocked_pins $parent] $parent_target 0
+    dict lappend tree_levels "$clock leaf" $copy
+    incr splits
+  }
+  puts "clock leaf splits of $clock: $splits"
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set slow [lmap pin $pins {expr {[get_property $pin slew_max_rise] > $clock_sink_slew ? $pin : [continue]}}]
   puts [format "clock slew of %s: worst %.3f ns at the sinks, %d over %.2f ns" $clock [worst_slew $pins] \

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin_droute
+repair_timing -setup -setup_margin [expr {$setup_target + $setup_margin_droute}]
 repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 
 set locked {}

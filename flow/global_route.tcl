@@ -30,7 +30,7 @@ report_corners "routed:"
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin_groute
+repair_timing -setup -setup_margin [expr {$setup_target + $setup_margin_groute}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt

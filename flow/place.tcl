@@ -31,9 +31,8 @@ puts "scan port buffers: [expr {[llength [$block getInsts]] - $buffers_before}]"
 # its buffers along the loads, so they are taken out, and the clears get a
 # tree: leaf buffers over nearby clears, then levels of buffers over a few
 # nearby groups, each level twice as wide, up to one root buffer. Each
-# buffer stands at the mean position of its group, and the tree below the
-# root is held against later repairs. The wire from the mux to the root is
-# left to the repairs.
+# buffer stands at the mean position of its group, and the tree is held
+# against later repairs.
 proc load_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -102,6 +101,14 @@ foreach name $reset_nets {
     set span [expr {$span * 2}]
   }
   puts "reset tree [$net getName]: $clears loads, [llength $buffers] buffers removed, $level levels"
+
+  # The mux is a small cell far from the tree's root, so a strong buffer
+  # beside it drives that wire, and repair cannot string buffers along it.
+  set mux [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  lassign [$mux getLocation] mux_x mux_y
+  set driver [insert_buffer -net [$net getName] -buffer_cell $reset_buffer -location [list [um $mux_x] [um $mux_y]] \
+    -buffer_name reset_root_driver -net_name reset_root_wire]
+  lappend reset_cells [get_name $driver]
 }
 foreach name $reset_cells {
   set inst [$block findInst $name]
