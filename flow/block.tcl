@@ -104,18 +104,20 @@ set synchronizer_second_stage *stage2*
 
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
-# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns
-# (runs/r11_clock_tree.rst). The placement margin takes the larger loss of
-# the last two runs (0.857 ns), since a smaller margin let other endpoints
-# lose more; the others the run before (0.561, 0.156 and 0.029 ns). The
-# detailed-route margin is held by the ECO and covers what fill costs. The
-# hold margin covers the hold lost from global route to sign-off (0.042 ns)
-# with a guard of 0.05 ns.
-set setup_margin_place 0.96
-set setup_margin_cts 0.67
-set setup_margin_groute 0.26
+# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. On
+# the clock tree of release 1.3 the losses were 0.483, -0.025 and 0.105 ns
+# at placement, clock tree and global route with the margins of release
+# 1.2, and 0.702, 0.257 and 0.081 ns once the first two margins were cut to
+# 0.58 and 0.10 ns, since a smaller margin lets other endpoints lose more.
+# Each margin takes the larger loss. The detailed-route margin is held by
+# the ECO and covers what fill costs (0.032 and 0.056 ns). The hold margin
+# covers the hold lost from global route to sign-off (0.030 ns) with a
+# guard of 0.05 ns.
+set setup_margin_place 0.80
+set setup_margin_cts 0.36
+set setup_margin_groute 0.21
 set setup_margin_droute 0.13
-set hold_margin 0.09
+set hold_margin 0.08
 
 # The global-route and ECO repairs aim at this slack on top of their
 # margins, so that sign-off keeps the setup slack of release 1.2 (+2.037
