@@ -454,6 +454,41 @@ foreach clock $clock_ports {
     lappend levels "$clock branch $level"
   }
   lappend levels "$clock tap" "$clock gate" "$clock mid" "$clock leaf"
+  # LEAF SPLITS
+  # A leaf whose registers see too slow an edge at its first size, the
+  # largest, is split in two by position before sizing. The new leaf shares
+  # its input.
+  set splits 0
+  set leaves [dict get $tree_levels "$clock leaf"]
+  while {[llength $leaves] > 0} {
+    set leaf [lindex $leaves 0]
+    set leaves [lrange $leaves 1 end]
+    set pins [clocked_pins $leaf]
+    if {[llength $pins] < 2 || [worst_slew $pins] <= $clock_sink_slew} continue
+    set output_net [[$leaf findITerm X] getNet]
+    lassign [split_points [pin_points [sink_pins $output_net]] 2 1e9] kept moved
+    set name "[$leaf getName]_split$splits"
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach point $moved {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach cell [list $leaf $copy] group [list $kept $moved] {
+      lassign [centre_of $group] x y
+      $cell setLocation [dbu $x] [dbu $y]
+      $cell setPlacementStatus PLACED
+    }
+    dict lappend tree_levels "$clock leaf" $copy
+    lappend leaves $leaf $copy
+    incr splits
+  }
+  puts "clock leaf splits of $clock: $splits"
+
   set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
   set best_spread [report_spread $clock "before sizing:"]
   set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
@@ -485,44 +520,6 @@ foreach clock $clock_ports {
   }
   report_spread $clock "sized:"
 
-  # LEAF SPLITS
-  # A leaf whose registers see too slow an edge at its largest size is
-  # split in two by position. The new leaf shares its input and both are
-  # sized towards the arrival that the leaf had, and the cell that drives
-  # them towards its own.
-  set splits 0
-  foreach leaf [dict get $tree_levels "$clock leaf"] {
-    set pins [clocked_pins $leaf]
-    if {[llength $pins] < 2 || [worst_slew $pins] <= $clock_sink_slew} continue
-    set target [mean_of $pins]
-    set parent_net [[$leaf findITerm A] getNet]
-    set parent [lindex [lmap iterm [$parent_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    set parent_target [mean_of [clocked_pins $parent]]
-    set output_net [[$leaf findITerm X] getNet]
-    lassign [split_points [pin_points [sink_pins $output_net]] 2 1e9] kept moved
-    set name "[$leaf getName]_split"
-    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$copy findITerm X] connect $net
-    foreach point $moved {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    foreach cell [list $leaf $copy] group [list $kept $moved] {
-      lassign [centre_of $group] x y
-      $cell setLocation [dbu $x] [dbu $y]
-      $cell setPlacementStatus PLACED
-      size_towards $cell $clock_leaf_sizes $clock_sink_slew [clocked_pins $cell] $target 1
-    }
-    set kind [expr {[lsearch -exact $clock_gate_cells [[$parent getMaster] getName]] >= 0 ? "gate" : "mid"}]
-    size_towards $parent {*}[level_sizes $kind] [clocked_pins $parent] $parent_target 0
-    dict lappend tree_levels "$clock leaf" $copy
-    incr splits
-  }
-  puts "clock leaf splits of $clock: $splits"
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set slow [lmap pin $pins {expr {[get_property $pin slew_max_rise] > $clock_sink_slew ? $pin : [continue]}}]
   puts [format "clock slew of %s: worst %.3f ns at the sinks, %d over %.2f ns" $clock [worst_slew $pins] \

@@ -234,9 +234,12 @@ switch -- $stage {
       report_wire_length -net $names -global_route -file $wire_file
       set lengths [dict create]
       set handle [open $wire_file]
+      # Fields are split on blanks, not read as a list, so that the
+      # backslashes of escaped net names stay.
       foreach line [split [read $handle] \n] {
-        if {[llength $line] == 4 && [lindex $line 0] eq "grt:"} {
-          dict set lengths [lindex $line 1] [lindex $line 2]
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 4 && [lindex $fields 0] eq "grt:"} {
+          dict set lengths [lindex $fields 1] [lindex $fields 2]
         }
       }
       close $handle
