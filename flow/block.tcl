@@ -171,7 +171,7 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_mid_cell sky130_fd_sc_hd__clkbuf_8
 set clock_gate_fanout 3                 ;# leaves on a gate
 set clock_gate_span 250.0               ;# um
-set clock_mid_fanout 6                  ;# leaves on a mid buffer
+set clock_mid_fanout 8                  ;# leaves on a mid buffer
 set clock_mid_span 300.0                ;# um
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_fanout 20
@@ -182,7 +182,8 @@ set clock_sizing_rounds 3
 set clock_sizing_quantile 0.75          ;# of each level's arrivals, the target
 set clock_size_tolerance 0.04          ;# ns of arrival traded for a smaller cell
 set clock_sink_slew 0.19                ;# ns at a register clock pin, about 0.15 ns at typical
-set clock_branch_slew 0.65              ;# ns at the output of a sized cell
+set clock_branch_slew 0.55              ;# ns at the output of a sized cell
+set clock_split_slew 0.35               ;# ns at the leaves of a gate or mid buffer at its largest size
 set clock_branch_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_mid_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

@@ -454,40 +454,48 @@ foreach clock $clock_ports {
     lappend levels "$clock branch $level"
   }
   lappend levels "$clock tap" "$clock gate" "$clock mid" "$clock leaf"
-  # LEAF SPLITS
-  # A leaf whose registers see too slow an edge at its first size, the
-  # largest, is split in two by position before sizing. The new leaf shares
-  # its input.
+  # SPLITS
+  # A leaf whose registers, or a gate or mid buffer whose leaves, see too
+  # slow an edge at the first size, the largest, is split in two by
+  # position before sizing. The copy shares the cell's inputs.
   set splits 0
-  set leaves [dict get $tree_levels "$clock leaf"]
-  while {[llength $leaves] > 0} {
-    set leaf [lindex $leaves 0]
-    set leaves [lrange $leaves 1 end]
-    set pins [clocked_pins $leaf]
-    if {[llength $pins] < 2 || [worst_slew $pins] <= $clock_sink_slew} continue
-    set output_net [[$leaf findITerm X] getNet]
-    lassign [split_points [pin_points [sink_pins $output_net]] 2 1e9] kept moved
-    set name "[$leaf getName]_split$splits"
-    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set pending [concat [dict get $tree_levels "$clock leaf"] [dict get $tree_levels "$clock gate"] \
+    [dict get $tree_levels "$clock mid"]]
+  while {[llength $pending] > 0} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set kind [expr {[lsearch -exact [dict get $tree_levels "$clock leaf"] $cell] >= 0 ? "leaf" : \
+      ([lsearch -exact [dict get $tree_levels "$clock gate"] $cell] >= 0 ? "gate" : "mid")}]
+    set limit [expr {$kind eq "leaf" ? $clock_sink_slew : $clock_split_slew}]
+    set loads [load_pins $cell]
+    if {[llength $loads] < 2 || [worst_slew $loads] <= $limit} continue
+    set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lassign [split_points [pin_points [sink_pins [$output getNet]]] 2 1e9] kept moved
+    set name "[$cell getName]_split$splits"
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$copy findITerm X] connect $net
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
     foreach point $moved {
       set iterm [lindex $point 2]
       $iterm disconnect
       $iterm connect $net
     }
-    foreach cell [list $leaf $copy] group [list $kept $moved] {
+    foreach part [list $cell $copy] group [list $kept $moved] {
       lassign [centre_of $group] x y
-      $cell setLocation [dbu $x] [dbu $y]
-      $cell setPlacementStatus PLACED
+      $part setLocation [dbu $x] [dbu $y]
+      $part setPlacementStatus PLACED
     }
-    dict lappend tree_levels "$clock leaf" $copy
-    lappend leaves $leaf $copy
+    dict lappend tree_levels "$clock $kind" $copy
+    lappend pending $cell $copy
     incr splits
   }
-  puts "clock leaf splits of $clock: $splits"
+  puts "clock splits of $clock: $splits"
 
   set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
   set best_spread [report_spread $clock "before sizing:"]
