@@ -134,8 +134,8 @@ floorplan_check: $(PLACED_DEF)
 # The project's own checks (scan shift, four-state simulation and others)
 # are make targets listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
-  floorplan_check rc_check margin_check lef_check lef_check_bad liberty_compare liberty_compare_bad \
-  views_lvs views_lvs_bad
+  floorplan_check rc_check margin_check clock_check clock_check_bad power_groups power_groups_bad \
+  lef_check lef_check_bad liberty_compare liberty_compare_bad views_lvs views_lvs_bad
 include scripts/checks.mk
 
 # Sign-off of the routed layout, then the project's checks. Every check runs
@@ -166,6 +166,7 @@ ci:
 	@$(MAKE) scan_shift scan_shift_bad
 	@$(MAKE) four_state four_state_bad
 	@$(MAKE) lef_check_bad
+	@$(MAKE) clock_check_bad power_groups_bad
 
 # EVERYTHING
 all: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
