@@ -11,7 +11,13 @@ review of release 1.2's change to the reset rules, which makes a write cut
 by a reset whole or absent (release 1.2). It worked each reset falling at
 every ``clk`` edge from the handshake of a matrix, query or register write
 or a read to a few edges past its response, staggered resets, power-up
-with every flop unknown, and the shortest legal reset.
+with every flop unknown, and the shortest legal reset. Rows 23 to 31 come
+from the review of release 1.3's clock tree (specification, Clock tree),
+before its flow work. It worked insertion level by level at ss, skew with
+on-chip variation, the gated branches from the smallest to the steering
+stage and the lane gates, the SRAM clock pins, the AXI clock, hold at ff,
+scan shift, slew and fanout, and the core reset's root wire, in which it
+found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
@@ -266,3 +272,90 @@ run by ``make model``.
        response follows the write that was issued.
      - ``+test=core_reset`` (core reset at every edge of a query and a
        matrix write)
+   * - 23
+     - Insertion of the planned tree, worked level by level with the input
+       slews that the levels give each other (0.34 to 0.50 ns above the
+       gates) in place of 0.15 ns: root 0.58, trunk 0.67, four binary cuts
+       1.5, tap 0.42, gate 0.56 and leaf 0.41 ns, 4.13 ns at the tree stage
+       and about 4.3 ns routed, against 3.8 ns.
+     - high
+     - Two wider branch levels (four, then six taps) replace the five
+       binary cuts, so every register is seven cells from the pin. The
+       specification gives the levels' delays with their slews.
+     - ``make clock_check`` (routed mean insertion), runs r23 and r24
+   * - 24
+     - Spread. A heavy gated branch (``sdlclkp_4`` on 0.1 pF, then a
+       ``clkbuf_16`` leaf on 0.1 pF, 1.18 ns) against a light one (a copy
+       on one leaf of a few sinks, 0.54 to 0.72 ns) is 0.46 to 0.64 ns
+       apart in the last two levels, and taps cut by count carry 0.05 to
+       0.43 pF. Sizing from the lists of the plan cannot close it.
+     - high
+     - Gates copied over at most three leaves within 250 um, gates and mid
+       buffers split where their leaves see over 0.35 ns, taps sized,
+       clock delay buffers in the leaf and mid lists, and every cell below
+       a tap sized towards that tap's late arrival. The 0.25 ns aim is
+       still missed and is listed in ``signoff/pending``.
+     - ``make clock_check`` (fails on the spread, listed), runs r23 and r24
+   * - 25
+     - Sign-off skew across the trunk's cuts. The unshared path of two
+       registers under different branches is about 2.9 ns, so on-chip
+       variation adds 0.29 ns, and 941 sinks lie within 50 um of the first
+       cut (queue entries, the right X-drop unit, ``extend_control``), so
+       many paths join the two sides.
+     - high
+     - None in this release: the cuts follow the sinks' medians, not the
+       data flow. The ``clock_skew_ns`` goal of 0.40 ns is missed and
+       listed in ``signoff/pending``.
+     - Sign-off goal ``clock_skew_ns``, run r24
+   * - 26
+     - Gate slew. Six leaves within 400 um gave gates up to 0.22 pF, and
+       ``sdlclkp_4`` then has 1.00 ns of slew at ss, against the SDC's
+       0.75 ns, which sizing cannot repair.
+     - high
+     - At most three leaves within 250 um on a gate, splits above 0.35 ns
+       at the largest size, and no size chosen above 0.55 ns. A first run
+       with splits only above 0.45 ns left one gate copy at 0.79 ns routed,
+       which sign-off's electrical check failed (run r23).
+     - Sign-off ``electrical`` (max transition), run r24
+   * - 27
+     - Leaf slew at tt. ``clkbuf_8`` on 0.1 pF gives 0.181 ns against the
+       limit of 0.150 ns at the register clock pins, and 20 sinks in 250 um
+       reach 0.137 pF, over what ``clkbuf_16`` can drive within it.
+     - medium
+     - Leaves start at ``clkbuf_16`` and are split until every register
+       sees at most 0.19 ns at ss, and sizing keeps that limit. A trial at
+       0.22 ns left 197 pins over 150 ps at tt routed (run r23).
+     - Sign-off ``clocks`` (clock-pin slew at tt), run r24
+   * - 28
+     - ``s_axi_aclk`` balanced at ss by a chain of ``clkbuf_2`` cells, which
+       scale unlike the ``clk`` levels: at ff the AXI clock arrives about
+       0.11 ns early, and on-chip variation on the whole unshared insertion
+       adds 0.16 ns to a hold path into a late ``clk`` register.
+     - medium
+     - The chain stays. Hold across the two clocks is repaired at ff by the
+       flow and judged at every corner by sign-off.
+     - Sign-off ``slack`` (hold at ff, both modes), run r24
+   * - 29
+     - Scan shift hold at ff. A direct Q to SCD hop tolerates 0.22 ns of
+       skew after the uncertainty, and chains stitched before the tree
+       cross gated and free branches and the trunk's cuts, where skew and
+       variation reach 0.30 ns.
+     - medium
+     - The flow leaves ``scan_en`` free, so shift paths get their hold
+       repair at ff at the clock tree, global-route and ECO stages.
+     - Sign-off ``slack`` (shift mode at ff), ``make scan_shift``
+   * - 30
+     - The sink table put the lockup latch in the spine among the free
+       registers. It stands in band D and is clocked through a lane gate.
+     - low
+     - The table is corrected.
+     - Specification, Clock tree
+   * - 31
+     - Cloning wording. No gate has 10 registers within 100 um, and a
+       copy adds a load to its gate's enable net, which then runs up to
+       2 mm across row B for a lane gate.
+     - low
+     - The examples and the enable note are reworded. The enable's setup
+       at ss keeps about 10.9 ns of slack by the review's estimate.
+     - Sign-off ``slack`` (gating checks at ss)
+

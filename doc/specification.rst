@@ -485,8 +485,9 @@ Sinks
 ~~~~~
 
 The clock-tree stage finds the sinks by query and prints their map. The
-figures below are from the placement of the sources with release 1.2's
-change folded in (the flow's synthesis gives 32,322 cells).
+figures below are from the placement of the release 1.3 sources, whose
+synthesis gives 31,920 cells and 196 clock gates, 14 of them inferred on
+register enables.
 
 .. list-table::
    :header-rows: 1
@@ -496,42 +497,43 @@ change folded in (the flow's synthesis gives 32,322 cells).
      - Count
      - Where
    * - free registers
-     - 3,925
-     - spine 3,350, band B 389, beside row B 128, beside row A 30, band D 28
+     - 3,661
+     - spine 2,906, band D 404, band B 180, beside row B 146, beside row A 25
    * - clock gates (``sdlclkp``)
-     - 180
-     - spine
+     - 194
+     - spine 187, band B 7
    * - registers behind the gates
-     - 7,565
-     - spine 7,450, beside row A 77, band D 34, beside row B 4
+     - 7,829
+     - spine 7,611, band B 131, beside row A 47, band D 36, beside row B 4
    * - SRAM clock pins
      - 20
      - ``clk0`` and ``clk1`` of each macro, at opposite corners
    * - lockup latch
      - 1
-     - spine
+     - band D, behind a lane gate
 
-Each gate drives 10 to 216 registers: the window-set words (30 each), the
-lane ports (10 and 18, spread up to 1.7 mm along the matrix row), the queue
-entries (64, each spread over about 300 by 450 um), the bank stages (40 to
-134, spread up to 860 um) and the steering stage of the hit ingress (216).
-The placer puts registers by their data, so the registers of one gate are
-rarely close together. ``s_axi_aclk`` has 53 registers and two gates with
-68 more, all in the spine at the left edge.
+Each instantiated gate drives 10 to 216 registers: the window-set words
+(30 each), the lane ports (10 and 18, spread up to 1.7 mm along the matrix
+row), the queue entries (64, each spread over about 300 by 450 um), the
+bank stages (40 to 134, spread up to 860 um) and the steering stage of the
+hit ingress (216). The placer puts registers by their data, so the
+registers of one gate are rarely close together. ``s_axi_aclk`` has 53
+registers and two gates with 68 more, all in the spine at the left edge.
 
 Both clocks enter on met3 at the left edge (``clk`` at y = 600 um). The
-centre of the ``clk`` sinks lies at (1464, 846) um, about 1.5 mm from the
-pin, and the farthest sinks are 2.9 mm away at the right end of the spine.
+centre of the ``clk`` sinks lies near (1430, 880) um, about 1.45 mm from
+the pin, and the farthest sinks are 2.9 mm away at the right end of the
+spine.
 
 Structure
 ~~~~~~~~~
 
-Every register of ``clk`` is the same number of cells from the pin, and
-gated and free branches have the same levels:
+Every register of a clock is the same number of cells from its pin, and
+gated and free branches have the same levels. ``clk`` has seven:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 24 58
 
    * - Level
      - Cell
@@ -541,54 +543,70 @@ gated and free branches have the same levels:
      - at the pin, drives the trunk
    * - trunk
      - ``clkbuf_16``
-     - at the centre of the sinks, 1.5 mm from the pin, drives two branches
+     - at the centre of the sinks, 1.45 mm from the pin, drives four
+       branches
    * - branches
-     - ``clkbuf_16``
-     - five levels that cut their sinks in two at the median of the longer
-       extent, each buffer at the centre of its two branches; 32 taps
+     - ``clkbuf_2`` to ``clkbuf_16``
+     - each at the centre of its taps, six taps each
    * - taps
-     - ``clkbuf_16``
-     - at the centre of its gates and mid buffers, up to 12 loads
+     - ``clkbuf_2`` to ``clkbuf_16``
+     - up to 20 gates and mid buffers within 800 um, about 25 in all
    * - gates and mid buffers
-     - ``sdlclkp_4``, ``clkbuf_4`` to ``clkbuf_16``
-     - a gate drives the leaves of its registers, a mid buffer those of free
-       registers; up to 6 leaves within 400 um each
+     - ``sdlclkp_1`` to ``sdlclkp_4``, ``clkbuf_2`` to ``clkbuf_16``,
+       ``clkdlybuf4s``
+     - a gate drives up to three leaves of its registers within 250 um, a
+       mid buffer up to eight leaves of free registers within 300 um
    * - leaves
-     - ``clkbuf_8`` or ``clkbuf_16``
-     - up to 20 sinks within 250 um, at their centre
+     - ``clkbuf_2`` to ``clkbuf_16``, ``clkdlybuf4s``
+     - up to 20 sinks within 300 um, at their centre
 
-* A gate whose leaves are more than six or spread over more than 400 um is
-  cloned, and each copy stands at the centre of its own leaves. The
-  steering stage's gate (216 registers) becomes two to three copies, each
-  lane gate one per 400 um of its row, and a gate of 10 registers within
-  100 um stays one gate with one leaf. A copy takes the gate's enable and
-  test enable nets, so scan and the enable's timing see one more load.
+* The branch and tap levels cut their loads at the median of the longer
+  extent, in proportion to the number of groups on either side, so that
+  every group holds about as many loads. The trunk's four branches and the
+  branches' six taps replace the five binary cuts first planned, which
+  cost one cell level and 0.4 ns more (design review, row 23).
+* A gate whose leaves are more than three or spread over more than 250 um
+  is copied, and each copy stands at the centre of its own leaves. The
+  steering stage's gate (216 registers) becomes four copies, and each lane
+  gate one copy for each group of leaves along its row. A copy takes the
+  gate's enable and test enable nets, which the repairs buffer like any
+  other net.
 * Free registers, the lockup latch and the SRAM clock pins form leaves in
   one pool. Their leaves hang on mid buffers, which stand where a gate
   would and bring the free branches to the gates' depth.
-* The cuts of the leaf, mid and branch levels follow the sinks' positions
-  at placement, in proportion to the number of groups on either side, so
-  every group holds about as many loads.
-* Sizing evens the tree out after it is built. With the flow's estimate
-  of the placement's wires at ss, each leaf, mid buffer and gate takes the
-  size from the stage's list whose arrival at its registers lies nearest
-  the mean, as long as the clock slew at them stays within limits.
-* The values (levels, fanouts, spans and cells) are in ``flow/block.tcl``,
-  and the tree is built by ``flow/clock_tree.tcl`` from the placed sinks.
-  The tree builder is used only for ``s_axi_aclk``, whose sinks lie within
-  100 um of the left edge, and a chain of ``clkbuf_2`` cells at its root
-  brings its mean arrival within 0.1 ns of that of ``clk`` at ss, since the
-  two domains are timed together.
+* A leaf whose registers see more than 0.19 ns of slew at ss, or a gate or
+  mid buffer whose leaves see more than 0.35 ns, at the largest size, is
+  split in two by position before sizing. The 0.19 ns at ss is about
+  0.135 ns at tt, against sign-off's 0.15 ns at the register clock pins.
+* Sizing evens the tree out, with the flow's estimate of the placement's
+  wires at ss. The branch levels and the taps take the size whose
+  registers' mean arrival lies nearest a late quantile (75%) of the
+  clock's arrivals. Below each tap, the gates, mid buffers and leaves are
+  sized towards the tap's own late arrival, leaves before and after their
+  gate or mid buffer. A size within 0.04 ns of the best with less area is
+  preferred, since the clock's power follows its cells. The clock delay
+  buffers (``clkdlybuf4s18_2``, ``clkdlybuf4s25_2`` and the like) slow the
+  light branches, which a buffer cannot.
+* The tree's cells and nets are held after sizing, so that later repairs
+  cannot add levels to some branches.
+* ``s_axi_aclk`` gets a tree of the same kind, with one tap and no branch
+  levels. A chain of ``clkbuf_2`` cells at its root brings its mean arrival
+  within 0.1 ns of that of ``clk`` at ss, since the two domains are timed
+  together.
+* The values (levels, fanouts, spans, slews and cells) are in
+  ``flow/block.tcl``, and the trees are built by ``flow/clock_tree.tcl``
+  from the placed sinks. The tree builder is not used.
 * Clock nets route on met3 and met4 with the default width and spacing.
 * The SRAM clock pins are sinks like the registers, balanced to the same
   arrival. A macro's read data leaves after the falling edge and is
   captured by a flop at the wrapper (under Timing plan), so its read paths
   have half a cycle and need no skew on purpose.
 
-At ss, with a 0.15 ns input slew, the Liberty tables give about 0.56 ns for
-the root on the trunk (0.30 pF), 0.30 to 0.46 ns for a branch buffer (0.05
-to 0.2 pF), 0.65 ns for a gate on six leaves (0.1 pF) and 0.35 to 0.43 ns
-for a leaf (0.1 pF). Nine cells then come to about 3.5 ns at ss.
+At ss the root on the trunk takes about 0.65 ns, the trunk on its four
+branches about 0.8 ns, a branch on its taps about 0.7 ns, a tap about 0.6
+ns, a gate or mid buffer 0.4 to 0.7 ns and a leaf 0.2 to 0.45 ns. Seven
+cells then come to about 3.7 ns at ss, with the input slews that the
+levels give each other (0.3 to 0.5 ns above the leaves).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -611,13 +629,19 @@ Targets
 
 We aim at a spread of ``clk`` arrivals of at most 0.25 ns at ss as the
 tree stage estimates it (``clock_max_skew``), a mean insertion of at most
-3.8 ns at ss on the routed layout and at most 1,300 clock cells on ``clk``.
-Sign-off adds 5% of on-chip variation, late on the launch and early on the
-capture clock, over the part of their paths that two registers do not
-share. Two registers under one tap share all but the gate or mid buffer
-and the leaf (about 1 ns), which adds 0.1 ns. Registers under different
-halves of the tree share only the root and trunk, which adds about 0.25
-ns, but few paths join them. The sign-off skew is held at 0.40 ns.
+3.8 ns at ss on the routed layout (``clock_max_insertion``) and at most
+1,300 clock cells on ``clk`` (``clock_max_cells``), all checked by ``make
+clock_check``. Sign-off adds 5% of on-chip variation, late on the launch
+and early on the capture clock, over the part of their paths that two
+registers do not share. Two registers under one tap share all but the gate
+or mid buffer and the leaf (about 1 ns), which adds 0.1 ns. Registers under
+different branches of the trunk share only the root and trunk, about 0.7
+ns of 3.7, which adds about 0.3 ns. The bank stages, the queue and the
+ingress lie across the trunk's cuts, so many paths join such registers,
+and a sign-off skew of 0.40 ns would need their arrivals within 0.1 ns of
+each other (design review, row 25). The sizing does not reach that, and
+the figures of the release run and what they miss are in the run records
+and ``signoff/pending``.
 
 Release 1.1's tree came from the tree builder: 2,552 cells on ``clk``
 (1,892 ``clkbuf_8`` leaves with about six sinks each), 288 mm of clock wire
