@@ -32,7 +32,7 @@ reads changes.
     antenna, latch, three-state or flop cell, plus the rising-edge flops
     with one output, at most one of set and clear, and a scan twin
   * clock tree: ``clkbuf_2`` to ``clkbuf_16``, the largest as the root
-    buffer
+    buffer, and the clock delay buffers ``clkdlybuf4s*_2``
   * hold repair: the ``dlygate`` and ``dlymetal`` delay cells with
     ``buf_1`` and ``buf_2``
   * tie: ``conb_1``, with its HI and LO ports
@@ -175,8 +175,9 @@ Stages
        scan ports' buffers, a tree for each synchronised reset
    * - ``clock_tree``
      - ``flow/clock_tree.tcl``
-     - ``pnr/6_cts.odb``, ``cts_`` reports; the log gives the sink map and
-       the spread of clock arrivals against ``clock_max_skew``
+     - ``pnr/6_cts.odb``, ``cts_`` reports; the log gives the sink map,
+       the trees' cells by level, the spread of clock arrivals through
+       the sizing and against ``clock_max_skew``
    * - ``global_route``
      - ``flow/global_route.tcl``
      - ``pnr/7_grt.odb``, ``grt_`` reports
@@ -269,14 +270,18 @@ Clock and reset trees
 ---------------------
 
 The clock-tree stage prints the sink map of each clock (registers, gates,
-the registers behind each gate, SRAM clock pins, by floorplan region), then
-sizes every clock gate to ``clock_gate_cell`` and moves it to the centre of
-its registers, and leaves the levels to the tree builder without a skew
-bound. A chain of ``clock_balance_buffer`` cells at the AXI clock's root
-brings its mean arrival within ``clock_balance_step`` of that of ``clk`` at
-ss. The log closes with the spread of clock arrivals at ss against
-``clock_max_skew``. The specification (Clock tree) gives the reasons and run
-r11 the trials.
+the registers behind each gate, SRAM clock pins, by floorplan region) and
+builds each clock's tree itself, from the leaves up: leaves over groups of
+sinks, gate copies over groups of a gate's leaves, mid buffers over the
+free leaves, taps, the branch levels of ``clock_branching``, the trunk and
+the root at the pin. Cells whose loads see too slow an edge are split, and
+the levels are then sized at ss on the placement's estimate, the branches
+and taps towards one late arrival for the clock and the cells below each
+tap towards that tap's own (specification, Clock tree). The trees' cells
+and nets are then held. A chain of ``clock_balance_buffer`` cells at the
+AXI clock's root brings its mean arrival within ``clock_balance_step`` of
+that of ``clk`` at ss. The log closes with the spread of clock arrivals at
+ss against ``clock_max_skew``. Run r23 gives the trials.
 
 ``make clock_report`` times ``final.odb`` at ss and at ff, one session each
 with the flow's own extraction and no derate, and gives each clock's
@@ -295,7 +300,9 @@ The placement stage builds a tree for each net that matches
 ``reset_net_pattern``, the bypass mux behind a reset synchroniser: the
 buffers that earlier repair strung along the clears come out, and leaf
 buffers and levels above them go in at the mean position of their groups.
-The tree below its root is held, so that later repairs keep it.
+The tree is held, so that later repairs keep it, and a ``buf_16`` beside
+the mux drives the wire to its root, which repair once strung with
+buffers.
 
 Stage margins
 -------------
@@ -304,7 +311,9 @@ Placement, clock tree and global route repair setup to a margin above the
 sign-off uncertainty (``setup_margin_place``, ``_cts`` and ``_groute`` in
 ``flow/block.tcl``). The ECO repairs setup on the routed database's
 extraction to ``setup_margin_droute``, which covers what the fill stage
-costs afterwards. Hold is repaired before routing, at the clock-tree and
+costs afterwards. The global-route and ECO repairs aim at ``setup_target``
+(2.10 ns) on top of their margins, which keeps release 1.2's setup slack
+at sign-off; fewer than a hundred endpoints lie below it. Hold is repaired before routing, at the clock-tree and
 global-route stages, to ``hold_margin``, and the ECO mends only the
 endpoints that miss hold on extraction. Each margin must cover the slack
 that the stage's 200 worst endpoints lose by sign-off.
@@ -326,28 +335,33 @@ derivation is in the specification (Sizes and margins, Stage margins).
 
    * - Stage
      - Margin (ns)
-     - Largest loss, run r11 (ns)
+     - Largest loss, run r24 (ns)
      - Result
    * - placement
-     - 0.96
-     - 0.601
+     - 0.80
+     - 0.200
      - met
    * - clock tree
-     - 0.67
-     - 0.474
+     - 0.36
+     - 0.095
      - met
    * - global route
-     - 0.26
-     - 0.116
+     - 0.21
+     - 0.179
      - met
    * - detailed route
      - 0.13
-     - 0.032
+     - 0.042
      - met
    * - hold, after global route
-     - 0.09
-     - 0.022
+     - 0.08
+     - 0.015
      - met
+
+The margins were derived again on the release 1.3 clock tree
+(``flow/block.tcl``, MARGINS BY STAGE). The losses above were measured on
+the layout before the last change to the tree, and run r24 measures them
+again.
 
 Hand-off views
 --------------
