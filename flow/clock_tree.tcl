@@ -151,11 +151,13 @@ proc pin_points {iterms} {
 }
 
 # One buffer over each group of points, all loads of one net, at the
-# group's centre. Returns the new instances.
+# group's centre. A point may carry more than one pin. Returns the new
+# instances.
 proc buffer_groups {groups cell name} {
   set buffers {}
   foreach group $groups {
-    set buffer [insert_buffer -load_pins [lmap point $group {sta::db_to_sta_pin [lindex $point 2]}] \
+    set pins [concat {*}[lmap point $group {lmap iterm [lindex $point 2] {sta::db_to_sta_pin $iterm}}]]
+    set buffer [insert_buffer -load_pins $pins \
       -buffer_cell $cell -location [centre_of $group] -buffer_name $name -net_name $name]
     lappend buffers [$::block findInst [get_name $buffer]]
   }
@@ -229,7 +231,33 @@ foreach clock $clock_ports {
   }
 
   # LEAVES
-  set free_leaves [buffer_groups [split_points [pin_points $free_sinks] \
+  # The two stages of a synchronizer share a leaf, since nothing may be
+  # inserted between them to mend hold against their clocks' skew.
+  set free_points {}
+  set second_stages [dict create]
+  foreach iterm $free_sinks {
+    set name [[$iterm getInst] getName]
+    if {[string match $synchronizer_second_stage $name]} {
+      dict set second_stages $name $iterm
+    }
+  }
+  set paired {}
+  foreach iterm $free_sinks {
+    set name [[$iterm getInst] getName]
+    set second [string map {stage1 stage2} $name]
+    if {[string match $synchronizer_first_stage $name] && [dict exists $second_stages $second]} {
+      set partner [dict get $second_stages $second]
+      lappend free_points [list {*}[pin_location $partner] [list $partner $iterm]]
+      lappend paired $partner
+    }
+  }
+  foreach iterm $free_sinks {
+    set name [[$iterm getInst] getName]
+    if {$iterm in $paired || ([string match $synchronizer_first_stage $name]
+        && [dict exists $second_stages [string map {stage1 stage2} $name]])} continue
+    lappend free_points [list {*}[pin_location $iterm] $iterm]
+  }
+  set free_leaves [buffer_groups [split_points $free_points \
     [group_count $free_sinks $clock_leaf_fanout] $clock_leaf_span] $clock_leaf_cell clock_leaf]
   dict lappend tree_levels "$clock leaf" {*}$free_leaves
   set gate_leaves [dict create]
