@@ -3,9 +3,12 @@ set design_name hsp_engine
 set thread_count 8
 
 # OUTLINE
-# Core area = (cell area + macro area) / utilization, width:height = aspect
+# Core area = (cell area + macro area) / utilization, width:height = aspect,
+# from the netlist frozen at 7fcc1f9. Later netlists keep that core, so that
+# the outline, macro places and pins stay as released.
 set core_utilization 0.45
 set core_aspect 1.6
+set core_size {2943.54 1841.44}         ;# um, the frozen netlist's core
 set core_margin 10.0                    ;# die edge to core edge, um
 set utilization_limits {0.43 0.55}      ;# placed design, taps included
 

@@ -36,6 +36,9 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 set core_width [expr {$core_aspect * $core_height}]
 puts [format "Netlist: cell area %.0f um2, %d macros of %.0f um2, core %.1f x %.1f um at %.0f%%" \
   $cell_area [llength $macros] $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+lassign $core_size core_width core_height
+puts [format "Core held at %.2f x %.2f um, %.1f%% of it for this netlist" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Row A is the widest row: its macros, channels and end gaps set a floor on the width.
 proc row_masters {row} {
