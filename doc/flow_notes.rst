@@ -339,29 +339,28 @@ derivation is in the specification (Sizes and margins, Stage margins).
      - Result
    * - placement
      - 0.80
-     - 0.200
+     - 0.078
      - met
    * - clock tree
      - 0.36
-     - 0.095
+     - 0.026
      - met
    * - global route
      - 0.21
-     - 0.179
+     - 0.103
      - met
    * - detailed route
      - 0.13
-     - 0.042
+     - 0.025
      - met
    * - hold, after global route
      - 0.08
-     - 0.015
+     - 0.024
      - met
 
 The margins were derived again on the release 1.3 clock tree
-(``flow/block.tcl``, MARGINS BY STAGE). The losses above were measured on
-the layout before the last change to the tree, and run r24 measures them
-again.
+(``flow/block.tcl``, MARGINS BY STAGE, and the specification, Stage
+margins).
 
 Hand-off views
 --------------

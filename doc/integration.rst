@@ -11,24 +11,18 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Figures marked r15 come from the whole sign-off run r15
-(``runs/r15_signoff.rst``) and from the views and checks that ``make
-signoff`` built on the same layout, the layout of release 1.1. The release
-run r16 (``runs/r16_release.rst``, tag ``v1.1``, commit 7068543) rebuilt
-that layout from a clean checkout and gave the same figures. Figures
-marked r13 come from the views run r13 (``runs/r13_views.rst``) on the
-layout of release 1.0, and those marked r17 and r19 from the views that
-runs r17 (``runs/r17_reset_arcs.rst``) and r19 (``runs/r19_signoff.rst``)
-built on the release 1.1 layout after the tag.
-
-Release 1.2 is the release 1.1 layout with a functional ECO (
-``runs/r20_functional_eco.rst``) that changes about 290 cells inside the
-core and nothing at its edges. The ECO's sign-off (``[frozen]``) holds
-ports, pins, pin order and outline unchanged, and the clock tree apart
-from the patch's registers and two leaf buffers left without sinks, so
-the pin and boundary figures below stand. The views of release 1.2 are built from the
-ECO's database, and the timing figures marked r15 to r19 were taken on
-release 1.1.
+Release 1.3 (run r24, ``runs/r24_release.rst``) rebuilt the layout from
+sources with release 1.2's change folded in, with a clock tree of the flow's
+own (specification, Clock tree). The floorplan holds the core of the frozen
+netlist, and the final DEF's 350 pins and ten macros equal those of release
+1.2 (run r22), so the pin and boundary figures below stand. Figures marked
+r24 come from that run and the views and checks that ``make signoff`` built
+in it. Figures marked r15 come from the whole sign-off run r15
+(``runs/r15_signoff.rst``) on the layout of release 1.1, those marked r13
+from the views run r13 on the layout of release 1.0, and those marked r17
+and r19 from the views that runs r17 and r19 built on the release 1.1
+layout. They describe earlier layouts of the same outline and pins, and
+were not measured again on release 1.3 unless a section says so.
 
 Pins and edges
 --------------
@@ -150,24 +144,28 @@ mode the tester drives both clocks at 25 MHz, in phase.
 The block's own clock trees are long, and the Liberty model gives their
 insertion delay from each clock pin to the registers as clock tree paths.
 The arrivals at the registers, latches and SRAM clock pins of the released
-layout (``make clock_report``, no derate, run r15) are:
+layout (``make clock_report``, no derate, r24) are:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Clock pin
-     - ss_100C_1v60, min to max (ns)
-     - ff_n40C_1v95, min to max (ns)
+     - ss_100C_1v60, min to max, mean (ns)
+     - ff_n40C_1v95, min to max, mean (ns)
    * - ``clk``
-     - 4.40 to 4.98
-     - 1.62 to 1.79
+     - 3.32 to 4.12, 3.75
+     - 1.20 to 1.46, 1.33
    * - ``s_axi_aclk``
-     - 4.68 to 4.71
-     - 1.66 to 1.69
+     - 3.57 to 3.82, 3.77
+     - 1.27 to 1.38, 1.35
 
-Release 1.0 had 3.60 to 4.01 ns at ss. The specification (Clock tree) says
-what sets the insertion, and run r11 compares the trees tried.
+Release 1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72) and release 1.0
+3.60 to 4.01 ns. The chip's clock budget for each engine can take the mean
+of 3.75 ns at ss and 1.33 ns at ff. Each clock pin drives one
+``clkbuf_16`` at the pin, the root of the block's tree. The specification
+(Clock tree) says what sets the insertion, and runs r11, r18 and r23
+compare the trees tried.
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by

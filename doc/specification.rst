@@ -836,32 +836,35 @@ lifts.
      - Margin
      - Loss in the next run
    * - placement (ideal clocks)
-     - 0.442 ns, then 0.857 ns
-     - 0.96 ns
-     - 0.601 ns
+     - 0.483 ns, then 0.702 ns
+     - 0.80 ns
+     - 0.078 ns
    * - clock tree
-     - 0.561 ns
-     - 0.67 ns
-     - 0.474 ns
+     - -0.025 ns, then 0.257 ns
+     - 0.36 ns
+     - 0.026 ns
    * - global route
-     - 0.156 ns
-     - 0.26 ns
-     - 0.116 ns
+     - 0.105 ns, then 0.081 ns
+     - 0.21 ns
+     - 0.103 ns
    * - detailed route (held by the ECO)
-     - 0.029 ns
+     - 0.032 ns, then 0.056 ns
      - 0.13 ns
-     - 0.032 ns
+     - 0.025 ns
    * - hold, after global route
-     - 0.042 ns
-     - 0.09 ns
-     - 0.022 ns
+     - 0.030 ns
+     - 0.08 ns
+     - 0.024 ns
 
-The placement loss is mostly clock skew, which placement cannot see. A
-placement margin of 0.55 ns, from the first measured loss, let two other
-endpoints lose 0.857 ns, so the margin takes the larger loss. The clock-tree
-and global-route margins fell with the new tree, the global-route and hold
-margins rose. The detailed-route loss comes from the fill stage, after the
-ECO. The figures are from run r11.
+The figures are from the release 1.3 clock tree, the losses measured from
+run r23 and those of the next run from the layout of run r24. The first losses were measured with release 1.2's margins (0.96,
+0.67, 0.26, 0.13 and 0.09 ns). Cut to 0.58 and 0.10 ns, the placement and
+clock-tree margins let other endpoints lose 0.702 and 0.257 ns, so each
+margin takes the larger loss. The placement loss is mostly clock skew,
+which placement cannot see. The detailed-route loss comes from the fill
+stage, after the ECO. The global-route and ECO repairs also aim at a setup
+slack of 2.10 ns on top of their margins (``setup_target``), so that
+sign-off keeps release 1.2's +2.037 ns.
 
 Latency
 ~~~~~~~
