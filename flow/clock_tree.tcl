@@ -523,6 +523,36 @@ foreach clock $clock_ports {
     lappend pending $cell $copy
     incr splits
   }
+  # A tap that the splits left with more loads than the fanout limit is
+  # split in the same way.
+  set pending [dict get $tree_levels "$clock tap"]
+  while {[llength $pending] > 0} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [$cell findITerm X]
+    set loads [sink_pins [$output getNet]]
+    if {[llength $loads] <= $clock_tap_fanout} continue
+    lassign [split_points [pin_points $loads] 2 1e9] kept moved
+    set name "[$cell getName]_split$splits"
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    [$copy findITerm A] connect [[$cell findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach point $moved {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach part [list $cell $copy] group [list $kept $moved] {
+      lassign [centre_of $group] x y
+      $part setLocation [dbu $x] [dbu $y]
+      $part setPlacementStatus PLACED
+    }
+    dict lappend tree_levels "$clock tap" $copy
+    lappend pending $cell $copy
+    incr splits
+  }
   puts "clock splits of $clock: $splits"
 
   set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
