@@ -339,23 +339,23 @@ derivation is in the specification (Sizes and margins, Stage margins).
      - Result
    * - placement
      - 0.80
-     - 0.078
+     - 0.076
      - met
    * - clock tree
      - 0.36
-     - 0.026
+     - -0.107
      - met
    * - global route
      - 0.21
-     - 0.103
+     - 0.111
      - met
    * - detailed route
      - 0.13
-     - 0.025
+     - 0.038
      - met
    * - hold, after global route
      - 0.08
-     - 0.024
+     - 0.021
      - met
 
 The margins were derived again on the release 1.3 clock tree

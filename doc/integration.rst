@@ -154,15 +154,15 @@ layout (``make clock_report``, no derate, r24) are:
      - ss_100C_1v60, min to max, mean (ns)
      - ff_n40C_1v95, min to max, mean (ns)
    * - ``clk``
-     - 3.32 to 4.12, 3.75
-     - 1.20 to 1.46, 1.33
+     - 3.32 to 4.14, 3.76
+     - 1.19 to 1.45, 1.34
    * - ``s_axi_aclk``
-     - 3.57 to 3.82, 3.77
+     - 3.57 to 3.81, 3.76
      - 1.27 to 1.38, 1.35
 
 Release 1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72) and release 1.0
 3.60 to 4.01 ns. The chip's clock budget for each engine can take the mean
-of 3.75 ns at ss and 1.33 ns at ff. Each clock pin drives one
+of 3.76 ns at ss and 1.34 ns at ff. Each clock pin drives one
 ``clkbuf_16`` at the pin, the root of the block's tree. The specification
 (Clock tree) says what sets the insertion, and runs r11, r18 and r23
 compare the trees tried.
@@ -239,6 +239,11 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
+At the testbench's workload the block draws 149.4 mW at tt (r24, an
+estimate, with each macro taken as 8 mW on top of its Liberty power), of
+which 12.96 mW is in its clock network. The specification (Power) gives
+it by group against release 1.2 (154.4 mW).
+
 The abstract carries each strap end as a port of its own (r15,
 checked by ``make lef_check``):
 
@@ -277,19 +282,18 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r15)
+     - Block drop (r24)
      - Limit
      - Left to the chip grid
-   * - ``VDD``
-     - 14.2 mV (0.79%)
+   * - worst rail
+     - 13.9 mV (0.77%)
      - 54 mV (3%)
-     - 39.8 mV (2.21%)
-   * - ``VSS``
-     - 11.4 mV (0.63%)
-     - 54 mV (3%)
-     - 42.6 mV (2.37%)
+     - 40.1 mV (2.23%)
 
-The block's drop rests on 155 mW (r15, an estimate), or about 86 mA on
+Release 1.1 (r15) had 14.2 mV on ``VDD`` and 11.4 mV on ``VSS``. Run r24
+gives the worse rail only.
+
+The block's drop rests on 149.4 mW (r24, an estimate), or about 83 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -830,7 +834,7 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 155 mW = 0.62 W
+ports at its strap ends. The four copies draw about 4 x 149 mW = 0.60 W
 (an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
 drop to every strap end of every copy within the share in the table above,
 and the chip clock tree must meet the clock relations above at each copy.

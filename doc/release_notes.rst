@@ -15,6 +15,10 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.3
+     - 21b177c (run), tag ``v1.3``
+     - r24 (``runs/r24_release.rst``)
+     - SIGNOFF OPEN, the clock skew goal listed; ``record`` written
    * - 1.2
      - f22995c
      - r22 (``runs/r22_release.rst``)
@@ -31,23 +35,52 @@ the commit that follows it.
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
 
-1.3 (in progress)
------------------
+1.3
+---
+
+Release 1.3 is the block rebuilt by the whole flow from sources with
+release 1.2's change folded in, with a clock tree of the flow's own and
+less power. The outline, macro places, pins and pin order are those of
+release 1.2.
 
 * The RTL and bench of release 1.2 are folded into ``rtl/`` and ``tb/``.
   The RTL changes after the freeze at 7fcc1f9 because the cut-write runs
   (``axi_reset``, ``core_reset``) fail on the frozen RTL (runs r20 and
-  r21, design review rows 16 to 22). The layout is built from these sources
-  by the whole flow, so the functional ECO level is retired: its sign-off
-  configuration ``hsp_engine_eco1``, ``make eco``, its bench in CI, the
-  patches in ``eco/`` and the scripts of that stage
+  r21, design review rows 16 to 22). The bench equals release 1.2's and
+  did not change in this release. The functional ECO level is retired:
+  its sign-off configuration ``hsp_engine_eco1``, ``make eco``, its bench
+  in CI, the patches in ``eco/`` and the scripts of that stage
   (``flow/eco_functional.tcl``, ``flow/eco_route.tcl``,
   ``scripts/eco_cones.py``, ``scripts/eco_report.py``). They copy the
-  cones of one patch by its register names and are not kept as a template.
-  The block's ECO template is the routed database's timing ECO stage,
-  ``flow/eco.tcl``, which every run of the flow uses.
+  cones of one patch by its register names and are not kept as a
+  template. The block's ECO template is the routed database's timing ECO
+  stage, ``flow/eco.tcl``, which every run of the flow uses.
+* The clock tree is built by ``flow/clock_tree.tcl`` from the sinks: a
+  root at the pin, a trunk to the sinks' centre, two branch levels, taps,
+  gate copies by their registers' positions or mid buffers, and leaves,
+  sized level by level (specification, Clock tree). It was reviewed
+  before the flow work (design review, rows 23 to 31) and tried in run
+  r23. Mean insertion at ss fell from 4.72 to 3.76 ns, clock cells on
+  ``clk`` from 2,552 to 1,290, clock wire from 288 to 245 mm and clock
+  power from 17.25 to 12.96 mW. The spread of arrivals (0.87 ns at the
+  tree stage) and the sign-off skew (0.822 ns) miss their targets of 0.25
+  and 0.40 ns, and release 1.2's tree had 0.533 ns of sign-off skew.
+* Synthesis gates the clocks of enabled registers (14 gates over 265
+  bits), and the floorplan puts every gate's test enable on ``scan_en``.
+  Power at the workload is 149.40 mW (154.36 in release 1.2), by group in
+  the specification (Power).
+* The core reset's wire from its bypass mux is driven by a ``buf_16``
+  beside the mux and held, in place of 13 repair buffers.
+* The floorplan holds the core at the frozen netlist's size, so the
+  outline and pins stay as released. The stage margins are derived again,
+  and the global-route and ECO repairs aim at +2.10 ns of setup.
+* New checks: ``make clock_check`` (tree-stage spread, routed insertion
+  and clock cells, with ``clock_check_bad``) and ``make power_groups``
+  (with ``power_groups_bad``), both within ``make signoff``.
 * Release 1.2 is rebuilt from its commit f22995c with the commands of run
   r22 (``make all``, ``make eco``, ``make signoff``).
+
+Still open: the clock skew and spread, the RC table (``signoff/pending``).
 
 1.2
 ---

@@ -478,6 +478,64 @@ The static IR drop must stay within 3% of the supply on each rail, with
 each macro taken as 8 mW. The analysis runs at the typical corner, 1.80 V,
 so the limit is 54 mV per rail.
 
+Power
+~~~~~
+
+Sign-off reads power at the workload (the bench's activity, tt, 1.80 V)
+and adds 8 mW for each macro to what its Liberty view states. The table
+groups sign-off's power by instance (``make power_groups``, which traces
+the clock network from the clock ports and sorts repair cells by the name
+that each flow step gives them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Release 1.2 (r22), mW
+     - Release 1.3 (r24), mW
+     - Cells, 1.2 / 1.3
+   * - clock network
+     - 17.25
+     - 12.96
+     - 2,550 / 1,320
+   * - registers
+     - 19.29
+     - 18.77
+     - 11,611 / 11,611
+   * - combinational logic
+     - 2.00
+     - 2.06
+     - 20,223 / 19,610
+   * - repair and hold buffers
+     - 3.90
+     - 3.68
+     - 9,842 / 9,574
+   * - SRAMs, Liberty
+     - 31.92
+     - 31.92
+     - 10 / 10
+   * - SRAMs, 8 mW each
+     - 80.00
+     - 80.00
+     -
+   * - total
+     - 154.36
+     - 149.40
+     -
+
+The clock network is the logic's largest group after the registers, and
+it falls with the tree of release 1.3: half the cells, smaller ones where
+sizing allows (a cell of less area is taken within 0.04 ns of the best),
+and 245 mm of clock wire in place of 288. Synthesis gates the clock of
+registers with an enable (14 gates over 265 bits), which takes about
+0.5 mW off the registers. The repairs' own settings were tried and left
+as they are: the power recovery of timing repair resized nothing, and
+fewer cells in repair cost setup without saving power. Most registers
+that run without need are the X-drop pipelines and register arrays
+written at a run-time index, which only an RTL change could gate. The
+SRAM figures are the model's estimate and are not a target.
+
 Clock tree
 ----------
 
@@ -567,7 +625,7 @@ gated and free branches have the same levels. ``clk`` has seven:
   cost one cell level and 0.4 ns more (design review, row 23).
 * A gate whose leaves are more than three or spread over more than 250 um
   is copied, and each copy stands at the centre of its own leaves. The
-  steering stage's gate (216 registers) becomes four copies, and each lane
+  steering stage's gate (216 registers) stands as four gates, and each lane
   gate one copy for each group of leaves along its row. A copy takes the
   gate's enable and test enable nets, which the repairs buffer like any
   other net.
@@ -838,23 +896,23 @@ lifts.
    * - placement (ideal clocks)
      - 0.483 ns, then 0.702 ns
      - 0.80 ns
-     - 0.078 ns
+     - 0.076 ns
    * - clock tree
      - -0.025 ns, then 0.257 ns
      - 0.36 ns
-     - 0.026 ns
+     - -0.107 ns
    * - global route
      - 0.105 ns, then 0.081 ns
      - 0.21 ns
-     - 0.103 ns
+     - 0.111 ns
    * - detailed route (held by the ECO)
      - 0.032 ns, then 0.056 ns
      - 0.13 ns
-     - 0.025 ns
+     - 0.038 ns
    * - hold, after global route
      - 0.030 ns
      - 0.08 ns
-     - 0.024 ns
+     - 0.021 ns
 
 The figures are from the release 1.3 clock tree, the losses measured from
 run r23 and those of the next run from the layout of run r24. The first losses were measured with release 1.2's margins (0.96,

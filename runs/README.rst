@@ -6,11 +6,11 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r15 for the sign-off's record
-check of ``hsp_engine`` (runs r16, r19 and r22 confirmed them), and those of
-run r21 for the ECO's configuration ``hsp_engine_eco1`` (r22 confirmed
-them). It is written by the
-sign-off command (``signoff run ... --record``), not by hand.
+``signoff.csv`` holds the main figures of run r24 for the sign-off's
+record check of ``hsp_engine``. It is written by the sign-off command
+(``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
+confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
+``hsp_engine_eco1`` is retired with release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,26 @@ sign-off command (``signoff run ... --record``), not by hand.
      - 0
      - 550,130 (placed)
      - `r22_release.rst`_
+   * - r23
+     - working tree, 52eac04 to 1b76b35
+     - clock tree trials, whole flow
+     - +1.86 to +2.67
+     - 0
+     - +0.01 to +0.07
+     - 0
+     - 0 (trial J)
+     - about 536,000
+     - `r23_clock_tree_design.rst`_
+   * - r24
+     - 21b177c, clean checkout
+     - release 1.3, sign-off, views
+     - +2.476
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 536,769
+     - `r24_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -268,3 +288,5 @@ sign-off command (``signoff run ... --record``), not by hand.
 .. _r20_functional_eco.rst: r20_functional_eco.rst
 .. _r21_eco_signoff.rst: r21_eco_signoff.rst
 .. _r22_release.rst: r22_release.rst
+.. _r23_clock_tree_design.rst: r23_clock_tree_design.rst
+.. _r24_release.rst: r24_release.rst
