@@ -18,7 +18,9 @@ the commit that follows it.
    * - 1.3
      - 21b177c (run), tag ``v1.3``
      - r24 (``runs/r24_release.rst``)
-     - SIGNOFF OPEN, the clock skew goal listed; ``record`` written
+     - SIGNOFF OPEN, the clock skew goal listed; ``record`` written, and
+       confirmed by r25 from a clean checkout of the tag
+       (``runs/r25_release.rst``)
    * - 1.2
      - f22995c
      - r22 (``runs/r22_release.rst``)

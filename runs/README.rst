@@ -7,7 +7,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 LEF. Area is the standard-cell area without fill, in um2.
 
 ``signoff.csv`` holds the main figures of run r24 for the sign-off's
-record check of ``hsp_engine``. It is written by the sign-off command
+record check of ``hsp_engine`` (run r25 confirmed them). It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 ``hsp_engine_eco1`` is retired with release 1.3.
@@ -266,6 +266,17 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 536,769
      - `r24_release.rst`_
 
+   * - r25
+     - efa6f4c (``v1.3``), clean checkout
+     - release 1.3 confirmed, sign-off, views
+     - +2.476
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 536,769
+     - `r25_release.rst`_
+
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
 .. _r03_placement.rst: r03_placement.rst
@@ -290,3 +301,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r22_release.rst: r22_release.rst
 .. _r23_clock_tree_design.rst: r23_clock_tree_design.rst
 .. _r24_release.rst: r24_release.rst
+.. _r25_release.rst: r25_release.rst

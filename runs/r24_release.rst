@@ -166,6 +166,6 @@ came with the folded RTL and is listed in ``signoff/pending``.
 Not run
 -------
 
-No confirming run of the tag from another clean checkout was made; the
-views manifest names commit 21b177c as dirty, since ``--record`` rewrote
-``runs/signoff.csv`` in the clone before ``make views``.
+The views manifest names commit 21b177c as dirty, since ``--record``
+rewrote ``runs/signoff.csv`` in the clone before ``make views``. Run r25
+rebuilt the tag from a clean checkout and confirmed the record.

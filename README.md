@@ -17,6 +17,8 @@ from the sinks (`flow/clock_tree.tcl`) and about 5 mW less power.
 on the sign-off clock skew (0.822 ns against 0.40), which is listed in
 `signoff/pending`. Of the project's checks only the RC table and the clock
 check (the tree-stage spread) fail, both listed (`runs/r24_release.rst`).
+Run r25 rebuilt the tag from a clean checkout, equal byte for byte, and
+its `record` confirmed every figure (`runs/r25_release.rst`).
 
 ![Routed hsp_engine](doc/images/layout.png)
 
