@@ -702,6 +702,15 @@ resource:
        written only while the engine is stopped.
    * - AXI read and write taken at the same edge
      - The write is performed first.
+   * - AXI read of a MATRIX or QUERY word against a write of that word
+     - The read answers SLVERR with ``s_axi_rdata`` 0, because both windows
+       are write-only. This holds whether the read is taken at the edge of
+       the write, during the four ``clk`` edges at which the bytes of a
+       matrix word are written, or waits behind the write, and its response
+       comes after the write response. The order in which the bytes of a
+       matrix word reach the four copies is free, since no port shows it.
+       The host learns that a matrix write has been performed only from its
+       OKAY response.
    * - Matrix, query, QUERY_LENGTH, XDROP or THRESHOLD write while not
        stopped
      - SLVERR, nothing changes.

@@ -702,9 +702,12 @@ fault ``frozen_write_cut`` put the frozen RTL back in the ECO's copy and
 failed the bench.
 
 Coverage of the patched RTL is 99.5% of lines and 99.3% of branches, and
-the mutants of its draw are caught 28 of 30 and 19 of 20 (run r21). The survivor
-``u_regs.matrix_byte[1]`` inverted changes only the order in which the four
-bytes of a word are written, which no port shows. The reference model
+the mutants of its draw are caught 28 of 30 and 19 of 20 (run r21). The survivor,
+mutant 29 (``u_regs.matrix_byte[1]`` inverted), changes only the order in
+which the four bytes of a word are written. The interface gives that order
+as free (Where requests meet), because a read of a matrix word answers
+SLVERR with 0 in every cycle of its write, so no test written from it can
+catch the mutant. The reference model
 returns the registers to their reset values on a core reset and holds the
 rule for what a cut write may leave.
 
