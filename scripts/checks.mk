@@ -69,3 +69,69 @@ power_groups_bad:
 	  grep -qF -- "$$message" $(LOGS)/power_groups_bad.log || { cat $(LOGS)/power_groups_bad.log; echo "FAILED: $$table: no complaint: $$message"; exit 1; }; \
 	  echo "power groups refused $$table: $$(tail -n 1 $(LOGS)/power_groups_bad.log)"; \
 	done < $(POWER_GROUPS_BAD)/expected.txt
+
+# HAND-OFF FIGURES
+# make handoff_tables VIEWS=DIR REPORT=FILE FLOW_RUN=DIR prints the figure
+# tables of the integration notes for another run. The clock reports are
+# made from FLOW_RUN's routed database when they are missing.
+VIEWS ?= $(VIEW_DIR)
+REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_CLOCK_FIGURES := $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(FLOW_CHECK_DIR)/clock_final_$(corner).figures)
+HANDOFF_RESETS := rst_n s_axi_aresetn
+# The two low address bits of each AXI4-Lite channel are never read, and the
+# scan enables are held by case analysis in both modes, so no arc reaches them.
+HANDOFF_UNTIMED := scan_en scan_mode s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]
+HANDOFF_PORTS := hit_valid hit_ready subj_data[63] subj_ready hsp_ready hsp_data[0] s_axi_wdata[0] s_axi_rdata[0] \
+  scan_in[0] scan_out[0]
+HANDOFF_SHIFT_PORTS := $(foreach port,$(call block_value,compare_shift_ports),$(firstword $(subst :, ,$(port))))
+quote_all = $(foreach word,$(1),'$(word)')
+
+# $(call handoff_figures,VIEWS,REPORT,SLOW_FIGURES)
+handoff_figures = python3 scripts/handoff_figures.py --views $(1) --report $(2) \
+  --clock-figures $(SLOW_CORNER) $(3) --clock-figures $(FAST_CORNER) $(lastword $(HANDOFF_CLOCK_FIGURES)) \
+  --top $(TOP) --corners $(HANDOFF_CORNERS) --clocks $(CLOCK_PORTS) --resets $(HANDOFF_RESETS) \
+  --untimed $(call quote_all,$(HANDOFF_UNTIMED)) --compare-ports $(call quote_all,$(HANDOFF_PORTS)) \
+  --compare-shift-ports $(call quote_all,$(HANDOFF_SHIFT_PORTS)) --chains $(call block_value,scan_chain_count)
+
+.PHONY: handoff_tables handoff_tables_bad
+
+# The build's own views are made first; those of another run are only read.
+HANDOFF_VIEW_FILES := $(if $(filter $(VIEW_DIR),$(VIEWS)),$(VIEW_FILES))
+
+handoff_tables: $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_VIEW_FILES)
+	@$(call handoff_figures,$(VIEWS),$(REPORT),$(firstword $(HANDOFF_CLOCK_FIGURES)))
+
+# The run's own inputs must pass. Then each case of the bad folder replaces
+# one of them and must fail with its message: a views folder without the
+# fast func model, a comparison table with a broken line, a report without
+# the clock network power and slow clock figures with a broken line.
+HANDOFF_BAD := tests/cases/handoff_tables_bad
+HANDOFF_BAD_WORK := $(BUILD)/handoff_tables_bad
+
+handoff_tables_bad: $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_VIEW_FILES)
+	@mkdir -p $(LOGS)
+	@$(call handoff_figures,$(VIEWS),$(REPORT),$(firstword $(HANDOFF_CLOCK_FIGURES))) > $(LOGS)/handoff_tables_good.log 2>&1 \
+	  || { tail -n 1 $(LOGS)/handoff_tables_good.log; echo "FAILED: handoff tables refused the run's own inputs"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_WORK)
+	@mkdir -p $(HANDOFF_BAD_WORK)/no_fast_model $(HANDOFF_BAD_WORK)/broken_compare/compare
+	@for file in $(abspath $(VIEWS))/*; do \
+	  ln -s $$file $(HANDOFF_BAD_WORK)/no_fast_model/; \
+	  test "$$(basename $$file)" = compare || ln -s $$file $(HANDOFF_BAD_WORK)/broken_compare/; \
+	done
+	@rm $(HANDOFF_BAD_WORK)/no_fast_model/$(TOP)_$(FAST_CORNER).lib
+	@cp $(HANDOFF_BAD)/compare.tsv $(HANDOFF_BAD_WORK)/broken_compare/compare/
+	@while IFS='	' read -r case message; do \
+	  views=$(VIEWS); report=$(REPORT); figures=$(firstword $(HANDOFF_CLOCK_FIGURES)); \
+	  case $$case in \
+	    no_fast_model|broken_compare) views=$(HANDOFF_BAD_WORK)/$$case ;; \
+	    no_clock_power) report=$(HANDOFF_BAD)/report.json ;; \
+	    broken_figures) figures=$(HANDOFF_BAD)/clock.figures ;; \
+	    *) echo "FAILED: unknown case $$case"; exit 1 ;; \
+	  esac; \
+	  if $(call handoff_figures,$$views,$$report,$$figures) > $(LOGS)/handoff_tables_bad.log 2>&1; then \
+	    echo "FAILED: handoff tables passed $$case"; exit 1; fi; \
+	  grep -qF -- "$$message" $(LOGS)/handoff_tables_bad.log || { tail -n 1 $(LOGS)/handoff_tables_bad.log; \
+	    echo "FAILED: $$case: no complaint: $$message"; exit 1; }; \
+	  echo "handoff tables refused $$case: $$(tail -n 1 $(LOGS)/handoff_tables_bad.log)"; \
+	done < $(HANDOFF_BAD)/expected.txt
