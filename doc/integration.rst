@@ -15,14 +15,15 @@ Release 1.3 (run r24, ``runs/r24_release.rst``) rebuilt the layout from
 sources with release 1.2's change folded in, with a clock tree of the flow's
 own (specification, Clock tree). The floorplan holds the core of the frozen
 netlist, and the final DEF's 350 pins and ten macros equal those of release
-1.2 (run r22), so the pin and boundary figures below stand. Figures marked
-r24 come from that run and the views and checks that ``make signoff`` built
-in it. Figures marked r15 come from the whole sign-off run r15
-(``runs/r15_signoff.rst``) on the layout of release 1.1, those marked r13
-from the views run r13 on the layout of release 1.0, and those marked r17
-and r19 from the views that runs r17 and r19 built on the release 1.1
-layout. They describe earlier layouts of the same outline and pins, and
-were not measured again on release 1.3 unless a section says so.
+1.2 (run r22), so the pin positions below stand. Figures marked r24 come
+from that run: its views (``build/views``, with the comparison that
+``make liberty_compare`` wrote there), its sign-off report and the clock
+reports of its routed database at ss and ff. ``make handoff_tables`` prints
+every measured table of these notes from them, and ``VIEWS``, ``REPORT`` and
+``FLOW_RUN`` name the views, the report and the routed database of another
+run. The figures of earlier releases name their runs and are given only for
+comparison. The one figure not measured again on release 1.3 is the
+repeatability of the views' checksums (r13, in Hand-off views).
 
 Pins and edges
 --------------
@@ -67,10 +68,93 @@ order above. A bottom pin is 0.14 um wide and 0.49 um deep, a left pin
 layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
-the block has no path from an input to an output. In the ss model of the
-release 1.1 layout (r17) nine inputs in ten present at most 24 fF (median
-8 fF); 22 bits of ``subj_data``, ``hit_qpos``, ``hit_spos`` and
-``hit_mask`` and ``scan_en`` reach 24 to 39 fF. ``clk`` presents 22 fF and ``s_axi_aclk`` 5 fF.
+the block has no path from an input to an output. The func model at ss gives
+these input capacitances in fF (r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Inputs
+     - Pins
+     - Min
+     - Median
+     - 90%
+     - Max
+   * - ``hit_``
+     - 86
+     - 3.5
+     - 10.1
+     - 17.1
+     - 24.2
+   * - ``subj_``
+     - 66
+     - 3.7
+     - 7.3
+     - 17.8
+     - 26.3
+   * - ``hsp_``
+     - 1
+     - 28.5
+     - 28.5
+     - 28.5
+     - 28.5
+   * - ``s_axi_``
+     - 65
+     - 0.1
+     - 9.5
+     - 16.9
+     - 31.4
+   * - ``scan_``
+     - 10
+     - 3.6
+     - 6.2
+     - 10.6
+     - 30.7
+   * - ``resets``
+     - 2
+     - 7.3
+     - 12.4
+     - 17.5
+     - 17.5
+   * - ``clocks``
+     - 2
+     - 4.7
+     - 7.0
+     - 9.3
+     - 9.3
+   * - every input but clocks
+     - 230
+     - 0.1
+     - 8.2
+     - 18.2
+     - 31.4
+
+The four inputs of 0.1 to 0.2 fF are the low address bits
+(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
+reads. The release 1.1 layout (r17) had a median of 8 fF, nine inputs in ten
+at most 24 fF and a maximum of 39 fF. The clock pins present these loads in
+fF (r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock pin
+     - ss
+     - tt
+     - ff
+   * - ``clk``
+     - 9.3
+     - 9.3
+     - 9.2
+   * - ``s_axi_aclk``
+     - 4.7
+     - 4.6
+     - 4.5
+
+On the release 1.1 layout (r17) ``clk`` presented 22 fF and ``s_axi_aclk``
+5 fF.
 
 The pin order file is for the block placed unmirrored (R0). A copy mirrored
 about the y axis reverses the bottom-edge order and moves the left-edge pins
@@ -99,12 +183,13 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. The hit, subject and HSP budgets assume abutment, with
-the neighbour's own port flops next to the shared edge and clocked together
-with the block's registers. The AXI4-Lite budgets cover the route to the
-host bridge across the die. In shift mode the functional ports keep their
-functional budgets.
+The func and shift SDCs of r24's views carry exactly these budgets on every
+port. The budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The hit, subject and HSP budgets assume
+abutment, with the neighbour's own port flops next to the shared edge and
+clocked together with the block's registers. The AXI4-Lite budgets cover the
+route to the host bridge across the die. In shift mode the functional ports
+keep their functional budgets.
 
 The latencies that the neighbour sees, from a hit's arrival to its trigger
 decision and from a trigger to its HSP record, are specified in the
@@ -141,31 +226,122 @@ comes out of the block's 0.35 ns setup and 0.05 ns hold uncertainty, and
 the chip timing must show that the two arrivals match within it. In shift
 mode the tester drives both clocks at 25 MHz, in phase.
 
-The block's own clock trees are long, and the Liberty model gives their
-insertion delay from each clock pin to the registers as clock tree paths.
-The arrivals at the registers, latches and SRAM clock pins of the released
-layout (``make clock_report``, no derate, r24) are:
+The block's own clock trees are long. The chip's clock budget needs their
+insertion delay from each clock pin to the registers, latches and SRAM
+clock pins, which we give from three sources (ns, r24):
+
+* the clock report of the routed database (``make clock_report``, no
+  derate), with its minimum, maximum and mean over the sinks,
+* the clock tree paths of the func model, at zero slew on the clock pin,
+* the mean arrival that the sign-off report gives at each corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 16 10 30 26 18
 
    * - Clock pin
-     - ss_100C_1v60, min to max, mean (ns)
-     - ff_n40C_1v95, min to max, mean (ns)
+     - Corner
+     - Clock report, routed: min to max, mean
+     - Model clock tree paths: min to max
+     - Sign-off mean arrival
    * - ``clk``
+     - ss
      - 3.32 to 4.14, 3.76
+     - 3.20 to 4.01
+     - 3.79
+   * - ``clk``
+     - ff
      - 1.19 to 1.45, 1.34
+     - 1.15 to 1.40
+     - 1.37
    * - ``s_axi_aclk``
+     - ss
      - 3.57 to 3.81, 3.76
+     - 3.47 to 3.71
+     - 3.74
+   * - ``s_axi_aclk``
+     - ff
      - 1.27 to 1.38, 1.35
+     - 1.23 to 1.35
+     - 1.35
 
-Release 1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72) and release 1.0
-3.60 to 4.01 ns. The chip's clock budget for each engine can take the mean
-of 3.76 ns at ss and 1.34 ns at ff. Each clock pin drives one
-``clkbuf_16`` at the pin, the root of the block's tree. The specification
-(Clock tree) says what sets the insertion, and runs r11, r18 and r23
-compare the trees tried.
+The ss clock report written again from r24's routed database equals the one
+that r24 wrote, and the ff report was written from the same database. The
+model's clock tree paths lie 0.04 to 0.12 ns below the clock report. The
+chip's clock budget for each engine can take the clock report's mean of
+3.76 ns at ss and 1.34 ns at ff. Release 1.1 and 1.2 had 4.40 to 4.98 ns at
+ss (mean 4.72) and 1.62 to 1.79 ns at ff, and release 1.0 3.60 to 4.01 ns
+at ss. Each clock pin drives one ``clkbuf_16`` at the pin, the root of the
+block's tree. The specification (Clock tree) says what sets the insertion,
+and runs r11, r18 and r23 compare the trees tried.
+
+The sign-off report gives the spread of clock arrival at the port
+registers, from the earliest to the mean, against its limit. In func mode
+it gives (ns, r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 10 8 14 22 8
+
+   * - Mode
+     - Corner
+     - Clock
+     - Skew
+     - Limit
+     - Port registers
+     - Earliest, mean arrival
+     - Over
+   * - func
+     - ss
+     - ``clk``
+     - 0.373
+     - 0.5
+     - 865
+     - 3.420, 3.792
+     - 0
+   * - func
+     - ss
+     - ``s_axi_aclk``
+     - 0.202
+     - 0.75
+     - 104
+     - 3.542, 3.744
+     - 0
+   * - func
+     - tt
+     - ``clk``
+     - 0.200
+     - 0.5
+     - 865
+     - 1.906, 2.107
+     - 0
+   * - func
+     - tt
+     - ``s_axi_aclk``
+     - 0.122
+     - 0.75
+     - 104
+     - 1.918, 2.040
+     - 0
+   * - func
+     - ff
+     - ``clk``
+     - 0.131
+     - 0.5
+     - 865
+     - 1.238, 1.369
+     - 0
+   * - func
+     - ff
+     - ``s_axi_aclk``
+     - 0.085
+     - 0.75
+     - 104
+     - 1.268, 1.353
+     - 0
+
+Shift mode gives the same skews against a limit of 1.2 ns. Release 1.2
+had 0.174 ns on ``clk`` at ss (r22).
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -219,8 +395,9 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,604 in r15:
-chains 0 to 3 have 1,451 flops and chains 4 to 7 have 1,450. Chain 7
+The eight chains hold every flop of the block, 11,610 in r24, traced from
+each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 and
+1 have 1,452 flops and chains 2 to 7 have 1,451. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
 lockup latch (``scan_lockup_7_0``), so the chip shifts all chains with
 both clocks in phase. Each chain is stitched by location, and its order is
@@ -241,10 +418,37 @@ the whole die, so the chip routes nothing over the block.
 
 At the testbench's workload the block draws 149.4 mW at tt (r24, an
 estimate, with each macro taken as 8 mW on top of its Liberty power), of
-which 12.96 mW is in its clock network. The specification (Power) gives
-it by group against release 1.2 (154.4 mW).
+which 12.96 mW is in its clock network. The sign-off report divides it
+as follows (r24):
 
-The abstract carries each strap end as a port of its own (r15,
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - mW
+     - % of block
+   * - clock network
+     - 12.96
+     - 8.7
+   * - registers
+     - 18.77
+     - 12.6
+   * - logic
+     - 5.74
+     - 3.8
+   * - SRAM macros
+     - 111.92
+     - 74.9
+   * - block
+     - 149.40
+     - 100.0
+
+The SRAM macros' figure holds 31.92 mW from their Liberty power and the
+8 mW that is added for each of the ten. The specification (Power) divides
+the power by the flow's own groups against release 1.2 (154.4 mW).
+
+The abstract carries each strap end as a port of its own (r24,
 checked by ``make lef_check``):
 
 .. list-table::
@@ -257,19 +461,20 @@ checked by ``make lef_check``):
      - Strap positions, bottom edge of the port
    * - ``VSS``
      - 23
-     - 6.0 x 3.2 um, at x 0 to 6.0 and x 2957.78 to 2963.78
+     - 6 x 3.2 um, at x 0 to 6 and x 2957.78 to 2963.78
      - y 39.28 + k x 81.6 um, k = 0 to 22 (up to y 1834.48)
    * - ``VDD``
      - 22
-     - 6.0 x 3.2 um, at x 0 to 6.0 and x 2957.78 to 2963.78
+     - 6 x 3.2 um, at x 0 to 6 and x 2957.78 to 2963.78
      - y 80.08 + k x 81.6 um, k = 0 to 21 (up to y 1793.68)
 
 The met5 obstruction is cut back 1.6 um (the met5 spacing) around every
 port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back, and
-``make lef_check`` refused the abstract as written (the obstruction
-covered all 88 VDD and 92 VSS port shapes) and passes the cut-back one.
+the abstract check (``scripts/lef_check.py``) refused r24's abstract as
+written (the obstruction covered all 88 VDD and 92 VSS port shapes) and
+passes the cut-back one.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -285,13 +490,18 @@ gets what the block leaves of the 3%:
      - Block drop (r24)
      - Limit
      - Left to the chip grid
-   * - worst rail
+   * - ``VDD``
      - 13.9 mV (0.77%)
      - 54 mV (3%)
      - 40.1 mV (2.23%)
+   * - ``VSS``
+     - 11.2 mV (0.62%)
+     - 54 mV (3%)
+     - 42.8 mV (2.38%)
 
-Release 1.1 (r15) had 14.2 mV on ``VDD`` and 11.4 mV on ``VSS``. Run r24
-gives the worse rail only.
+The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
+at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.1 (r15) had
+14.2 mV on ``VDD`` and 11.4 mV on ``VSS``.
 
 The block's drop rests on 149.4 mW (r24, an estimate), or about 83 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
@@ -310,8 +520,11 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The views of release 1.0 were built by run r10 from a clean
-checkout of tag ``v1.0``, on the layout of run r09.
+(r13). The manifest of r24's views names commit 21b177c followed by
+``dirty``, since the sign-off run's ``--record`` had rewritten
+``runs/signoff.csv`` in that clone before ``make views``. Run r25 built the
+views of tag ``v1.3`` from a clean checkout, and its manifest names no
+changed file.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +568,186 @@ arrival at one register near the mean arrival, named in the file with
 the same constraints without a driving cell, so no driver of the block's
 own is counted into their arcs.
 
+Port timing
+-----------
+
+The func models give these arcs at each group of data and scan ports, as
+the range over the group's pins. They are read as ``make liberty_compare``
+reads them, at zero slew on clock and data and at the first load point,
+with setup and hold from the clock edge at the clock pin. Figures in ns
+(r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 8 15 15 14
+
+   * - Ports
+     - Clock
+     - Check
+     - Pins
+     - ss
+     - tt
+     - ff
+   * - ``hit_``
+     - ``clk``
+     - setup
+     - 86
+     - -1.564 to 0.404
+     - -0.917 to 0.111
+     - -0.667 to 0.026
+   * - ``hit_``
+     - ``clk``
+     - hold
+     - 86
+     - 1.893 to 2.837
+     - 1.103 to 1.592
+     - 0.730 to 1.034
+   * - ``hit_``
+     - ``clk``
+     - clock-to-output max
+     - 1
+     - 6.146
+     - 3.286
+     - 2.112
+   * - ``hit_``
+     - ``clk``
+     - clock-to-output min
+     - 1
+     - 6.072
+     - 3.254
+     - 2.083
+   * - ``subj_``
+     - ``clk``
+     - setup
+     - 66
+     - -2.201 to 0.145
+     - -1.278 to -0.035
+     - -0.871 to -0.096
+   * - ``subj_``
+     - ``clk``
+     - hold
+     - 66
+     - 2.234 to 2.971
+     - 1.308 to 1.682
+     - 0.884 to 1.109
+   * - ``subj_``
+     - ``clk``
+     - clock-to-output max
+     - 1
+     - 6.393
+     - 3.390
+     - 2.173
+   * - ``subj_``
+     - ``clk``
+     - clock-to-output min
+     - 1
+     - 5.830
+     - 3.198
+     - 2.070
+   * - ``hsp_``
+     - ``clk``
+     - setup
+     - 1
+     - 0.360
+     - 0.047
+     - -0.037
+   * - ``hsp_``
+     - ``clk``
+     - hold
+     - 1
+     - 2.778
+     - 1.541
+     - 0.996
+   * - ``hsp_``
+     - ``clk``
+     - clock-to-output max
+     - 65
+     - 5.223 to 6.094
+     - 2.812 to 3.291
+     - 1.813 to 2.123
+   * - ``hsp_``
+     - ``clk``
+     - clock-to-output min
+     - 65
+     - 5.096 to 5.934
+     - 2.762 to 3.203
+     - 1.785 to 2.071
+   * - ``s_axi_``
+     - ``s_axi_aclk``
+     - setup
+     - 61
+     - -2.935 to -1.052
+     - -1.620 to -0.703
+     - -1.079 to -0.551
+   * - ``s_axi_``
+     - ``s_axi_aclk``
+     - hold
+     - 61
+     - 2.796 to 3.585
+     - 1.582 to 1.947
+     - 1.075 to 1.290
+   * - ``s_axi_``
+     - ``s_axi_aclk``
+     - clock-to-output max
+     - 41
+     - 4.582 to 4.906
+     - 2.428 to 2.599
+     - 1.586 to 1.691
+   * - ``s_axi_``
+     - ``s_axi_aclk``
+     - clock-to-output min
+     - 41
+     - 4.497 to 4.803
+     - 2.404 to 2.560
+     - 1.580 to 1.680
+   * - ``scan_``
+     - ``clk``
+     - setup
+     - 8
+     - -2.579 to -0.848
+     - -1.433 to -0.533
+     - -0.924 to -0.354
+   * - ``scan_``
+     - ``clk``
+     - hold
+     - 8
+     - 1.627 to 3.276
+     - 0.943 to 1.791
+     - 0.616 to 1.153
+   * - ``scan_``
+     - ``clk``
+     - clock-to-output max
+     - 7
+     - 5.773 to 6.389
+     - 3.076 to 3.369
+     - 1.960 to 2.180
+   * - ``scan_``
+     - ``clk``
+     - clock-to-output min
+     - 7
+     - 5.594 to 6.311
+     - 3.006 to 3.355
+     - 1.939 to 2.175
+   * - ``scan_``
+     - ``s_axi_aclk``
+     - clock-to-output max
+     - 1
+     - 5.541
+     - 2.917
+     - 1.927
+   * - ``scan_``
+     - ``s_axi_aclk``
+     - clock-to-output min
+     - 1
+     - 5.499
+     - 2.884
+     - 1.894
+
+The shift models give the same figures, except 5.933 for 5.934 ns on the
+``hsp_`` minimum. ``scan_en``, ``scan_mode`` and the four unread address
+bits have no arcs in either mode. The resets are given below in Reset
+inputs.
+
 Liberty model against the block
 -------------------------------
 
@@ -366,10 +759,8 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r15). The tables are
-generated from ``build/views/compare/compare.tsv`` by
-``scripts/liberty_table.py`` (``--corners`` and ``--ports`` name the
-columns and rows shown).
+earliest (min) change. All figures are in ns (r24). ``make handoff_tables``
+prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
    :header-rows: 1
@@ -388,224 +779,224 @@ columns and rows shown).
      - ff diff.
    * - ``hit_valid``
      - setup
-     - -0.661
-     - -0.311
+     - 0.404
+     - 0.754
      - -0.350
-     - -0.483
-     - -0.134
+     - 0.111
+     - 0.461
      - -0.350
-     - -0.373
-     - -0.023
+     - 0.026
+     - 0.376
      - -0.350
    * - ``hit_valid``
      - hold
-     - 3.565
-     - 3.615
+     - 2.364
+     - 2.414
      - -0.050
-     - 1.969
-     - 2.019
+     - 1.332
+     - 1.382
      - -0.050
-     - 1.302
-     - 1.352
+     - 0.858
+     - 0.907
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.685
-     - 7.357
-     - -0.672
-     - 3.614
-     - 4.138
-     - -0.524
-     - 2.368
-     - 2.834
-     - -0.467
+     - 6.146
+     - 6.793
+     - -0.647
+     - 3.286
+     - 3.797
+     - -0.511
+     - 2.112
+     - 2.566
+     - -0.454
    * - ``hit_ready``
      - min
-     - 6.648
-     - 6.266
-     - 0.382
-     - 3.593
-     - 3.363
-     - 0.230
-     - 2.351
-     - 2.183
-     - 0.168
-   * - ``subj_data[63]``
-     - setup
-     - -2.659
-     - -2.309
-     - -0.350
-     - -1.566
-     - -1.216
-     - -0.350
-     - -1.107
-     - -0.757
-     - -0.350
-   * - ``subj_data[63]``
-     - hold
-     - 3.595
-     - 3.645
-     - -0.050
-     - 2.057
-     - 2.107
-     - -0.050
-     - 1.404
-     - 1.454
-     - -0.050
-   * - ``subj_ready``
-     - max
-     - 8.152
-     - 8.899
-     - -0.747
-     - 4.410
-     - 4.975
-     - -0.565
-     - 2.881
-     - 3.374
-     - -0.493
-   * - ``subj_ready``
-     - min
-     - 6.700
-     - 6.315
-     - 0.385
-     - 3.622
-     - 3.391
-     - 0.231
-     - 2.380
-     - 2.211
-     - 0.169
-   * - ``hsp_ready``
-     - setup
-     - -0.326
-     - 0.024
-     - -0.350
-     - -0.347
-     - 0.003
-     - -0.350
-     - -0.318
-     - 0.032
-     - -0.350
-   * - ``hsp_ready``
-     - hold
-     - 3.325
-     - 3.375
-     - -0.050
-     - 1.885
-     - 1.935
-     - -0.050
-     - 1.284
-     - 1.334
-     - -0.050
-   * - ``hsp_data[0]``
-     - max
-     - 6.036
-     - 6.680
-     - -0.644
-     - 3.272
-     - 3.784
-     - -0.513
-     - 2.152
-     - 2.609
-     - -0.457
-   * - ``hsp_data[0]``
-     - min
-     - 5.811
-     - 5.471
-     - 0.340
-     - 3.157
-     - 2.949
-     - 0.207
-     - 2.087
-     - 1.933
+     - 6.072
+     - 5.719
+     - 0.354
+     - 3.254
+     - 3.042
+     - 0.212
+     - 2.083
+     - 1.929
      - 0.154
-   * - ``s_axi_wdata[0]``
+   * - ``subj_data[63]``
      - setup
-     - -3.739
-     - -3.389
+     - -1.581
+     - -1.231
      - -0.350
-     - -2.057
-     - -1.707
+     - -0.946
+     - -0.596
      - -0.350
-     - -1.372
-     - -1.022
+     - -0.687
+     - -0.337
      - -0.350
-   * - ``s_axi_wdata[0]``
+   * - ``subj_data[63]``
      - hold
-     - 4.549
-     - 4.599
+     - 2.642
+     - 2.692
      - -0.050
-     - 2.463
-     - 2.513
+     - 1.506
+     - 1.556
      - -0.050
-     - 1.631
-     - 1.681
+     - 0.990
+     - 1.040
      - -0.050
-   * - ``s_axi_rdata[0]``
+   * - ``subj_ready``
      - max
-     - 5.445
-     - 6.065
-     - -0.620
-     - 2.883
-     - 3.376
-     - -0.493
-     - 1.884
-     - 2.327
-     - -0.444
-   * - ``s_axi_rdata[0]``
+     - 6.393
+     - 7.053
+     - -0.659
+     - 3.390
+     - 3.908
+     - -0.518
+     - 2.173
+     - 2.630
+     - -0.457
+   * - ``subj_ready``
      - min
-     - 5.358
-     - 5.042
-     - 0.316
-     - 2.856
-     - 2.664
-     - 0.192
-     - 1.875
-     - 1.731
+     - 5.830
+     - 5.488
+     - 0.342
+     - 3.198
+     - 2.989
+     - 0.209
+     - 2.070
+     - 1.917
+     - 0.153
+   * - ``hsp_ready``
+     - setup
+     - 0.360
+     - 0.710
+     - -0.350
+     - 0.047
+     - 0.397
+     - -0.350
+     - -0.037
+     - 0.313
+     - -0.350
+   * - ``hsp_ready``
+     - hold
+     - 2.778
+     - 2.828
+     - -0.050
+     - 1.541
+     - 1.591
+     - -0.050
+     - 0.996
+     - 1.046
+     - -0.050
+   * - ``hsp_data[0]``
+     - max
+     - 5.491
+     - 6.104
+     - -0.614
+     - 2.937
+     - 3.433
+     - -0.495
+     - 1.892
+     - 2.335
+     - -0.443
+   * - ``hsp_data[0]``
+     - min
+     - 5.338
+     - 5.021
+     - 0.317
+     - 2.880
+     - 2.686
+     - 0.194
+     - 1.865
+     - 1.721
      - 0.143
+   * - ``s_axi_wdata[0]``
+     - setup
+     - -2.865
+     - -2.515
+     - -0.350
+     - -1.585
+     - -1.235
+     - -0.350
+     - -1.057
+     - -0.707
+     - -0.350
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 3.569
+     - 3.619
+     - -0.050
+     - 1.933
+     - 1.983
+     - -0.050
+     - 1.279
+     - 1.329
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.663
+     - 5.245
+     - -0.582
+     - 2.466
+     - 2.938
+     - -0.472
+     - 1.607
+     - 2.036
+     - -0.429
+   * - ``s_axi_rdata[0]``
+     - min
+     - 4.542
+     - 4.267
+     - 0.275
+     - 2.426
+     - 2.256
+     - 0.171
+     - 1.593
+     - 1.464
+     - 0.129
    * - ``scan_in[0]``
      - setup
-     - -1.577
-     - -1.227
+     - -0.848
+     - -0.497
      - -0.350
-     - -0.957
-     - -0.607
+     - -0.533
+     - -0.183
      - -0.350
-     - -0.672
-     - -0.322
+     - -0.354
+     - -0.004
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 2.523
-     - 2.573
+     - 1.627
+     - 1.677
      - -0.050
-     - 1.439
-     - 1.489
+     - 0.943
+     - 0.993
      - -0.050
-     - 0.978
-     - 1.028
+     - 0.616
+     - 0.666
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.762
-     - 7.440
-     - -0.678
-     - 3.638
-     - 4.165
-     - -0.527
-     - 2.368
-     - 2.835
-     - -0.467
+     - 6.057
+     - 6.699
+     - -0.642
+     - 3.225
+     - 3.735
+     - -0.510
+     - 2.050
+     - 2.501
+     - -0.451
    * - ``scan_out[0]``
      - min
-     - 6.497
-     - 6.122
-     - 0.375
-     - 3.530
-     - 3.304
-     - 0.227
-     - 2.324
-     - 2.158
-     - 0.166
+     - 5.911
+     - 5.565
+     - 0.345
+     - 3.159
+     - 2.952
+     - 0.207
+     - 2.022
+     - 1.871
+     - 0.151
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -616,29 +1007,31 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.27 to 0.41 ns at ss, 0.14 to 0.22 ns at
-  tt, 0.09 to 0.14 ns at ff) to the uncertainty.
-* With these two taken out, 131 of the 148 figures of the data and scan
-  ports in both modes agree within 3 ps (run r15). The model's max clock-to-output lies 5 to 11.6 ps
-  above the block's on six ports at ss, in both modes, and 3.4 to 6.2 ps on
-  four ports at tt (on the safe side), and ``make liberty_compare`` fails
-  beyond 20 ps.
+  5% of the clock-to-output time (0.23 to 0.32 ns at ss, 0.12 to 0.17 ns at
+  tt, 0.08 to 0.11 ns at ff) to the uncertainty.
+* With these two taken out, 169 of the 180 figures of the data and scan
+  ports in both modes agree within 3 ps (r24). The other 11 are max
+  clock-to-output figures at ss, in both modes, on which the model lies 5.5
+  to 10.1 ps above the block (on the safe side). ``make liberty_compare``
+  fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 2 to 3 ns at ss. The neighbour
-  meets that hold only when its flops are clocked with the block's
-  registers (see Clocks).
+  is small or negative and hold is large, 1.6 to 3.6 ns at ss (see Port
+  timing). The neighbour meets that hold only when its flops are clocked
+  with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and
-  from the port's own net (1.1 to 1.9 fF) to 0.27 pF of output load at ss
-  (0.17 pF at ff). At the SDC's 10 fF the clock-to-output rises by 0.08 to
-  0.13 ns at ss and 0.03 to 0.06 ns at ff.
+  from the port's own net (1.2 to 21.5 fF) to 0.34 pF of output load at ss
+  (1.1 to 17.2 fF and 0.20 pF at ff). At the SDC's 10 fF the clock-to-output
+  rises by 0.01 to 0.12 ns at ss and 0.02 to 0.05 ns at ff. Twelve bits of
+  ``hsp_data`` have an own net above 10 fF, so their tables begin above the
+  SDC's load.
 
 The shift models give every data and scan port the same arcs as the func
-models of their corner, within 0.2 ps, since every input goes straight to a
-flop and every output comes from one, and a scan flop checks both its data
-and its scan input in either mode. The shift comparison also covers chain
-7, whose output is launched by ``s_axi_aclk`` after the lockup latch
-(r15):
+models of their corner, within 0.01 ps at the compared ports, since every
+input goes straight to a flop and every output comes from one, and a scan
+flop checks both its data and its scan input in either mode. The shift
+comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
+after the lockup latch (r24):
 
 .. list-table::
    :header-rows: 1
@@ -654,36 +1047,36 @@ and its scan input in either mode. The shift comparison also covers chain
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -2.656
-     - -2.307
+     - -1.998
+     - -1.648
      - -0.350
-     - -1.011
-     - -0.661
+     - -0.749
+     - -0.399
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 3.470
-     - 3.519
+     - 2.676
+     - 2.726
      - -0.050
-     - 1.280
-     - 1.330
+     - 0.934
+     - 0.984
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 6.746
-     - 7.428
-     - -0.682
-     - 2.333
-     - 2.797
-     - -0.464
+     - 5.541
+     - 6.163
+     - -0.621
+     - 1.927
+     - 2.372
+     - -0.445
    * - ``scan_out[7]``
      - min
-     - 6.724
-     - 6.339
-     - 0.385
-     - 2.303
-     - 2.138
-     - 0.165
+     - 5.499
+     - 5.176
+     - 0.323
+     - 1.894
+     - 1.750
+     - 0.144
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -697,8 +1090,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (run r19,
-on the layout of r16):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r24):
 
 .. list-table::
    :header-rows: 1
@@ -717,47 +1109,47 @@ on the layout of r16):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -4.034
-     - -3.683
+     - -3.546
+     - -3.196
      - -0.350
-     - -2.194
-     - -1.844
+     - -1.950
+     - -1.600
      - -0.350
-     - -1.447
-     - -1.097
+     - -1.265
+     - -0.915
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.742
-     - -3.392
+     - -2.932
+     - -2.582
      - -0.350
-     - -2.073
-     - -1.723
+     - -1.646
+     - -1.296
      - -0.350
-     - -1.385
-     - -1.035
+     - -1.105
+     - -0.755
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -3.167
-     - -2.817
+     - -2.927
+     - -2.577
      - -0.350
-     - -1.793
-     - -1.443
+     - -1.684
+     - -1.334
      - -0.350
-     - -1.206
-     - -0.856
+     - -1.116
+     - -0.766
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -4.628
-     - -4.277
+     - -3.667
+     - -3.317
      - -0.350
-     - -2.488
-     - -2.138
+     - -1.979
+     - -1.629
      - -0.350
-     - -1.634
-     - -1.284
+     - -1.298
+     - -0.948
      - -0.350
 
 In shift mode the resets bypass their synchronisers. The worst path from
@@ -782,47 +1174,47 @@ other two figures are those of func mode:
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 2.563
-     - 2.913
+     - 3.581
+     - 3.931
      - -0.350
-     - 1.227
-     - 1.577
+     - 1.726
+     - 2.076
      - -0.350
-     - 0.756
-     - 1.106
+     - 1.051
+     - 1.401
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.742
-     - -3.392
+     - -2.932
+     - -2.582
      - -0.350
-     - -2.073
-     - -1.723
+     - -1.646
+     - -1.296
      - -0.350
-     - -1.385
-     - -1.035
+     - -1.105
+     - -0.755
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -3.167
-     - -2.817
+     - -2.927
+     - -2.577
      - -0.350
-     - -1.793
-     - -1.443
+     - -1.684
+     - -1.334
      - -0.350
-     - -1.206
-     - -0.856
+     - -1.116
+     - -0.766
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -1.676
-     - -1.326
+     - -0.912
+     - -0.562
      - -0.350
-     - -0.998
-     - -0.648
+     - -0.633
+     - -0.283
      - -0.350
-     - -0.711
-     - -0.361
+     - -0.471
+     - -0.121
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -849,5 +1241,7 @@ internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. The block is not signed
 off, as the README states. The netlist with supply pins matches the GDS in
-an LVS run of its own (r13, and r16 on the release 1.1 layout), in which
-the SRAMs are compared by their pins only.
+an LVS run of its own (``make views_lvs``, r24), in which the SRAMs are
+compared by their pins only. The sign-off LVS of r24 compared 324,314
+instances, 43,285 nets and 350 ports and passed, also with the SRAMs as
+black boxes.
