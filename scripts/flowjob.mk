@@ -137,6 +137,66 @@ $(eval $(call clock_report,cts,$(FLOW_RUN)/6_cts.odb))
 $(eval $(call clock_report,groute,$(FLOW_RUN)/7_grt.odb))
 $(eval $(call clock_report,final,$(FLOW_RUN)/final.odb))
 
+# SKEW REPORT
+# Clock skew of the timed register pairs at the slow corner with the SDC's
+# derates, the arrivals by subtree and the port registers. The routed
+# database is timed on sign-off's own parasitics, given by SKEW_SPEF.
+SKEW_REPORT_SECTIONS := "WORST PAIRS" SUBTREES "PORT REGISTERS"
+SKEW_FIGURES := worst_setup_skew_ns worst_hold_skew_ns worst_variation_ns
+SKEW_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/$(SLOW_CORNER).spef
+skew_env = env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) CORNER=$(SLOW_CORNER)
+
+.PHONY: skew_report_cts skew_report_groute skew_report skew_report_bad
+
+skew_report_cts: $(FLOW_CHECK_DIR)/skew_cts_$(SLOW_CORNER).txt
+	@cat $^
+
+skew_report_groute: $(FLOW_CHECK_DIR)/skew_groute_$(SLOW_CORNER).txt
+	@cat $^
+
+skew_report: $(FLOW_CHECK_DIR)/skew_final_$(SLOW_CORNER).txt
+	@cat $^
+
+# $(call skew_report,STAGE,DATABASE,PARASITICS)
+# A report that lacks a section, a figure or a clock's port skew fails, and
+# leaves no figures.
+define skew_report
+$(FLOW_CHECK_DIR)/skew_$(1)_%.txt: $(2) $(3) scripts/skew_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@ $$(basename $$@).figures
+	$$(call run,skew report  $(1) $$*,$(LOGS)/skew_report_$(1)_$$*.log,$(skew_env) STAGE=$(1) DB_IN=$(2) SPEF_IN=$(3) \
+	  REPORT_OUT=$$@ FIGURES_OUT=$$(basename $$@).figures $(PNR) scripts/skew_report.tcl)
+	@for section in $(SKEW_REPORT_SECTIONS); do \
+	  grep -qx "$$$$section" $$@ || { echo "FAILED: skew report $(1) $$* has no $$$$section section"; rm -f $$@ $$(basename $$@).figures; exit 1; }; \
+	done
+	@for figure in $(SKEW_FIGURES) $(foreach clock,$(CLOCK_PORTS),$(clock)_port_skew_ns); do \
+	  grep -q "^$$$$figure " $$(basename $$@).figures || { echo "FAILED: skew report $(1) $$* has no $$$$figure"; rm -f $$@ $$(basename $$@).figures; exit 1; }; \
+	done
+endef
+
+$(eval $(call skew_report,cts,$(FLOW_RUN)/6_cts.odb,))
+$(eval $(call skew_report,groute,$(FLOW_RUN)/7_grt.odb,))
+$(eval $(call skew_report,final,$(FLOW_RUN)/final.odb,$(SKEW_SPEF)))
+
+# The placed database has no clock tree, and a stage name that the script
+# does not know must be refused too. Each must fail with its own message
+# and leave no figures.
+SKEW_BAD_DIR := $(FLOW_CHECK_DIR)/skew_bad
+
+skew_report_bad: $(FLOW_RUN)/5_place.odb $(FLOW_RUN)/final.odb
+	@mkdir -p $(SKEW_BAD_DIR) $(LOGS)
+	@rm -f $(SKEW_BAD_DIR)/*
+	@for case in "cts $(FLOW_RUN)/5_place.odb has no clock tree" "route $(FLOW_RUN)/final.odb must be cts, groute or final"; do \
+	  set -- $$case; stage=$$1; database=$$2; shift 2; expected="$$*"; \
+	  log=$(LOGS)/skew_report_bad_$$stage.log; \
+	  if $(skew_env) STAGE=$$stage DB_IN=$$database SPEF_IN= REPORT_OUT=$(SKEW_BAD_DIR)/$$stage.txt \
+	    FIGURES_OUT=$(SKEW_BAD_DIR)/$$stage.figures $(PNR) scripts/skew_report.tcl > $$log 2>&1; then \
+	    echo "FAILED: skew report passed stage $$stage on $$database"; exit 1; fi; \
+	  grep -q "^ERROR: .*$$expected" $$log || { echo "FAILED: skew report on $$database gave no complaint: $$expected"; exit 1; }; \
+	  test ! -f $(SKEW_BAD_DIR)/$$stage.figures || { echo "FAILED: skew report left figures for $$database"; exit 1; }; \
+	  echo "skew report refused stage $$stage on $$(basename $$database): $$(grep '^ERROR: ' $$log)"; \
+	done
+
 # CLOCK CHECK
 # The core clock's figures at the slow corner against the clock tree limits
 # of flow/block.tcl.
