@@ -276,6 +276,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 536,769
      - `r25_release.rst`_
+   * - r26
+     - r24's databases, read only
+     - clock skew diagnosis at ss, no change to the design
+     - +2.475
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r26_skew_diagnosis.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -302,3 +312,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r23_clock_tree_design.rst: r23_clock_tree_design.rst
 .. _r24_release.rst: r24_release.rst
 .. _r25_release.rst: r25_release.rst
+.. _r26_skew_diagnosis.rst: r26_skew_diagnosis.rst
