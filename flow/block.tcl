@@ -116,16 +116,16 @@ set synchronizer_second_stage *stage2*
 # the ECO and covers what fill costs (0.032 and 0.056 ns). The hold margin
 # covers the hold lost from global route to sign-off (0.030 ns) with a
 # guard of 0.05 ns.
-set setup_margin_place 0.80
-set setup_margin_cts 0.36
-set setup_margin_groute 0.21
+set setup_margin_place 0.45
+set setup_margin_cts 0.25
+set setup_margin_groute 0.24
 set setup_margin_droute 0.13
-set hold_margin 0.08
+set hold_margin 0.09
 
 # The global-route and ECO repairs aim at this slack on top of their
 # margins, so that sign-off keeps the setup slack of release 1.2 (+2.037
 # ns). Fewer than a hundred endpoints lie below it.
-set setup_target 2.10
+set setup_target 1.90
 
 # CORNERS
 # Setup is closed at the slow corner and hold at the slow and fast ones.
@@ -167,7 +167,7 @@ set clock_max_cells 1300                ;# buffers, inverters and gates on clk
 # into the given number of parts), taps, gates or mid buffers, leaves
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
-set clock_branching {clk {4 6} s_axi_aclk {}}   ;# branch levels above the taps
+set clock_branching {clk {4} s_axi_aclk {}}   ;# branch levels above the taps
 set clock_tap_fanout 20
 set clock_tap_span 800.0                ;# um
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -182,7 +182,7 @@ set clock_leaf_span 300.0               ;# um
 
 # Sizing after the tree, at the slow corner with the placement's wires
 set clock_sizing_rounds 3
-set clock_sizing_quantile 0.75          ;# of each level's arrivals, the target
+set clock_sizing_quantile 0.5           ;# of the registers' arrivals, the target
 set clock_size_tolerance 0.04          ;# ns of arrival traded for a smaller cell
 set clock_sink_slew 0.19                ;# ns at a register clock pin, about 0.15 ns at typical
 set clock_branch_slew 0.55              ;# ns at the output of a sized cell
@@ -194,6 +194,18 @@ set clock_mid_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_
 set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
 
+# Balance after sizing, at the slow corner with the placement's wires, and
+# again on the global route, whose estimate is the closer one
+set clock_delay_rounds 4
+set clock_delay_quantile 0.5            ;# of the registers' arrivals, the target
+set clock_delay_window 0.60             ;# ns about the target left as it is
+set clock_route_delay_rounds 3
+set clock_route_delay_quantile 0.6
+set clock_route_delay_window 0.16
+set clock_delay_fanout 6                ;# early cells on one delay cell
+set clock_delay_span 200.0              ;# um
+set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
 # The AXI clock's mean arrival is brought up to the core clock's.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2

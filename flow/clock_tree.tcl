@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_common.tcl
 
 # Options that only the router's own build takes come from its hook file.
 set hold_repair_options {}
@@ -16,23 +17,7 @@ free_scan_enable
 set_placement_padding -masters $scan_tie_cell -left 1 -right 1
 
 # CLOCK SINKS
-# Every load of a clock port is a clock pin: register, clock gate, lockup
-# latch or SRAM port. They are sorted here by kind and floorplan region.
-proc sink_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [um $x] [um $y]]
-}
-
+# The clock pins are sorted by kind and floorplan region.
 proc sink_kind {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -118,37 +103,8 @@ foreach port $clock_ports {
   sink_map [[$block findBTerm $port] getNet]
 }
 
-# A new cell of the tree goes to its place and is moved clear of the
-# macros and their halos, towards the nearer edge.
-proc clear_of_macros {x y} {
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set left [expr {[um [$box xMin]] - $::macro_halo - 2.0}]
-    set right [expr {[um [$box xMax]] + $::macro_halo + 2.0}]
-    set bottom [expr {[um [$box yMin]] - $::macro_halo - 2.0}]
-    set top [expr {[um [$box yMax]] + $::macro_halo + 2.0}]
-    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
 
-proc centre_of {points} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  return [clear_of_macros [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
 
-proc pin_points {iterms} {
-  return [lmap iterm $iterms {list {*}[pin_location $iterm] $iterm}]
-}
 
 # One buffer over each group of points, all loads of one net, at the
 # group's centre. A point may carry more than one pin. Returns the new
@@ -164,23 +120,6 @@ proc buffer_groups {groups cell name} {
   return $buffers
 }
 
-proc input_points {insts} {
-  set points {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" && [$iterm getNet] ne "NULL"} {
-        if {[lsearch -exact {A CLK} [[$iterm getMTerm] getName]] >= 0} {
-          lappend points [list {*}[pin_location $iterm] $iterm]
-        }
-      }
-    }
-  }
-  return $points
-}
-
-proc group_count {points fanout} {
-  return [expr {int(ceil(double([llength $points]) / $fanout))}]
-}
 
 # TREES
 # Every register of a clock is the same number of cells from its pin:
@@ -326,6 +265,7 @@ foreach clock $clock_ports {
 }
 detailed_placement
 
+
 # SIZING
 # With the placement's wire estimate at the slow corner, the levels are
 # sized from the top down, so that each level evens out what the levels
@@ -335,41 +275,9 @@ read_sdc $sdc_file
 free_scan_enable
 estimate_parasitics -placement
 
-proc load_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pins {*}[lmap load [sink_pins [$iterm getNet]] {sta::db_to_sta_pin $load}]
-    }
-  }
-  return $pins
-}
 
-# A leaf is judged by its earliest and latest register, the levels above
-# by the mean at their loads.
-proc level_error {pins target extremes} {
-  if {!$extremes} {
-    return [expr {abs([mean_of $pins] - $target)}]
-  }
-  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  return [expr {max(abs([lindex $arrivals 0] - $target), abs([lindex $arrivals end] - $target))}]
-}
 
-proc mean_of {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
-proc worst_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-  }
-  return $worst
-}
 
 # The branch levels and the taps are sized towards one arrival for the
 # whole clock, a late quantile of its registers' arrivals before sizing,
@@ -382,62 +290,11 @@ proc size_level {cells candidates slew_limit target} {
   return "$changed of [llength $cells]"
 }
 
+
 # Below each tap the gates, mid buffers and leaves are sized towards the
-# tap's own target, a late quantile of its registers' arrivals, so that the
-# registers of one tap, which share most paths, arrive together. Leaves are
-# sized before and after their gate or mid buffer, whose delay follows their
-# input load.
-proc tree_children {inst} {
-  set children {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [sink_pins [$iterm getNet]] {
-      set child [$load getInst]
-      set master [$child getMaster]
-      if {![$master isBlock] && (![$master isSequential] || [lsearch -exact $::clock_gate_cells [$master getName]] >= 0)} {
-        lappend children $child
-      }
-    }
-  }
-  return $children
-}
-
-proc clocked_pins {inst} {
-  set pins [lmap load [load_pins $inst] {
-    set master [[[sta::sta_to_db_pin $load] getInst] getMaster]
-    expr {[$master isBlock] || ([$master isSequential] && [lsearch -exact $::clock_gate_cells [$master getName]] < 0) ? $load : [continue]}
-  }]
-  foreach child [tree_children $inst] {
-    lappend pins {*}[clocked_pins $child]
-  }
-  return $pins
-}
-
-# Of the sizes within clock_size_tolerance of the least error, the one of
-# least area is taken, since the clock's power follows its cells' size.
-proc size_towards {cell candidates slew_limit pins target extremes} {
-  set sta_cell [sta::db_to_sta_inst $cell]
-  set limit_pins [load_pins $cell]
-  set original [[$cell getMaster] getName]
-  set choices [list [list $original [level_error $pins $target $extremes] [[$cell getMaster] getArea]]]
-  foreach candidate $candidates {
-    if {$candidate eq $original} continue
-    replace_cell $sta_cell $candidate
-    if {[worst_slew $limit_pins] <= $slew_limit} {
-      lappend choices [list $candidate [level_error $pins $target $extremes] [[$cell getMaster] getArea]]
-    }
-  }
-  set least [lindex [lsort -real -index 1 $choices] 0 1]
-  set near [lmap choice $choices {expr {[lindex $choice 1] <= $least + $::clock_size_tolerance ? $choice : [continue]}}]
-  set best [lindex [lsort -integer -index 2 $near] 0 0]
-  replace_cell $sta_cell $best
-  return [expr {$best ne $original}]
-}
-
-proc size_below_tap {tap} {
-  set pins [clocked_pins $tap]
-  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  set target [lindex $arrivals [expr {int($::clock_sizing_quantile * ([llength $arrivals] - 1))}]]
+# clock's target. Leaves are sized before and after their gate or mid
+# buffer, whose delay follows their input load.
+proc size_below_tap {tap target} {
   set changed 0
   foreach parent [tree_children $tap] {
     set kind [expr {[lsearch -exact $::clock_gate_cells [[$parent getMaster] getName]] >= 0 ? "gate" : "mid"}]
@@ -455,25 +312,7 @@ proc size_below_tap {tap} {
   return $changed
 }
 
-proc report_spread {clock label} {
-  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
-  set count [llength $arrivals]
-  puts [format "%s %s arrival %.3f to %.3f ns (5%% %.3f, 95%% %.3f), spread %.3f ns" $label $clock \
-    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 20}]] \
-    [lindex $arrivals [expr {$count - 1 - $count / 20}]] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-  return [expr {[lindex $arrivals [expr {$count - 1 - $count / 100}]] - [lindex $arrivals [expr {$count / 100}]]}]
-}
 
-# The sizing runs down the levels of each clock in turn, and the limits
-# and sizes of each level come from flow/block.tcl.
-proc level_sizes {kind} {
-  switch $kind {
-    gate { return [list $::clock_gate_sizes $::clock_branch_slew] }
-    mid { return [list $::clock_mid_sizes $::clock_branch_slew] }
-    leaf { return [list $::clock_leaf_sizes $::clock_sink_slew] }
-    default { return [list $::clock_branch_sizes $::clock_branch_slew] }
-  }
-}
 
 foreach clock $clock_ports {
   set levels {}
@@ -497,34 +336,13 @@ foreach clock $clock_ports {
     set limit [expr {$kind eq "leaf" ? $clock_sink_slew : $clock_split_slew}]
     set loads [load_pins $cell]
     if {[llength $loads] < 2 || [worst_slew $loads] <= $limit} continue
-    set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    lassign [split_points [pin_points [sink_pins [$output getNet]]] 2 1e9] kept moved
-    set name "[$cell getName]_split$splits"
-    set copy [odb::dbInst_create $block [$cell getMaster] $name]
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$copy findITerm [[$output getMTerm] getName]] connect $net
-    foreach point $moved {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    foreach part [list $cell $copy] group [list $kept $moved] {
-      lassign [centre_of $group] x y
-      $part setLocation [dbu $x] [dbu $y]
-      $part setPlacementStatus PLACED
-    }
+    set copy [split_in_two $cell]
     dict lappend tree_levels "$clock $kind" $copy
     lappend pending $cell $copy
     incr splits
   }
   # A tap that the splits left with more loads than the fanout limit is
-  # split in the same way.
+  # split too.
   set pending [dict get $tree_levels "$clock tap"]
   while {[llength $pending] > 0} {
     set cell [lindex $pending 0]
@@ -532,23 +350,7 @@ foreach clock $clock_ports {
     set output [$cell findITerm X]
     set loads [sink_pins [$output getNet]]
     if {[llength $loads] <= $clock_tap_fanout} continue
-    lassign [split_points [pin_points $loads] 2 1e9] kept moved
-    set name "[$cell getName]_split$splits"
-    set copy [odb::dbInst_create $block [$cell getMaster] $name]
-    [$copy findITerm A] connect [[$cell findITerm A] getNet]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$copy findITerm X] connect $net
-    foreach point $moved {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    foreach part [list $cell $copy] group [list $kept $moved] {
-      lassign [centre_of $group] x y
-      $part setLocation [dbu $x] [dbu $y]
-      $part setPlacementStatus PLACED
-    }
+    set copy [split_in_two $cell]
     dict lappend tree_levels "$clock tap" $copy
     lappend pending $cell $copy
     incr splits
@@ -557,7 +359,7 @@ foreach clock $clock_ports {
 
   set cells [concat {*}[lmap level $levels {expr {[dict exists $tree_levels $level] ? [dict get $tree_levels $level] : [continue]}}]]
   set best_spread [report_spread $clock "before sizing:"]
-  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
   set target [lindex $arrivals [expr {int($clock_sizing_quantile * ([llength $arrivals] - 1))}]]
   set best_sizes [lmap cell $cells {[$cell getMaster] getName}]
   for {set round 1} {$round <= $clock_sizing_rounds} {incr round} {
@@ -568,7 +370,7 @@ foreach clock $clock_ports {
     }
     set changed 0
     foreach tap [dict get $tree_levels "$clock tap"] {
-      incr changed [size_below_tap $tap]
+      incr changed [size_below_tap $tap $target]
     }
     lappend moves "below the taps $changed"
     puts [format "clock sizing of %s towards %.3f ns, round %d: %s" $clock $target $round [join $moves {, }]]
@@ -585,6 +387,15 @@ foreach clock $clock_ports {
     replace_cell [sta::db_to_sta_inst $cell] $size
   }
   report_spread $clock "sized:"
+
+  # BALANCE
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
+  set target [lindex $arrivals [expr {int($clock_delay_quantile * ([llength $arrivals] - 1))}]]
+  set levels [dict create branch [expr {[dict exists $tree_levels "$clock branch 2"] ? [dict get $tree_levels "$clock branch 2"] : {}}] \
+    tap [dict get $tree_levels "$clock tap"] parent [concat [dict get $tree_levels "$clock gate"] [dict get $tree_levels "$clock mid"]] \
+    leaf [dict get $tree_levels "$clock leaf"] delay {}]
+  set levels [balance_clock $clock $levels $target $clock_delay_window $clock_delay_rounds {estimate_parasitics -placement}]
+  dict set tree_levels "$clock delay" [dict get $levels delay]
 
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set slow [lmap pin $pins {expr {[get_property $pin slew_max_rise] > $clock_sink_slew ? $pin : [continue]}}]
@@ -619,7 +430,7 @@ proc mean_arrival {clock} {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [sink_arrival $pin]}]
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
@@ -687,7 +498,7 @@ report_corners "tree repaired:"
 report_clock_skew -setup
 report_clock_skew -hold
 foreach clock $clock_ports {
-  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]]
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   puts [format "clock arrival %s: %.3f to %.3f ns, spread %.3f ns against a target of %.3f ns%s" $clock \
     [lindex $arrivals 0] [lindex $arrivals end] $spread $clock_max_skew [expr {$spread > $clock_max_skew ? ", over" : ""}]]

@@ -27,6 +27,43 @@ global_route -verbose -congestion_iterations $groute_iterations -congestion_repo
 estimate_parasitics -global_routing
 report_corners "routed:"
 
+# CLOCK BALANCE
+# The trees are balanced again on the global route's parasitics, which
+# follow the routed clock wires far closer than the placement's estimate
+# that the tree stage balanced on. The trees are released while the delay
+# cells go in and held again after.
+source $flow_dir/clock_common.tcl
+set clock_refresh {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+foreach clock $clock_ports {
+  set levels [tree_levels_of $clock]
+  foreach cell [concat {*}[dict values $levels]] {
+    $cell setDoNotTouch 0
+    foreach net [clock_nets_of $cell] {
+      $net setDoNotTouch 0
+    }
+  }
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
+  set target [lindex $arrivals [expr {int($clock_route_delay_quantile * ([llength $arrivals] - 1))}]]
+  report_spread $clock "global route:"
+  set levels [balance_clock $clock $levels $target $clock_route_delay_window $clock_route_delay_rounds $clock_refresh]
+  foreach cell [concat {*}[dict values $levels]] {
+    $cell setDoNotTouch 1
+    foreach net [clock_nets_of $cell] {
+      $net setDoNotTouch 1
+    }
+  }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "balanced:"
+
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

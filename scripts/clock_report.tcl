@@ -105,8 +105,9 @@ proc summary {values} {
 }
 
 # SINKS BY GROUP
-# Each clock pin of a register, latch or SRAM, with its late arrival. Clock
-# gates are not sinks and are counted with the network below.
+# Each clock pin of a register, latch or SRAM, with its late arrival. A
+# lockup latch closes on the falling edge, so that edge's arrival counts.
+# Clock gates are not sinks and are counted with the network below.
 set groups [dict create]
 set clocks {}
 foreach clock [get_clocks *] {
@@ -114,6 +115,9 @@ foreach clock [get_clocks *] {
   lappend clocks $name
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
+    if {[string match */GATE_N [get_full_name $pin]]} {
+      set arrival [expr {[get_property $pin arrival_max_fall] - [get_property $clock period] / 2.0}]
+    }
     if {$arrival eq "" || $arrival eq "INF"} {
       report_fail "no arrival at [get_full_name $pin]"
     }
