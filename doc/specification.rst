@@ -586,8 +586,10 @@ spine.
 Structure
 ~~~~~~~~~
 
-Every register of a clock is the same number of cells from its pin, and
-gated and free branches have the same levels. ``clk`` has seven:
+Every register of a clock is the same number of cells from its pin, apart
+from the clock delay cells that the balance steps put in, and gated and
+free branches have the same levels. ``clk`` has six, and up to two delay
+cells on a path:
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +607,7 @@ gated and free branches have the same levels. ``clk`` has seven:
        branches
    * - branches
      - ``clkbuf_2`` to ``clkbuf_16``
-     - each at the centre of its taps, six taps each
+     - each at the centre of its taps, five to eight taps each
    * - taps
      - ``clkbuf_2`` to ``clkbuf_16``
      - up to 20 gates and mid buffers within 800 um, about 25 in all
@@ -620,9 +622,10 @@ gated and free branches have the same levels. ``clk`` has seven:
 
 * The branch and tap levels cut their loads at the median of the longer
   extent, in proportion to the number of groups on either side, so that
-  every group holds about as many loads. The trunk's four branches and the
-  branches' six taps replace the five binary cuts first planned, which
-  cost one cell level and 0.4 ns more (design review, row 23).
+  every group holds about as many loads. The trunk's four branches drive
+  the taps directly. Release 1.3 cut each branch again into six parts,
+  and one part that held two taps took a buffer of its own, a seventh
+  level that made its 290 registers 0.5 ns late (run r27).
 * A gate whose leaves are more than three or spread over more than 250 um
   is copied, and each copy stands at the centre of its own leaves. The
   steering stage's gate (216 registers) stands as four gates, and each lane
@@ -637,16 +640,16 @@ gated and free branches have the same levels. ``clk`` has seven:
   split in two by position before sizing. The 0.19 ns at ss is about
   0.135 ns at tt, against sign-off's 0.15 ns at the register clock pins.
 * Sizing evens the tree out, with the flow's estimate of the placement's
-  wires at ss. The branch levels and the taps take the size whose
-  registers' mean arrival lies nearest a late quantile (75%) of the
-  clock's arrivals. Below each tap, the gates, mid buffers and leaves are
-  sized towards the tap's own late arrival, leaves before and after their
-  gate or mid buffer. A size within 0.04 ns of the best with less area is
-  preferred, since the clock's power follows its cells. The clock delay
-  buffers (``clkdlybuf4s18_2``, ``clkdlybuf4s25_2`` and the like) slow the
-  light branches, which a buffer cannot.
-* The tree's cells and nets are held after sizing, so that later repairs
-  cannot add levels to some branches.
+  wires at ss. Every level takes the size whose registers' mean arrival
+  lies nearest the median of the clock's arrivals, and leaves are sized
+  before and after their gate or mid buffer. A size within 0.04 ns of the
+  best with less area is preferred, since the clock's power follows its
+  cells. The clock delay buffers (``clkdlybuf4s18_2``,
+  ``clkdlybuf4s25_2`` and the like) slow the light branches, which a
+  buffer cannot.
+* Two balance steps follow, described below. The tree's cells and nets
+  are held after each, so that the repairs cannot add levels to some
+  branches.
 * ``s_axi_aclk`` gets a tree of the same kind, with one tap and no branch
   levels. A chain of ``clkbuf_2`` cells at its root brings its mean arrival
   within 0.1 ns of that of ``clk`` at ss, since the two domains are timed
@@ -655,16 +658,62 @@ gated and free branches have the same levels. ``clk`` has seven:
   ``flow/block.tcl``, and the trees are built by ``flow/clock_tree.tcl``
   from the placed sinks. The tree builder is not used.
 * Clock nets route on met3 and met4 with the default width and spacing.
+  A wider, spaced rule for the trunk and branches was not tried in this
+  release (see Balance).
 * The SRAM clock pins are sinks like the registers, balanced to the same
   arrival. A macro's read data leaves after the falling edge and is
   captured by a flop at the wrapper (under Timing plan), so its read paths
   have half a cycle and need no skew on purpose.
 
-At ss the root on the trunk takes about 0.65 ns, the trunk on its four
-branches about 0.8 ns, a branch on its taps about 0.7 ns, a tap about 0.6
-ns, a gate or mid buffer 0.4 to 0.7 ns and a leaf 0.2 to 0.45 ns. Seven
+At ss the root on the trunk takes about 0.6 ns, the trunk on its four
+branches about 0.75 ns, a branch on its taps about 0.65 ns, a tap 0.6 to
+0.8 ns, a gate or mid buffer 0.4 to 0.7 ns and a leaf 0.3 to 0.5 ns. Six
 cells then come to about 3.7 ns at ss, with the input slews that the
 levels give each other (0.3 to 0.5 ns above the leaves).
+
+Balance
+~~~~~~~
+
+Sizing alone leaves the ends of the tree apart: a light gate on one leaf
+arrives 0.3 to 0.4 ns before a gate at its largest size on two leaves
+spread over 250 um, and the estimate of the placement's wires misses the
+routed clock arrivals by up to 0.3 ns for a leaf, most of it on the tap
+and branch nets. The balance therefore reads the arrivals twice, once at
+the tree stage and once on the global route, whose estimate lies within
+about 0.1 ns of the extraction (run r27).
+
+Each step takes a target, a quantile of the registers' arrivals at ss
+with the SDC's derates, and walks the levels from the top: branches,
+taps, gates and mid buffers, leaves, and last the lockup latch.
+
+* A cell whose registers' mean arrival lies below the target by more than
+  half the window takes a clock delay cell (``clkbuf_2``, ``clkbuf_4`` or
+  ``clkdlybuf4s15_2`` to ``clkdlybuf4s50_2``) at its input. The cells and
+  registers below it keep their loads, so no register's slew changes.
+  Early cells on one net that need about the same delay and lie within
+  200 um share one delay cell (up to six).
+* An early clock gate takes its delay cell at its output instead, in front
+  of all its leaves. There the cell switches only while the gate is open,
+  and in the workload such a cell draws about a sixth of the power of one
+  in front of the gate (run r27).
+* A late cell is sized again towards the target. A late gate or mid
+  buffer at its largest size with more than one leaf is split in two in
+  the first round, which shortens its wires and adds one load to its tap.
+  Splitting late taps or branches was tried and made the tree worse, since
+  the extra load slows every tap of the branch (run r27).
+* Each round sizes every delay cell again. A delay cell whose registers
+  stay late at its fastest size is taken out, and its loads go back on its
+  input net.
+* The lockup latch closes on the falling edge, which the tree's buffers
+  pass about 0.45 ns sooner than the rising one at ss. It is judged by that
+  edge and takes a delay cell of its own. Sign-off counts it this way too.
+
+The tree stage uses a wide window (0.6 ns about the median), so that only
+the grossly early branches take delay cells on the rough estimate. The
+global-route step uses a window of 0.16 ns about the 60% quantile, three
+rounds, with the cells legalised and the changed nets routed again after
+each level. The values are in ``flow/block.tcl`` (``clock_delay_*`` and
+``clock_route_delay_*``), the procedures in ``flow/clock_common.tcl``.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -689,17 +738,23 @@ We aim at a spread of ``clk`` arrivals of at most 0.25 ns at ss as the
 tree stage estimates it (``clock_max_skew``), a mean insertion of at most
 3.8 ns at ss on the routed layout (``clock_max_insertion``) and at most
 1,300 clock cells on ``clk`` (``clock_max_cells``), all checked by ``make
-clock_check``. Sign-off adds 5% of on-chip variation, late on the launch
-and early on the capture clock, over the part of their paths that two
-registers do not share. Two registers under one tap share all but the gate
-or mid buffer and the leaf (about 1 ns), which adds 0.1 ns. Registers under
-different branches of the trunk share only the root and trunk, about 0.7
-ns of 3.7, which adds about 0.3 ns. The bank stages, the queue and the
-ingress lie across the trunk's cuts, so many paths join such registers,
-and a sign-off skew of 0.40 ns would need their arrivals within 0.1 ns of
-each other (design review, row 25). The sizing does not reach that, and
-the figures of the release run and what they miss are in the run records
-and ``signoff/pending``.
+clock_check``.
+
+The sign-off clock skew (``clock_skew_ns``, goal 0.40 ns) is the spread of
+the nominal arrivals at the clock pins of a clock's registers and latches,
+without derates, at each corner, the latch counted by its falling edge.
+The SRAM clock pins are not counted. It is the same figure as the spread
+above without the SRAMs, on the sign-off's own extraction, which reads
+about 0.02 to 0.05 ns later than the flow's at the late end. The port
+skew (``port_skew_ns``, goal 0.25 ns) is the largest distance of a port
+register's arrival from the clock's mean. Run r26 first took the skew for
+a figure of register pairs with 5% of on-chip variation, and no definition
+of that kind gave release 1.3's 0.822 ns. The spread of its nominal
+arrivals gives it to the picosecond, from a lockup latch at 3.360 ns to a
+queue register at 4.182 ns (run r27). On-chip variation therefore enters
+through the setup and hold slacks only, and the trunk's cuts between the
+bank stages, the queue and the ingress cost slack rather than skew (design
+review, row 25).
 
 Release 1.1's tree came from the tree builder: 2,552 cells on ``clk``
 (1,892 ``clkbuf_8`` leaves with about six sinks each), 288 mm of clock wire
