@@ -19,6 +19,40 @@ stage and the lane gates, the SRAM clock pins, the AXI clock, hold at ff,
 scan shift, slew and fanout, and the core reset's root wire, in which it
 found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
+Rows 32 to 41 come from the review of the balanced tree (specification,
+Clock tree) on trial t13 of run r27, with sign-off's nominal arrivals and
+slacks at ss, tt and ff and the tree traced on the routed database with
+sign-off's parasitics. It found no fault in these cases:
+
+* Sign-off skew. The spread of nominal register and latch arrivals, the
+  latch by its falling edge and without the SRAM pins, gives 0.366 ns at
+  ss (``u_queue.g_entry[0].stored[25]`` at 3.587 ns to
+  ``u_ingress.main_slot`` at 3.953 ns), 0.235 ns at tt and 0.160 ns at ff,
+  as the Targets text says. Sign-off's extraction reads 0.05 ns later than
+  the flow's at the late end.
+* Delay cells across corners. A delay cell keeps 0.34 to 0.38 of its ss
+  delay at ff, a tree buffer 0.33 to 0.36 and the clock mean 0.363, so
+  registers behind one or two delay cells lie within 0.007 ns at ff of
+  their ss offset scaled by 0.363. The clock gates keep only 0.27 to 0.30,
+  and the ff spread (0.160 ns, release 1.3 0.241 ns) comes from them.
+* Hold at ff. The worst is +0.066 ns (release 1.3 +0.061 ns), with 115
+  hold cells (91 at the tree stage and 24 at global route) in place of 466.
+  38 scan data pins are under 0.1 ns at ff, against 85.
+* Scan shift. Of 11,602 scan data paths, 2 have a capture clock more than
+  0.1 ns after the launch at ff (release 1.3: 296). The worst shift hold is
+  +0.066 ns, from ``u_window_set1`` to ``u_window_loader``.
+* The AXI clock. Its mean lies 0.021 ns after that of ``clk`` at ss and
+  0.008 ns after at ff (release 1.3: 0.048 and 0.016 ns before), behind 14
+  ``clkbuf_2`` at its root.
+* SRAM clock pins. They lie 0.078 ns before to 0.039 ns after the register
+  mean at ss (0.017 before to 0.022 after at ff), 15 of the 20 behind a
+  delay cell. The half-cycle read paths keep +3.53 ns of setup at ss and
+  +6.36 ns of hold at ff, and at the worst one the capture flop is clocked
+  0.06 ns after the macro.
+* Removal and splits. Sign-off traces all 11,631 clock pins to a port, and
+  the incremental routing after each level moved no cell by more than
+  4.9 um and left one gcell edge one track over, with free tracks.
+
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
 
@@ -358,4 +392,143 @@ run by ``make model``.
      - The examples and the enable note are reworded. The enable's setup
        at ss keeps about 10.9 ns of slack by the review's estimate.
      - Sign-off ``slack`` (gating checks at ss)
-
+   * - 32
+     - The worst pairs of run r26 still meet their variation at the trunk.
+       ``u_ingress.slot_subject[21]`` hangs on branch 15414, tap 15407,
+       ``clockgate$_2_copy2`` (``sdlclkp_1``), a ``clkbuf_4`` delay cell and
+       a leaf, at 3.672 ns at ss. ``u_queue.g_entry[16].stored[51]`` hangs
+       on branch 15392, tap 15391, a split of its gate (``sdlclkp_4``) and a
+       ``clkdlybuf4s18_2`` delay cell, at 3.775 ns (release 1.3: 3.454 and
+       4.134 ns). The ingress FIFO to ``u_bank0.issue_spos[8]`` pair is now
+       3.692 against 3.675 ns and ``steer_entry[125]`` to the FIFO 3.758
+       against 3.695 ns. Nominal imbalance falls from 0.66 to 0.71 ns to
+       0.02 to 0.10 ns, but 112 of the worst 200 derated pairs still diverge
+       at the trunk, with up to 0.264 ns of variation.
+     - low
+     - None. Hold at ff rises from 0.332 to 0.492 ns (slot to queue) and
+       from 0.078 to 0.273 ns (FIFO to bank), and falls from 0.630 to
+       0.440 ns (steering to FIFO), whose launch is no longer late. Setup
+       into the queue entry falls from 5.88 to 5.51 ns at ss. Variation
+       costs slack and not sign-off skew (row 25).
+     - Sign-off ``slack``, trial t13 of run r27
+   * - 33
+     - Splits at global route overload the taps. The first balance round
+       splits late gates and mid buffers and hangs each copy on the same
+       tap, which is never checked again. Splits took ``clock_tap15417``
+       from 20 to 34 loads, ``clock_tap15415`` to 30 and ``clock_tap15387``
+       to 28. Seven taps exceed the SDC's fanout limit of 20 (23 to 34), and
+       66 clock pins exceed its 0.75 ns transition at ss (tap outputs 0.759
+       and 0.751 ns, mid buffer inputs up to 0.769 ns, gate clock pins up to
+       0.764 ns). The repair cannot touch the held cells and reports both
+       limits unmet. These three taps are also the late end of the tree
+       (means 0.04 to 0.10 ns late, and ``u_ingress.main_slot`` at 3.953
+       ns sets the skew).
+     - high
+     - Proposed: split a late gate or mid buffer only where its tap keeps at
+       most 20 loads and 0.55 ns of slew, otherwise leave it, and fail the
+       stage on a clock net over either limit. Release 1.3 passed with a
+       fanout of 20 and 0.509 ns.
+     - Sign-off ``electrical``, which trial t13 of run r27 did not run. Not
+       covered in the flow
+   * - 34
+     - Delay cells sized as leaves. 33 of the 224 delay cells on ``clk`` are
+       ``clkbuf_8`` (23) or ``clkbuf_16`` (10), outside
+       ``clock_delay_sizes``. A delay cell at the output of a late gate or
+       mid buffer is one of its tree children, so it is sized from the leaf
+       list, and later rounds keep that size because the present cell
+       stays among the choices. These cells draw 0.42 mW of the 0.77 mW of
+       all delay cells.
+     - medium
+     - Proposed: size the leaves below such a delay cell and leave the
+       delay cell to the delay list, or take it out where it would need
+       more than ``clkbuf_4``.
+     - Not covered. Proposed: the clock report lists the delay cells by
+       master
+   * - 35
+     - Clock cells and power. ``clk`` has 1,587 clock cells against the bar
+       of 1,300 (release 1.3: 1,290), and the clock network draws 14.15 mW
+       against the goal of 13.0 mW (12.96 mW), which takes the block to
+       150.55 mW against 150.0 mW. Of the 1.19 mW added, the 224 delay
+       cells take 0.77 mW and the taps 0.32 mW, heavier after the splits
+       of row 33.
+     - medium
+     - Open. Rows 33 and 34 remove part of it. Otherwise the bar and both
+       goals need a written reason before the release run.
+     - ``make clock_check`` (fails on the cell count), sign-off ``power``,
+       trial t13 of run r27
+   * - 36
+     - The lockup latch is described by the wrong edge. ``scan_lockup_7_0``
+       (``dlxtn_1``) is open while its clock is low. It opens on the
+       falling edge, which passes the chain into ``u_core_running.stage1``
+       on ``s_axi_aclk``, and closes on the rising edge, at which hold of
+       its D is checked. Its delay cell (``clkdlybuf4s18_2``) brings the
+       falling edge to 3.653 ns at ss and so puts the rising edge at 4.117
+       ns, 0.39 ns after the clock mean (1.518 against 1.355 ns at ff).
+       Hold from ``u_right_unit.step7_q[1]`` into the latch falls from
+       0.214 to 0.126 ns at ff.
+     - medium
+     - The Balance text should say that the latch opens on the falling edge
+       and that its delay cell costs hold at its D. The timing against the
+       chain holds, with 18.76 ns of setup and 20.45 ns of hold at ff in
+       shift mode.
+     - Sign-off ``slack`` (shift mode at ff), ``make scan_shift``
+   * - 37
+     - The skew report does not run on the new tree. ``make skew_report``
+       refuses the routed database of trial t13 of run r27 because the
+       latch hangs on a delay cell and not on a leaf. With that check left
+       out, it gives a ``clk`` spread of 0.530 ns against sign-off's
+       0.366 ns, because it takes the latch by its rising edge and counts
+       the SRAM pins.
+     - medium
+     - Proposed: accept a delay cell as the parent of a sink, judge the
+       latch by its falling edge and leave the SRAM pins out of the
+       spread, as sign-off does.
+     - Not covered. Proposed: ``make skew_report`` on the release run
+   * - 38
+     - The global-route balance keeps its last round, not its best. On
+       trial t13 of run r27 the ``clk`` spread on the global route went
+       from 0.772 ns to 0.917, 0.595 and 0.358 ns over the three rounds.
+       The first round overshot to 4.641 ns after 237 delay cells and 268
+       late cells. The sizing keeps its best round, the balance does not,
+       so a run that needs one more round ends near 0.6 ns.
+     - medium
+     - Proposed: run rounds until the spread stops falling, keep the best
+       round, and fail the stage above a stated spread.
+     - Not covered. Proposed: ``make clock_check`` on the global-route
+       figures
+   * - 39
+     - The AXI root chain is never held. Its 14 ``clkbuf_2`` go in after the
+       tree stage holds the tree, and the global-route step does not list
+       them, so repairs may resize or rebuffer them. The global-route
+       balance then moves both trees, each towards its own 60% quantile,
+       and nothing checks the 0.1 ns between the means again. It holds on
+       trial t13 of run r27 (above the table).
+     - low
+     - Proposed: hold the chain, and repeat the mean step after the
+       global-route balance.
+     - Not covered. The sign-off arrival figures per clock are read by hand
+   * - 40
+     - Clock pin slew at ss passes the tree-stage limit once routed. The
+       tree stage ends at 0.189 ns against 0.19 ns, and routed the worst
+       leaf gives 0.230 ns at ss and 0.141 ns at tt
+       (``u_queue.g_entry[12].stored[27]``, a ``clkbuf_16`` leaf on 16
+       sinks), 9 ps inside sign-off's 150 ps, with 10 pins over 140 ps.
+       The specification puts 0.19 ns at ss at about 0.135 ns at tt, but
+       the routed ratio is 0.61. The delay cells add no slew at the sinks
+       (26 ps at the latch, at most 107 ps under a delay-cell leaf).
+     - low
+     - The ratio in the Structure text is corrected. The margin at tt is
+       watched on the release run.
+     - Sign-off ``clocks`` (clock pin slew at tt), trial t13 of run r27
+   * - 41
+     - Stage margins disagree. ``flow/block.tcl`` sets 0.45, 0.25, 0.24 and
+       0.13 ns, 0.09 ns for hold and a setup target of 1.90 ns, while its
+       comments and the specification (Sizes and margins, Stage margins)
+       give release 1.3's 0.80, 0.36, 0.21, 0.13 and 0.08 ns and 2.10 ns.
+       ``make margin_check`` on trial t13 of run r27 passes with losses of
+       0.295, 0.150, 0.137 and 0.026 ns and 0.039 ns for hold, but these
+       are the losses of the run that set the margins.
+     - low
+     - The specification and the comments follow the release run that
+       confirms the margins.
+     - ``make margin_check`` on the release run
