@@ -239,6 +239,15 @@ these definitions gives it to within 1 ps:
 * spreads of the sink arrivals, nominal, late or early
 * the same figures at tt and ff
 
+Correction (run r27). The sign-off clock skew is not a figure of
+register pairs. It is the spread of the nominal arrivals at a clock's
+register and latch clock pins, without the SRAM pins, with the lockup
+latch counted by its falling edge: in r24's sign-off data at ss, from
+``scan_lockup_7_0/GATE_N`` at 3.360 ns to
+``u_queue.g_entry[7].stored[24]`` at 4.182 ns, 0.822068 ns. The spreads
+tried above took the latch by its rising edge. The split that follows
+describes the pairs, and sets no bound on the sign-off figure.
+
 Sign-off's pair set or its derating must differ from the SDC's as the
 router reads it. The split below does not hang on that, because the
 pairs within 10 ps of 0.822 ns (38 of them) are of the same kind as the

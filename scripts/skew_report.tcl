@@ -141,7 +141,7 @@ foreach port $clock_ports {
   }
   set off_leaf 0
   dict for {pin clock} $sink_clock {
-    if {$clock eq $port && [dict get $level [dict get $sink_parent $pin]] ne "leaf"} {
+    if {$clock eq $port && [dict get $level [dict get $sink_parent $pin]] ni {leaf delay}} {
       incr off_leaf
     }
   }
@@ -272,9 +272,16 @@ set cell_nominal [dict create]
 dict for {cell pin} $output_pin {
   dict set cell_nominal $cell [get_property $pin arrival_max_rise]
 }
+# A lockup latch opens on the falling edge, and that edge's arrival counts,
+# as in the sign-off's spread. SRAM clock pins count for the mean only.
 set sink_nominal [dict create]
 dict for {pin object} $sink_object {
-  dict set sink_nominal $pin [get_property $object arrival_max_rise]
+  set arrival [get_property $object arrival_max_rise]
+  if {[string match */GATE_N $pin]} {
+    set clock [lindex [get_property $object clocks] 0]
+    set arrival [expr {[get_property $object arrival_max_fall] - [get_property $clock period] / 2.0}]
+  }
+  dict set sink_nominal $pin $arrival
 }
 
 # PAIR DETAILS
@@ -414,13 +421,17 @@ set clock_mean [dict create]
 set clock_summary [dict create]
 foreach port $clock_ports {
   set values {}
+  set registers {}
   dict for {pin clock} $sink_clock {
-    if {$clock eq $port} {
-      lappend values [dict get $sink_nominal $pin]
+    if {$clock ne $port} continue
+    lappend values [dict get $sink_nominal $pin]
+    set inst [[sta::sta_to_db_pin [dict get $sink_object $pin]] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend registers [dict get $sink_nominal $pin]
     }
   }
-  dict set clock_summary $port [summary $values]
-  dict set clock_mean $port [lindex [dict get $clock_summary $port] 2]
+  dict set clock_mean $port [lindex [summary $values] 2]
+  dict set clock_summary $port [summary $registers]
 }
 
 # REPORT
