@@ -614,7 +614,7 @@ cells on a path:
    * - gates and mid buffers
      - ``sdlclkp_1`` to ``sdlclkp_4``, ``clkbuf_2`` to ``clkbuf_16``,
        ``clkdlybuf4s``
-     - a gate drives up to three leaves of its registers within 250 um, a
+     - a gate drives up to three leaves of its registers within 150 um, a
        mid buffer up to eight leaves of free registers within 300 um
    * - leaves
      - ``clkbuf_2`` to ``clkbuf_16``, ``clkdlybuf4s``
@@ -626,8 +626,11 @@ cells on a path:
   the taps directly. Release 1.3 cut each branch again into six parts,
   and one part that held two taps took a buffer of its own, a seventh
   level that made its 290 registers 0.5 ns late (run r27).
-* A gate whose leaves are more than three or spread over more than 250 um
-  is copied, and each copy stands at the centre of its own leaves. The
+* A gate whose leaves are more than three or spread over more than 150 um
+  is copied, and each copy stands at the centre of its own leaves. A queue
+  entry's gate on two leaves 250 um apart took 0.7 ns at ss against 0.5 ns
+  for most gates and set the late end, so the span is 150 um rather than
+  release 1.3's 250 um (run r27). The
   steering stage's gate (216 registers) stands as four gates, and each lane
   gate one copy for each group of leaves along its row. A copy takes the
   gate's enable and test enable nets, which the repairs buffer like any
@@ -637,8 +640,11 @@ cells on a path:
   would and bring the free branches to the gates' depth.
 * A leaf whose registers see more than 0.19 ns of slew at ss, or a gate or
   mid buffer whose leaves see more than 0.35 ns, at the largest size, is
-  split in two by position before sizing. The 0.19 ns at ss is about
-  0.135 ns at tt, against sign-off's 0.15 ns at the register clock pins.
+  split in two by position before sizing. The 0.19 ns is the tree stage's
+  estimate at ss. Routed, the worst clock pin saw 0.230 ns at ss and 0.141
+  ns at tt (trial t13 of run r27), against sign-off's 0.15 ns at tt, so the
+  ratio from ss to tt is about 0.61 and the estimate keeps about 0.04 ns
+  for the route (design review, row 40).
 * Sizing evens the tree out, with the flow's estimate of the placement's
   wires at ss. Every level takes the size whose registers' mean arrival
   lies nearest the median of the clock's arrivals, and leaves are sized
@@ -698,19 +704,25 @@ taps, gates and mid buffers, leaves, and last the lockup latch.
   in front of the gate (run r27).
 * A late cell is sized again towards the target. A late gate or mid
   buffer at its largest size with more than one leaf is split in two in
-  the first round, which shortens its wires and adds one load to its tap.
+  the first round, which shortens its wires and adds one load to its tap,
+  as long as the tap stays within 20 loads (the SDC's fanout limit).
   Splitting late taps or branches was tried and made the tree worse, since
   the extra load slows every tap of the branch (run r27).
 * Each round sizes every delay cell again. A delay cell whose registers
   stay late at its fastest size is taken out, and its loads go back on its
-  input net.
-* The lockup latch closes on the falling edge, which the tree's buffers
-  pass about 0.45 ns sooner than the rising one at ss. It is judged by that
-  edge and takes a delay cell of its own. Sign-off counts it this way too.
+  input net if that net stays within 20 loads.
+* The lockup latch (``dlxtn``) opens on the falling edge and closes on the
+  rising one. The tree's buffers pass the falling edge about 0.45 ns
+  sooner than the rising one at ss, and the sign-off's spread takes the
+  latch by its falling edge, so the balance does too and gives the latch a
+  delay cell of its own. Its rising edge then comes about 0.39 ns after
+  the registers', which cuts the hold slack at its D at ff from 0.214 to
+  0.126 ns (design review, row 36). The chain's shift timing through it
+  keeps more than 18 ns.
 
 The tree stage uses a wide window (0.6 ns about the median), so that only
 the grossly early branches take delay cells on the rough estimate. The
-global-route step uses a window of 0.16 ns about the 60% quantile, three
+global-route step uses a window of 0.16 ns about the 75% quantile, three
 rounds, with the cells legalised and the changed nets routed again after
 each level. The values are in ``flow/block.tcl`` (``clock_delay_*`` and
 ``clock_route_delay_*``), the procedures in ``flow/clock_common.tcl``.

@@ -108,14 +108,11 @@ set synchronizer_second_stage *stage2*
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
 # by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. On
-# the clock tree of release 1.3 the losses were 0.483, -0.025 and 0.105 ns
-# at placement, clock tree and global route with the margins of release
-# 1.2, and 0.702, 0.257 and 0.081 ns once the first two margins were cut to
-# 0.58 and 0.10 ns, since a smaller margin lets other endpoints lose more.
-# Each margin takes the larger loss. The detailed-route margin is held by
-# the ECO and covers what fill costs (0.032 and 0.056 ns). The hold margin
-# covers the hold lost from global route to sign-off (0.030 ns) with a
-# guard of 0.05 ns.
+# the balanced tree with release 1.3's margins (trial t13 of run r27) the
+# losses were 0.295, 0.150, 0.137 and 0.026 ns at placement, clock tree,
+# global route and detailed route, and hold lost 0.039 ns from global route
+# to sign-off, which takes a guard of 0.05 ns. The detailed-route margin is
+# held by the ECO and covers what fill costs.
 set setup_margin_place 0.45
 set setup_margin_cts 0.25
 set setup_margin_groute 0.24
@@ -123,8 +120,9 @@ set setup_margin_droute 0.13
 set hold_margin 0.09
 
 # The global-route and ECO repairs aim at this slack on top of their
-# margins, so that sign-off keeps the setup slack of release 1.2 (+2.037
-# ns). Fewer than a hundred endpoints lie below it.
+# margins. It covered release 1.3's clock skew at 2.10 ns; with the balanced
+# tree sign-off keeps about 0.45 ns over it (run r27), above the goal of
+# +2.037 ns.
 set setup_target 1.90
 
 # CORNERS
@@ -173,7 +171,7 @@ set clock_tap_span 800.0                ;# um
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_mid_cell sky130_fd_sc_hd__clkbuf_8
 set clock_gate_fanout 3                 ;# leaves on a gate
-set clock_gate_span 250.0               ;# um
+set clock_gate_span 150.0               ;# um
 set clock_mid_fanout 8                  ;# leaves on a mid buffer
 set clock_mid_span 300.0                ;# um
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
@@ -184,6 +182,7 @@ set clock_leaf_span 300.0               ;# um
 set clock_sizing_rounds 3
 set clock_sizing_quantile 0.5           ;# of the registers' arrivals, the target
 set clock_size_tolerance 0.04          ;# ns of arrival traded for a smaller cell
+set clock_balance_tolerance 0.04       ;# the same in the balance steps
 set clock_sink_slew 0.19                ;# ns at a register clock pin, about 0.15 ns at typical
 set clock_branch_slew 0.55              ;# ns at the output of a sized cell
 set clock_split_slew 0.35               ;# ns at the leaves of a gate or mid buffer at its largest size
@@ -200,7 +199,7 @@ set clock_delay_rounds 4
 set clock_delay_quantile 0.5            ;# of the registers' arrivals, the target
 set clock_delay_window 0.60             ;# ns about the target left as it is
 set clock_route_delay_rounds 3
-set clock_route_delay_quantile 0.6
+set clock_route_delay_quantile 0.75
 set clock_route_delay_window 0.16
 set clock_delay_fanout 6                ;# early cells on one delay cell
 set clock_delay_span 200.0              ;# um

@@ -89,8 +89,9 @@ proc load_pins {inst} {
 }
 
 # SIZING
-# A lockup latch closes on the falling edge, which the tree's buffers pass
-# sooner than the rising one, so it is judged by that edge's arrival.
+# A lockup latch opens on the falling edge, which the tree's buffers pass
+# sooner than the rising one, and the sign-off's spread takes it by that
+# edge, so the balance does too.
 proc sink_arrival {pin} {
   if {[string match */GATE_N [get_full_name $pin]]} {
     set clock [lindex [get_property $pin clocks] 0]
@@ -153,7 +154,10 @@ proc clocked_pins {inst} {
 
 # Of the sizes within clock_size_tolerance of the least error, the one of
 # least area is taken, since the clock's power follows its cells' size.
-proc size_towards {cell candidates slew_limit pins target extremes} {
+proc size_towards {cell candidates slew_limit pins target extremes {tolerance ""}} {
+  if {$tolerance eq ""} {
+    set tolerance $::clock_size_tolerance
+  }
   set sta_cell [sta::db_to_sta_inst $cell]
   set limit_pins [load_pins $cell]
   set original [[$cell getMaster] getName]
@@ -166,7 +170,7 @@ proc size_towards {cell candidates slew_limit pins target extremes} {
     }
   }
   set least [lindex [lsort -real -index 1 $choices] 0 1]
-  set near [lmap choice $choices {expr {[lindex $choice 1] <= $least + $::clock_size_tolerance ? $choice : [continue]}}]
+  set near [lmap choice $choices {expr {[lindex $choice 1] <= $least + $tolerance ? $choice : [continue]}}]
   set best [lindex [lsort -integer -index 2 $near] 0 0]
   replace_cell $sta_cell $best
   return [expr {$best ne $original}]
@@ -266,7 +270,8 @@ proc tree_levels_of {clock} {
 
 # BALANCE
 # A delay cell that leaves its registers late even at its fastest size is
-# taken out, and its loads go back on its input net.
+# taken out, and its loads go back on its input net if that net stays within
+# the taps' fanout.
 proc remove_delay {delay} {
   set input [[$delay findITerm A] getNet]
   set output [[$delay findITerm X] getNet]
@@ -288,7 +293,7 @@ proc delay_slew {delay} {
 # arrive early takes a clock delay cell at its input, which leaves the cells and registers below it as they
 # were. A late one is sized again, and a late gate or mid buffer at its
 # largest size is split in two in the first round, which shortens its wire
-# and adds one load to its tap. Each round is judged on fresh parasitics
+# and adds one load to its tap, as long as the tap stays within its fanout. Each round is judged on fresh parasitics
 # from the refresh command, so that a delay that was not enough gets another
 # cell in front of it. Returns the levels with the new delay cells.
 proc balance_clock {clock levels target window rounds refresh} {
@@ -298,8 +303,11 @@ proc balance_clock {clock levels target window rounds refresh} {
       eval $refresh
       set kept {}
       foreach delay [dict get $levels delay] {
-        size_towards $delay $::clock_delay_sizes [delay_slew $delay] [clocked_pins $delay] $target 0
-        if {[mean_of [clocked_pins $delay]] > $target + $window / 2} {
+        size_towards $delay $::clock_delay_sizes [delay_slew $delay] [clocked_pins $delay] $target 0 $::clock_balance_tolerance
+        set input [[$delay findITerm A] getNet]
+        set loads [llength [sink_pins [[$delay findITerm X] getNet]]]
+        if {[mean_of [clocked_pins $delay]] > $target + $window / 2
+            && [llength [sink_pins $input]] - 1 + $loads <= $::clock_tap_fanout} {
           remove_delay $delay
         } else {
           lappend kept $delay
@@ -352,26 +360,29 @@ proc balance_clock {clock levels target window rounds refresh} {
       }
       foreach cell $late {
         if {$level eq "leaf"} {
-          size_towards $cell {*}[level_sizes leaf] [clocked_pins $cell] $target 1
+          size_towards $cell {*}[level_sizes leaf] [clocked_pins $cell] $target 1 $::clock_balance_tolerance
           continue
         } elseif {$level ne "parent"} {
-          size_towards $cell {*}[level_sizes tap] [clocked_pins $cell] $target 0
+          size_towards $cell {*}[level_sizes tap] [clocked_pins $cell] $target 0 $::clock_balance_tolerance
           continue
         }
         set kind [expr {[lsearch -exact $::clock_gate_cells [[$cell getMaster] getName]] >= 0 ? "gate" : "mid"}]
-        size_towards $cell {*}[level_sizes $kind] [clocked_pins $cell] $target 0
+        size_towards $cell {*}[level_sizes $kind] [clocked_pins $cell] $target 0 $::clock_balance_tolerance
         foreach leaf [tree_children $cell] {
-          size_towards $leaf {*}[level_sizes leaf] [clocked_pins $leaf] $target 1
+          if {[lsearch -exact [dict get $levels delay] $leaf] < 0} {
+            size_towards $leaf {*}[level_sizes leaf] [clocked_pins $leaf] $target 1 $::clock_balance_tolerance
+          }
         }
         set largest [expr {$kind eq "gate" ? [lindex $::clock_gate_sizes end] : [lindex $::clock_branch_sizes end]}]
-        if {$round == 1 && [[$cell getMaster] getName] eq $largest
-            && [llength [tree_children $cell]] > 1} {
+        set input [[lindex [input_points [list $cell]] 0 2] getNet]
+        if {$round == 1 && [[$cell getMaster] getName] eq $largest && [llength [tree_children $cell]] > 1
+            && [llength [sink_pins $input]] < $::clock_tap_fanout} {
           dict lappend levels parent [split_in_two $cell]
         }
       }
       eval $refresh
       foreach delay $delays {
-        size_towards $delay $::clock_delay_sizes [delay_slew $delay] [clocked_pins $delay] $target 0
+        size_towards $delay $::clock_delay_sizes [delay_slew $delay] [clocked_pins $delay] $target 0 $::clock_balance_tolerance
       }
       set count 0
       dict for {key points} $early {

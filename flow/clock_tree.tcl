@@ -425,7 +425,8 @@ estimate_parasitics -placement
 # CLOCK BALANCE
 # The AXI clock's tree is far smaller than the core clock's, and the two are
 # timed together with 12.5 ns between them. Clock buffers at the AXI root
-# bring its mean arrival up to the core clock's at the slow corner.
+# bring its mean arrival up to the core clock's at the slow corner, and are
+# held like the trees.
 proc mean_arrival {clock} {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set total 0.0
@@ -442,8 +443,11 @@ foreach port [lrange $clock_ports 1 end] {
     set lag [expr {[mean_arrival $core_clock] - [mean_arrival $port]}]
     puts [format "clock balance: %s %.3f ns ahead of %s" $port $lag $core_clock]
     if {$lag < $clock_balance_step} break
-    insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
-      -buffer_name ${port}_delay -net_name ${port}_delay
+    set buffer [insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
+      -buffer_name ${port}_delay -net_name ${port}_delay]
+    set buffer [$block findInst [get_name $buffer]]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
     estimate_parasitics -placement
   }
 }

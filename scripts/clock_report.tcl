@@ -106,7 +106,7 @@ proc summary {values} {
 
 # SINKS BY GROUP
 # Each clock pin of a register, latch or SRAM, with its late arrival. A
-# lockup latch closes on the falling edge, so that edge's arrival counts.
+# lockup latch opens on the falling edge, and that edge's arrival counts.
 # Clock gates are not sinks and are counted with the network below.
 set groups [dict create]
 set clocks {}
