@@ -424,12 +424,12 @@ run by ``make model``.
        (means 0.04 to 0.10 ns late, and ``u_ingress.main_slot`` at 3.953
        ns sets the skew).
      - high
-     - Proposed: split a late gate or mid buffer only where its tap keeps at
-       most 20 loads and 0.55 ns of slew, otherwise leave it, and fail the
-       stage on a clock net over either limit. Release 1.3 passed with a
-       fanout of 20 and 0.509 ns.
-     - Sign-off ``electrical``, which trial t13 of run r27 did not run. Not
-       covered in the flow
+     - Fixed from trial t17: a late gate or mid buffer is split only where
+       its tap keeps at most 20 loads, and a delay cell is taken out only
+       where its input net then keeps at most 20. The stage does not fail
+       on its own on a clock net over a limit.
+     - Sign-off ``electrical``, passed on trials t18 and t20 of run r27 and
+       on the release run r28
    * - 34
      - Delay cells sized as leaves. 33 of the 224 delay cells on ``clk`` are
        ``clkbuf_8`` (23) or ``clkbuf_16`` (10), outside
@@ -439,11 +439,10 @@ run by ``make model``.
        stays among the choices. These cells draw 0.42 mW of the 0.77 mW of
        all delay cells.
      - medium
-     - Proposed: size the leaves below such a delay cell and leave the
-       delay cell to the delay list, or take it out where it would need
-       more than ``clkbuf_4``.
-     - Not covered. Proposed: the clock report lists the delay cells by
-       master
+     - Fixed from trial t17: the late step skips delay cells among a
+       gate's children, and ``clock_delay_sizes`` ends at ``clkbuf_4``.
+     - Not covered by a check. The release run's power table lists the
+       delay cells by master (run r28)
    * - 35
      - Clock cells and power. ``clk`` has 1,587 clock cells against the bar
        of 1,300 (release 1.3: 1,290), and the clock network draws 14.15 mW
@@ -452,8 +451,9 @@ run by ``make model``.
        cells take 0.77 mW and the taps 0.32 mW, heavier after the splits
        of row 33.
      - medium
-     - Open. Rows 33 and 34 remove part of it. Otherwise the bar and both
-       goals need a written reason before the release run.
+     - Open, listed in ``signoff/pending`` (``clock_power_mw``,
+       ``power_mw``, ``clock_cells``) with the cause and the trials that
+       tried to recover the power (run r27).
      - ``make clock_check`` (fails on the cell count), sign-off ``power``,
        trial t13 of run r27
    * - 36
@@ -480,10 +480,11 @@ run by ``make model``.
        0.366 ns, because it takes the latch by its rising edge and counts
        the SRAM pins.
      - medium
-     - Proposed: accept a delay cell as the parent of a sink, judge the
-       latch by its falling edge and leave the SRAM pins out of the
-       spread, as sign-off does.
-     - Not covered. Proposed: ``make skew_report`` on the release run
+     - Fixed: the skew report accepts a delay cell as a sink's parent,
+       takes the latch by its falling edge and leaves the SRAM pins out of
+       the spread.
+     - ``make skew_report`` on the release run r28 with the sign-off's
+       parasitics
    * - 38
      - The global-route balance keeps its last round, not its best. On
        trial t13 of run r27 the ``clk`` spread on the global route went
@@ -492,10 +493,11 @@ run by ``make model``.
        late cells. The sizing keeps its best round, the balance does not,
        so a run that needs one more round ends near 0.6 ns.
      - medium
-     - Proposed: run rounds until the spread stops falling, keep the best
-       round, and fail the stage above a stated spread.
-     - Not covered. Proposed: ``make clock_check`` on the global-route
-       figures
+     - Open. The balance still keeps its last round. The release
+       configuration is deterministic, and its rounds are read in the
+       global-route log of the release run.
+     - Not covered. ``make clock_check`` prints the global-route spread
+       without a bar
    * - 39
      - The AXI root chain is never held. Its 14 ``clkbuf_2`` go in after the
        tree stage holds the tree, and the global-route step does not list
@@ -504,9 +506,10 @@ run by ``make model``.
        and nothing checks the 0.1 ns between the means again. It holds on
        trial t13 of run r27 (above the table).
      - low
-     - Proposed: hold the chain, and repeat the mean step after the
-       global-route balance.
-     - Not covered. The sign-off arrival figures per clock are read by hand
+     - The chain is held from trial t17. The mean step is not repeated
+       after the global-route balance.
+     - Not covered by a check. The sign-off arrival figures per clock are
+       read in the release record (run r28)
    * - 40
      - Clock pin slew at ss passes the tree-stage limit once routed. The
        tree stage ends at 0.189 ns against 0.19 ns, and routed the worst
