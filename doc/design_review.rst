@@ -507,7 +507,10 @@ run by ``make model``.
        trial t13 of run r27 (above the table).
      - low
      - The chain is held from trial t17. The mean step is not repeated
-       after the global-route balance.
+       after the global-route balance, and in the release run r28
+       ``s_axi_aclk`` arrives 0.24 ns before ``clk`` at ss (3.555 against
+       3.794 ns), over the aim of 0.1 ns. The paths between the domains
+       meet setup and hold at every corner. Open.
      - Not covered by a check. The sign-off arrival figures per clock are
        read in the release record (run r28)
    * - 40

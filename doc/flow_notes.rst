@@ -275,13 +275,22 @@ builds each clock's tree itself, from the leaves up: leaves over groups of
 sinks, gate copies over groups of a gate's leaves, mid buffers over the
 free leaves, taps, the branch levels of ``clock_branching``, the trunk and
 the root at the pin. Cells whose loads see too slow an edge are split, and
-the levels are then sized at ss on the placement's estimate, the branches
-and taps towards one late arrival for the clock and the cells below each
-tap towards that tap's own (specification, Clock tree). The trees' cells
-and nets are then held. A chain of ``clock_balance_buffer`` cells at the
-AXI clock's root brings its mean arrival within ``clock_balance_step`` of
+the levels are then sized at ss on the placement's estimate towards the
+median arrival of the clock (specification, Clock tree). A first balance
+step (``balance_clock`` in ``flow/clock_common.tcl``) puts clock delay
+cells in front of grossly early cells, with a wide window, since that
+estimate misses routed arrivals by up to 0.3 ns. The trees' cells and nets
+are then held. A chain of ``clock_balance_buffer`` cells at the AXI clock's
+root, held too, brings its mean arrival within ``clock_balance_step`` of
 that of ``clk`` at ss. The log closes with the spread of clock arrivals at
-ss against ``clock_max_skew``. Run r23 gives the trials.
+ss against ``clock_max_skew``.
+
+The global-route stage releases the trees, finds their cells by name and
+master (``tree_levels_of``) and runs the same balance on the global
+route's estimate with the narrow window, three rounds, each level followed
+by legalisation and an incremental global route of the changed nets. It
+then holds the trees again before the repairs. Runs r23 and r27 give the
+trials.
 
 ``make clock_report`` times ``final.odb`` at ss and at ff, one session each
 with the flow's own extraction and no derate, and gives each clock's
@@ -294,7 +303,11 @@ estimates of those stages, with the half perimeter of each net's pin box
 and the global route's length as their wire. ``make clock_check`` holds
 ``clk`` at ss to ``clock_max_skew`` at the clock tree stage and to
 ``clock_max_insertion`` and ``clock_max_cells`` on the routed database, and
-must refuse release 1.2's figures (``make clock_check_bad``).
+must refuse release 1.2's figures (``make clock_check_bad``). The lockup
+latch counts by its falling edge, as in the sign-off's clock skew. ``make
+skew_report_cts``, ``skew_report_groute`` and ``skew_report`` (with
+``SKEW_SPEF`` for the sign-off's parasitics) list the worst register pairs,
+the arrivals by subtree and the port registers (run r26).
 
 The placement stage builds a tree for each net that matches
 ``reset_net_pattern``, the bypass mux behind a reset synchroniser: the
@@ -312,8 +325,8 @@ sign-off uncertainty (``setup_margin_place``, ``_cts`` and ``_groute`` in
 ``flow/block.tcl``). The ECO repairs setup on the routed database's
 extraction to ``setup_margin_droute``, which covers what the fill stage
 costs afterwards. The global-route and ECO repairs aim at ``setup_target``
-(2.10 ns) on top of their margins, which keeps release 1.2's setup slack
-at sign-off; fewer than a hundred endpoints lie below it. Hold is repaired before routing, at the clock-tree and
+(1.90 ns) on top of their margins, which keeps release 1.2's setup slack
+at sign-off. Hold is repaired before routing, at the clock-tree and
 global-route stages, to ``hold_margin``, and the ECO mends only the
 endpoints that miss hold on extraction. Each margin must cover the slack
 that the stage's 200 worst endpoints lose by sign-off.
@@ -335,30 +348,30 @@ derivation is in the specification (Sizes and margins, Stage margins).
 
    * - Stage
      - Margin (ns)
-     - Largest loss, run r24 (ns)
+     - Largest loss, run r28 (ns)
      - Result
    * - placement
-     - 0.80
-     - 0.076
+     - 0.45
+     - 0.054
      - met
    * - clock tree
-     - 0.36
-     - -0.107
+     - 0.25
+     - -0.110
      - met
    * - global route
-     - 0.21
+     - 0.24
      - 0.111
      - met
    * - detailed route
      - 0.13
-     - 0.038
+     - 0.027
      - met
    * - hold, after global route
-     - 0.08
-     - 0.021
+     - 0.09
+     - 0.024
      - met
 
-The margins were derived again on the release 1.3 clock tree
+The margins were derived again on the balanced tree of release 1.4
 (``flow/block.tcl``, MARGINS BY STAGE, and the specification, Stage
 margins).
 

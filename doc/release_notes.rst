@@ -15,6 +15,11 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.4
+     - 4bc15ec (run), tag ``v1.4``
+     - r28 (``runs/r28_release.rst``)
+     - SIGNOFF OPEN, the clock power and block power goals listed;
+       ``record`` written
    * - 1.3
      - 21b177c (run), tag ``v1.3``
      - r24 (``runs/r24_release.rst``)
@@ -36,6 +41,49 @@ the commit that follows it.
      - r10 (``runs/r10_release.rst``)
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
+
+1.4
+---
+
+Release 1.4 balances release 1.3's clock tree. The RTL, the bench, the
+outline, the macro places, the pins and the pin order file are those of
+release 1.3, and the abstract's 350 pins equal its pins shape for shape.
+
+* The sign-off clock skew is the spread of the nominal arrivals at a
+  clock's register and latch pins, the lockup latch by its falling edge
+  (run r27). It falls from 0.822 to 0.395 ns, and the port skew from
+  0.373 to 0.154 ns, against goals of 0.40 and 0.25 ns. The port skew
+  goal is new.
+* The trunk's four branches drive their taps directly, every level is
+  sized towards the median arrival, gate copies cover leaves within
+  150 um, and two balance steps put clock delay cells in front of early
+  branches, taps, gates, mid buffers and leaves, or behind an early gate:
+  a coarse one at the tree stage and a fine one on the global route,
+  whose estimate lies within 0.15 ns of the extraction (specification,
+  Clock tree, Balance). The new structure was reviewed on a trial layout
+  (design review, rows 32 to 41), and the flow changed on rows 33, 34, 37
+  and 39.
+* Hold repair falls from 466 to 286 cells, and the routed clock wire from
+  245 to 227 mm. The mean insertion at ss is 3.745 ns.
+* The balance costs power: 1,651 clock cells on ``clk`` against the bar of
+  1,300, and 14.28 mW in the clock network against the goal of 13.0 mW,
+  which takes the block to 150.76 mW against 150.0 mW. All three are
+  listed in ``signoff/pending`` with the trials that tried to recover the
+  power (run r27). A second placement seed gave 14.10 mW.
+* The global-route and ECO repairs aim at +1.90 ns of setup in place of
+  +2.10 ns, and the stage margins are derived again (0.45, 0.25, 0.24 and
+  0.13 ns, 0.09 ns for hold).
+* The skew report (``make skew_report``, run r26) lists worst register
+  pairs, subtrees and port registers, and its spread equals the sign-off
+  skew. ``make handoff_tables`` prints every figure table of the
+  integration notes from a run's views and sign-off report, which are now
+  those of release 1.4.
+* The interface gives the outcome of a matrix read that meets that
+  word's write (Where requests meet): SLVERR with zero data, since the
+  window is write-only.
+
+Still open: the clock power and block power, the clock cell bar and the
+tree-stage spread, the RC table, mutant 29 (``signoff/pending``).
 
 1.3
 ---

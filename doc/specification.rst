@@ -489,52 +489,65 @@ that each flow step gives them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Group
      - Release 1.2 (r22), mW
      - Release 1.3 (r24), mW
-     - Cells, 1.2 / 1.3
+     - Release 1.4 (r28), mW
+     - Cells, 1.2 / 1.3 / 1.4
    * - clock network
      - 17.25
      - 12.96
-     - 2,550 / 1,320
+     - 14.28
+     - 2,550 / 1,320 / 1,683
    * - registers
      - 19.29
      - 18.77
-     - 11,611 / 11,611
+     - 18.78
+     - 11,611 each
    * - combinational logic
      - 2.00
      - 2.06
-     - 20,223 / 19,610
+     - 2.04
+     - 20,223 / 19,610 / 19,371
    * - repair and hold buffers
      - 3.90
      - 3.68
-     - 9,842 / 9,574
+     - 3.73
+     - 9,842 / 9,574 / 9,442
    * - SRAMs, Liberty
      - 31.92
      - 31.92
-     - 10 / 10
+     - 31.92
+     - 10 each
    * - SRAMs, 8 mW each
+     - 80.00
      - 80.00
      - 80.00
      -
    * - total
      - 154.36
      - 149.40
+     - 150.76
      -
 
-The clock network is the logic's largest group after the registers, and
-it falls with the tree of release 1.3: half the cells, smaller ones where
-sizing allows (a cell of less area is taken within 0.04 ns of the best),
-and 245 mm of clock wire in place of 288. Synthesis gates the clock of
-registers with an enable (14 gates over 265 bits), which takes about
-0.5 mW off the registers. The repairs' own settings were tried and left
-as they are: the power recovery of timing repair resized nothing, and
-fewer cells in repair cost setup without saving power. Most registers
-that run without need are the X-drop pipelines and register arrays
-written at a run-time index, which only an RTL change could gate. The
-SRAM figures are the model's estimate and are not a target.
+The clock network is the logic's largest group after the registers. The
+tree of release 1.3 halved its cells, took smaller ones where sizing
+allows (a cell of less area is taken within 0.04 ns of the best) and cut
+the clock wire from 288 to 245 mm. Release 1.4's balance adds about 230
+clock delay cells and splits late gates, which costs 1.3 mW: about 0.8 mW
+in the delay cells and the rest in the taps that now drive them (run r27).
+A delay cell behind a clock gate switches only while the gate is open and
+draws a sixth of one in front of it, so an early gate takes its delay
+there. Synthesis gates the clock of registers with an enable (14 gates
+over 265 bits), which takes about 0.5 mW off the registers. The repairs'
+own settings were tried and left as they are: the power recovery of
+timing repair resized nothing, and fewer cells in repair cost setup
+without saving power. Most registers that run without need are the X-drop
+pipelines and register arrays written at a run-time index, which only an
+RTL change could gate. The SRAM figures are the model's estimate and are
+not a target.
 
 Clock tree
 ----------
@@ -658,8 +671,10 @@ cells on a path:
   branches.
 * ``s_axi_aclk`` gets a tree of the same kind, with one tap and no branch
   levels. A chain of ``clkbuf_2`` cells at its root brings its mean arrival
-  within 0.1 ns of that of ``clk`` at ss, since the two domains are timed
-  together.
+  within 0.1 ns of that of ``clk`` at ss at the tree stage, since the two
+  domains are timed together. The global-route balance then moves ``clk``
+  to its 75% quantile, and in release 1.4 ``s_axi_aclk`` arrives 0.24 ns
+  earlier at ss (run r28, design review, row 39).
 * The values (levels, fanouts, spans, slews and cells) are in
   ``flow/block.tcl``, and the trees are built by ``flow/clock_tree.tcl``
   from the placed sinks. The tree builder is not used.
@@ -957,39 +972,39 @@ lifts.
    :widths: 28 24 24 24
 
    * - Stage
-     - Loss measured
+     - Loss measured (t13)
      - Margin
-     - Loss in the next run
+     - Loss in the next run (r28)
    * - placement (ideal clocks)
-     - 0.483 ns, then 0.702 ns
-     - 0.80 ns
-     - 0.076 ns
+     - 0.295 ns
+     - 0.45 ns
+     - 0.054 ns
    * - clock tree
-     - -0.025 ns, then 0.257 ns
-     - 0.36 ns
-     - -0.107 ns
+     - 0.150 ns
+     - 0.25 ns
+     - -0.110 ns
    * - global route
-     - 0.105 ns, then 0.081 ns
-     - 0.21 ns
+     - 0.137 ns
+     - 0.24 ns
      - 0.111 ns
    * - detailed route (held by the ECO)
-     - 0.032 ns, then 0.056 ns
+     - 0.026 ns
      - 0.13 ns
-     - 0.038 ns
+     - 0.027 ns
    * - hold, after global route
-     - 0.030 ns
-     - 0.08 ns
-     - 0.021 ns
+     - 0.039 ns
+     - 0.09 ns
+     - 0.024 ns
 
-The figures are from the release 1.3 clock tree, the losses measured from
-run r23 and those of the next run from the layout of run r24. The first losses were measured with release 1.2's margins (0.96,
-0.67, 0.26, 0.13 and 0.09 ns). Cut to 0.58 and 0.10 ns, the placement and
-clock-tree margins let other endpoints lose 0.702 and 0.257 ns, so each
-margin takes the larger loss. The placement loss is mostly clock skew,
-which placement cannot see. The detailed-route loss comes from the fill
-stage, after the ECO. The global-route and ECO repairs also aim at a setup
-slack of 2.10 ns on top of their margins (``setup_target``), so that
-sign-off keeps release 1.2's +2.037 ns.
+The losses were measured on the balanced tree of trial t13 of run r27,
+which still had release 1.3's margins (0.80, 0.36, 0.21, 0.13 and
+0.08 ns), and those of the next run on the release 1.4 layout of run r28.
+The placement loss fell from 0.70 ns in release 1.3 to 0.30 ns, since it
+was mostly clock skew that ideal clocks do not see. The detailed-route
+margin stays at 0.13 ns, which covers the fill. The global-route and ECO
+repairs aim at +1.90 ns of setup on top of their margins (``setup_target``,
+2.10 ns in release 1.3, when it covered the tree's skew), and sign-off
+keeps +2.354 ns.
 
 Latency
 ~~~~~~~

@@ -6,8 +6,8 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r24 for the sign-off's
-record check of ``hsp_engine`` (run r25 confirmed them). It is written by the sign-off command
+``signoff.csv`` holds the main figures of run r28 (release 1.4) for the
+sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 ``hsp_engine_eco1`` is retired with release 1.3.
@@ -286,6 +286,26 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - n/a
      - n/a
      - `r26_skew_diagnosis.rst`_
+   * - r27
+     - working trees after cf0719a to 0986566
+     - clock tree balance trials t1 to t21, each to sign-off subsets
+     - +2.35 to +2.67
+     - n/a
+     - +0.055 to +0.075
+     - 0
+     - n/a
+     - n/a
+     - `r27_balanced_clock_tree.rst`_
+   * - r28
+     - 4bc15ec, clean checkout
+     - release 1.4, whole sign-off with ``--record``
+     - +2.354
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 539,559
+     - `r28_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -313,3 +333,5 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r24_release.rst: r24_release.rst
 .. _r25_release.rst: r25_release.rst
 .. _r26_skew_diagnosis.rst: r26_skew_diagnosis.rst
+.. _r27_balanced_clock_tree.rst: r27_balanced_clock_tree.rst
+.. _r28_release.rst: r28_release.rst
