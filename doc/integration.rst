@@ -11,19 +11,22 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.3 (run r24, ``runs/r24_release.rst``) rebuilt the layout from
-sources with release 1.2's change folded in, with a clock tree of the flow's
-own (specification, Clock tree). The floorplan holds the core of the frozen
-netlist, and the final DEF's 350 pins and ten macros equal those of release
-1.2 (run r22), so the pin positions below stand. Figures marked r24 come
-from that run: its views (``build/views``, with the comparison that
-``make liberty_compare`` wrote there), its sign-off report and the clock
-reports of its routed database at ss and ff. ``make handoff_tables`` prints
-every measured table of these notes from them, and ``VIEWS``, ``REPORT`` and
-``FLOW_RUN`` name the views, the report and the routed database of another
-run. The figures of earlier releases name their runs and are given only for
-comparison. The one figure not measured again on release 1.3 is the
-repeatability of the views' checksums (r13, in Hand-off views).
+Release 1.4 (run r28) was built from a clean checkout of commit 4bc15ec,
+with the balanced clock tree of run r27 (specification, Clock tree). The views were built on the clean tree before the sign-off, and their
+manifest names 4bc15ec with no changed file. The outline, the places of the
+ten macros, the 350 pins and the pin order file are those of release 1.3
+(run r24) and release 1.2 (run r22), so the pin positions below stand. The
+pin order file is byte-identical to r24's, and the abstract's 350 pins have
+the same direction, use and port shapes as r24's. Only their antenna figures
+differ. Figures marked r28 come from that run: its views (with the
+comparison that ``make liberty_compare`` wrote there), its sign-off report
+and the clock reports of its routed database at ss and ff.
+``make handoff_tables`` prints every measured table of these notes from
+them, and ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the report
+and the routed database of another run. The figures of earlier releases
+name their runs and are given only for comparison. The one figure not
+measured again on release 1.4 is the repeatability of the views' checksums
+(r13, in Hand-off views).
 
 Pins and edges
 --------------
@@ -69,7 +72,7 @@ layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r24):
+these input capacitances in fF (r28):
 
 .. list-table::
    :header-rows: 1
@@ -83,40 +86,40 @@ these input capacitances in fF (r24):
      - Max
    * - ``hit_``
      - 86
-     - 3.5
-     - 10.1
-     - 17.1
-     - 24.2
+     - 3.6
+     - 9.3
+     - 21.1
+     - 29.6
    * - ``subj_``
      - 66
-     - 3.7
-     - 7.3
-     - 17.8
-     - 26.3
+     - 3.9
+     - 7.2
+     - 17.7
+     - 31.6
    * - ``hsp_``
      - 1
-     - 28.5
-     - 28.5
-     - 28.5
-     - 28.5
+     - 24.7
+     - 24.7
+     - 24.7
+     - 24.7
    * - ``s_axi_``
      - 65
      - 0.1
-     - 9.5
-     - 16.9
-     - 31.4
+     - 9.4
+     - 17.7
+     - 33.6
    * - ``scan_``
      - 10
-     - 3.6
-     - 6.2
-     - 10.6
-     - 30.7
+     - 3.5
+     - 8.0
+     - 29.0
+     - 34.1
    * - ``resets``
      - 2
-     - 7.3
-     - 12.4
-     - 17.5
-     - 17.5
+     - 8.3
+     - 11.1
+     - 13.9
+     - 13.9
    * - ``clocks``
      - 2
      - 4.7
@@ -126,15 +129,15 @@ these input capacitances in fF (r24):
    * - every input but clocks
      - 230
      - 0.1
-     - 8.2
-     - 18.2
-     - 31.4
+     - 8.6
+     - 21.1
+     - 34.1
 
 The four inputs of 0.1 to 0.2 fF are the low address bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
 reads. The release 1.1 layout (r17) had a median of 8 fF, nine inputs in ten
 at most 24 fF and a maximum of 39 fF. The clock pins present these loads in
-fF (r24):
+fF (r28):
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +186,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r24's views carry exactly these budgets on every
+The func and shift SDCs of r28's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -228,7 +231,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r24):
+clock pins, which we give from three sources (ns, r28):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -246,38 +249,53 @@ clock pins, which we give from three sources (ns, r24):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.32 to 4.14, 3.76
-     - 3.20 to 4.01
+     - 3.56 to 3.96, 3.75
+     - 3.43 to 4.16
      - 3.79
    * - ``clk``
      - ff
-     - 1.19 to 1.45, 1.34
-     - 1.15 to 1.40
+     - 1.27 to 1.43, 1.34
+     - 1.22 to 1.50
      - 1.37
    * - ``s_axi_aclk``
      - ss
-     - 3.57 to 3.81, 3.76
-     - 3.47 to 3.71
-     - 3.74
+     - 3.56 to 3.69, 3.60
+     - 3.46 to 3.59
+     - 3.56
    * - ``s_axi_aclk``
      - ff
-     - 1.27 to 1.38, 1.35
-     - 1.23 to 1.35
-     - 1.35
+     - 1.28 to 1.32, 1.30
+     - 1.25 to 1.29
+     - 1.29
 
-The ss clock report written again from r24's routed database equals the one
-that r24 wrote, and the ff report was written from the same database. The
-model's clock tree paths lie 0.04 to 0.12 ns below the clock report. The
-chip's clock budget for each engine can take the clock report's mean of
-3.76 ns at ss and 1.34 ns at ff. Release 1.1 and 1.2 had 4.40 to 4.98 ns at
-ss (mean 4.72) and 1.62 to 1.79 ns at ff, and release 1.0 3.60 to 4.01 ns
-at ss. Each clock pin drives one ``clkbuf_16`` at the pin, the root of the
-block's tree. The specification (Clock tree) says what sets the insertion,
-and runs r11, r18 and r23 compare the trees tried.
+The clock reports written again from r28's routed database at ss and ff
+equal those that r28 wrote. The chip's clock budget for each engine can
+take the clock report's means:
 
-The sign-off report gives the spread of clock arrival at the port
-registers, from the earliest to the mean, against its limit. In func mode
-it gives (ns, r24):
+* ``clk``: 3.745 ns at ss and 1.339 ns at ff,
+* ``s_axi_aclk``: 3.600 ns at ss and 1.300 ns at ff.
+
+The mean on ``clk`` has barely moved from release 1.3 (3.76 ns at ss and
+1.34 ns at ff), but its range has narrowed from 3.32 to 4.14 ns to 3.555 to
+3.960 ns at ss and from 1.19 to 1.45 ns to 1.266 to 1.433 ns at ff. The
+mean on ``s_axi_aclk`` is 0.16 ns lower at ss and 0.05 ns lower at ff than
+in release 1.3. Release 1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72)
+and 1.62 to 1.79 ns at ff, and release 1.0 3.60 to 4.01 ns at ss.
+
+The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
+0.04 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
+above the report's latest sink, by 0.20 ns at ss and 0.07 ns at ff, and we
+have not traced the pin at which it ends. The chip's budget should
+therefore take the clock report's figures.
+
+``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree.
+``s_axi_aclk`` drives a chain of 13 ``clkbuf_2`` delay cells ahead of its
+``clkbuf_16`` root. The specification (Clock tree) says what sets the
+insertion, and runs r11, r18, r23 and r27 compare the trees tried.
+
+The sign-off report gives the port skew as the largest distance of a port
+register's clock arrival from the mean over the port registers, against its
+limit. In func mode it gives (ns, r28):
 
 .. list-table::
    :header-rows: 1
@@ -289,59 +307,64 @@ it gives (ns, r24):
      - Skew
      - Limit
      - Port registers
-     - Earliest, mean arrival
+     - Furthest, mean arrival
      - Over
    * - func
      - ss
      - ``clk``
-     - 0.373
+     - 0.154
      - 0.5
      - 865
-     - 3.420, 3.792
+     - 3.948, 3.794
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.202
-     - 0.75
-     - 104
-     - 3.542, 3.744
-     - 0
-   * - func
-     - tt
-     - ``clk``
-     - 0.200
-     - 0.5
-     - 865
-     - 1.906, 2.107
-     - 0
-   * - func
-     - tt
-     - ``s_axi_aclk``
-     - 0.122
-     - 0.75
-     - 104
-     - 1.918, 2.040
-     - 0
-   * - func
-     - ff
-     - ``clk``
-     - 0.131
-     - 0.5
-     - 865
-     - 1.238, 1.369
-     - 0
-   * - func
-     - ff
-     - ``s_axi_aclk``
      - 0.085
      - 0.75
      - 104
-     - 1.268, 1.353
+     - 3.640, 3.555
+     - 0
+   * - func
+     - tt
+     - ``clk``
+     - 0.095
+     - 0.5
+     - 865
+     - 2.201, 2.106
+     - 0
+   * - func
+     - tt
+     - ``s_axi_aclk``
+     - 0.035
+     - 0.75
+     - 104
+     - 1.976, 1.941
+     - 0
+   * - func
+     - ff
+     - ``clk``
+     - 0.071
+     - 0.5
+     - 865
+     - 1.304, 1.375
+     - 0
+   * - func
+     - ff
+     - ``s_axi_aclk``
+     - 0.021
+     - 0.75
+     - 104
+     - 1.271, 1.291
      - 0
 
-Shift mode gives the same skews against a limit of 1.2 ns. Release 1.2
-had 0.174 ns on ``clk`` at ss (r22).
+Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
+furthest port register (``u_regs.run``) arrives after the mean at ss and
+tt, and at ff the furthest (``u_ingress.main_spos[14]``) arrives before it.
+Release 1.3 had 0.373 ns on ``clk`` at ss (r24) and release 1.2 had
+0.174 ns (r22). The clock skew that the sign-off takes over all register
+and latch clock pins is 0.395 ns (r28), against 0.822 ns in release 1.3
+(r24).
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -395,7 +418,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,610 in r24, traced from
+The eight chains hold every flop of the block, 11,610 in r28, traced from
 each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 and
 1 have 1,452 flops and chains 2 to 7 have 1,451. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
@@ -416,10 +439,11 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-At the testbench's workload the block draws 149.4 mW at tt (r24, an
+At the testbench's workload the block draws 150.76 mW at tt (r28, an
 estimate, with each macro taken as 8 mW on top of its Liberty power), of
-which 12.96 mW is in its clock network. The sign-off report divides it
-as follows (r24):
+which 14.28 mW is in its clock network. Both are above the block's own
+goals of 150.0 mW and 13.0 mW, which stay open in ``signoff/pending``. The
+sign-off report divides the power as follows (r28):
 
 .. list-table::
    :header-rows: 1
@@ -429,26 +453,29 @@ as follows (r24):
      - mW
      - % of block
    * - clock network
-     - 12.96
-     - 8.7
+     - 14.28
+     - 9.5
    * - registers
-     - 18.77
-     - 12.6
+     - 18.78
+     - 12.5
    * - logic
-     - 5.74
+     - 5.78
      - 3.8
    * - SRAM macros
      - 111.92
-     - 74.9
+     - 74.2
    * - block
-     - 149.40
+     - 150.76
      - 100.0
 
 The SRAM macros' figure holds 31.92 mW from their Liberty power and the
-8 mW that is added for each of the ten. The specification (Power) divides
-the power by the flow's own groups against release 1.2 (154.4 mW).
+8 mW that is added for each of the ten. Release 1.3 drew 149.40 mW, of
+which 12.96 mW was in the clock network (r24). Nearly all of the rise is
+in the clock network, where the balanced tree adds delay cells. The
+specification (Power) divides the power by the flow's own groups against
+release 1.2 (154.4 mW).
 
-The abstract carries each strap end as a port of its own (r24,
+The abstract carries each strap end as a port of its own (r28,
 checked by ``make lef_check``):
 
 .. list-table::
@@ -472,8 +499,8 @@ The met5 obstruction is cut back 1.6 um (the met5 spacing) around every
 port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back, and
-the abstract check (``scripts/lef_check.py``) refused r24's abstract as
-written (the obstruction covered all 88 VDD and 92 VSS port shapes) and
+the abstract check (``scripts/lef_check.py``) refuses r28's abstract as
+written (the obstruction covers all 88 VDD and 92 VSS port shapes) and
 passes the cut-back one.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
@@ -487,7 +514,7 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r24)
+     - Block drop (r28)
      - Limit
      - Left to the chip grid
    * - ``VDD``
@@ -495,15 +522,16 @@ gets what the block leaves of the 3%:
      - 54 mV (3%)
      - 40.1 mV (2.23%)
    * - ``VSS``
-     - 11.2 mV (0.62%)
+     - 11.3 mV (0.63%)
      - 54 mV (3%)
-     - 42.8 mV (2.38%)
+     - 42.7 mV (2.37%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.1 (r15) had
-14.2 mV on ``VDD`` and 11.4 mV on ``VSS``.
+at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.3 (r24) had
+13.9 mV on ``VDD`` and 11.2 mV on ``VSS``, and release 1.1 (r15) 14.2 mV
+and 11.4 mV.
 
-The block's drop rests on 149.4 mW (r24, an estimate), or about 83 mA on
+The block's drop rests on 150.76 mW (r28, an estimate), or about 84 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -520,11 +548,9 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The manifest of r24's views names commit 21b177c followed by
-``dirty``, since the sign-off run's ``--record`` had rewritten
-``runs/signoff.csv`` in that clone before ``make views``. Run r25 built the
-views of tag ``v1.3`` from a clean checkout, and its manifest names no
-changed file.
+(r13). The manifest of r28's views names commit 4bc15ec with no changed
+file, because ``make views`` ran before the sign-off run's ``--record``
+rewrote ``runs/signoff.csv``. Its GDS date is the commit time of 4bc15ec.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +601,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r24):
+(r28):
 
 .. list-table::
    :header-rows: 1
@@ -592,161 +618,160 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.564 to 0.404
-     - -0.917 to 0.111
-     - -0.667 to 0.026
+     - -1.646 to 0.582
+     - -0.972 to 0.128
+     - -0.702 to 0.034
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 1.893 to 2.837
-     - 1.103 to 1.592
-     - 0.730 to 1.034
+     - 2.124 to 2.995
+     - 1.200 to 1.710
+     - 0.801 to 1.112
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.146
-     - 3.286
-     - 2.112
+     - 6.531
+     - 3.487
+     - 2.230
    * - ``hit_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 6.072
-     - 3.254
-     - 2.083
+     - 6.353
+     - 3.380
+     - 2.164
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.201 to 0.145
-     - -1.278 to -0.035
-     - -0.871 to -0.096
+     - -2.370 to 0.663
+     - -1.366 to 0.142
+     - -0.928 to 0.005
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.234 to 2.971
-     - 1.308 to 1.682
-     - 0.884 to 1.109
+     - 2.205 to 3.157
+     - 1.247 to 1.777
+     - 0.819 to 1.170
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.393
-     - 3.390
-     - 2.173
+     - 6.419
+     - 3.422
+     - 2.214
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.830
-     - 3.198
-     - 2.070
+     - 5.787
+     - 3.174
+     - 2.075
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.360
-     - 0.047
-     - -0.037
+     - 0.725
+     - 0.220
+     - 0.067
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.778
-     - 1.541
-     - 0.996
+     - 2.629
+     - 1.486
+     - 0.981
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.223 to 6.094
-     - 2.812 to 3.291
-     - 1.813 to 2.123
+     - 5.040 to 6.127
+     - 2.710 to 3.306
+     - 1.749 to 2.126
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 5.096 to 5.934
-     - 2.762 to 3.203
-     - 1.785 to 2.071
+     - 4.786 to 6.077
+     - 2.606 to 3.268
+     - 1.696 to 2.114
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -2.935 to -1.052
-     - -1.620 to -0.703
-     - -1.079 to -0.551
+     - -2.855 to -0.835
+     - -1.584 to -0.592
+     - -1.058 to -0.481
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 2.796 to 3.585
-     - 1.582 to 1.947
-     - 1.075 to 1.290
+     - 2.535 to 3.499
+     - 1.450 to 1.908
+     - 1.002 to 1.268
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.582 to 4.906
-     - 2.428 to 2.599
-     - 1.586 to 1.691
+     - 4.413 to 4.794
+     - 2.336 to 2.535
+     - 1.527 to 1.653
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.497 to 4.803
-     - 2.404 to 2.560
-     - 1.580 to 1.680
+     - 4.332 to 4.676
+     - 2.314 to 2.479
+     - 1.522 to 1.624
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -2.579 to -0.848
-     - -1.433 to -0.533
-     - -0.924 to -0.354
+     - -2.381 to -1.169
+     - -1.332 to -0.707
+     - -0.867 to -0.465
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.627 to 3.276
-     - 0.943 to 1.791
-     - 0.616 to 1.153
+     - 1.937 to 3.063
+     - 1.116 to 1.683
+     - 0.732 to 1.093
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.773 to 6.389
-     - 3.076 to 3.369
-     - 1.960 to 2.180
+     - 5.228 to 6.725
+     - 2.807 to 3.620
+     - 1.800 to 2.344
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 5.594 to 6.311
-     - 3.006 to 3.355
-     - 1.939 to 2.175
+     - 5.046 to 6.602
+     - 2.725 to 3.599
+     - 1.758 to 2.337
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 1
-     - 5.541
-     - 2.917
-     - 1.927
+     - 5.383
+     - 2.832
+     - 1.873
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 1
-     - 5.499
-     - 2.884
-     - 1.894
+     - 5.342
+     - 2.797
+     - 1.839
 
-The shift models give the same figures, except 5.933 for 5.934 ns on the
-``hsp_`` minimum. ``scan_en``, ``scan_mode`` and the four unread address
-bits have no arcs in either mode. The resets are given below in Reset
-inputs.
+The shift models give the same figures. ``scan_en``, ``scan_mode`` and the
+four unread address bits have no arcs in either mode. The resets are given
+below in Reset inputs.
 
 Liberty model against the block
 -------------------------------
@@ -759,7 +784,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r24). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r28). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -779,224 +804,224 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.404
-     - 0.754
+     - 0.582
+     - 0.932
      - -0.350
-     - 0.111
-     - 0.461
+     - 0.128
+     - 0.478
      - -0.350
-     - 0.026
-     - 0.376
+     - 0.034
+     - 0.384
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.364
-     - 2.414
+     - 2.714
+     - 2.764
      - -0.050
-     - 1.332
-     - 1.382
+     - 1.525
+     - 1.575
      - -0.050
-     - 0.858
-     - 0.907
+     - 0.988
+     - 1.038
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.146
-     - 6.793
-     - -0.647
-     - 3.286
-     - 3.797
-     - -0.511
-     - 2.112
-     - 2.566
-     - -0.454
-   * - ``hit_ready``
-     - min
-     - 6.072
-     - 5.719
-     - 0.354
-     - 3.254
-     - 3.042
-     - 0.212
-     - 2.083
-     - 1.929
-     - 0.154
-   * - ``subj_data[63]``
-     - setup
-     - -1.581
-     - -1.231
-     - -0.350
-     - -0.946
-     - -0.596
-     - -0.350
-     - -0.687
-     - -0.337
-     - -0.350
-   * - ``subj_data[63]``
-     - hold
-     - 2.642
-     - 2.692
-     - -0.050
-     - 1.506
-     - 1.556
-     - -0.050
-     - 0.990
-     - 1.040
-     - -0.050
-   * - ``subj_ready``
-     - max
-     - 6.393
-     - 7.053
-     - -0.659
-     - 3.390
-     - 3.908
+     - 6.531
+     - 7.196
+     - -0.665
+     - 3.487
+     - 4.005
      - -0.518
-     - 2.173
-     - 2.630
-     - -0.457
+     - 2.230
+     - 2.689
+     - -0.459
+   * - ``hit_ready``
+     - min
+     - 6.354
+     - 5.986
+     - 0.368
+     - 3.380
+     - 3.161
+     - 0.219
+     - 2.164
+     - 2.006
+     - 0.158
+   * - ``subj_data[63]``
+     - setup
+     - -1.772
+     - -1.422
+     - -0.350
+     - -1.045
+     - -0.695
+     - -0.350
+     - -0.751
+     - -0.401
+     - -0.350
+   * - ``subj_data[63]``
+     - hold
+     - 2.844
+     - 2.894
+     - -0.050
+     - 1.610
+     - 1.660
+     - -0.050
+     - 1.059
+     - 1.109
+     - -0.050
+   * - ``subj_ready``
+     - max
+     - 6.419
+     - 7.079
+     - -0.660
+     - 3.422
+     - 3.937
+     - -0.514
+     - 2.214
+     - 2.673
+     - -0.459
    * - ``subj_ready``
      - min
-     - 5.830
-     - 5.488
-     - 0.342
-     - 3.198
-     - 2.989
-     - 0.209
-     - 2.070
-     - 1.917
-     - 0.153
+     - 5.787
+     - 5.447
+     - 0.339
+     - 3.175
+     - 2.966
+     - 0.208
+     - 2.075
+     - 1.921
+     - 0.154
    * - ``hsp_ready``
      - setup
-     - 0.360
-     - 0.710
+     - 0.725
+     - 1.075
      - -0.350
-     - 0.047
-     - 0.397
+     - 0.220
+     - 0.570
      - -0.350
-     - -0.037
-     - 0.313
+     - 0.067
+     - 0.417
      - -0.350
    * - ``hsp_ready``
      - hold
-     - 2.778
-     - 2.828
+     - 2.629
+     - 2.679
      - -0.050
-     - 1.541
-     - 1.591
+     - 1.486
+     - 1.536
      - -0.050
-     - 0.996
-     - 1.046
+     - 0.981
+     - 1.031
      - -0.050
    * - ``hsp_data[0]``
      - max
-     - 5.491
-     - 6.104
-     - -0.614
-     - 2.937
-     - 3.433
+     - 5.392
+     - 6.006
+     - -0.613
+     - 2.922
+     - 3.417
      - -0.495
-     - 1.892
-     - 2.335
-     - -0.443
+     - 1.890
+     - 2.333
+     - -0.444
    * - ``hsp_data[0]``
      - min
-     - 5.338
-     - 5.021
-     - 0.317
-     - 2.880
-     - 2.686
+     - 5.350
+     - 5.032
+     - 0.318
+     - 2.897
+     - 2.703
      - 0.194
-     - 1.865
-     - 1.721
-     - 0.143
+     - 1.874
+     - 1.731
+     - 0.144
    * - ``s_axi_wdata[0]``
      - setup
-     - -2.865
-     - -2.515
+     - -2.708
+     - -2.358
      - -0.350
-     - -1.585
-     - -1.235
+     - -1.506
+     - -1.156
      - -0.350
-     - -1.057
+     - -1.011
+     - -0.661
+     - -0.350
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 3.407
+     - 3.457
+     - -0.050
+     - 1.852
+     - 1.902
+     - -0.050
+     - 1.231
+     - 1.281
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.512
+     - 5.085
+     - -0.573
+     - 2.382
+     - 2.849
+     - -0.468
+     - 1.553
+     - 1.980
+     - -0.427
+   * - ``s_axi_rdata[0]``
+     - min
+     - 4.392
+     - 4.124
+     - 0.268
+     - 2.344
+     - 2.177
+     - 0.167
+     - 1.540
+     - 1.413
+     - 0.127
+   * - ``scan_in[0]``
+     - setup
+     - -1.169
+     - -0.819
+     - -0.350
      - -0.707
+     - -0.356
      - -0.350
-   * - ``s_axi_wdata[0]``
-     - hold
-     - 3.569
-     - 3.619
-     - -0.050
-     - 1.933
-     - 1.983
-     - -0.050
-     - 1.279
-     - 1.329
-     - -0.050
-   * - ``s_axi_rdata[0]``
-     - max
-     - 4.663
-     - 5.245
-     - -0.582
-     - 2.466
-     - 2.938
-     - -0.472
-     - 1.607
-     - 2.036
-     - -0.429
-   * - ``s_axi_rdata[0]``
-     - min
-     - 4.542
-     - 4.267
-     - 0.275
-     - 2.426
-     - 2.256
-     - 0.171
-     - 1.593
-     - 1.464
-     - 0.129
-   * - ``scan_in[0]``
-     - setup
-     - -0.848
-     - -0.497
-     - -0.350
-     - -0.533
-     - -0.183
-     - -0.350
-     - -0.354
-     - -0.004
+     - -0.465
+     - -0.115
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 1.627
-     - 1.677
+     - 1.937
+     - 1.986
      - -0.050
-     - 0.943
-     - 0.993
+     - 1.116
+     - 1.166
      - -0.050
-     - 0.616
-     - 0.666
+     - 0.732
+     - 0.782
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.057
-     - 6.699
-     - -0.642
-     - 3.225
-     - 3.735
-     - -0.510
-     - 2.050
-     - 2.501
-     - -0.451
+     - 5.835
+     - 6.466
+     - -0.631
+     - 3.107
+     - 3.610
+     - -0.502
+     - 2.001
+     - 2.450
+     - -0.449
    * - ``scan_out[0]``
      - min
-     - 5.911
-     - 5.565
-     - 0.345
-     - 3.159
-     - 2.952
-     - 0.207
-     - 2.022
-     - 1.871
-     - 0.151
+     - 5.791
+     - 5.451
+     - 0.340
+     - 3.103
+     - 2.899
+     - 0.205
+     - 1.997
+     - 1.847
+     - 0.150
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1007,31 +1032,31 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.23 to 0.32 ns at ss, 0.12 to 0.17 ns at
+  5% of the clock-to-output time (0.22 to 0.33 ns at ss, 0.12 to 0.17 ns at
   tt, 0.08 to 0.11 ns at ff) to the uncertainty.
-* With these two taken out, 169 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r24). The other 11 are max
-  clock-to-output figures at ss, in both modes, on which the model lies 5.5
-  to 10.1 ps above the block (on the safe side). ``make liberty_compare``
-  fails beyond 20 ps.
+* With these two taken out, 166 of the 180 figures of the data and scan
+  ports in both modes agree within 3 ps (r28). The other 14 are max
+  clock-to-output figures in both modes, ten at ss and four at tt, on which
+  the model lies 6.1 to 11.1 ps above the block (on the safe side).
+  ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 1.6 to 3.6 ns at ss (see Port
+  is small or negative and hold is large, 1.9 to 3.5 ns at ss (see Port
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and
-  from the port's own net (1.2 to 21.5 fF) to 0.34 pF of output load at ss
-  (1.1 to 17.2 fF and 0.20 pF at ff). At the SDC's 10 fF the clock-to-output
-  rises by 0.01 to 0.12 ns at ss and 0.02 to 0.05 ns at ff. Twelve bits of
-  ``hsp_data`` have an own net above 10 fF, so their tables begin above the
-  SDC's load.
+  from the port's own net (1.2 to 21.0 fF) to 0.34 pF of output load at ss
+  (1.1 to 16.9 fF and 0.20 pF at ff). At the SDC's 10 fF the clock-to-output
+  rises by 0.04 to 0.12 ns at ss and 0.02 to 0.05 ns at ff. Eleven bits of
+  ``hsp_data`` and ``hsp_valid`` have an own net above 10 fF, so their
+  tables begin above the SDC's load.
 
 The shift models give every data and scan port the same arcs as the func
 models of their corner, within 0.01 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r24):
+after the lockup latch (r28):
 
 .. list-table::
    :header-rows: 1
@@ -1047,36 +1072,36 @@ after the lockup latch (r24):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -1.998
-     - -1.648
+     - -1.932
+     - -1.582
      - -0.350
-     - -0.749
-     - -0.399
+     - -0.723
+     - -0.373
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.676
-     - 2.726
+     - 2.611
+     - 2.661
      - -0.050
-     - 0.934
-     - 0.984
+     - 0.906
+     - 0.956
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 5.541
-     - 6.163
-     - -0.621
-     - 1.927
-     - 2.372
-     - -0.445
+     - 5.383
+     - 6.002
+     - -0.619
+     - 1.873
+     - 2.315
+     - -0.442
    * - ``scan_out[7]``
      - min
-     - 5.499
-     - 5.176
-     - 0.323
-     - 1.894
-     - 1.750
-     - 0.144
+     - 5.342
+     - 5.026
+     - 0.316
+     - 1.839
+     - 1.697
+     - 0.142
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -1090,7 +1115,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r24):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r28):
 
 .. list-table::
    :header-rows: 1
@@ -1109,47 +1134,47 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r24):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.546
-     - -3.196
+     - -3.193
+     - -2.843
      - -0.350
-     - -1.950
-     - -1.600
+     - -1.744
+     - -1.394
      - -0.350
-     - -1.265
-     - -0.915
+     - -1.128
+     - -0.778
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.932
-     - -2.582
+     - -2.669
+     - -2.319
      - -0.350
-     - -1.646
-     - -1.296
+     - -1.513
+     - -1.163
      - -0.350
-     - -1.105
-     - -0.755
+     - -1.022
+     - -0.672
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.927
-     - -2.577
+     - -2.613
+     - -2.263
      - -0.350
-     - -1.684
-     - -1.334
+     - -1.498
+     - -1.148
      - -0.350
-     - -1.116
-     - -0.766
+     - -0.991
+     - -0.641
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.667
-     - -3.317
+     - -3.420
+     - -3.070
      - -0.350
-     - -1.979
-     - -1.629
+     - -1.854
+     - -1.504
      - -0.350
-     - -1.298
-     - -0.948
+     - -1.220
+     - -0.870
      - -0.350
 
 In shift mode the resets bypass their synchronisers. The worst path from
@@ -1174,47 +1199,47 @@ other two figures are those of func mode:
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 3.581
-     - 3.931
+     - 2.693
+     - 3.043
      - -0.350
-     - 1.726
-     - 2.076
+     - 1.323
+     - 1.673
      - -0.350
-     - 1.051
-     - 1.401
+     - 0.789
+     - 1.139
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.932
-     - -2.582
+     - -2.669
+     - -2.319
      - -0.350
-     - -1.646
-     - -1.296
+     - -1.513
+     - -1.163
      - -0.350
-     - -1.105
-     - -0.755
+     - -1.022
+     - -0.672
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.927
-     - -2.577
+     - -2.613
+     - -2.263
      - -0.350
-     - -1.684
-     - -1.334
+     - -1.498
+     - -1.148
      - -0.350
-     - -1.116
-     - -0.766
+     - -0.991
+     - -0.641
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -0.912
-     - -0.562
+     - -0.672
+     - -0.322
      - -0.350
-     - -0.633
-     - -0.283
+     - -0.513
+     - -0.163
      - -0.350
-     - -0.471
-     - -0.121
+     - -0.397
+     - -0.047
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1226,7 +1251,7 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 149 mW = 0.60 W
+ports at its strap ends. The four copies draw about 4 x 151 mW = 0.60 W
 (an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
 drop to every strap end of every copy within the share in the table above,
 and the chip clock tree must meet the clock relations above at each copy.
@@ -1241,7 +1266,7 @@ internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. The block is not signed
 off, as the README states. The netlist with supply pins matches the GDS in
-an LVS run of its own (``make views_lvs``, r24), in which the SRAMs are
-compared by their pins only. The sign-off LVS of r24 compared 324,314
-instances, 43,285 nets and 350 ports and passed, also with the SRAMs as
+an LVS run of its own (``make views_lvs``, r28), in which the SRAMs are
+compared by their pins only. The sign-off LVS of r28 compared 324,214
+instances, 43,281 nets and 350 ports and passed, also with the SRAMs as
 black boxes.

@@ -640,7 +640,7 @@ def main():
                 rows.append([mode, corner_label(corner), f"``{clock}``", fixed(float(skew)), limit, registers,
                              f"{float(earliest):.3f}, {float(mean):.3f}", over])
     print_table("port skew at the port registers, sign-off report (ns)",
-                ["Mode", "Corner", "Clock", "Skew", "Limit", "Port registers", "Earliest, mean arrival", "Over"],
+                ["Mode", "Corner", "Clock", "Skew", "Limit", "Port registers", "Furthest, mean arrival", "Over"],
                 rows, [8, 8, 16, 10, 8, 14, 22, 8])
 
     # Power and IR drop
