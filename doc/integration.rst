@@ -11,8 +11,10 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.4 (run r28) was built from a clean checkout of commit 4bc15ec,
-with the balanced clock tree of run r27 (specification, Clock tree). The views were built on the clean tree before the sign-off, and their
+Release 1.4 (run r28, ``runs/r28_release.rst``) was built from a clean
+checkout of commit 4bc15ec, with the balanced clock tree of run r27
+(specification, Clock tree). The views were built on the clean tree before
+the sign-off, and their
 manifest names 4bc15ec with no changed file. The outline, the places of the
 ten macros, the 350 pins and the pin order file are those of release 1.3
 (run r24) and release 1.2 (run r22), so the pin positions below stand. The
