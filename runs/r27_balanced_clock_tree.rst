@@ -211,6 +211,21 @@ since the placement's repair does not follow them. Sizing the tree for
 less area (t15) saved 0.87 mW but gave back 0.12 ns of skew, because the
 balance then sized late cells for area too.
 
+After the release
+-----------------
+
+Trial t22 ran on release 1.4 (618bc08) with two fixes that the release
+run and its second seed asked for: free leaves cut again until none holds
+more than 20 pins (a synchroniser pair is one point with two pins), and
+the AXI root chain set again after the global-route balance. The AXI
+clock's mean arrival then lay 0.028 ns from that of ``clk`` at ss (0.239
+ns in r28), the electrical check passed and the clock power was 14.17 mW,
+but the sign-off skew was 0.486 ns and the port skew 0.130 ns. The new
+leaf cut changes the tree, and the balance's outcome moves between about
+0.39 and 0.50 ns with any such change (t18, t20, seed 3 and t22). Neither
+fix is in release 1.4. They wait for a balance that closes the late end
+by itself (design review, row 38) rather than by the 75% target.
+
 Not tried
 ---------
 
