@@ -4,6 +4,9 @@
 # and against the margins of flow/block.tcl. Their _bad twins must fail.
 FLOW_RUN ?= $(PNR_DIR)
 FLOW_CHECK_DIR ?= $(BUILD)/flow_checks
+# The jobs read the kit's files from the build's own tech folder, also for
+# the database of another run.
+FLOW_JOB_TECH := $(BUILD)/tech/cells.tcl
 RC_TABLE_FILE := flow/rc_table.tcl
 RC_DUMP := scripts/rc_dump.tcl
 RC_SCALED_TABLE := $(FLOW_CHECK_DIR)/rc_table_scaled.tcl
@@ -17,7 +20,7 @@ ROUTE_SETTINGS += $(RC_TABLE_FILE)
 # $(call rc_dump,NAME,DATABASE,PARASITICS,CLOCKS,TABLE)
 # The nets file is the target, and the endpoint file comes with it.
 define rc_dump
-$(FLOW_CHECK_DIR)/$(1)_nets.tsv: $(2) $(RC_DUMP) $(5) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC)
+$(FLOW_CHECK_DIR)/$(1)_nets.tsv: $(2) $(RC_DUMP) $(5) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC) | $(FLOW_JOB_TECH)
 	$$(call run,rc dump  $(1) ($(3)),$(LOGS)/rc_dump_$(1).log,env $$(PNR_ENV) REPORT_DIR=$(FLOW_CHECK_DIR) \
 	  RC_TABLE=$(if $(5),$(5),$(FLOW_CHECK_DIR)/no_table.tcl) DB_IN=$(2) PARASITICS=$(3) CLOCKS=$(4) \
 	  NETS_OUT=$$@ ENDPOINTS_OUT=$(FLOW_CHECK_DIR)/$(1)_endpoints.tsv $$(PNR) $(RC_DUMP))
@@ -85,7 +88,7 @@ HOLD_DUMP := scripts/hold_dump.tcl
 
 # $(call hold_dump,NAME,DATABASE,PARASITICS)
 define hold_dump
-$(FLOW_CHECK_DIR)/$(1)_hold.tsv: $(2) $(HOLD_DUMP) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC)
+$(FLOW_CHECK_DIR)/$(1)_hold.tsv: $(2) $(HOLD_DUMP) $(PNR_SETTINGS) flow/corners.tcl $(PNR_SDC) | $(FLOW_JOB_TECH)
 	$$(call run,hold dump  $(1) ($(3)),$(LOGS)/hold_dump_$(1).log,env $$(PNR_ENV) REPORT_DIR=$(FLOW_CHECK_DIR) \
 	  DB_IN=$(2) PARASITICS=$(3) ENDPOINTS_OUT=$$@ $$(PNR) $(HOLD_DUMP))
 endef
@@ -116,7 +119,7 @@ clock_report: $(call clock_reports,final)
 # $(call clock_report,STAGE,DATABASE)
 # A report that lacks a section or a clock fails, and leaves no figures.
 define clock_report
-$(FLOW_CHECK_DIR)/clock_$(1)_%.txt: $(2) scripts/clock_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
+$(FLOW_CHECK_DIR)/clock_$(1)_%.txt: $(2) scripts/clock_report.tcl $(PNR_SETTINGS) $(PNR_SDC) | $(FLOW_JOB_TECH)
 	@mkdir -p $$(dir $$@)
 	@rm -f $$@ $$(basename $$@).figures
 	$$(call run,clock report  $(1) $$*,$(LOGS)/clock_report_$(1)_$$*.log,env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) \
@@ -161,7 +164,7 @@ skew_report: $(FLOW_CHECK_DIR)/skew_final_$(SLOW_CORNER).txt
 # A report that lacks a section, a figure or a clock's port skew fails, and
 # leaves no figures.
 define skew_report
-$(FLOW_CHECK_DIR)/skew_$(1)_%.txt: $(2) $(3) scripts/skew_report.tcl $(PNR_SETTINGS) $(PNR_SDC)
+$(FLOW_CHECK_DIR)/skew_$(1)_%.txt: $(2) $(3) scripts/skew_report.tcl $(PNR_SETTINGS) $(PNR_SDC) | $(FLOW_JOB_TECH)
 	@mkdir -p $$(dir $$@)
 	@rm -f $$@ $$(basename $$@).figures
 	$$(call run,skew report  $(1) $$*,$(LOGS)/skew_report_$(1)_$$*.log,$(skew_env) STAGE=$(1) DB_IN=$(2) SPEF_IN=$(3) \
@@ -183,7 +186,7 @@ $(eval $(call skew_report,final,$(FLOW_RUN)/final.odb,$(SKEW_SPEF)))
 # and leave no figures.
 SKEW_BAD_DIR := $(FLOW_CHECK_DIR)/skew_bad
 
-skew_report_bad: $(FLOW_RUN)/5_place.odb $(FLOW_RUN)/final.odb
+skew_report_bad: $(FLOW_RUN)/5_place.odb $(FLOW_RUN)/final.odb | $(FLOW_JOB_TECH)
 	@mkdir -p $(SKEW_BAD_DIR) $(LOGS)
 	@rm -f $(SKEW_BAD_DIR)/*
 	@for case in "cts $(FLOW_RUN)/5_place.odb has no clock tree" "route $(FLOW_RUN)/final.odb must be cts, groute or final"; do \
