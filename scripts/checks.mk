@@ -70,6 +70,32 @@ power_groups_bad:
 	  echo "power groups refused $$table: $$(tail -n 1 $(LOGS)/power_groups_bad.log)"; \
 	done < $(POWER_GROUPS_BAD)/expected.txt
 
+# REGISTER GROUPS
+# make register_groups POWER_TABLE=FILE POWER_DEF=FILE groups the registers
+# of another sign-off power run. The activity is read from the same run.
+POWER_ACTIVITY ?= $(dir $(POWER_TABLE))../activity/activity.tcl
+REGISTER_ENABLES := scripts/register_enables.txt
+REGISTER_GROUPS_BAD := tests/cases/register_groups_bad
+
+.PHONY: register_groups register_groups_bad
+
+register_groups:
+	@python3 scripts/register_groups.py $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_DEF) $(POWER_VIEWS) --enables $(REGISTER_ENABLES)
+
+# The good activity must pass, and each bad case must fail with its own message.
+register_groups_bad:
+	@mkdir -p $(LOGS)
+	@python3 scripts/register_groups.py $(POWER_GROUPS_BAD)/good.tsv $(REGISTER_GROUPS_BAD)/good.tcl $(POWER_GROUPS_BAD)/layout.def \
+	  $(POWER_VIEWS) --enables $(REGISTER_GROUPS_BAD)/enables.txt > $(LOGS)/register_groups_good.log 2>&1 \
+	  || { cat $(LOGS)/register_groups_good.log; echo "FAILED: register groups refused the good activity"; exit 1; }
+	@while IFS='	' read -r activity enables message; do \
+	  if python3 scripts/register_groups.py $(POWER_GROUPS_BAD)/good.tsv $(REGISTER_GROUPS_BAD)/$$activity $(POWER_GROUPS_BAD)/layout.def \
+	    $(POWER_VIEWS) --enables $(REGISTER_GROUPS_BAD)/$$enables > $(LOGS)/register_groups_bad.log 2>&1; then \
+	    echo "FAILED: register groups passed $$activity with $$enables"; exit 1; fi; \
+	  grep -qF -- "$$message" $(LOGS)/register_groups_bad.log || { cat $(LOGS)/register_groups_bad.log; echo "FAILED: $$activity: no complaint: $$message"; exit 1; }; \
+	  echo "register groups refused $$activity with $$enables: $$(tail -n 1 $(LOGS)/register_groups_bad.log)"; \
+	done < $(REGISTER_GROUPS_BAD)/expected.txt
+
 # HAND-OFF FIGURES
 # make handoff_tables VIEWS=DIR REPORT=FILE FLOW_RUN=DIR prints the figure
 # tables of the integration notes for another run. The clock reports are
