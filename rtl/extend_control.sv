@@ -6,6 +6,7 @@ module extend_control
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [10:0]           query_length,
   input  logic [10:0]           slot_length0,
   input  logic [10:0]           slot_length1,
@@ -172,9 +173,21 @@ module extend_control
     calc_qpos_q <= trigger.qpos;
     calc_spos_q <= trigger.spos;
     calc_slot_q <= trigger.slot;
-    if (take) begin
-      set_trigger_q[claim_pointer_q] <= {trigger.subject, trigger.diag, trigger.coord, trigger.qpos, trigger.spos};
-    end
+  end
+
+  // A set's trigger and an extension in flight are written only at a take
+  // and a start, which are also their gates' enables.
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    set_trigger_q[claim_pointer_q] <= {trigger.subject, trigger.diag, trigger.coord, trigger.qpos, trigger.spos};
   end
 
   // Distances to the sequence ends
@@ -325,10 +338,17 @@ module extend_control
   logic [1:0] write_pointer_q;
   logic [1:0] read_pointer_q;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      in_flight_entry_q[write_pointer_q] <= set_trigger_q[start_pointer_q];
-    end
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    in_flight_entry_q[write_pointer_q] <= set_trigger_q[start_pointer_q];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -379,17 +399,33 @@ module extend_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (left_result_valid) begin
-      left_best_q <= left_result_best;
-      left_length_q <= left_result_length;
-      left_edge_q <= left_result_edge;
-    end
-    if (right_result_valid) begin
-      right_best_q <= right_result_best;
-      right_length_q <= right_result_length;
-      right_edge_q <= right_result_edge;
-    end
+  logic left_clk;
+  logic right_clk;
+
+  clock_gate u_left_gate (
+    .clk       (clk),
+    .enable    (left_result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (left_clk)
+  );
+
+  clock_gate u_right_gate (
+    .clk       (clk),
+    .enable    (right_result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (right_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_best_q <= left_result_best;
+    left_length_q <= left_result_length;
+    left_edge_q <= left_result_edge;
+  end
+
+  always_ff @(posedge right_clk) begin
+    right_best_q <= right_result_best;
+    right_length_q <= right_result_length;
+    right_edge_q <= right_result_edge;
   end
 
   // HSP RECORD AND WRITE-BACK
@@ -409,19 +445,26 @@ module extend_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      record[9:0] <= done_entry.qpos - {3'd0, left_length_q};
-      record[19:10] <= done_entry.spos - {3'd0, left_length_q};
-      record[27:20] <= {1'b0, left_length_q} + {1'b0, right_length_q};
-      record[43:28] <= score;
-      record[59:44] <= done_entry.subject;
-      record[60] <= left_edge_q;
-      record[61] <= right_edge_q;
-      record[63:62] <= 2'b00;
-      writeback.diag <= done_entry.diag;
-      writeback.coord <= done_entry.coord + {8'd0, right_length_q};
-    end
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (retire),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record[9:0] <= done_entry.qpos - {3'd0, left_length_q};
+    record[19:10] <= done_entry.spos - {3'd0, left_length_q};
+    record[27:20] <= {1'b0, left_length_q} + {1'b0, right_length_q};
+    record[43:28] <= score;
+    record[59:44] <= done_entry.subject;
+    record[60] <= left_edge_q;
+    record[61] <= right_edge_q;
+    record[63:62] <= 2'b00;
+    writeback.diag <= done_entry.diag;
+    writeback.coord <= done_entry.coord + {8'd0, right_length_q};
   end
 
   assign extender_idle = ~loader_busy & (claimed_q == 2'b00) & ~current_valid_q & ~marker_held_q

@@ -267,6 +267,7 @@ module extender
   xdrop_unit u_right_unit (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .xdrop         (xdrop),
     .group_valid   (group_valid),
     .group_first   (group_first),
@@ -283,6 +284,7 @@ module extender
   xdrop_unit u_left_unit (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .xdrop         (xdrop),
     .group_valid   (group_valid),
     .group_first   (group_first),
@@ -304,6 +306,7 @@ module extender
   extend_control #(.REACH(REACH)) u_extend_control (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .query_length        (query_length),
     .slot_length0        (slot_length0),
     .slot_length1        (slot_length1),
@@ -351,6 +354,7 @@ module extender
   hsp_output u_hsp_output (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .threshold      (threshold),
     .record_valid   (record_valid),
     .record         (record),

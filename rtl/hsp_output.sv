@@ -4,6 +4,7 @@ module hsp_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] threshold,
   input  logic        record_valid,
   input  logic [63:0] record,
@@ -41,7 +42,26 @@ module hsp_output
   assign fifo_read = port_load & (count_q != 4'd0);
   assign fifo_write = keep & ~direct;
 
-  always_ff @(posedge clk) begin
+  // The entries' clock runs only in a record's cycle and the port data's
+  // only while a record or a queued entry can reach it.
+  logic entry_clk;
+  logic data_clk;
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (record_valid),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (record_valid | (count_q != 4'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (fifo_write) begin
       entry_q[write_pointer_q] <= record;
     end
@@ -72,7 +92,7 @@ module hsp_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     // The pointer never reaches 7, but the guard keeps every read inside
     // the seven-entry array, so the reference has no unknown word.
     if (fifo_read) begin

@@ -2,6 +2,7 @@
 module xdrop_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  xdrop,
   input  logic        group_valid,   // group at the window head this cycle
   input  logic        group_first,
@@ -43,6 +44,44 @@ module xdrop_unit (
     end
   end
 
+  // STAGE CLOCKS
+  // A stage loads only while the group entering it is valid. What it holds
+  // otherwise is read only by the next stage, whose valid is then low, and
+  // the loop and the results are qualified by valid_q[5], active7_q and
+  // active8_q, so no held value reaches a result.
+  logic prefix1_clk;
+  logic order2_clk;
+  logic group3_clk;
+  logic step7_clk;
+
+  clock_gate u_prefix1_gate (
+    .clk       (clk),
+    .enable    (valid_q[2]),
+    .scan_en   (scan_en),
+    .gated_clk (prefix1_clk)
+  );
+
+  clock_gate u_order2_gate (
+    .clk       (clk),
+    .enable    (valid_q[3]),
+    .scan_en   (scan_en),
+    .gated_clk (order2_clk)
+  );
+
+  clock_gate u_group3_gate (
+    .clk       (clk),
+    .enable    (valid_q[4]),
+    .scan_en   (scan_en),
+    .gated_clk (group3_clk)
+  );
+
+  clock_gate u_step7_gate (
+    .clk       (clk),
+    .enable    (valid_q[5]),
+    .scan_en   (scan_en),
+    .gated_clk (step7_clk)
+  );
+
   // PREFIX SUMS
   logic signed [7:0] score [4];
   logic signed [9:0] prefix1_q [4];
@@ -53,7 +92,7 @@ module xdrop_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge prefix1_clk) begin
     prefix1_q[0] <= 10'(score[0]);
     prefix1_q[1] <= 10'(score[0]) + 10'(score[1]);
     prefix1_q[2] <= 10'(score[0]) + 10'(score[1]) + 10'(score[2]);
@@ -67,7 +106,7 @@ module xdrop_unit (
   logic signed [10:0] limit2_q [4];
   logic signed [10:0] fall2_q [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order2_clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         later_q[i][j] <= (i < j) && (prefix1_q[j] > prefix1_q[i]);
@@ -124,7 +163,7 @@ module xdrop_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group3_clk) begin
     rise3_q <= rise;
     inner3_q <= inner;
     peak3_q <= peak;
@@ -218,7 +257,7 @@ module xdrop_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step7_clk) begin
     first7_q <= loop_tag.first;
     last7_q <= loop_tag.last;
     full7_q <= loop_tag.full;
@@ -272,6 +311,14 @@ module xdrop_unit (
   logic signed [9:0]  best_prefix8_q;
   logic signed [14:0] sum8_q;
   logic [3:0]         group8_q;
+  logic               step8_clk;
+
+  clock_gate u_step8_gate (
+    .clk       (clk),
+    .enable    (active7_q),
+    .scan_en   (scan_en),
+    .gated_clk (step8_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +328,7 @@ module xdrop_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step8_clk) begin
     done8_q <= done;
     edge8_q <= last7_q && full7_q && !any_drop;
     first8_q <= first7_q;
@@ -322,7 +369,16 @@ module xdrop_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (active8_q),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_best <= {1'b0, best_new};
     result_length <= length_new;
     result_edge <= edge8_q;
