@@ -53,6 +53,9 @@ sign-off's parasitics. It found no fault in these cases:
   the incremental routing after each level moved no cell by more than
   4.9 um and left one gcell edge one track over, with free tracks.
 
+Row 42 comes from the register power of release 1.4's layout (run r29,
+``make register_groups``) and records release 1.5's clock gates.
+
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
 
@@ -538,3 +541,25 @@ run by ``make model``.
      - The specification and the comments follow the release run that
        confirms the margins.
      - ``make margin_check`` on the release run
+   * - 42
+     - Registers clocked at every edge without need, at the workload on
+       run r28's layout. The X-drop stages of both directions (810
+       registers, 2.69 mW) load in every cycle, while a valid group enters
+       them in 37.6% of the cycles. The HSP FIFO entries and port data
+       (512 registers, 1.63 mW), and the set triggers, extensions in
+       flight, direction results and finished record of
+       ``extend_control`` (510 registers, 1.63 mW) change in under 2% of
+       the cycles. Together they draw 5.94 of the registers' 18.68 mW on
+       ``clk``.
+     - medium
+     - Fixed in release 1.5: 19 gates behind ``clock_gate`` over the 1,832
+       registers, with ``scan_en`` on their test enable. The X-drop stages
+       load on the valid bit of the group that enters them
+       (``valid_q[2]`` to ``valid_q[5]``, ``active7_q``, ``active8_q``),
+       and a held stage is read only by the next stage, whose valid is
+       then low. The others load on their write enables (``take``,
+       ``start``, ``retire``, ``result_valid``, ``record_valid``), so their
+       registers hold exactly as before.
+     - ``make ci`` (bench, coverage, mutants, equivalence), the bench's
+       throughput and HSP latency runs, ``make register_groups`` on the
+       sign-off power run of the new layout

@@ -183,6 +183,12 @@ in the following cycle. ``extend_control`` adds the two bests, forms the
 record and the end, and sends the write-back to the trigger's bank.
 ``hsp_output`` applies the threshold and holds up to eight records.
 
+From release 1.5 the X-drop stages after the scores load only while the
+group entering them is valid, and the extension records and the HSP FIFO
+only when they are written (under Power). A stage that holds is read only
+by the next stage, whose own valid is then low, so the results, latencies
+and throughput are those of release 1.4.
+
 The boundary between the top's units and ``extender`` carries these
 signals, all in the ``clk`` domain:
 
@@ -379,7 +385,9 @@ a chain passes from one clock domain to the other. In the RTL
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
 GATE on the enable and SCE on ``scan_en``, so every gated flop shifts. They
-gate the window sets, the lanes, the bank stages and the register file.
+gate the window sets, the lanes, the bank stages, the register file and,
+from release 1.5, the X-drop stages, the extension records and the HSP
+FIFO.
 
 Floorplan
 ---------
@@ -544,10 +552,47 @@ there. Synthesis gates the clock of registers with an enable (14 gates
 over 265 bits), which takes about 0.5 mW off the registers. The repairs'
 own settings were tried and left as they are: the power recovery of
 timing repair resized nothing, and fewer cells in repair cost setup
-without saving power. Most registers that run without need are the X-drop
-pipelines and register arrays written at a run-time index, which only an
-RTL change could gate. The SRAM figures are the model's estimate and are
+without saving power. The SRAM figures are the model's estimate and are
 not a target.
+
+``make register_groups`` splits the registers' power by RTL register
+(run r29). On release 1.4's layout the registers that load at every edge
+without need were the X-drop stages, which see a valid group in 37.6% of
+the workload's cycles, and the arrays written at a run-time index, which
+are written in under 7% of them. Release 1.5 gates them through
+``clock_gate``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - Unit
+     - Gate and enable
+     - Registers
+     - r28, mW at the workload
+   * - ``xdrop_unit``, each of two
+     - prefix sums on ``valid_q[2]``, order and thresholds on
+       ``valid_q[3]``, group maximum on ``valid_q[4]``, step outcomes on
+       ``valid_q[5]``, new best on ``active7_q``, results on ``active8_q``
+     - 405
+     - 1.34
+   * - ``hsp_output``
+     - FIFO entries on ``record_valid``, port data on ``record_valid`` or
+       a queued entry
+     - 512
+     - 1.63
+   * - ``extend_control``
+     - set triggers on ``take``, extensions in flight on ``start``,
+       direction results on their ``result_valid``, record and write-back
+       on ``retire``
+     - 510
+     - 1.63
+
+These are 19 gates over 1,832 registers. On the first layout with them
+(run r29, trial t1) the registers draw 13.88 mW, the clock network 12.59
+mW and the block 144.19 mW, against 18.78, 14.28 and 150.76 mW in r28. The
+window loader's pipeline (463 registers, 1.55 mW, free) is the largest
+group left ungated.
 
 Clock tree
 ----------

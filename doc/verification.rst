@@ -660,6 +660,18 @@ The review draws before and after the new tests come from ``signoff run
 On 74568b2 the default draw still catches 29 of 30 and 19 of 20, with
 survivors 24 and 91 (equivalent, above), and the twelve runs pass.
 
+Release 1.5's clock gates (specification, Power) move the default draw in
+a few places, since the draw follows the text of each expression. On
+``signoff run --only lock,design,bench,coverage,mutants`` with the gates
+the default draw catches 28 of 30 and 19 of 20, as in release 1.4, with
+survivors 24, 29 and 92. Two new mutants fall on the gates (10, a clock
+stuck at 1 at the CLK pin of ``u_left_unit.u_prefix1_gate``, and 102,
+``record_valid`` inverted in the enable of ``u_hsp_output.u_data_gate``)
+and both are caught. Mutant 96 (``valid_q[5]`` stuck at 1 in the loop's
+``if``) now sits behind a gate on that same bit and is set aside, where
+release 1.4 proved it equivalent. Lines and branches stay at 99.5% and
+99.3%, with the same three branches unreached.
+
 Release 1.2 bench
 -----------------
 
