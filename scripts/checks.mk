@@ -96,6 +96,50 @@ register_groups_bad:
 	  echo "register groups refused $$activity with $$enables: $$(tail -n 1 $(LOGS)/register_groups_bad.log)"; \
 	done < $(REGISTER_GROUPS_BAD)/expected.txt
 
+# CLOCK POWER BY LEVEL
+# The clock network of each clock by level of the tree, from a sign-off
+# folder that holds a power run: its power table, activity, typical
+# parasitics and report. make clock_power_levels POWER_RUN=DIR splits
+# another run, on the routed database of FLOW_RUN.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+CLOCK_POWER_REPORT = $(FLOW_CHECK_DIR)/clock_power_levels.txt
+clock_power_env = env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) CORNER=$(TYPICAL_CORNER) DB_IN=$(FLOW_RUN)/final.odb \
+  SPEF_IN=$(POWER_RUN)/parasitics/$(TYPICAL_CORNER).spef ACTIVITY=$(POWER_RUN)/activity/activity.tcl
+CLOCK_POWER_BAD := tests/cases/clock_power_levels_bad
+CLOCK_POWER_BAD_DIR = $(FLOW_CHECK_DIR)/clock_power_bad
+
+.PHONY: clock_power_levels clock_power_levels_bad
+
+clock_power_levels: $(FLOW_RUN)/final.odb
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@rm -f $(CLOCK_POWER_REPORT) $(basename $(CLOCK_POWER_REPORT)).figures
+	$(call run,clock power  $(POWER_RUN),$(LOGS)/clock_power_levels.log,$(clock_power_env) \
+	  POWER_TABLE=$(POWER_RUN)/power/instances.tsv POWER_REPORT=$(POWER_RUN)/report.json \
+	  REPORT_OUT=$(CLOCK_POWER_REPORT) FIGURES_OUT=$(basename $(CLOCK_POWER_REPORT)).figures $(PNR) scripts/clock_power.tcl)
+	@cat $(CLOCK_POWER_REPORT)
+
+# The run's own inputs must pass. Then each case replaces the power table
+# or the report and must fail with its message, leaving no figures: a
+# missing column, a table cut off after a few instances, a line cut short
+# and a report without the clock figure.
+clock_power_levels_bad: $(FLOW_RUN)/final.odb
+	@mkdir -p $(CLOCK_POWER_BAD_DIR) $(LOGS)
+	@rm -f $(CLOCK_POWER_BAD_DIR)/*
+	@$(clock_power_env) POWER_TABLE=$(POWER_RUN)/power/instances.tsv POWER_REPORT=$(POWER_RUN)/report.json \
+	  REPORT_OUT=$(CLOCK_POWER_BAD_DIR)/good.txt FIGURES_OUT=$(CLOCK_POWER_BAD_DIR)/good.figures $(PNR) scripts/clock_power.tcl \
+	  > $(LOGS)/clock_power_good.log 2>&1 || { tail -n 3 $(LOGS)/clock_power_good.log; echo "FAILED: clock power refused the run's own inputs"; exit 1; }
+	@while IFS='	' read -r table report message; do \
+	  test "$$table" = - && table=$(POWER_RUN)/power/instances.tsv || table=$(CLOCK_POWER_BAD)/$$table; \
+	  test "$$report" = - && report=$(POWER_RUN)/report.json || report=$(CLOCK_POWER_BAD)/$$report; \
+	  log=$(LOGS)/clock_power_bad_$$(basename $$table .tsv)_$$(basename $$report .json).log; \
+	  if $(clock_power_env) POWER_TABLE=$$table POWER_REPORT=$$report REPORT_OUT=$(CLOCK_POWER_BAD_DIR)/report.txt \
+	    FIGURES_OUT=$(CLOCK_POWER_BAD_DIR)/report.figures $(PNR) scripts/clock_power.tcl > $$log 2>&1; then \
+	    echo "FAILED: clock power passed $$table with $$report"; exit 1; fi; \
+	  grep '^ERROR: ' $$log | grep -qF -- "$$message" || { tail -n 3 $$log; echo "FAILED: $$table: no complaint: $$message"; exit 1; }; \
+	  test ! -f $(CLOCK_POWER_BAD_DIR)/report.figures || { echo "FAILED: clock power left figures for $$table"; exit 1; }; \
+	  echo "clock power refused $$(basename $$table) with $$(basename $$report): $$(grep '^ERROR: ' $$log)"; \
+	done < $(CLOCK_POWER_BAD)/expected.txt
+
 # HAND-OFF FIGURES
 # make handoff_tables VIEWS=DIR REPORT=FILE FLOW_RUN=DIR prints the figure
 # tables of the integration notes for another run. The clock reports are
