@@ -200,6 +200,43 @@ skew_report_bad: $(FLOW_RUN)/5_place.odb $(FLOW_RUN)/final.odb | $(FLOW_JOB_TECH
 	  echo "skew report refused stage $$stage on $$(basename $$database): $$(grep '^ERROR: ' $$log)"; \
 	done
 
+# CLOCK SINKS
+# Every clock sink and tree cell with its nominal arrival at the slow corner
+# and the tree cells above it. The global-route database is timed on its
+# estimate, as its balance saw it, the routed one on sign-off's parasitics.
+# make clock_compare COMPARE_RUN=DIR COMPARE_CHECKS=DIR sets this run's
+# sinks beside those of another build, each against its own global-route
+# balance, whose log carries the SDC's late derate of 1.05 on clock cells
+# and nets.
+COMPARE_STAGE ?= final
+COMPARE_NAMES ?= this other
+clock_sinks_files = $(FLOW_CHECK_DIR)/clock_sinks_$(1)_sinks.tsv $(FLOW_CHECK_DIR)/clock_sinks_$(1)_cells.tsv
+
+.PHONY: clock_sinks clock_compare
+
+clock_sinks: $(call clock_sinks_files,groute) $(call clock_sinks_files,final)
+
+# $(call clock_sinks,STAGE,DATABASE,PARASITICS)
+define clock_sinks
+$(FLOW_CHECK_DIR)/clock_sinks_$(1)_sinks.tsv: $(2) $(3) scripts/clock_sinks.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	@mkdir -p $$(dir $$@)
+	$$(call run,clock sinks  $(1),$(LOGS)/clock_sinks_$(1).log,$(skew_env) DB_IN=$(2) SPEF_IN=$(3) \
+	  SINKS_OUT=$$@ CELLS_OUT=$(FLOW_CHECK_DIR)/clock_sinks_$(1)_cells.tsv $(PNR) scripts/clock_sinks.tcl)
+
+$(FLOW_CHECK_DIR)/clock_sinks_$(1)_cells.tsv: $(FLOW_CHECK_DIR)/clock_sinks_$(1)_sinks.tsv
+	@test -f $$@
+endef
+
+$(eval $(call clock_sinks,groute,$(FLOW_RUN)/7_grt.odb,))
+$(eval $(call clock_sinks,final,$(FLOW_RUN)/final.odb,$(SKEW_SPEF)))
+
+clock_compare: $(call clock_sinks_files,$(COMPARE_STAGE))
+	@test -n "$(COMPARE_RUN)" -a -n "$(COMPARE_CHECKS)" || { echo "COMPARE_RUN and COMPARE_CHECKS name the other build"; exit 1; }
+	@python3 scripts/clock_compare.py --window $(call block_value,clock_route_delay_window) --derate 1.05 \
+	  --run $(firstword $(COMPARE_NAMES)) $(call clock_sinks_files,$(COMPARE_STAGE)) $(FLOW_RUN)/7_grt.log \
+	  --run $(lastword $(COMPARE_NAMES)) $(COMPARE_CHECKS)/clock_sinks_$(COMPARE_STAGE)_sinks.tsv \
+	  $(COMPARE_CHECKS)/clock_sinks_$(COMPARE_STAGE)_cells.tsv $(COMPARE_RUN)/7_grt.log
+
 # CLOCK CHECK
 # The core clock's figures at the slow corner against the clock tree limits
 # of flow/block.tcl.
