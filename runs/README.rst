@@ -306,6 +306,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 539,559
      - `r28_release.rst`_
+   * - r29
+     - b15b1a8 rebuilt, and at placement seed 3; tag v1.3 rebuilt
+     - diagnosis: sign-off subsets power, clocks (r28, v1.3); slack, clocks, power, electrical (seed 3)
+     - +2.624 (seed 3)
+     - 0
+     - +0.075 (seed 3)
+     - n/a
+     - n/a
+     - n/a
+     - `r29_power_diagnosis.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -335,3 +345,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r26_skew_diagnosis.rst: r26_skew_diagnosis.rst
 .. _r27_balanced_clock_tree.rst: r27_balanced_clock_tree.rst
 .. _r28_release.rst: r28_release.rst
+.. _r29_power_diagnosis.rst: r29_power_diagnosis.rst
