@@ -310,10 +310,30 @@ The global-route balance logs each round with the SDC's late derate of
 Every round raises the early end and leaves the late end where it is.
 r28's last round is its best. At seed 3 the best is round 2 and round 1
 pushed the latest register 0.123 ns later, and the balance keeps its last
-round. Of 512 delay cells put in at r28, 245 are left; at seed 3, 158 of
-505. More than half are taken out again because they make their registers
-late. Each round still finds 130 to 143 late leaves and 39 to 90 late gates
-and mid buffers, which it can only size up.
+round. Each round still finds 130 to 143 late leaves and 39 to 90 late
+gates and mid buffers, which it can only size up.
+
+To see what each round does, the global-route stage was run again on
+each layout's ``6_cts.odb`` with a copy of ``flow/clock_common.tcl`` that
+only prints its decisions (not committed). Both runs gave the balance
+log of their build line for line. Of 514 delay cells put in at r28, 281
+were taken out again, and at seed 3 371 of 510. Nearly all are taken out
+at the start of the next level's pass, so the same cells are delayed and
+released in every round::
+
+   TRACE early 1 tap clock_tap15772 sky130_fd_sc_hd__clkbuf_16 mean 3.882 min 3.807 max 3.982 sinks 950
+   TRACE remove 1 parent mean 4.082 drives clock_tap15772
+   TRACE early 1 parent clock_mid15605 sky130_fd_sc_hd__clkbuf_16 mean 3.827 min 3.788 max 3.840 sinks 160
+   TRACE remove 1 leaf mean 4.248 drives clock_mid15605 clock_mid15603 clock_mid15601
+   TRACE early 3 tap clock_tap15772 sky130_fd_sc_hd__clkbuf_16 mean 3.906 min 3.815 max 4.051 sinks 950
+   TRACE remove 3 parent mean 4.088 drives clock_tap15772
+
+(seed 3, derated, window 3.907 to 4.067 ns). The branch that sets seed
+3's skew was already over the window when it took its delay cell, and
+``clock_tap15313`` of r28 is late at its largest size in every round::
+
+   TRACE early 1 branch clock_branch15751 sky130_fd_sc_hd__clkbuf_16 mean 3.887 min 3.635 max 4.177 sinks 2185
+   TRACE late 3 tap clock_tap15313 sky130_fd_sc_hd__clkbuf_16 mean 4.214 min 3.943 max 4.284 sinks 1190
 
 Branches on the routed layouts (nominal arrivals at ss with sign-off's
 SPEF). The trunk's cut differs between the seeds, so the branches are
@@ -432,14 +452,14 @@ sign-off's parasitics, the median arrival is 0.085 ns (r28) and 0.053 ns
   largest size.
 * The early end is held by the smallest delay step. A ``clkbuf_2`` delay
   cell adds 0.21 ns at ss between its driver's output and its own (median,
-  at least 0.15 ns), more than the window. A subtree that is early, but
-  less than about 0.13 ns below the target, is pushed over the window by
-  it, and the delay cell is then taken out again. Such subtrees stay
-  early: in r28 the window-set word gates of ``clock_tap15339`` end 0.04
-  ns under the window (0.12 ns under the target). At seed 3 the mid
-  buffers of ``clock_tap15772`` end 0.05 to 0.09 ns under the window with
-  no delay cell, which this alone does not explain, and the balance's
-  removals are not logged, so it was not traced.
+  at least 0.15 ns), more than the window, and a delay cell shared by
+  several clock buffers adds more. A subtree that is early, but less than
+  about 0.13 ns below the target, is pushed over the window by it, and
+  the delay cell is taken out again. Such subtrees stay early: at seed 3
+  ``clock_tap15772`` (0.025 ns under the window, 0.20 ns over it with the
+  delay cell) and its mid buffers (0.06 to 0.08 ns under, 0.18 to 0.21 ns
+  over with a shared one), in every round. In r28 the window-set word
+  gates of ``clock_tap15339`` end 0.04 ns under the window.
 * A cell is judged by the mean of its registers, so an early branch or
   tap with a late part is delayed as a whole. The 75% target puts a quarter
   of the registers above it, and every cell late against it is sized up
@@ -452,9 +472,13 @@ These are proposals, not run:
 
 * Judge an early cell by its latest register too. A branch or tap whose
   latest register would pass the window's top with the delay cell takes
-  no delay cell, and its early children are balanced instead. Take out a
-  delay cell whose latest register is over the window, not only one whose
-  mean is.
+  no delay cell, and its early children are balanced instead. In the
+  traces this holds back every early branch in round 1, and 3 of 24 (r28)
+  and 2 of 12 (seed 3) early taps. Take out a delay cell whose latest
+  register is over the window, not only one whose mean is.
+* Put in no delay cell that lands its registers past the window even at
+  its fastest size. The balance now puts such a cell in and takes it out
+  again in every round.
 * For a cell that is early by less than the smallest delay step, size it
   down rather than delay it. Early cells are never resized now, and a
   smaller size also saves power.
@@ -475,7 +499,7 @@ What was not run
   estimates from per-cell power.
 * Slack and electrical were not run again on r28. Its figures are the
   release record's.
-* The balance does not log which delay cells it takes out, so the number
-  taken out is the difference between those put in and those left.
+* The printing copy of the balance was run only to read its decisions.
+  Its databases were not used further.
 * The release 1.3 rebuild ran the power subset only.
 * The lock check was not run, and no whole sign-off was run.
