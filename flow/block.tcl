@@ -198,9 +198,10 @@ set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130
 set clock_delay_rounds 4
 set clock_delay_quantile 0.5            ;# of the registers' arrivals, the target
 set clock_delay_window 0.60             ;# ns about the target left as it is
-set clock_route_delay_rounds 3
+set clock_route_delay_rounds 4
 set clock_route_delay_quantile 0.75
 set clock_route_delay_window 0.16
+set clock_route_spread_aim 0.30          ;# ns, full spread at which the balance stops
 set clock_delay_fanout 6                ;# early cells on one delay cell
 set clock_delay_span 200.0              ;# um
 set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2

@@ -288,6 +288,12 @@ proc delay_slew {delay} {
   return [expr {[llength [tree_children $delay]] == 0 ? $::clock_sink_slew : $::clock_branch_slew}]
 }
 
+# Spread of a clock's register and latch arrivals, as sign-off takes it.
+proc full_spread {clock} {
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
 # The branches, the taps, the gates and mid buffers, then the leaves are
 # brought towards the target, and the lockup latches after them. One whose registers
 # arrive early takes a clock delay cell at its input, which leaves the cells and registers below it as they
@@ -296,7 +302,11 @@ proc delay_slew {delay} {
 # and adds one load to its tap, as long as the tap stays within its fanout. Each round is judged on fresh parasitics
 # from the refresh command, so that a delay that was not enough gets another
 # cell in front of it. Returns the levels with the new delay cells.
-proc balance_clock {clock levels target window rounds refresh} {
+proc balance_clock {clock levels target window rounds refresh {aim 0.0}} {
+  set best [full_spread $clock]
+  set best_levels $levels
+  set best_round 0
+  odb::dbDatabase_beginEco $::block
   for {set round 1} {$round <= $rounds} {incr round} {
     set moves {}
     foreach level {branch tap parent leaf latch} {
@@ -392,6 +402,70 @@ proc balance_clock {clock levels target window rounds refresh} {
     }
     puts [format "clock balance of %s towards %.3f ns, round %d: %s" $clock $target $round [join $moves {, }]]
     report_spread $clock "balance round $round:"
+    set spread [full_spread $clock]
+    if {$spread < $best} {
+      odb::dbDatabase_endEco $::block
+      odb::dbDatabase_beginEco $::block
+      set best $spread
+      set best_levels $levels
+      set best_round $round
+    }
+    if {$spread <= $aim} break
   }
+
+  # The rounds after the best one are undone.
+  if {[full_spread $clock] > $best} {
+    odb::dbDatabase_undoEco $::block
+    eval $refresh
+    set levels $best_levels
+  } else {
+    odb::dbDatabase_endEco $::block
+  }
+  puts [format "clock balance of %s kept round %d, spread %.3f ns" $clock $best_round [full_spread $clock]]
   return $levels
+}
+
+# ROOT CHAIN
+# The AXI clock's tree is far smaller than the core clock's, and the two are
+# timed together with 12.5 ns between them. Clock buffers at the AXI root
+# bring its mean arrival to within clock_balance_step of the core clock's
+# at the slow corner, and a chain buffer comes out again where the core
+# clock has since moved less than the chain. The chain is held like the trees.
+proc mean_arrival {clock} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [sink_arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc align_root_chain {core_clock port refresh} {
+  set root [[$::block findBTerm $port] getNet]
+  for {set stage 0} {$stage < $::clock_balance_stages} {incr stage} {
+    set lag [expr {[mean_arrival $core_clock] - [mean_arrival $port]}]
+    puts [format "clock balance: %s %.3f ns ahead of %s" $port $lag $core_clock]
+    set first [lmap iterm [sink_pins $root] {
+      expr {[string match ${port}_delay* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {$lag >= $::clock_balance_step} {
+      $root setDoNotTouch 0
+      set buffer [insert_buffer -net [$root getName] -buffer_cell $::clock_balance_buffer \
+        -buffer_name ${port}_delay -net_name ${port}_delay]
+      set buffer [$::block findInst [get_name $buffer]]
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm X] getNet] setDoNotTouch 1
+      $root setDoNotTouch 1
+    } elseif {$lag <= -$::clock_balance_step && [llength $first] == 1} {
+      set buffer [lindex $first 0]
+      $buffer setDoNotTouch 0
+      [[$buffer findITerm X] getNet] setDoNotTouch 0
+      $root setDoNotTouch 0
+      remove_delay $buffer
+      $root setDoNotTouch 1
+    } else {
+      break
+    }
+    eval $refresh
+  }
 }

@@ -196,8 +196,16 @@ foreach clock $clock_ports {
         && [dict exists $second_stages [string map {stage1 stage2} $name]])} continue
     lappend free_points [list {*}[pin_location $iterm] $iterm]
   }
-  set free_leaves [buffer_groups [split_points $free_points \
-    [group_count $free_sinks $clock_leaf_fanout] $clock_leaf_span] $clock_leaf_cell clock_leaf]
+  set free_groups {}
+  foreach group [split_points $free_points [group_count $free_sinks $clock_leaf_fanout] $clock_leaf_span 1] {
+    set loads [llength [concat {*}[lmap point $group {lindex $point 2}]]]
+    if {$loads > $clock_leaf_fanout} {
+      lappend free_groups {*}[split_points $group 2 1e9 1]
+    } else {
+      lappend free_groups $group
+    }
+  }
+  set free_leaves [buffer_groups $free_groups $clock_leaf_cell clock_leaf]
   dict lappend tree_levels "$clock leaf" {*}$free_leaves
   set gate_leaves [dict create]
   foreach gate $clock_gates {
@@ -422,34 +430,10 @@ read_sdc $sdc_file
 free_scan_enable
 estimate_parasitics -placement
 
-# CLOCK BALANCE
-# The AXI clock's tree is far smaller than the core clock's, and the two are
-# timed together with 12.5 ns between them. Clock buffers at the AXI root
-# bring its mean arrival up to the core clock's at the slow corner, and are
-# held like the trees.
-proc mean_arrival {clock} {
-  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [sink_arrival $pin]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
-
+# AXI ROOT CHAIN
 set core_clock [lindex $clock_ports 0]
 foreach port [lrange $clock_ports 1 end] {
-  set root [[$block findBTerm $port] getNet]
-  for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
-    set lag [expr {[mean_arrival $core_clock] - [mean_arrival $port]}]
-    puts [format "clock balance: %s %.3f ns ahead of %s" $port $lag $core_clock]
-    if {$lag < $clock_balance_step} break
-    set buffer [insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
-      -buffer_name ${port}_delay -net_name ${port}_delay]
-    set buffer [$block findInst [get_name $buffer]]
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm X] getNet] setDoNotTouch 1
-    estimate_parasitics -placement
-  }
+  align_root_chain $core_clock $port {estimate_parasitics -placement}
 }
 detailed_placement
 estimate_parasitics -placement

@@ -94,7 +94,9 @@ proc save_stage {} {
 # Points are lists of x and y in um followed by any item.
 # Groups are cut at the median of their longer extent, in proportion to the
 # groups on either side, until each holds at most the fanout within the span.
-proc split_points {points groups span} {
+# Weighted, a point counts as many loads as it has items, and the cut is
+# placed by the loads on either side.
+proc split_points {points groups span {weighted 0}} {
   set groups [expr {min($groups, [llength $points])}]
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
@@ -110,6 +112,18 @@ proc split_points {points groups span} {
   set points [lsort -real -index $axis $points]
   set lower_groups [expr {$groups / 2}]
   set cut [expr {round(double([llength $points]) * $lower_groups / $groups)}]
-  return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $lower_groups $span] \
-    [split_points [lrange $points $cut end] [expr {$groups - $lower_groups}] $span]]
+  if {$weighted} {
+    set loads [lmap point $points {llength [lindex $point 2]}]
+    set total [tcl::mathop::+ {*}$loads]
+    set wanted [expr {round(double($total) * $lower_groups / $groups)}]
+    set cut 0
+    set below 0
+    while {$cut < [llength $points] - 1 && $below + [lindex $loads $cut] <= $wanted} {
+      incr below [lindex $loads $cut]
+      incr cut
+    }
+    set cut [expr {max(1, $cut)}]
+  }
+  return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $lower_groups $span $weighted] \
+    [split_points [lrange $points $cut end] [expr {$groups - $lower_groups}] $span $weighted]]
 }

@@ -39,6 +39,11 @@ set clock_refresh {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+proc route_target {clock} {
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
+  return [lindex $arrivals [expr {int($::clock_route_delay_quantile * ([llength $arrivals] - 1))}]]
+}
+
 global_route -start_incremental
 foreach clock $clock_ports {
   set levels [tree_levels_of $clock]
@@ -48,16 +53,21 @@ foreach clock $clock_ports {
       $net setDoNotTouch 0
     }
   }
-  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
-  set target [lindex $arrivals [expr {int($clock_route_delay_quantile * ([llength $arrivals] - 1))}]]
   report_spread $clock "global route:"
-  set levels [balance_clock $clock $levels $target $clock_route_delay_window $clock_route_delay_rounds $clock_refresh]
+  set levels [balance_clock $clock $levels [route_target $clock] $clock_route_delay_window \
+    $clock_route_delay_rounds $clock_refresh $clock_route_spread_aim]
   foreach cell [concat {*}[dict values $levels]] {
     $cell setDoNotTouch 1
     foreach net [clock_nets_of $cell] {
       $net setDoNotTouch 1
     }
   }
+}
+
+# The core clock's balance moves its mean, so the AXI root chain is set
+# again on the global route.
+foreach port [lrange $clock_ports 1 end] {
+  align_root_chain [lindex $clock_ports 0] $port $clock_refresh
 }
 detailed_placement
 global_route -end_incremental

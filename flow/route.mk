@@ -3,7 +3,7 @@
 # like the placement stages, reading the previous database and saving its
 # own. The GDS is streamed by KLayout, and the hand-off views are written
 # one corner to a session.
-ROUTE_SETTINGS := $(PNR_SETTINGS) flow/corners.tcl $(PNR_TOOL_FILES)
+ROUTE_SETTINGS := $(PNR_SETTINGS) flow/corners.tcl flow/clock_common.tcl $(PNR_TOOL_FILES)
 FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_GDS := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
