@@ -9,18 +9,18 @@ synth = "build/synth/hsp_engine.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# RELEASE 1.4 TARGETS
-# Release 1.3 (run r24) had 12.96 mW in its clock network, 149.40 mW in all,
-# +2.476 ns of setup slack, 0.822 ns of clock skew, 0.373 ns of port skew
-# and 42,180 placed cells. Release 1.2 (run r22) had 17.25 mW, 154.36 mW,
-# +2.038 ns, 0.533 ns and 44,298 placed cells.
+# RELEASE 1.5 TARGETS
+# Release 1.4 (run r28) had 14.28 mW in its clock network, 150.76 mW in all,
+# +2.354 ns of setup slack, 0.395 ns of clock skew, 0.154 ns of port skew
+# and 42,178 placed cells. Release 1.3 (run r24) had 12.96 mW and 149.40 mW,
+# so the power goal asks for less than either.
 [[goal]]
 figure = "clock_power_mw"
 max = 13.0
 
 [[goal]]
 figure = "power_mw"
-max = 150.0
+max = 149.0
 
 [[goal]]
 figure = "setup_slack_ns"
