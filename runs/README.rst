@@ -316,6 +316,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - n/a
      - n/a
      - `r29_power_diagnosis.rst`_
+   * - r30
+     - 2728988 (t1), working tree (t2)
+     - clock wire rule trials t1 and t2 to sign-off subsets, DRC on t1
+     - +2.401, +2.464
+     - 0
+     - +0.069, +0.087
+     - 0
+     - 0 (t1)
+     - 540,772 (t1)
+     - `r30_clock_wire_rule.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -346,3 +356,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r27_balanced_clock_tree.rst: r27_balanced_clock_tree.rst
 .. _r28_release.rst: r28_release.rst
 .. _r29_power_diagnosis.rst: r29_power_diagnosis.rst
+.. _r30_clock_wire_rule.rst: r30_clock_wire_rule.rst
