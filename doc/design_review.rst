@@ -19,6 +19,9 @@ stage and the lane gates, the SRAM clock pins, the AXI clock, hold at ff,
 scan shift, slew and fanout, and the core reset's root wire, in which it
 found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
+Rows 42 to 45 come from the measurements and trials of release 1.5 (runs
+r29 to r31) rather than from a review.
+
 Rows 32 to 41 come from the review of the balanced tree (specification,
 Clock tree) on trial t13 of run r27, with sign-off's nominal arrivals and
 slacks at ss, tt and ff and the tree traced on the routed database with
@@ -496,9 +499,10 @@ run by ``make model``.
        late cells. The sizing keeps its best round, the balance does not,
        so a run that needs one more round ends near 0.6 ns.
      - medium
-     - Open. The balance still keeps its last round. The release
-       configuration is deterministic, and its rounds are read in the
-       global-route log of the release run.
+     - Fixed in release 1.5. Each round is journalled in the database,
+       and the rounds after the one of least spread are undone, so the
+       balance keeps its best round (run r31, and the line "kept round"
+       in the global-route log of the release run r32).
      - Not covered. ``make clock_check`` prints the global-route spread
        without a bar
    * - 39
@@ -509,11 +513,11 @@ run by ``make model``.
        and nothing checks the 0.1 ns between the means again. It holds on
        trial t13 of run r27 (above the table).
      - low
-     - The chain is held from trial t17. The mean step is not repeated
-       after the global-route balance, and in the release run r28
-       ``s_axi_aclk`` arrives 0.24 ns before ``clk`` at ss (3.555 against
-       3.794 ns), over the aim of 0.1 ns. The paths between the domains
-       meet setup and hold at every corner. Open.
+     - The chain is held from trial t17 of run r27. From release 1.5 the
+       mean step runs again after the global-route balance, and may take
+       a chain buffer out as well as put one in. In release 1.4 (run r28)
+       ``s_axi_aclk`` arrived 0.24 ns before ``clk`` at ss. Release 1.5's
+       figure is in run r32.
      - Not covered by a check. The sign-off arrival figures per clock are
        read in the release record (run r28)
    * - 40
@@ -563,3 +567,38 @@ run by ``make model``.
      - ``make ci`` (bench, coverage, mutants, equivalence), the bench's
        throughput and HSP latency runs, ``make register_groups`` on the
        sign-off power run of the new layout
+   * - 43
+     - A delay cell goes by the mean of a subtree. At placement seed 3 the
+       branch ``clock_branch15751`` took a delay cell in the first round
+       of the global-route balance because its mean was early, while its
+       latest register was already 0.11 ns over the window. The gate copy
+       and mid buffer below it then set both the skew (0.496 ns) and the
+       port skew (0.273 ns). A ``clkbuf_2`` delay cell adds a median 0.21
+       ns at ss, more than the 0.16 ns window, so 281 of r28's 514 delay
+       cells were put in and taken out again (run r29).
+     - medium
+     - Open. Holding back such a delay did not move the late end in trial
+       t3 of run r31, and a step finer than the window needs delay cells
+       below ``clkbuf_2``, which the library does not have.
+     - ``make clock_compare`` on two builds, the release run's skew
+   * - 44
+     - The late end cannot be closed by splitting. A late tap at its
+       largest size split in two adds a load to its branch, and the
+       lighter halves come out early. In trial t3 of run r31 at seed 3 the
+       balance split nine taps and 86 gates and mid buffers, the spread
+       grew from 0.70 to 0.98 ns before any delay cell went in, and 54 tap
+       inputs saw up to 1.06 ns of slew against the 0.75 ns limit.
+     - medium
+     - No splits of taps. Late gates and mid buffers split as in release
+       1.4, in the first round and only within the tap's fanout.
+     - Sign-off ``electrical`` on trial t3 at seed 3 (failed), run r31
+   * - 45
+     - A wire rule on the upper clock nets misleads the balance. With
+       double spacing on met3 and met4 given before the global route, the
+       global router put 78% of the ruled wire on met1 and met2, and its
+       estimate made the taps 0.2 to 0.3 ns faster than the extraction
+       later showed. The balance aimed 0.23 ns early and the sign-off skew
+       rose to 0.666 ns. Given after the balance, the rule saved 0.05 mW.
+     - low
+     - Not taken into the flow (run r30).
+     - Sign-off subsets of trials t1 and t2, run r30

@@ -326,6 +326,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0 (t1)
      - 540,772 (t1)
      - `r30_clock_wire_rule.rst`_
+   * - r31
+     - working trees of b15b1a8
+     - balance trials t1 to t3 (t3 also at seed 3) to sign-off subsets
+     - +2.479 to +2.659
+     - 0
+     - +0.069 to +0.076
+     - n/a
+     - n/a
+     - n/a
+     - `r31_balance_trials.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -357,3 +367,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r28_release.rst: r28_release.rst
 .. _r29_power_diagnosis.rst: r29_power_diagnosis.rst
 .. _r30_clock_wire_rule.rst: r30_clock_wire_rule.rst
+.. _r31_balance_trials.rst: r31_balance_trials.rst
