@@ -15,6 +15,12 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.5
+     - f9a3c8e (run), tag ``v1.5``
+     - r32 (``runs/r32_release.rst``)
+     - SIGNOFF FAIL on the goals: clock skew 0.475 ns, listed, and two
+       pending rows of met goals, removed after the run; ``record``
+       written
    * - 1.4
      - 4bc15ec (run), tag ``v1.4``
      - r28 (``runs/r28_release.rst``)
@@ -41,6 +47,28 @@ the commit that follows it.
      - r10 (``runs/r10_release.rst``)
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
+
+1.5
+---
+
+Release 1.5 recovers the power. The outline, macro places, pins and pin
+settings are those of release 1.4, and the bench is unchanged.
+
+* Nineteen clock gates over 1,832 registers that loaded at every edge
+  without need (the X-drop stages, the HSP FIFO, and the set triggers,
+  extensions in flight and results of the extension control), measured
+  by ``make register_groups`` on release 1.4's layout (run r29). Clock
+  power falls from 14.28 to 12.64 mW and block power from 150.76 to
+  144.26 mW, both under their goals (13.0 and 149.0 mW). Bench,
+  coverage, mutants (28 of 30, 19 of 20) and equivalence are as before.
+* The global-route balance keeps its best round, stops at 0.30 ns and
+  sets the AXI root chain again after it (``s_axi_aclk`` 0.056 ns from
+  ``clk``, against 0.24 ns). Free leaves are cut by pins.
+* ``make clock_power_levels`` and ``make register_groups`` with their bad
+  cases, and the flow's jobs build the kit folder they read.
+* The sign-off clock skew is 0.475 ns against the goal of 0.40 ns (0.455
+  ns at a second seed). Splitting the late end (run r31) and a clock wire
+  rule (run r30) were tried and are not in the flow.
 
 1.4
 ---

@@ -497,34 +497,40 @@ that each flow step gives them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 14 14 14 14 20
 
    * - Group
      - Release 1.2 (r22), mW
      - Release 1.3 (r24), mW
      - Release 1.4 (r28), mW
-     - Cells, 1.2 / 1.3 / 1.4
+     - Release 1.5 (r32), mW
+     - Cells, 1.2 / 1.3 / 1.4 / 1.5
    * - clock network
      - 17.25
      - 12.96
      - 14.28
-     - 2,550 / 1,320 / 1,683
+     - 12.64
+     - 2,550 / 1,320 / 1,683 / 1,796
    * - registers
      - 19.29
      - 18.77
      - 18.78
+     - 13.90
      - 11,611 each
    * - combinational logic
      - 2.00
      - 2.06
      - 2.04
-     - 20,223 / 19,610 / 19,371
+     - 1.97
+     - 20,223 / 19,610 / 19,371 / 19,333
    * - repair and hold buffers
      - 3.90
      - 3.68
      - 3.73
-     - 9,842 / 9,574 / 9,442
+     - 3.83
+     - 9,842 / 9,574 / 9,442 / 9,365
    * - SRAMs, Liberty
+     - 31.92
      - 31.92
      - 31.92
      - 31.92
@@ -533,19 +539,23 @@ that each flow step gives them).
      - 80.00
      - 80.00
      - 80.00
+     - 80.00
      -
    * - total
      - 154.36
      - 149.40
      - 150.76
+     - 144.26
      -
 
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
 allows (a cell of less area is taken within 0.04 ns of the best) and cut
 the clock wire from 288 to 245 mm. Release 1.4's balance adds about 230
-clock delay cells and splits late gates, which costs 1.3 mW: about 0.8 mW
-in the delay cells and the rest in the taps that now drive them (run r27).
+clock delay cells and splits late gates, which costs 1.3 mW. By level
+(``make clock_power_levels``, run r29) the delay cells draw only 0.35 mW,
+and the rest is internal power of larger leaves and mid buffers, more
+gate copies and the taps that drive them.
 A delay cell behind a clock gate switches only while the gate is open and
 draws a sixth of one in front of it, so an early gate takes its delay
 there. Synthesis gates the clock of registers with an enable (14 gates
@@ -694,7 +704,9 @@ cells on a path:
   gate's enable and test enable nets, which the repairs buffer like any
   other net.
 * Free registers, the lockup latch and the SRAM clock pins form leaves in
-  one pool. Their leaves hang on mid buffers, which stand where a gate
+  one pool, cut by pins. The two stages of a synchronizer share a leaf and
+  count as two loads, so no leaf holds more than 20 (a leaf of 21 came
+  out at seed 3 in release 1.4, when the cut counted the pair as one). Their leaves hang on mid buffers, which stand where a gate
   would and bring the free branches to the gates' depth.
 * A leaf whose registers see more than 0.19 ns of slew at ss, or a gate or
   mid buffer whose leaves see more than 0.35 ns, at the largest size, is
@@ -718,8 +730,9 @@ cells on a path:
   levels. A chain of ``clkbuf_2`` cells at its root brings its mean arrival
   within 0.1 ns of that of ``clk`` at ss at the tree stage, since the two
   domains are timed together. The global-route balance then moves ``clk``
-  to its 75% quantile, and in release 1.4 ``s_axi_aclk`` arrives 0.24 ns
-  earlier at ss (run r28, design review, row 39).
+  to its 75% quantile, so the chain is set again after it (Balance).
+  Release 1.4 had no second step, and ``s_axi_aclk`` arrived 0.24 ns
+  early at ss (run r28, design review, row 39).
 * The values (levels, fanouts, spans, slews and cells) are in
   ``flow/block.tcl``, and the trees are built by ``flow/clock_tree.tcl``
   from the placed sinks. The tree builder is not used.
@@ -766,8 +779,10 @@ taps, gates and mid buffers, leaves, and last the lockup latch.
   buffer at its largest size with more than one leaf is split in two in
   the first round, which shortens its wires and adds one load to its tap,
   as long as the tap stays within 20 loads (the SDC's fanout limit).
-  Splitting late taps or branches was tried and made the tree worse, since
-  the extra load slows every tap of the branch (run r27).
+  Splitting late taps or branches was tried twice and made the tree worse,
+  since the extra load slows every tap of the branch and the lighter
+  halves come out early. At seed 3 it left 54 tap inputs over the slew
+  limit (runs r27 and r31, design review, row 44).
 * Each round sizes every delay cell again. A delay cell whose registers
   stay late at its fastest size is taken out, and its loads go back on its
   input net if that net stays within 20 loads.
@@ -782,9 +797,14 @@ taps, gates and mid buffers, leaves, and last the lockup latch.
 
 The tree stage uses a wide window (0.6 ns about the median), so that only
 the grossly early branches take delay cells on the rough estimate. The
-global-route step uses a window of 0.16 ns about the 75% quantile, three
-rounds, with the cells legalised and the changed nets routed again after
-each level. The values are in ``flow/block.tcl`` (``clock_delay_*`` and
+global-route step uses a window of 0.16 ns about the 75% quantile and up
+to four rounds, with the cells legalised and the changed nets routed again
+after each level. Each round is journalled in the database, and the
+rounds after the one with the least spread of all arrivals are undone,
+so the balance keeps its best round, and it stops once the spread is
+0.30 ns (design review, row 38). The AXI root chain is then set again to
+within 0.1 ns of the new ``clk`` mean, taking a buffer out where ``clk``
+has moved less than the chain. The values are in ``flow/block.tcl`` (``clock_delay_*`` and
 ``clock_route_delay_*``), the procedures in ``flow/clock_common.tcl``.
 
 Reset distribution

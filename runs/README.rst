@@ -336,6 +336,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - n/a
      - n/a
      - `r31_balance_trials.rst`_
+   * - r32
+     - f9a3c8e, clean checkout
+     - release 1.5, whole sign-off with ``--record``; seed 3 subset
+     - +2.349
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 540,602
+     - `r32_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -368,3 +378,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r29_power_diagnosis.rst: r29_power_diagnosis.rst
 .. _r30_clock_wire_rule.rst: r30_clock_wire_rule.rst
 .. _r31_balance_trials.rst: r31_balance_trials.rst
+.. _r32_release.rst: r32_release.rst
