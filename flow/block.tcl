@@ -207,6 +207,13 @@ set clock_delay_span 200.0              ;# um
 set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
+# The routed core clock is trimmed on extracted parasitics towards this
+# full spread at the slow corner with the SDC's late derate of 1.05, which
+# is about 0.29 ns without it, against the sign-off goal of 0.40.
+set clock_eco_rounds 4
+set clock_eco_spread 0.30             ;# ns
+set clock_eco_tolerance 0.01          ;# ns of window error traded for a smaller cell
+
 # The AXI clock's mean arrival is brought up to the core clock's.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.10             ;# ns, each other clock's mean arrival within this of the core clock's

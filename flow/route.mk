@@ -8,11 +8,12 @@ FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_GDS := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
 
-.PHONY: clock_tree global_route detailed_route eco fill finish gds views
+.PHONY: clock_tree global_route detailed_route clock_eco eco fill finish gds views
 
 clock_tree: $(PNR_DIR)/6_cts.odb
 global_route: $(PNR_DIR)/7_grt.odb
 detailed_route: $(PNR_DIR)/8_route.odb
+clock_eco: $(PNR_DIR)/9_clock.odb
 eco: $(PNR_DIR)/9_eco.odb
 fill: $(PNR_DIR)/10_fill.odb
 finish: $(PNR_DIR)/final.odb
@@ -30,7 +31,8 @@ endef
 $(eval $(call route_stage,6_cts,clock_tree,$(PNR_DIR)/5_place.odb))
 $(eval $(call route_stage,7_grt,global_route,$(PNR_DIR)/6_cts.odb))
 $(eval $(call route_stage,8_route,detailed_route,$(PNR_DIR)/7_grt.odb))
-$(eval $(call route_stage,9_eco,eco,$(PNR_DIR)/8_route.odb))
+$(eval $(call route_stage,9_clock,clock_eco,$(PNR_DIR)/8_route.odb))
+$(eval $(call route_stage,9_eco,eco,$(PNR_DIR)/9_clock.odb))
 $(eval $(call route_stage,10_fill,fill,$(PNR_DIR)/9_eco.odb))
 $(eval $(call route_stage,final,finish,$(PNR_DIR)/10_fill.odb))
 
