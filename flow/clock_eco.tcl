@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # r32's layout, a tap's subtree arrives 0.09 to 0.21 ns earlier routed than
 # estimated, a spread that no balance on the estimate can see
 # (runs/r33_clock_eco.rst). This stage trims the core clock on extracted
-# parasitics. Each round reads the arrivals at the slow corner, sizes the
+# parasitics, as sign-off extracts them. Each round reads the arrivals at the slow corner, sizes the
 # cells that drive registers, gives an early one a clock delay cell at its
 # input, legalizes the changed cells with the rest locked, routes the
 # changed nets again and extracts once more.
@@ -55,7 +55,9 @@ proc window_error {pins low high offset} {
 # Of the sizes within clock_eco_tolerance of the least window error, the
 # one of least area is kept, as the balance does. The slew at the cell's
 # loads holds.
-proc trim_size {cell candidates slew_limit pins low high {offset 0.0}} {
+# A size that makes the guard pins, the registers beside the cell's own,
+# later than the guard limit is not taken.
+proc trim_size {cell candidates slew_limit pins low high {offset 0.0} {guard {}} {guard_limit 0.0}} {
   set sta_cell [sta::db_to_sta_inst $cell]
   set limit_pins [load_pins $cell]
   set original [[$cell getMaster] getName]
@@ -63,6 +65,7 @@ proc trim_size {cell candidates slew_limit pins low high {offset 0.0}} {
   foreach candidate $candidates {
     if {$candidate eq $original} continue
     replace_cell $sta_cell $candidate
+    if {[llength $guard] > 0 && [lindex [arrival_range $guard 0.0] 1] > $guard_limit} continue
     if {[worst_slew $limit_pins] <= $slew_limit} {
       lappend choices [list $candidate [window_error $pins $low $high $offset] [[$cell getMaster] getArea]]
     }
@@ -113,6 +116,7 @@ proc trim_round {clock goal} {
   set resized 0
   set added 0
   set removed 0
+  set split 0
 
   # LATE END
   set high [expr {$median + $goal / 2.0}]
@@ -122,17 +126,65 @@ proc trim_round {clock goal} {
     if {![tree_cell $cell]} continue
     lassign [arrival_range $pins 0.0] first last
     if {$last <= $high} continue
-    # A larger cell loads its parent more and so delays its siblings: it
-    # is judged on all the registers below the parent.
+    # A larger cell loads its parent more and so delays its siblings,
+    # which may get no later than the latest of them or the window.
     set input [clock_input $cell]
     if {$input eq ""} continue
     set parent [[$input getNet] getFirstDriverInst]
-    set judged [expr {[tree_cell $parent] ? [clocked_pins $parent] : $pins}]
-    lassign [trim_size $cell [sizes_of $cell] $::clock_sink_slew $judged $low $high] changed error
+    set guard [expr {[tree_cell $parent] ? [clocked_pins $parent] : {}}]
+    set guard_limit [expr {[llength $guard] ? max($high, [lindex [arrival_range $guard 0.0] 1]) : 0.0}]
+    lassign [trim_size $cell [sizes_of $cell] $::clock_sink_slew $pins $low $high 0.0 $guard $guard_limit] changed error
     incr resized $changed
-    if {[tree_cell $parent] && [string match clock_delay* [$parent getName]]} {
-      lassign [trim_size $parent $::clock_delay_sizes [delay_slew $parent] [clocked_pins $parent] $low $high] changed error
-      incr resized $changed
+    # Up the tree to the tap: the parent mid buffer or gate is sized on
+    # all the registers below its own parent, and the first delay cell
+    # comes out where none of its registers then starts before the
+    # earliest one and its input net stays within the taps' fanout, or is
+    # sized otherwise.
+    set ancestor $parent
+    set sized_parent 0
+    while {[tree_cell $ancestor] && ![string match clock_tap* [$ancestor getName]]
+        && ![string match clock_branch* [$ancestor getName]] && ![string match *_root* [$ancestor getName]]} {
+      set ancestor_pins [clocked_pins $ancestor]
+      lassign [arrival_range $ancestor_pins 0.0] ancestor_first ancestor_last
+      if {$ancestor_last <= $high} break
+      set ancestor_input [clock_input $ancestor]
+      if {$ancestor_input eq ""} break
+      set above [[$ancestor_input getNet] getFirstDriverInst]
+      if {[string match clock_delay* [$ancestor getName]]} {
+        set step [expr {[get_property [sta::db_to_sta_pin [$ancestor findITerm X]] arrival_max_rise]
+          - [get_property [sta::db_to_sta_pin [$ancestor findITerm A]] arrival_max_rise]}]
+        set loads [llength [sink_pins [[$ancestor findITerm X] getNet]]]
+        if {$ancestor_first - $step >= $low && [llength [sink_pins [$ancestor_input getNet]]] - 1 + $loads <= $::clock_tap_fanout} {
+          remove_delay $ancestor
+          incr removed
+        } else {
+          # Sizes up to the branches' largest are open to it here.
+          set sizes [lsort -unique [concat $::clock_delay_sizes $::clock_branch_sizes]]
+          lassign [trim_size $ancestor $sizes [delay_slew $ancestor] $ancestor_pins $low $high] changed error
+          incr resized $changed
+        }
+        break
+      }
+      if {!$sized_parent && ([string match clock_mid* [$ancestor getName]]
+          || [lsearch -exact $::clock_gate_cells [[$ancestor getMaster] getName]] >= 0)} {
+        set kind [expr {[string match clock_mid* [$ancestor getName]] ? "mid" : "gate"}]
+        set guard [expr {[tree_cell $above] ? [clocked_pins $above] : {}}]
+        set guard_limit [expr {[llength $guard] ? max($high, [lindex [arrival_range $guard 0.0] 1]) : 0.0}]
+        lassign [trim_size $ancestor {*}[level_sizes $kind] $ancestor_pins $low $high 0.0 $guard $guard_limit] changed error
+        incr resized $changed
+        set sized_parent 1
+        # A late one at its largest size with more than one load is split
+        # in two by the places of its loads, as the balance does, where
+        # its input net has room within the taps' fanout.
+        set largest [expr {$kind eq "gate" ? [lindex $::clock_gate_sizes end] : [lindex $::clock_mid_sizes 3]}]
+        set ancestor_last [lindex [arrival_range $ancestor_pins 0.0] 1]
+        if {$ancestor_last > $high && [[$ancestor getMaster] getName] eq $largest
+            && [llength [tree_children $ancestor]] > 1 && [llength [sink_pins [$ancestor_input getNet]]] < $::clock_tap_fanout} {
+          split_in_two $ancestor
+          incr split
+        }
+      }
+      set ancestor $above
     }
   }
 
@@ -176,7 +228,7 @@ proc trim_round {clock goal} {
       incr added
     }
   }
-  return [list $resized $added $removed]
+  return [list $resized $added $removed $split]
 }
 
 # The drivers of the latest registers, for the log.
@@ -219,10 +271,33 @@ proc hold_tree {clock flag} {
   }
 }
 
+# EXTRACTION
+# Sign-off reads the layout as DEF into OpenROAD and extracts there. The
+# layout tool's own extraction of the same layout put the spread 0.085 ns
+# lower (run r33), so the rounds judge the tree on OpenROAD's extraction,
+# with the rules that the flow gives each corner.
+proc extract_openrcx {dir} {
+  file mkdir $dir
+  file delete -force {*}[glob -nocomplain $dir/*.spef]
+  write_def $dir/layout.def
+  foreach scene [list $::slow_corner $::fast_corner] {
+    if {[catch {exec env TECH_DIR=$::tech_dir DEF_IN=$dir/layout.def RULES=$::rcx_rules($scene) SPEF_OUT=$dir/$scene.spef \
+        openroad -no_splash -no_init -exit $::flow_dir/extract_openrcx.tcl > $dir/$scene.log 2>@1} message]} {
+      stage_fail "OpenROAD extraction at $scene failed ($message), see $dir/$scene.log"
+    }
+    if {![file exists $dir/$scene.spef]} {
+      stage_fail "OpenROAD extraction at $scene wrote no $dir/$scene.spef"
+    }
+  }
+  foreach scene [list $::slow_corner $::fast_corner] {
+    read_spef -corner $scene $dir/$scene.spef
+  }
+}
+
 # ROUNDS
 set goal $clock_eco_spread
 for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
-  extract_corners $spef_dir
+  extract_openrcx $spef_dir
   report_spread $clock "clock ECO round $round, extracted:"
   report_latest $clock 8
   set spread [full_spread $clock]
@@ -231,11 +306,11 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   set pins_before [net_pins]
   set cells_before [dict create]
   foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   hold_tree $clock 0
   global_route -start_incremental
-  lassign [trim_round $clock $goal] resized added removed
+  lassign [trim_round $clock $goal] resized added removed split
   hold_tree $clock 1
   report_spread $clock "clock ECO round $round, estimated:"
 
@@ -243,7 +318,9 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    # Cells that kept their master and place stay where they are; a split
+    # cell has moved and is legalized with the new ones.
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -276,7 +353,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
       }
     }
   }
-  puts "clock ECO round $round: $resized cells resized, $added delay cells added ($removed tried and taken out), $touched nets to route again"
+  puts "clock ECO round $round: $resized cells resized, $added delay cells added, $removed taken out, $split split, $touched nets to route again"
   global_route -end_incremental -congestion_report_file $report_dir/clock_eco_congestion.rpt
   if {$touched == 0} break
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -287,7 +364,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     stage_fail "$drc_count router violations after clock ECO round $round"
   }
 }
-extract_corners $spef_dir
+extract_openrcx $spef_dir
 report_spread $clock "clock ECO, extracted:"
 set antenna_count [check_antennas -report_file $report_dir/clock_eco_antenna.rpt]
 puts "antenna violations: $antenna_count"

@@ -3,7 +3,9 @@
 # like the placement stages, reading the previous database and saving its
 # own. The GDS is streamed by KLayout, and the hand-off views are written
 # one corner to a session.
-ROUTE_SETTINGS := $(PNR_SETTINGS) flow/corners.tcl flow/clock_common.tcl $(PNR_TOOL_FILES)
+ROUTE_SETTINGS := $(PNR_SETTINGS) flow/corners.tcl flow/clock_common.tcl flow/extract_openrcx.tcl $(PNR_TOOL_FILES)
+# The clock ECO extracts in OpenROAD, as sign-off does.
+OPENROAD_VERSION := $(shell openroad -version 2>&1)
 FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_GDS := $(PNR_DIR)/final.gds
 FINAL_NETLIST := $(PNR_DIR)/final.v
@@ -22,7 +24,7 @@ gds: $(FINAL_GDS)
 # $(call route_stage,NUMBER_NAME,SCRIPT,INPUT_DATABASE)
 define route_stage
 $(STAMPS)/pnr_$(1).sum: $(3) FORCE
-	@$$(STAMP) $$@ flow/$(2).tcl $$(ROUTE_SETTINGS) $(3) $$(PNR_SDC) $$(TECH_FILES) "text=$$(PNR_VERSION)"
+	@$$(STAMP) $$@ flow/$(2).tcl $$(ROUTE_SETTINGS) $(3) $$(PNR_SDC) $$(TECH_FILES) "text=$$(PNR_VERSION) $$(OPENROAD_VERSION)"
 
 $(PNR_DIR)/$(1).odb: $(STAMPS)/pnr_$(1).sum
 	$$(call run,$(2) $$@,$(PNR_DIR)/$(1).log,env $$(PNR_ENV) DB_IN=$(3) DB_OUT=$$@ $$(PNR) flow/$(2).tcl)
