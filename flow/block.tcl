@@ -107,17 +107,16 @@ set synchronizer_second_stage *stage2*
 
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
-# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. With
-# the gated RTL and the clock ECO (run r33, commit 0927552, on release 1.4's
-# margins) the losses were 0.461, 0.393, 0.292 and 0.226 ns at placement,
-# clock tree, global route and detailed route; the last is mostly the clock
-# ECO moving clock gates' enables. Hold lost 0.065 ns from global route to
-# sign-off, within its margin. The detailed-route margin is held by the ECO
-# and covers what fill costs.
-set setup_margin_place 0.56
-set setup_margin_cts 0.49
-set setup_margin_groute 0.39
-set setup_margin_droute 0.33
+# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. On
+# the balanced tree with release 1.3's margins (trial t13 of run r27) the
+# losses were 0.295, 0.150, 0.137 and 0.026 ns at placement, clock tree,
+# global route and detailed route, and hold lost 0.039 ns from global route
+# to sign-off, which takes a guard of 0.05 ns. The detailed-route margin is
+# held by the ECO and covers what fill costs.
+set setup_margin_place 0.45
+set setup_margin_cts 0.25
+set setup_margin_groute 0.24
+set setup_margin_droute 0.13
 set hold_margin 0.09
 
 # The global-route and ECO repairs aim at this slack on top of their
