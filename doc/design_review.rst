@@ -19,8 +19,8 @@ stage and the lane gates, the SRAM clock pins, the AXI clock, hold at ff,
 scan shift, slew and fanout, and the core reset's root wire, in which it
 found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
-Rows 42 to 45 come from the measurements and trials of release 1.5 (runs
-r29 to r31) rather than from a review.
+Rows 42 to 46 come from the measurements and trials of release 1.5 (runs
+r29 to r31 and r33) rather than from a review.
 
 Rows 32 to 41 come from the review of the balanced tree (specification,
 Clock tree) on trial t13 of run r27, with sign-off's nominal arrivals and
@@ -577,9 +577,12 @@ run by ``make model``.
        ns at ss, more than the 0.16 ns window, so 281 of r28's 514 delay
        cells were put in and taken out again (run r29).
      - medium
-     - Open. Holding back such a delay did not move the late end in trial
-       t3 of run r31, and a step finer than the window needs delay cells
-       below ``clkbuf_2``, which the library does not have.
+     - Left in the global-route balance. Holding back such a delay did
+       not move the late end in trial t3 of run r31, and a step finer than
+       the window needs delay cells below ``clkbuf_2``. The clock ECO on
+       the routed layout (row 46) takes out or sizes up a delay cell above
+       late registers and sizes each early driver on its own registers,
+       so the skew no longer rests on the balance (run r33).
      - ``make clock_compare`` on two builds, the release run's skew
    * - 44
      - The late end cannot be closed by splitting. A late tap at its
@@ -602,3 +605,18 @@ run by ``make model``.
      - low
      - Not taken into the flow (run r30).
      - Sign-off subsets of trials t1 and t2, run r30
+   * - 46
+     - The balance cannot see the routed tree. The global route's estimate
+       makes each tap's subtree 0.09 to 0.21 ns later than extraction, by
+       tap, since the detailed router puts the long tap wires on met4
+       where the global route had met2 (clock_tap15788: 851 um of met2
+       estimated, 146 um routed). The layout tool's own extraction also
+       reads the routed spread 0.085 ns under sign-off's OpenROAD
+       extraction of the same layout (0.292 against 0.378 ns).
+     - high
+     - A clock ECO stage after detailed routing trims ``clk`` on OpenROAD's
+       extraction: sizes drivers, adds delay cells at early ones, brings in
+       the late end, and routes the changed nets again (specification,
+       Clock tree, Clock ECO).
+     - Sign-off skew of run r33 at placement seeds 2 and 3, and of the
+       release run

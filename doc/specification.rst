@@ -807,6 +807,43 @@ within 0.1 ns of the new ``clk`` mean, taking a buffer out where ``clk``
 has moved less than the chain. The values are in ``flow/block.tcl`` (``clock_delay_*`` and
 ``clock_route_delay_*``), the procedures in ``flow/clock_common.tcl``.
 
+Clock ECO
+~~~~~~~~~
+
+The global route's estimate puts the long tap and branch wires on other
+layers than the detailed router does, so a tap's subtree arrives 0.09 to
+0.21 ns sooner routed than estimated, by tap (run r33). The balance on
+the estimate therefore ends near 0.50 ns of spread, whatever its window.
+A stage after detailed routing (``flow/clock_eco.tcl``, stage ``9_clock``)
+trims ``clk`` on the routed layout, judged on the same extraction as
+sign-off's: the layout is written as DEF and extracted in OpenROAD, since
+the layout tool's own extraction of the same layout put the spread 0.085
+ns under sign-off's (0.292 against 0.378 ns). Each round reads the
+arrivals at ss with the SDC's derates and:
+
+* brings in the late end: a driver of late registers is sized on its own
+  registers, with its siblings allowed to get no later than the latest of
+  them; above it, a late mid buffer or gate is sized the same way and, at
+  its largest size, split in two within the tap's fanout; the first delay
+  cell above late registers is taken out where none of its registers then
+  starts before the earliest one, or else sized up to ``clkbuf_16``
+  (r33: a delay cell behind a tap whose input slew was 0.63 ns took 0.59
+  ns at ``clkbuf_4`` and set the late end);
+* sets the window ``clock_eco_spread`` (0.30 ns derated, about 0.29 ns
+  nominal) below the latest register, and every driver whose registers
+  start before it is sized towards the window, or its own delay cell
+  sized, or it takes a new delay cell at its input, whose size is chosen
+  on the arrivals with the input net's lost wire delay added back;
+* legalizes the new and changed cells with the rest locked, and routes the
+  changed nets again.
+
+It stops at the window or after four rounds. On r33's layout the first
+round took the spread from 0.498 to 0.324 ns (derated), with 153 delay
+cells, 97 cells sized and 2 gates split, and the second to 0.310 ns; the
+extraction after each round lay within 0.01 ns of the round's own
+estimate. The sign-off skew fell from 0.475 ns (r32) to 0.296 ns, 0.295
+ns at placement seed 3.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -836,8 +873,9 @@ The sign-off clock skew (``clock_skew_ns``, goal 0.40 ns) is the spread of
 the nominal arrivals at the clock pins of a clock's registers and latches,
 without derates, at each corner, the latch counted by its falling edge.
 The SRAM clock pins are not counted. It is the same figure as the spread
-above without the SRAMs, on the sign-off's own extraction, which reads
-about 0.02 to 0.05 ns later than the flow's at the late end. The port
+above without the SRAMs, on the sign-off's own extraction, which the
+clock ECO uses too (the layout tool's own extraction reads the late end
+about 0.1 ns sooner, run r33). The port
 skew (``port_skew_ns``, goal 0.25 ns) is the largest distance of a port
 register's arrival from the clock's mean. Run r26 first took the skew for
 a figure of register pairs with 5% of on-chip variation, and no definition
