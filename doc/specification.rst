@@ -503,14 +503,14 @@ that each flow step gives them).
      - Release 1.2 (r22), mW
      - Release 1.3 (r24), mW
      - Release 1.4 (r28), mW
-     - Release 1.5 (r32), mW
-     - Cells, 1.2 / 1.3 / 1.4 / 1.5
+     - Release 1.5.1 (r34), mW
+     - Cells, 1.2 / 1.3 / 1.4 / 1.5.1
    * - clock network
      - 17.25
      - 12.96
      - 14.28
-     - 12.64
-     - 2,550 / 1,320 / 1,683 / 1,796
+     - 12.81
+     - 2,550 / 1,320 / 1,683 / 1,954
    * - registers
      - 19.29
      - 18.77
@@ -545,7 +545,7 @@ that each flow step gives them).
      - 154.36
      - 149.40
      - 150.76
-     - 144.26
+     - 144.44
      -
 
 The clock network is the logic's largest group after the registers. The
@@ -555,7 +555,10 @@ the clock wire from 288 to 245 mm. Release 1.4's balance adds about 230
 clock delay cells and splits late gates, which costs 1.3 mW. By level
 (``make clock_power_levels``, run r29) the delay cells draw only 0.35 mW,
 and the rest is internal power of larger leaves and mid buffers, more
-gate copies and the taps that drive them.
+gate copies and the taps that drive them. Release 1.5 (r32) gated 1,832
+registers and drew 12.64 mW in its clock network; the clock ECO of release
+1.5.1 adds 156 delay cells and sizes about 100 drivers on the routed
+layout, for 0.17 mW (delay cells 0.65 mW by level, r34).
 A delay cell behind a clock gate switches only while the gate is open and
 draws a sixth of one in front of it, so an early gate takes its delay
 there. Synthesis gates the clock of registers with an enable (14 gates
@@ -792,8 +795,11 @@ taps, gates and mid buffers, leaves, and last the lockup latch.
   latch by its falling edge, so the balance does too and gives the latch a
   delay cell of its own. Its rising edge then comes about 0.39 ns after
   the registers', which cuts the hold slack at its D at ff from 0.214 to
-  0.126 ns (design review, row 36). The chain's shift timing through it
-  keeps more than 18 ns.
+  0.126 ns in release 1.4 (design review, row 36). In release 1.5.1 (run
+  r34) the latch hangs on ``clock_delay18034`` (``clkdlybuf4s25_2``)
+  behind ``clock_leaf15077``, and the hold slack at its D at ff is 0.088
+  ns in both modes, timed on sign-off's parasitics. The chain's shift
+  timing through it keeps more than 18 ns (not measured again in r34).
 
 The tree stage uses a wide window (0.6 ns about the median), so that only
 the grossly early branches take delay cells on the rough estimate. The
@@ -841,8 +847,11 @@ It stops at the window or after four rounds. On r33's layout the first
 round took the spread from 0.498 to 0.324 ns (derated), with 153 delay
 cells, 97 cells sized and 2 gates split, and the second to 0.310 ns; the
 extraction after each round lay within 0.01 ns of the round's own
-estimate. The sign-off skew fell from 0.475 ns (r32) to 0.296 ns, 0.295
-ns at placement seed 3.
+estimate. The sign-off skew fell from 0.475 ns (r32) to 0.296 ns (r34),
+and 0.295 ns at placement seed 3, where the ECO took 0.477 to 0.310 ns
+with 195 delay cells. The ECO raises the mean ``clk`` insertion at ss to
+3.811 ns against the aim of 3.8 ns (r32: 3.773 ns), since it delays the
+early end, and adds the delay cells to the clock cells (1,923 on ``clk``).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

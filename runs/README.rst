@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r28 (release 1.4) for the
+``signoff.csv`` holds the main figures of run r34 (release 1.5.1) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -346,6 +346,26 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 540,602
      - `r32_release.rst`_
+   * - r33
+     - 2a6f331 rebuilt, aae7c35 to 7992d47
+     - clock ECO trials on the routed layout; sign-off subsets at seeds 2 and 3
+     - +2.351
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - n/a
+     - `r33_clock_eco.rst`_
+   * - r34
+     - 4b9715f, clean checkout
+     - release 1.5.1, whole sign-off with ``--record``; seed 3 subset
+     - +2.351
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 541,807
+     - `r34_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -379,3 +399,5 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r30_clock_wire_rule.rst: r30_clock_wire_rule.rst
 .. _r31_balance_trials.rst: r31_balance_trials.rst
 .. _r32_release.rst: r32_release.rst
+.. _r33_clock_eco.rst: r33_clock_eco.rst
+.. _r34_release.rst: r34_release.rst
