@@ -184,6 +184,12 @@ Stages
    * - ``detailed_route``
      - ``flow/detailed_route.tcl``
      - ``pnr/8_route.odb``, ``pnr/spef_route/``, ``drt_`` reports
+   * - ``clock_eco``
+     - ``flow/clock_eco.tcl``
+     - ``pnr/9_clock.odb``, ``pnr/spef_clock/`` (OpenROAD's extraction and
+       the DEF it read), ``clock_eco_`` reports; the log gives each round's
+       spread, extracted and estimated, and the drivers of the latest
+       registers
    * - ``eco``
      - ``flow/eco.tcl``
      - ``pnr/9_eco.odb``, ``pnr/spef_eco_in/`` and ``pnr/spef_eco/``,
@@ -287,9 +293,21 @@ ss against ``clock_max_skew``.
 
 The global-route stage releases the trees, finds their cells by name and
 master (``tree_levels_of``) and runs the same balance on the global
-route's estimate with the narrow window, three rounds, each level followed
+route's estimate with the narrow window, up to four rounds keeping the best, each level followed
 by legalisation and an incremental global route of the changed nets. It
 then holds the trees again before the repairs. Runs r23 and r27 give the
+trials.
+
+The clock ECO stage, after detailed routing, trims ``clk`` on the routed
+layout (specification, Clock tree, Clock ECO). Each round writes a DEF,
+has OpenROAD extract it at ss and ff with the flow's rules
+(``flow/extract_openrcx.tcl``), as sign-off does, and reads the SPEF back.
+It then sizes drivers, takes out or sizes delay cells above late
+registers, adds delay cells at early drivers, legalizes the new and
+changed cells with the rest locked, destroys the wires of every net whose
+pins changed and routes them again. It stops at ``clock_eco_spread`` or
+after ``clock_eco_rounds``, and fails on any router violation. The ECO
+stage after it repairs hold and setup on the new clock. Run r33 gives the
 trials.
 
 ``make clock_report`` times ``final.odb`` at ss and at ff, one session each
