@@ -11,24 +11,35 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.4 (run r28, ``runs/r28_release.rst``) was built from a clean
-checkout of commit 4bc15ec, with the balanced clock tree of run r27
-(specification, Clock tree). The views were built on the clean tree before
-the sign-off, and their
-manifest names 4bc15ec with no changed file. The outline, the places of the
-ten macros, the 350 pins and the pin order file are those of release 1.3
-(run r24) and release 1.2 (run r22), so the pin positions below stand. The
-pin order file is byte-identical to r24's, and the abstract's 350 pins have
-the same direction, use and port shapes as r24's. Only their antenna figures
-differ. Figures marked r28 come from that run: its views (with the
-comparison that ``make liberty_compare`` wrote there), its sign-off report
-and the clock reports of its routed database at ss and ff.
+Release 1.5.1 (run r34) was built from a clean checkout of commit 4b9715f
+with an empty build folder, and its sign-off gives SIGNOFF PASS. Against
+release 1.5 the routed clock now passes a clock ECO stage after detailed
+routing (specification, Clock tree, Clock ECO), which changes the
+insertion, the skew and the clock power. The outline, the pins, the SDCs
+and the RTL are unchanged. The views were built from the clean tree, and
+their manifest names 4b9715f with no changed file. The pin order file is
+byte-identical to that of release 1.4 rebuilt from tag ``v1.4`` (618bc08),
+and the abstract has that build's die and 350 pins, equal shape for
+shape. The pins have not moved since release 1.2 (run r22), so the pin
+positions below stand. Figures marked r34 come from that run: its views
+(with the comparison that ``make liberty_compare`` wrote there), its
+sign-off report and the clock reports of its routed database at ss and ff.
 ``make handoff_tables`` prints every measured table of these notes from
 them, and ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the report
 and the routed database of another run. The figures of earlier releases
-name their runs and are given only for comparison. The one figure not
-measured again on release 1.4 is the repeatability of the views' checksums
-(r13, in Hand-off views).
+name their runs and are given only for comparison.
+
+A few figures were not measured again for release 1.5.1. The notes give
+release 1.4's (run r28) in their place and say so there:
+
+* the input capacitance of the four unread address bits (Pins and edges),
+* the clock reports written a second time from the routed database, and
+  the root cells of both clocks (Clocks),
+* the abstract check on the abstract as the router writes it (Power),
+* the endpoints of the worst reset paths in shift mode (Reset inputs).
+
+The repeatability of the views' checksums rests on run r13 (Hand-off
+views).
 
 Pins and edges
 --------------
@@ -74,7 +85,7 @@ layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r28):
+these input capacitances in fF (r34):
 
 .. list-table::
    :header-rows: 1
@@ -88,58 +99,58 @@ these input capacitances in fF (r28):
      - Max
    * - ``hit_``
      - 86
-     - 3.6
-     - 9.3
-     - 21.1
-     - 29.6
+     - 3.5
+     - 10.4
+     - 19.2
+     - 22.1
    * - ``subj_``
      - 66
-     - 3.9
-     - 7.2
-     - 17.7
-     - 31.6
+     - 3.4
+     - 7.0
+     - 15.6
+     - 21.1
    * - ``hsp_``
      - 1
-     - 24.7
-     - 24.7
-     - 24.7
-     - 24.7
+     - 27.6
+     - 27.6
+     - 27.6
+     - 27.6
    * - ``s_axi_``
      - 65
      - 0.1
-     - 9.4
-     - 17.7
-     - 33.6
+     - 8.5
+     - 12.3
+     - 17.5
    * - ``scan_``
      - 10
      - 3.5
-     - 8.0
-     - 29.0
-     - 34.1
+     - 3.8
+     - 4.5
+     - 8.9
    * - ``resets``
      - 2
-     - 8.3
-     - 11.1
-     - 13.9
-     - 13.9
+     - 6.9
+     - 8.2
+     - 9.5
+     - 9.5
    * - ``clocks``
      - 2
-     - 4.7
-     - 7.0
+     - 3.6
+     - 6.4
      - 9.3
      - 9.3
    * - every input but clocks
      - 230
      - 0.1
-     - 8.6
-     - 21.1
-     - 34.1
+     - 8.3
+     - 17.3
+     - 27.6
 
-The four inputs of 0.1 to 0.2 fF are the low address bits
-(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
-reads. The release 1.1 layout (r17) had a median of 8 fF, nine inputs in ten
-at most 24 fF and a maximum of 39 fF. The clock pins present these loads in
-fF (r28):
+In release 1.4 (r28) the four inputs of 0.1 to 0.2 fF were the low address
+bits (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
+reads. Their loads were not measured again for release 1.5.1. The release
+1.1 layout (r17) had a median of 8 fF, nine inputs in ten at most 24 fF and
+a maximum of 39 fF. The clock pins present these loads in fF (r34):
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +163,11 @@ fF (r28):
    * - ``clk``
      - 9.3
      - 9.3
-     - 9.2
+     - 9.3
    * - ``s_axi_aclk``
-     - 4.7
-     - 4.6
-     - 4.5
+     - 3.6
+     - 3.6
+     - 3.5
 
 On the release 1.1 layout (r17) ``clk`` presented 22 fF and ``s_axi_aclk``
 5 fF.
@@ -188,7 +199,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r28's views carry exactly these budgets on every
+The func and shift SDCs of r34's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -233,7 +244,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r28):
+clock pins, which we give from three sources (ns, r34):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -251,53 +262,62 @@ clock pins, which we give from three sources (ns, r28):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.56 to 3.96, 3.75
-     - 3.43 to 4.16
-     - 3.79
+     - 3.65 to 4.02, 3.81
+     - 3.53 to 4.07
+     - 3.85
    * - ``clk``
      - ff
-     - 1.27 to 1.43, 1.34
-     - 1.22 to 1.50
-     - 1.37
+     - 1.29 to 1.43, 1.35
+     - 1.24 to 1.44
+     - 1.39
    * - ``s_axi_aclk``
      - ss
-     - 3.56 to 3.69, 3.60
-     - 3.46 to 3.59
-     - 3.56
+     - 3.87 to 3.93, 3.92
+     - 3.77 to 3.84
+     - 3.87
    * - ``s_axi_aclk``
      - ff
-     - 1.28 to 1.32, 1.30
-     - 1.25 to 1.29
-     - 1.29
+     - 1.40 to 1.43, 1.41
+     - 1.36 to 1.40
+     - 1.41
 
-The clock reports written again from r28's routed database at ss and ff
-equal those that r28 wrote. The chip's clock budget for each engine can
-take the clock report's means:
+For release 1.4 the clock reports written a second time from r28's routed
+database at ss and ff equalled those that r28 wrote. That was not repeated
+on r34's database. The chip's clock budget for each engine can take the
+clock report's means:
 
-* ``clk``: 3.745 ns at ss and 1.339 ns at ff,
-* ``s_axi_aclk``: 3.600 ns at ss and 1.300 ns at ff.
+* ``clk``: 3.81 ns at ss and 1.35 ns at ff,
+* ``s_axi_aclk``: 3.92 ns at ss and 1.41 ns at ff.
 
-The mean on ``clk`` has barely moved from release 1.3 (3.76 ns at ss and
-1.34 ns at ff), but its range has narrowed from 3.32 to 4.14 ns to 3.555 to
-3.960 ns at ss and from 1.19 to 1.45 ns to 1.266 to 1.433 ns at ff. The
-mean on ``s_axi_aclk`` is 0.16 ns lower at ss and 0.05 ns lower at ff than
-in release 1.3. Release 1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72)
-and 1.62 to 1.79 ns at ff, and release 1.0 3.60 to 4.01 ns at ss.
+The mean on ``clk`` is a little later than in release 1.4 (3.745 ns at ss
+and 1.339 ns at ff, r28), and its range has narrowed from 3.555 to
+3.960 ns to 3.65 to 4.02 ns at ss and from 1.266 to 1.433 ns to 1.29 to
+1.43 ns at ff. The mean on ``s_axi_aclk`` is 0.32 ns later at ss and
+0.11 ns later at ff than in release 1.4 (3.600 ns and 1.300 ns), since
+from release 1.5 the AXI root chain is set again after the balance,
+towards the mean of ``clk`` (specification, Clock tree, Balance). At ss
+``s_axi_aclk`` now arrives 0.11 ns after ``clk`` by the clock report and
+0.02 ns after it by the sign-off means. Release 1.3 had a mean of 3.76 ns
+at ss on ``clk`` with a range of 3.32 to 4.14 ns. Release 1.1 and 1.2 had
+4.40 to 4.98 ns at ss (mean 4.72) and 1.62 to 1.79 ns at ff, and release
+1.0 3.60 to 4.01 ns at ss.
 
 The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
-0.04 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
-above the report's latest sink, by 0.20 ns at ss and 0.07 ns at ff, and we
+0.03 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
+above the report's latest sink, by 0.05 ns at ss and 0.01 ns at ff, and we
 have not traced the pin at which it ends. The chip's budget should
 therefore take the clock report's figures.
 
-``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree.
-``s_axi_aclk`` drives a chain of 13 ``clkbuf_2`` delay cells ahead of its
-``clkbuf_16`` root. The specification (Clock tree) says what sets the
-insertion, and runs r11, r18, r23 and r27 compare the trees tried.
+In release 1.4 (r28) ``clk`` drove one ``clkbuf_16`` at the pin, the root
+of its tree, and ``s_axi_aclk`` a chain of 13 ``clkbuf_2`` delay cells
+ahead of its ``clkbuf_16`` root. Release 1.5 sets that chain again after
+the balance, and neither root was read again for release 1.5.1. The
+specification (Clock tree) says what sets the insertion, and runs r11,
+r18, r23 and r27 compare the trees tried.
 
 The sign-off report gives the port skew as the largest distance of a port
 register's clock arrival from the mean over the port registers, against its
-limit. In func mode it gives (ns, r28):
+limit. In func mode it gives (ns, r34):
 
 .. list-table::
    :header-rows: 1
@@ -314,59 +334,59 @@ limit. In func mode it gives (ns, r28):
    * - func
      - ss
      - ``clk``
-     - 0.154
+     - 0.112
      - 0.5
      - 865
-     - 3.948, 3.794
+     - 3.964, 3.852
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.085
+     - 0.068
      - 0.75
      - 104
-     - 3.640, 3.555
+     - 3.803, 3.871
      - 0
    * - func
      - tt
      - ``clk``
-     - 0.095
+     - 0.086
      - 0.5
      - 865
-     - 2.201, 2.106
+     - 2.215, 2.129
      - 0
    * - func
      - tt
      - ``s_axi_aclk``
-     - 0.035
+     - 0.032
      - 0.75
      - 104
-     - 1.976, 1.941
+     - 2.084, 2.115
      - 0
    * - func
      - ff
      - ``clk``
-     - 0.071
+     - 0.067
      - 0.5
      - 865
-     - 1.304, 1.375
+     - 1.455, 1.388
      - 0
    * - func
      - ff
      - ``s_axi_aclk``
-     - 0.021
+     - 0.025
      - 0.75
      - 104
-     - 1.271, 1.291
+     - 1.380, 1.405
      - 0
 
 Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
-furthest port register (``u_regs.run``) arrives after the mean at ss and
-tt, and at ff the furthest (``u_ingress.main_spos[14]``) arrives before it.
-Release 1.3 had 0.373 ns on ``clk`` at ss (r24) and release 1.2 had
-0.174 ns (r22). The clock skew that the sign-off takes over all register
-and latch clock pins is 0.395 ns (r28), against 0.822 ns in release 1.3
-(r24).
+furthest port register arrives after the mean at every corner, and on
+``s_axi_aclk`` before it. Release 1.4 had 0.154 ns on ``clk`` at ss (r28),
+release 1.3 0.373 ns (r24) and release 1.2 0.174 ns (r22). The clock skew
+that the sign-off takes over all register and latch clock pins is
+0.296 ns (r34), against 0.475 ns in release 1.5 (r32), 0.395 ns in
+release 1.4 (r28) and 0.822 ns in release 1.3 (r24).
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -420,7 +440,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,610 in r28, traced from
+The eight chains hold every flop of the block, 11,610 in r34, traced from
 each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 and
 1 have 1,452 flops and chains 2 to 7 have 1,451. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
@@ -441,11 +461,11 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-At the testbench's workload the block draws 150.76 mW at tt (r28, an
+At the testbench's workload the block draws 144.44 mW at tt (r34, an
 estimate, with each macro taken as 8 mW on top of its Liberty power), of
-which 14.28 mW is in its clock network. Both are above the block's own
-goals of 150.0 mW and 13.0 mW, which stay open in ``signoff/pending``. The
-sign-off report divides the power as follows (r28):
+which 12.81 mW is in its clock network. Both are within the block's own
+goals of 149.0 mW and 13.0 mW. The sign-off report divides the power as
+follows (r34):
 
 .. list-table::
    :header-rows: 1
@@ -455,30 +475,30 @@ sign-off report divides the power as follows (r28):
      - mW
      - % of block
    * - clock network
-     - 14.28
-     - 9.5
+     - 12.81
+     - 8.9
    * - registers
-     - 18.78
-     - 12.5
+     - 13.90
+     - 9.6
    * - logic
-     - 5.78
-     - 3.8
+     - 5.80
+     - 4.0
    * - SRAM macros
      - 111.92
-     - 74.2
+     - 77.5
    * - block
-     - 150.76
+     - 144.44
      - 100.0
 
 The SRAM macros' figure holds 31.92 mW from their Liberty power and the
-8 mW that is added for each of the ten. Release 1.3 drew 149.40 mW, of
-which 12.96 mW was in the clock network (r24). Nearly all of the rise is
-in the clock network, where the balanced tree adds delay cells. The
+8 mW that is added for each of the ten. Release 1.4 drew 150.76 mW, of
+which 14.28 mW was in the clock network and 18.78 mW in the registers
+(r28). Most of the fall is in the registers, since release 1.5 gates the
+clock of 1,832 registers that loaded at every edge without need. The
 specification (Power) divides the power by the flow's own groups against
-release 1.2 (154.4 mW).
+the earlier releases.
 
-The abstract carries each strap end as a port of its own (r28,
-checked by ``make lef_check``):
+The abstract carries each strap end as a port of its own (r34):
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +520,12 @@ checked by ``make lef_check``):
 The met5 obstruction is cut back 1.6 um (the met5 spacing) around every
 port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
-gives the abstract its strap-end ports and cuts the obstruction back, and
-the abstract check (``scripts/lef_check.py``) refuses r28's abstract as
-written (the obstruction covers all 88 VDD and 92 VSS port shapes) and
-passes the cut-back one.
+gives the abstract its strap-end ports and cuts the obstruction back. In
+release 1.4 the abstract check (``make lef_check``,
+``scripts/lef_check.py``) refused r28's abstract as written (the
+obstruction covered all 88 VDD and 92 VSS port shapes) and passed the
+cut-back one. The check of the abstract as written was not repeated for
+release 1.5.1.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -516,24 +538,24 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r28)
+     - Block drop (r34)
      - Limit
      - Left to the chip grid
    * - ``VDD``
-     - 13.9 mV (0.77%)
+     - 13.7 mV (0.76%)
      - 54 mV (3%)
-     - 40.1 mV (2.23%)
+     - 40.3 mV (2.24%)
    * - ``VSS``
-     - 11.3 mV (0.63%)
+     - 11.0 mV (0.61%)
      - 54 mV (3%)
-     - 42.7 mV (2.37%)
+     - 43.0 mV (2.39%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.3 (r24) had
-13.9 mV on ``VDD`` and 11.2 mV on ``VSS``, and release 1.1 (r15) 14.2 mV
-and 11.4 mV.
+at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.4 (r28) had
+13.9 mV on ``VDD`` and 11.3 mV on ``VSS``, release 1.3 (r24) 13.9 mV and
+11.2 mV, and release 1.1 (r15) 14.2 mV and 11.4 mV.
 
-The block's drop rests on 150.76 mW (r28, an estimate), or about 84 mA on
+The block's drop rests on 144.44 mW (r34, an estimate), or about 80 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -550,9 +572,9 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The manifest of r28's views names commit 4bc15ec with no changed
-file, because ``make views`` ran before the sign-off run's ``--record``
-rewrote ``runs/signoff.csv``. Its GDS date is the commit time of 4bc15ec.
+(r13). The manifest of r34's views names commit 4b9715f with no changed
+file, since the views were built from the clean tree. Its GDS date is the
+commit time of 4b9715f.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +625,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r28):
+(r34):
 
 .. list-table::
    :header-rows: 1
@@ -620,156 +642,156 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.646 to 0.582
-     - -0.972 to 0.128
-     - -0.702 to 0.034
+     - -1.665 to 0.519
+     - -0.995 to 0.134
+     - -0.716 to 0.043
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 2.124 to 2.995
-     - 1.200 to 1.710
-     - 0.801 to 1.112
+     - 1.958 to 2.958
+     - 1.152 to 1.694
+     - 0.769 to 1.102
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.531
-     - 3.487
-     - 2.230
+     - 6.032
+     - 3.240
+     - 2.086
    * - ``hit_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 6.353
-     - 3.380
-     - 2.164
+     - 5.932
+     - 3.194
+     - 2.049
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.370 to 0.663
-     - -1.366 to 0.142
-     - -0.928 to 0.005
+     - -2.475 to 0.615
+     - -1.428 to 0.099
+     - -0.968 to -0.019
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.205 to 3.157
-     - 1.247 to 1.777
-     - 0.819 to 1.170
+     - 2.360 to 3.290
+     - 1.340 to 1.843
+     - 0.901 to 1.220
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.419
-     - 3.422
-     - 2.214
+     - 7.076
+     - 3.833
+     - 2.474
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.787
-     - 3.174
-     - 2.075
+     - 5.497
+     - 2.963
+     - 1.915
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.725
-     - 0.220
-     - 0.067
+     - 0.671
+     - 0.256
+     - 0.102
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.629
-     - 1.486
-     - 0.981
+     - 2.993
+     - 1.664
+     - 1.086
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.040 to 6.127
-     - 2.710 to 3.306
-     - 1.749 to 2.126
+     - 5.168 to 6.170
+     - 2.759 to 3.259
+     - 1.781 to 2.092
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 4.786 to 6.077
-     - 2.606 to 3.268
-     - 1.696 to 2.114
+     - 5.063 to 6.079
+     - 2.727 to 3.232
+     - 1.767 to 2.079
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -2.855 to -0.835
-     - -1.584 to -0.592
-     - -1.058 to -0.481
+     - -3.096 to -1.154
+     - -1.713 to -0.754
+     - -1.143 to -0.582
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 2.535 to 3.499
-     - 1.450 to 1.908
-     - 1.002 to 1.268
+     - 3.083 to 3.767
+     - 1.733 to 2.051
+     - 1.176 to 1.361
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.413 to 4.794
-     - 2.336 to 2.535
-     - 1.527 to 1.653
+     - 4.698 to 5.188
+     - 2.516 to 2.756
+     - 1.643 to 1.797
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.332 to 4.676
-     - 2.314 to 2.479
-     - 1.522 to 1.624
+     - 4.598 to 5.094
+     - 2.480 to 2.733
+     - 1.629 to 1.792
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -2.381 to -1.169
-     - -1.332 to -0.707
-     - -0.867 to -0.465
+     - -2.021 to -1.209
+     - -1.148 to -0.712
+     - -0.756 to -0.477
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.937 to 3.063
-     - 1.116 to 1.683
-     - 0.732 to 1.093
+     - 1.992 to 2.719
+     - 1.106 to 1.508
+     - 0.725 to 0.991
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.228 to 6.725
-     - 2.807 to 3.620
-     - 1.800 to 2.344
+     - 5.435 to 6.291
+     - 2.920 to 3.351
+     - 1.884 to 2.142
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 5.046 to 6.602
-     - 2.725 to 3.599
-     - 1.758 to 2.337
+     - 5.268 to 6.149
+     - 2.839 to 3.287
+     - 1.832 to 2.113
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 1
-     - 5.383
-     - 2.832
-     - 1.873
+     - 4.946
+     - 2.667
+     - 1.750
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 1
-     - 5.342
-     - 2.797
-     - 1.839
+     - 4.936
+     - 2.648
+     - 1.735
 
 The shift models give the same figures. ``scan_en``, ``scan_mode`` and the
 four unread address bits have no arcs in either mode. The resets are given
@@ -786,7 +808,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r28). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r34). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -806,224 +828,224 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.582
-     - 0.932
+     - 0.519
+     - 0.869
      - -0.350
-     - 0.128
-     - 0.478
+     - 0.134
+     - 0.484
      - -0.350
-     - 0.034
-     - 0.384
+     - 0.043
+     - 0.393
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.714
-     - 2.764
+     - 2.636
+     - 2.686
      - -0.050
-     - 1.525
-     - 1.575
+     - 1.477
+     - 1.527
      - -0.050
-     - 0.988
-     - 1.038
+     - 0.970
+     - 1.020
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.531
-     - 7.196
-     - -0.665
-     - 3.487
-     - 4.005
-     - -0.518
-     - 2.230
-     - 2.689
-     - -0.459
+     - 6.032
+     - 6.672
+     - -0.640
+     - 3.240
+     - 3.748
+     - -0.509
+     - 2.086
+     - 2.538
+     - -0.453
    * - ``hit_ready``
      - min
-     - 6.354
-     - 5.986
-     - 0.368
-     - 3.380
-     - 3.161
-     - 0.219
-     - 2.164
-     - 2.006
-     - 0.158
+     - 5.932
+     - 5.585
+     - 0.347
+     - 3.194
+     - 2.985
+     - 0.209
+     - 2.049
+     - 1.897
+     - 0.152
    * - ``subj_data[63]``
      - setup
-     - -1.772
-     - -1.422
+     - -2.142
+     - -1.792
      - -0.350
-     - -1.045
-     - -0.695
+     - -1.247
+     - -0.897
      - -0.350
-     - -0.751
-     - -0.401
+     - -0.859
+     - -0.509
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 2.844
-     - 2.894
+     - 3.055
+     - 3.105
      - -0.050
-     - 1.610
-     - 1.660
+     - 1.718
+     - 1.768
      - -0.050
-     - 1.059
-     - 1.109
+     - 1.140
+     - 1.190
      - -0.050
    * - ``subj_ready``
      - max
-     - 6.419
-     - 7.079
-     - -0.660
-     - 3.422
-     - 3.937
-     - -0.514
-     - 2.214
-     - 2.673
-     - -0.459
+     - 7.076
+     - 7.770
+     - -0.694
+     - 3.833
+     - 4.367
+     - -0.534
+     - 2.474
+     - 2.945
+     - -0.471
    * - ``subj_ready``
      - min
-     - 5.787
-     - 5.447
-     - 0.339
-     - 3.175
-     - 2.966
-     - 0.208
-     - 2.075
-     - 1.921
-     - 0.154
+     - 5.497
+     - 5.173
+     - 0.325
+     - 2.963
+     - 2.765
+     - 0.198
+     - 1.915
+     - 1.769
+     - 0.145
    * - ``hsp_ready``
      - setup
-     - 0.725
-     - 1.075
+     - 0.671
+     - 1.022
      - -0.350
-     - 0.220
-     - 0.570
+     - 0.256
+     - 0.606
      - -0.350
-     - 0.067
-     - 0.417
+     - 0.102
+     - 0.452
      - -0.350
    * - ``hsp_ready``
      - hold
-     - 2.629
-     - 2.679
+     - 2.993
+     - 3.043
      - -0.050
-     - 1.486
-     - 1.536
+     - 1.664
+     - 1.714
      - -0.050
-     - 0.981
-     - 1.031
+     - 1.086
+     - 1.136
      - -0.050
    * - ``hsp_data[0]``
      - max
-     - 5.392
-     - 6.006
-     - -0.613
-     - 2.922
-     - 3.417
-     - -0.495
-     - 1.890
-     - 2.333
-     - -0.444
+     - 5.314
+     - 5.922
+     - -0.608
+     - 2.834
+     - 3.325
+     - -0.491
+     - 1.829
+     - 2.270
+     - -0.441
    * - ``hsp_data[0]``
      - min
-     - 5.350
-     - 5.032
-     - 0.318
-     - 2.897
-     - 2.703
-     - 0.194
-     - 1.874
-     - 1.731
-     - 0.144
+     - 5.186
+     - 4.876
+     - 0.309
+     - 2.779
+     - 2.590
+     - 0.189
+     - 1.799
+     - 1.659
+     - 0.140
    * - ``s_axi_wdata[0]``
      - setup
-     - -2.708
-     - -2.358
+     - -3.025
+     - -2.675
      - -0.350
-     - -1.506
-     - -1.156
+     - -1.678
+     - -1.328
      - -0.350
-     - -1.011
-     - -0.661
+     - -1.122
+     - -0.772
      - -0.350
    * - ``s_axi_wdata[0]``
      - hold
-     - 3.407
-     - 3.457
+     - 3.673
+     - 3.723
      - -0.050
-     - 1.852
-     - 1.902
-     - -0.050
-     - 1.231
-     - 1.281
-     - -0.050
-   * - ``s_axi_rdata[0]``
-     - max
-     - 4.512
-     - 5.085
-     - -0.573
-     - 2.382
-     - 2.849
-     - -0.468
-     - 1.553
-     - 1.980
-     - -0.427
-   * - ``s_axi_rdata[0]``
-     - min
-     - 4.392
-     - 4.124
-     - 0.268
-     - 2.344
-     - 2.177
-     - 0.167
-     - 1.540
-     - 1.413
-     - 0.127
-   * - ``scan_in[0]``
-     - setup
-     - -1.169
-     - -0.819
-     - -0.350
-     - -0.707
-     - -0.356
-     - -0.350
-     - -0.465
-     - -0.115
-     - -0.350
-   * - ``scan_in[0]``
-     - hold
-     - 1.937
-     - 1.986
-     - -0.050
-     - 1.116
-     - 1.166
-     - -0.050
-     - 0.732
-     - 0.782
-     - -0.050
-   * - ``scan_out[0]``
-     - max
-     - 5.835
-     - 6.466
-     - -0.631
-     - 3.107
-     - 3.610
-     - -0.502
      - 2.001
-     - 2.450
-     - -0.449
+     - 2.051
+     - -0.050
+     - 1.333
+     - 1.383
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.698
+     - 5.283
+     - -0.585
+     - 2.516
+     - 2.991
+     - -0.475
+     - 1.645
+     - 2.077
+     - -0.432
+   * - ``s_axi_rdata[0]``
+     - min
+     - 4.598
+     - 4.320
+     - 0.278
+     - 2.480
+     - 2.307
+     - 0.173
+     - 1.629
+     - 1.498
+     - 0.131
+   * - ``scan_in[0]``
+     - setup
+     - -1.209
+     - -0.859
+     - -0.350
+     - -0.712
+     - -0.362
+     - -0.350
+     - -0.477
+     - -0.127
+     - -0.350
+   * - ``scan_in[0]``
+     - hold
+     - 1.992
+     - 2.042
+     - -0.050
+     - 1.106
+     - 1.156
+     - -0.050
+     - 0.725
+     - 0.775
+     - -0.050
+   * - ``scan_out[0]``
+     - max
+     - 6.291
+     - 6.945
+     - -0.654
+     - 3.351
+     - 3.867
+     - -0.516
+     - 2.142
+     - 2.598
+     - -0.456
    * - ``scan_out[0]``
      - min
+     - 6.149
      - 5.791
-     - 5.451
-     - 0.340
-     - 3.103
-     - 2.899
-     - 0.205
-     - 1.997
-     - 1.847
-     - 0.150
+     - 0.357
+     - 3.287
+     - 3.073
+     - 0.214
+     - 2.113
+     - 1.958
+     - 0.156
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1034,31 +1056,31 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.22 to 0.33 ns at ss, 0.12 to 0.17 ns at
-  tt, 0.08 to 0.11 ns at ff) to the uncertainty.
-* With these two taken out, 166 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r28). The other 14 are max
-  clock-to-output figures in both modes, ten at ss and four at tt, on which
-  the model lies 6.1 to 11.1 ps above the block (on the safe side).
+  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.12 to 0.19 ns at
+  tt, 0.08 to 0.12 ns at ff) to the uncertainty.
+* With these two taken out, 164 of the 180 figures of the data and scan
+  ports in both modes agree within 3 ps (r34). The other 16 are max
+  clock-to-output figures in both modes, twelve at ss and four at tt, on
+  which the model lies 3.1 to 10.6 ps above the block (on the safe side).
   ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 1.9 to 3.5 ns at ss (see Port
+  is small or negative and hold is large, 2.0 to 3.8 ns at ss (see Port
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and
-  from the port's own net (1.2 to 21.0 fF) to 0.34 pF of output load at ss
-  (1.1 to 16.9 fF and 0.20 pF at ff). At the SDC's 10 fF the clock-to-output
-  rises by 0.04 to 0.12 ns at ss and 0.02 to 0.05 ns at ff. Eleven bits of
-  ``hsp_data`` and ``hsp_valid`` have an own net above 10 fF, so their
-  tables begin above the SDC's load.
+  from the port's own net (1.2 to 22.0 fF) to 0.67 pF of output load at ss
+  (1.1 to 18.7 fF and 0.42 pF at ff). At the SDC's 10 fF the
+  clock-to-output rises by 0.01 to 0.11 ns at ss and 0.01 to 0.05 ns at ff.
+  Twenty-six bits of ``hsp_data`` and ``hsp_valid`` have an own net above
+  10 fF, so their tables begin above the SDC's load.
 
 The shift models give every data and scan port the same arcs as the func
 models of their corner, within 0.01 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r28):
+after the lockup latch (r34):
 
 .. list-table::
    :header-rows: 1
@@ -1074,36 +1096,36 @@ after the lockup latch (r28):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -1.932
-     - -1.582
+     - -1.763
+     - -1.413
      - -0.350
-     - -0.723
-     - -0.373
+     - -0.677
+     - -0.327
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.611
-     - 2.661
+     - 2.562
+     - 2.612
      - -0.050
-     - 0.906
-     - 0.956
+     - 0.884
+     - 0.934
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 5.383
-     - 6.002
-     - -0.619
-     - 1.873
-     - 2.315
-     - -0.442
+     - 4.946
+     - 5.542
+     - -0.596
+     - 1.750
+     - 2.186
+     - -0.437
    * - ``scan_out[7]``
      - min
-     - 5.342
-     - 5.026
-     - 0.316
-     - 1.839
-     - 1.697
-     - 0.142
+     - 4.936
+     - 4.641
+     - 0.295
+     - 1.735
+     - 1.598
+     - 0.136
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -1117,7 +1139,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r28):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r34):
 
 .. list-table::
    :header-rows: 1
@@ -1136,53 +1158,54 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r28):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.193
-     - -2.843
+     - -3.462
+     - -3.112
      - -0.350
-     - -1.744
-     - -1.394
+     - -1.902
+     - -1.552
      - -0.350
-     - -1.128
-     - -0.778
+     - -1.228
+     - -0.878
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.669
-     - -2.319
+     - -3.027
+     - -2.677
      - -0.350
-     - -1.513
-     - -1.163
+     - -1.702
+     - -1.352
      - -0.350
-     - -1.022
-     - -0.672
+     - -1.143
+     - -0.792
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.613
-     - -2.263
+     - -2.429
+     - -2.079
      - -0.350
-     - -1.498
-     - -1.148
+     - -1.391
+     - -1.041
      - -0.350
-     - -0.991
-     - -0.641
+     - -0.914
+     - -0.564
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.420
-     - -3.070
+     - -3.914
+     - -3.564
      - -0.350
-     - -1.854
-     - -1.504
+     - -2.119
+     - -1.769
      - -0.350
-     - -1.220
-     - -0.870
+     - -1.392
+     - -1.042
      - -0.350
 
-In shift mode the resets bypass their synchronisers. The worst path from
-``rst_n`` against ``clk`` then ends at the data input of ``u_regs.ack``,
-and from ``s_axi_aresetn`` against ``s_axi_aclk`` at ``u_regs.req``; the
-other two figures are those of func mode:
+In shift mode the resets bypass their synchronisers. In release 1.4 (r28)
+the worst path from ``rst_n`` against ``clk`` then ended at the data input
+of ``u_regs.ack``, and from ``s_axi_aresetn`` against ``s_axi_aclk`` at
+``u_regs.req``. These endpoints were not read again for release 1.5.1. The
+other two figures are those of func mode (ns, r34):
 
 .. list-table::
    :header-rows: 1
@@ -1201,47 +1224,47 @@ other two figures are those of func mode:
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 2.693
-     - 3.043
+     - 1.712
+     - 2.062
      - -0.350
-     - 1.323
-     - 1.673
+     - 0.815
+     - 1.165
      - -0.350
-     - 0.789
-     - 1.139
+     - 0.497
+     - 0.848
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.669
-     - -2.319
+     - -3.027
+     - -2.677
      - -0.350
-     - -1.513
-     - -1.163
+     - -1.702
+     - -1.352
      - -0.350
-     - -1.022
-     - -0.672
+     - -1.143
+     - -0.792
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.613
-     - -2.263
+     - -2.429
+     - -2.079
      - -0.350
-     - -1.498
-     - -1.148
+     - -1.391
+     - -1.041
      - -0.350
-     - -0.991
-     - -0.641
+     - -0.914
+     - -0.564
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -0.672
-     - -0.322
+     - -1.024
+     - -0.673
      - -0.350
-     - -0.513
-     - -0.163
+     - -0.653
+     - -0.303
      - -0.350
-     - -0.397
-     - -0.047
+     - -0.472
+     - -0.122
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1253,7 +1276,7 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 151 mW = 0.60 W
+ports at its strap ends. The four copies draw about 4 x 144 mW = 0.58 W
 (an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
 drop to every strap end of every copy within the share in the table above,
 and the chip clock tree must meet the clock relations above at each copy.
@@ -1266,9 +1289,10 @@ models at every corner and mode rest on a derated typical model of their
 read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
-on the macros' typical power and are estimates too. The block is not signed
-off, as the README states. The netlist with supply pins matches the GDS in
-an LVS run of its own (``make views_lvs``, r28), in which the SRAMs are
-compared by their pins only. The sign-off LVS of r28 compared 324,214
-instances, 43,281 nets and 350 ports and passed, also with the SRAMs as
-black boxes.
+on the macros' typical power and are estimates too. Sign-off gives
+SIGNOFF PASS on r34, but the misses listed in ``signoff/pending`` stay
+open, so the block is not signed off, as the README states. The netlist
+with supply pins matches the GDS in an LVS run of its own
+(``make views_lvs``, r34), in which the SRAMs are compared by their pins
+only. The sign-off LVS of r34 compared 323,926 instances, 43,444 nets and
+350 ports and passed, also with the SRAMs as black boxes.
