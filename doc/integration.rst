@@ -20,7 +20,7 @@ and the RTL are unchanged. The views were built from the clean tree, and
 their manifest names 4b9715f with no changed file. The pin order file is
 byte-identical to that of release 1.4 rebuilt from tag ``v1.4`` (618bc08),
 and the abstract has that build's die and 350 pins, equal shape for
-shape. The pins have not moved since release 1.2 (run r22), so the pin
+shape (``runs/r34_release.rst``). The pins have not moved since release 1.2 (run r22), so the pin
 positions below stand. Figures marked r34 come from that run: its views
 (with the comparison that ``make liberty_compare`` wrote there), its
 sign-off report and the clock reports of its routed database at ss and ff.
@@ -33,8 +33,8 @@ A few figures were not measured again for release 1.5.1. The notes give
 release 1.4's (run r28) in their place and say so there:
 
 * the input capacitance of the four unread address bits (Pins and edges),
-* the clock reports written a second time from the routed database, and
-  the root cells of both clocks (Clocks),
+* the clock reports written a second time from the routed database
+  (Clocks),
 * the abstract check on the abstract as the router writes it (Power),
 * the endpoints of the worst reset paths in shift mode (Reset inputs).
 
@@ -308,10 +308,11 @@ above the report's latest sink, by 0.05 ns at ss and 0.01 ns at ff, and we
 have not traced the pin at which it ends. The chip's budget should
 therefore take the clock report's figures.
 
-In release 1.4 (r28) ``clk`` drove one ``clkbuf_16`` at the pin, the root
-of its tree, and ``s_axi_aclk`` a chain of 13 ``clkbuf_2`` delay cells
-ahead of its ``clkbuf_16`` root. Release 1.5 sets that chain again after
-the balance, and neither root was read again for release 1.5.1. The
+``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, and
+``s_axi_aclk`` a chain of ``clkbuf_2`` delay cells ahead of its
+``clkbuf_16`` root, 13 in release 1.4 (r28) and 15 in release 1.5.1
+(r34, ``make clock_power_levels``), since release 1.5 sets the chain again
+after the balance. The
 specification (Clock tree) says what sets the insertion, and runs r11,
 r18, r23 and r27 compare the trees tried.
 
@@ -1290,8 +1291,9 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r34, but the misses listed in ``signoff/pending`` stay
-open, so the block is not signed off, as the README states. The netlist
+SIGNOFF PASS on r34, so the block is signed off; the misses of the
+project's own checks listed in ``signoff/pending`` (clock tree aims, stage
+margins, RC table, clock-pin slew aim) stay open. The netlist
 with supply pins matches the GDS in an LVS run of its own
 (``make views_lvs``, r34), in which the SRAMs are compared by their pins
 only. The sign-off LVS of r34 compared 323,926 instances, 43,444 nets and

@@ -81,8 +81,9 @@ release 1.4, and the flow up to detailed routing is release 1.5's.
   with release 1.4's margins. The margins derived from this layout pass
   the check but moved the placement and took clock power to 13.22 mW
   (run r33, trial e).
-* The integration notes carry this run's figures, and the layout picture
-  is this run's.
+* The integration notes carry this run's figures, but for four items
+  kept at release 1.4's and marked there, and the layout picture is this
+  run's.
 
 1.5
 ---
