@@ -104,3 +104,12 @@ Trials
        slew 149.3 ps. Not taken; the margins stay release 1.4's and the
        failing check stays listed. Its run at seed 3 was stopped before
        routing and not repeated.
+   * - f (7264253)
+     - ``clock_eco_spread`` 0.34 ns in place of 0.30, for the mean
+       insertion aim of 3.8 ns, at seeds 2 and 3 (whole flow each).
+     - Seed 2: 90 delay cells, ECO spread 0.355 ns; sign-off skew 0.338
+       ns, port skew 0.119, clock power 12.71 mW, power 144.33, setup
+       +2.349, hold +0.068; mean insertion 3.794 ns, 1,855 clock cells.
+       Seed 3: skew 0.336 ns, port skew 0.130, clock power 12.37, mean
+       insertion **3.816 ns**, 1,762 clock cells. The insertion aim holds
+       at one seed only, for 0.04 ns less skew margin. Not taken.

@@ -218,5 +218,6 @@ Not met or not run
   A slew limit of 0.17 ns at ss in the clock ECO (trial d of run r33)
   split 115 drivers and broke the balance, so it is not in the flow.
 * Mean insertion 3.811 ns against 3.8 ns, from the clock ECO's delay
-  cells at the early end.
+  cells at the early end. A window of 0.34 ns met the aim at seed 2 but
+  not at seed 3 (run r33, trial f).
 * No second release build of the tag, and no whole sign-off at seed 3.
