@@ -107,23 +107,27 @@ set synchronizer_second_stage *stage2*
 
 # MARGINS BY STAGE (ns)
 # Each setup margin is the largest loss of its stage's 200 worst endpoints
-# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns. On
-# the balanced tree with release 1.3's margins (trial t13 of run r27) the
-# losses were 0.295, 0.150, 0.137 and 0.026 ns at placement, clock tree,
-# global route and detailed route, and hold lost 0.039 ns from global route
-# to sign-off, which takes a guard of 0.05 ns. The detailed-route margin is
-# held by the ECO and covers what fill costs.
-set setup_margin_place 0.45
-set setup_margin_cts 0.25
-set setup_margin_groute 0.24
-set setup_margin_droute 0.13
+# by sign-off timing, measured by margin_check, plus a guard of 0.1 ns.
+# Sign-off's side is timed on OpenROAD's extraction, as sign-off extracts.
+# On release 1.5.1's layout (run r34) the losses were 0.363, 0.274 and
+# 0.115 ns at placement, clock tree and global route. The ECO's repair
+# reads the routed layout on that same extraction, so its loss is only what
+# its own changes and fill cost (none on r34), and the detailed-route
+# margin is the guard alone. Hold lost 0.065 ns from global route to
+# sign-off, which 0.09 ns covers. The ECO keeps 0.05 ns of hold on
+# sign-off's extraction; r34's repair lost up to 0.029 ns on the layout
+# tool's own.
+set setup_margin_place 0.46
+set setup_margin_cts 0.37
+set setup_margin_groute 0.22
+set setup_margin_droute 0.10
 set hold_margin 0.09
+set hold_margin_eco 0.05
 
 # The global-route and ECO repairs aim at this slack on top of their
-# margins. It covered release 1.3's clock skew at 2.10 ns; with the balanced
-# tree sign-off keeps about 0.45 ns over it (run r27), above the goal of
+# margins, which is what sign-off is to keep: the release goal of
 # +2.037 ns.
-set setup_target 1.90
+set setup_target 2.04
 
 # CORNERS
 # Setup is closed at the slow corner and hold at the slow and fast ones.

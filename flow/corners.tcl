@@ -53,3 +53,26 @@ proc extract_corners {spef_dir} {
     read_spef -corner $scene $spef_dir/$scene.spef
   }
 }
+
+# EXTRACTION IN OPENROAD
+# Sign-off reads the layout as DEF into OpenROAD and extracts there. The
+# layout tool's own extraction of the same layout put the clock spread
+# 0.085 ns lower (run r33), so the stages after detailed routing time on
+# OpenROAD's extraction, with the rules that the flow gives each corner.
+proc extract_openrcx {dir} {
+  file mkdir $dir
+  file delete -force {*}[glob -nocomplain $dir/*.spef]
+  write_def $dir/layout.def
+  foreach scene [list $::slow_corner $::fast_corner] {
+    if {[catch {exec env TECH_DIR=$::tech_dir DEF_IN=$dir/layout.def RULES=$::rcx_rules($scene) SPEF_OUT=$dir/$scene.spef \
+        openroad -no_splash -no_init -exit $::flow_dir/extract_openrcx.tcl > $dir/$scene.log 2>@1} message]} {
+      stage_fail "OpenROAD extraction at $scene failed ($message), see $dir/$scene.log"
+    }
+    if {![file exists $dir/$scene.spef]} {
+      stage_fail "OpenROAD extraction at $scene wrote no $dir/$scene.spef"
+    }
+  }
+  foreach scene [list $::slow_corner $::fast_corner] {
+    read_spef -corner $scene $dir/$scene.spef
+  }
+}

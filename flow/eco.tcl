@@ -17,7 +17,8 @@ read_sdc $sdc_file
 free_scan_enable
 
 # PARASITICS
-extract_corners [file dirname $::env(DB_OUT)]/spef_eco_in
+# The repairs read the routed layout as sign-off extracts it.
+extract_openrcx [file dirname $::env(DB_OUT)]/spef_eco_in
 report_corners "before ECO:"
 
 proc net_pins {} {
@@ -36,7 +37,7 @@ proc net_pins {} {
 
 # REPAIR
 # Hold was repaired before routing with its margin, so the ECO mends only
-# the ends that extraction shows to miss. Cells that stand now are locked
+# the ends that sign-off's extraction shows within its small guard. Cells that stand now are locked
 # while the new and resized ones are legalized, so that routed neighbours
 # stay where they are.
 set pins_before [net_pins]
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin [expr {$setup_target + $setup_margin_droute}]
-repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin_eco {*}$hold_repair_options
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -107,7 +108,7 @@ puts "router violations: $drc_count, antenna violations: $antenna_count"
 save_stage
 
 # TIMING ON EXTRACTED PARASITICS
-extract_corners [file dirname $::env(DB_OUT)]/spef_eco
+extract_openrcx [file dirname $::env(DB_OUT)]/spef_eco
 report_corners "after ECO:"
 report_timing_files eco
 report_design_area

@@ -33,7 +33,8 @@ endef
 # the fit needs nothing else from the global-route dump.
 $(eval $(call rc_dump,fit_groute,$(FLOW_RUN)/7_grt.odb,global_route,propagated,))
 $(eval $(call rc_dump,route,$(FLOW_RUN)/8_route.odb,extracted,propagated,))
-$(eval $(call rc_dump,signoff,$(FLOW_RUN)/final.odb,extracted,propagated,))
+$(eval $(call rc_dump,signoff,$(FLOW_RUN)/final.odb,openrcx,propagated,))
+$(eval $(call rc_dump,eco,$(FLOW_RUN)/9_clock.odb,openrcx,propagated,))
 $(eval $(call rc_dump,place,$(FLOW_RUN)/5_place.odb,placement,ideal,$(RC_TABLE_FILE)))
 $(eval $(call rc_dump,cts,$(FLOW_RUN)/6_cts.odb,placement,propagated,$(RC_TABLE_FILE)))
 $(eval $(call rc_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route,propagated,$(RC_TABLE_FILE)))
@@ -65,11 +66,16 @@ rc_check_bad: $(FLOW_CHECK_DIR)/groute_scaled_endpoints.tsv $(FLOW_CHECK_DIR)/ro
 	@grep "within\|RC CHECK" $(LOGS)/rc_check_bad.log | sed 's/^/         /'
 
 # STAGE MARGINS
+# The detailed-route margin is spent by the ECO's repair, which reads the
+# layout after the clock ECO on OpenROAD's extraction, so that stage is
+# timed there. Sign-off's side is the final layout on the same extraction.
 MARGIN_CHECK := python3 scripts/margin_check.py --settings flow/block.tcl --signoff $(FLOW_CHECK_DIR)/signoff_endpoints.tsv \
   --place $(FLOW_CHECK_DIR)/place_endpoints.tsv --cts $(FLOW_CHECK_DIR)/cts_endpoints.tsv \
-  --groute $(FLOW_CHECK_DIR)/groute_endpoints.tsv --droute $(FLOW_CHECK_DIR)/route_endpoints.tsv \
-  --hold-groute $(FLOW_CHECK_DIR)/groute_hold.tsv --hold-signoff $(FLOW_CHECK_DIR)/signoff_hold.tsv
-MARGIN_DUMPS := $(addprefix $(FLOW_CHECK_DIR)/,$(addsuffix _endpoints.tsv,signoff place cts groute route) groute_hold.tsv signoff_hold.tsv)
+  --groute $(FLOW_CHECK_DIR)/groute_endpoints.tsv --droute $(FLOW_CHECK_DIR)/eco_endpoints.tsv \
+  --hold-groute $(FLOW_CHECK_DIR)/groute_hold.tsv --hold-eco $(FLOW_CHECK_DIR)/eco_hold.tsv \
+  --hold-signoff $(FLOW_CHECK_DIR)/signoff_hold.tsv
+MARGIN_DUMPS := $(addprefix $(FLOW_CHECK_DIR)/,$(addsuffix _endpoints.tsv,signoff place cts groute eco) \
+  groute_hold.tsv eco_hold.tsv signoff_hold.tsv)
 
 margin_check: $(MARGIN_DUMPS)
 	@mkdir -p $(LOGS)
@@ -82,8 +88,8 @@ margin_check_bad: $(MARGIN_DUMPS)
 	@grep "MARGIN CHECK" $(LOGS)/margin_check_bad.log | sed 's/^/         /'
 
 # HOLD MARGIN
-# Hold slack at the fast corner after global route and on the routed
-# database, for the hold margin of the clock tree and global-route repairs.
+# Hold slack at the fast corner after global route, before the ECO and on
+# the final layout, for the hold margins of the global-route and ECO repairs.
 HOLD_DUMP := scripts/hold_dump.tcl
 
 # $(call hold_dump,NAME,DATABASE,PARASITICS)
@@ -94,7 +100,8 @@ $(FLOW_CHECK_DIR)/$(1)_hold.tsv: $(2) $(HOLD_DUMP) $(PNR_SETTINGS) flow/corners.
 endef
 
 $(eval $(call hold_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route))
-$(eval $(call hold_dump,signoff,$(FLOW_RUN)/final.odb,extracted))
+$(eval $(call hold_dump,eco,$(FLOW_RUN)/9_clock.odb,openrcx))
+$(eval $(call hold_dump,signoff,$(FLOW_RUN)/final.odb,openrcx))
 
 # CLOCK REPORT
 # Clock arrival by group of sinks, and each clock's cells and wire, at the

@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set parasitics [env_or PARASITICS extracted]   ;# global_route or extracted
+set parasitics [env_or PARASITICS extracted]   ;# global_route, extracted or openrcx
 set endpoints_out $::env(ENDPOINTS_OUT)
 file mkdir [file dirname $endpoints_out]
 
@@ -22,8 +22,11 @@ switch -- $parasitics {
     write_spef $spef
     read_spef -corner $fast_corner $spef
   }
+  openrcx {
+    extract_openrcx [file rootname $endpoints_out]_openrcx
+  }
   default {
-    stage_fail "PARASITICS must be global_route or extracted, not $parasitics"
+    stage_fail "PARASITICS must be global_route, extracted or openrcx, not $parasitics"
   }
 }
 

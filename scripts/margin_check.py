@@ -40,11 +40,26 @@ def read_margins(path):
         if not match:
             fail(f"{path} sets no setup_margin_{stage}")
         margins[stage] = float(match.group(1))
-    match = re.search(r"^\s*set\s+hold_margin\s+([-0-9.eE]+)", text, re.MULTILINE)
-    if not match:
-        fail(f"{path} sets no hold_margin")
-    margins["hold"] = float(match.group(1))
+    for stage, name in (("hold", "hold_margin"), ("hold_eco", "hold_margin_eco")):
+        match = re.search(rf"^\s*set\s+{name}\s+([-0-9.eE]+)", text, re.MULTILINE)
+        if not match:
+            fail(f"{path} sets no {name}")
+        margins[stage] = float(match.group(1))
     return margins
+
+
+def read_uncertainty(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    uncertainty = {}
+    for check in ("setup", "hold"):
+        match = re.search(rf"^\s*set_clock_uncertainty\s+-{check}\s+([0-9.eE]+)", text, re.MULTILINE)
+        if not match:
+            fail(f"{path} sets no {check} uncertainty")
+        uncertainty[check] = float(match.group(1))
+    return uncertainty
 
 
 def main():
@@ -60,6 +75,9 @@ def main():
         parser.add_argument(f"--{stage}", required=True, metavar="FILE", help=f"endpoint dump at {stage}")
     parser.add_argument("--hold-groute", required=True, metavar="FILE",
                         help="fast-corner hold endpoint dump at global route")
+    parser.add_argument("--hold-eco", required=True, metavar="FILE",
+                        help="fast-corner hold endpoint dump of the layout that the ECO repairs, extracted")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="SDC whose clock uncertainty the stages add to")
     parser.add_argument("--hold-signoff", required=True, metavar="FILE",
                         help="fast-corner hold endpoint dump of the routed database, extracted")
     args = parser.parse_args()
@@ -74,10 +92,14 @@ def main():
     hold_signoff = read_slacks(args.hold_signoff)
     rows = [(stage, getattr(args, stage), setup_signoff) for stage in STAGES]
     rows.append(("hold", args.hold_groute, hold_signoff))
+    rows.append(("hold_eco", args.hold_eco, hold_signoff))
+    uncertainty = read_uncertainty(args.sdc)
 
     # Loss is the stage's slack less sign-off's at the same endpoint; the
     # margin must cover the largest loss among the stage's worst endpoints.
-    print(f"{'stage':8s} {'margin':>7s} {'largest':>8s} {'mean':>7s} {'95th':>7s} {'over':>5s}  worst endpoint")
+    # The uncertainty column is what the stage times with, the SDC's own
+    # uncertainty and the stage's margin.
+    print(f"{'stage':8s} {'margin':>7s} {'uncert':>7s} {'largest':>8s} {'mean':>7s} {'95th':>7s} {'over':>5s}  worst endpoint")
     failures = []
     for stage, path, signoff in rows:
         slacks = read_slacks(path)
@@ -90,7 +112,8 @@ def main():
         mean = sum(loss for loss, _ in losses) / len(losses)
         high = losses[min(len(losses) - 1, int(0.95 * len(losses)))][0]
         over = sum(1 for loss, _ in losses if loss > margins[stage])
-        print(f"{stage:8s} {margins[stage]:7.3f} {largest:8.3f} {mean:7.3f} {high:7.3f} {over:5d}  {largest_pin}")
+        timed = uncertainty["hold" if stage.startswith("hold") else "setup"] + margins[stage]
+        print(f"{stage:8s} {margins[stage]:7.3f} {timed:7.3f} {largest:8.3f} {mean:7.3f} {high:7.3f} {over:5d}  {largest_pin}")
         if over:
             failures.append(f"{stage} margin {margins[stage]:.3f} ns is short of {over} losses, largest {largest:.3f} ns")
     if failures:

@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set parasitics [env_or PARASITICS extracted]   ;# placement, global_route or extracted
+set parasitics [env_or PARASITICS extracted]   ;# placement, global_route, extracted or openrcx
 set nets_out $::env(NETS_OUT)
 set endpoints_out $::env(ENDPOINTS_OUT)
 file mkdir [file dirname $nets_out] [file dirname $endpoints_out]
@@ -24,8 +24,11 @@ switch -- $parasitics {
     write_spef $spef
     read_spef -corner $slow_corner $spef
   }
+  openrcx {
+    extract_openrcx [file rootname $nets_out]_openrcx
+  }
   default {
-    stage_fail "PARASITICS must be placement, global_route or extracted, not $parasitics"
+    stage_fail "PARASITICS must be placement, global_route, extracted or openrcx, not $parasitics"
   }
 }
 set scene [sta::find_scene $slow_corner]
