@@ -136,8 +136,8 @@ floorplan_check: $(PLACED_DEF)
 SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_state_bad \
   floorplan_check rc_check margin_check clock_check clock_check_bad power_groups power_groups_bad \
   register_groups register_groups_bad clock_power_levels clock_power_levels_bad \
-  lef_check lef_check_bad liberty_compare liberty_compare_bad handoff_tables handoff_tables_bad \
-  views_lvs views_lvs_bad
+  lef_check lef_check_bad lef_check_written lef_check_written_bad liberty_compare liberty_compare_bad \
+  handoff_tables handoff_tables_bad clock_report_repeat clock_report_repeat_bad views_lvs views_lvs_bad
 include scripts/checks.mk
 
 # Sign-off of the routed layout, then the project's checks. Every check runs

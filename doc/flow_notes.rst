@@ -325,7 +325,11 @@ must refuse release 1.2's figures (``make clock_check_bad``). The lockup
 latch counts by its falling edge, as in the sign-off's clock skew. ``make
 skew_report_cts``, ``skew_report_groute`` and ``skew_report`` (with
 ``SKEW_SPEF`` for the sign-off's parasitics) list the worst register pairs,
-the arrivals by subtree and the port registers (run r26).
+the arrivals by subtree and the port registers (run r26). ``make
+clock_report_repeat`` writes the routed reports a second time, into
+``flow_checks/clock_repeat``, and fails unless both corners' reports,
+figures and extracted parasitics equal the first ones byte for byte
+(``CLOCK_REPEAT_FIRST`` names the reports that another run wrote).
 
 The placement stage builds a tree for each net that matches
 ``reset_net_pattern``, the bypass mux behind a reset synchroniser: the
@@ -411,8 +415,10 @@ when the commit changes. The manifest names the full commit, marked
 ``dirty`` when tracked files differ from it, and is written on every run.
 
 ``make lef_check`` and ``make liberty_compare`` hold the abstract and the
-models to the layout, and ``make views_lvs`` compares the netlist with
-supply pins with the GDS. Their ``_bad`` targets must fail, and all six
+models to the layout, ``make lef_check_written`` requires the abstract
+check to refuse the abstract as the router writes it for its blocked
+supply ports alone, and ``make views_lvs`` compares the netlist with
+supply pins with the GDS. Their ``_bad`` targets must fail, and all eight
 are among the own checks of ``make signoff``, which extracts the GDS for
 the LVS on one core beside the sign-off run. The LVS uses
 Magic and Netgen with the kit's set-up files. The SRAMs are read from their

@@ -65,8 +65,8 @@ $(VIEW_DIR)/$(TOP).manifest: $(VIEW_FILES) FORCE
 	@echo "views    $(VIEW_DIR): $$(head -n 1 $@)"
 
 # ABSTRACT CHECK
-# make lef_check LEF_CHECK_FILE=build/views/work/hsp_engine_abstract.lef
-# shows the abstract as written, which the check must refuse.
+# make lef_check LEF_CHECK_FILE=FILE checks another abstract. The abstract
+# as written is held to its refusal by make lef_check_written.
 LEF_CHECK_FILE ?= $(VIEW_DIR)/$(TOP).lef
 LEF_CHECK = python3 scripts/lef_check.py --tech-lef $(TECH_LEF) --settings flow/block.tcl
 LEF_BAD := tests/cases/lef_bad

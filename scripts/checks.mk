@@ -151,7 +151,8 @@ HANDOFF_CLOCK_FIGURES := $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(FLOW_C
 HANDOFF_RESETS := rst_n s_axi_aresetn
 # The two low address bits of each AXI4-Lite channel are never read, and the
 # scan enables are held by case analysis in both modes, so no arc reaches them.
-HANDOFF_UNTIMED := scan_en scan_mode s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]
+HANDOFF_UNREAD := s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]
+HANDOFF_UNTIMED := scan_en scan_mode $(HANDOFF_UNREAD)
 HANDOFF_PORTS := hit_valid hit_ready subj_data[63] subj_ready hsp_ready hsp_data[0] s_axi_wdata[0] s_axi_rdata[0] \
   scan_in[0] scan_out[0]
 HANDOFF_SHIFT_PORTS := $(foreach port,$(call block_value,compare_shift_ports),$(firstword $(subst :, ,$(port))))
@@ -161,7 +162,8 @@ quote_all = $(foreach word,$(1),'$(word)')
 handoff_figures = python3 scripts/handoff_figures.py --views $(1) --report $(2) \
   --clock-figures $(SLOW_CORNER) $(3) --clock-figures $(FAST_CORNER) $(lastword $(HANDOFF_CLOCK_FIGURES)) \
   --top $(TOP) --corners $(HANDOFF_CORNERS) --clocks $(CLOCK_PORTS) --resets $(HANDOFF_RESETS) \
-  --untimed $(call quote_all,$(HANDOFF_UNTIMED)) --compare-ports $(call quote_all,$(HANDOFF_PORTS)) \
+  --untimed $(call quote_all,$(HANDOFF_UNTIMED)) --unread $(call quote_all,$(HANDOFF_UNREAD)) \
+  --compare-ports $(call quote_all,$(HANDOFF_PORTS)) \
   --compare-shift-ports $(call quote_all,$(HANDOFF_SHIFT_PORTS)) --chains $(call block_value,scan_chain_count)
 
 .PHONY: handoff_tables handoff_tables_bad
@@ -175,26 +177,43 @@ handoff_tables: $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_VIEW_FILES)
 # The run's own inputs must pass. Then each case of the bad folder replaces
 # one of them and must fail with its message: a views folder without the
 # fast func model, a comparison table with a broken line, a report without
-# the clock network power and slow clock figures with a broken line.
+# the clock network power, slow clock figures with a broken line, a slow
+# func model without one unread address bit and a comparison table without
+# the endpoints of the shift-mode reset paths. The last two are made from
+# the run's own files.
 HANDOFF_BAD := tests/cases/handoff_tables_bad
 HANDOFF_BAD_WORK := $(BUILD)/handoff_tables_bad
+HANDOFF_DROPPED_INPUT := $(lastword $(HANDOFF_UNREAD))
+HANDOFF_SLOW_LIB := $(TOP)_$(SLOW_CORNER).lib
 
 handoff_tables_bad: $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_VIEW_FILES)
 	@mkdir -p $(LOGS)
 	@$(call handoff_figures,$(VIEWS),$(REPORT),$(firstword $(HANDOFF_CLOCK_FIGURES))) > $(LOGS)/handoff_tables_good.log 2>&1 \
 	  || { tail -n 1 $(LOGS)/handoff_tables_good.log; echo "FAILED: handoff tables refused the run's own inputs"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_WORK)
-	@mkdir -p $(HANDOFF_BAD_WORK)/no_fast_model $(HANDOFF_BAD_WORK)/broken_compare/compare
+	@mkdir -p $(HANDOFF_BAD_WORK)/no_fast_model $(HANDOFF_BAD_WORK)/broken_compare/compare \
+	  $(HANDOFF_BAD_WORK)/no_unread_input $(HANDOFF_BAD_WORK)/no_reset_end/compare
 	@for file in $(abspath $(VIEWS))/*; do \
+	  name=$$(basename $$file); \
 	  ln -s $$file $(HANDOFF_BAD_WORK)/no_fast_model/; \
-	  test "$$(basename $$file)" = compare || ln -s $$file $(HANDOFF_BAD_WORK)/broken_compare/; \
+	  test $$name = compare || ln -s $$file $(HANDOFF_BAD_WORK)/broken_compare/; \
+	  test $$name = compare || ln -s $$file $(HANDOFF_BAD_WORK)/no_reset_end/; \
+	  test $$name = $(HANDOFF_SLOW_LIB) || ln -s $$file $(HANDOFF_BAD_WORK)/no_unread_input/; \
 	done
 	@rm $(HANDOFF_BAD_WORK)/no_fast_model/$(TOP)_$(FAST_CORNER).lib
 	@cp $(HANDOFF_BAD)/compare.tsv $(HANDOFF_BAD_WORK)/broken_compare/compare/
+	@sed '/pin("$(subst [,\[,$(subst ],\],$(HANDOFF_DROPPED_INPUT)))")/,/^    }/d' $(VIEWS)/$(HANDOFF_SLOW_LIB) \
+	  > $(HANDOFF_BAD_WORK)/no_unread_input/$(HANDOFF_SLOW_LIB)
+	@awk -F'\t' -v OFS='\t' -v resets="$(HANDOFF_RESETS)" 'BEGIN { split(resets, names, " "); for (i in names) reset[names[i]] = 1 } \
+	  $$1 ~ /^shift_/ && $$2 in reset { $$11 = "" } 1' $(VIEWS)/compare/compare.tsv > $(HANDOFF_BAD_WORK)/no_reset_end/compare/compare.tsv
+	@! cmp -s $(VIEWS)/$(HANDOFF_SLOW_LIB) $(HANDOFF_BAD_WORK)/no_unread_input/$(HANDOFF_SLOW_LIB) \
+	  || { echo "FAILED: handoff_tables_bad: $(HANDOFF_DROPPED_INPUT) not found in $(HANDOFF_SLOW_LIB)"; exit 1; }
+	@! cmp -s $(VIEWS)/compare/compare.tsv $(HANDOFF_BAD_WORK)/no_reset_end/compare/compare.tsv \
+	  || { echo "FAILED: handoff_tables_bad: no shift-mode reset rows in compare.tsv"; exit 1; }
 	@while IFS='	' read -r case message; do \
 	  views=$(VIEWS); report=$(REPORT); figures=$(firstword $(HANDOFF_CLOCK_FIGURES)); \
 	  case $$case in \
-	    no_fast_model|broken_compare) views=$(HANDOFF_BAD_WORK)/$$case ;; \
+	    no_fast_model|broken_compare|no_unread_input|no_reset_end) views=$(HANDOFF_BAD_WORK)/$$case ;; \
 	    no_clock_power) report=$(HANDOFF_BAD)/report.json ;; \
 	    broken_figures) figures=$(HANDOFF_BAD)/clock.figures ;; \
 	    *) echo "FAILED: unknown case $$case"; exit 1 ;; \
@@ -205,3 +224,98 @@ handoff_tables_bad: $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_VIEW_FILES)
 	    echo "FAILED: $$case: no complaint: $$message"; exit 1; }; \
 	  echo "handoff tables refused $$case: $$(tail -n 1 $(LOGS)/handoff_tables_bad.log)"; \
 	done < $(HANDOFF_BAD)/expected.txt
+
+# CLOCK REPORT REPEAT
+# The routed clock reports at the slow and fast corners are written a
+# second time from FLOW_RUN's database, into a folder of their own, and
+# must equal the first ones byte for byte, with the parasitics that they
+# extract. make clock_report_repeat CLOCK_REPEAT_FIRST=DIR holds them to
+# the reports that another run wrote.
+CLOCK_REPEAT_FIRST ?= $(FLOW_CHECK_DIR)
+CLOCK_REPEAT_DIR := $(FLOW_CHECK_DIR)/clock_repeat
+CLOCK_REPEAT_REPORTS := $(foreach corner,$(CLOCK_REPORT_CORNERS),clock_final_$(corner).txt)
+CLOCK_REPEAT_FILES := $(foreach report,$(CLOCK_REPEAT_REPORTS),$(report) $(basename $(report)).figures $(basename $(report)).spef)
+
+# $(call clock_repeat_compare,FIRST,SECOND)
+clock_repeat_compare = for file in $(CLOCK_REPEAT_FILES); do \
+  for folder in $(1) $(2); do \
+    test -f $$folder/$$file || { echo "CLOCK REPEAT FAIL: $$folder/$$file is missing"; exit 1; }; \
+  done; \
+  cmp -s $(1)/$$file $(2)/$$file || { echo "CLOCK REPEAT FAIL: $(2)/$$file differs from $(1)/$$file"; exit 1; }; \
+  done; \
+  echo "CLOCK REPEAT PASS: $(2) equals $(1) in $(words $(CLOCK_REPEAT_FILES)) files"
+
+.PHONY: clock_report_repeat clock_report_repeat_bad
+
+clock_report_repeat: $(addprefix $(CLOCK_REPEAT_FIRST)/,$(CLOCK_REPEAT_REPORTS))
+	@rm -rf $(CLOCK_REPEAT_DIR)
+	@$(MAKE) FLOW_CHECK_DIR=$(CLOCK_REPEAT_DIR) LOGS=$(CLOCK_REPEAT_DIR)/logs $(addprefix $(CLOCK_REPEAT_DIR)/,$(CLOCK_REPEAT_REPORTS))
+	@$(call clock_repeat_compare,$(CLOCK_REPEAT_FIRST),$(CLOCK_REPEAT_DIR))
+
+# The first reports must equal a linked copy of themselves. Then a copy with
+# one insertion figure changed and one without the fast corner's parasitics
+# must each fail with their message.
+CLOCK_REPEAT_BAD_WORK := $(BUILD)/clock_report_repeat_bad
+CLOCK_REPEAT_CHANGED := $(basename $(firstword $(CLOCK_REPEAT_REPORTS))).figures
+CLOCK_REPEAT_DROPPED := $(basename $(lastword $(CLOCK_REPEAT_REPORTS))).spef
+
+clock_report_repeat_bad: $(addprefix $(CLOCK_REPEAT_FIRST)/,$(CLOCK_REPEAT_REPORTS))
+	@rm -rf $(CLOCK_REPEAT_BAD_WORK)
+	@mkdir -p $(LOGS) $(addprefix $(CLOCK_REPEAT_BAD_WORK)/,same changed missing)
+	@for file in $(CLOCK_REPEAT_FILES); do \
+	  for case in same changed missing; do ln -s $(abspath $(CLOCK_REPEAT_FIRST))/$$file $(CLOCK_REPEAT_BAD_WORK)/$$case/; done; \
+	done
+	@rm $(CLOCK_REPEAT_BAD_WORK)/changed/$(CLOCK_REPEAT_CHANGED) $(CLOCK_REPEAT_BAD_WORK)/missing/$(CLOCK_REPEAT_DROPPED)
+	@sed 's/^\(clk_insertion_mean_ns [0-9.]*\)$$/\11/' $(CLOCK_REPEAT_FIRST)/$(CLOCK_REPEAT_CHANGED) \
+	  > $(CLOCK_REPEAT_BAD_WORK)/changed/$(CLOCK_REPEAT_CHANGED)
+	@! cmp -s $(CLOCK_REPEAT_FIRST)/$(CLOCK_REPEAT_CHANGED) $(CLOCK_REPEAT_BAD_WORK)/changed/$(CLOCK_REPEAT_CHANGED) \
+	  || { echo "FAILED: clock_report_repeat_bad: no clk_insertion_mean_ns in $(CLOCK_REPEAT_CHANGED)"; exit 1; }
+	@( $(call clock_repeat_compare,$(CLOCK_REPEAT_FIRST),$(CLOCK_REPEAT_BAD_WORK)/same) ) > $(LOGS)/clock_report_repeat_same.log 2>&1 \
+	  || { cat $(LOGS)/clock_report_repeat_same.log; echo "FAILED: clock report repeat refused the reports themselves"; exit 1; }
+	@for case in "changed differs from" "missing $(CLOCK_REPEAT_DROPPED) is missing"; do \
+	  set -- $$case; name=$$1; shift; expected="$$*"; log=$(LOGS)/clock_report_repeat_$$name.log; \
+	  if ( $(call clock_repeat_compare,$(CLOCK_REPEAT_FIRST),$(CLOCK_REPEAT_BAD_WORK)/$$name) ) > $$log 2>&1; then \
+	    echo "FAILED: clock report repeat passed $$name"; exit 1; fi; \
+	  grep -q "^CLOCK REPEAT FAIL: .*$$expected" $$log || { cat $$log; echo "FAILED: $$name: no complaint: $$expected"; exit 1; }; \
+	  echo "clock report repeat refused $$name: $$(cat $$log)"; \
+	done
+
+# ABSTRACT AS WRITTEN
+# The router's own abstract blocks met5 over the supply ports, which is why
+# scripts/lef_supply_pins.py rewrites it. The abstract check must refuse it
+# for that alone: every complaint is an obstruction over or too close to
+# supply port shapes, and both supply nets have one.
+LEF_WRITTEN ?= $(VIEWS)/work/$(TOP)_abstract.lef
+SUPPLY_NETS := $(call block_value,power_net) $(call block_value,ground_net)
+
+# $(call lef_written,ABSTRACT,LOG)
+lef_written = $(LEF_CHECK) $(1) > $(2) 2>&1; status=$$?; \
+  test $$status -ne 0 && grep -q '^LEF CHECK FAIL: ' $(2) || { echo "LEF WRITTEN FAIL: the check did not refuse $(1)"; exit 1; }; \
+  others=$$(grep '^FAIL: ' $(2) | grep -Evc '^FAIL: met5 obstruction (covers|is within spacing of) [0-9]+ of [0-9]+ \S+ port shapes'); \
+  test $$others -eq 0 || { echo "LEF WRITTEN FAIL: the check refused $(1) for $$others other fault(s)"; exit 1; }; \
+  for net in $(SUPPLY_NETS); do \
+    grep -q "^FAIL: met5 obstruction covers [0-9]* of [0-9]* $$net port shapes" $(2) \
+      || { echo "LEF WRITTEN FAIL: the check found no $$net port shape covered in $(1)"; exit 1; }; \
+  done; \
+  grep '^FAIL: ' $(2) | sed 's/^FAIL: //'; \
+  echo "LEF WRITTEN PASS: $(1) is refused for its blocked supply ports alone"
+
+.PHONY: lef_check_written lef_check_written_bad
+
+lef_check_written: $(LEF_WRITTEN)
+	@mkdir -p $(LOGS)
+	@( $(call lef_written,$(LEF_WRITTEN),$(LOGS)/lef_check_written.log) ) > $(LOGS)/lef_check_written.txt; status=$$?; \
+	  sed 's/^/         /' $(LOGS)/lef_check_written.txt; exit $$status
+
+# The cut-back abstract of the same views, which the check passes, and an
+# abstract that it refuses for a missing strap end and open met5 must each
+# fail with their message.
+lef_check_written_bad: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(LOGS)
+	@for case in "$(VIEWS)/$(TOP).lef did not refuse" "$(LEF_BAD)/open.lef 2 other fault(s)"; do \
+	  set -- $$case; abstract=$$1; shift; expected="$$*"; log=$(LOGS)/lef_check_written_$$(basename $$abstract .lef).log; \
+	  if ( $(call lef_written,$$abstract,$$log.check) ) > $$log 2>&1; then \
+	    echo "FAILED: lef check written passed $$abstract"; exit 1; fi; \
+	  grep -qF -- "$$expected" $$log || { cat $$log; echo "FAILED: $$abstract: no complaint: $$expected"; exit 1; }; \
+	  echo "lef check written refused $$abstract: $$(cat $$log)"; \
+	done

@@ -148,6 +148,17 @@ def input_capacitance(model, clocks, resets):
     return by_group
 
 
+def input_capacitance_by_port(model):
+    loads = {}
+    for port, pin in model.pins.items():
+        if pin.get("direction") != "input":
+            continue
+        if pin.get("capacitance") is None:
+            fail(f"{model.path}: input {port} has no capacitance")
+        loads[port] = float(pin.get("capacitance")) * 1000.0
+    return loads
+
+
 def load_range(model, load):
     # Output load axis of the late arcs, and what the load of the SDC adds
     # to the clock-to-output time over the first point of the axis
@@ -198,7 +209,8 @@ def read_compare(path):
     try:
         with open(path, newline="") as handle:
             reader = csv.DictReader(handle, delimiter="\t")
-            needed = {"corner", "port", "clock", "check", "model", "signoff", "difference", "derated", "bare", "residual"}
+            needed = {"corner", "port", "clock", "check", "model", "signoff", "difference", "derated", "bare", "residual",
+                      "other_end"}
             if not reader.fieldnames or not needed <= set(reader.fieldnames):
                 fail(f"{path} lacks column(s) {', '.join(sorted(needed - set(reader.fieldnames or [])))}")
             for number, row in enumerate(reader, start=2):
@@ -232,6 +244,54 @@ def compare_rows(compare, corners, ports, path):
             shown = f"{check} ({clock})" if len(clocks) > 1 else check
             table.append([f"``{port}``", shown] + cells)
     return table
+
+
+# The endpoint is given as the register's RTL name and its pin, without
+# the cell suffix that synthesis adds to the instance name.
+ENDPOINT = re.compile(r"^(.+?)(\$_\w+_)?/(\w+)$")
+
+
+def reset_end_rows(compare, modes, resets, path):
+    rows = []
+    for mode in modes:
+        for port in resets:
+            clocks = sorted({clock for (corner, name, clock, check) in compare if corner == modes[mode][0] and name == port})
+            if not clocks:
+                fail(f"{path} has no figures for {port} at {modes[mode][0]}")
+            for clock in clocks:
+                cells = []
+                for corner in modes[mode]:
+                    row = compare.get((corner, port, clock, "setup"))
+                    if row is None:
+                        fail(f"{path} has no setup of {port} against {clock} at {corner}")
+                    match = ENDPOINT.match(row["other_end"] or "")
+                    if not match:
+                        fail(f"{path} gives no endpoint for the setup of {port} against {clock} at {corner}")
+                    cells.append(f"``{match.group(1)}`` ({match.group(3)})")
+                rows.append([mode, f"``{port}``", f"``{clock}``"] + cells)
+    return rows
+
+
+def unread_rows(models, corners, unread):
+    loads = {corner: input_capacitance_by_port(models[("func", corner)]) for corner in corners}
+    rows = []
+    for port in unread:
+        cells = []
+        for corner in corners:
+            if port not in loads[corner]:
+                fail(f"func model at {corner} has no input {port}, which is listed as unread")
+            cells.append(fixed(loads[corner][port], 1))
+        rows.append([f"``{port}``"] + cells)
+    cells, names = [], []
+    for corner in corners:
+        others = [(value, port) for port, value in loads[corner].items() if port not in unread]
+        if not others:
+            fail(f"func model at {corner} has no input besides the unread ones")
+        value, port = min(others)
+        cells.append(fixed(value, 1))
+        names.append(port)
+    rows.append(["least of the other inputs"] + cells)
+    return rows, names
 
 
 def compare_header(corners):
@@ -469,6 +529,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--resets", nargs="+", required=True)
     parser.add_argument("--untimed", nargs="*", default=[], help="inputs that no model arc may reach")
+    parser.add_argument("--unread", nargs="+", required=True, help="inputs that the logic never reads")
     parser.add_argument("--compare-ports", nargs="+", required=True)
     parser.add_argument("--compare-shift-ports", nargs="+", required=True)
     parser.add_argument("--chains", type=int, required=True)
@@ -512,6 +573,11 @@ def main():
     print_table(f"input capacitance, func model at {slow} (fF)",
                 ["Inputs", "Pins", "Min", "Median", "90%", "Max"], rows, [30, 10, 15, 15, 15, 15])
 
+    rows, names = unread_rows(models, corners, args.unread)
+    print_table("unread inputs, func models (fF)", ["Input"] + [corner_label(corner) for corner in corners],
+                rows, [40, 20, 20, 20])
+    print(f".. least of the other inputs: {', '.join(f'{name} at {corner_label(corner)}' for name, corner in zip(names, corners))}\n")
+
     rows = []
     for clock in clocks:
         cells = []
@@ -551,6 +617,11 @@ def main():
     for mode, names in (("func", corners), ("shift", [f"shift_{corner}" for corner in corners])):
         print_table(f"reset arcs, {mode}, model against block (ns)", compare_header(names),
                     compare_rows(compare, names, resets, compare_path), [16, 8] + [8] * 9)
+
+    print_table("reset endpoints, worst setup path of the block", ["Mode", "Port", "Clock"]
+                + [corner_label(corner) for corner in corners],
+                reset_end_rows(compare, {"func": corners, "shift": [f"shift_{corner}" for corner in corners]},
+                               resets, compare_path), [8, 16, 14, 20, 20, 20])
 
     # Agreement of model and block
     rows = []

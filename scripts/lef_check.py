@@ -176,7 +176,8 @@ def main():
                 blocked.setdefault((net, kind), []).append((pin, gap))
     for (net, kind), found in sorted(blocked.items()):
         pin, gap = found[0]
-        complaints.add(f"{args.layer} obstruction {kind} {len(found)} {net} port shapes, first at x {fmt(pin[0])} y {fmt(pin[1])} ({fmt(gap)} um, spacing {fmt(spacing)})")
+        total = sum(1 for name, _ in pin_rects if name == net)
+        complaints.add(f"{args.layer} obstruction {kind} {len(found)} of {total} {net} port shapes, first at x {fmt(pin[0])} y {fmt(pin[1])} ({fmt(gap)} um, spacing {fmt(spacing)})")
 
     # COVERAGE
     # Away from the ports' clearance the obstruction must still cover all
