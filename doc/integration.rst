@@ -25,21 +25,15 @@ positions below stand. Figures marked r34 come from that run: its views
 (with the comparison that ``make liberty_compare`` wrote there), its
 sign-off report and the clock reports of its routed database at ss and ff.
 ``make handoff_tables`` prints every measured table of these notes from
-them, and ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the report
-and the routed database of another run. The figures of earlier releases
-name their runs and are given only for comparison.
-
-A few figures were not measured again for release 1.5.1. The notes give
-release 1.4's (run r28) in their place and say so there:
-
-* the input capacitance of the four unread address bits (Pins and edges),
-* the clock reports written a second time from the routed database
-  (Clocks),
-* the abstract check on the abstract as the router writes it (Power),
-* the endpoints of the worst reset paths in shift mode (Reset inputs).
-
-The repeatability of the views' checksums rests on run r13 (Hand-off
-views).
+them. Two figures are checks rather than tables: ``make
+clock_report_repeat`` writes the clock reports a second time and compares
+them with the first, and ``make lef_check_written`` runs the abstract
+check on the abstract as the router writes it. ``VIEWS``, ``REPORT`` and
+``FLOW_RUN`` name the views, the report and the routed database of another
+run, and ``CLOCK_REPEAT_FIRST`` the clock reports that it wrote. The
+figures of earlier releases name their runs and are given only for
+comparison. Only the repeatability of the views' checksums rests on an
+earlier run (r13, in Hand-off views).
 
 Pins and edges
 --------------
@@ -146,11 +140,12 @@ these input capacitances in fF (r34):
      - 17.3
      - 27.6
 
-In release 1.4 (r28) the four inputs of 0.1 to 0.2 fF were the low address
-bits (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
-reads. Their loads were not measured again for release 1.5.1. The release
-1.1 layout (r17) had a median of 8 fF, nine inputs in ten at most 24 fF and
-a maximum of 39 fF. The clock pins present these loads in fF (r34):
+The four inputs of 0.1 fF are the low address bits
+(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
+reads. Each presents 0.1 fF at ss, tt and ff, where the least of the other
+inputs presents 3.4 fF (r34). Release 1.4 gave them 0.1 to 0.2 fF (r28).
+The release 1.1 layout (r17) had a median of 8 fF, nine inputs in ten at
+most 24 fF and a maximum of 39 fF. The clock pins present these loads in fF (r34):
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +276,10 @@ clock pins, which we give from three sources (ns, r34):
      - 1.36 to 1.40
      - 1.41
 
-For release 1.4 the clock reports written a second time from r28's routed
-database at ss and ff equalled those that r28 wrote. That was not repeated
-on r34's database. The chip's clock budget for each engine can take the
+The clock reports written a second time from r34's routed database at ss
+and ff (``make clock_report_repeat``) equal those that r34 wrote byte for
+byte, and so do the parasitics that they extract (r34), as the reports did
+for release 1.4 (r28). The chip's clock budget for each engine can take the
 clock report's means:
 
 * ``clk``: 3.81 ns at ss and 1.35 ns at ff,
@@ -521,12 +517,12 @@ The abstract carries each strap end as a port of its own (r34):
 The met5 obstruction is cut back 1.6 um (the met5 spacing) around every
 port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
-gives the abstract its strap-end ports and cuts the obstruction back. In
-release 1.4 the abstract check (``make lef_check``,
-``scripts/lef_check.py``) refused r28's abstract as written (the
-obstruction covered all 88 VDD and 92 VSS port shapes) and passed the
-cut-back one. The check of the abstract as written was not repeated for
-release 1.5.1.
+gives the abstract its strap-end ports and cuts the obstruction back. The
+abstract check (``make lef_check``, ``scripts/lef_check.py``) passes the
+cut-back abstract and refuses r34's abstract as written for its blocked
+ports alone, since the obstruction covers all 88 VDD and 92 VSS port
+shapes (``make lef_check_written``, r34). Release 1.4's abstract as written
+gave the same counts (r28).
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -1202,11 +1198,37 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r34):
      - -1.042
      - -0.350
 
-In shift mode the resets bypass their synchronisers. In release 1.4 (r28)
-the worst path from ``rst_n`` against ``clk`` then ended at the data input
-of ``u_regs.ack``, and from ``s_axi_aresetn`` against ``s_axi_aclk`` at
-``u_regs.req``. These endpoints were not read again for release 1.5.1. The
-other two figures are those of func mode (ns, r34):
+In shift mode the resets bypass their synchronisers, so the worst path of
+each reset against its own clock ends at a data input of the register
+block (``u_regs``). The worst setup path of each reset against each clock
+ends here in shift mode (r34):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Port
+     - Clock
+     - Endpoint of the worst setup path
+   * - ``rst_n``
+     - ``clk``
+     - ``u_regs.matrix_busy`` (D) at ss and tt, ``u_regs.matrix_byte[1]``
+       (D) at ff
+   * - ``rst_n``
+     - ``s_axi_aclk``
+     - ``u_core_running.stage1`` (D), as in func mode
+   * - ``s_axi_aresetn``
+     - ``clk``
+     - ``u_axi_running.stage1`` (D), as in func mode
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - ``u_regs.req`` (D)
+
+In release 1.4 the path from ``rst_n`` against ``clk`` ended at the data
+input of ``u_regs.ack``, and that from ``s_axi_aresetn`` against
+``s_axi_aclk`` at ``u_regs.req`` (r28). The register block's RTL has not
+changed since, so the first endpoint moved with the layout. The other two
+figures are those of func mode (ns, r34):
 
 .. list-table::
    :header-rows: 1

@@ -210,6 +210,40 @@ Other checks
   (derated) with 195 delay cells in three rounds.
 * The layout picture ``doc/images/layout.png`` is drawn from this run.
 
+Integration items measured later
+--------------------------------
+
+Four items of the integration notes stood at release 1.4's figures at the
+release. They were measured later on this run's views, sign-off report and
+routed database, read in place from a build folder of their own, with
+``make handoff_tables``, ``make clock_report_repeat`` and ``make
+lef_check_written``. The three ``_bad`` targets failed each of their cases
+as they should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Item
+     - Release 1.4 (r28)
+     - Release 1.5.1 (r34)
+   * - input load of the four unread address bits
+     - 0.1 to 0.2 fF
+     - 0.1 fF at ss, tt and ff (least other input 3.4 fF)
+   * - clock reports written a second time, ss and ff
+     - equal to the first
+     - equal byte for byte, with their extracted parasitics
+   * - abstract as written, abstract check
+     - refused, 88 VDD and 92 VSS port shapes covered
+     - refused for that alone, 88 of 88 and 92 of 92 covered
+   * - shift mode, ``rst_n`` against ``clk``, worst endpoint
+     - ``u_regs.ack`` (D)
+     - ``u_regs.matrix_busy`` (D) at ss and tt, ``u_regs.matrix_byte[1]``
+       (D) at ff
+   * - shift mode, ``s_axi_aresetn`` against ``s_axi_aclk``, worst endpoint
+     - ``u_regs.req`` (D)
+     - ``u_regs.req`` (D) at every corner
+
 Not met or not run
 ------------------
 
