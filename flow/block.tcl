@@ -217,10 +217,6 @@ set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlyb
 set clock_eco_rounds 4
 set clock_eco_spread 0.30             ;# ns
 set clock_eco_tolerance 0.01          ;# ns of window error traded for a smaller cell
-# Leaves over this slew at ss on extraction are sized up or split first.
-# The routed ratio of ss to tt slew at the worst clock pins is about 1.62
-# (run r34), so 0.215 ns lies near 133 ps at tt, under the 140 ps aim.
-set clock_eco_split_slew 0.215        ;# ns
 
 # The AXI clock's mean arrival is brought up to the core clock's.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2

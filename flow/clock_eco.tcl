@@ -231,27 +231,6 @@ proc trim_round {clock goal} {
   return [list $resized $added $removed $split]
 }
 
-# SLOW LEAVES
-# Before the first trim, a leaf whose registers see more than the split
-# slew is sized up to the largest leaf size, and one already there is split
-# in two by the places of its registers. The rounds then trim the halves
-# into the window like any other leaf.
-proc split_slow_leaves {clock limit} {
-  set largest [lindex $::clock_leaf_sizes 3]
-  set count 0
-  dict for {name pins} [sink_groups $clock] {
-    set cell [$::block findInst $name]
-    if {![tree_cell $cell] || ![string match clock_leaf* $name] || [worst_slew $pins] <= $limit} continue
-    if {[[$cell getMaster] getName] ne $largest} {
-      replace_cell [sta::db_to_sta_inst $cell] $largest
-    } elseif {[llength $pins] > 1} {
-      split_in_two $cell
-    }
-    incr count
-  }
-  return $count
-}
-
 # The drivers of the latest registers, for the log.
 proc report_latest {clock count} {
   set ends {}
@@ -308,7 +287,6 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   }
   hold_tree $clock 0
   global_route -start_incremental
-  set slow_leaves [expr {$round == 1 ? [split_slow_leaves $clock $clock_eco_split_slew] : 0}]
   lassign [trim_round $clock $goal] resized added removed split
   hold_tree $clock 1
   report_spread $clock "clock ECO round $round, estimated:"
@@ -352,7 +330,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
       }
     }
   }
-  puts "clock ECO round $round: $slow_leaves slow leaves sized or split, $resized cells resized, $added delay cells added, $removed taken out, $split split, $touched nets to route again"
+  puts "clock ECO round $round: $resized cells resized, $added delay cells added, $removed taken out, $split split, $touched nets to route again"
   global_route -end_incremental -congestion_report_file $report_dir/clock_eco_congestion.rpt
   if {$touched == 0} break
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
