@@ -20,7 +20,8 @@ scan shift, slew and fanout, and the core reset's root wire, in which it
 found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
 Rows 42 to 46 come from the measurements and trials of release 1.5 (runs
-r29 to r31 and r33) rather than from a review.
+r29 to r31 and r33) rather than from a review. Row 47 comes from a check of
+the workload's activity on release 1.5.1's layout (run r35).
 
 Rows 32 to 41 come from the review of the balanced tree (specification,
 Clock tree) on trial t13 of run r27, with sign-off's nominal arrivals and
@@ -620,3 +621,21 @@ run by ``make model``.
        Clock tree, Clock ECO).
      - Sign-off skew of run r33 at placement seeds 2 and 3, and of the
        release run
+   * - 47
+     - The workload leaves the X-drop units without activity. It loads the
+       identity matrix (05 on equal residues, fc elsewhere) and sends
+       subjects that match the query exactly, so all 13,440 port-1 reads of
+       the four matrix copies return 05, the score of left lane 0 changes on
+       one cycle of the run, and no extension drops. Sign-off power then under-reads the
+       X-drop units, by 0.81 mW on r34's layout against a workload with
+       varied scores and every eighth subject residue changed (145.25
+       against 144.44 mW).
+     - low
+     - None in this release, because the testbench is locked. The netlist
+       matches the RTL edge for edge on the matrix ports and scores, and
+       the SRAM model's read port matches the macro's Liberty view. The
+       cause stays open in ``signoff/pending``, and both power goals hold
+       with the trial workload.
+     - Run r35, the sign-off workload's matrix reads (trace comparison of
+       RTL and netlist, trial workloads A and B,
+       ``signoff run --only power``, ``make register_groups``)
