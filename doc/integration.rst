@@ -495,6 +495,32 @@ clock of 1,832 registers that loaded at every edge without need. The
 specification (Power) divides the power by the flow's own groups against
 the earlier releases.
 
+The figures above are averages over the whole workload run, about 60% of
+which is matrix and query set-up over AXI4-Lite with the engine idle. For
+the chip's power budget at sustained traffic we give the power over the
+testbench's throughput window instead (cycles 5,975 to 8,369, 3.93 hits
+per cycle). All figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (r34, run r35)
+     - Whole run, mW
+     - Sustained traffic, mW
+   * - block
+     - 144.44
+     - 171.29
+   * - clock network
+     - 12.81
+     - 18.55
+
+The workload reads a single matrix value, so the X-drop units' scores
+change once and their drop decisions never. A trial workload with varied
+scores and mismatches adds 2.07 mW in the window (173.35 mW) and 0.81 mW
+over the whole run (run r35), which the budget should allow for. The
+static IR drop below was not measured at the window's power.
+
 The abstract carries each strap end as a port of its own (r34):
 
 .. list-table::
@@ -1300,8 +1326,9 @@ The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
 ports at its strap ends. The four copies draw about 4 x 144 mW = 0.58 W
-(an estimate) and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep its
-drop to every strap end of every copy within the share in the table above,
+averaged over the workload and 4 x 171 mW = 0.69 W at sustained traffic
+(estimates, r34), and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep
+its drop to every strap end of every copy within the share in the table above,
 and the chip clock tree must meet the clock relations above at each copy.
 
 Estimates

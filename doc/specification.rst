@@ -548,6 +548,14 @@ that each flow step gives them).
      - 144.44
      -
 
+The figures are averages over the whole workload run, about 60% of which
+is matrix and query set-up over AXI4-Lite with the engine idle, while over
+the testbench's throughput window the r34 layout draws 171.29 mW, with
+18.55 mW in the clock network (run r35). The workload's identity matrix
+leaves the X-drop units' scores and drop decisions without toggles, so
+their power is under-read (by 0.81 mW on r34 in trial B of run r35, which
+varies the scores and adds mismatches).
+
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
 allows (a cell of less area is taken within 0.04 ns of the best) and cut
