@@ -639,3 +639,28 @@ run by ``make model``.
      - Run r35, the sign-off workload's matrix reads (trace comparison of
        RTL and netlist, trial workloads A and B,
        ``signoff run --only power``, ``make register_groups``)
+   * - 48
+     - The stage margins were held to the wrong sign-off side. The check
+       timed the final layout on the layout tool's own extraction, which
+       reads the clock 0.085 ns faster than sign-off's, and timed the
+       detailed-route stage before the clock ECO, whose changes it then
+       counted as loss (0.226 ns on r34). Margins derived from those
+       losses (trial e of run r33) moved the placement through the
+       repair's sizing of cells on paths that meet, and clock power rose
+       to 13.22 mW.
+     - medium
+     - ``make margin_check`` times the final layout and the ECO's input on
+       OpenROAD's extraction, and the margins are derived from r34's
+       losses on it (0.46, 0.37, 0.22, 0.10 ns). The repair target is the
+       release goal's slack (specification, Stage margins).
+     - Run r37 at placement seeds 2 and 3, and ``make margin_check`` in
+       the release run r38
+   * - 49
+     - The ECO after the clock ECO repaired hold on the layout tool's own
+       extraction. On r34's layout that view was up to 0.029 ns more
+       optimistic than sign-off at ff, at 71 endpoints, with no hold
+       margin in the ECO, so a hold miss at sign-off could pass the ECO.
+     - medium
+     - The ECO extracts in OpenROAD, as sign-off does, and repairs hold to
+       0.05 ns; its loss to sign-off is 0.000 to 0.001 ns at both seeds.
+     - The hold_eco row of ``make margin_check`` (run r37, release run r38)

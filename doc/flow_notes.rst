@@ -307,8 +307,9 @@ registers, adds delay cells at early drivers, legalizes the new and
 changed cells with the rest locked, destroys the wires of every net whose
 pins changed and routes them again. It stops at ``clock_eco_spread`` or
 after ``clock_eco_rounds``, and fails on any router violation. The ECO
-stage after it repairs hold and setup on the new clock. Run r33 gives the
-trials.
+stage after it extracts the same way (``extract_openrcx`` in
+``flow/corners.tcl``) and repairs hold and setup on the new clock. Runs
+r33 and r37 give the trials.
 
 ``make clock_report`` times ``final.odb`` at ss and at ff, one session each
 with the flow's own extraction and no derate, and gives each clock's
@@ -344,58 +345,74 @@ Stage margins
 
 Placement, clock tree and global route repair setup to a margin above the
 sign-off uncertainty (``setup_margin_place``, ``_cts`` and ``_groute`` in
-``flow/block.tcl``). The ECO repairs setup on the routed database's
-extraction to ``setup_margin_droute``, which covers what the fill stage
-costs afterwards. The global-route and ECO repairs aim at ``setup_target``
-(1.90 ns) on top of their margins, which keeps release 1.2's setup slack
-at sign-off. Hold is repaired before routing, at the clock-tree and
-global-route stages, to ``hold_margin``, and the ECO mends only the
-endpoints that miss hold on extraction. Each margin must cover the slack
+``flow/block.tcl``). The ECO repairs setup to ``setup_margin_droute`` and
+hold to ``hold_margin_eco`` on the routed layout after the clock ECO,
+extracted in OpenROAD as sign-off extracts it, so that its view is
+sign-off's and the margin only guards its own changes and the fill. The
+global-route and ECO repairs aim at ``setup_target`` (2.04 ns, the release
+goal) on top of their margins. Hold is repaired at the clock-tree and
+global-route stages to ``hold_margin``. Each margin must cover the slack
 that the stage's 200 worst endpoints lose by sign-off.
 
 ``make margin_check`` measures it: for each stage's database it times the
 200 worst setup endpoints with that stage's parasitics, and it takes each
-endpoint's loss against extracted timing of ``final.odb`` at ss. For hold,
-it takes the 200 worst endpoints at ff after global route against
-extracted ``final.odb``. A stage fails where a loss exceeds its margin.
-``make margin_check_bad`` must see it fail with margins of zero before
-detailed route. Each margin is the largest loss of the run before plus a
-guard (0.1 ns for setup, 0.05 ns for hold), and the next run is measured
-again, since a margin changes the repairs and with them the losses. The
-derivation is in the specification (Sizes and margins, Stage margins).
+endpoint's loss against ``final.odb`` at ss, extracted in OpenROAD. The
+detailed-route stage is ``9_clock.odb`` on the same extraction, the layout
+that the ECO repairs. For hold, it takes the 200 worst endpoints at ff
+after global route, and those of ``9_clock.odb``, against ``final.odb``
+extracted at ff. The report gives each stage's margin, the uncertainty it
+times with, its largest, mean and 95th percentile loss and the endpoints
+short. A stage fails where a loss exceeds its margin. ``make
+margin_check_bad`` must see it fail with margins of zero before detailed
+route. Each margin is the largest loss of the run before plus a guard of
+0.1 ns, and the next run is measured again, since a margin changes the
+repairs and with them the losses. The derivation is in the specification
+(Sizes and margins, Stage margins).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Stage
      - Margin (ns)
-     - Largest loss, run r28 (ns)
+     - Uncertainty (ns)
+     - Largest loss, run r38 (ns)
      - Result
    * - placement
-     - 0.45
-     - 0.054
+     - 0.46
+     - 0.81
+     - 0.206
      - met
    * - clock tree
-     - 0.25
-     - -0.110
+     - 0.37
+     - 0.72
+     - 0.178
      - met
    * - global route
-     - 0.24
-     - 0.111
+     - 0.22
+     - 0.57
+     - 0.194
      - met
-   * - detailed route
-     - 0.13
-     - 0.027
+   * - detailed route (the ECO)
+     - 0.10
+     - 0.45
+     - 0.001
      - met
-   * - hold, after global route
+   * - hold, global route
      - 0.09
-     - 0.024
+     - 0.14
+     - 0.038
+     - met
+   * - hold, ECO
+     - 0.05
+     - 0.10
+     - 0.001
      - met
 
-The margins were derived again on the balanced tree of release 1.4
-(``flow/block.tcl``, MARGINS BY STAGE, and the specification, Stage
-margins).
+The margins were derived from release 1.5.1's layout (run r34) on
+sign-off's extraction (``flow/block.tcl``, MARGINS BY STAGE, and the
+specification, Stage margins), and the losses above are those of the
+release run r38.
 
 Hand-off views
 --------------

@@ -1078,53 +1078,75 @@ above row A to 50% density.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each layout stage repairs setup to a margin, and clock-tree and global-route
-stages repair hold to one. A margin must cover what the stage's estimate
-loses against sign-off timing of the routed, filled database. We measure the
-loss on the 200 worst endpoints of each stage (``make margin_check``) and
-set each margin to the largest loss of the run before, plus a guard of
-0.1 ns for setup and 0.05 ns for hold. The next run must then show every
-loss inside its margin, since a margin changes which endpoints the repair
-lifts.
+Each layout stage repairs setup to a margin, and the global-route and ECO
+stages repair hold to one. A stage times with the SDC's uncertainty (0.35
+ns setup, 0.05 ns hold) plus its margin, and the margin must cover what the
+stage's view loses against sign-off timing of the routed, filled layout.
+We measure the loss on the 200 worst endpoints of each stage
+(``make margin_check``), with the final layout extracted in OpenROAD as
+sign-off extracts it, and set each margin to the largest loss of the run
+before plus a guard of 0.1 ns. The detailed-route margin is spent by the
+ECO's repair, which reads the layout after the clock ECO on that same
+extraction, so its loss is what the ECO's own changes and fill cost, and
+the margin is the guard alone. Since a margin changes which cells the
+repairs touch, the next run must again show every loss inside its margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 16 16 20 20
 
    * - Stage
-     - Loss measured (t13)
      - Margin
-     - Loss in the next run (r28)
+     - Uncertainty timed
+     - Loss measured (r34)
+     - Loss in the next run (r38)
    * - placement (ideal clocks)
-     - 0.295 ns
-     - 0.45 ns
-     - 0.054 ns
+     - 0.46 ns
+     - 0.81 ns
+     - 0.363 ns
+     - 0.206 ns
    * - clock tree
-     - 0.150 ns
-     - 0.25 ns
-     - -0.110 ns
+     - 0.37 ns
+     - 0.72 ns
+     - 0.274 ns
+     - 0.178 ns
    * - global route
-     - 0.137 ns
-     - 0.24 ns
-     - 0.111 ns
-   * - detailed route (held by the ECO)
-     - 0.026 ns
-     - 0.13 ns
-     - 0.027 ns
+     - 0.22 ns
+     - 0.57 ns
+     - 0.115 ns
+     - 0.194 ns
+   * - detailed route (the ECO)
+     - 0.10 ns
+     - 0.45 ns
+     - 0.000 ns
+     - 0.001 ns
+   * - sign-off
+     - none
+     - 0.35 ns
+     - n/a
+     - n/a
    * - hold, after global route
-     - 0.039 ns
      - 0.09 ns
-     - 0.024 ns
+     - 0.14 ns
+     - 0.065 ns
+     - 0.038 ns
+   * - hold, in the ECO
+     - 0.05 ns
+     - 0.10 ns
+     - 0.029 ns (layout tool's extraction)
+     - 0.001 ns
 
-The losses were measured on the balanced tree of trial t13 of run r27,
-which still had release 1.3's margins (0.80, 0.36, 0.21, 0.13 and
-0.08 ns), and those of the next run on the release 1.4 layout of run r28.
-The placement loss fell from 0.70 ns in release 1.3 to 0.30 ns, since it
-was mostly clock skew that ideal clocks do not see. The detailed-route
-margin stays at 0.13 ns, which covers the fill. The global-route and ECO
-repairs aim at +1.90 ns of setup on top of their margins (``setup_target``,
-2.10 ns in release 1.3, when it covered the tree's skew), and sign-off
-keeps +2.354 ns.
+The losses of r34 were taken on release 1.5.1's layout, and those of the
+next run on the release 1.6 layout of run r38 (run r37 at placement seed 3:
+-0.556, -0.414, 0.159 and 0.002 ns, hold 0.037 and 0.000 ns). Release 1.5.1
+had timed sign-off's side on the layout tool's own extraction and the
+detailed-route stage before the clock ECO, and read losses of 0.461,
+0.393, 0.292 and 0.226 ns from the same layout. The hold loss in the ECO of
+r34 was that of its repair on the layout tool's extraction; the ECO now
+extracts in OpenROAD. The global-route and ECO repairs aim at
+``setup_target`` on top of their margins. With the margins carrying the
+stage losses, the target is the slack that sign-off is to keep, the release
+goal of +2.037 ns, so 2.04 ns. Sign-off keeps +2.520 ns (run r38).
 
 Latency
 ~~~~~~~
