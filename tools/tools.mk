@@ -21,6 +21,11 @@ EQUIV = env TOP=$(TOP) CLOCKS="$(CLOCK_PORTS)" tools/eqcheck.sh
 EQUIV_VERSION = $(shell eqcheck --version 2>&1) $(SYNTH_VERSION)
 EQUIV_FILES := tools/eqcheck.sh
 
+# GATED UNITS AGAINST RELEASE 1.4
+# $(GATE_EQUIV) UNIT WORK_DIR TECH_DIR THREADS SDC OLD_DIR SOURCES..., exit 0
+# for a proof, 1 for a difference and 2 for no answer
+GATE_EQUIV := tools/gate_eqcheck.sh
+
 # PRESENCE
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 
