@@ -169,6 +169,7 @@ ci:
 	@$(MAKE) four_state four_state_bad
 	@$(MAKE) lef_check_bad
 	@$(MAKE) clock_check_bad power_groups_bad register_groups_bad
+	@$(MAKE) gate_proofs gate_proofs_bad
 
 # EVERYTHING
 all: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)

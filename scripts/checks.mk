@@ -319,3 +319,68 @@ lef_check_written_bad: $(VIEWS)/$(TOP).lef
 	  grep -qF -- "$$expected" $$log || { cat $$log; echo "FAILED: $$abstract: no complaint: $$expected"; exit 1; }; \
 	  echo "lef check written refused $$abstract: $$(cat $$log)"; \
 	done
+
+# GATE PROOFS
+# The gated units and the extender that holds them against their release
+# 1.4 RTL. The equivalence checker proves the units whose registers load
+# as before, and k-induction proves all four with each clock gate read as
+# an enable.
+GATE_PROOF_WORK := $(BUILD)/gate_proofs
+GATE_PROOF_CASES := tests/cases/gate_proofs
+GATE_PROOF_UNITS := extend_control hsp_output xdrop_unit extender
+GATE_EQUIV_UNITS := extend_control hsp_output
+GATE_PROOF_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+GATE_PROOF_MACROS = $(foreach sram,$(SRAM_MASTERS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
+
+# $(call gate_equiv,UNIT,RTL_DIR,WORK_DIR)
+gate_equiv = $(GATE_EQUIV) $(1) $(3) $(BUILD)/tech $(EQUIV_THREADS) $(GATE_PROOF_CASES)/unit.sdc \
+  $(GATE_PROOF_CASES)/release_1.4 $(2)/hsp_pkg.sv $(2)/clock_gate.sv $(2)/$(1).sv
+
+.PHONY: gate_proofs gate_proofs_bad
+
+gate_proofs: $(BUILD)/tech/cells.tcl
+	@test -n "$(GATE_EQUIV)" || { echo "GATE_EQUIV (the equivalence checker's unit job) is not set"; exit 1; }
+	@mkdir -p $(GATE_PROOF_WORK) $(LOGS)
+	@failed=""; \
+	for unit in $(GATE_EQUIV_UNITS); do \
+	  start=$$(date +%s); \
+	  if $(call gate_equiv,$$unit,rtl,$(GATE_PROOF_WORK)/equivalence/$$unit) > $(LOGS)/gate_equiv_$$unit.log 2>&1; then \
+	    echo "gate equivalence  $$unit  PROVEN  $$(( $$(date +%s) - start )) s, register by register"; \
+	  else \
+	    tail -n 3 $(LOGS)/gate_equiv_$$unit.log; echo "gate equivalence  $$unit  FAILED"; failed="$$failed $$unit"; \
+	  fi; \
+	done; \
+	scripts/gate_proofs.sh rtl $(GATE_PROOF_WORK)/induction $(GATE_PROOF_LIB) "$(GATE_PROOF_MACROS)" $(GATE_PROOF_UNITS) \
+	  || failed="$$failed induction"; \
+	test -z "$$failed" || { echo "FAILED: gate proofs:$$failed"; exit 1; }
+
+# Each mutant drops one term of one gate's enable in a copy of the RTL. Its
+# k-induction proofs (those of the fourth column) must end with a failed
+# assertion, and where the equivalence checker proves the unit it must find
+# a difference.
+gate_proofs_bad: $(BUILD)/tech/cells.tcl
+	@test -n "$(GATE_EQUIV)" || { echo "GATE_EQUIV (the equivalence checker's unit job) is not set"; exit 1; }
+	@rm -rf $(GATE_PROOF_WORK)/mutants
+	@mkdir -p $(GATE_PROOF_WORK)/mutants $(LOGS)
+	@number=0; \
+	while IFS='	' read -r unit gate enable proofs; do \
+	  number=$$((number + 1)); \
+	  work=$(GATE_PROOF_WORK)/mutants/$$number; \
+	  log=$(LOGS)/gate_proofs_bad_$$number.log; \
+	  change=$$(python3 scripts/gate_mutant.py rtl $$work/rtl $$unit $$gate "$$enable") || exit 1; \
+	  echo "mutant $$number  $$change"; \
+	  for proof in $$proofs; do \
+	    if scripts/gate_proofs.sh $$work/rtl $$work/induction $(GATE_PROOF_LIB) "$(GATE_PROOF_MACROS)" $$proof > $$log 2>&1; then \
+	      echo "FAILED: the $$proof proof passed mutant $$number"; exit 1; fi; \
+	    grep -q "^gate proof  $$proof  FAILED" $$log || { tail -n 3 $$log; echo "FAILED: mutant $$number gave no failed assertion in the $$proof proof"; exit 1; }; \
+	    echo "          $$proof induction:$$(sed -n 's/^gate proof  [a-z_]*  FAILED.*s: //p' $$log)"; \
+	  done; \
+	  case " $(GATE_EQUIV_UNITS) " in *" $$unit "*) \
+	    status=0; \
+	    $(call gate_equiv,$$unit,$$work/rtl,$$work/equivalence) > $$log.equiv 2>&1 || status=$$?; \
+	    test $$status -eq 1 || { tail -n 3 $$log.equiv; echo "FAILED: mutant $$number: equivalence exit $$status, not a difference"; exit 1; }; \
+	    echo "          $$unit equivalence: a difference";; \
+	  esac; \
+	done < $(GATE_PROOF_CASES)/mutants.txt; \
+	test $$number -gt 0 || { echo "FAILED: no mutants in $(GATE_PROOF_CASES)/mutants.txt"; exit 1; }; \
+	echo "gate proofs: all $$number mutants fail"
