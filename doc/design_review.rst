@@ -20,8 +20,10 @@ scan shift, slew and fanout, and the core reset's root wire, in which it
 found no fault (0.55 ns on met3 at ss, 0.46 to 0.65 ns of slew).
 
 Rows 42 to 46 come from the measurements and trials of release 1.5 (runs
-r29 to r31 and r33) rather than from a review. Row 47 comes from a check of
-the workload's activity on release 1.5.1's layout (run r35).
+r29 to r31 and r33) rather than from a review. Rows 47 to 50 come from the
+measurements of release 1.6: the workload's activity on release 1.5.1's
+layout (run r35), the stage margins and the ECO's hold (run r37) and the
+proofs of the clock gates (run r36).
 
 Rows 32 to 41 come from the review of the balanced tree (specification,
 Clock tree) on trial t13 of run r27, with sign-off's nominal arrivals and
@@ -58,7 +60,8 @@ sign-off's parasitics. It found no fault in these cases:
   4.9 um and left one gcell edge one track over, with free tracks.
 
 Row 42 comes from the register power of release 1.4's layout (run r29,
-``make register_groups``) and records release 1.5's clock gates.
+``make register_groups``) and records release 1.5's clock gates. Row 50
+comes from the check of those gates against release 1.4's RTL (run r36).
 
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
@@ -664,3 +667,21 @@ run by ``make model``.
      - The ECO extracts in OpenROAD, as sign-off does, and repairs hold to
        0.05 ns; its loss to sign-off is 0.000 to 0.001 ns at both seeds.
      - The hold_eco row of ``make margin_check`` (run r37, release run r38)
+   * - 50
+     - The claim that the gates of row 42 lose no update rested on the
+       bench and on the argument of row 42. A check of the gated netlist
+       against release 1.4's RTL ended without an answer (run r29, trial
+       t1), and at the ports of ``xdrop_unit`` the gated result fields
+       differ from release 1.4's in every cycle without ``result_valid``.
+     - medium
+     - Each gated module is proven against its release 1.4 RTL with every
+       gate cell read as an enable and ``scan_en`` low: ``extend_control``
+       and ``hsp_output`` by the equivalence checker, register by
+       register, and all three by k-induction, the X-drop stages equal to
+       release 1.4's whenever the next stage reads them and the result
+       fields with ``result_valid``. The induction also proves the
+       extender's ports equal to release 1.4's, so the block's are. All 19
+       gates are proven, and a mutant that drops one term of any gate's
+       enable fails (verification, Clock gates against release 1.4; run
+       r36).
+     - ``make gate_proofs`` and ``make gate_proofs_bad`` in ``make ci``

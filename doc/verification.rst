@@ -672,6 +672,170 @@ and both are caught. Mutant 96 (``valid_q[5]`` stuck at 1 in the loop's
 release 1.4 proved it equivalent. Lines and branches stay at 99.5% and
 99.3%, with the same three branches unreached.
 
+Clock gates against release 1.4
+-------------------------------
+
+Release 1.5 put 19 instances of ``clock_gate`` over the registers of
+``extend_control``, ``hsp_output`` and the two ``xdrop_unit`` instances
+(specification, Power). Only these three modules and ``extender``, which
+passes ``scan_en`` to them, differ from release 1.4's RTL. ``make
+gate_proofs`` proves each gated module, and the extender with all of them,
+against release 1.4's text, which ``tests/cases/gate_proofs/release_1.4/``
+holds as tagged (the script compares the copies with tag v1.4 where the
+clone has it).
+
+Both methods hold ``scan_en`` low, as in functional mode, and read each
+gate cell as the enable of the registers behind it. That reading rests on
+the Liberty function of ``sdlclkp_1`` (``latch_posedge_precontrol``),
+which the script checks, and on the enable meeting the gate's setup time,
+which the sign-off's timing checks cover.
+
+* The equivalence checker synthesizes the gated module as the block is
+  synthesized and compares it with the release 1.4 module register by
+  register from the first cycle. It proves ``extend_control`` and
+  ``hsp_output`` in about 2 s each. Their gates open in every cycle in
+  which the registers behind them loaded before, so each register keeps
+  its release 1.4 value.
+* k-induction (Yosys and SymbiYosys with Yices) runs on a miter of the two
+  RTL versions of each module. The copies start in one common state, and
+  every register pair must stay equal in every cycle, which is the
+  invariant of the induction. Where a pair must stay equal, the gated
+  copy's logic reads the ungated copy's register, so that the logic common
+  to both copies folds into one, and the pair itself is still compared,
+  which keeps the induction sound. The ports must agree. ``extend_control``
+  gets direction results for its two copies that agree only in a
+  ``result_valid`` cycle, so its proof also shows that it reads the result
+  fields in no other cycle. The RTL's own assertions are left out of the
+  miters, so the proofs hold for any inputs.
+* The same induction runs on the extender, which holds all 19 gates,
+  against release 1.4's extender with its release 1.4 units. Each macro
+  of the gated copy is taken out, its outputs come from its partner in the
+  ungated copy, and its input pins must equal the partner's in every
+  cycle. The two window sets are checked in runs of their own and the rest
+  in a third, all on the same model.
+
+The X-drop stages are the exception. In release 1.4 they loaded in every
+cycle, and a gated stage now keeps its last group, so its registers differ
+from release 1.4's between groups. The equivalence checker reports that
+difference at the result fields of ``xdrop_unit``, which now hold between
+results, and ``extend_control`` reads them only with ``result_valid``.
+With those fields masked by ``result_valid`` it ended without an answer,
+after 309 s from any start state and after 544 s from reset. For the
+X-drop units the induction proofs therefore state, for each stage, that
+its registers equal release 1.4's whenever the next stage reads them
+(``xdrop_stage_check``), and the module proof compares the result fields
+only with ``result_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 28 18 16
+
+   * - Gate
+     - Enable
+     - Registers (RTL bits)
+     - Equal to release 1.4
+     - Proven by
+   * - ``u_extend_control.u_take_gate``
+     - ``take``
+     - ``set_trigger_q`` (124)
+     - every cycle
+     - checker, induction
+   * - ``u_extend_control.u_start_gate``
+     - ``start``
+     - ``in_flight_entry_q`` (248)
+     - every cycle
+     - checker, induction
+   * - ``u_extend_control.u_left_gate``
+     - ``left_result_valid``
+     - ``left_best_q``, ``left_length_q``, ``left_edge_q`` (24)
+     - every cycle
+     - checker, induction
+   * - ``u_extend_control.u_right_gate``
+     - ``right_result_valid``
+     - ``right_best_q``, ``right_length_q``, ``right_edge_q`` (24)
+     - every cycle
+     - checker, induction
+   * - ``u_extend_control.u_record_gate``
+     - ``retire``
+     - ``record``, ``writeback`` (90)
+     - every cycle
+     - checker, induction
+   * - ``u_hsp_output.u_entry_gate``
+     - ``record_valid``
+     - ``entry_q`` (448)
+     - every cycle
+     - checker, induction
+   * - ``u_hsp_output.u_data_gate``
+     - ``record_valid | (count_q != 0)``
+     - ``hsp_data`` (64)
+     - every cycle
+     - checker, induction
+   * - ``u_prefix1_gate``
+     - ``valid_q[2]``
+     - ``prefix1_q`` (40)
+     - while ``valid_q[3]``
+     - induction
+   * - ``u_order2_gate``
+     - ``valid_q[3]``
+     - ``later_q``, ``prefix2_q``, ``limit2_q``, ``fall2_q`` (133)
+     - while ``valid_q[4]``
+     - induction
+   * - ``u_group3_gate``
+     - ``valid_q[4]``
+     - ``rise3_q``, ``inner3_q``, ``peak3_q``, ``peak_fall3_q``,
+       ``prefix3_q``, ``limit3_q`` (110)
+     - while ``valid_q[5]``
+     - induction
+   * - ``u_step7_gate``
+     - ``valid_q[5]``
+     - the stage-7 step outcomes (82)
+     - while ``active7_q``
+     - induction
+   * - ``u_step8_gate``
+     - ``active7_q``
+     - the stage-8 registers (35)
+     - while ``active8_q``
+     - induction
+   * - ``u_result_gate``
+     - ``active8_q``
+     - ``result_best``, ``result_length``, ``result_edge`` (24)
+     - while ``result_valid``
+     - induction
+
+The last six rows hold for both ``u_left_unit`` and ``u_right_unit``, so
+the table covers all 19 gates. The RTL has 1,870 register bits behind
+them, 424 in each X-drop unit, where the netlist keeps 1,832 (405 in each
+X-drop unit). The induction takes 2 to 4 s for each module.
+
+The extender proof covers all 19 gates again and shows every port of the
+extender equal to release 1.4's in every cycle, for any inputs and from
+any start state common to both copies. The rest of the block is release
+1.4's text, so the block's ports agree as well, with ``scan_en`` low.
+This is the port equivalence that the equivalence checker could not
+decide on the extender (no answer after 75 s). The extender proof takes
+about 100 s in three runs, two of them side by side, and ``make
+gate_proofs`` about 2 minutes in all.
+
+``make gate_proofs_bad`` makes 13 mutants, one for each gate of the RTL
+text, and each drops one term of that gate's enable. ``take``, ``start``
+and ``retire`` are replaced by their defining expressions less one term
+(``~trigger.kind``, ``~current_valid_q | ending`` and ``right_held_q``),
+``u_data_gate`` loses ``count_q != 0``, and a gate whose enable is a single
+bit is left with no term, so it never opens. Every mutant must end its
+induction with an assertion that fails in the base case, which is a trace
+from the common start state, and the checker must report a difference for
+each of the seven mutants of ``extend_control`` and ``hsp_output``. The
+mutant of ``u_data_gate`` must also fail the extender proof. All 13 fail
+(runs/r36_gate_proofs.rst), in under 2 minutes. Both targets run in
+``make ci``.
+
+Not covered: scan shift, in which ``scan_en`` opens every gate, values of
+REACH other than 64, the gate cell itself beyond its Liberty function, and
+the netlists against release 1.4's RTL (they are proven against the
+present RTL by ``make equivalence``). A mutant of a gate whose difference
+needs a whole extension to reach a port is caught by the module proofs
+only, because the extender's base case runs two cycles.
+
 Release 1.2 bench
 -----------------
 
