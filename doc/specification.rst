@@ -497,45 +497,52 @@ that each flow step gives them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 14 14 20
+   :widths: 20 11 11 11 11 11 25
 
    * - Group
      - Release 1.2 (r22), mW
      - Release 1.3 (r24), mW
      - Release 1.4 (r28), mW
      - Release 1.5.1 (r34), mW
-     - Cells, 1.2 / 1.3 / 1.4 / 1.5.1
+     - Release 1.6 (r38), mW
+     - Cells, 1.2 / 1.3 / 1.4 / 1.5.1 / 1.6
    * - clock network
      - 17.25
      - 12.96
      - 14.28
      - 12.81
-     - 2,550 / 1,320 / 1,683 / 1,954
+     - 12.79
+     - 2,550 / 1,320 / 1,683 / 1,954 / 1,970
    * - registers
      - 19.29
      - 18.77
      - 18.78
      - 13.90
+     - 13.88
      - 11,611 each
    * - combinational logic
      - 2.00
      - 2.06
      - 2.04
      - 1.97
-     - 20,223 / 19,610 / 19,371 / 19,333
+     - 1.97
+     - 20,223 / 19,610 / 19,371 / 19,333 / 19,348
    * - repair and hold buffers
      - 3.90
      - 3.68
      - 3.73
      - 3.83
-     - 9,842 / 9,574 / 9,442 / 9,365
+     - 3.82
+     - 9,842 / 9,574 / 9,442 / 9,365 / 9,437
    * - SRAMs, Liberty
      - 31.92
      - 31.92
      - 31.92
      - 31.92
+     - 31.93
      - 10 each
    * - SRAMs, 8 mW each
+     - 80.00
      - 80.00
      - 80.00
      - 80.00
@@ -546,6 +553,7 @@ that each flow step gives them).
      - 149.40
      - 150.76
      - 144.44
+     - 144.39
      -
 
 The figures are averages over the whole workload run, about 60% of which
@@ -566,7 +574,9 @@ and the rest is internal power of larger leaves and mid buffers, more
 gate copies and the taps that drive them. Release 1.5 (r32) gated 1,832
 registers and drew 12.64 mW in its clock network; the clock ECO of release
 1.5.1 adds 156 delay cells and sizes about 100 drivers on the routed
-layout, for 0.17 mW (delay cells 0.65 mW by level, r34).
+layout, for 0.17 mW (delay cells 0.65 mW by level, r34). Release 1.6's
+margins moved the placement, and its clock ECO added 176 delay cells, for
+12.79 mW in the clock network (delay cells 0.71 mW by level, r38).
 A delay cell behind a clock gate switches only while the gate is open and
 draws a sixth of one in front of it, so an early gate takes its delay
 there. Synthesis gates the clock of registers with an enable (14 gates

@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r34 (release 1.5.1) for the
+``signoff.csv`` holds the main figures of run r38 (release 1.6) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -367,6 +367,47 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 541,807
      - `r34_release.rst`_
 
+   * - r35
+     - r34's layout (4b9715f), scratch benches
+     - workload activity: RTL against netlist traces, trial workloads, power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r35_workload.rst`_
+   * - r36
+     - 7aa439c
+     - RTL proofs of the clock gates against release 1.4 (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r36_gate_proofs.rst`_
+   * - r37
+     - 59e03ea, 460cdd7, 827677b
+     - stage margin and slew trials at seeds 2 and 3; sign-off subsets
+     - +2.520
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - n/a
+     - `r37_stage_margins.rst`_
+   * - r38
+     - 3c0b3a8, clean checkout
+     - release 1.6, whole sign-off with ``--record``; seed 3 subset
+     - +2.520
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 541,074
+     - `r38_release.rst`_
+
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
 .. _r03_placement.rst: r03_placement.rst
@@ -401,3 +442,7 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r32_release.rst: r32_release.rst
 .. _r33_clock_eco.rst: r33_clock_eco.rst
 .. _r34_release.rst: r34_release.rst
+.. _r35_workload.rst: r35_workload.rst
+.. _r36_gate_proofs.rst: r36_gate_proofs.rst
+.. _r37_stage_margins.rst: r37_stage_margins.rst
+.. _r38_release.rst: r38_release.rst

@@ -2,19 +2,19 @@ name,figure,value
 hsp_engine,bench_cycles_per_extension,16.281
 hsp_engine,bench_hits_per_cycle,3.93
 hsp_engine,bench_window_reach,64
-hsp_engine,cell_area_um2,541807
+hsp_engine,cell_area_um2,541074
 hsp_engine,core_area_um2,5.42035e+06
 hsp_engine,die_area_um2,5.52211e+06
 hsp_engine,excepted_endpoints,1024
 hsp_engine,exceptions,8
-hsp_engine,hold_slack_ns,0.053688
+hsp_engine,hold_slack_ns,0.05904
 hsp_engine,max_delays_ns,25
 hsp_engine,period_ns,12.5
-hsp_engine,power_mw,144.437
-hsp_engine,setup_slack_ns,2.35051
+hsp_engine,power_mw,144.387
+hsp_engine,setup_slack_ns,2.51966
 hsp_engine,synth_cells,31692
-hsp_engine,timed_endpoints,49420
-hsp_engine,wire_length_um,2.936e+06
+hsp_engine,timed_endpoints,49428
+hsp_engine,wire_length_um,2.94425e+06
 hsp_engine_eco1,bench_cycles_per_extension,16.281
 hsp_engine_eco1,bench_hits_per_cycle,3.93
 hsp_engine_eco1,bench_window_reach,64
