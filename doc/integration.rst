@@ -11,29 +11,40 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.5.1 (run r34) was built from a clean checkout of commit 4b9715f
+Release 1.6 (run r38) was built from a clean checkout of commit 3c0b3a8
 with an empty build folder, and its sign-off gives SIGNOFF PASS. Against
-release 1.5 the routed clock now passes a clock ECO stage after detailed
-routing (specification, Clock tree, Clock ECO), which changes the
-insertion, the skew and the clock power. The outline, the pins, the SDCs
-and the RTL are unchanged. The views were built from the clean tree, and
-their manifest names 4b9715f with no changed file. The pin order file is
-byte-identical to that of release 1.4 rebuilt from tag ``v1.4`` (618bc08),
-and the abstract has that build's die and 350 pins, equal shape for
-shape (``runs/r34_release.rst``). The pins have not moved since release 1.2 (run r22), so the pin
-positions below stand. Figures marked r34 come from that run: its views
-(with the comparison that ``make liberty_compare`` wrote there), its
-sign-off report and the clock reports of its routed database at ss and ff.
-``make handoff_tables`` prints every measured table of these notes from
-them. Two figures are checks rather than tables: ``make
-clock_report_repeat`` writes the clock reports a second time and compares
-them with the first, and ``make lef_check_written`` runs the abstract
-check on the abstract as the router writes it. ``VIEWS``, ``REPORT`` and
-``FLOW_RUN`` name the views, the report and the routed database of another
-run, and ``CLOCK_REPEAT_FIRST`` the clock reports that it wrote. The
-figures of earlier releases name their runs and are given only for
-comparison. Only the repeatability of the views' checksums rests on an
-earlier run (r13, in Hand-off views).
+release 1.5.1 (run r34) the stage margins are derived on sign-off's
+extraction, and the ECO makes its setup and hold repairs on OpenROAD's
+extraction of the routed layout (specification, Sizes and margins, Stage
+margins). The placement and the clock tree are therefore new, and with
+them the insertion, the port timing and the input loads
+(``runs/r37_stage_margins.rst``). The outline, the pins, the SDCs and the
+RTL are unchanged. The views were built from the clean tree, and their
+manifest names 3c0b3a8 with no changed file.
+
+We compared r38's views with those of release 1.5.1 (r34). The pin order
+file is byte-identical. The abstract is equal line for line except for the
+antenna figures of the pins, so it has the same die, the same 350 pins
+(348 signal pins and the two supply nets) with the same shapes, and the
+same obstructions. The func and shift SDCs differ only in the register
+that the port budgets count from (``-reference_pin``), which is chosen on
+each layout (see Hand-off views). The pins have not moved since release
+1.2 (run r22), so the pin positions below stand.
+
+Figures marked r38 come from that run: its views (with the comparison that
+``make liberty_compare`` wrote there), its sign-off report and the clock
+reports of its routed database at ss and ff. ``make handoff_tables``
+prints every measured table of these notes from them. Two figures are
+checks rather than tables: ``make clock_report_repeat`` writes the clock
+reports a second time and compares them with the first, and ``make
+lef_check_written`` runs the abstract check on the abstract as the router
+writes it. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
+report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
+the clock reports that it wrote. The figures of earlier releases name
+their runs and are given only for comparison. Two figures rest on earlier
+runs and were not measured again on r38: the repeatability of the views'
+checksums (r13, in Hand-off views) and the power at sustained traffic
+(r34, run r35, in Power).
 
 Pins and edges
 --------------
@@ -79,7 +90,7 @@ layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r34):
+these input capacitances in fF (r38):
 
 .. list-table::
    :header-rows: 1
@@ -93,40 +104,40 @@ these input capacitances in fF (r34):
      - Max
    * - ``hit_``
      - 86
-     - 3.5
+     - 3.6
      - 10.4
-     - 19.2
-     - 22.1
+     - 18.1
+     - 25.4
    * - ``subj_``
      - 66
      - 3.4
-     - 7.0
-     - 15.6
-     - 21.1
+     - 7.5
+     - 15.9
+     - 24.9
    * - ``hsp_``
      - 1
-     - 27.6
-     - 27.6
-     - 27.6
-     - 27.6
+     - 30.5
+     - 30.5
+     - 30.5
+     - 30.5
    * - ``s_axi_``
      - 65
      - 0.1
-     - 8.5
-     - 12.3
-     - 17.5
+     - 9.1
+     - 11.9
+     - 14.7
    * - ``scan_``
      - 10
-     - 3.5
-     - 3.8
-     - 4.5
-     - 8.9
+     - 3.4
+     - 4.3
+     - 11.9
+     - 42.7
    * - ``resets``
      - 2
-     - 6.9
-     - 8.2
-     - 9.5
-     - 9.5
+     - 4.2
+     - 6.6
+     - 9.0
+     - 9.0
    * - ``clocks``
      - 2
      - 3.6
@@ -136,16 +147,19 @@ these input capacitances in fF (r34):
    * - every input but clocks
      - 230
      - 0.1
-     - 8.3
-     - 17.3
-     - 27.6
+     - 8.8
+     - 16.3
+     - 42.7
 
 The four inputs of 0.1 fF are the low address bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
 reads. Each presents 0.1 fF at ss, tt and ff, where the least of the other
-inputs presents 3.4 fF (r34). Release 1.4 gave them 0.1 to 0.2 fF (r28).
-The release 1.1 layout (r17) had a median of 8 fF, nine inputs in ten at
-most 24 fF and a maximum of 39 fF. The clock pins present these loads in fF (r34):
+inputs presents 3.4 fF (r38). Release 1.4 gave them 0.1 to 0.2 fF (r28).
+The largest load is ``scan_en`` with 42.7 fF. It drives a single inverter,
+which is an ``inv_6`` in r38 and was an ``inv_1`` of 3.7 fF in release
+1.5.1 (r34). The release 1.1 layout (r17) had a median of 8 fF, nine
+inputs in ten at most 24 fF and a maximum of 39 fF. The clock pins present
+these loads in fF (r38):
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +208,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r34's views carry exactly these budgets on every
+The func and shift SDCs of r38's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -239,7 +253,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r34):
+clock pins, which we give from three sources (ns, r38):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -257,64 +271,64 @@ clock pins, which we give from three sources (ns, r34):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.65 to 4.02, 3.81
-     - 3.53 to 4.07
-     - 3.85
+     - 3.74 to 4.04, 3.87
+     - 3.62 to 4.17
+     - 3.93
    * - ``clk``
      - ff
-     - 1.29 to 1.43, 1.35
-     - 1.24 to 1.44
-     - 1.39
+     - 1.32 to 1.45, 1.37
+     - 1.27 to 1.49
+     - 1.42
    * - ``s_axi_aclk``
      - ss
-     - 3.87 to 3.93, 3.92
-     - 3.77 to 3.84
-     - 3.87
+     - 3.85 to 3.93, 3.90
+     - 3.76 to 3.84
+     - 3.86
    * - ``s_axi_aclk``
      - ff
-     - 1.40 to 1.43, 1.41
+     - 1.39 to 1.43, 1.41
      - 1.36 to 1.40
-     - 1.41
+     - 1.40
 
-The clock reports written a second time from r34's routed database at ss
-and ff (``make clock_report_repeat``) equal those that r34 wrote byte for
-byte, and so do the parasitics that they extract (r34), as the reports did
-for release 1.4 (r28). The chip's clock budget for each engine can take the
-clock report's means:
+The clock reports written a second time from r38's routed database at ss
+and ff (``make clock_report_repeat``) equal those that r38 wrote byte for
+byte, and so do the parasitics that they extract (r38), as the reports did
+for release 1.4 (r28) and release 1.5.1 (r34). The chip's clock budget for
+each engine can take the clock report's means:
 
-* ``clk``: 3.81 ns at ss and 1.35 ns at ff,
-* ``s_axi_aclk``: 3.92 ns at ss and 1.41 ns at ff.
+* ``clk``: 3.87 ns at ss and 1.37 ns at ff,
+* ``s_axi_aclk``: 3.90 ns at ss and 1.41 ns at ff.
 
-The mean on ``clk`` is a little later than in release 1.4 (3.745 ns at ss
-and 1.339 ns at ff, r28), and its range has narrowed from 3.555 to
-3.960 ns to 3.65 to 4.02 ns at ss and from 1.266 to 1.433 ns to 1.29 to
-1.43 ns at ff. The mean on ``s_axi_aclk`` is 0.32 ns later at ss and
-0.11 ns later at ff than in release 1.4 (3.600 ns and 1.300 ns), since
-from release 1.5 the AXI root chain is set again after the balance,
-towards the mean of ``clk`` (specification, Clock tree, Balance). At ss
-``s_axi_aclk`` now arrives 0.11 ns after ``clk`` by the clock report and
-0.02 ns after it by the sign-off means. Release 1.3 had a mean of 3.76 ns
-at ss on ``clk`` with a range of 3.32 to 4.14 ns. Release 1.1 and 1.2 had
-4.40 to 4.98 ns at ss (mean 4.72) and 1.62 to 1.79 ns at ff, and release
-1.0 3.60 to 4.01 ns at ss.
+The mean on ``clk`` is 0.05 ns later at ss and 0.02 ns later at ff than in
+release 1.5.1 (3.811 ns and 1.354 ns, r34), and 0.12 ns and 0.03 ns later
+than in release 1.4 (3.745 ns and 1.339 ns, r28). Its range has narrowed
+from 3.555 to 3.960 ns in release 1.4 to 3.74 to 4.04 ns at ss, and from
+1.266 to 1.433 ns to 1.32 to 1.45 ns at ff. The mean on ``s_axi_aclk`` is
+0.305 ns later at ss and 0.110 ns later at ff than in release 1.4 (3.600 ns
+and 1.300 ns), since from release 1.5 the AXI root chain is set again after
+the balance, towards the mean of ``clk`` (specification, Clock tree,
+Balance). At ss ``s_axi_aclk`` now arrives 0.04 ns after ``clk`` by the
+clock report and 0.08 ns before it by the sign-off means. Release 1.3 had a
+mean of 3.76 ns at ss on ``clk`` with a range of 3.32 to 4.14 ns. Release
+1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72) and 1.62 to 1.79 ns at ff,
+and release 1.0 3.60 to 4.01 ns at ss.
 
 The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
 0.03 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
-above the report's latest sink, by 0.05 ns at ss and 0.01 ns at ff, and we
-have not traced the pin at which it ends. The chip's budget should
-therefore take the clock report's figures.
+above the report's latest sink, by 0.135 ns at ss and 0.034 ns at ff, and we
+have not traced the pin at which it ends. The chip's budget should therefore
+take the clock report's figures.
 
 ``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, and
 ``s_axi_aclk`` a chain of ``clkbuf_2`` delay cells ahead of its
-``clkbuf_16`` root, 13 in release 1.4 (r28) and 15 in release 1.5.1
-(r34, ``make clock_power_levels``), since release 1.5 sets the chain again
-after the balance. The
-specification (Clock tree) says what sets the insertion, and runs r11,
-r18, r23 and r27 compare the trees tried.
+``clkbuf_16`` root, 13 in release 1.4 (r28) and 15 in releases 1.5.1 (r34)
+and 1.6 (r38, ``make clock_power_levels``), since release 1.5 sets the chain
+again after the balance. The specification (Clock tree) says what sets the
+insertion, and runs r11, r18, r23 and r27 compare the trees tried.
 
 The sign-off report gives the port skew as the largest distance of a port
 register's clock arrival from the mean over the port registers, against its
-limit. In func mode it gives (ns, r34):
+limit. In func mode it gives (ns, r38):
 
 .. list-table::
    :header-rows: 1
@@ -331,58 +345,59 @@ limit. In func mode it gives (ns, r34):
    * - func
      - ss
      - ``clk``
-     - 0.112
+     - 0.150
      - 0.5
      - 865
-     - 3.964, 3.852
+     - 4.084, 3.934
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.068
+     - 0.066
      - 0.75
      - 104
-     - 3.803, 3.871
+     - 3.790, 3.856
      - 0
    * - func
      - tt
      - ``clk``
-     - 0.086
+     - 0.074
      - 0.5
      - 865
-     - 2.215, 2.129
+     - 2.250, 2.176
      - 0
    * - func
      - tt
      - ``s_axi_aclk``
-     - 0.032
+     - 0.031
      - 0.75
      - 104
-     - 2.084, 2.115
+     - 2.077, 2.107
      - 0
    * - func
      - ff
      - ``clk``
-     - 0.067
+     - 0.059
      - 0.5
      - 865
-     - 1.455, 1.388
+     - 1.475, 1.416
      - 0
    * - func
      - ff
      - ``s_axi_aclk``
-     - 0.025
+     - 0.024
      - 0.75
      - 104
-     - 1.380, 1.405
+     - 1.377, 1.400
      - 0
 
 Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
 furthest port register arrives after the mean at every corner, and on
-``s_axi_aclk`` before it. Release 1.4 had 0.154 ns on ``clk`` at ss (r28),
-release 1.3 0.373 ns (r24) and release 1.2 0.174 ns (r22). The clock skew
-that the sign-off takes over all register and latch clock pins is
-0.296 ns (r34), against 0.475 ns in release 1.5 (r32), 0.395 ns in
+``s_axi_aclk`` before it. Release 1.5.1 had 0.112 ns on ``clk`` at ss
+(r34), release 1.4 0.154 ns (r28), release 1.3 0.373 ns (r24) and release
+1.2 0.174 ns (r22). The clock skew that the sign-off takes over all
+register and latch clock pins is 0.296 ns (r38), as in release 1.5.1
+(r34), against 0.475 ns in release 1.5 (r32), 0.395 ns in
 release 1.4 (r28) and 0.822 ns in release 1.3 (r24).
 
 The neighbour's port flops must be clocked with the block's registers, so
@@ -437,7 +452,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,610 in r34, traced from
+The eight chains hold every flop of the block, 11,610 in r38, traced from
 each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 and
 1 have 1,452 flops and chains 2 to 7 have 1,451. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
@@ -458,11 +473,11 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-At the testbench's workload the block draws 144.44 mW at tt (r34, an
+At the testbench's workload the block draws 144.39 mW at tt (r38, an
 estimate, with each macro taken as 8 mW on top of its Liberty power), of
-which 12.81 mW is in its clock network. Both are within the block's own
+which 12.79 mW is in its clock network. Both are within the block's own
 goals of 149.0 mW and 13.0 mW. The sign-off report divides the power as
-follows (r34):
+follows (r38):
 
 .. list-table::
    :header-rows: 1
@@ -472,23 +487,24 @@ follows (r34):
      - mW
      - % of block
    * - clock network
-     - 12.81
+     - 12.79
      - 8.9
    * - registers
-     - 13.90
+     - 13.88
      - 9.6
    * - logic
-     - 5.80
+     - 5.79
      - 4.0
    * - SRAM macros
      - 111.92
      - 77.5
    * - block
-     - 144.44
+     - 144.39
      - 100.0
 
 The SRAM macros' figure holds 31.92 mW from their Liberty power and the
-8 mW that is added for each of the ten. Release 1.4 drew 150.76 mW, of
+8 mW that is added for each of the ten. Release 1.5.1 drew 144.44 mW,
+with 12.81 mW in the clock network (r34). Release 1.4 drew 150.76 mW, of
 which 14.28 mW was in the clock network and 18.78 mW in the registers
 (r28). Most of the fall is in the registers, since release 1.5 gates the
 clock of 1,832 registers that loaded at every edge without need. The
@@ -515,13 +531,17 @@ per cycle). All figures are estimates:
      - 12.81
      - 18.55
 
+The window was not measured on r38's layout. Over the whole run r38 draws
+144.39 mW, of which 12.79 mW is in the clock network, within 0.05 mW of
+the r34 figures above.
+
 The workload reads a single matrix value, so the X-drop units' scores
 change once and their drop decisions never. A trial workload with varied
 scores and mismatches adds 2.07 mW in the window (173.35 mW) and 0.81 mW
 over the whole run (run r35), which the budget should allow for. The
 static IR drop below was not measured at the window's power.
 
-The abstract carries each strap end as a port of its own (r34):
+The abstract carries each strap end as a port of its own (r38):
 
 .. list-table::
    :header-rows: 1
@@ -545,10 +565,10 @@ port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back. The
 abstract check (``make lef_check``, ``scripts/lef_check.py``) passes the
-cut-back abstract and refuses r34's abstract as written for its blocked
+cut-back abstract and refuses r38's abstract as written for its blocked
 ports alone, since the obstruction covers all 88 VDD and 92 VSS port
-shapes (``make lef_check_written``, r34). Release 1.4's abstract as written
-gave the same counts (r28).
+shapes (``make lef_check_written``, r38). The abstracts as written of
+release 1.5.1 (r34) and release 1.4 (r28) gave the same counts.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -561,24 +581,25 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r34)
+     - Block drop (r38)
      - Limit
      - Left to the chip grid
    * - ``VDD``
-     - 13.7 mV (0.76%)
+     - 13.6 mV (0.76%)
      - 54 mV (3%)
-     - 40.3 mV (2.24%)
+     - 40.4 mV (2.24%)
    * - ``VSS``
      - 11.0 mV (0.61%)
      - 54 mV (3%)
      - 43.0 mV (2.39%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.4 (r28) had
-13.9 mV on ``VDD`` and 11.3 mV on ``VSS``, release 1.3 (r24) 13.9 mV and
-11.2 mV, and release 1.1 (r15) 14.2 mV and 11.4 mV.
+at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.5.1 (r34) had
+13.7 mV on ``VDD`` and 11.0 mV on ``VSS``, release 1.4 (r28) 13.9 mV and
+11.3 mV, release 1.3 (r24) 13.9 mV and 11.2 mV, and release 1.1 (r15) 14.2
+mV and 11.4 mV.
 
-The block's drop rests on 144.44 mW (r34, an estimate), or about 80 mA on
+The block's drop rests on 144.39 mW (r38, an estimate), or about 80 mA on
 each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
 end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
@@ -595,9 +616,9 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The manifest of r34's views names commit 4b9715f with no changed
+(r13). The manifest of r38's views names commit 3c0b3a8 with no changed
 file, since the views were built from the clean tree. Its GDS date is the
-commit time of 4b9715f.
+commit time of 3c0b3a8.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +669,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r34):
+(r38):
 
 .. list-table::
    :header-rows: 1
@@ -665,156 +686,156 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.665 to 0.519
-     - -0.995 to 0.134
-     - -0.716 to 0.043
+     - -1.793 to 0.022
+     - -1.071 to -0.132
+     - -0.741 to -0.132
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 1.958 to 2.958
-     - 1.152 to 1.694
-     - 0.769 to 1.102
+     - 2.085 to 3.051
+     - 1.212 to 1.728
+     - 0.798 to 1.133
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.032
-     - 3.240
-     - 2.086
+     - 6.170
+     - 3.306
+     - 2.126
    * - ``hit_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.932
-     - 3.194
-     - 2.049
+     - 6.012
+     - 3.235
+     - 2.079
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.475 to 0.615
-     - -1.428 to 0.099
-     - -0.968 to -0.019
+     - -2.547 to 0.184
+     - -1.462 to -0.058
+     - -0.997 to -0.106
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.360 to 3.290
-     - 1.340 to 1.843
-     - 0.901 to 1.220
+     - 2.533 to 3.380
+     - 1.471 to 1.894
+     - 0.997 to 1.246
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 7.076
-     - 3.833
-     - 2.474
+     - 7.146
+     - 3.862
+     - 2.493
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.497
-     - 2.963
-     - 1.915
+     - 5.551
+     - 2.991
+     - 1.938
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.671
-     - 0.256
-     - 0.102
+     - 0.448
+     - 0.133
+     - 0.006
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.993
-     - 1.664
-     - 1.086
+     - 2.779
+     - 1.568
+     - 1.023
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.168 to 6.170
-     - 2.759 to 3.259
-     - 1.781 to 2.092
+     - 5.314 to 6.431
+     - 2.833 to 3.430
+     - 1.821 to 2.196
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 5.063 to 6.079
-     - 2.727 to 3.232
-     - 1.767 to 2.079
+     - 5.047 to 6.250
+     - 2.719 to 3.353
+     - 1.761 to 2.152
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -3.096 to -1.154
-     - -1.713 to -0.754
-     - -1.143 to -0.582
+     - -3.087 to -1.153
+     - -1.707 to -0.754
+     - -1.139 to -0.582
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 3.083 to 3.767
-     - 1.733 to 2.051
-     - 1.176 to 1.361
+     - 3.062 to 3.756
+     - 1.728 to 2.045
+     - 1.165 to 1.357
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.698 to 5.188
-     - 2.516 to 2.756
-     - 1.643 to 1.797
+     - 4.697 to 5.250
+     - 2.510 to 2.776
+     - 1.638 to 1.806
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.598 to 5.094
-     - 2.480 to 2.733
-     - 1.629 to 1.792
+     - 4.592 to 5.078
+     - 2.473 to 2.727
+     - 1.625 to 1.788
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -2.021 to -1.209
-     - -1.148 to -0.712
-     - -0.756 to -0.477
+     - -2.667 to -1.202
+     - -1.468 to -0.719
+     - -0.953 to -0.477
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.992 to 2.719
-     - 1.106 to 1.508
-     - 0.725 to 0.991
+     - 1.978 to 3.381
+     - 1.108 to 1.834
+     - 0.722 to 1.187
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.435 to 6.291
-     - 2.920 to 3.351
-     - 1.884 to 2.142
+     - 5.555 to 6.063
+     - 2.994 to 3.269
+     - 1.932 to 2.105
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 5.268 to 6.149
-     - 2.839 to 3.287
-     - 1.832 to 2.113
+     - 5.406 to 6.042
+     - 2.922 to 3.255
+     - 1.885 to 2.084
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 1
-     - 4.946
-     - 2.667
-     - 1.750
+     - 5.128
+     - 2.759
+     - 1.808
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 1
-     - 4.936
-     - 2.648
-     - 1.735
+     - 5.081
+     - 2.715
+     - 1.773
 
 The shift models give the same figures. ``scan_en``, ``scan_mode`` and the
 four unread address bits have no arcs in either mode. The resets are given
@@ -831,7 +852,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r34). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r38). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -851,224 +872,224 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.519
-     - 0.869
+     - 0.022
+     - 0.372
      - -0.350
-     - 0.134
-     - 0.484
+     - -0.133
+     - 0.217
      - -0.350
-     - 0.043
-     - 0.393
+     - -0.132
+     - 0.218
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.636
-     - 2.686
+     - 2.085
+     - 2.135
      - -0.050
-     - 1.477
-     - 1.527
+     - 1.212
+     - 1.262
      - -0.050
-     - 0.970
-     - 1.020
+     - 0.798
+     - 0.848
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.032
-     - 6.672
-     - -0.640
-     - 3.240
-     - 3.748
-     - -0.509
-     - 2.086
-     - 2.538
-     - -0.453
+     - 6.170
+     - 6.818
+     - -0.647
+     - 3.306
+     - 3.818
+     - -0.512
+     - 2.126
+     - 2.580
+     - -0.454
    * - ``hit_ready``
      - min
-     - 5.932
-     - 5.585
-     - 0.347
-     - 3.194
-     - 2.985
-     - 0.209
-     - 2.049
-     - 1.897
-     - 0.152
+     - 6.012
+     - 5.661
+     - 0.351
+     - 3.235
+     - 3.024
+     - 0.211
+     - 2.079
+     - 1.925
+     - 0.154
    * - ``subj_data[63]``
      - setup
-     - -2.142
-     - -1.792
+     - -2.161
+     - -1.811
      - -0.350
-     - -1.247
-     - -0.897
+     - -1.266
+     - -0.916
      - -0.350
-     - -0.859
-     - -0.509
+     - -0.869
+     - -0.519
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.055
-     - 3.105
+     - 3.040
+     - 3.090
      - -0.050
-     - 1.718
-     - 1.768
+     - 1.717
+     - 1.767
      - -0.050
-     - 1.140
-     - 1.190
+     - 1.135
+     - 1.185
      - -0.050
    * - ``subj_ready``
      - max
-     - 7.076
-     - 7.770
-     - -0.694
-     - 3.833
-     - 4.367
-     - -0.534
-     - 2.474
-     - 2.945
-     - -0.471
+     - 7.146
+     - 7.843
+     - -0.697
+     - 3.862
+     - 4.400
+     - -0.538
+     - 2.493
+     - 2.967
+     - -0.473
    * - ``subj_ready``
      - min
-     - 5.497
-     - 5.173
-     - 0.325
-     - 2.963
-     - 2.765
-     - 0.198
-     - 1.915
-     - 1.769
-     - 0.145
-   * - ``hsp_ready``
-     - setup
-     - 0.671
-     - 1.022
-     - -0.350
-     - 0.256
-     - 0.606
-     - -0.350
-     - 0.102
-     - 0.452
-     - -0.350
-   * - ``hsp_ready``
-     - hold
-     - 2.993
-     - 3.043
-     - -0.050
-     - 1.664
-     - 1.714
-     - -0.050
-     - 1.086
-     - 1.136
-     - -0.050
-   * - ``hsp_data[0]``
-     - max
-     - 5.314
-     - 5.922
-     - -0.608
-     - 2.834
-     - 3.325
-     - -0.491
-     - 1.829
-     - 2.270
-     - -0.441
-   * - ``hsp_data[0]``
-     - min
-     - 5.186
-     - 4.876
-     - 0.309
-     - 2.779
-     - 2.590
-     - 0.189
-     - 1.799
-     - 1.659
-     - 0.140
-   * - ``s_axi_wdata[0]``
-     - setup
-     - -3.025
-     - -2.675
-     - -0.350
-     - -1.678
-     - -1.328
-     - -0.350
-     - -1.122
-     - -0.772
-     - -0.350
-   * - ``s_axi_wdata[0]``
-     - hold
-     - 3.673
-     - 3.723
-     - -0.050
-     - 2.001
-     - 2.051
-     - -0.050
-     - 1.333
-     - 1.383
-     - -0.050
-   * - ``s_axi_rdata[0]``
-     - max
-     - 4.698
-     - 5.283
-     - -0.585
-     - 2.516
+     - 5.551
+     - 5.224
+     - 0.328
      - 2.991
-     - -0.475
-     - 1.645
-     - 2.077
-     - -0.432
+     - 2.792
+     - 0.199
+     - 1.938
+     - 1.791
+     - 0.147
+   * - ``hsp_ready``
+     - setup
+     - 0.448
+     - 0.798
+     - -0.350
+     - 0.133
+     - 0.483
+     - -0.350
+     - 0.006
+     - 0.356
+     - -0.350
+   * - ``hsp_ready``
+     - hold
+     - 2.779
+     - 2.829
+     - -0.050
+     - 1.568
+     - 1.618
+     - -0.050
+     - 1.023
+     - 1.073
+     - -0.050
+   * - ``hsp_data[0]``
+     - max
+     - 5.451
+     - 6.066
+     - -0.615
+     - 2.912
+     - 3.407
+     - -0.495
+     - 1.874
+     - 2.316
+     - -0.443
+   * - ``hsp_data[0]``
+     - min
+     - 5.220
+     - 4.909
+     - 0.311
+     - 2.808
+     - 2.618
+     - 0.190
+     - 1.816
+     - 1.675
+     - 0.141
+   * - ``s_axi_wdata[0]``
+     - setup
+     - -3.001
+     - -2.651
+     - -0.350
+     - -1.666
+     - -1.316
+     - -0.350
+     - -1.114
+     - -0.764
+     - -0.350
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 3.642
+     - 3.692
+     - -0.050
+     - 1.984
+     - 2.034
+     - -0.050
+     - 1.323
+     - 1.373
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.697
+     - 5.280
+     - -0.583
+     - 2.510
+     - 2.984
+     - -0.474
+     - 1.638
+     - 2.069
+     - -0.431
    * - ``s_axi_rdata[0]``
      - min
-     - 4.598
-     - 4.320
+     - 4.592
+     - 4.314
      - 0.278
-     - 2.480
-     - 2.307
+     - 2.473
+     - 2.300
      - 0.173
-     - 1.629
-     - 1.498
+     - 1.625
+     - 1.494
      - 0.131
    * - ``scan_in[0]``
      - setup
-     - -1.209
-     - -0.859
+     - -1.202
+     - -0.852
      - -0.350
-     - -0.712
-     - -0.362
+     - -0.719
+     - -0.369
      - -0.350
      - -0.477
      - -0.127
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 1.992
-     - 2.042
+     - 1.978
+     - 2.028
      - -0.050
-     - 1.106
-     - 1.156
+     - 1.108
+     - 1.158
      - -0.050
-     - 0.725
-     - 0.775
+     - 0.722
+     - 0.772
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.291
-     - 6.945
-     - -0.654
-     - 3.351
-     - 3.867
-     - -0.516
-     - 2.142
-     - 2.598
-     - -0.456
+     - 6.063
+     - 6.706
+     - -0.643
+     - 3.269
+     - 3.781
+     - -0.512
+     - 2.105
+     - 2.559
+     - -0.454
    * - ``scan_out[0]``
      - min
-     - 6.149
-     - 5.791
-     - 0.357
-     - 3.287
-     - 3.073
-     - 0.214
-     - 2.113
-     - 1.958
-     - 0.156
+     - 6.042
+     - 5.690
+     - 0.352
+     - 3.255
+     - 3.043
+     - 0.212
+     - 2.084
+     - 1.930
+     - 0.154
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1079,12 +1100,12 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.23 to 0.35 ns at ss, 0.12 to 0.19 ns at
-  tt, 0.08 to 0.12 ns at ff) to the uncertainty.
-* With these two taken out, 164 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r34). The other 16 are max
-  clock-to-output figures in both modes, twelve at ss and four at tt, on
-  which the model lies 3.1 to 10.6 ps above the block (on the safe side).
+  5% of the clock-to-output time (0.230 to 0.357 ns at ss, 0.124 to
+  0.193 ns at tt, 0.081 to 0.125 ns at ff) to the uncertainty.
+* With these two taken out, 163 of the 180 figures of the data and scan
+  ports in both modes agree within 3 ps (r38). The other 17 are max
+  clock-to-output figures, thirteen at ss and four at tt, on which the
+  model lies 3.1 to 10.7 ps above the block (on the safe side).
   ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
@@ -1092,18 +1113,19 @@ causes:
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew and
-  from the port's own net (1.2 to 22.0 fF) to 0.67 pF of output load at ss
-  (1.1 to 18.7 fF and 0.42 pF at ff). At the SDC's 10 fF the
-  clock-to-output rises by 0.01 to 0.11 ns at ss and 0.01 to 0.05 ns at ff.
-  Twenty-six bits of ``hsp_data`` and ``hsp_valid`` have an own net above
-  10 fF, so their tables begin above the SDC's load.
+  from the port's own net (1.2 to 24.9 fF) to 0.275 pF of output load at
+  ss (1.1 to 21.1 fF and 0.175 pF at ff), where r34's tables reached
+  0.67 pF and 0.42 pF. At the SDC's 10 fF the clock-to-output rises by
+  0.002 to 0.115 ns at ss and 0.010 to 0.053 ns at ff. Twenty-four bits of
+  ``hsp_data`` and ``hsp_valid`` have an own net above 10 fF, so their
+  tables begin above the SDC's load.
 
 The shift models give every data and scan port the same arcs as the func
-models of their corner, within 0.01 ps at the compared ports, since every
+models of their corner, within 0.1 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r34):
+after the lockup latch (r38):
 
 .. list-table::
    :header-rows: 1
@@ -1119,36 +1141,36 @@ after the lockup latch (r34):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -1.763
-     - -1.413
+     - -2.667
+     - -2.317
      - -0.350
-     - -0.677
-     - -0.327
+     - -0.953
+     - -0.603
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.562
-     - 2.612
+     - 3.381
+     - 3.431
      - -0.050
-     - 0.884
-     - 0.934
+     - 1.187
+     - 1.237
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 4.946
-     - 5.542
-     - -0.596
-     - 1.750
-     - 2.186
-     - -0.437
+     - 5.128
+     - 5.729
+     - -0.601
+     - 1.808
+     - 2.247
+     - -0.439
    * - ``scan_out[7]``
      - min
-     - 4.936
-     - 4.641
-     - 0.295
-     - 1.735
-     - 1.598
-     - 0.136
+     - 5.081
+     - 4.778
+     - 0.302
+     - 1.773
+     - 1.634
+     - 0.138
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -1162,7 +1184,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r34):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r38):
 
 .. list-table::
    :header-rows: 1
@@ -1181,53 +1203,53 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r34):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.462
-     - -3.112
+     - -3.408
+     - -3.058
      - -0.350
-     - -1.902
-     - -1.552
+     - -1.853
+     - -1.504
      - -0.350
-     - -1.228
-     - -0.878
+     - -1.192
+     - -0.842
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.027
-     - -2.677
+     - -3.034
+     - -2.684
      - -0.350
-     - -1.702
-     - -1.352
+     - -1.710
+     - -1.360
      - -0.350
-     - -1.143
-     - -0.792
+     - -1.147
+     - -0.797
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.429
-     - -2.079
+     - -2.164
+     - -1.814
      - -0.350
-     - -1.391
-     - -1.041
+     - -1.271
+     - -0.921
      - -0.350
-     - -0.914
-     - -0.564
+     - -0.836
+     - -0.486
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.914
-     - -3.564
+     - -3.831
+     - -3.481
      - -0.350
-     - -2.119
-     - -1.769
+     - -2.074
+     - -1.724
      - -0.350
-     - -1.392
-     - -1.042
+     - -1.361
+     - -1.011
      - -0.350
 
 In shift mode the resets bypass their synchronisers, so the worst path of
 each reset against its own clock ends at a data input of the register
 block (``u_regs``). The worst setup path of each reset against each clock
-ends here in shift mode (r34):
+ends here in shift mode (r38):
 
 .. list-table::
    :header-rows: 1
@@ -1238,8 +1260,7 @@ ends here in shift mode (r34):
      - Endpoint of the worst setup path
    * - ``rst_n``
      - ``clk``
-     - ``u_regs.matrix_busy`` (D) at ss and tt, ``u_regs.matrix_byte[1]``
-       (D) at ff
+     - ``u_regs.matrix_busy`` (D) at ss, tt and ff
    * - ``rst_n``
      - ``s_axi_aclk``
      - ``u_core_running.stage1`` (D), as in func mode
@@ -1252,9 +1273,10 @@ ends here in shift mode (r34):
 
 In release 1.4 the path from ``rst_n`` against ``clk`` ended at the data
 input of ``u_regs.ack``, and that from ``s_axi_aresetn`` against
-``s_axi_aclk`` at ``u_regs.req`` (r28). The register block's RTL has not
+``s_axi_aclk`` at ``u_regs.req`` (r28). In release 1.5.1 the first ended at
+``u_regs.matrix_byte[1]`` at ff (r34). The register block's RTL has not
 changed since, so the first endpoint moved with the layout. The other two
-figures are those of func mode (ns, r34):
+figures are those of func mode (ns, r38):
 
 .. list-table::
    :header-rows: 1
@@ -1273,47 +1295,47 @@ figures are those of func mode (ns, r34):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 1.712
-     - 2.062
+     - 1.609
+     - 1.959
      - -0.350
-     - 0.815
-     - 1.165
+     - 0.766
+     - 1.116
      - -0.350
-     - 0.497
-     - 0.848
+     - 0.467
+     - 0.817
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.027
-     - -2.677
+     - -3.034
+     - -2.684
      - -0.350
-     - -1.702
-     - -1.352
+     - -1.710
+     - -1.360
      - -0.350
-     - -1.143
-     - -0.792
+     - -1.147
+     - -0.797
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.429
-     - -2.079
+     - -2.164
+     - -1.814
      - -0.350
-     - -1.391
-     - -1.041
+     - -1.271
+     - -0.921
      - -0.350
-     - -0.914
-     - -0.564
+     - -0.836
+     - -0.486
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -1.024
-     - -0.673
+     - -0.751
+     - -0.401
      - -0.350
-     - -0.653
-     - -0.303
+     - -0.561
+     - -0.211
      - -0.350
-     - -0.472
-     - -0.122
+     - -0.420
+     - -0.070
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1326,10 +1348,11 @@ The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
 ports at its strap ends. The four copies draw about 4 x 144 mW = 0.58 W
-averaged over the workload and 4 x 171 mW = 0.69 W at sustained traffic
-(estimates, r34), and take 4 x 5.52 mm2 = 22.1 mm2. The chip grid must keep
-its drop to every strap end of every copy within the share in the table above,
-and the chip clock tree must meet the clock relations above at each copy.
+averaged over the workload (an estimate, r38) and 4 x 171 mW = 0.69 W at
+sustained traffic (an estimate, r34, run r35), and take 4 x 5.52 mm2 =
+22.1 mm2. The chip grid must keep its drop to every strap end of every
+copy within the share in the table above, and the chip clock tree must
+meet the clock relations above at each copy.
 
 Estimates
 ---------
@@ -1340,10 +1363,20 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r34, so the block is signed off; the misses of the
-project's own checks listed in ``signoff/pending`` (clock tree aims, stage
-margins, RC table, clock-pin slew aim) stay open. The netlist
-with supply pins matches the GDS in an LVS run of its own
-(``make views_lvs``, r34), in which the SRAMs are compared by their pins
-only. The sign-off LVS of r34 compared 323,926 instances, 43,444 nets and
-350 ports and passed, also with the SRAMs as black boxes.
+SIGNOFF PASS on r38, so the block is signed off.
+
+Two of the project's own checks failed in r38's ``make signoff``, and both
+misses are listed in ``signoff/pending``:
+
+* ``make rc_check``: 63.0% of nets over 100 um have a global-route
+  capacitance estimate within 10% of extraction, against 90%.
+* ``make clock_check``: the ``clk`` spread at the clock tree stage is
+  0.698 ns against 0.25 ns, the routed mean insertion 3.865 ns against
+  3.8 ns and the routed tree has 1,939 clock cells against 1,300.
+
+``make margin_check`` passed on r38. The clock-pin slew aim of 140 ps
+stays open with 145.4 ps at tt (r38). The netlist with supply pins matches
+the GDS in an LVS run of its own (``make views_lvs``, r38), in which the
+SRAMs are compared by their pins only. The sign-off LVS of r38 compared
+323,934 instances, 43,548 nets and 350 ports and passed, also with the
+SRAMs as black boxes.
