@@ -9,56 +9,60 @@ returns high-scoring segment pairs (HSPs) as 64-bit records. Registers sit on
 AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
-**Status: signed off.** Release 1.5.1 (tag `v1.5.1`, release run r34
-from a clean checkout of 4b9715f) gave SIGNOFF PASS with every goal met.
-A clock ECO stage after detailed routing trims the core clock on sign-off's
-own extraction, which takes the sign-off clock skew from 0.475 ns
-(release 1.5) to 0.296 ns, and 0.295 ns at a second placement seed, with
-clock power 12.81 mW and block power 144.44 mW within their goals. Of the
-project's own checks the RC table, the stage margins and the clock check
-(tree-stage spread, mean insertion and clock cells) fail, all listed in
-`signoff/pending` (`runs/r34_release.rst`).
+**Status: signed off.** Release 1.6 (tag `v1.6`, release run r38 from a
+clean checkout of 3c0b3a8) gave SIGNOFF PASS with every goal met, and
+`make margin_check` now passes: the stage margins are derived on
+sign-off's own extraction and the ECO repairs on it (0.46, 0.37, 0.22 and
+0.10 ns, stepping down to the 0.35 ns uncertainty at sign-off). Skew is
+0.296 ns (0.306 at a second seed), clock power 12.79 mW (12.90) and block
+power 144.39 mW. The 19 clock gates are proven against release 1.4's RTL
+(`make gate_proofs`). Of the project's own checks the RC table and the
+clock check (tree-stage spread, mean insertion and clock cells) fail, and
+the sign-off workload under-reads the X-drop units, all listed in
+`signoff/pending` (`runs/r38_release.rst`).
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of release 1.5.1, run r34 (2963.78 x 1863.20 um): table banks
+Routed layout of release 1.6, run r38 (2963.78 x 1863.20 um): table banks
 and the subject buffer in the lower macro row, matrix copies and the query
 buffer in the upper row, the extender in the spine between them, and the
 hit, subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-Figures of the release run r34 (commit 4b9715f, which the tag `v1.5.1`
-carries with the documents and the record). Slack is at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold, from extracted parasitics with 5% OCV.
-The SRAMs have a typical view only, so paths through them and power are
-estimates. Release 1.5.1 keeps release 1.5's targets.
+Figures of the release run r38 (commit 3c0b3a8, which the tag `v1.6`
+carries with the gate proofs, the documents and the record). Slack is at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, from extracted
+parasitics with 5% OCV. The SRAMs have a typical view only, so paths
+through them and power are estimates. Release 1.6 keeps release 1.5's
+goals.
 
 | Target | Specification or release target | Measured |
 |---|---|---|
-| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; release 1.5: setup at least +2.037 ns | met, +2.351 ns (func) |
-| Hold | met at ff, 50 ps uncertainty | met, +0.054 ns |
+| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; setup at least +2.037 ns | met, +2.520 ns (func; +3.125 at a second seed) |
+| Hold | met at ff, 50 ps uncertainty | met, +0.059 ns; the ECO's view loses 0.001 ns to sign-off |
 | AXI4-Lite clock `s_axi_aclk` | 40 MHz, phase-aligned with `clk` | met, timed together |
 | Modes | func, and shift at 25 MHz | both pass setup and hold at every corner |
 | Scan | full scan, eight chains | 8 chains of 1,451 to 1,452 flops; scan shift simulation passes |
-| Clock skew | at most 0.40 ns at sign-off (release 1.5: 0.475) | met, 0.296 ns (0.295 at a second seed) |
-| Port skew | at most 0.25 ns at sign-off | met, 0.112 ns (0.111 at a second seed) |
-| Clock tree, spread | arrivals within 0.25 ns at ss at the tree stage | not met: 0.633 ns (trimmed after routing) |
-| Clock tree, insertion | mean at most 3.8 ns at ss, routed | not met: 3.811 ns; `s_axi_aclk` 0.018 ns from `clk` (aim 0.1) |
-| Clock tree, cells | at most 1,300 on `clk` | not met: 1,923 |
-| Clock power | at most 13.0 mW at the workload | met, 12.81 mW (12.55 at a second seed) |
-| Power | at most 149.0 mW at the workload | met, 144.44 mW (estimate) |
+| Clock skew | at most 0.40 ns at sign-off | met, 0.296 ns (0.306 at a second seed) |
+| Port skew | at most 0.25 ns at sign-off | met, 0.150 ns (0.102 at a second seed) |
+| Clock tree, spread | arrivals within 0.25 ns at ss at the tree stage | not met: 0.698 ns (trimmed after routing) |
+| Clock tree, insertion | mean at most 3.8 ns at ss, routed | not met: 3.865 ns; `s_axi_aclk` 0.077 ns from `clk` (aim 0.1) |
+| Clock tree, cells | at most 1,300 on `clk` | not met: 1,939 |
+| Clock power | at most 13.0 mW at the workload | met, 12.79 mW (12.90 at a second seed) |
+| Power | at most 149.0 mW at the workload | met, 144.39 mW (estimate); the workload under-reads the X-drop units |
 | Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns on `s_axi_` | met |
-| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | 2963.78 x 1863.20 um = 5,522,115 um2; pin order and abstract pins equal release 1.4's |
+| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | 2963.78 x 1863.20 um = 5,522,115 um2; pin order and abstract pins equal release 1.5.1's |
 | Layers | signals met1 to met4 | `routing` passes |
 | Static IR drop | 3% per rail | 0.76% at 144 mW (estimate) |
 | Throughput | at least 3.9 hits per cycle, at most 16.5 cycles per extension | 3.93 and 16.28 |
-| Size | about 34,000 cells; at most 44,298 placed | 42,326 placed |
+| Size | about 34,000 cells; at most 44,298 placed | 42,430 placed |
 | DRC and LVS | clean | clean |
 | Verification | bench, gate level, coverage, mutants, equivalence, crossings | pass; 99.5% of lines, 99.3% of branches; 28 of 30 and 19 of 20 mutants |
-| Clock pin slew | at most 140 ps at tt (release aim) | not met: 145.3 ps (sign-off limit 150) |
-| Stage margins | `make margin_check` | not met: short of 17 endpoints at four stages |
-| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 62.7% |
+| Clock gates | proven equal to the ungated design | all 19 proven against release 1.4's RTL; 13 enable mutants fail (`make gate_proofs`, run r36) |
+| Clock pin slew | at most 140 ps at tt (release aim) | not met after three attempts: 145.4 ps (141.5 at a second seed; sign-off limit 150) |
+| Stage margins | `make margin_check` | met at both seeds (largest losses 0.206, 0.178, 0.194, 0.001 ns) |
+| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 63.0% |
 
 ## Building
 
@@ -69,7 +73,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run`): bench, coverage and mutants, the flow through placement with its equivalence, the early sign-off and the floorplan, scan and four-state checks |
+| `make ci` | The test command (`.ci/run`): bench, coverage and mutants, the flow through placement with its equivalence, the early sign-off, the floorplan, scan and four-state checks and the clock gate proofs |
 | `make all` | The layout from synthesis to GDS in `build/pnr/` |
 | `make views` | Hand-off views of the layout in `build/views` |
 | `make signoff` | Sign-off and the project's own checks |
@@ -80,10 +84,11 @@ runs in `runs/README.rst`, and the design in `doc/`.
 
 ## Open items
 
-- Clock cells on `clk` 1,923 against 1,300, the tree-stage spread 0.633 ns against 0.25 ns, and the mean insertion 3.811 ns against 3.8 ns, which the clock ECO's delay cells raise (`signoff/pending`, `runs/r34_release.rst`).
-- Stage margins: `make margin_check` fails with release 1.4's margins; margins derived on this layout pass it but took clock power over its goal (`signoff/pending`, `runs/r33_clock_eco.rst`).
-- Clock-pin slew 145.3 ps at tt against the release aim of 140 ps; a slew limit in the clock ECO broke the balance (`runs/r33_clock_eco.rst`).
-- RC table: 62.7% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
+- The sign-off workload reads only the diagonal of the identity matrix, so the X-drop units' scores and decisions do not toggle and their power is under-read (0.81 mW on r34 with a trial workload); the fix belongs in the locked testbench. Over the testbench's throughput window the r34 layout draws 171.29 mW with 18.55 mW in the clock network, against the whole-run figures that the goals use (`signoff/pending`, `runs/r35_workload.rst`, `doc/integration.rst`).
+- Clock cells on `clk` 1,939 against 1,300, the tree-stage spread 0.698 ns against 0.25 ns, and the mean insertion 3.865 ns against 3.8 ns, which the clock ECO's delay cells raise (`signoff/pending`, `runs/r38_release.rst`).
+- Clock-pin slew 145.4 ps at tt against the release aim of 140 ps, after three attempts; the last met it at both seeds but took clock power to 13.52 mW at one (`runs/r37_stage_margins.rst`).
+- RC table: 63.0% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
 - Mutant 29 is equivalent at the ports, 24 and 92 rest on arguments, and the testbench is locked (`doc/verification.rst`).
+- The gate proofs hold with `scan_en` low and a window reach of 64; the netlists are compared with the RTL by the equivalence check, not with release 1.4 (`runs/r36_gate_proofs.rst`).
 - Scan shift simulation is zero-delay (`doc/verification.rst`).
 - Reset delay bounds stand in the views' SDCs, not in Liberty (`doc/integration.rst`).
