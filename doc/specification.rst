@@ -870,6 +870,11 @@ and 0.295 ns at placement seed 3, where the ECO took 0.477 to 0.310 ns
 with 195 delay cells. The ECO raises the mean ``clk`` insertion at ss to
 3.811 ns against the aim of 3.8 ns (r32: 3.773 ns), since it delays the
 early end, and adds the delay cells to the clock cells (1,923 on ``clk``).
+On release 1.6's layout (r38) the routed spread before the ECO was 0.658
+ns (derated); the first round brought it to 0.328 ns with 172 delay
+cells, and three more rounds to 0.310 ns with 4 more. Sign-off skew is 0.296 ns, the mean insertion
+3.865 ns and the clock cells 1,939. At seed 3 the ECO needed 488 delay
+cells (run r37).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

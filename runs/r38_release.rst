@@ -59,6 +59,7 @@ From ``9_clock.log``::
 
    clock ECO round 1, extracted: clk arrival 3.797 to 4.455 ns (5% 3.970, 95% 4.200), spread 0.658 ns
    clock ECO round 1: 152 cells resized, 172 delay cells added, 0 taken out, 0 split, 552 nets to route again
+   clock ECO round 2, extracted: clk arrival 4.028 to 4.356 ns (5% 4.054, 95% 4.212), spread 0.328 ns
    clock ECO round 2: 9 cells resized, 3 delay cells added, 0 taken out, 0 split, 23 nets to route again
    clock ECO round 3: 0 cells resized, 1 delay cells added, 0 taken out, 0 split, 2 nets to route again
    clock ECO, extracted: clk arrival 4.046 to 4.356 ns (5% 4.056, 95% 4.213), spread 0.310 ns
