@@ -9,17 +9,19 @@ returns high-scoring segment pairs (HSPs) as 64-bit records. Registers sit on
 AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
-**Status: signed off.** Release 1.6 (tag `v1.6`, release run r38 from a
-clean checkout of 3c0b3a8) gave SIGNOFF PASS with every goal met, and
-`make margin_check` now passes: the stage margins are derived on
-sign-off's own extraction and the ECO repairs on it (0.46, 0.37, 0.22 and
-0.10 ns, stepping down to the 0.35 ns uncertainty at sign-off). Skew is
-0.296 ns (0.306 at a second seed), clock power 12.79 mW (12.90) and block
-power 144.39 mW. The 19 clock gates are proven against release 1.4's RTL
-(`make gate_proofs`). Of the project's own checks the RC table and the
-clock check (tree-stage spread, mean insertion and clock cells) fail, and
-the sign-off workload under-reads the X-drop units, all listed in
-`signoff/pending` (`runs/r38_release.rst`).
+**Status: SIGNOFF PASS, not signed off.** Release 1.6 (tag `v1.6`,
+release run r38 from a clean checkout of 3c0b3a8) gave SIGNOFF PASS with
+every goal met, but two of the project's own checks fail, so by the
+project's rule the block is not signed off: `make rc_check` (63.0% of
+nets within 10%, against 90%) and `make clock_check` (tree-stage spread
+0.698 ns, mean insertion 3.865 ns, 1,939 clock cells). Both are listed in
+`signoff/pending` with the clock-pin slew aim and the workload's
+under-read X-drop power. `make margin_check` now passes: the stage margins
+are derived on sign-off's own extraction and the ECO repairs on it (0.46,
+0.37, 0.22 and 0.10 ns, stepping down to the 0.35 ns uncertainty at
+sign-off). Skew is 0.296 ns (0.306 at a second seed), clock power 12.79 mW
+(12.90) and block power 144.39 mW. The 19 clock gates are proven against
+release 1.4's RTL (`make gate_proofs`). See `runs/r38_release.rst`.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
