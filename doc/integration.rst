@@ -41,10 +41,10 @@ lef_check_written`` runs the abstract check on the abstract as the router
 writes it. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
 report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
 the clock reports that it wrote. The figures of earlier releases name
-their runs and are given only for comparison. Two figures rest on earlier
-runs and were not measured again on r38: the repeatability of the views'
-checksums (r13, in Hand-off views) and the power at sustained traffic
-(r34, run r35, in Power).
+their runs and are given only for comparison. The repeatability of the
+views' checksums rests on an earlier run (r13, in Hand-off views) and was
+not measured again on r38. The power at sustained traffic was measured on
+r38's layout by run r35 and is not printed by ``make handoff_tables``.
 
 Pins and edges
 --------------
@@ -521,25 +521,22 @@ per cycle). All figures are estimates:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (r34, run r35)
+   * - Figure (r38, run r35)
      - Whole run, mW
      - Sustained traffic, mW
    * - block
-     - 144.44
-     - 171.29
+     - 144.39
+     - 171.28
    * - clock network
-     - 12.81
-     - 18.55
-
-The window was not measured on r38's layout. Over the whole run r38 draws
-144.39 mW, of which 12.79 mW is in the clock network, within 0.05 mW of
-the r34 figures above.
+     - 12.79
+     - 18.61
 
 The workload reads a single matrix value, so the X-drop units' scores
 change once and their drop decisions never. A trial workload with varied
-scores and mismatches adds 2.07 mW in the window (173.35 mW) and 0.81 mW
-over the whole run (run r35), which the budget should allow for. The
-static IR drop below was not measured at the window's power.
+scores and mismatches adds 2.06 mW in the window (173.34 mW) and 0.81 mW
+over the whole run (145.20 mW) on r38's layout (run r35), which the budget
+should allow for. The static IR drop below was not measured at the
+window's power.
 
 The abstract carries each strap end as a port of its own (r38):
 
@@ -1349,7 +1346,7 @@ own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
 ports at its strap ends. The four copies draw about 4 x 144 mW = 0.58 W
 averaged over the workload (an estimate, r38) and 4 x 171 mW = 0.69 W at
-sustained traffic (an estimate, r34, run r35), and take 4 x 5.52 mm2 =
+sustained traffic (an estimate, r38, run r35), and take 4 x 5.52 mm2 =
 22.1 mm2. The chip grid must keep its drop to every strap end of every
 copy within the share in the table above, and the chip clock tree must
 meet the clock relations above at each copy.

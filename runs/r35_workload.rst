@@ -7,7 +7,8 @@ so the left X-drop unit's stages show no Q transitions, and that the
 cause had not been found. This run finds the cause, checks the netlist and
 the SRAM simulation model against it, and measures what the missing
 activity is worth in power. The layout is r34's (release 1.5.1, commit
-4b9715f) throughout.
+4b9715f) throughout, except in the section on release 1.6, which repeats
+the power runs on that release's layout (r38).
 
 Cause
 -----
@@ -239,6 +240,105 @@ Every column holds 80 mW for the ten macros at 8 mW each. The window
 figures are reported for the chip's power budget and are not used for the
 goals, which stay defined on the whole run as sign-off measures it.
 
+On release 1.6's layout
+-----------------------
+
+We repeated the power runs on r38's layout in a scratch clone of the
+repository, whose testbench, RTL and sign-off configuration are those that
+r38 was built and signed off from. Its ``build/`` links to r38's routed
+DEF, GDS and netlist, its synthesized netlist and its technology files.
+As on r34, trial B's change and the window's ``[power]`` lines were made
+in scratch copies of the testbench and of ``signoff/hsp_engine.toml`` and
+were not committed. Each case was run as::
+
+   signoff run signoff/hsp_engine.toml --only power --out DIR -j 4
+
+and grouped with ``make power_groups`` and ``make register_groups``, with
+``POWER_TABLE`` set to ``DIR/power/instances.tsv`` and ``POWER_DEF`` to
+r38's routed DEF. A control run with the committed workload gave 144.39 mW,
+with activity and power table byte-identical to r38's sign-off. In the
+power check's own run of trial B the bench ends as on r34 (210 HSPs, 16.288
+cycles per extension, BENCH PASS). The other three logs give::
+
+   figures: power_mw=171.28
+   figures: power_mw=145.2
+   figures: power_mw=173.34
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Case (mW)
+     - Block, r34
+     - Block, r38
+     - Clock network, r34
+     - Clock network, r38
+   * - workload, whole run
+     - 144.44
+     - 144.39
+     - 12.815
+     - 12.792
+   * - trial B, whole run
+     - 145.25
+     - 145.20
+     - 12.815
+     - 12.792
+   * - workload, window
+     - 171.29
+     - 171.28
+     - 18.553
+     - 18.609
+   * - trial B, window
+     - 173.35
+     - 173.34
+     - 18.552
+     - 18.608
+
+The X-drop units' register power comes from ``make register_groups``.
+The units' r34 window figures were not in the tables above and come from
+the same command on this record's r34 window runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Case (mW)
+     - ``u_left_unit``, r34
+     - ``u_left_unit``, r38
+     - ``u_right_unit``, r34
+     - ``u_right_unit``, r38
+   * - workload, whole run
+     - 0.833
+     - 0.833
+     - 0.835
+     - 0.835
+   * - trial B, whole run
+     - 0.969
+     - 0.969
+     - 0.965
+     - 0.963
+   * - workload, window
+     - 1.679
+     - 1.679
+     - 1.682
+     - 1.681
+   * - trial B, window
+     - 2.036
+     - 2.037
+     - 2.018
+     - 2.013
+
+On r38, trial B adds 0.81 mW over the whole run and 2.06 mW over the
+window (r34: 0.81 and 2.07 mW). Every figure is within 0.06 mW of r34's.
+The largest change is in the window's clock network, 0.06 mW higher on
+r38, where the power groups count 1,970 clock cells against r34's 1,954. The
+registers, logic, repair buffers and SRAMs of each case differ from r34's
+by at most 0.04 mW. As on r34, trial B moves ``drop_q`` (0.015 Q
+transitions per cycle over the whole run) and ``rise3_q`` (0.073) of the
+left unit, and ``step7_q`` and ``inner*`` stay at 0.000. With trial B, r38
+meets both goals (145.20 against 149.0 mW, clock network 12.79 against
+13.0 mW). These figures are estimates for the same reason as on r34.
+
 Outcome
 -------
 
@@ -261,3 +361,5 @@ Not run
 * Glitch power, which sign-off leaves out, and power at corners other than
   tt.
 * A trace of the Verilator netlist failure.
+* On r38: the trial workloads outside the power check's own simulation,
+  ``make clock_power_levels``, and trial A.
