@@ -87,7 +87,7 @@ after it.
 * The sign-off workload reads only the identity matrix's diagonal, so the
   X-drop units' power is under-read (run r35, row 47). The fix belongs in
   the locked testbench and is listed. Over the throughput window the block
-  draws 171.29 mW (r34), which the integration notes give for the chip's
+  draws 171.28 mW (r38), which the integration notes give for the chip's
   budget.
 * Not met, and listed: the clock-pin slew (145.4 ps against 140 ps, after
   a third attempt that took clock power over its goal at one seed), the

@@ -558,10 +558,10 @@ that each flow step gives them).
 
 The figures are averages over the whole workload run, about 60% of which
 is matrix and query set-up over AXI4-Lite with the engine idle, while over
-the testbench's throughput window the r34 layout draws 171.29 mW, with
-18.55 mW in the clock network (run r35). The workload's identity matrix
+the testbench's throughput window the r38 layout draws 171.28 mW, with
+18.61 mW in the clock network (run r35). The workload's identity matrix
 leaves the X-drop units' scores and drop decisions without toggles, so
-their power is under-read (by 0.81 mW on r34 in trial B of run r35, which
+their power is under-read (by 0.81 mW on r38 in trial B of run r35, which
 varies the scores and adds mismatches).
 
 The clock network is the logic's largest group after the registers. The

@@ -164,11 +164,12 @@ The workload
 Run r35 found that the workload reads only the diagonal of the identity
 matrix, so the X-drop units' scores and decisions do not toggle. The fix
 is in the locked testbench and was not applied (``signoff/pending``,
-``workload_matrix``). On r34's layout a trial workload with varied scores
-gave 145.25 against 144.44 mW and the same clock network power, and over
-the bench's throughput window 171.29 mW with 18.55 mW in the clock network
-(run r35). These were not measured on r38's layout. With r34's difference
-of 0.81 mW, r38's figure would be about 145.2 mW, within the goal.
+``workload_matrix``). On r38's layout a trial workload with varied scores
+and mismatches (trial B) gives 145.20 against 144.39 mW over the whole
+run, with the clock network unchanged at 12.79 mW. Over the throughput
+window the locked workload draws 171.28 mW, with 18.61 mW in the clock
+network, and trial B 173.34 mW (run r35; r34 gave 145.25, 171.29 and
+173.35 mW).
 
 Worst setup paths
 -----------------

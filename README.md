@@ -86,7 +86,7 @@ runs in `runs/README.rst`, and the design in `doc/`.
 
 ## Open items
 
-- The sign-off workload reads only the diagonal of the identity matrix, so the X-drop units' scores and decisions do not toggle and their power is under-read (0.81 mW on r34 with a trial workload); the fix belongs in the locked testbench. Over the testbench's throughput window the r34 layout draws 171.29 mW with 18.55 mW in the clock network, against the whole-run figures that the goals use (`signoff/pending`, `runs/r35_workload.rst`, `doc/integration.rst`).
+- The sign-off workload reads only the diagonal of the identity matrix, so the X-drop units' scores and decisions do not toggle and their power is under-read (0.81 mW on r38 with a trial workload); the fix belongs in the locked testbench. Over the testbench's throughput window the r38 layout draws 171.28 mW with 18.61 mW in the clock network, against the whole-run figures that the goals use (`signoff/pending`, `runs/r35_workload.rst`, `doc/integration.rst`).
 - Clock cells on `clk` 1,939 against 1,300, the tree-stage spread 0.698 ns against 0.25 ns, and the mean insertion 3.865 ns against 3.8 ns, which the clock ECO's delay cells raise (`signoff/pending`, `runs/r38_release.rst`).
 - Clock-pin slew 145.4 ps at tt against the release aim of 140 ps, after three attempts; the last met it at both seeds but took clock power to 13.52 mW at one (`runs/r37_stage_margins.rst`).
 - RC table: 63.0% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
