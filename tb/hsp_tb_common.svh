@@ -105,6 +105,25 @@
     program_matrix(entries);
   endtask
 
+  // Workload scores: 4 + (code mod 8) for equal residues, +1 for codes that
+  // differ in bit 0 only, and -1 - ((query + 3 x subject) mod 4) otherwise
+  task automatic program_workload_matrix();
+    bit [7:0] entries [1024];
+    int query;
+    int subject;
+    for (int i = 0; i < 1024; i++) begin
+      query = i / 32;
+      subject = i % 32;
+      if (query == subject)
+        entries[i] = 8'(4 + query % 8);
+      else if ((query ^ subject) == 1)
+        entries[i] = 8'd1;
+      else
+        entries[i] = 8'(-1 - (query + 3 * subject) % 4);
+    end
+    program_matrix(entries);
+  endtask
+
   task automatic program_random_matrix(bit split);
     bit [7:0] entries [1024];
     for (int i = 0; i < 1024; i++) begin

@@ -123,6 +123,15 @@
       model.subject[s] = pattern[(s + phase) % PERIOD];
   endfunction
 
+  // Every seventh subject residue is swapped for another code of the pattern,
+  // so the substitutions step through all four lanes of each direction
+  localparam int SUBSTITUTION_SPACING = 7;
+
+  function automatic void substitute_subject(int phase);
+    for (int s = SUBSTITUTION_SPACING / 2; s < model.subject_length; s += SUBSTITUTION_SPACING)
+      model.subject[s] = pattern[(s + phase + 11) % PERIOD];
+  endfunction
+
   // Diagonal through (s1, s2) in the bank whose query window around s2 lies
   // inside the query and matches the subject (offset = -phase mod PERIOD).
   function automatic bit pick_matching_diagonal(int bank, int phase, int s1, int s2, output int offset);

@@ -37,10 +37,16 @@
     blocks = 21;
     first_beat = new[subjects];
     make_pattern();
-    setup_engine(1024, 20, 64);
+    wait_clear_done();
+    read_reach();
+    program_workload_matrix();
+    program_query(1024);
+    configure(1024, 20, 64);
+    start_engine();
     for (int k = 0; k < subjects; k++) begin
       phase = random_range(0, PERIOD - 1);
       periodic_subject(1024, phase);
+      substitute_subject(phase);
       push_subject(0, 0);
       first_beat[k] = build_workload_subject(phase, blocks);
       void'(model.end_subject());
@@ -66,6 +72,16 @@
     cycles_per_extension = (hsp_in_window > 1) ? real'(last_hsp - first_hsp) / real'(hsp_in_window - 1) : 1.0e9;
     note($sformatf("window: cycles %0d to %0d, %0d hits, %0d HSPs", start_cycle, end_cycle,
                    hits_in_window, hsp_in_window));
+
+    // An extension that stops early would shorten cycles_per_extension
+    foreach (hsp_cycle_log[i])
+      if (hsp_cycle_log[i] >= start_cycle && hsp_cycle_log[i] < end_cycle && hsp_record_log[i][61:60] != 2'b11)
+        fail($sformatf("workload HSP %s in the window does not reach both edges",
+                       describe_record(hsp_record_log[i])));
+
+    // Power window: the rising edges that open and close the throughput window
+    $display("FIGURE window_start_ns %0.3f", (real'(start_cycle) + 0.5) * period_ns);
+    $display("FIGURE window_end_ns %0.3f", (real'(end_cycle) + 0.5) * period_ns);
     $display("FIGURE hits_per_cycle %0.3f", hits_per_cycle);
     $display("FIGURE cycles_per_extension %0.3f", cycles_per_extension);
     $display("FIGURE window_reach %0d", model.reach);
