@@ -137,7 +137,8 @@ SIGNOFF_CHECKS ?= scan_shift scan_shift_bad four_state four_state_netlist four_s
   floorplan_check rc_check margin_check clock_check clock_check_bad power_groups power_groups_bad \
   register_groups register_groups_bad clock_power_levels clock_power_levels_bad \
   lef_check lef_check_bad lef_check_written lef_check_written_bad liberty_compare liberty_compare_bad \
-  handoff_tables handoff_tables_bad clock_report_repeat clock_report_repeat_bad views_lvs views_lvs_bad
+  handoff_tables handoff_tables_bad clock_report_repeat clock_report_repeat_bad views_lvs views_lvs_bad \
+  lane_toggles lane_toggles_cases lane_toggles_bad
 include scripts/checks.mk
 
 # Sign-off of the routed layout, then the project's checks. Every check runs
@@ -168,7 +169,7 @@ ci:
 	@$(MAKE) scan_shift scan_shift_bad
 	@$(MAKE) four_state four_state_bad
 	@$(MAKE) lef_check_bad
-	@$(MAKE) clock_check_bad power_groups_bad register_groups_bad
+	@$(MAKE) clock_check_bad power_groups_bad register_groups_bad lane_toggles_cases
 	@$(MAKE) gate_proofs gate_proofs_bad
 
 # EVERYTHING

@@ -384,3 +384,57 @@ gate_proofs_bad: $(BUILD)/tech/cells.tcl
 	done < $(GATE_PROOF_CASES)/mutants.txt; \
 	test $$number -gt 0 || { echo "FAILED: no mutants in $(GATE_PROOF_CASES)/mutants.txt"; exit 1; }; \
 	echo "gate proofs: all $$number mutants fail"
+
+# LANE TOGGLES
+# Toggle counts of the X-drop lanes and matrix read ports in the power
+# window of a sign-off run. make lane_toggles POWER_RUN=DIR reads another.
+LANE_TOGGLES_CASES := tests/cases/lane_toggles
+LANE_TOGGLES_BAD_DIR = $(BUILD)/lane_toggles_bad
+LANE_TOGGLES_BAD_LAYOUT := $(addprefix $(PNR_DIR)/final.,def gds v odb sdc)
+
+.PHONY: lane_toggles lane_toggles_cases lane_toggles_bad
+
+lane_toggles:
+	@python3 scripts/lane_toggles.py $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/activity/run.log
+
+# An excerpt of a passing run must pass. The excerpt of release 1.6's run
+# and each damaged copy of the good one must fail with its own message.
+LANE_TOGGLES_WORK = $(BUILD)/lane_toggles_cases
+
+lane_toggles_cases:
+	@rm -rf $(LANE_TOGGLES_WORK)
+	@mkdir -p $(LANE_TOGGLES_WORK) $(LOGS)
+	@cp $(LANE_TOGGLES_CASES)/*.tcl $(LANE_TOGGLES_CASES)/*.log $(LANE_TOGGLES_WORK)/
+	@head -n 200 $(LANE_TOGGLES_CASES)/good.tcl > $(LANE_TOGGLES_WORK)/truncated.tcl
+	@sed '5s/{\([0-9.e+]*\) /{\1, /' $(LANE_TOGGLES_CASES)/good.tcl > $(LANE_TOGGLES_WORK)/unparsed.tcl
+	@grep -v 'left_unit.prefix1_q\\\[2' $(LANE_TOGGLES_CASES)/good.tcl > $(LANE_TOGGLES_WORK)/missing.tcl
+	@grep -v window_end_ns $(LANE_TOGGLES_CASES)/good.log > $(LANE_TOGGLES_WORK)/nowindow.log
+	@sed 's/window_start_ns .*/window_start_ns 200000.000/' $(LANE_TOGGLES_CASES)/good.log > $(LANE_TOGGLES_WORK)/reversed.log
+	@python3 scripts/lane_toggles.py $(LANE_TOGGLES_WORK)/good.tcl $(LANE_TOGGLES_WORK)/good.log \
+	  > $(LOGS)/lane_toggles_good.log 2>&1 || { cat $(LOGS)/lane_toggles_good.log; echo "FAILED: lane toggles refused the good excerpt"; exit 1; }
+	@while IFS='	' read -r activity log message; do \
+	  if python3 scripts/lane_toggles.py $(LANE_TOGGLES_WORK)/$$activity $(LANE_TOGGLES_WORK)/$$log \
+	    > $(LOGS)/lane_toggles_case.log 2>&1; then echo "FAILED: lane toggles passed $$activity with $$log"; exit 1; fi; \
+	  grep -qF -- "$$message" $(LOGS)/lane_toggles_case.log || { cat $(LOGS)/lane_toggles_case.log; echo "FAILED: $$activity: no complaint: $$message"; exit 1; }; \
+	  echo "lane toggles refused $$activity with $$log: $$(tail -n 1 $(LOGS)/lane_toggles_case.log)"; \
+	done < $(LANE_TOGGLES_CASES)/expected.txt
+
+# Release 1.6's workload (the identity matrix and subjects without
+# substitutions) on this layout, in a copy of the project, must fail. The
+# layout is taken as built and never remade here.
+lane_toggles_bad:
+	@for file in $(SYNTH_NETLIST) $(LANE_TOGGLES_BAD_LAYOUT) $(TECH_FILES); do \
+	  test -f $$file || { echo "FAILED: lane_toggles_bad: no $$file (make all first)"; exit 1; }; done
+	@rm -rf $(LANE_TOGGLES_BAD_DIR)
+	@mkdir -p $(LANE_TOGGLES_BAD_DIR)/project/build/pnr $(LOGS)
+	@git ls-files -z | xargs -0 cp --parents -t $(LANE_TOGGLES_BAD_DIR)/project
+	@patch -s -d $(LANE_TOGGLES_BAD_DIR)/project -p1 < $(LANE_TOGGLES_CASES)/workload_v16.patch
+	@for file in $(LANE_TOGGLES_BAD_LAYOUT); do ln -s $(abspath $$file) $(LANE_TOGGLES_BAD_DIR)/project/build/pnr/; done
+	@ln -s $(abspath $(dir $(SYNTH_NETLIST))) $(LANE_TOGGLES_BAD_DIR)/project/build/synth
+	@ln -s $(abspath $(BUILD)/tech) $(LANE_TOGGLES_BAD_DIR)/project/build/tech
+	$(call run,lane toggles  release 1.6 workload,$(LOGS)/lane_toggles_bad_power.log,( cd $(LANE_TOGGLES_BAD_DIR)/project && \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only power --out $(abspath $(LANE_TOGGLES_BAD_DIR))/signoff ))
+	$(call run,lane toggles  release 1.6 workload (must fail),$(LOGS)/lane_toggles_bad.log,{ ! python3 scripts/lane_toggles.py \
+	  $(LANE_TOGGLES_BAD_DIR)/signoff/activity/activity.tcl $(LANE_TOGGLES_BAD_DIR)/signoff/activity/run.log && \
+	  grep -q "^FAIL: " $(LOGS)/lane_toggles_bad.log; })
+	@tail -n 1 $(LOGS)/lane_toggles_bad.log
