@@ -407,6 +407,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 541,074
      - `r38_release.rst`_
+   * - r40
+     - r38's layout (3c0b3a8), scratch periods
+     - timing of 100 and 90 MHz grades, sign-off timing group
+     - +0.020 (10 ns), +1.120 (11.1 ns)
+     - 0
+     - +0.059
+     - n/a
+     - n/a
+     - n/a
+     - `r40_grade_study.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -446,3 +456,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r36_gate_proofs.rst: r36_gate_proofs.rst
 .. _r37_stage_margins.rst: r37_stage_margins.rst
 .. _r38_release.rst: r38_release.rst
+.. _r40_grade_study.rst: r40_grade_study.rst
