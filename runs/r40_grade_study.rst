@@ -579,8 +579,9 @@ Not run
   above was written or simulated.
 * Shift mode at other periods (it stays at 40 ns and was timed as before).
 * Power, clock power, IR drop and the workload at the faster clocks.
-  Switching power grows with the clock, so the power goal of 149.0 mW needs
-  its own run for any grade.
+  Switching power grows with the clock, so the power goals (177.8 mW for
+  the block and 18.9 mW for the clock network over the throughput window,
+  from release 1.7) need their own run for any grade.
 * DRC, LVS and the other sign-off groups, since the layout is r38's.
 * Other seeds, and the tt corner beyond the sign-off figures above.
 * SRAM paths rest on typical-only views and are estimates.
