@@ -638,7 +638,7 @@ run by ``make model``.
        matches the RTL edge for edge on the matrix ports and scores, and
        the SRAM model's read port matches the macro's Liberty view. The
        cause stays open in ``signoff/pending``, and both power goals hold
-       with the trial workload.
+       with the trial workload. Release 1.7 changes the workload (row 51).
      - Run r35, the sign-off workload's matrix reads (trace comparison of
        RTL and netlist, trial workloads A and B,
        ``signoff run --only power``, ``make register_groups``)
@@ -685,3 +685,22 @@ run by ``make model``.
        enable fails (verification, Clock gates against release 1.4; run
        r36).
      - ``make gate_proofs`` and ``make gate_proofs_bad`` in ``make ci``
+   * - 51
+     - The power that the hand-off states was not the block's power in
+       operation. The workload programmed the identity matrix and sent
+       subjects equal to the query, so every matrix read returned 05 and no
+       X-drop lane's score, best or drop ever toggled, and sign-off averaged
+       over a run that is about 60% AXI4-Lite set-up with the engine idle.
+       A chip team budgeting its supplies from 144 mW would miss about
+       29 mW of sustained traffic.
+     - high
+     - The workload programs a matrix of positive and negative scores by a
+       stated rule and substitutes every seventh subject residue, so every
+       lane's score, best and drop rise and fall while every extension in
+       the window still reaches both edges, which the bench asserts.
+       Sign-off counts power between the window's FIGURE lines, and the
+       power goals are restated on that definition with the same margin
+       (177.8 and 18.9 mW; specification, Power).
+     - ``make lane_toggles`` on the release run, and
+       ``make lane_toggles_bad`` failing on release 1.6's workload (runs
+       r39 and r41); the goals in the release run r41

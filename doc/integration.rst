@@ -11,16 +11,23 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.6 (run r38) was built from a clean checkout of commit 3c0b3a8
-with an empty build folder, and its sign-off gives SIGNOFF PASS. Against
-release 1.5.1 (run r34) the stage margins are derived on sign-off's
-extraction, and the ECO makes its setup and hold repairs on OpenROAD's
-extraction of the routed layout (specification, Sizes and margins, Stage
-margins). The placement and the clock tree are therefore new, and with
-them the insertion, the port timing and the input loads
-(``runs/r37_stage_margins.rst``). The outline, the pins, the SDCs and the
-RTL are unchanged. The views were built from the clean tree, and their
-manifest names 3c0b3a8 with no changed file.
+Release 1.7 (run r41) was built from a clean checkout of commit 202fc6c
+with an empty build folder, and its sign-off gives SIGNOFF PASS. It
+changes the testbench's workload and takes power over the throughput
+window, and keeps release 1.6's RTL, SDCs, flow, outline and pins. Its
+routed DEF is byte-identical to release 1.6's (run r38), and so is every
+view but the GDS, whose date fields carry the commit time, and the
+manifest, which names 202fc6c with no changed file. Every table that
+``make handoff_tables`` prints is equal to r38's except the power and IR
+drop tables, so the figures marked r38 below stand for r41 as well.
+
+Release 1.6 (run r38) was built from a clean checkout of commit 3c0b3a8.
+Against release 1.5.1 (run r34) the stage margins are derived on
+sign-off's extraction, and the ECO makes its setup and hold repairs on
+OpenROAD's extraction of the routed layout (specification, Sizes and
+margins, Stage margins). The placement and the clock tree are therefore
+new, and with them the insertion, the port timing and the input loads
+(``runs/r37_stage_margins.rst``).
 
 We compared r38's views with those of release 1.5.1 (r34). The pin order
 file is byte-identical. The abstract is equal line for line except for the
@@ -43,8 +50,8 @@ report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
 the clock reports that it wrote. The figures of earlier releases name
 their runs and are given only for comparison. The repeatability of the
 views' checksums rests on an earlier run (r13, in Hand-off views) and was
-not measured again on r38. The power at sustained traffic was measured on
-r38's layout by run r35 and is not printed by ``make handoff_tables``.
+not measured again on r38 or r41. The power and IR drop figures are
+marked r41 and come from its sign-off report.
 
 Pins and edges
 --------------
@@ -473,11 +480,15 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-At the testbench's workload the block draws 144.39 mW at tt (r38, an
-estimate, with each macro taken as 8 mW on top of its Liberty power), of
-which 12.79 mW is in its clock network. Both are within the block's own
-goals of 149.0 mW and 13.0 mW. The sign-off report divides the power as
-follows (r38):
+The block draws 173.26 mW at tt in sustained traffic (r41, an estimate,
+with each macro taken as 8 mW on top of its Liberty power), of which
+18.61 mW is in its clock network. Both are within the block's own goals of
+177.8 mW and 18.9 mW. From release 1.7 sign-off takes these figures over
+the testbench's throughput window (cycles 5,975 to 8,369, 3.93 hits per
+cycle, one extension in 16.3 cycles), and the workload's matrix and
+substitutions make every X-drop lane and matrix port switch there
+(specification, Power). The sign-off report divides the power as follows
+(r41):
 
 .. list-table::
    :header-rows: 1
@@ -487,56 +498,49 @@ follows (r38):
      - mW
      - % of block
    * - clock network
-     - 12.79
-     - 8.9
+     - 18.61
+     - 10.7
    * - registers
-     - 13.88
-     - 9.6
+     - 26.80
+     - 15.5
    * - logic
-     - 5.79
-     - 4.0
+     - 15.83
+     - 9.1
    * - SRAM macros
-     - 111.92
-     - 77.5
+     - 112.02
+     - 64.7
    * - block
-     - 144.39
+     - 173.26
      - 100.0
 
-The SRAM macros' figure holds 31.92 mW from their Liberty power and the
-8 mW that is added for each of the ten. Release 1.5.1 drew 144.44 mW,
-with 12.81 mW in the clock network (r34). Release 1.4 drew 150.76 mW, of
-which 14.28 mW was in the clock network and 18.78 mW in the registers
-(r28). Most of the fall is in the registers, since release 1.5 gates the
-clock of 1,832 registers that loaded at every edge without need. The
-specification (Power) divides the power by the flow's own groups against
-the earlier releases.
-
-The figures above are averages over the whole workload run, about 60% of
-which is matrix and query set-up over AXI4-Lite with the engine idle. For
-the chip's power budget at sustained traffic we give the power over the
-testbench's throughput window instead (cycles 5,975 to 8,369, 3.93 hits
-per cycle). All figures are estimates:
+The SRAM macros' figure holds 32.02 mW from their Liberty power and the
+8 mW that is added for each of the ten. Up to release 1.6 the figures were
+averages over the whole workload run, about 60% of which is matrix and
+query set-up over AXI4-Lite with the engine idle, and the workload left
+the X-drop lanes still. On the same layout the two definitions and the
+two workloads give (all estimates):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (r38, run r35)
-     - Whole run, mW
-     - Sustained traffic, mW
-   * - block
+   * - Figure, mW
+     - Whole run
+     - Sustained traffic
+   * - block, release 1.6 workload (r38, r39)
      - 144.39
      - 171.28
-   * - clock network
+   * - block, release 1.7 workload (r39, r41)
+     - 145.16
+     - 173.26
+   * - clock network, either workload
      - 12.79
      - 18.61
 
-The workload reads a single matrix value, so the X-drop units' scores
-change once and their drop decisions never. A trial workload with varied
-scores and mismatches adds 2.06 mW in the window (173.34 mW) and 0.81 mW
-over the whole run (145.20 mW) on r38's layout (run r35), which the budget
-should allow for. The static IR drop below was not measured at the
-window's power.
+The chip's power budget should use the sustained-traffic figure. Release
+1.5.1 drew 144.44 mW over the whole run, with 12.81 mW in the clock
+network (r34), and release 1.4 150.76 mW with 14.28 mW (r28). The
+specification (Power) divides the power by the flow's own groups.
 
 The abstract carries each strap end as a port of its own (r38):
 
@@ -578,27 +582,28 @@ gets what the block leaves of the 3%:
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r38)
+     - Block drop (r41)
      - Limit
      - Left to the chip grid
    * - ``VDD``
-     - 13.6 mV (0.76%)
+     - 15.0 mV (0.83%)
      - 54 mV (3%)
-     - 40.4 mV (2.24%)
+     - 39.0 mV (2.17%)
    * - ``VSS``
-     - 11.0 mV (0.61%)
+     - 12.1 mV (0.67%)
      - 54 mV (3%)
-     - 43.0 mV (2.39%)
+     - 41.9 mV (2.33%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.5.1 (r34) had
-13.7 mV on ``VDD`` and 11.0 mV on ``VSS``, release 1.4 (r28) 13.9 mV and
+at ``u_extender.u_window_loader.u_query.u_macro``. Over the whole run
+release 1.6 (r38) had 13.6 mV on ``VDD`` and 11.0 mV on ``VSS``, release
+1.5.1 (r34) 13.7 mV and 11.0 mV, release 1.4 (r28) 13.9 mV and
 11.3 mV, release 1.3 (r24) 13.9 mV and 11.2 mV, and release 1.1 (r15) 14.2
 mV and 11.4 mV.
 
-The block's drop rests on 144.39 mW (r38, an estimate), or about 80 mA on
-each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2 mA an
-end, against about 32 mA of average current that a 3.2 um met5 strap may
+The block's drop rests on 173.26 mW (r41, an estimate), or about 96 mA on
+each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2.2 mA
+an end, against about 32 mA of average current that a 3.2 um met5 strap may
 carry (the kit's limit at 90 C). The drop figure holds only if the chip
 joins every strap end on both edges. With fewer ends joined the block's
 drop rises, which has not been measured.
@@ -1344,9 +1349,8 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 144 mW = 0.58 W
-averaged over the workload (an estimate, r38) and 4 x 171 mW = 0.69 W at
-sustained traffic (an estimate, r38, run r35), and take 4 x 5.52 mm2 =
+ports at its strap ends. The four copies draw about 4 x 173 mW = 0.69 W
+in sustained traffic (an estimate, r41), and take 4 x 5.52 mm2 =
 22.1 mm2. The chip grid must keep its drop to every strap end of every
 copy within the share in the table above, and the chip clock tree must
 meet the clock relations above at each copy.
@@ -1360,10 +1364,9 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r38, so the block is signed off.
-
-Two of the project's own checks failed in r38's ``make signoff``, and both
-misses are listed in ``signoff/pending``:
+SIGNOFF PASS on r41, but two of the project's own checks failed in its
+``make signoff``, so by the project's rule the block is not signed off.
+Both misses are listed in ``signoff/pending``:
 
 * ``make rc_check``: 63.0% of nets over 100 um have a global-route
   capacitance estimate within 10% of extraction, against 90%.
@@ -1371,8 +1374,8 @@ misses are listed in ``signoff/pending``:
   0.698 ns against 0.25 ns, the routed mean insertion 3.865 ns against
   3.8 ns and the routed tree has 1,939 clock cells against 1,300.
 
-``make margin_check`` passed on r38. The clock-pin slew aim of 140 ps
-stays open with 145.4 ps at tt (r38). The netlist with supply pins matches
+``make margin_check`` passed on r41 with r38's figures. The clock-pin
+slew aim of 140 ps stays open with 145.4 ps at tt (r41). The netlist with supply pins matches
 the GDS in an LVS run of its own (``make views_lvs``, r38), in which the
 SRAMs are compared by their pins only. The sign-off LVS of r38 compared
 323,934 instances, 43,548 nets and 350 ports and passed, also with the

@@ -15,6 +15,12 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.7
+     - 202fc6c (run), tag ``v1.7``
+     - r41 (``runs/r41_release.rst``)
+     - SIGNOFF PASS, every goal met (power on its new definition);
+       ``record`` written; ``make signoff`` ended with
+       ``FAILED: rc_check clock_check``, listed
    * - 1.6
      - 3c0b3a8 (run), tag ``v1.6``
      - r38 (``runs/r38_release.rst``)
@@ -58,6 +64,38 @@ the commit that follows it.
      - r10 (``runs/r10_release.rst``)
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
+
+1.7
+---
+
+Release 1.7 changes the sign-off workload and the definition of the power
+figures. The RTL, the SDCs, the flow and its settings, the outline and the
+pins are release 1.6's, and the release run rebuilt release 1.6's layout
+exactly (the same ``final.def`` as r38). Tag ``v1.7`` carries the run's
+commit 202fc6c with the grade study, the record and the documents.
+
+* Workload: the matrix has positive and negative scores by a stated rule
+  and every seventh subject residue is substituted, so every X-drop lane's
+  score, best and drop registers and both ports of every matrix copy
+  toggle in the throughput window. ``make lane_toggles`` holds each above
+  a floor, and release 1.6's workload fails it (``make lane_toggles_bad``,
+  32 rows at 0). The bench asserts that every extension in the window
+  reaches both edges. Throughput, coverage and mutants are as in release
+  1.6 (verification notes, Workload; ``git diff v1.6 -- tb/`` is listed in
+  the release record).
+* Power definition: sign-off's power, clock power and static IR drop are
+  now taken over the throughput window, between the two FIGURE lines that
+  the workload prints, instead of over the whole run, 60% of which is
+  AXI4-Lite set-up. The goals were restated with the margin that they had:
+  177.8 mW for the block and 18.9 mW for the clock network, from 149.0
+  and 13.0 mW (specification, Power; run r39).
+* Release 1.7 draws 173.26 mW with 18.61 mW in its clock network over the
+  window (r41), and 145.16 mW with 12.79 mW over the whole run (r39, same
+  layout). The static IR drop at the window's power is 0.83% on VDD. Release 1.6's whole-run figures (144.39
+  and 12.79 mW, r38) stand in its record.
+* Grade study: the release layout timed by sign-off at 100 MHz and 90 MHz
+  with the locked port budgets has no failing endpoint, with +0.020 and
+  +1.120 ns of setup at ss (run r40). Nothing of it changes the design.
 
 1.6
 ---

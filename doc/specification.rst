@@ -489,11 +489,98 @@ so the limit is 54 mV per rail.
 Power
 ~~~~~
 
-Sign-off reads power at the workload (the bench's activity, tt, 1.80 V)
-and adds 8 mW for each macro to what its Liberty view states. The table
-groups sign-off's power by instance (``make power_groups``, which traces
-the clock network from the clock ports and sorts repair cells by the name
-that each flow step gives them).
+Sign-off reads power at the workload (the testbench's activity, tt,
+1.80 V) and adds 8 mW for each macro to what its Liberty view states.
+From release 1.7 the activity is counted over the throughput window only,
+between the two edges that the workload prints as ``window_start_ns`` and
+``window_end_ns`` (cycles 5,975 to 8,369, 29.9 us, with 9,408 hits and 147
+HSPs). ``power_mw``, ``clock_power_mw`` and the static IR drop are then
+figures of sustained traffic. Up to release 1.6 they were averages over
+the whole run, about 60% of which is matrix and query set-up over
+AXI4-Lite with the engine idle.
+
+The power goals were restated on the window with the margin that they
+had. Each is the goal of releases 1.5 and 1.6 times the ratio of the
+window figure to the whole-run figure of the new workload on release
+1.6's layout (run r39), rounded down to 0.1 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 14 15 15
+
+   * - Goal
+     - Whole run, mW
+     - Window, mW
+     - Ratio
+     - Goal to 1.6, mW
+     - Goal from 1.7, mW
+   * - block (``power_mw``)
+     - 145.163
+     - 173.256
+     - 1.1935
+     - 149.0
+     - 177.8
+   * - clock network (``clock_power_mw``)
+     - 12.792
+     - 18.609
+     - 1.4547
+     - 13.0
+     - 18.9
+
+The table groups sign-off's power by instance (``make power_groups``,
+which traces the clock network from the clock ports and sorts repair cells
+by the name that each flow step gives them) for release 1.7's layout,
+which is release 1.6's, under both definitions and both workloads. Release
+1.6's workload read only the identity matrix's diagonal, so the X-drop
+lanes never toggled (verification notes, Workload).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group (mW)
+     - 1.6 workload, whole run (r38)
+     - 1.6 workload, window (r39)
+     - 1.7 workload, whole run (r39)
+     - 1.7 workload, window (r41)
+   * - clock network
+     - 12.79
+     - 18.61
+     - 12.79
+     - 18.61
+   * - registers
+     - 13.88
+     - 26.01
+     - 14.19
+     - 26.80
+   * - combinational logic
+     - 1.97
+     - 5.06
+     - 2.16
+     - 5.55
+   * - repair and hold buffers
+     - 3.82
+     - 9.61
+     - 4.09
+     - 10.29
+   * - SRAMs, Liberty
+     - 31.93
+     - 31.99
+     - 31.94
+     - 32.02
+   * - SRAMs, 8 mW each
+     - 80.00
+     - 80.00
+     - 80.00
+     - 80.00
+   * - total
+     - 144.39
+     - 171.28
+     - 145.16
+     - 173.26
+
+Earlier releases' figures are whole-run averages on the identity-matrix
+workload:
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +643,11 @@ that each flow step gives them).
      - 144.39
      -
 
-The figures are averages over the whole workload run, about 60% of which
-is matrix and query set-up over AXI4-Lite with the engine idle, while over
-the testbench's throughput window the r38 layout draws 171.28 mW, with
-18.61 mW in the clock network (run r35). The workload's identity matrix
-leaves the X-drop units' scores and drop decisions without toggles, so
-their power is under-read (by 0.81 mW on r38 in trial B of run r35, which
-varies the scores and adds mismatches).
+In the window the clock network draws 18.61 mW, against 12.79 mW over
+the whole run, because the gated leaves, the gates and the delay cells
+behind them run more often (leaves 10.95 against 6.47 mW, gates 2.42
+against 1.58 mW, delay cells 1.21 against 0.71 mW by level). The free
+levels above them do not change.
 
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
@@ -1215,6 +1300,9 @@ The grid lays a 3.2 um met5 strap of each rail every 81.6 um of height,
 about 22 straps or 70 um per rail, so most of the budget is left for the
 met4 straps, the vias and the met1 rails, which the sign-off IR analysis
 measures.
+
+At the throughput window's 173.26 mW the sign-off analysis gives 15.0 mV
+(0.83%) on ``VDD`` and 12.1 mV (0.67%) on ``VSS`` (run r41).
 
 Protocol models
 ---------------

@@ -77,9 +77,11 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
    * - ``test=workload``
      - Ten subjects of 1,024 residues, four hits a beat to four banks, one
        trigger in 64 hits, every extension reaching both edges, the next
-       subject streamed throughout. Prints and checks ``hits_per_cycle``
-       (at least 3.9) and ``cycles_per_extension`` (at most 16.5), and
-       gives the activity for power.
+       subject streamed throughout, on the workload matrix with every
+       seventh subject residue substituted (below). Prints and checks
+       ``hits_per_cycle`` (at least 3.9) and ``cycles_per_extension`` (at
+       most 16.5), prints the throughput window, and gives the activity
+       for power.
    * - ``test=random,seed=1``, ``test=random,seed=2``
      - Two phases of eight random subjects each, with random query length,
        matrix (split strobes), XDROP, THRESHOLD, hit gaps and HSP
@@ -133,6 +135,86 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
      - Replays every counterexample of the protocol models
        (``tests/cases/model_counterexamples.txt``) at the ports and checks
        each diagonal against the orders that the write-back rule permits.
+
+Workload
+~~~~~~~~
+
+The workload run measures throughput and gives sign-off its activity for
+power, so it keeps every unit busy as sustained traffic would. Query and
+subjects repeat one pattern of 23 distinct residue codes, so a trigger on
+a diagonal whose offset matches the subject's phase extends over a full
+window in both directions. The matrix is set by a rule over all 32 codes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Query and subject residue
+     - Score
+   * - equal (code c)
+     - 4 + (c mod 8), so 4 to 11
+   * - codes that differ in bit 0 only
+     - +1
+   * - any other pair (q, s)
+     - -1 - ((q + 3s) mod 4), so -1 to -4
+
+Every seventh subject residue (positions 3, 10, 17 and so on) is replaced
+by the pattern's code eleven places on. Because 7 and 4 are coprime, the
+substitutions fall on each of the four lanes of both directions in turn.
+Each one scores -4 to +1 where a match would score 4 to 11, and the six
+matches after it raise the score again, so the lanes' scores, the best score and the drop below it rise and
+fall in every group. The drop never comes near XDROP (20), so every
+extension still reaches both window edges. The run asserts this for every
+record taken in the throughput window, because an extension that stopped
+early would shorten ``cycles_per_extension``. Early stops, HSPs below
+threshold and edge flags are left to the other runs.
+
+The throughput window runs from the first beat of the third subject to the
+first beat of the last (cycles 5,975 to 8,369 at 12.5 ns, with 9,408 hits
+and 147 HSPs). The run prints its edges as ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns``, and sign-off counts the activity for power
+between them.
+
+``make lane_toggles`` multiplies the activity of sign-off's power run by
+the window's length and holds each X-drop lane and matrix port above a
+floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Row
+     - Registers or pins
+     - Floor
+     - Least, r39
+   * - score
+     - ``prefix1_q[j]`` of lane j
+     - 2,500
+     - 5,302
+   * - best
+     - ``rise7_q[j]`` and ``above7_q[j]``, the lane's step is a new best
+     - 300
+     - 651
+   * - drop
+     - ``fall2_q[j]`` for lanes 0 to 2, ``drop_q`` (the drop below the
+       best after the group's last step) for lane 3
+     - 300
+     - 724
+   * - read
+     - ``dout1`` of matrix copy j for left lane j, ``dout0`` for right
+       lane j
+     - 3,500
+     - 7,310
+   * - unit best
+     - ``best_q`` of each X-drop unit
+     - 4,500
+     - 9,115
+
+The drop decisions (``reach7_q``, ``inner7_q``) stay low in the window,
+because no extension there may drop. ``make lane_toggles_bad`` runs
+release 1.6's workload (the identity matrix and subjects without
+substitutions) through sign-off's power check on the same layout, where
+32 of the 34 rows read 0 and the check fails (runs/r39_power_window.rst).
 
 HSP latency check
 ~~~~~~~~~~~~~~~~~

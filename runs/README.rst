@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r38 (release 1.6) for the
+``signoff.csv`` holds the main figures of run r41 (release 1.7) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -407,6 +407,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 541,074
      - `r38_release.rst`_
+   * - r39
+     - 89e44f6 on r38's layout, scratch copies
+     - new workload and power window: lane toggles, power both ways, power goals
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r39_power_window.rst`_
    * - r40
      - r38's layout (3c0b3a8), scratch periods
      - timing of 100 and 90 MHz grades, sign-off timing group
@@ -417,6 +427,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - n/a
      - n/a
      - `r40_grade_study.rst`_
+   * - r41
+     - 202fc6c, clean checkout
+     - release 1.7, whole sign-off with ``--record``; the layout of r38
+     - +2.520
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 541,074
+     - `r41_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -456,4 +476,6 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r36_gate_proofs.rst: r36_gate_proofs.rst
 .. _r37_stage_margins.rst: r37_stage_margins.rst
 .. _r38_release.rst: r38_release.rst
+.. _r39_power_window.rst: r39_power_window.rst
 .. _r40_grade_study.rst: r40_grade_study.rst
+.. _r41_release.rst: r41_release.rst

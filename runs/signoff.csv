@@ -1,7 +1,9 @@
 name,figure,value
 hsp_engine,bench_cycles_per_extension,16.281
 hsp_engine,bench_hits_per_cycle,3.93
+hsp_engine,bench_window_end_ns,104619
 hsp_engine,bench_window_reach,64
+hsp_engine,bench_window_start_ns,74693.8
 hsp_engine,cell_area_um2,541074
 hsp_engine,core_area_um2,5.42035e+06
 hsp_engine,die_area_um2,5.52211e+06
@@ -10,7 +12,7 @@ hsp_engine,exceptions,8
 hsp_engine,hold_slack_ns,0.05904
 hsp_engine,max_delays_ns,25
 hsp_engine,period_ns,12.5
-hsp_engine,power_mw,144.387
+hsp_engine,power_mw,173.256
 hsp_engine,setup_slack_ns,2.51966
 hsp_engine,synth_cells,31692
 hsp_engine,timed_endpoints,49428
