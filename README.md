@@ -21,7 +21,7 @@ power is measured: the workload now exercises every X-drop lane
 window instead of the whole run. The block draws 173.26 mW with 18.61 mW
 in its clock network in sustained traffic (145.16 and 12.79 mW over the
 whole run), against goals restated at the same margin (177.8 and 18.9 mW,
-from 149.0 and 13.0). The layout is release 1.6's, byte for byte. See
+from 149.0 and 13.0). The routed DEF is release 1.6's, byte for byte. See
 `runs/r41_release.rst`.
 
 ![Routed hsp_engine](doc/images/layout.png)
