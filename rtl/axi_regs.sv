@@ -47,10 +47,10 @@ module axi_regs #(
 
   input  logic        busy,
   input  logic        clearing,
-  input  logic [2:0]  hits_moved,
+  input  logic [2:0]  hits_taken,
   input  logic [2:0]  triggers_decided,
   input  logic        hsp_sent,
-  input  logic        subject_closed
+  input  logic        subject_taken
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -257,6 +257,7 @@ module axi_regs #(
   logic        in_query;
   logic        in_matrix;
   logic        stopped;
+  logic        stopped_q;
   logic [31:0] register_data;
   logic        register_readable;
   logic        register_writable;
@@ -271,6 +272,12 @@ module axi_regs #(
   assign in_query = req_address[9:8] == 2'b01;
   assign in_matrix = req_address[9:8] == 2'b10;
   assign stopped = ~run & ~busy;
+
+  // The core reset clears run and sets busy without a clock, so write requests are
+  // judged from a copy taken at the edge before.
+  always_ff @(posedge clk) begin
+    stopped_q <= stopped;
+  end
 
   always_comb begin
     register_data = 32'd0;
@@ -322,34 +329,46 @@ module axi_regs #(
   end
 
   // CORE REQUEST HANDLING
-  // A matrix word is written as four single-entry writes, one per cycle, before the acknowledge.
-  // A query or matrix write that has started is finished whole under either reset, so
-  // the registers that carry it have no asynchronous clear. None starts while rst_n is low.
+  // A request is decided at one edge and committed at the next, and only the commit
+  // looks at rst_n. The reset fall reaches the decision's inputs in no set order, so
+  // one flop per kind of request (ack, matrix_busy or query_write_valid) samples it.
+  // When that flop sees rst_n high, the fall came after the decision's inputs were
+  // captured, and the response matches what was performed. A matrix word is written
+  // as four single-entry writes, one per cycle, before the acknowledge. A query or
+  // matrix write that has started is finished whole under either reset, so the
+  // registers that carry it have no asynchronous clear.
   logic       request;
   logic       write_allowed;
+  logic       decided;           // request decided at the last edge
+  logic       decided_query;
+  logic       decided_matrix;
+  logic       commit;
   logic       matrix_busy;
   logic [1:0] matrix_byte;
-  logic       matrix_start;
   logic       matrix_end;
-  logic       query_start;
   logic       register_write;
-  logic [5:0] reset_history;   // rst_n over the last six cycles
+  logic [5:0] reset_history;     // rst_n over the last six cycles
   logic       matrix_clear;
 
-  assign request = req & ~ack & ~matrix_busy & ~axi_in_reset;
-  assign write_allowed = in_registers ? (register_writable & register_readable & (~register_guarded | stopped))
-                                      : ((in_query | in_matrix) & stopped);
+  assign request = req & ~ack & ~decided & ~matrix_busy & ~query_write_valid & ~axi_in_reset;
+  assign write_allowed = in_registers ? (register_writable & register_readable & (~register_guarded | stopped_q))
+                                      : ((in_query | in_matrix) & stopped_q);
   assign register_write = request & req_write & in_registers & write_allowed;
-  assign matrix_start = request & rst_n & req_write & in_matrix & write_allowed;
   assign matrix_end = matrix_busy & (matrix_byte == 2'd3);
-  assign query_start = request & rst_n & ~query_write_valid & req_write & in_query & write_allowed;
+  assign commit = decided & rst_n;
+
+  always_ff @(posedge clk) begin
+    decided <= request;
+    decided_query <= req_write & in_query & write_allowed;
+    decided_matrix <= req_write & in_matrix & write_allowed;
+  end
 
   // A memory write is acknowledged from its own registers, with OKAY, so that the
-  // response follows the write that was issued even where rst_n falls at its start.
+  // response follows the write that was issued.
   always_ff @(posedge clk) begin
     if (axi_in_reset) begin
       ack <= 1'b0;
-    end else if (request & rst_n & ~(req_write & (in_matrix | in_query) & write_allowed)) begin
+    end else if (commit & ~decided_query & ~decided_matrix) begin
       ack <= 1'b1;
     end else if (query_write_valid | matrix_end) begin
       ack <= 1'b1;
@@ -386,14 +405,14 @@ module axi_regs #(
       matrix_busy <= 1'b0;
       matrix_byte <= 2'd0;
     end else begin
-      if (matrix_start) begin
+      if (commit & decided_matrix) begin
         matrix_busy <= 1'b1;
       end else if (matrix_byte == 2'd3) begin
         matrix_busy <= 1'b0;
       end
       matrix_byte <= matrix_busy ? matrix_byte + 2'd1 : 2'd0;
     end
-    query_write_valid <= query_start;
+    query_write_valid <= commit & decided_query;
     matrix_write_valid <= matrix_busy & w_strobe[matrix_byte];
   end
 
@@ -446,10 +465,10 @@ module axi_regs #(
       hsp_count <= 32'd0;
       subject_count <= 32'd0;
     end else begin
-      hit_count <= hit_count + {29'd0, hits_moved};
+      hit_count <= hit_count + {29'd0, hits_taken};
       trigger_count <= trigger_count + {29'd0, triggers_decided};
       hsp_count <= hsp_count + {31'd0, hsp_sent};
-      subject_count <= subject_count + {31'd0, subject_closed};
+      subject_count <= subject_count + {31'd0, subject_taken};
     end
   end
 

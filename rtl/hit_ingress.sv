@@ -56,8 +56,8 @@ module hit_ingress
 
   output logic                  clearing,
   output logic                  busy,
-  output logic [2:0]            hits_moved,
-  output logic                  subject_closed
+  output logic [2:0]            hits_taken,
+  output logic                  subject_taken
 );
 
   localparam int ENTRY_BITS = 45;
@@ -88,6 +88,7 @@ module hit_ingress
   logic [1:0]  slot_done_next;
   logic        slot_open;
   logic        base_over;
+  logic        port_over_next;
 
   assign transfer = hit_valid & hit_ready;
   assign main_free = ~main_valid | move;
@@ -112,7 +113,7 @@ module hit_ingress
       port_subject <= 16'd0;
       slot_done <= 2'b00;
     end else begin
-      hit_ready <= run_next & ~skid_valid_next & slot_open & ~clearing & ~base_over;
+      hit_ready <= run_next & ~skid_valid_next & slot_open & ~clearing & ~port_over_next;
       if (main_free) begin
         main_valid <= skid_valid | transfer;
       end
@@ -187,7 +188,7 @@ module hit_ingress
   logic [3:0][2:0]            steer_count;
   logic                       steer_clk;
 
-  assign move = main_valid & (~steer_valid | steer_move) & ~clearing & ~base_over;
+  assign move = main_valid & (~steer_valid | steer_move) & ~clearing;
 
   clock_gate u_steer_gate (
     .clk       (clk),
@@ -268,8 +269,10 @@ module hit_ingress
   logic [11:0] step0;
   logic [11:0] step1;
   logic [2:0]  beat_hits;
+  logic [2:0]  taken_hits;
 
   assign beat_hits = {2'b0, main_mask[0]} + {2'b0, main_mask[1]} + {2'b0, main_mask[2]} + {2'b0, main_mask[3]};
+  assign taken_hits = {2'b0, hit_mask[0]} + {2'b0, hit_mask[1]} + {2'b0, hit_mask[2]} + {2'b0, hit_mask[3]};
   assign base_over = base > BASE_LIMIT;
 
   always_ff @(posedge clk) begin
@@ -279,19 +282,36 @@ module hit_ingress
 
   logic clear_end;
 
+  // The port keeps its own base, moved when a closing beat is transferred, so that
+  // hit_ready falls at the edge that takes a close which wraps the base.
+  logic [15:0] port_base;
+  logic        port_over;
+  logic        close_wraps;
+
+  assign close_wraps = (port_base + {4'b0, port_slot ? step1 : step0}) > BASE_LIMIT;
+  assign port_over_next = ~clear_end & (port_over | (transfer & hit_last & close_wraps));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= 16'd0;
-      hits_moved <= 3'd0;
-      subject_closed <= 1'b0;
+      port_base <= 16'd0;
+      port_over <= 1'b0;
+      hits_taken <= 3'd0;
+      subject_taken <= 1'b0;
     end else begin
       if (clear_end) begin
         base <= 16'd0;
       end else if (move & main_last) begin
         base <= base + {4'b0, main_slot ? step1 : step0};
       end
-      hits_moved <= move ? beat_hits : 3'd0;
-      subject_closed <= move & main_last;
+      if (clear_end) begin
+        port_base <= 16'd0;
+      end else if (transfer & hit_last) begin
+        port_base <= port_base + {4'b0, port_slot ? step1 : step0};
+      end
+      port_over <= port_over_next;
+      hits_taken <= transfer ? taken_hits : 3'd0;
+      subject_taken <= transfer & hit_last;
     end
   end
 
@@ -424,7 +444,7 @@ module hit_ingress
     if (!rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= main_valid | skid_valid | ~drained | clearing;
+      busy <= transfer | main_valid | skid_valid | ~drained | clearing | port_over;
     end
   end
 
@@ -432,5 +452,7 @@ module hit_ingress
   assert property (@(posedge clk) disable iff (!rst_n) (credits_used + {3'b0, issued}) <= 6'd32);
   assert property (@(posedge clk) disable iff (!rst_n) (!(|bank_hit_pop) || credit_ok));
   assert property (@(posedge clk) disable iff (!rst_n) (!transfer || !clearing));
+  assert property (@(posedge clk) disable iff (!rst_n) (!transfer || !port_over));
+  assert property (@(posedge clk) disable iff (!rst_n) (!clearing || busy));
 
 endmodule

@@ -98,10 +98,10 @@ module hsp_engine
   logic [7:0]  matrix_write_data;
   logic        busy;
   logic        clearing;
-  logic [2:0]  hits_moved;
+  logic [2:0]  hits_taken;
   logic [2:0]  triggers_decided;
   logic        hsp_sent;
-  logic        subject_closed;
+  logic        subject_taken;
 
   axi_regs #(
     .REACH (REACH)
@@ -144,10 +144,10 @@ module hsp_engine
     .matrix_write_data    (matrix_write_data),
     .busy                 (busy),
     .clearing             (clearing),
-    .hits_moved           (hits_moved),
+    .hits_taken           (hits_taken),
     .triggers_decided     (triggers_decided),
     .hsp_sent             (hsp_sent),
-    .subject_closed       (subject_closed)
+    .subject_taken        (subject_taken)
   );
 
   // HIT INGRESS
@@ -239,8 +239,8 @@ module hsp_engine
     .slot_subject         (slot_subject),
     .clearing             (clearing),
     .busy                 (busy),
-    .hits_moved           (hits_moved),
-    .subject_closed       (subject_closed)
+    .hits_taken           (hits_taken),
+    .subject_taken        (subject_taken)
   );
 
   // TABLE BANKS
