@@ -253,6 +253,7 @@ module axi_regs #(
   localparam logic [9:0] PARAMETERS = 10'h009;
 
   logic [9:0]  word_address;
+  logic        request_write;
   logic        in_registers;
   logic        in_query;
   logic        in_matrix;
@@ -267,10 +268,13 @@ module axi_regs #(
   logic [31:0] hsp_count;
   logic [31:0] subject_count;
 
-  assign word_address = req_address;
-  assign in_registers = req_address[9:8] == 2'b00;
-  assign in_query = req_address[9:8] == 2'b01;
-  assign in_matrix = req_address[9:8] == 2'b10;
+  // A request is decided in the cycle in which the slave starts it, before req is
+  // seen, to gain back the cycle that the commit below takes.
+  assign word_address = req ? req_address : (start_write ? aw_address : ar_address);
+  assign request_write = req ? req_write : start_write;
+  assign in_registers = word_address[9:8] == 2'b00;
+  assign in_query = word_address[9:8] == 2'b01;
+  assign in_matrix = word_address[9:8] == 2'b10;
   assign stopped = ~run & ~busy;
 
   // The core reset clears run and sets busy without a clock, so write requests are
@@ -342,6 +346,7 @@ module axi_regs #(
   logic       decided;           // request decided at the last edge
   logic       decided_query;
   logic       decided_matrix;
+  logic [7:0] decided_word;      // query or matrix word of the decided request
   logic       commit;
   logic       matrix_busy;
   logic [1:0] matrix_byte;
@@ -350,17 +355,20 @@ module axi_regs #(
   logic [5:0] reset_history;     // rst_n over the last six cycles
   logic       matrix_clear;
 
-  assign request = req & ~ack & ~decided & ~matrix_busy & ~query_write_valid & ~axi_in_reset;
+  assign request = (req ? ~ack : (start_write | start_read)) & ~decided & ~matrix_busy & ~query_write_valid & ~axi_in_reset;
   assign write_allowed = in_registers ? (register_writable & register_readable & (~register_guarded | stopped_q))
                                       : ((in_query | in_matrix) & stopped_q);
-  assign register_write = request & req_write & in_registers & write_allowed;
+  assign register_write = request & request_write & in_registers & write_allowed;
   assign matrix_end = matrix_busy & (matrix_byte == 2'd3);
   assign commit = decided & rst_n;
 
   always_ff @(posedge clk) begin
     decided <= request;
-    decided_query <= req_write & in_query & write_allowed;
-    decided_matrix <= req_write & in_matrix & write_allowed;
+    decided_query <= request_write & in_query & write_allowed;
+    decided_matrix <= request_write & in_matrix & write_allowed;
+    if (request) begin
+      decided_word <= word_address[7:0];
+    end
   end
 
   // A memory write is acknowledged from its own registers, with OKAY, so that the
@@ -381,14 +389,14 @@ module axi_regs #(
     if (query_write_valid | matrix_end) begin
       ack_resp <= OKAY;
     end else if (request) begin
-      if (req_write) begin
+      if (request_write) begin
         ack_resp <= write_allowed ? OKAY : SLVERR;
       end else begin
         ack_resp <= register_readable ? OKAY : SLVERR;
       end
     end
     if (request) begin
-      ack_data <= (~req_write & register_readable) ? register_data : 32'd0;
+      ack_data <= (~request_write & register_readable) ? register_data : 32'd0;
     end
   end
 
@@ -417,10 +425,10 @@ module axi_regs #(
   end
 
   always_ff @(posedge clk) begin
-    query_write_address <= word_address[7:0];
+    query_write_address <= decided_word;
     query_write_data <= w_data;
     query_write_mask <= w_strobe;
-    matrix_write_address <= {word_address[7:0], matrix_byte};
+    matrix_write_address <= {decided_word, matrix_byte};
     matrix_write_data <= w_data[8*matrix_byte +: 8];
   end
 
