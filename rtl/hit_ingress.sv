@@ -89,6 +89,7 @@ module hit_ingress
   logic        slot_open;
   logic        base_over;
   logic        port_over_next;
+  logic        close_known;
 
   assign transfer = hit_valid & hit_ready;
   assign main_free = ~main_valid | move;
@@ -113,7 +114,7 @@ module hit_ingress
       port_subject <= 16'd0;
       slot_done <= 2'b00;
     end else begin
-      hit_ready <= run_next & ~skid_valid_next & slot_open & ~clearing & ~port_over_next;
+      hit_ready <= run_next & ~skid_valid_next & slot_open & ~clearing & ~port_over_next & close_known;
       if (main_free) begin
         main_valid <= skid_valid | transfer;
       end
@@ -282,20 +283,54 @@ module hit_ingress
 
   logic clear_end;
 
+  // PORT BASE
   // The port keeps its own base, moved when a closing beat is transferred, so that
-  // hit_ready falls at the edge that takes a close which wraps the base.
-  logic [15:0] port_base;
-  logic        port_over;
-  logic        close_wraps;
+  // hit_ready falls at the edge that takes a close which wraps the base. The sum and
+  // the test of each slot's next close are registered one after the other, to keep
+  // the adder off the hit_ready path, so hit_ready stays low for two cycles after
+  // every move of the port base and after a slot is loaded.
+  logic [15:0]      port_base;
+  logic [1:0][15:0] port_sum;       // port base after the next close of each slot
+  logic [1:0]       sum_valid;
+  logic [1:0]       close_wraps;    // the next close of each slot wraps the base
+  logic [1:0]       wraps_valid;
+  logic [1:0]       wraps_valid_next;
+  logic             port_moves;
+  logic             port_over;
 
-  assign close_wraps = (port_base + {4'b0, port_slot ? step1 : step0}) > BASE_LIMIT;
-  assign port_over_next = ~clear_end & (port_over | (transfer & hit_last & close_wraps));
+  assign port_moves = (transfer & hit_last) | clear_end;
+  assign wraps_valid_next = port_moves ? 2'b00 : sum_valid;
+  assign close_known = wraps_valid_next[next_slot];
+  assign port_over_next = ~clear_end & (port_over | (transfer & hit_last & close_wraps[port_slot]));
+
+  always_ff @(posedge clk) begin
+    port_sum[0] <= port_base + {5'b0, slot_length0} + 16'(REACH);
+    port_sum[1] <= port_base + {5'b0, slot_length1} + 16'(REACH);
+    close_wraps[0] <= port_sum[0] > BASE_LIMIT;
+    close_wraps[1] <= port_sum[1] > BASE_LIMIT;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_base <= 16'd0;
+      port_over <= 1'b0;
+      sum_valid <= 2'b00;
+      wraps_valid <= 2'b00;
+    end else begin
+      if (clear_end) begin
+        port_base <= 16'd0;
+      end else if (transfer & hit_last) begin
+        port_base <= port_sum[port_slot];
+      end
+      port_over <= port_over_next;
+      sum_valid <= port_moves ? 2'b00 : slot_loaded;
+      wraps_valid <= wraps_valid_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= 16'd0;
-      port_base <= 16'd0;
-      port_over <= 1'b0;
       hits_taken <= 3'd0;
       subject_taken <= 1'b0;
     end else begin
@@ -304,12 +339,6 @@ module hit_ingress
       end else if (move & main_last) begin
         base <= base + {4'b0, main_slot ? step1 : step0};
       end
-      if (clear_end) begin
-        port_base <= 16'd0;
-      end else if (transfer & hit_last) begin
-        port_base <= port_base + {4'b0, port_slot ? step1 : step0};
-      end
-      port_over <= port_over_next;
       hits_taken <= transfer ? taken_hits : 3'd0;
       subject_taken <= transfer & hit_last;
     end
@@ -453,6 +482,7 @@ module hit_ingress
   assert property (@(posedge clk) disable iff (!rst_n) (!(|bank_hit_pop) || credit_ok));
   assert property (@(posedge clk) disable iff (!rst_n) (!transfer || !clearing));
   assert property (@(posedge clk) disable iff (!rst_n) (!transfer || !port_over));
+  assert property (@(posedge clk) disable iff (!rst_n) (!transfer || wraps_valid[port_slot]));
   assert property (@(posedge clk) disable iff (!rst_n) (!clearing || busy));
 
 endmodule
