@@ -425,7 +425,9 @@ between records of different subjects.
 
 The HSP output holds up to 8 records. While ``hsp_ready`` is low the output
 fills, then the extender stops, then the trigger queue fills (32 entries),
-and then ``hit_ready`` goes low. No record is lost.
+and then ``hit_ready`` goes low. No record is lost. The seed-lookup block
+must not wait for a hit beat to be taken before it raises ``hsp_ready``,
+otherwise the engine can wait for ever.
 
 Registers
 ---------
@@ -529,7 +531,7 @@ Access rules
 * On registers only the strobed bytes change. In the QUERY window the
   strobes select bytes of the word. In the MATRIX window each strobed byte
   is written into all four copies of the matrix. A write with no strobe set
-  answers OKAY and changes nothing.
+  changes nothing and answers as it would with strobes set.
 * Every other access answers OKAY.
 
 AXI4-Lite transfers
@@ -569,34 +571,66 @@ to the moment its write-back takes the issue slot of its bank. We give it
 as a bound W for the case where the trigger hit found its bank free and,
 at the trigger's decision, the trigger queue is empty, no window set is
 loading or extending, and the HSP output has room. The steps below are the
-RTL's, for an extension that reaches both window edges:
+RTL's, for an extension that reaches both window edges. The window load
+and the steps after it are given at their latest over the subject buffer's
+schedule (see `HSP latency`_):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 12 12 12 12 12
 
    * - Step
-     - Edge
+     - REACH 48
+     - 52
+     - 56
+     - 60
+     - 64
    * - trigger decided
+     - 5
+     - 5
+     - 5
+     - 5
      - 5
    * - trigger dequeued by the extender
      - 7
+     - 7
+     - 7
+     - 7
+     - 7
    * - windows loaded, extension started
-     - REACH/4 + 14 (30 at REACH 64)
+     - 27
+     - 28
+     - 29
+     - 29
+     - 30
    * - extension ends, end e registered
-     - REACH/2 + 24 (56)
+     - 49
+     - 51
+     - 53
+     - 54
+     - 56
    * - write-back takes the bank's issue slot
-     - REACH/2 + 26 (58)
+     - 51
+     - 53
+     - 55
+     - 56
+     - 58
    * - W
-     - REACH/2 + 24 (56 at REACH 64)
+     - 49
+     - 51
+     - 53
+     - 54
+     - 56
 
-A hit on the trigger's diagonal that arrives at least W cycles after the
+W is REACH/2 + 25 at REACH 48 to 56 and REACH/2 + 24 at REACH 60 and 64. A
+hit on the trigger's diagonal that arrives at least W cycles after the
 trigger hit, at a free bank, is tested after the write-back, because a
 hit takes its bank's issue slot two edges after it arrives and the
-write-back takes the slot ahead of it. The
-window load can finish one cycle sooner (see `HSP latency`_), which only
-moves the write-back earlier. The testbench places a pair of hits at W
-and W + 1 cycles after the trigger hit and expects the write-back's result.
+write-back takes the slot ahead of it. The window load can finish up to
+four cycles sooner at REACH 48, three at 52 and 56, two at 60 and one at
+64, which only moves the write-back earlier. The testbench places a pair
+of hits at W and W + 1 cycles after the trigger hit and expects the
+write-back's result.
 
 With one trigger in 64 hits, four hits per beat to four different banks,
 every extension reaching both window edges, the next subject streamed
@@ -640,7 +674,7 @@ of it is transferred, so waiting records leave at consecutive edges while
 
 For a lone trigger the end follows from the ports. Count the edge at which
 the trigger hit is transferred as edge 0, under the conditions of W and
-with ``hsp_ready`` high:
+with ``hsp_ready`` high. The edges below are those of REACH 64:
 
 .. list-table::
    :header-rows: 1
@@ -671,6 +705,11 @@ one cycle sooner, depending on where its load falls in the 16-cycle schedule
 of the subject buffer's port 0, and every later edge then comes one cycle
 sooner as well. ``hsp_valid`` therefore rises at edge 41 + G exactly when
 s mod 6 = 3, and at edge 40 + G or 41 + G otherwise.
+
+Below REACH 64 the load edge depends on the schedule for every s. It lies
+between 23 and 27 at REACH 48, 25 and 28 at REACH 52, 26 and 29 at REACH 56,
+and 27 and 29 at REACH 60. The extension ends 10 + G edges after the load,
+and ``hsp_valid`` rises one edge later.
 
 Where requests meet
 -------------------
@@ -706,8 +745,9 @@ resource:
      - The read answers SLVERR with ``s_axi_rdata`` 0, because both windows
        are write-only. This holds whether the read is taken at the edge of
        the write, during the four ``clk`` edges at which the bytes of a
-       matrix word are written, or waits behind the write, and its response
-       comes after the write response. The order in which the bytes of a
+       matrix word are written, or waits behind the write. In each case the
+       read's response is presented no earlier than the write's. The order
+       in which the bytes of a
        matrix word reach the four copies is free, since no port shows it.
        The host learns that a matrix write has been performed only from its
        OKAY response.
@@ -741,7 +781,9 @@ The permitted results are exactly those of some sequence in which each
 write-back is applied once, after its own trigger and after the write-backs
 of earlier triggers on the same bank, among the hits on its diagonal. Under
 the conditions of the bound W, it is applied before every hit that arrives
-W or more cycles after its trigger hit.
+W or more cycles after its trigger hit. A write-back takes its bank's issue
+slot at edge E + 2 in every case (E as in `HSP latency`_), so it is applied
+before every hit on its diagonal that arrives at edge E or later.
 
 A late write-back never holds back a hit at or past the end e, because a
 hit at or past c + 3 is not held back by the pending mark and a write-back
@@ -774,7 +816,8 @@ Core reset alone
 
 * ``hit_ready``, ``subj_ready`` and ``hsp_valid`` go low as ``rst_n``
   falls, without waiting for a clock edge. No transfer takes place at an
-  edge at which ``rst_n`` is low.
+  edge at which ``rst_n`` is low. The hit and subject senders may lower
+  valid while ``rst_n`` is low, and they start again with subject 0.
 * Hits, triggers, extensions, write-backs, records in the HSP output and
   subject slots (with a partly sent subject) are lost. The base, the
   subject index and the counters return to 0, and every register to its
@@ -783,7 +826,7 @@ Core reset alone
 * The AXI slave lowers ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` within the hand-over time after ``rst_n`` falls, and
   keeps them low until at most the hand-over time after ``rst_n`` rises.
-  A transaction taken after ``rst_n`` fell answers SLVERR and is not
+  A transaction taken while ``rst_n`` is low answers SLVERR and is not
   performed (a read returns 0).
 * A transaction taken within 6 ``s_axi_aclk`` cycles before ``rst_n``
   fell answers either OKAY or SLVERR. The window is longer than the
@@ -793,7 +836,9 @@ Core reset alone
   ``rst_n`` fell, a query or matrix write has written every strobed byte,
   and a register write took effect before the reset returned the register
   to its reset value. SLVERR means that nothing changed. The response of a
-  transaction taken earlier is not affected.
+  transaction taken earlier is not affected. A transaction still open when
+  ``rst_n`` falls is answered by the fifth ``s_axi_aclk`` rising edge after
+  the fall.
 * A query or matrix write is never left partly performed. A write that the
   engine has started is finished during the reset, so its last bytes can
   reach the memory after ``rst_n`` fell.

@@ -1312,8 +1312,9 @@ check and what they found are listed in ``model/README.rst``.
 
 The models decided these points, which the RTL and the testbench follow:
 
-* Hits of one subject arrive in non-decreasing subject position, never
-  twice at one position on a diagonal.
+* The models send the hits of one subject in non-decreasing subject
+  position, never twice at one position on a diagonal. The ports take hits
+  in any order.
 * An extension end e lies between the trigger coordinate c and the lower of
   c + REACH and the subject's end, and write-backs return in trigger order.
   A write-back may land after the base has advanced, where it changes

@@ -980,8 +980,8 @@ Findings
   55 and 56, where both orders give the same result, and passed; with
   those hits at edges 54 and 55 it failed (the pair triggered again, an
   extra HSP of score 320, and TRIGGER_COUNT one above the model). The
-  interface now gives the bound from the RTL's steps, W = REACH/2 + 24
-  (56), and the bound case sends its first hit exactly W cycles after the
+  interface now gives the bound from the RTL's steps for each REACH (56 at
+  REACH 64), and the bound case sends its first hit exactly W cycles after the
   trigger hit. The first hit's own order is not visible in that case: only
   the second hit decides whether the pair triggers again.
 
