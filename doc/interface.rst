@@ -246,7 +246,8 @@ A hit beat is taken only while CONTROL.run is set, no reset or table clear
 is in progress, and the last beat of the beat's subject has already been
 taken on the subject stream (at an earlier edge). The engine may also hold
 ``hit_ready`` low because a table bank is busy or because HSP records are
-not taken. Within one beat, hits are handled in lane order, lane 0 first.
+not taken, and it holds ``hit_ready`` low for the two cycles after each
+closing beat is taken. Within one beat, hits are handled in lane order, lane 0 first.
 
 The two streams are independent. The sender must send every subject whole
 without waiting for any of that subject's hits to be taken, otherwise the
@@ -755,8 +756,9 @@ resource:
        stopped
      - SLVERR, nothing changes.
    * - Base wrap against hits of the next subject
-     - The hits of the next subject wait, with ``hit_ready`` low, until the
-       extender has drained and the clear has ended.
+     - The hits of the next subject wait, with ``hit_ready`` low from the
+       edge at which the closing beat is taken, until the extender has
+       drained and the clear has ended.
    * - Subject slot hand-over
      - Subject k+2 is taken into the slot of subject k only after the slot
        is freed (see `Subject slots`_).

@@ -325,7 +325,15 @@ Ordering rules
 * Hits of subject k are taken once subject k is complete in its slot, and
   the slot is freed after its last window has loaded.
 * The table is cleared at reset and at the base wrap, after the extender
-  has drained, so no write-back meets a clear.
+  has drained, so no write-back meets a clear. The hit port keeps its own
+  copy of the base, moved when a closing beat is transferred, and a
+  registered sum and wrap test for the next close of each slot. So
+  ``hit_ready`` falls at the edge that takes a close that wraps the base,
+  and it stays low for the two cycles in which the sums and tests follow a
+  move of the port's base or the loading of a slot.
+* HIT_COUNT and SUBJECT_COUNT count the beats transferred at the hit port,
+  and STATUS.busy is set from the edge of a transfer and through the wait
+  before a clear.
 
 Clocks, resets and modes
 ------------------------
@@ -361,6 +369,17 @@ one domain is ever cleared asynchronously by the other domain's reset.
   cycles. The slave sees "core in reset" through its ``sync_bit``, drives
   its readies low synchronously, and answers SLVERR to any transaction
   taken but not answered.
+* The register block decides a request at the ``clk`` edge at which the
+  slave starts it (or, if that is missed, while it is open) and commits it
+  at the next edge. The decision captures the read data and the response,
+  and judges a write from a copy of STATUS.stopped taken at the edge
+  before. Only the committing flop of each kind of request samples
+  ``rst_n``: ``ack`` for register accesses, the matrix sequencer's busy
+  flag and the query write strobe. The reset's fall reaches the decision's
+  inputs in no set order, but its delay through the reset net is well under
+  a cycle. A commit that sees ``rst_n`` high a cycle after the decision
+  therefore follows a decision whose inputs the fall had not reached, so
+  the response always matches what was performed.
 * AXI reset alone returns the slave to idle and drops an open transaction.
   The core clears its half of the handshake through its own synchroniser of
   ``s_axi_aresetn``, so no stale acknowledge pairs with a later request.

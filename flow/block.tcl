@@ -212,10 +212,11 @@ set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlyb
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
 # The routed core clock is trimmed on extracted parasitics towards this
-# full spread at the slow corner with the SDC's late derate of 1.05, which
-# is about 0.29 ns without it, against the sign-off goal of 0.40.
+# full spread at the slow corner with the SDC's late derate of 1.05, against
+# the sign-off goal of 0.40. Each delay cell that the trim adds draws power
+# in every cycle, so the aim keeps 0.06 ns to the goal rather than 0.10.
 set clock_eco_rounds 4
-set clock_eco_spread 0.30             ;# ns
+set clock_eco_spread 0.34             ;# ns
 set clock_eco_tolerance 0.01          ;# ns of window error traded for a smaller cell
 
 # The AXI clock's mean arrival is brought up to the core clock's.
