@@ -41,6 +41,16 @@ Checks
   with unknown bits fail.
 * Counters: HIT_COUNT, TRIGGER_COUNT, HSP_COUNT and SUBJECT_COUNT are read
   at the end of each phase and compared with the model.
+* Register reads: every HIT_COUNT and SUBJECT_COUNT read in every run must
+  lie between the hits (or closing beats) transferred at the hit port before
+  the edge that took the read and those transferred by its response. A beat
+  transferred at the taking edge itself may or may not be counted. Every
+  STATUS read must show busy whenever it shows clearing, and stopped only
+  with busy and clearing both clear. Reads cut by a reset are left out.
+* Base wrap: the bench follows the base from the subject lengths seen on
+  the subject stream and the closing beats taken on the hit port. After a
+  close that wraps it, ``hit_ready`` must stay low for 256 edges, since the
+  table clear alone takes that long and starts after the close.
 * Stream protocol: ``hsp_valid`` and ``hsp_data`` stay stable while the
   record is stalled, and no hit or subject beat is taken while CONTROL.run
   is known to be clear or before its subject is complete.
@@ -103,8 +113,11 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
    * - ``test=backpressure``
      - Long stretches of ``hsp_ready`` low, slow AXI responses, CONTROL.run
        cleared in mid-traffic (no beat may then be taken), background
-       register reads, and a trigger storm that fills the HSP output, the
-       extender and the trigger queue until ``hit_ready`` stops.
+       register reads, counter reads close behind the hit transfers, and a
+       trigger storm that fills the HSP output, the extender and the
+       trigger queue until ``hit_ready`` stops. CONTROL.run is then cleared
+       and HIT_COUNT and SUBJECT_COUNT must count every beat taken at the
+       port, including those still held in the engine.
    * - ``test=subject_boundary``
      - First subject after reset, pairs across a subject boundary,
        extensions cut by the ends of the query and subject one residue
@@ -114,7 +127,17 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
        or 3 mod 4 and lands the base exactly one past the wrap limit. The
        run then sends short subjects up to subject 4097, with a trigger in
        the closing beat of each of 4094 to 4097, so that the record of 4095
-       is built after the subject index has reached 4096.
+       is built after the subject index has reached 4096. Last come 20
+       base wraps, each by a subject with 2 to 10 triggers after closing
+       beats alone have brought the base within 600 of its limit, with
+       STATUS read back to back from the close for 900 cycles. Every read
+       up to the last one that shows clearing must show busy. In 8 wraps
+       an idle engine takes the close at each position of the 8-cycle
+       read period, so a one-cycle gap in busy is seen. In 8 more the
+       extender drains with ``hsp_ready`` high 3 cycles in 10, and
+       CONTROL.run is cleared at every second close. In the last 4 the
+       next subject's beats are offered right behind the close and must be
+       taken after the clear.
    * - ``test=axi_access``
      - Reset values, strobes, ignored address bits, read-only registers,
        write-only windows, unmapped addresses, write and read on one edge,

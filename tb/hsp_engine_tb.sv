@@ -237,7 +237,7 @@ module hsp_engine_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 60000;
-      "subject_boundary": watchdog_cycles = 120000;
+      "subject_boundary": watchdog_cycles = 240000;
       "core_reset": watchdog_cycles = 160000;
       default: watchdog_cycles = 80000;
     endcase
@@ -260,6 +260,8 @@ module hsp_engine_tb;
     endcase
 
     repeat (20) @(posedge clk);
+    note($sformatf("register reads checked: %0d counters, %0d STATUS; base wraps at the port: %0d",
+                   counter_reads_checked, status_reads_checked, port_wraps));
     note($sformatf("%s ends after %0d cycles with %0d errors", test_name, cycle, error_count));
     if (error_count == 0)
       $display("BENCH PASS");

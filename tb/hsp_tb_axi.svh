@@ -343,3 +343,69 @@
       previous_r_payload = {s_axi_rresp, s_axi_rdata};
     end
   end
+
+  // REGISTER READS
+  // A counter read must lie between the port's count before the edge at which
+  // the read was taken and the count at its response. A beat transferred at the
+  // taking edge itself may or may not be in the value. Every STATUS read must
+  // show busy with clearing, and stopped only when neither is set. Reads cut by
+  // a reset are left out.
+  bit read_watched = 1'b0;
+  bit read_cut = 1'b0;
+  logic [9:0] read_word;
+  longint read_taken_cycle = 0;
+  longint read_low_hits = 0;
+  longint read_low_closes = 0;
+  int counter_reads_checked = 0;
+  int status_reads_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      read_cut = 1'b1;
+  end
+
+  function automatic void check_counter_read(string name, logic [31:0] data, longint low, longint high);
+    if (data < 32'(low) || data > 32'(high))
+      fail($sformatf("%s reads %0d, read taken at cycle %0d after %0d at the port and answered at cycle %0d with %0d",
+                     name, data, read_taken_cycle, low, cycle, high));
+  endfunction
+
+  always @(posedge s_axi_aclk) begin
+    if (s_axi_aresetn !== 1'b1) begin
+      read_watched = 1'b0;
+    end else if (checks_on) begin
+      if (read_watched && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        read_watched = 1'b0;
+        if (!read_cut && rst_n === 1'b1 && s_axi_rresp === 2'(OKAY)) begin
+          case (read_word)
+            HIT_COUNT[11:2]: begin
+              check_counter_read("HIT_COUNT", s_axi_rdata, read_low_hits, port_hits_now());
+              counter_reads_checked++;
+            end
+            SUBJECT_COUNT[11:2]: begin
+              check_counter_read("SUBJECT_COUNT", s_axi_rdata, read_low_closes, port_closes_now());
+              counter_reads_checked++;
+            end
+            STATUS[11:2]: begin
+              if (s_axi_rdata[1] && !s_axi_rdata[0])
+                fail($sformatf("STATUS reads %h, clearing without busy (read taken at cycle %0d)",
+                               s_axi_rdata, read_taken_cycle));
+              if (s_axi_rdata[2] && s_axi_rdata[1:0] != 2'b00)
+                fail($sformatf("STATUS reads %h, stopped while busy or clearing (read taken at cycle %0d)",
+                               s_axi_rdata, read_taken_cycle));
+              status_reads_checked++;
+            end
+            default: ;
+          endcase
+        end
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+        read_watched = 1'b1;
+        read_cut = (rst_n !== 1'b1);
+        read_word = s_axi_araddr[11:2];
+        read_taken_cycle = cycle;
+        read_low_hits = port_hits;
+        read_low_closes = port_closes;
+      end
+    end
+  end

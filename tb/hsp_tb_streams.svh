@@ -292,3 +292,79 @@
         fail("hsp_data unknown while hsp_valid");
     end
   end
+
+  // PORT COUNTS
+  // Hits and closing beats transferred at the hit port since core reset, for
+  // the counter reads. Updated without blocking, so a process woken by the
+  // same edge sees the count before that edge's transfer.
+  longint port_hits = 0;
+  longint port_closes = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_hits <= 0;
+      port_closes <= 0;
+    end else if (hit_valid === 1'b1 && hit_ready === 1'b1) begin
+      port_hits <= port_hits + $countones(hit_mask);
+      port_closes <= port_closes + longint'(hit_last);
+    end
+  end
+
+  function automatic longint port_hits_now();
+    if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready === 1'b1)
+      return port_hits + $countones(hit_mask);
+    return port_hits;
+  endfunction
+
+  function automatic longint port_closes_now();
+    if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready === 1'b1)
+      return port_closes + longint'(hit_last);
+    return port_closes;
+  endfunction
+
+  // BASE WRAP
+  // The base is followed from the subject lengths seen on the subject stream.
+  // After a close that wraps it, the engine drains and then clears for
+  // CLEAR_CYCLES, so hit_ready must stay low for at least that many edges.
+  int port_lengths [$];            // streamed subjects whose hits are still open
+  int port_length = 0;             // residues of the subject on the stream
+  int port_base = 0;
+  longint wrap_close_cycle = -1;   // edge of the last wrapping close
+  bit wrap_reported = 1'b0;
+  int port_wraps = 0;
+  string wrap_taken_text;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_lengths.delete();
+      port_length = 0;
+      port_base = 0;
+      wrap_close_cycle = -1;
+    end else if (checks_on) begin
+      if (wrap_close_cycle >= 0 && cycle - wrap_close_cycle <= CLEAR_CYCLES && hit_ready === 1'b1 &&
+          !wrap_reported) begin
+        wrap_taken_text = "";
+        if (hit_valid === 1'b1)
+          wrap_taken_text = ", hit beat taken";
+        fail($sformatf("hit_ready high %0d edges after the close that wrapped the base, before the table clear can have ended%s",
+                       cycle - wrap_close_cycle, wrap_taken_text));
+        wrap_reported = 1'b1;
+      end
+      if (subj_valid === 1'b1 && subj_ready === 1'b1) begin
+        port_length += int'(subj_data[63:60]);
+        if (subj_last) begin
+          port_lengths.push_back(port_length);
+          port_length = 0;
+        end
+      end
+      if (hit_valid === 1'b1 && hit_ready === 1'b1 && hit_last && port_lengths.size() > 0) begin
+        port_base += port_lengths.pop_front() + model.reach;
+        if (port_base + 1023 + model.reach > 32767) begin
+          port_base = 0;
+          port_wraps++;
+          wrap_close_cycle = cycle;
+          wrap_reported = 1'b0;
+        end
+      end
+    end
+  end

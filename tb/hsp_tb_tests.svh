@@ -853,6 +853,19 @@
     end
   endtask
 
+  // Counter reads close behind the hit port's transfers, judged by the
+  // register read monitor
+  task automatic background_counters();
+    logic [31:0] data;
+    while (!traffic_done) begin
+      axi_lock();
+      axi_read(SUBJECT_COUNT, data);
+      axi_read(HIT_COUNT, data);
+      axi_unlock();
+      repeat (handshake_range(0, 6)) @(posedge clk);
+    end
+  endtask
+
   task automatic test_backpressure();
     int length;
     int xdrop;
@@ -883,6 +896,7 @@
     traffic_done = 1'b0;
     fork
       background_axi(1'b0);
+      background_counters();
       begin
         // Run cleared in mid-traffic: no transfer once the write is answered
         while (hit_beats_accepted < total_beats / 2)
@@ -972,6 +986,12 @@
     if (hits_drained())
       fail("every hit beat of the storm was taken while no record left");
     note($sformatf("storm: %0d of %0d beats taken while the HSP port was stopped", taken - total, beats + 1));
+
+    // Counters while beats wait behind the stopped HSP port
+    clear_run();
+    axi_check(HIT_COUNT, 32'(hits_accepted), "with the HSP port stopped");
+    axi_check(SUBJECT_COUNT, 32'(closing_beats_accepted), "with the HSP port stopped");
+    start_engine();
     hsp_ready_mode = 0;
     finish_traffic();
     check_counters();
@@ -1159,6 +1179,211 @@
     check_counters();
   endtask
 
+  // WRAPS AGAINST THE NEXT SUBJECT
+  // Closing beats alone bring the base to within 600 of its limit, then a
+  // subject with triggers wraps it while the next subject is already streamed.
+  // STATUS is read back to back around every wrap. There are three kinds:
+  //   phase: an idle engine takes the close at each of the 8 positions against
+  //          the STATUS reads, so that a one-cycle gap at the clear start is seen
+  //   drain: a record taken in about 3 cycles of 10 after the close, CONTROL.run
+  //          cleared at every second close, the next subject held past the window
+  //   close: hsp_ready high, the next subject's beats offered right behind the close
+  localparam int WRAP_WINDOW = 900;
+  localparam int WRAP_CLOSE = 0;
+  localparam int WRAP_DRAIN = 1;
+  localparam int WRAP_PHASE = 2;
+
+  function automatic void wrap_filler(int length);
+    random_subject_residues(length);
+    push_subject(0, 0);
+    close_subject();
+  endfunction
+
+  // Reads STATUS until WRAP_WINDOW cycles after the close; reads presented
+  // after the close are judged. Every one up to the last that saw the clear
+  // was answered before the clear ended, so it must show busy.
+  task automatic wrap_status_window(int wrap, int close_beat, output int reads);
+    logic [31:0] values [$];
+    longint called [$];
+    logic [31:0] data;
+    longint close_cycle;
+    int last_clearing;
+    int busy_low;
+    longint start;
+    start = cycle;
+    forever begin
+      if (beat_cycle.exists(close_beat) && cycle - beat_cycle[close_beat] >= WRAP_WINDOW)
+        break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("wrap %0d: closing beat not taken", wrap));
+        return;
+      end
+      called.push_back(cycle);
+      axi_read(STATUS, data);
+      values.push_back(data);
+    end
+    close_cycle = beat_cycle[close_beat];
+    while (called.size() > 0 && called[0] <= close_cycle) begin
+      void'(called.pop_front());
+      void'(values.pop_front());
+    end
+    last_clearing = -1;
+    foreach (values[i])
+      if (values[i][1])
+        last_clearing = i;
+    reads = values.size();
+    if (last_clearing < 0) begin
+      fail($sformatf("wrap %0d: no STATUS read within %0d cycles of the close showed the table clear", wrap, WRAP_WINDOW));
+      return;
+    end
+    busy_low = 0;
+    for (int i = 0; i <= last_clearing; i++)
+      if (!values[i][0]) begin
+        if (busy_low == 0)
+          fail($sformatf("wrap %0d: STATUS read %0d cycles after the close reads %h, busy low before the clear ended",
+                         wrap, called[i] - close_cycle, values[i]));
+        busy_low++;
+      end
+    if (busy_low > 1)
+      fail($sformatf("wrap %0d: %0d of %0d STATUS reads up to the end of the clear show busy low",
+                     wrap, busy_low, last_clearing + 1));
+  endtask
+
+  task automatic wrap_cases(int drain_wraps, int close_wraps);
+    longint keys [$];
+    bit used_diagonal [2048];
+    hit_beat_t held [$];
+    int kind;
+    int wraps;
+    int limit;
+    int target;
+    int planned;
+    int triggers;
+    int q;
+    int s;
+    int length;
+    int close_beat;
+    int next_beat;
+    longint close_cycle;
+    longint wait_low;
+    longint wait_high;
+    int reads;
+    int read_total;
+    bit stop_run;
+    limit = 32767 - 1023 - model.reach;
+    wraps = 8 + drain_wraps + close_wraps;
+    wait_low = 1 << 30;
+    wait_high = 0;
+    read_total = 0;
+    for (int w = 0; w < wraps; w++) begin
+      kind = (w < 8) ? WRAP_PHASE : (w < 8 + drain_wraps) ? WRAP_DRAIN : WRAP_CLOSE;
+      target = limit - random_range(0, 600);
+      while (model.base + 1024 + model.reach <= target)
+        wrap_filler(1024);
+      if (target - model.base - model.reach >= 1)
+        wrap_filler(target - model.base - model.reach);
+      wait_streams();
+      hit_hold = 1'b1;
+
+      // Subject k: pairs on their own diagonals, every one a trigger
+      random_subject_residues(1024);
+      push_subject(0, 0);
+      keys.delete();
+      foreach (used_diagonal[i])
+        used_diagonal[i] = 1'b0;
+      planned = (kind == WRAP_CLOSE) ? random_range(3, 6) : random_range(2, 10);
+      for (int p = 0; p < planned; p++) begin
+        do begin
+          q = random_range(0, model.query_length - 41);
+          s = random_range(0, 1024 - 41);
+        end while (used_diagonal[(s - q) & 2047]);
+        used_diagonal[(s - q) & 2047] = 1'b1;
+        add_pair(keys, s, s + random_range(3, 39), s - q);
+      end
+      if (kind == WRAP_PHASE)
+        empty_last_percent = 100;
+      triggers = send_keys(keys);
+      empty_last_percent = 0;
+      if (triggers != planned)
+        fail($sformatf("wrap stimulus: %0d of %0d pairs triggered", triggers, planned));
+      close_beat = hit_beat_total - 1;
+      if (!model.end_subject())
+        fail($sformatf("wrap stimulus: subject did not wrap the base %0d", model.base));
+
+      // Subject k+1: two one-hit beats and a close, held past the window
+      // where a beat waiting in the engine would keep busy set
+      length = random_range(100, 1024);
+      random_subject_residues(length);
+      push_subject(0, 0);
+      next_beat = hit_beat_total;
+      for (int h = 0; h < 2; h++) begin
+        s = random_range(0, length - 1);
+        q = random_range(0, model.query_length - 1);
+        push_single(q, s, (h == 0 && kind != WRAP_CLOSE) ? WRAP_WINDOW + 100 : 0);
+        void'(model.apply_hit(q, s));
+      end
+      close_subject();
+
+      // Both subjects are in before the hits of k go
+      while (!subjects_drained())
+        @(posedge clk);
+      held.delete();
+      if (kind == WRAP_PHASE)
+        while (hit_queue.size() > 0 && hit_queue[hit_queue.size() - 1].id >= close_beat)
+          held.push_front(hit_queue.pop_back());
+      hit_hold = 1'b0;
+
+      case (kind)
+        WRAP_CLOSE, WRAP_DRAIN: begin
+          while (!beat_cycle.exists(close_beat))
+            @(posedge clk);
+          stop_run = (kind == WRAP_DRAIN && w % 2 == 1);
+          if (kind == WRAP_DRAIN) begin
+            hsp_ready_mode = 1;
+            hsp_ready_percent = 30;
+          end
+          fork
+            if (stop_run)
+              clear_run();
+            wrap_status_window(w, close_beat, reads);
+          join
+          hsp_ready_mode = 0;
+          if (stop_run)
+            start_engine();
+        end
+        default: begin
+          // The close goes w % 2 edges after an AXI edge and the reads start
+          // w / 2 AXI cycles later, so the eight wraps place the close at
+          // every position of the 8-cycle read period.
+          wait_streams();
+          wait_not_busy();
+          @(posedge s_axi_aclk);
+          repeat (w % 2) @(posedge clk);
+          axi_settle();
+          foreach (held[i])
+            hit_queue.push_back(held[i]);
+          repeat (w / 2) @(posedge s_axi_aclk);
+          wrap_status_window(w, close_beat, reads);
+        end
+      endcase
+      read_total += reads;
+
+      wait_streams();
+      close_cycle = beat_cycle[close_beat];
+      if (beat_cycle[next_beat] - close_cycle <= CLEAR_CYCLES)
+        fail($sformatf("wrap %0d: next subject's first hit beat taken %0d edges after the wrapping close",
+                       w, beat_cycle[next_beat] - close_cycle));
+      if (beat_cycle[next_beat] - close_cycle < wait_low)
+        wait_low = beat_cycle[next_beat] - close_cycle;
+      if (beat_cycle[next_beat] - close_cycle > wait_high)
+        wait_high = beat_cycle[next_beat] - close_cycle;
+    end
+    finish_traffic();
+    check_counters();
+    note($sformatf("wraps: %0d, next subject taken %0d to %0d edges after the close, %0d STATUS reads after the closes",
+                   wraps, wait_low, wait_high, read_total));
+  endtask
+
   task automatic test_subject_boundary();
     longint keys [$];
     int carried [$];
@@ -1303,6 +1528,8 @@
     xdrop_group_cases();
 
     subject_index_cases();
+
+    wrap_cases(8, 4);
   endtask
 
   // AXI ACCESS
