@@ -556,7 +556,9 @@ AXI4-Lite transfers
   When both are taken at the same edge the write goes first, so a read of
   the same register returns the new value.
 * A read of a counter or of STATUS returns the value it had in some cycle
-  between the edge at which the read was taken and the response.
+  between the edge at which the read was taken and the response. In the
+  cycle after an edge the counters hold what was taken before that edge,
+  so a beat taken at the edge that takes the read may be left out.
 
 Latency and throughput
 ----------------------

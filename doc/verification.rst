@@ -104,7 +104,11 @@ The sign-off allows twelve runs, and ``design.json`` lists twelve.
      - Hits inside and past the extended range of a trigger, sent 0 to 64
        cycles after it and after the engine went idle. Checks the permitted
        outcomes, the bound W on an idle engine, and reports when the
-       write-back landed.
+       write-back landed. Then 16 lone hits on an idle engine, each with a
+       STATUS read started 0 to 7 cycles after it. A read taken at the
+       hit's transfer edge or up to two edges later is answered before the
+       hit is decided and must show busy, and at least 4 reads must fall
+       there.
    * - ``test=bank_conflict``
      - Beats to one bank (one hit per cycle), mixed banks with open pairs,
        the decision latency of a lone trigger against triggers behind

@@ -207,6 +207,7 @@ module hsp_engine_tb;
   `include "hsp_tb_tests.svh"
   `include "hsp_tb_cases.svh"
   `include "hsp_tb_cuts.svh"
+  `include "hsp_tb_status.svh"
 
   // WATCHDOG
   longint watchdog_cycles = 200000;

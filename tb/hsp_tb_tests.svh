@@ -430,6 +430,7 @@
       if (beat_cycle[bound_beats[i] + 1] - beat_cycle[bound_beats[i]] < bound)
         fail($sformatf("hit meant to follow its trigger by W = %0d cycles came after %0d", bound,
                        beat_cycle[bound_beats[i] + 1] - beat_cycle[bound_beats[i]]));
+    status_at_transfer();
     check_counters();
   endtask
 
