@@ -704,3 +704,43 @@ run by ``make model``.
      - ``make lane_toggles`` on the release run, and
        ``make lane_toggles_bad`` failing on release 1.6's workload (runs
        r39 and r41); the goals in the release run r41
+   * - 52
+     - HIT_COUNT and SUBJECT_COUNT counted a beat when it left the port
+       register, so beats held there or in the skid buffer were missing
+       from a read (480 against 488 hits with the HSP port stopped).
+     - medium
+     - Both count each transfer at the hit port.
+     - Every counter read in every run checked against the port's counts,
+       and the counts after the trigger storm in ``backpressure`` (runs
+       r42 and r43)
+   * - 53
+     - Hit beats of the next subject were taken in the one or two edges
+       after a close that wrapped the base, and waited through the drain
+       and the clear.
+     - medium
+     - The port keeps its own base and a registered wrap test for the next
+       close of each slot, and ``hit_ready`` falls at the edge that takes
+       a wrapping close. It is low for the two cycles after each close.
+     - The bench follows the base at the port in every run, and 20 wraps
+       in ``subject_boundary`` (runs r42 and r43)
+   * - 54
+     - STATUS read 0x2 (clearing without busy), or 0x6 with CONTROL.run
+       clear, at the edge at which a clear started.
+     - medium
+     - ``busy`` also takes the transfer at the edge and the wait from a
+       wrapping close to the end of the clear.
+     - STATUS reads in every run, back-to-back reads over 20 wraps in
+       ``subject_boundary``, and reads at a lone hit's transfer in
+       ``writeback_window`` (runs r42 and r43)
+   * - 55
+     - The register block decided a request in flops that each sampled
+       ``rst_n`` or state cleared by it, so a core reset falling near the
+       deciding edge could answer OKAY for a matrix word not written, or
+       return a half-cleared counter.
+     - high
+     - A request is decided at one edge and committed at the next, and
+       only one flop per kind of request samples ``rst_n`` (specification,
+       Clocks, resets and modes).
+     - No run with the layout's delays exists in the flow; the register
+       listing and the response times of run r42, and the cut-write runs
+       of ``core_reset`` and ``axi_reset``

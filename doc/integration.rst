@@ -11,6 +11,17 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
+Release 1.8 (run r43) changes the RTL of the hit port and the register
+block (interface, Registers and Resets; ``runs/r42_rtl_repairs.rst``), so
+its layout is new. Its sign-off gives SIGNOFF FAIL on the slew of two loads
+of one clock tap net (0.7501 ns against 0.75 ns), with every goal met:
+173.61 mW in sustained traffic with 18.76 mW in the clock network, 0.83%
+of static drop on ``VDD``, +2.368 ns of setup at ss, +0.051 ns of hold at
+ff and 0.341 ns of clock skew (``runs/r43_release.rst``). ``make
+handoff_tables`` ran on r43's views within ``make signoff``, but the tables
+below were not brought to r43. They and every figure marked r38 or r41
+below describe release 1.7's layout.
+
 Release 1.7 (run r41) was built from a clean checkout of commit 202fc6c
 with an empty build folder, and its sign-off gives SIGNOFF PASS. It
 changes the testbench's workload and takes power over the throughput

@@ -15,6 +15,13 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.8
+     - 6c0cac3 (layout) and 4d43fcf (sign-off), tag ``v1.8``
+     - r43 (``runs/r43_release.rst``)
+     - SIGNOFF FAIL on ``electrical``: two pins of one clock tap net at
+       0.7501 ns of slew against 0.75; every goal met; ``record`` written;
+       ``make signoff`` ended with ``FAILED: signoff rc_check
+       clock_check``
    * - 1.7
      - 202fc6c (run), tag ``v1.7``
      - r41 (``runs/r41_release.rst``)
@@ -64,6 +71,39 @@ the commit that follows it.
      - r10 (``runs/r10_release.rst``)
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
+
+1.8
+---
+
+Release 1.8 mends four faults of the RTL against the interface, in one
+RTL change and one new layout (runs r42 and r43). Throughput and the
+stated latencies of the hit path are unchanged, and the latest AXI4-Lite
+responses measured (a write, and a read behind a matrix write) come at
+the same edges as in release 1.7.
+
+* HIT_COUNT and SUBJECT_COUNT count the beats transferred at the hit port.
+  Release 1.7 counted a beat when it left the port register and could read
+  8 hits short with the HSP port stopped.
+* ``hit_ready`` falls at the edge that takes a closing beat that wraps the
+  base, so no beat of the next subject is taken before the clear has
+  ended. It is now low for the two cycles after every closing beat.
+* STATUS.busy is set from the edge of a transfer and through the wait
+  before a clear, so STATUS never reads clearing without busy.
+* The register block decides a request at one edge and commits it at the
+  next, with one flop per kind of request sampling the core reset, so a
+  core reset near the deciding edge can no longer answer OKAY for a
+  matrix word that was not written (specification, Clocks, resets and
+  modes). Requests are decided in the cycle in which the slave starts them.
+* The testbench checks every counter and STATUS read against the ports,
+  follows the base at the hit port, and adds 20 base wraps and counter
+  checks after the trigger storm.
+* The documents give the W table per REACH (W = REACH/2 + 25 at REACH 48
+  to 56) and close eight open points of the interface.
+* The clock ECO aims at a spread of 0.34 ns instead of 0.30 ns, which
+  keeps the clock network at 18.76 mW in the window (goal 18.9) on the new
+  layout. Sign-off skew is 0.341 ns (goal 0.40).
+* Sign-off fails on the slew of two loads of one clock tap net, 0.1 ps over
+  the SDC's 0.75 ns. Two fixes in the clock ECO were tried and dropped.
 
 1.7
 ---

@@ -331,6 +331,13 @@ point of the schedule where it loads a cycle sooner, which the check
 allows, and two are the queued records, whose timing the mutant does not
 change.
 
+Release 1.8's RTL changed the draw (runs r42 and r43). The survivors are
+24 and, in the control draw, 92, which is the ``read0_valid`` mutant above
+under its new number. The matrix byte-order mutant that survived as number
+29 from run r24 is not drawn. Control mutant 94 drops the port register
+from ``busy`` and survived the bench until reads of STATUS at a lone hit's
+transfer were added to ``writeback_window``, where it fails.
+
 Decision register reset (mutant 24)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r41 (release 1.7) for the
+``signoff.csv`` holds the main figures of run r43 (release 1.8) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -437,6 +437,26 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 541,074
      - `r41_release.rst`_
+   * - r42
+     - 5e460e4 to 6c0cac3, and scratch
+     - RTL repairs; layout trials a to e
+     - +1.03 (a), +2.366 (b, c)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `r42_rtl_repairs.rst`_
+   * - r43
+     - 6c0cac3 (layout) and 4d43fcf (sign-off), clean checkout
+     - release 1.8, whole sign-off with ``--record``
+     - +2.368
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 545,264
+     - `r43_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -479,3 +499,5 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r39_power_window.rst: r39_power_window.rst
 .. _r40_grade_study.rst: r40_grade_study.rst
 .. _r41_release.rst: r41_release.rst
+.. _r42_rtl_repairs.rst: r42_rtl_repairs.rst
+.. _r43_release.rst: r43_release.rst

@@ -9,65 +9,63 @@ returns high-scoring segment pairs (HSPs) as 64-bit records. Registers sit on
 AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
-**Status: SIGNOFF PASS, not signed off.** Release 1.7 (tag `v1.7`,
-release run r41 from a clean checkout of 202fc6c) gave SIGNOFF PASS with
-every goal met, but two of the project's own checks fail, so by the
-project's rule the block is not signed off: `make rc_check` (63.0% of
-nets within 10%, against 90%) and `make clock_check` (tree-stage spread
-0.698 ns, mean insertion 3.865 ns, 1,939 clock cells). Both are listed in
-`signoff/pending` with the clock-pin slew aim. Release 1.7 changes how
-power is measured: the workload now exercises every X-drop lane
-(`make lane_toggles`), and sign-off takes power over the throughput
-window instead of the whole run. The block draws 173.26 mW with 18.61 mW
-in its clock network in sustained traffic (145.16 and 12.79 mW over the
-whole run), against goals restated at the same margin (177.8 and 18.9 mW,
-from 149.0 and 13.0). The routed DEF is release 1.6's, byte for byte. See
-`runs/r41_release.rst`.
+**Status: SIGNOFF FAIL, not signed off.** Release 1.8 (tag `v1.8`,
+release run r43: layout from a clean checkout of 6c0cac3, sign-off at
+4d43fcf, which adds testbench and document changes only) meets every
+goal, but sign-off's `electrical` check fails: two loads of one clock tap
+net see 0.7501 ns of slew at ss against the SDC's 0.75 ns. The project's
+own `make rc_check` (63.2% against 90%) and `make clock_check` (tree-stage
+spread 0.838 ns, mean insertion 4.000 ns, 2,007 clock cells) fail as
+listed in `signoff/pending`. Release 1.8 mends four RTL faults against the
+interface: the hit counters count at the port, no hit beat is taken
+behind a close that wraps the base, STATUS never shows clearing without
+busy, and the register block commits each request a cycle after deciding
+it, so a core reset cannot split a response from what was performed. See
+`runs/r42_rtl_repairs.rst` and `runs/r43_release.rst`.
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of release 1.7, run r41, the same as release 1.6's (2963.78 x 1863.20 um): table banks
+Routed layout of release 1.8, run r43 (2963.78 x 1863.20 um): table banks
 and the subject buffer in the lower macro row, matrix copies and the query
 buffer in the upper row, the extender in the spine between them, and the
 hit, subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-Figures of the release run r41 (commit 202fc6c, which the tag `v1.7`
-carries with the grade study, the documents and the record). Slack is at
-ss_100C_1v60 for setup and ff_n40C_1v95 for hold, from extracted
-parasitics with 5% OCV. The SRAMs have a typical view only, so paths
-through them and power are estimates. Release 1.7 keeps release 1.6's
-goals apart from the two power goals, which are restated for the power
-window. Second-seed figures come from run r37 on the same flow.
+Figures of the release run r43 (layout of commit 6c0cac3, sign-off at
+4d43fcf). Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+from extracted parasitics with 5% OCV. The SRAMs have a typical view only,
+so paths through them and power are estimates. Second-seed figures come
+from run r37 on release 1.6's layout.
 
 | Target | Specification or release target | Measured |
 |---|---|---|
-| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; setup at least +2.037 ns | met, +2.520 ns (func; +3.125 at a second seed) |
-| Hold | met at ff, 50 ps uncertainty | met, +0.059 ns; the ECO's view loses 0.001 ns to sign-off |
+| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; setup at least +2.037 ns | met, +2.368 ns (func) |
+| Hold | met at ff, 50 ps uncertainty | met, +0.051 ns |
 | AXI4-Lite clock `s_axi_aclk` | 40 MHz, phase-aligned with `clk` | met, timed together |
 | Modes | func, and shift at 25 MHz | both pass setup and hold at every corner |
-| Scan | full scan, eight chains | 8 chains of 1,451 to 1,452 flops; scan shift simulation passes |
-| Clock skew | at most 0.40 ns at sign-off | met, 0.296 ns (0.306 at a second seed) |
-| Port skew | at most 0.25 ns at sign-off | met, 0.150 ns (0.102 at a second seed) |
-| Clock tree, spread | arrivals within 0.25 ns at ss at the tree stage | not met: 0.698 ns (trimmed after routing) |
-| Clock tree, insertion | mean at most 3.8 ns at ss, routed | not met: 3.865 ns; `s_axi_aclk` 0.077 ns from `clk` (aim 0.1) |
-| Clock tree, cells | at most 1,300 on `clk` | not met: 1,939 |
-| Clock power | at most 18.9 mW over the throughput window (13.0 mW over the whole run to release 1.6) | met, 18.61 mW (12.79 over the whole run) |
-| Power | at most 177.8 mW over the throughput window (149.0 mW over the whole run to release 1.6) | met, 173.26 mW (estimate; 145.16 over the whole run) |
+| Scan | full scan, eight chains | 8 chains of 1,459 to 1,460 flops; scan shift simulation passes |
+| Clock skew | at most 0.40 ns at sign-off | met, 0.341 ns |
+| Port skew | at most 0.25 ns at sign-off | met, 0.120 ns |
+| Clock tree, spread | arrivals within 0.25 ns at ss at the tree stage | not met: 0.838 ns (trimmed after routing) |
+| Clock tree, insertion | mean at most 3.8 ns at ss, routed | not met: 4.000 ns |
+| Clock tree, cells | at most 1,300 on `clk` | not met: 2,007 |
+| Clock power | at most 18.9 mW over the throughput window (13.0 mW over the whole run to release 1.6) | met, 18.76 mW |
+| Power | at most 177.8 mW over the throughput window (149.0 mW over the whole run to release 1.6) | met, 173.61 mW (estimate) |
 | Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns on `s_axi_` | met |
-| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | 2963.78 x 1863.20 um = 5,522,115 um2; pin order and abstract pins equal release 1.5.1's |
+| Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | 2963.78 x 1863.20 um = 5,522,115 um2; outline and pin settings unchanged, pins not compared for r43 |
 | Layers | signals met1 to met4 | `routing` passes |
-| Static IR drop | 3% per rail | 0.83% at 173 mW (estimate) |
+| Static IR drop | 3% per rail | 0.83% at 174 mW (estimate) |
 | Throughput | at least 3.9 hits per cycle, at most 16.5 cycles per extension | 3.93 and 16.28, every extension in the window full length |
 | Workload activity | every X-drop lane and matrix port toggles in the power window | met, least row at twice its floor (`make lane_toggles`); release 1.6's workload fails |
-| Size | about 34,000 cells; at most 44,298 placed | 42,430 placed |
+| Size | about 34,000 cells; at most 44,298 placed | 42,593 placed |
 | DRC and LVS | clean | clean |
-| Verification | bench, gate level, coverage, mutants, equivalence, crossings | pass; 99.5% of lines, 99.3% of branches; 28 of 30 and 19 of 20 mutants |
+| Electrical | slew and capacitance within the SDC's limits | not met: two loads of the tap net `clock_tap15740` at 0.7501 ns of slew at ss against 0.75 ns |
+| Verification | bench, gate level, coverage, mutants, equivalence, crossings | pass; 99.5% of lines, 99.3% of branches; 29 of 30 and 19 of 20 mutants |
 | Clock gates | proven equal to the ungated design | all 19 proven against release 1.4's RTL; 13 enable mutants fail (`make gate_proofs`, run r36) |
-| Clock pin slew | at most 140 ps at tt (release aim) | not met after three attempts: 145.4 ps (141.5 at a second seed; sign-off limit 150) |
-| Stage margins | `make margin_check` | met at both seeds (largest losses 0.206, 0.178, 0.194, 0.001 ns) |
-| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 63.0% |
+| Clock pin slew | at most 140 ps at tt (release aim) | not met after three attempts: 148.4 ps (sign-off limit 150) |
+| Stage margins | `make margin_check` | met (largest losses 0.378, 0.282, 0.192, 0.000 ns against margins of 0.46, 0.37, 0.22, 0.10 ns) |
+| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 63.2% |
 
 ## Building
 
@@ -89,12 +87,15 @@ runs in `runs/README.rst`, and the design in `doc/`.
 
 ## Open items
 
-- Clock cells on `clk` 1,939 against 1,300, the tree-stage spread 0.698 ns against 0.25 ns, and the mean insertion 3.865 ns against 3.8 ns, which the clock ECO's delay cells raise (`signoff/pending`, `runs/r41_release.rst`).
-- Clock-pin slew 145.4 ps at tt against the release aim of 140 ps, after three attempts; the last met it at both seeds but took whole-run clock power to 13.52 mW at one (`runs/r37_stage_margins.rst`).
-- RC table: 63.0% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
-- Mutant 29 is equivalent at the ports, and 24 and 92 rest on arguments (`doc/verification.rst`).
+- Sign-off fails `electrical` by 0.1 ps of slew at two loads of one clock tap net; two fixes in the clock ECO were tried and dropped (`runs/r42_rtl_repairs.rst`, trials d and e).
+- Clock cells on `clk` 2,007 against 1,300, the tree-stage spread 0.838 ns against 0.25 ns, and the mean insertion 4.000 ns against 3.8 ns, which the clock ECO's delay cells raise (`signoff/pending`, `runs/r43_release.rst`).
+- The clock network keeps 0.14 mW (0.8%) to its goal in the window with the clock ECO aiming at 0.34 ns; at 0.30 ns it drew 19.02 mW (`runs/r42_rtl_repairs.rst`). No second seed ran for release 1.8.
+- Clock-pin slew 148.4 ps at tt against the release aim of 140 ps, after three attempts (`runs/r37_stage_margins.rst`).
+- RC table: 63.2% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
+- Mutants 24 and 92 survive and rest on arguments (`doc/verification.rst`).
+- The register block's reset race is mended by design and shown by a register listing; the flow has no simulation with the layout's delays to show it fail (`runs/r42_rtl_repairs.rst`).
+- The integration notes' tables and figures describe release 1.7's layout (r38, r41); r43's main figures are in its header and its record (`doc/integration.rst`, `runs/r43_release.rst`).
 - The gate proofs hold with `scan_en` low and a window reach of 64; the netlists are compared with the RTL by the equivalence check, not with release 1.4 (`runs/r36_gate_proofs.rst`).
 - Scan shift simulation is zero-delay (`doc/verification.rst`).
 - Reset delay bounds stand in the views' SDCs, not in Liberty (`doc/integration.rst`).
-- The power goals hold the window only, with 1.5% of margin on the clock network (0.29 mW); the clock network at a second seed drew 0.1 mW more over the whole run (r37), and no whole sign-off ran at that seed (`runs/r39_power_window.rst`).
-- A 100 MHz grade has 20 ps of setup slack on this layout and 90 MHz 1.12 ns, with ripple-carry adders in the ingress credits, the X-drop prefix sums and the extension control behind the worst paths (`runs/r40_grade_study.rst`).
+- A 100 MHz grade had 20 ps of setup slack on release 1.6's layout, with ripple-carry adders behind the worst paths; it was not timed on release 1.8's (`runs/r40_grade_study.rst`).
