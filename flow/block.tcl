@@ -190,6 +190,11 @@ set clock_balance_tolerance 0.04       ;# the same in the balance steps
 set clock_sink_slew 0.19                ;# ns at a register clock pin, about 0.15 ns at typical
 set clock_branch_slew 0.55              ;# ns at the output of a sized cell
 set clock_split_slew 0.35               ;# ns at the leaves of a gate or mid buffer at its largest size
+# A leaf is split where its registers see more than this at its largest
+# size, below clock_sink_slew: the placement's estimate gave the trigger
+# queue's leaves of 16 registers 0.18 to 0.19 ns, and routed they saw
+# 0.23 to 0.24 ns at ss and up to 0.146 ns at tt (runs/r44_tree_splits.rst).
+set clock_leaf_split_slew 0.175         ;# ns at the registers of a leaf at its largest size
 set clock_branch_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_mid_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -218,6 +223,10 @@ set clock_delay_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlyb
 set clock_eco_rounds 4
 set clock_eco_spread 0.34             ;# ns
 set clock_eco_tolerance 0.01          ;# ns of window error traded for a smaller cell
+# The trim sizes every driver of registers towards this slew at them, on
+# the extraction at ss. Sign-off's clock-pin slew is taken at tt, where the
+# clock pins of run r43 saw 0.59 to 0.68 of their slew at ss.
+set clock_eco_sink_slew 0.21          ;# ns
 
 # The AXI clock's mean arrival is brought up to the core clock's.
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2

@@ -118,6 +118,35 @@ proc trim_round {clock goal} {
   set removed 0
   set split 0
 
+  # SLEW
+  # A driver of registers whose edge at them is slower than
+  # clock_eco_sink_slew takes the smallest of its sizes that meets it, or
+  # else its fastest. The tree stage sizes on the placement's estimate,
+  # which reads the routed edge at the registers about a fifth fast, so a
+  # leaf that it sized down can end over sign-off's clock-pin slew limit.
+  # Its registers' new arrivals are then trimmed with the rest below.
+  dict for {name pins} $groups {
+    set cell [$::block findInst $name]
+    if {![tree_cell $cell] || [worst_slew $pins] <= $::clock_eco_sink_slew} continue
+    set sta_cell [sta::db_to_sta_inst $cell]
+    set original [[$cell getMaster] getName]
+    set choices {}
+    foreach candidate [sizes_of $cell] {
+      replace_cell $sta_cell $candidate
+      lappend choices [list $candidate [worst_slew $pins] [[$cell getMaster] getArea]]
+    }
+    set meeting [lmap choice $choices {expr {[lindex $choice 1] <= $::clock_eco_sink_slew ? $choice : [continue]}}]
+    if {[llength $meeting] > 0} {
+      set best [lindex [lsort -integer -index 2 $meeting] 0 0]
+    } else {
+      set best [lindex [lsort -real -index 1 $choices] 0 0]
+    }
+    replace_cell $sta_cell $best
+    incr resized [expr {$best ne $original}]
+  }
+  set all [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {sink_arrival $pin}]]
+  set median [lindex $all [expr {[llength $all] / 2}]]
+
   # LATE END
   set high [expr {$median + $goal / 2.0}]
   set low [expr {[lindex $all 0]}]
@@ -278,7 +307,14 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
   report_spread $clock "clock ECO round $round, extracted:"
   report_latest $clock 8
   set spread [full_spread $clock]
-  if {$spread <= $goal + $clock_eco_tolerance} break
+  set slow 0
+  dict for {name pins} [sink_groups $clock] {
+    if {[tree_cell [$block findInst $name]] && [worst_slew $pins] > $clock_eco_sink_slew} {
+      incr slow
+    }
+  }
+  puts [format "clock ECO round %d: %d drivers over %.2f ns of slew at their registers" $round $slow $clock_eco_sink_slew]
+  if {$spread <= $goal + $clock_eco_tolerance && $slow == 0} break
 
   set pins_before [net_pins]
   set cells_before [dict create]

@@ -332,7 +332,9 @@ foreach clock $clock_ports {
   # SPLITS
   # A leaf whose registers, or a gate or mid buffer whose leaves, see too
   # slow an edge at the first size, the largest, is split in two by
-  # position before sizing. The copy shares the cell's inputs.
+  # position before sizing. The copy shares the cell's inputs. A leaf's
+  # limit is clock_leaf_split_slew, below the sizing's clock_sink_slew,
+  # since the estimate reads the routed edge at the registers fast.
   set splits 0
   set pending [concat [dict get $tree_levels "$clock leaf"] [dict get $tree_levels "$clock gate"] \
     [dict get $tree_levels "$clock mid"]]
@@ -341,7 +343,7 @@ foreach clock $clock_ports {
     set pending [lrange $pending 1 end]
     set kind [expr {[lsearch -exact [dict get $tree_levels "$clock leaf"] $cell] >= 0 ? "leaf" : \
       ([lsearch -exact [dict get $tree_levels "$clock gate"] $cell] >= 0 ? "gate" : "mid")}]
-    set limit [expr {$kind eq "leaf" ? $clock_sink_slew : $clock_split_slew}]
+    set limit [expr {$kind eq "leaf" ? $clock_leaf_split_slew : $clock_split_slew}]
     set loads [load_pins $cell]
     if {[llength $loads] < 2 || [worst_slew $loads] <= $limit} continue
     set copy [split_in_two $cell]
@@ -350,18 +352,33 @@ foreach clock $clock_ports {
     incr splits
   }
   # A tap that the splits left with more loads than the fanout limit is
-  # split too.
-  set pending [dict get $tree_levels "$clock tap"]
-  while {[llength $pending] > 0} {
-    set cell [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set output [$cell findITerm X]
-    set loads [sink_pins [$output getNet]]
-    if {[llength $loads] <= $clock_tap_fanout} continue
-    set copy [split_in_two $cell]
-    dict lappend tree_levels "$clock tap" $copy
-    lappend pending $cell $copy
-    incr splits
+  # split too. So is a tap or branch buffer whose loads see a slower edge
+  # than a sized cell may give: it is at the largest size already, and no
+  # cell below it makes up the delay of that edge. The taps go first and
+  # then the branch levels from the lowest up, since each split adds a
+  # load to the level above.
+  set split_levels [list tap]
+  for {set level [expr {[llength [dict get $clock_branching $clock]] + 1}]} {$level >= 1} {incr level -1} {
+    lappend split_levels "branch $level"
+  }
+  foreach level $split_levels {
+    if {![dict exists $tree_levels "$clock $level"]} continue
+    set pending [dict get $tree_levels "$clock $level"]
+    while {[llength $pending] > 0} {
+      set cell [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set loads [sink_pins [[$cell findITerm X] getNet]]
+      if {[llength $loads] < 2} continue
+      estimate_parasitics -placement
+      if {($level ne "tap" || [llength $loads] <= $clock_tap_fanout)
+          && [worst_slew [lmap load $loads {sta::db_to_sta_pin $load}]] <= $clock_branch_slew} continue
+      puts [format "clock split of %s (%s): %d loads, worst slew %.3f ns" [$cell getName] $level [llength $loads] \
+        [worst_slew [lmap load $loads {sta::db_to_sta_pin $load}]]]
+      set copy [split_in_two $cell]
+      dict lappend tree_levels "$clock $level" $copy
+      lappend pending $cell $copy
+      incr splits
+    }
   }
   puts "clock splits of $clock: $splits"
 
