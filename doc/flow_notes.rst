@@ -280,8 +280,10 @@ the registers behind each gate, SRAM clock pins, by floorplan region) and
 builds each clock's tree itself, from the leaves up: leaves over groups of
 sinks, gate copies over groups of a gate's leaves, mid buffers over the
 free leaves, taps, the branch levels of ``clock_branching``, the trunk and
-the root at the pin. Cells whose loads see too slow an edge are split, and
-the levels are then sized at ss on the placement's estimate towards the
+the root at the pin. Cells whose loads see too slow an edge are split,
+from the leaves, gates and mid buffers to the taps, the branch levels and
+the trunk, each level checked after the one below it has added its loads,
+and the levels are then sized at ss on the placement's estimate towards the
 median arrival of the clock (specification, Clock tree). A first balance
 step (``balance_clock`` in ``flow/clock_common.tcl``) puts clock delay
 cells in front of grossly early cells, with a wide window, since that
@@ -302,11 +304,14 @@ The clock ECO stage, after detailed routing, trims ``clk`` on the routed
 layout (specification, Clock tree, Clock ECO). Each round writes a DEF,
 has OpenROAD extract it at ss and ff with the flow's rules
 (``flow/extract_openrcx.tcl``), as sign-off does, and reads the SPEF back.
-It then sizes drivers, takes out or sizes delay cells above late
-registers, adds delay cells at early drivers, legalizes the new and
-changed cells with the rest locked, destroys the wires of every net whose
-pins changed and routes them again. It stops at ``clock_eco_spread`` or
-after ``clock_eco_rounds``, and fails on any router violation. The ECO
+It then sizes up the drivers whose registers see more than
+``clock_eco_sink_slew``, sizes drivers towards the window, takes out or
+sizes delay cells above late registers, adds delay cells at early
+drivers, legalizes the new and changed cells with the rest locked,
+destroys the wires of every net whose pins changed and routes them again.
+It stops at ``clock_eco_spread`` with no driver over
+``clock_eco_sink_slew``, or after ``clock_eco_rounds``, and fails on any
+router violation. The ECO
 stage after it extracts the same way (``extract_openrcx`` in
 ``flow/corners.tcl``) and repairs hold and setup on the new clock. Runs
 r33 and r37 give the trials.

@@ -797,13 +797,14 @@ cells on a path:
    * - trunk
      - ``clkbuf_16``
      - at the centre of the sinks, 1.45 mm from the pin, drives four
-       branches
+       branches, and is split in two where their edge is slow (two trunks
+       on seven branches in run r45)
    * - branches
      - ``clkbuf_2`` to ``clkbuf_16``
-     - each at the centre of its taps, five to eight taps each
+     - each at the centre of its taps, four to seven taps each (r45)
    * - taps
      - ``clkbuf_2`` to ``clkbuf_16``
-     - up to 20 gates and mid buffers within 800 um, about 25 in all
+     - up to 20 gates and mid buffers within 800 um, 36 in all (r45)
    * - gates and mid buffers
      - ``sdlclkp_1`` to ``sdlclkp_4``, ``clkbuf_2`` to ``clkbuf_16``,
        ``clkdlybuf4s``
@@ -833,13 +834,31 @@ cells on a path:
   count as two loads, so no leaf holds more than 20 (a leaf of 21 came
   out at seed 3 in release 1.4, when the cut counted the pair as one). Their leaves hang on mid buffers, which stand where a gate
   would and bring the free branches to the gates' depth.
-* A leaf whose registers see more than 0.19 ns of slew at ss, or a gate or
-  mid buffer whose leaves see more than 0.35 ns, at the largest size, is
-  split in two by position before sizing. The 0.19 ns is the tree stage's
-  estimate at ss. Routed, the worst clock pin saw 0.230 ns at ss and 0.141
-  ns at tt (trial t13 of run r27), against sign-off's 0.15 ns at tt, so the
-  ratio from ss to tt is about 0.61 and the estimate keeps about 0.04 ns
-  for the route (design review, row 40).
+* A leaf whose registers see more than 0.175 ns of slew at ss
+  (``clock_leaf_split_slew``), or a gate or mid buffer whose leaves see
+  more than 0.35 ns, at the largest size, is split in two by position
+  before sizing. The 0.175 ns is the tree stage's estimate at ss. Routed,
+  the worst clock pin saw 0.230 ns at ss and 0.141 ns at tt (trial t13 of
+  run r27), against sign-off's 0.15 ns at tt, so the ratio from ss to tt
+  is about 0.61 (design review, row 40). Release 1.8 split leaves at the
+  sizing's 0.19 ns, and the trigger queue's leaves of 16 registers, at
+  0.18 to 0.19 ns on the estimate, routed to 0.23 to 0.24 ns at ss and
+  0.145 ns at tt (run r44).
+* Then a tap, and after the taps each branch level up to the trunk, is
+  split in two by the places of its loads while they see more than 0.55
+  ns (``clock_branch_slew``) at the largest size, or while a tap has more
+  than 20 loads. Each split adds a load to the level above, which is
+  checked after it. In release 1.8 (run r43) two taps reached from the
+  spine across row A to gates and mid buffers below it (435 x 688 um,
+  0.75 ns at their loads); their gates took 0.63 ns against 0.51 ns
+  behind a sharper edge and held the latest registers. Splitting the taps
+  alone overloaded the branch nets (0.785 ns at 13 tap inputs), and
+  cutting the taps or branches by side of the macro rows moved the
+  crossing wire onto the branch or trunk nets and made the tree later
+  (run r44, trials a to d). In r45 seven taps, three of the four branches
+  and the trunk are split, and the root then drives the two trunks, whose
+  inputs see 0.69 ns at ss on sign-off's extraction (trial i of r44, the
+  same layout).
 * Sizing evens the tree out, with the flow's estimate of the placement's
   wires at ss. Every level takes the size whose registers' mean arrival
   lies nearest the median of the clock's arrivals, and leaves are sized
@@ -904,10 +923,11 @@ taps, gates and mid buffers, leaves, and last the lockup latch.
   buffer at its largest size with more than one leaf is split in two in
   the first round, which shortens its wires and adds one load to its tap,
   as long as the tap stays within 20 loads (the SDC's fanout limit).
-  Splitting late taps or branches was tried twice and made the tree worse,
-  since the extra load slows every tap of the branch and the lighter
-  halves come out early. At seed 3 it left 54 tap inputs over the slew
-  limit (runs r27 and r31, design review, row 44).
+  Splitting late taps or branches here was tried twice and made the tree
+  worse, since the extra load slows every tap of the branch and the
+  lighter halves come out early. At seed 3 it left 54 tap inputs over the
+  slew limit (runs r27 and r31, design review, row 44). The tree stage's
+  splits by slew (above) split the level above as well, before sizing.
 * Each round sizes every delay cell again. A delay cell whose registers
   stay late at its fastest size is taken out, and its loads go back on its
   input net if that net stays within 20 loads.
@@ -949,6 +969,11 @@ the layout tool's own extraction of the same layout put the spread 0.085
 ns under sign-off's (0.292 against 0.378 ns). Each round reads the
 arrivals at ss with the SDC's derates and:
 
+* sizes every driver whose registers see more than
+  ``clock_eco_sink_slew`` (0.21 ns at ss) to the smallest of its sizes
+  that meets it, or else its fastest. The tree stage sizes on the
+  placement's estimate, and in run r44 (trial g) a leaf that it sized to
+  ``clkbuf_8`` saw 0.250 ns at ss routed and 148.7 ps at tt;
 * brings in the late end: a driver of late registers is sized on its own
   registers, with its siblings allowed to get no later than the latest of
   them; above it, a late mid buffer or gate is sized the same way and, at
@@ -957,15 +982,15 @@ arrivals at ss with the SDC's derates and:
   starts before the earliest one, or else sized up to ``clkbuf_16``
   (r33: a delay cell behind a tap whose input slew was 0.63 ns took 0.59
   ns at ``clkbuf_4`` and set the late end);
-* sets the window ``clock_eco_spread`` (0.30 ns derated, about 0.29 ns
-  nominal) below the latest register, and every driver whose registers
+* sets the window ``clock_eco_spread`` (0.34 ns derated from release
+  1.8, 0.30 ns before) below the latest register, and every driver whose registers
   start before it is sized towards the window, or its own delay cell
   sized, or it takes a new delay cell at its input, whose size is chosen
   on the arrivals with the input net's lost wire delay added back;
 * legalizes the new and changed cells with the rest locked, and routes the
   changed nets again.
 
-It stops at the window or after four rounds. On r33's layout the first
+It stops at the window with no driver over its slew, or after four rounds. On r33's layout the first
 round took the spread from 0.498 to 0.324 ns (derated), with 153 delay
 cells, 97 cells sized and 2 gates split, and the second to 0.310 ns; the
 extraction after each round lay within 0.01 ns of the round's own
