@@ -62,6 +62,9 @@ sign-off's parasitics. It found no fault in these cases:
 Row 42 comes from the register power of release 1.4's layout (run r29,
 ``make register_groups``) and records release 1.5's clock gates. Row 50
 comes from the check of those gates against release 1.4's RTL (run r36).
+Rows 52 to 55 record the interface faults of release 1.7 that release 1.8
+mends (run r42), and row 56 the clock tree fault of release 1.8 (runs r43
+and r44).
 
 Testbench runs are named by their ``+test=`` value. The Murphi models are
 run by ``make model``.
@@ -744,3 +747,18 @@ run by ``make model``.
      - No run with the layout's delays exists in the flow; the register
        listing and the response times of run r42, and the cut-write runs
        of ``core_reset`` and ``axi_reset``
+   * - 56
+     - Two taps of release 1.8's ``clk`` tree reached from the spine across
+       the lower macro row to gates and mid buffers below it, and drove
+       them at 0.75 ns of slew at ss (two loads at 0.7501 ns against the
+       SDC's 0.75). Their gates set the latest registers, and the clock
+       ECO delayed the rest of the tree to within 0.34 ns of them (559
+       delay cells, mean insertion 4.000 ns).
+     - high
+     - The tree stage splits a tap, then each branch level up to the
+       trunk, while its loads see more than 0.55 ns at the largest size,
+       and each clock ECO round first sizes drivers whose registers see
+       more than 0.21 ns at ss (specification, Clock tree).
+     - Sign-off's ``electrical`` and ``clocks`` checks and ``make
+       clock_check`` on the release run r45, against r43 and r41
+       (``runs/r45_release.rst``), and trials a to i of run r44

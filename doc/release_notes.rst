@@ -15,6 +15,11 @@ the commit that follows it.
      - Commit
      - Run
      - Verdict
+   * - 1.8.1
+     - 32c93f8 (layout) and f74c1e6 (sign-off), tag ``v1.8.1``
+     - r45 (``runs/r45_release.rst``)
+     - SIGNOFF PASS, every goal met; ``record`` written; ``make signoff``
+       ended with ``FAILED: rc_check clock_check``, listed
    * - 1.8
      - 6c0cac3 (layout) and 4d43fcf (sign-off), tag ``v1.8``
      - r43 (``runs/r43_release.rst``)
@@ -71,6 +76,32 @@ the commit that follows it.
      - r10 (``runs/r10_release.rst``)
      - SIGNOFF PASS, ``record`` confirmed; ``make signoff`` ended with
        ``FAILED: rc_check``
+
+1.8.1
+-----
+
+Release 1.8.1 keeps release 1.8's RTL, SDCs, placement, outline and pins,
+and mends its clock tree (runs r44 and r45). Release 1.8 failed sign-off
+on the slew of one tap net, and four clock figures that release 1.7 had
+listed came out worse. Release 1.8.1 passes sign-off with every goal met,
+and the four figures are at or below release 1.7's.
+
+* The tree stage splits a tap, and then each branch level up to the
+  trunk, while its loads see more than 0.55 ns at the largest size. In
+  release 1.8 two taps reached across the lower macro row to loads below
+  it, and their gates set the latest registers.
+* Leaves split at 0.175 ns on the placement's estimate, below the
+  sizing's 0.19 ns, because the estimate read the trigger queue's leaves
+  about 0.05 ns fast.
+* Each clock ECO round first sizes every driver whose registers see more
+  than 0.21 ns at ss on extraction.
+* Against release 1.8 (r43), the clock-pin slew at tt is 137.9 ps
+  (148.4), the mean ``clk`` insertion 3.693 ns (4.000), the clock cells
+  1,894 (2,007) and the tree-stage spread 0.677 ns (0.838). The clock
+  network draws 18.70 mW over the window (18.76) and the block 173.64 mW.
+  Sign-off skew is 0.335 ns and setup slack +3.079 ns.
+* At placement seed 3 the same flow draws 19.27 mW in the clock network,
+  over the goal, so the clock power goal holds at the release seed only.
 
 1.8
 ---

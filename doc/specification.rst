@@ -668,6 +668,12 @@ behind them run more often (leaves 10.95 against 6.47 mW, gates 2.42
 against 1.58 mW, delay cells 1.21 against 0.71 mW by level). The free
 levels above them do not change.
 
+Release 1.8.1 (run r45) draws 173.64 mW over the window, with 18.70 mW in
+the clock network: 11.15 mW in its leaves, 2.40 mW in its gates, 0.86 mW
+in its 402 delay cells and 2.32 mW in its 36 taps by level. The tree's
+splits by slew give it six more taps and four more branch and trunk
+buffers than release 1.8's, and the clock ECO 157 fewer delay cells.
+
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
 allows (a cell of less area is taken within 0.04 ns of the best) and cut
@@ -1003,7 +1009,14 @@ On release 1.6's layout (r38) the routed spread before the ECO was 0.658
 ns (derated); the first round brought it to 0.328 ns with 172 delay
 cells, and three more rounds to 0.310 ns with 4 more. Sign-off skew is 0.296 ns, the mean insertion
 3.865 ns and the clock cells 1,939. At seed 3 the ECO needed 488 delay
-cells (run r37).
+cells (run r37). On release 1.8.1's layout (r45) the routed spread before
+the ECO was 0.389 ns (derated, 3.694 to 4.082 ns), with 21 drivers over
+0.21 ns of slew at their registers. Four rounds brought it to 0.354 ns
+with 174 delay cells, and left five queue leaves at ``clkbuf_16`` over
+the slew. Sign-off skew is 0.335 ns, the mean
+insertion 3.693 ns and the clock cells 1,894. At seed 3 the ECO needed
+384 delay cells, and the clock network drew 19.27 mW over the window
+(``runs/r45_release.rst``).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r43 (release 1.8) for the
+``signoff.csv`` holds the main figures of run r45 (release 1.8.1) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -457,6 +457,27 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 545,264
      - `r43_release.rst`_
+   * - r44
+     - f5d15de with scratch changes, then 32c93f8
+     - clock tree and clock ECO trials a to i from r43's placement; sign-off
+       checks ``power``, ``electrical`` and ``clocks`` only
+     - +3.079 (i, by r45 on the same layout)
+     - 0
+     - +0.057 (i, by r45)
+     - 0
+     - 0
+     - 546,938 (i, by r45)
+     - `r44_tree_splits.rst`_
+   * - r45
+     - 32c93f8 (layout) and f74c1e6 (sign-off), clean checkout
+     - release 1.8.1, whole sign-off with ``--record``
+     - +3.079
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 546,938
+     - `r45_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -501,3 +522,5 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r41_release.rst: r41_release.rst
 .. _r42_rtl_repairs.rst: r42_rtl_repairs.rst
 .. _r43_release.rst: r43_release.rst
+.. _r44_tree_splits.rst: r44_tree_splits.rst
+.. _r45_release.rst: r45_release.rst
