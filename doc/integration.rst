@@ -11,65 +11,96 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.8 (run r43) changes the RTL of the hit port and the register
-block (interface, Registers and Resets; ``runs/r42_rtl_repairs.rst``), so
-its layout is new. Its sign-off gives SIGNOFF FAIL on the slew of two loads
-of one clock tap net (0.7501 ns against 0.75 ns), with every goal met:
-173.61 mW in sustained traffic with 18.76 mW in the clock network, 0.83%
-of static drop on ``VDD``, +2.368 ns of setup at ss, +0.051 ns of hold at
-ff and 0.341 ns of clock skew (``runs/r43_release.rst``). ``make
-handoff_tables`` ran on r43's views within ``make signoff``, but the tables
-below were not brought to r43. They and every figure marked r38 or r41
-below describe release 1.7's layout.
+Release 1.8.1 (run r45) is release 1.8 with a new clock tree. Its RTL,
+SDCs, outline, pin settings and placement are those of release 1.8. The
+tree stage now splits each tap, branch and trunk net whose loads see a
+slow edge, and splits leaves at 0.175 ns of estimated slew. The clock ECO
+first sizes every register driver over 0.21 ns at ss (specification, Clock
+tree, and ``runs/r44_tree_splits.rst``). The clock tree, the insertion, the
+port timing, the input loads and the power are therefore new, and every
+measured table below is r45's.
 
-Release 1.7 (run r41) was built from a clean checkout of commit 202fc6c
-with an empty build folder, and its sign-off gives SIGNOFF PASS. It
-changes the testbench's workload and takes power over the throughput
-window, and keeps release 1.6's RTL, SDCs, flow, outline and pins. Its
-routed DEF is byte-identical to release 1.6's (run r38), and so is every
-view but the GDS, whose date fields carry the commit time, and the
-manifest, which names 202fc6c with no changed file. Every table that
-``make handoff_tables`` prints is equal to r38's except the power and IR
-drop tables, so the figures marked r38 below stand for r41 as well.
+Run r45 was built by ``make all`` from a clean clone of commit 32c93f8 with
+an empty build folder. The checkout was then pulled to f74c1e6, which
+changes documents only and leaves ``final.def`` as built, and ``make
+signoff SIGNOFF_FLAGS=--record`` ran on it. Sign-off gives SIGNOFF PASS
+with 29 checks passed (``runs/r45_release.rst``). Against release 1.8 (run
+r43, ``runs/r43_release.rst``) the main figures are:
 
-Release 1.6 (run r38) was built from a clean checkout of commit 3c0b3a8.
-Against release 1.5.1 (run r34) the stage margins are derived on
-sign-off's extraction, and the ECO makes its setup and hold repairs on
-OpenROAD's extraction of the routed layout (specification, Sizes and
-margins, Stage margins). The placement and the clock tree are therefore
-new, and with them the insertion, the port timing and the input loads
-(``runs/r37_stage_margins.rst``).
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-We compared r38's views with those of release 1.5.1 (r34). The pin order
-file is byte-identical. The abstract is equal line for line except for the
-antenna figures of the pins, so it has the same die, the same 350 pins
-(348 signal pins and the two supply nets) with the same shapes, and the
-same obstructions. The func and shift SDCs differ only in the register
-that the port budgets count from (``-reference_pin``), which is chosen on
-each layout (see Hand-off views). The pins have not moved since release
-1.2 (run r22), so the pin positions below stand.
+   * - Figure
+     - r43 (1.8)
+     - r45 (1.8.1)
+   * - power over the throughput window (mW)
+     - 173.61
+     - 173.64
+   * - clock network (mW)
+     - 18.76
+     - 18.70
+   * - static IR drop on ``VDD``
+     - 0.83%
+     - 0.83% (14.97 mV)
+   * - setup slack at ss (ns)
+     - +2.368
+     - +3.079
+   * - hold slack at ff (ns)
+     - +0.051
+     - +0.057
+   * - clock skew (ns)
+     - 0.341
+     - 0.335
+   * - port skew (ns)
+     - 0.120
+     - 0.120
+   * - worst clock-pin slew at tt (ps)
+     - 148.4
+     - 137.9
+   * - placed cells
+     - 42,593
+     - 43,012
 
-Figures marked r38 come from that run: its views (with the comparison that
+Two of the project's own checks failed in the same ``make signoff``, so
+the block is not signed off (see Estimates).
+
+Release 1.8 (run r43) changed the RTL of the hit port and the register
+block (interface, Registers and Resets, and ``runs/r42_rtl_repairs.rst``),
+so its layout was new. Its sign-off failed on the slew of two loads of one
+clock tap net (0.7501 ns against 0.75 ns at ss), which r45's tree no longer
+shows. The tables of these notes were never brought to r43 and described
+release 1.7 (runs r38 and r41) until r45. Figures of release 1.7 and
+earlier are kept below only for comparison and name their runs.
+
+We compared r45's pin order file, abstract and SDCs with r43's. The pin
+order file is byte-identical. The abstract has the same die, the same 350
+pins (348 signal pins and the two supply nets) with the same names,
+directions, layers and shapes, and the same obstructions on every layer. It
+differs only in the antenna figures of 146 pins, which follow the new
+routes to those pins. The func and shift SDCs are equal line for line
+except for the register that the ``clk`` budgets count from
+(``-reference_pin``), which is chosen on each layout (see Hand-off views).
+The ``s_axi_aclk`` budgets count from the same register as in r43.
+
+Figures marked r45 come from that run: its views (with the comparison that
 ``make liberty_compare`` wrote there), its sign-off report and the clock
-reports of its routed database at ss and ff. ``make handoff_tables``
-prints every measured table of these notes from them. Two figures are
-checks rather than tables: ``make clock_report_repeat`` writes the clock
-reports a second time and compares them with the first, and ``make
-lef_check_written`` runs the abstract check on the abstract as the router
-writes it. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
+reports of its routed database at ss and ff. ``make handoff_tables`` prints
+every measured table of these notes from them, and ``make signoff`` ran it
+on r45. The clock power by level, the abstract checks, the repeated clock
+reports and the LVS of the views come from the other checks of that ``make
+signoff``. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
 report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
-the clock reports that it wrote. The figures of earlier releases name
-their runs and are given only for comparison. The repeatability of the
-views' checksums rests on an earlier run (r13, in Hand-off views) and was
-not measured again on r38 or r41. The power and IR drop figures are
-marked r41 and come from its sign-off report.
+the clock reports that it wrote. Two figures were not measured again on
+r45: the repeatability of the views' checksums rests on run r13 (see
+Hand-off views), and the whole-run power on release 1.7's layout (runs r39
+and r41, see Power).
 
 Pins and edges
 --------------
 
 Every signal pin lies on the bottom or the left edge, 348 in all. Positions
-are the pin centres along the edge, from the pin order file of the views
-build.
+are the pin centres along the edge, from r45's pin order file.
 
 .. list-table::
    :header-rows: 1
@@ -97,18 +128,20 @@ build.
      - ``clk``, ``rst_n``, ``s_axi_aclk``, ``s_axi_aresetn``, the other
        ``s_axi_`` ports in the module's port order, ``scan_mode``,
        ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 600.10 to 1183.54, 3.4 um apart
+     - y 600.10 to 1183.54, 4.08 or 4.76 um apart
 
 The bottom edge follows the seed-lookup block's order, and every bus runs
 with bit 0 on the left. The left-edge pins run from bottom to top in the
-order above. A bottom pin is 0.14 um wide and 0.49 um deep, a left pin
-0.30 um high and 0.80 um deep. The pin order file
-(``hsp_engine.pin_order``) gives one line a pin (edge, position in um,
-layer, name) and is the reference for the neighbour's pins.
+order above. Earlier editions of these notes gave the left-edge pitch as
+3.4 um, which the pin order files of r43 and r45 do not show. A bottom pin
+is 0.14 um wide and 0.49 um deep, a left pin 0.30 um high and 0.80 um deep.
+The pin order file (``hsp_engine.pin_order``) gives one line a pin (edge,
+position in um, layer, name) and is the reference for the neighbour's
+pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r38):
+these input capacitances in fF (r45):
 
 .. list-table::
    :header-rows: 1
@@ -122,62 +155,63 @@ these input capacitances in fF (r38):
      - Max
    * - ``hit_``
      - 86
-     - 3.6
-     - 10.4
-     - 18.1
-     - 25.4
+     - 3.4
+     - 12.4
+     - 21.2
+     - 29.3
    * - ``subj_``
      - 66
      - 3.4
-     - 7.5
-     - 15.9
-     - 24.9
+     - 15.2
+     - 37.2
+     - 52.0
    * - ``hsp_``
      - 1
-     - 30.5
-     - 30.5
-     - 30.5
-     - 30.5
+     - 26.2
+     - 26.2
+     - 26.2
+     - 26.2
    * - ``s_axi_``
      - 65
      - 0.1
-     - 9.1
-     - 11.9
-     - 14.7
+     - 5.0
+     - 7.6
+     - 10.4
    * - ``scan_``
      - 10
      - 3.4
-     - 4.3
-     - 11.9
-     - 42.7
+     - 5.6
+     - 24.9
+     - 45.3
    * - ``resets``
      - 2
-     - 4.2
-     - 6.6
-     - 9.0
-     - 9.0
+     - 4.1
+     - 4.8
+     - 5.6
+     - 5.6
    * - ``clocks``
      - 2
-     - 3.6
-     - 6.4
+     - 4.5
+     - 6.9
      - 9.3
      - 9.3
    * - every input but clocks
      - 230
      - 0.1
-     - 8.8
-     - 16.3
-     - 42.7
+     - 7.4
+     - 25.3
+     - 52.0
 
 The four inputs of 0.1 fF are the low address bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
 reads. Each presents 0.1 fF at ss, tt and ff, where the least of the other
-inputs presents 3.4 fF (r38). Release 1.4 gave them 0.1 to 0.2 fF (r28).
-The largest load is ``scan_en`` with 42.7 fF. It drives a single inverter,
-which is an ``inv_6`` in r38 and was an ``inv_1`` of 3.7 fF in release
-1.5.1 (r34). The release 1.1 layout (r17) had a median of 8 fF, nine
-inputs in ten at most 24 fF and a maximum of 39 fF. The clock pins present
-these loads in fF (r38):
+inputs presents 3.3 fF at ss and ff and 3.4 fF at tt (r45). The largest
+loads are ``subj_data[0]`` with 52.0 fF and ``scan_in[5]`` with 45.3 fF.
+Each drives a single input buffer (a ``buf_1`` and a ``clkbuf_4``), so
+nearly all of its load is the wire from the pin to that buffer. In release
+1.7 the largest load was ``scan_en`` with 42.7 fF, and the subject inputs
+had a median of 7.5 fF against 15.2 fF now (r38). The clock pins present
+these loads in fF (r45):
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +226,11 @@ these loads in fF (r38):
      - 9.3
      - 9.3
    * - ``s_axi_aclk``
-     - 3.6
-     - 3.6
-     - 3.5
+     - 4.5
+     - 4.4
+     - 4.3
 
-On the release 1.1 layout (r17) ``clk`` presented 22 fF and ``s_axi_aclk``
-5 fF.
+In release 1.7 ``s_axi_aclk`` presented 3.5 to 3.6 fF (r38).
 
 The pin order file is for the block placed unmirrored (R0). A copy mirrored
 about the y axis reverses the bottom-edge order and moves the left-edge pins
@@ -226,7 +259,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r38's views carry exactly these budgets on every
+The func and shift SDCs of r45's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -271,7 +304,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r38):
+clock pins, which we give from three sources (ns, r45):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -289,64 +322,62 @@ clock pins, which we give from three sources (ns, r38):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.74 to 4.04, 3.87
-     - 3.62 to 4.17
-     - 3.93
+     - 3.55 to 3.92, 3.69
+     - 3.43 to 4.07
+     - 3.73
    * - ``clk``
      - ff
-     - 1.32 to 1.45, 1.37
-     - 1.27 to 1.49
-     - 1.42
+     - 1.25 to 1.38, 1.32
+     - 1.21 to 1.46
+     - 1.34
    * - ``s_axi_aclk``
      - ss
-     - 3.85 to 3.93, 3.90
-     - 3.76 to 3.84
-     - 3.86
+     - 3.62 to 3.69, 3.66
+     - 3.53 to 3.60
+     - 3.61
    * - ``s_axi_aclk``
      - ff
-     - 1.39 to 1.43, 1.41
-     - 1.36 to 1.40
-     - 1.40
+     - 1.29 to 1.32, 1.31
+     - 1.26 to 1.29
+     - 1.30
 
-The clock reports written a second time from r38's routed database at ss
-and ff (``make clock_report_repeat``) equal those that r38 wrote byte for
-byte, and so do the parasitics that they extract (r38), as the reports did
-for release 1.4 (r28) and release 1.5.1 (r34). The chip's clock budget for
-each engine can take the clock report's means:
+The clock reports written a second time from r45's routed database at ss
+and ff (``make clock_report_repeat``) equal those that r45 wrote, and so do
+the parasitics that they extract (six files, r45). The chip's clock budget
+for each engine can take the clock report's means:
 
-* ``clk``: 3.87 ns at ss and 1.37 ns at ff,
-* ``s_axi_aclk``: 3.90 ns at ss and 1.41 ns at ff.
+* ``clk``: 3.69 ns at ss and 1.32 ns at ff,
+* ``s_axi_aclk``: 3.66 ns at ss and 1.31 ns at ff.
 
-The mean on ``clk`` is 0.05 ns later at ss and 0.02 ns later at ff than in
-release 1.5.1 (3.811 ns and 1.354 ns, r34), and 0.12 ns and 0.03 ns later
-than in release 1.4 (3.745 ns and 1.339 ns, r28). Its range has narrowed
-from 3.555 to 3.960 ns in release 1.4 to 3.74 to 4.04 ns at ss, and from
-1.266 to 1.433 ns to 1.32 to 1.45 ns at ff. The mean on ``s_axi_aclk`` is
-0.305 ns later at ss and 0.110 ns later at ff than in release 1.4 (3.600 ns
-and 1.300 ns), since from release 1.5 the AXI root chain is set again after
-the balance, towards the mean of ``clk`` (specification, Clock tree,
-Balance). At ss ``s_axi_aclk`` now arrives 0.04 ns after ``clk`` by the
-clock report and 0.08 ns before it by the sign-off means. Release 1.3 had a
-mean of 3.76 ns at ss on ``clk`` with a range of 3.32 to 4.14 ns. Release
-1.1 and 1.2 had 4.40 to 4.98 ns at ss (mean 4.72) and 1.62 to 1.79 ns at ff,
-and release 1.0 3.60 to 4.01 ns at ss.
+The routed mean on ``clk`` at ss is 3.693 ns by ``make clock_check``
+against 4.000 ns in release 1.8 (r43), 0.307 ns earlier. The split taps and
+branches bring the late end of the tree forward, so the clock ECO delays
+the rest of the tree less (``runs/r44_tree_splits.rst``). Against release
+1.7 (3.87 ns at ss and 1.37 ns at ff, r38) the mean is 0.18 ns earlier at
+ss and 0.05 ns earlier at ff, and the range at ss has narrowed from 3.74 to
+4.04 ns to 3.55 to 3.92 ns. The AXI root chain is set again after the
+balance, towards the mean of ``clk`` (specification, Clock tree, Balance).
+At ss ``s_axi_aclk`` arrives 0.03 ns before ``clk`` by the clock report and
+0.12 ns before it by the sign-off means. These differences are computed
+from the figures given.
 
 The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
 0.03 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
-above the report's latest sink, by 0.135 ns at ss and 0.034 ns at ff, and we
-have not traced the pin at which it ends. The chip's budget should therefore
-take the clock report's figures.
+above the report's latest sink, by about 0.15 ns at ss and 0.08 ns at ff
+(computed from the table), and we have not traced the pin at which it ends.
+The chip's budget should therefore take the clock report's figures.
 
-``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, and
-``s_axi_aclk`` a chain of ``clkbuf_2`` delay cells ahead of its
-``clkbuf_16`` root, 13 in release 1.4 (r28) and 15 in releases 1.5.1 (r34)
-and 1.6 (r38, ``make clock_power_levels``), since release 1.5 sets the chain
-again after the balance. The specification (Clock tree) says what sets the
-insertion, and runs r11, r18, r23 and r27 compare the trees tried.
+``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, which
+feeds two trunk cells, 7 branch cells and 36 taps in r45 (``make
+clock_power_levels``). ``s_axi_aclk`` drives a chain of 14 ``clkbuf_2``
+delay cells ahead of its ``clkbuf_16`` root, against 15 in release 1.7
+(r38), since the chain is set again after the balance. The specification
+(Clock tree) says what sets the insertion, and runs r11, r18, r23, r27 and
+r44 compare the trees tried.
 
 The sign-off report gives the port skew as the largest distance of a port
 register's clock arrival from the mean over the port registers, against its
-limit. In func mode it gives (ns, r38):
+limit. In func mode it gives (ns, r45):
 
 .. list-table::
    :header-rows: 1
@@ -363,60 +394,59 @@ limit. In func mode it gives (ns, r38):
    * - func
      - ss
      - ``clk``
-     - 0.150
+     - 0.120
      - 0.5
-     - 865
-     - 4.084, 3.934
+     - 924
+     - 3.847, 3.727
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.066
+     - 0.035
      - 0.75
      - 104
-     - 3.790, 3.856
+     - 3.649, 3.614
      - 0
    * - func
      - tt
      - ``clk``
-     - 0.074
+     - 0.073
      - 0.5
-     - 865
-     - 2.250, 2.176
+     - 924
+     - 2.138, 2.065
      - 0
    * - func
      - tt
      - ``s_axi_aclk``
-     - 0.031
+     - 0.019
      - 0.75
      - 104
-     - 2.077, 2.107
+     - 1.941, 1.959
      - 0
    * - func
      - ff
      - ``clk``
-     - 0.059
+     - 0.061
      - 0.5
-     - 865
-     - 1.475, 1.416
+     - 924
+     - 1.405, 1.344
      - 0
    * - func
      - ff
      - ``s_axi_aclk``
-     - 0.024
+     - 0.016
      - 0.75
      - 104
-     - 1.377, 1.400
+     - 1.285, 1.301
      - 0
 
 Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
-furthest port register arrives after the mean at every corner, and on
-``s_axi_aclk`` before it. Release 1.5.1 had 0.112 ns on ``clk`` at ss
-(r34), release 1.4 0.154 ns (r28), release 1.3 0.373 ns (r24) and release
-1.2 0.174 ns (r22). The clock skew that the sign-off takes over all
-register and latch clock pins is 0.296 ns (r38), as in release 1.5.1
-(r34), against 0.475 ns in release 1.5 (r32), 0.395 ns in
-release 1.4 (r28) and 0.822 ns in release 1.3 (r24).
+furthest port register arrives after the mean at every corner. On
+``s_axi_aclk`` it arrives after the mean at ss and before it at tt and ff.
+The port skew on ``clk`` at ss is 0.120 ns, as in release 1.8 (r43),
+against 0.150 ns in release 1.7 (r38). The clock skew that the sign-off
+takes over all register and latch clock pins is 0.335 ns (r45), against
+0.341 ns in release 1.8 (r43) and 0.296 ns in release 1.7 (r38).
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -470,9 +500,9 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,610 in r38, traced from
-each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 and
-1 have 1,452 flops and chains 2 to 7 have 1,451. Chain 7
+The eight chains hold every flop of the block, 11,675 in r45, traced from
+each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 to
+2 have 1,460 flops and chains 3 to 7 have 1,459. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
 lockup latch (``scan_lockup_7_0``), so the chip shifts all chains with
 both clocks in phase. Each chain is stitched by location, and its order is
@@ -491,15 +521,15 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-The block draws 173.26 mW at tt in sustained traffic (r41, an estimate,
+The block draws 173.64 mW at tt in sustained traffic (r45, an estimate,
 with each macro taken as 8 mW on top of its Liberty power), of which
-18.61 mW is in its clock network. Both are within the block's own goals of
+18.70 mW is in its clock network. Both are within the block's own goals of
 177.8 mW and 18.9 mW. From release 1.7 sign-off takes these figures over
-the testbench's throughput window (cycles 5,975 to 8,369, 3.93 hits per
-cycle, one extension in 16.3 cycles), and the workload's matrix and
-substitutions make every X-drop lane and matrix port switch there
-(specification, Power). The sign-off report divides the power as follows
-(r41):
+the testbench's throughput window, which in r45 runs from 70,456.25 to
+100,381.25 ns (2,394 cycles) with 3.93 hits per cycle and one extension in
+16.281 cycles. The workload's matrix and substitutions make every X-drop
+lane and matrix port switch there (specification, Power). The sign-off
+report divides the power as follows (r45):
 
 .. list-table::
    :header-rows: 1
@@ -509,51 +539,32 @@ substitutions make every X-drop lane and matrix port switch there
      - mW
      - % of block
    * - clock network
-     - 18.61
-     - 10.7
+     - 18.70
+     - 10.8
    * - registers
-     - 26.80
-     - 15.5
+     - 27.18
+     - 15.7
    * - logic
-     - 15.83
+     - 15.75
      - 9.1
    * - SRAM macros
-     - 112.02
-     - 64.7
+     - 112.01
+     - 64.5
    * - block
-     - 173.26
+     - 173.64
      - 100.0
 
-The SRAM macros' figure holds 32.02 mW from their Liberty power and the
+The SRAM macros' figure holds 32.01 mW from their Liberty power and the
 8 mW that is added for each of the ten. Up to release 1.6 the figures were
 averages over the whole workload run, about 60% of which is matrix and
-query set-up over AXI4-Lite with the engine idle, and the workload left
-the X-drop lanes still. On the same layout the two definitions and the
-two workloads give (all estimates):
+query set-up over AXI4-Lite with the engine idle. On release 1.7's layout
+the whole run gave 145.16 mW against 173.26 mW in the window, and
+12.79 mW against 18.61 mW in the clock network (r39 and r41, estimates).
+This was not measured again on r45. The chip's power budget should use the
+sustained-traffic figure. The specification (Power) divides the power by
+the flow's own groups.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure, mW
-     - Whole run
-     - Sustained traffic
-   * - block, release 1.6 workload (r38, r39)
-     - 144.39
-     - 171.28
-   * - block, release 1.7 workload (r39, r41)
-     - 145.16
-     - 173.26
-   * - clock network, either workload
-     - 12.79
-     - 18.61
-
-The chip's power budget should use the sustained-traffic figure. Release
-1.5.1 drew 144.44 mW over the whole run, with 12.81 mW in the clock
-network (r34), and release 1.4 150.76 mW with 14.28 mW (r28). The
-specification (Power) divides the power by the flow's own groups.
-
-The abstract carries each strap end as a port of its own (r38):
+The abstract carries each strap end as a port of its own (r45):
 
 .. list-table::
    :header-rows: 1
@@ -577,23 +588,22 @@ port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back. The
 abstract check (``make lef_check``, ``scripts/lef_check.py``) passes the
-cut-back abstract and refuses r38's abstract as written for its blocked
+cut-back abstract and refuses r45's abstract as written for its blocked
 ports alone, since the obstruction covers all 88 VDD and 92 VSS port
-shapes (``make lef_check_written``, r38). The abstracts as written of
-release 1.5.1 (r34) and release 1.4 (r28) gave the same counts.
+shapes (``make lef_check_written``, r45), as it did in earlier releases.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
 strap ends, with every end of both edges taken as a source. In the chip
 the drop of the chip grid up to the strap ends adds to it, so the chip grid
-gets what the block leaves of the 3%:
+gets what the block leaves of the 3% (the limit less the block's drop):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r41)
+     - Block drop (r45)
      - Limit
      - Left to the chip grid
    * - ``VDD``
@@ -606,18 +616,15 @@ gets what the block leaves of the 3%:
      - 41.9 mV (2.33%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Over the whole run
-release 1.6 (r38) had 13.6 mV on ``VDD`` and 11.0 mV on ``VSS``, release
-1.5.1 (r34) 13.7 mV and 11.0 mV, release 1.4 (r28) 13.9 mV and
-11.3 mV, release 1.3 (r24) 13.9 mV and 11.2 mV, and release 1.1 (r15) 14.2
-mV and 11.4 mV.
+at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.7 gave the
+same figures at the same macros (r41).
 
-The block's drop rests on 173.26 mW (r41, an estimate), or about 96 mA on
-each rail. Spread over 44 VDD and 46 VSS strap ends this is about 2.2 mA
-an end, against about 32 mA of average current that a 3.2 um met5 strap may
-carry (the kit's limit at 90 C). The drop figure holds only if the chip
-joins every strap end on both edges. With fewer ends joined the block's
-drop rises, which has not been measured.
+The block's drop rests on 173.64 mW (r45, an estimate), or about 96 mA on
+each rail at 1.80 V. Spread over 44 VDD and 46 VSS strap ends this is about
+2.2 mA an end (both computed), against about 32 mA of average current that
+a 3.2 um met5 strap may carry (the kit's limit at 90 C). The drop figure
+holds only if the chip joins every strap end on both edges. With fewer ends
+joined the block's drop rises, which has not been measured.
 
 Hand-off views
 --------------
@@ -629,9 +636,8 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The manifest of r38's views names commit 3c0b3a8 with no changed
-file, since the views were built from the clean tree. Its GDS date is the
-commit time of 3c0b3a8.
+(r13). The views of r45 have no manifest, because ``make signoff`` builds
+the views that its checks read but not the manifest.
 
 .. list-table::
    :header-rows: 1
@@ -671,9 +677,11 @@ commit time of 3c0b3a8.
 Each SDC stands alone. It sources no file and names no driving cell, and
 the views session fails if it does. Its port budgets count from the clock
 arrival at one register near the mean arrival, named in the file with
-``-reference_pin`` and chosen at ss. The timing models were written from
-the same constraints without a driving cell, so no driver of the block's
-own is counted into their arcs.
+``-reference_pin`` and chosen at ss. In r45 the ``clk`` budgets count from
+``u_extender.u_extend_control.record[6]`` (``u_regs.threshold[6]`` in r43)
+and the ``s_axi_aclk`` budgets from ``u_regs.s_axi_rdata[16]``, as in r43.
+The timing models were written from the same constraints without a driving
+cell, so no driver of the block's own is counted into their arcs.
 
 Port timing
 -----------
@@ -682,7 +690,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r38):
+(r45):
 
 .. list-table::
    :header-rows: 1
@@ -699,156 +707,156 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.793 to 0.022
-     - -1.071 to -0.132
-     - -0.741 to -0.132
+     - -1.508 to 0.153
+     - -0.905 to -0.039
+     - -0.658 to -0.102
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 2.085 to 3.051
-     - 1.212 to 1.728
-     - 0.798 to 1.133
+     - 1.770 to 2.745
+     - 1.055 to 1.559
+     - 0.711 to 1.037
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.170
-     - 3.306
-     - 2.126
-   * - ``hit_``
-     - ``clk``
-     - clock-to-output min
-     - 1
-     - 6.012
-     - 3.235
+     - 6.020
+     - 3.221
      - 2.079
+   * - ``hit_``
+     - ``clk``
+     - clock-to-output min
+     - 1
+     - 5.865
+     - 3.152
+     - 2.029
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.547 to 0.184
-     - -1.462 to -0.058
-     - -0.997 to -0.106
+     - -2.368 to 0.151
+     - -1.376 to -0.076
+     - -0.946 to -0.126
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.533 to 3.380
-     - 1.471 to 1.894
-     - 0.997 to 1.246
+     - 2.613 to 3.176
+     - 1.495 to 1.800
+     - 0.992 to 1.195
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 7.146
-     - 3.862
-     - 2.493
+     - 6.088
+     - 3.255
+     - 2.114
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.551
-     - 2.991
-     - 1.938
+     - 5.503
+     - 2.947
+     - 1.899
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.448
-     - 0.133
-     - 0.006
+     - 0.116
+     - -0.057
+     - -0.122
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.779
-     - 1.568
-     - 1.023
+     - 2.432
+     - 1.342
+     - 0.884
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.314 to 6.431
-     - 2.833 to 3.430
-     - 1.821 to 2.196
+     - 5.243 to 5.978
+     - 2.793 to 3.167
+     - 1.799 to 2.035
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 5.047 to 6.250
-     - 2.719 to 3.353
-     - 1.761 to 2.152
+     - 5.114 to 5.878
+     - 2.745 to 3.136
+     - 1.780 to 2.029
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -3.087 to -1.153
-     - -1.707 to -0.754
-     - -1.139 to -0.582
+     - -2.871 to -1.106
+     - -1.581 to -0.700
+     - -1.054 to -0.539
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 3.062 to 3.756
-     - 1.728 to 2.045
-     - 1.165 to 1.357
+     - 2.715 to 3.518
+     - 1.521 to 1.906
+     - 1.039 to 1.263
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.697 to 5.250
-     - 2.510 to 2.776
-     - 1.638 to 1.806
+     - 4.469 to 4.809
+     - 2.361 to 2.556
+     - 1.541 to 1.679
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.592 to 5.078
-     - 2.473 to 2.727
-     - 1.625 to 1.788
+     - 4.391 to 4.763
+     - 2.335 to 2.546
+     - 1.532 to 1.667
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -2.667 to -1.202
-     - -1.468 to -0.719
-     - -0.953 to -0.477
+     - -1.966 to -0.452
+     - -1.133 to -0.356
+     - -0.750 to -0.255
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.978 to 3.381
-     - 1.108 to 1.834
-     - 0.722 to 1.187
+     - 1.384 to 2.715
+     - 0.832 to 1.523
+     - 0.551 to 0.998
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.555 to 6.063
-     - 2.994 to 3.269
-     - 1.932 to 2.105
+     - 5.125 to 6.005
+     - 2.739 to 3.232
+     - 1.764 to 2.071
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 5.406 to 6.042
-     - 2.922 to 3.255
-     - 1.885 to 2.084
+     - 4.959 to 5.928
+     - 2.672 to 3.184
+     - 1.733 to 2.057
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 1
-     - 5.128
-     - 2.759
-     - 1.808
+     - 4.962
+     - 2.616
+     - 1.704
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 1
-     - 5.081
-     - 2.715
-     - 1.773
+     - 4.859
+     - 2.571
+     - 1.681
 
 The shift models give the same figures. ``scan_en``, ``scan_mode`` and the
 four unread address bits have no arcs in either mode. The resets are given
@@ -865,7 +873,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r38). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r45). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -885,224 +893,224 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.022
-     - 0.372
+     - 0.153
+     - 0.503
      - -0.350
-     - -0.133
-     - 0.217
+     - -0.039
+     - 0.311
      - -0.350
-     - -0.132
-     - 0.218
+     - -0.102
+     - 0.248
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.085
-     - 2.135
+     - 2.228
+     - 2.278
      - -0.050
-     - 1.212
-     - 1.262
+     - 1.271
+     - 1.321
      - -0.050
-     - 0.798
-     - 0.848
+     - 0.836
+     - 0.885
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.170
-     - 6.818
-     - -0.647
-     - 3.306
-     - 3.818
-     - -0.512
-     - 2.126
-     - 2.580
-     - -0.454
-   * - ``hit_ready``
-     - min
-     - 6.012
-     - 5.661
-     - 0.351
-     - 3.235
-     - 3.024
-     - 0.211
+     - 6.020
+     - 6.661
+     - -0.641
+     - 3.221
+     - 3.729
+     - -0.508
      - 2.079
-     - 1.925
-     - 0.154
+     - 2.532
+     - -0.452
+   * - ``hit_ready``
+     - min
+     - 5.865
+     - 5.522
+     - 0.343
+     - 3.152
+     - 2.945
+     - 0.207
+     - 2.030
+     - 1.878
+     - 0.151
    * - ``subj_data[63]``
      - setup
-     - -2.161
-     - -1.811
+     - -2.336
+     - -1.986
      - -0.350
-     - -1.266
-     - -0.916
+     - -1.365
+     - -1.015
      - -0.350
-     - -0.869
-     - -0.519
+     - -0.945
+     - -0.595
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.040
-     - 3.090
+     - 3.166
+     - 3.216
      - -0.050
-     - 1.717
-     - 1.767
+     - 1.799
+     - 1.849
      - -0.050
-     - 1.135
-     - 1.185
+     - 1.195
+     - 1.245
      - -0.050
    * - ``subj_ready``
      - max
-     - 7.146
-     - 7.843
-     - -0.697
-     - 3.862
-     - 4.400
-     - -0.538
-     - 2.493
-     - 2.967
-     - -0.473
-   * - ``subj_ready``
-     - min
-     - 5.551
-     - 5.224
-     - 0.328
-     - 2.991
-     - 2.792
-     - 0.199
-     - 1.938
-     - 1.791
-     - 0.147
-   * - ``hsp_ready``
-     - setup
-     - 0.448
-     - 0.798
-     - -0.350
-     - 0.133
-     - 0.483
-     - -0.350
-     - 0.006
-     - 0.356
-     - -0.350
-   * - ``hsp_ready``
-     - hold
-     - 2.779
-     - 2.829
-     - -0.050
-     - 1.568
-     - 1.618
-     - -0.050
-     - 1.023
-     - 1.073
-     - -0.050
-   * - ``hsp_data[0]``
-     - max
-     - 5.451
-     - 6.066
-     - -0.615
-     - 2.912
-     - 3.407
-     - -0.495
-     - 1.874
-     - 2.316
-     - -0.443
-   * - ``hsp_data[0]``
-     - min
-     - 5.220
-     - 4.909
-     - 0.311
-     - 2.808
-     - 2.618
-     - 0.190
-     - 1.816
-     - 1.675
-     - 0.141
-   * - ``s_axi_wdata[0]``
-     - setup
-     - -3.001
-     - -2.651
-     - -0.350
-     - -1.666
-     - -1.316
-     - -0.350
-     - -1.114
-     - -0.764
-     - -0.350
-   * - ``s_axi_wdata[0]``
-     - hold
-     - 3.642
-     - 3.692
-     - -0.050
-     - 1.984
-     - 2.034
-     - -0.050
-     - 1.323
-     - 1.373
-     - -0.050
-   * - ``s_axi_rdata[0]``
-     - max
-     - 4.697
-     - 5.280
-     - -0.583
-     - 2.510
-     - 2.984
-     - -0.474
-     - 1.638
-     - 2.069
-     - -0.431
-   * - ``s_axi_rdata[0]``
-     - min
-     - 4.592
-     - 4.314
-     - 0.278
-     - 2.473
-     - 2.300
-     - 0.173
-     - 1.625
-     - 1.494
-     - 0.131
-   * - ``scan_in[0]``
-     - setup
-     - -1.202
-     - -0.852
-     - -0.350
-     - -0.719
-     - -0.369
-     - -0.350
-     - -0.477
-     - -0.127
-     - -0.350
-   * - ``scan_in[0]``
-     - hold
-     - 1.978
-     - 2.028
-     - -0.050
-     - 1.108
-     - 1.158
-     - -0.050
-     - 0.722
-     - 0.772
-     - -0.050
-   * - ``scan_out[0]``
-     - max
-     - 6.063
-     - 6.706
-     - -0.643
-     - 3.269
-     - 3.781
-     - -0.512
-     - 2.105
-     - 2.559
-     - -0.454
-   * - ``scan_out[0]``
-     - min
-     - 6.042
-     - 5.690
-     - 0.352
+     - 6.088
+     - 6.732
+     - -0.644
      - 3.255
-     - 3.043
-     - 0.212
-     - 2.084
-     - 1.930
-     - 0.154
+     - 3.764
+     - -0.510
+     - 2.114
+     - 2.568
+     - -0.454
+   * - ``subj_ready``
+     - min
+     - 5.503
+     - 5.178
+     - 0.325
+     - 2.947
+     - 2.750
+     - 0.197
+     - 1.899
+     - 1.754
+     - 0.145
+   * - ``hsp_ready``
+     - setup
+     - 0.116
+     - 0.466
+     - -0.350
+     - -0.057
+     - 0.293
+     - -0.350
+     - -0.122
+     - 0.228
+     - -0.350
+   * - ``hsp_ready``
+     - hold
+     - 2.432
+     - 2.482
+     - -0.050
+     - 1.342
+     - 1.392
+     - -0.050
+     - 0.884
+     - 0.934
+     - -0.050
+   * - ``hsp_data[0]``
+     - max
+     - 5.429
+     - 6.043
+     - -0.614
+     - 2.885
+     - 3.378
+     - -0.493
+     - 1.862
+     - 2.304
+     - -0.442
+   * - ``hsp_data[0]``
+     - min
+     - 5.294
+     - 4.979
+     - 0.315
+     - 2.830
+     - 2.639
+     - 0.191
+     - 1.835
+     - 1.694
+     - 0.142
+   * - ``s_axi_wdata[0]``
+     - setup
+     - -2.841
+     - -2.491
+     - -0.350
+     - -1.565
+     - -1.215
+     - -0.350
+     - -1.044
+     - -0.694
+     - -0.350
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 3.489
+     - 3.539
+     - -0.050
+     - 1.890
+     - 1.940
+     - -0.050
+     - 1.253
+     - 1.303
+     - -0.050
+   * - ``s_axi_rdata[0]``
+     - max
+     - 4.507
+     - 5.082
+     - -0.575
+     - 2.378
+     - 2.846
+     - -0.468
+     - 1.551
+     - 1.979
+     - -0.427
+   * - ``s_axi_rdata[0]``
+     - min
+     - 4.413
+     - 4.144
+     - 0.269
+     - 2.347
+     - 2.180
+     - 0.167
+     - 1.539
+     - 1.412
+     - 0.127
+   * - ``scan_in[0]``
+     - setup
+     - -0.452
+     - -0.102
+     - -0.350
+     - -0.356
+     - -0.006
+     - -0.350
+     - -0.255
+     - 0.095
+     - -0.350
+   * - ``scan_in[0]``
+     - hold
+     - 1.384
+     - 1.434
+     - -0.050
+     - 0.832
+     - 0.882
+     - -0.050
+     - 0.551
+     - 0.601
+     - -0.050
+   * - ``scan_out[0]``
+     - max
+     - 6.005
+     - 6.645
+     - -0.640
+     - 3.232
+     - 3.742
+     - -0.510
+     - 2.071
+     - 2.523
+     - -0.452
+   * - ``scan_out[0]``
+     - min
+     - 5.928
+     - 5.582
+     - 0.346
+     - 3.184
+     - 2.975
+     - 0.209
+     - 2.057
+     - 1.904
+     - 0.153
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1113,32 +1121,34 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.230 to 0.357 ns at ss, 0.124 to
-  0.193 ns at tt, 0.081 to 0.125 ns at ff) to the uncertainty.
-* With these two taken out, 163 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r38). The other 17 are max
-  clock-to-output figures, thirteen at ss and four at tt, on which the
-  model lies 3.1 to 10.7 ps above the block (on the safe side).
+  5% of the clock-to-output time (0.221 to 0.304 ns at ss, 0.117 to
+  0.163 ns at tt, 0.077 to 0.106 ns at ff) to the uncertainty.
+* With these two taken out, 168 of the 180 figures of the data and scan
+  ports in both modes agree within 3 ps (r45). The other 12 are max
+  clock-to-output figures at ss, on which the model lies 3.3 to 9.9 ps
+  above the block (on the safe side), worst on ``scan_out[0]``.
   ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 2.0 to 3.8 ns at ss (see Port
+  is small or negative and hold is large, 1.4 to 3.5 ns at ss (see Port
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
-* The model is characterised at zero to 0.75 ns of clock and data slew and
-  from the port's own net (1.2 to 24.9 fF) to 0.275 pF of output load at
-  ss (1.1 to 21.1 fF and 0.175 pF at ff), where r34's tables reached
-  0.67 pF and 0.42 pF. At the SDC's 10 fF the clock-to-output rises by
-  0.002 to 0.115 ns at ss and 0.010 to 0.053 ns at ff. Twenty-four bits of
-  ``hsp_data`` and ``hsp_valid`` have an own net above 10 fF, so their
-  tables begin above the SDC's load.
+* The model is characterised at zero to 0.75 ns of clock and data slew,
+  and from the port's own net to 0.670 pF of output load at ss, 0.316 pF
+  at tt and 0.417 pF at ff. The own net is 1.2 to 22.0 fF at ss, 1.1 to
+  19.5 fF at tt and 1.1 to 18.1 fF at ff. At the SDC's 10 fF the
+  clock-to-output rises by 0.021 to 0.115 ns at ss, 0.019 to 0.070 ns at
+  tt and 0.018 to 0.053 ns at ff. Twenty-three outputs have an own net
+  above 10 fF, so their tables begin above the SDC's load: ``hsp_valid``,
+  18 bits of ``hsp_data`` and ``s_axi_rdata[15]``, ``[17]``, ``[18]`` and
+  ``[19]``.
 
 The shift models give every data and scan port the same arcs as the func
 models of their corner, within 0.1 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r38):
+after the lockup latch (r45):
 
 .. list-table::
    :header-rows: 1
@@ -1154,36 +1164,36 @@ after the lockup latch (r38):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -2.667
-     - -2.317
+     - -1.924
+     - -1.574
      - -0.350
-     - -0.953
-     - -0.603
+     - -0.739
+     - -0.389
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 3.381
-     - 3.431
+     - 2.598
+     - 2.648
      - -0.050
-     - 1.187
-     - 1.237
+     - 0.935
+     - 0.985
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 5.128
-     - 5.729
-     - -0.601
-     - 1.808
-     - 2.247
-     - -0.439
+     - 4.962
+     - 5.559
+     - -0.597
+     - 1.704
+     - 2.139
+     - -0.435
    * - ``scan_out[7]``
      - min
-     - 5.081
-     - 4.778
-     - 0.302
-     - 1.773
-     - 1.634
-     - 0.138
+     - 4.859
+     - 4.567
+     - 0.291
+     - 1.681
+     - 1.548
+     - 0.134
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -1197,7 +1207,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r38):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r45):
 
 .. list-table::
    :header-rows: 1
@@ -1216,80 +1226,118 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r38):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.408
-     - -3.058
+     - -3.311
+     - -2.961
      - -0.350
-     - -1.853
-     - -1.504
+     - -1.813
+     - -1.463
      - -0.350
-     - -1.192
-     - -0.842
+     - -1.171
+     - -0.821
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.034
-     - -2.684
+     - -2.746
+     - -2.396
      - -0.350
-     - -1.710
-     - -1.360
+     - -1.542
+     - -1.192
      - -0.350
-     - -1.147
-     - -0.797
+     - -1.035
+     - -0.685
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.164
-     - -1.814
+     - -2.659
+     - -2.309
      - -0.350
-     - -1.271
-     - -0.921
+     - -1.529
+     - -1.179
      - -0.350
-     - -0.836
-     - -0.486
+     - -1.016
+     - -0.666
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.831
-     - -3.481
+     - -3.551
+     - -3.201
      - -0.350
-     - -2.074
-     - -1.724
+     - -1.914
+     - -1.564
      - -0.350
-     - -1.361
-     - -1.011
+     - -1.256
+     - -0.906
      - -0.350
 
 In shift mode the resets bypass their synchronisers, so the worst path of
 each reset against its own clock ends at a data input of the register
 block (``u_regs``). The worst setup path of each reset against each clock
-ends here in shift mode (r38):
+ends here (r45):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 8 16 14 20 20 20
 
-   * - Port
+   * - Mode
+     - Port
      - Clock
-     - Endpoint of the worst setup path
-   * - ``rst_n``
+     - ss
+     - tt
+     - ff
+   * - func
+     - ``rst_n``
      - ``clk``
-     - ``u_regs.matrix_busy`` (D) at ss, tt and ff
-   * - ``rst_n``
+     - ``u_core_reset.stage2`` (RESET_B)
+     - ``u_core_reset.stage2`` (RESET_B)
+     - ``u_core_reset.stage2`` (RESET_B)
+   * - func
+     - ``rst_n``
      - ``s_axi_aclk``
-     - ``u_core_running.stage1`` (D), as in func mode
-   * - ``s_axi_aresetn``
+     - ``u_core_running.stage1`` (D)
+     - ``u_core_running.stage1`` (D)
+     - ``u_core_running.stage1`` (D)
+   * - func
+     - ``s_axi_aresetn``
      - ``clk``
-     - ``u_axi_running.stage1`` (D), as in func mode
-   * - ``s_axi_aresetn``
+     - ``u_axi_running.stage1`` (D)
+     - ``u_axi_running.stage1`` (D)
+     - ``u_axi_running.stage1`` (D)
+   * - func
+     - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - ``u_axi_reset.stage2`` (RESET_B)
+     - ``u_axi_reset.stage2`` (RESET_B)
+     - ``u_axi_reset.stage2`` (RESET_B)
+   * - shift
+     - ``rst_n``
+     - ``clk``
+     - ``u_regs.ack`` (D)
+     - ``u_regs.ack`` (D)
+     - ``u_regs.ack`` (D)
+   * - shift
+     - ``rst_n``
+     - ``s_axi_aclk``
+     - ``u_core_running.stage1`` (D)
+     - ``u_core_running.stage1`` (D)
+     - ``u_core_running.stage1`` (D)
+   * - shift
+     - ``s_axi_aresetn``
+     - ``clk``
+     - ``u_axi_running.stage1`` (D)
+     - ``u_axi_running.stage1`` (D)
+     - ``u_axi_running.stage1`` (D)
+   * - shift
+     - ``s_axi_aresetn``
      - ``s_axi_aclk``
      - ``u_regs.req`` (D)
+     - ``u_regs.req`` (D)
+     - ``u_regs.req`` (D)
 
-In release 1.4 the path from ``rst_n`` against ``clk`` ended at the data
-input of ``u_regs.ack``, and that from ``s_axi_aresetn`` against
-``s_axi_aclk`` at ``u_regs.req`` (r28). In release 1.5.1 the first ended at
-``u_regs.matrix_byte[1]`` at ff (r34). The register block's RTL has not
-changed since, so the first endpoint moved with the layout. The other two
-figures are those of func mode (ns, r38):
+The endpoint of ``rst_n`` against ``clk`` in shift mode was
+``u_regs.matrix_busy`` in release 1.7 (r38) and is ``u_regs.ack`` in r45,
+and we have not traced which change moved it. In shift mode the figures are
+as follows, and the two that cross domains equal those of func mode (ns,
+r45):
 
 .. list-table::
    :header-rows: 1
@@ -1308,47 +1356,47 @@ figures are those of func mode (ns, r38):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 1.609
-     - 1.959
+     - 2.394
+     - 2.744
      - -0.350
-     - 0.766
-     - 1.116
+     - 1.178
+     - 1.528
      - -0.350
-     - 0.467
-     - 0.817
+     - 0.706
+     - 1.056
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -3.034
-     - -2.684
+     - -2.746
+     - -2.396
      - -0.350
-     - -1.710
-     - -1.360
+     - -1.542
+     - -1.192
      - -0.350
-     - -1.147
-     - -0.797
+     - -1.035
+     - -0.685
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.164
-     - -1.814
+     - -2.659
+     - -2.309
      - -0.350
-     - -1.271
-     - -0.921
+     - -1.529
+     - -1.179
      - -0.350
-     - -0.836
-     - -0.486
+     - -1.016
+     - -0.666
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -0.751
-     - -0.401
+     - -0.673
+     - -0.323
      - -0.350
-     - -0.561
-     - -0.211
+     - -0.514
+     - -0.165
      - -0.350
-     - -0.420
-     - -0.070
+     - -0.393
+     - -0.043
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1360,11 +1408,11 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 173 mW = 0.69 W
-in sustained traffic (an estimate, r41), and take 4 x 5.52 mm2 =
-22.1 mm2. The chip grid must keep its drop to every strap end of every
-copy within the share in the table above, and the chip clock tree must
-meet the clock relations above at each copy.
+ports at its strap ends. The four copies draw about 4 x 173.64 mW = 0.69 W
+in sustained traffic (an estimate from r45, computed), and take 4 x
+5.52 mm2 = 22.1 mm2. The chip grid must keep its drop to every strap end
+of every copy within the share in the table above, and the chip clock tree
+must meet the clock relations above at each copy.
 
 Estimates
 ---------
@@ -1375,19 +1423,20 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r41, but two of the project's own checks failed in its
+SIGNOFF PASS on r45, but two of the project's own checks failed in its
 ``make signoff``, so by the project's rule the block is not signed off.
 Both misses are listed in ``signoff/pending``:
 
-* ``make rc_check``: 63.0% of nets over 100 um have a global-route
+* ``make rc_check``: 62.3% of nets over 100 um have a global-route
   capacitance estimate within 10% of extraction, against 90%.
 * ``make clock_check``: the ``clk`` spread at the clock tree stage is
-  0.698 ns against 0.25 ns, the routed mean insertion 3.865 ns against
-  3.8 ns and the routed tree has 1,939 clock cells against 1,300.
+  0.677 ns against 0.25 ns, and the routed tree has 1,894 clock cells
+  against 1,300. The routed mean insertion of 3.693 ns now meets its aim
+  of 3.8 ns.
 
-``make margin_check`` passed on r41 with r38's figures. The clock-pin
-slew aim of 140 ps stays open with 145.4 ps at tt (r41). The netlist with supply pins matches
-the GDS in an LVS run of its own (``make views_lvs``, r38), in which the
-SRAMs are compared by their pins only. The sign-off LVS of r38 compared
-323,934 instances, 43,548 nets and 350 ports and passed, also with the
-SRAMs as black boxes.
+``make margin_check`` passed on r45. The worst clock-pin slew, 137.9 ps at
+tt (r45), now meets the release aim of 140 ps, which releases 1.7 and 1.8
+missed. The netlist with supply pins matches the GDS in an LVS run of its
+own (``make views_lvs``, r45), in which the SRAMs are compared by their
+pins only. The sign-off LVS of r45 compared 323,880 instances, 44,124 nets
+and 350 ports and passed, also with the SRAMs as black boxes.
