@@ -62,16 +62,16 @@ r43, ``runs/r43_release.rst``) the main figures are:
      - 42,593
      - 43,012
 
-Two of the project's own checks failed in the same ``make signoff`` on
-aims that ``signoff/pending`` lists (see Estimates).
+Two of the project's own checks failed in the same ``make signoff`` and
+are listed in ``signoff/pending`` (see Estimates), so the block is not
+signed off.
 
 Release 1.8 (run r43) changed the RTL of the hit port and the register
 block (interface, Registers and Resets, and ``runs/r42_rtl_repairs.rst``),
 so its layout was new. Its sign-off failed on the slew of two loads of one
 clock tap net (0.7501 ns against 0.75 ns at ss), which r45's tree no longer
-shows. The tables of these notes were never brought to r43 and described
-release 1.7 (runs r38 and r41) until r45. Figures of release 1.7 and
-earlier are kept below only for comparison and name their runs.
+shows. Figures of release 1.7 and earlier are kept below only for
+comparison and name their runs.
 
 We compared r45's pin order file, abstract and SDCs with r43's. The pin
 order file is byte-identical. The abstract has the same die, the same 350
@@ -1423,8 +1423,9 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r45, and two of the project's own checks failed in its
-``make signoff`` on aims that ``signoff/pending`` lists:
+SIGNOFF PASS on r45, and two of the project's own checks, listed in
+``signoff/pending``, failed in its ``make signoff``, so the block is not
+signed off:
 
 * ``make rc_check``: 62.3% of nets over 100 um have a global-route
   capacitance estimate within 10% of extraction, against 90%.

@@ -83,8 +83,10 @@ the commit that follows it.
 Release 1.8.1 keeps release 1.8's RTL, SDCs, placement, outline and pins,
 and mends its clock tree (runs r44 and r45). Release 1.8 failed sign-off
 on the slew of one tap net, and four clock figures that release 1.7 had
-listed came out worse. Release 1.8.1 passes sign-off with every goal met,
-and the four figures are at or below release 1.7's.
+listed came out worse. Sign-off gives SIGNOFF PASS with every goal met,
+and the block is not signed off because ``make rc_check`` and ``make
+clock_check`` fail (listed). The four figures are at or below release
+1.7's.
 
 * The tree stage splits a tap, and then each branch level up to the
   trunk, while its loads see more than 0.55 ns at the largest size. In

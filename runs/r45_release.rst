@@ -168,4 +168,5 @@ Not checked
   does not split the root.
 * The integration notes' tables were brought to this run from ``make
   handoff_tables`` on its views; see the notes' header for what was not
-  measured again.
+  measured again. They had never been brought to r43: until this run
+  they described release 1.7 (runs r38 and r41).

@@ -9,17 +9,17 @@ returns high-scoring segment pairs (HSPs) as 64-bit records. Registers sit on
 AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
-**Status: SIGNOFF PASS.** Release 1.8.1 (tag `v1.8.1`, release run r45:
-layout from a clean checkout of 32c93f8, sign-off at f74c1e6, which adds
-documents only) gives SIGNOFF PASS with every goal met. The project's own
-`make rc_check` (62.3% against 90%) and `make clock_check` (tree-stage
-spread 0.677 ns against 0.25 ns, 1,894 clock cells against 1,300) fail as
-listed in `signoff/pending`. Release 1.8.1 keeps release 1.8's RTL, which
-mends four faults against the interface (`runs/r42_rtl_repairs.rst`), and
-mends its layout: the clock tree stage splits taps, branches and the trunk
-whose loads see a slow edge, and the clock ECO sizes up register drivers
-with a slow edge at their registers (`runs/r44_tree_splits.rst`,
-`runs/r45_release.rst`).
+**Status: SIGNOFF PASS, not signed off.** Release 1.8.1 (tag `v1.8.1`,
+release run r45: layout from a clean checkout of 32c93f8, sign-off at
+f74c1e6, which adds documents only) gives SIGNOFF PASS with every goal met.
+The project's own `make rc_check` (62.3% against 90%) and `make
+clock_check` (tree-stage spread 0.677 ns against 0.25 ns, 1,894 clock cells
+against 1,300) fail as listed in `signoff/pending`, so the block is not
+signed off. Release 1.8.1 keeps release 1.8's RTL, which mends four faults
+against the interface (`runs/r42_rtl_repairs.rst`), and mends its layout:
+the clock tree stage splits taps, branches and the trunk whose loads see a
+slow edge, and the clock ECO sizes up register drivers with a slow edge at
+their registers (`runs/r44_tree_splits.rst`, `runs/r45_release.rst`).
 
 ![Routed hsp_engine](doc/images/layout.png)
 
