@@ -23,6 +23,12 @@ foreach {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $scan_tie_cell -left 1 -right 1
+# GROUTE_SEED, which the layout stages clear, gives another draw of the
+# global router's net order, for make groute_draws alone.
+if {[env_or GROUTE_SEED ""] ne ""} {
+  set_global_routing_random -seed $::env(GROUTE_SEED)
+  puts "global route draw $::env(GROUTE_SEED)"
+}
 global_route -verbose -congestion_iterations $groute_iterations -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "routed:"

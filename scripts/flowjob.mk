@@ -65,6 +65,65 @@ rc_check_bad: $(FLOW_CHECK_DIR)/groute_scaled_endpoints.tsv $(FLOW_CHECK_DIR)/ro
 	$(call run,rc check  capacitance scaled by 0.7 (must fail),$(LOGS)/rc_check_bad.log,{ { ! $(call RC_CHECK,groute_scaled); } && grep -q "RC CHECK FAIL" $(LOGS)/rc_check_bad.log; })
 	@grep "within\|RC CHECK" $(LOGS)/rc_check_bad.log | sed 's/^/         /'
 
+# FIT NET BY NET
+# rc_listing writes the check's per-net listing and the net boxes of a run
+# and fails only where it cannot (the check's figure itself is rc_check's).
+# make rc_compare RC_COMPARE_WITH=DIR compares, net by net, the fit of the
+# run in DIR (a build folder) with this run's (scripts/rc_compare.py), both
+# on this checkout's table; DIR's dumps are written under this build.
+NET_BOXES := scripts/net_boxes.tcl
+RC_COMPARE_WITH ?=
+RC_COMPARE_NAMES ?= base this
+RC_COMPARE_DIR := $(FLOW_CHECK_DIR)/compare_with
+
+.PHONY: rc_listing rc_compare groute_draws
+
+$(FLOW_CHECK_DIR)/net_boxes.tsv: $(FLOW_RUN)/8_route.odb $(NET_BOXES)
+	$(call run,net boxes  $<,$(LOGS)/net_boxes.log,env DB_IN=$< BOXES_OUT=$@ $(PNR) $(NET_BOXES))
+
+rc_listing: $(FLOW_CHECK_DIR)/groute_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv $(FLOW_CHECK_DIR)/net_boxes.tsv
+	@mkdir -p $(LOGS)
+	@rm -f $(FLOW_CHECK_DIR)/groute_compare.tsv
+	@$(call RC_CHECK,groute) > $(LOGS)/rc_listing.log 2>&1; \
+	  { grep -q "^estimate within" $(LOGS)/rc_listing.log && test -s $(FLOW_CHECK_DIR)/groute_compare.tsv; } \
+	  || { cat $(LOGS)/rc_listing.log; echo "FAILED: rc listing of $(FLOW_RUN)"; exit 1; }
+	@echo "         $(FLOW_RUN): $$(grep '^estimate within' $(LOGS)/rc_listing.log)"
+
+rc_compare: rc_listing
+	@test -n "$(RC_COMPARE_WITH)" || { echo "FAILED: rc_compare needs RC_COMPARE_WITH, the build folder of another run"; exit 1; }
+	@test -f $(RC_COMPARE_WITH)/pnr/7_grt.odb && test -f $(RC_COMPARE_WITH)/pnr/8_route.odb \
+	  || { echo "FAILED: $(RC_COMPARE_WITH)/pnr lacks 7_grt.odb or 8_route.odb"; exit 1; }
+	@$(MAKE) --no-print-directory rc_listing FLOW_RUN=$(RC_COMPARE_WITH)/pnr FLOW_CHECK_DIR=$(RC_COMPARE_DIR) LOGS=$(RC_COMPARE_DIR)/logs
+	$(call run,rc compare  $(RC_COMPARE_WITH) with $(FLOW_RUN),$(LOGS)/rc_compare.log,python3 scripts/rc_compare.py \
+	  --run $(word 1,$(RC_COMPARE_NAMES)) $(RC_COMPARE_DIR)/groute_compare.tsv $(RC_COMPARE_DIR)/net_boxes.tsv \
+	  --run $(word 2,$(RC_COMPARE_NAMES)) $(FLOW_CHECK_DIR)/groute_compare.tsv $(FLOW_CHECK_DIR)/net_boxes.tsv)
+	@cat $(LOGS)/rc_compare.log
+
+# GLOBAL-ROUTE DRAWS
+# The global and detailed route again from this run's clock tree at other
+# draws of the global router's net order (GROUTE_SEED), each in a folder of
+# its own, with the RC table's fit on each. They measure how far the fit
+# moves between routes of one placement and tree; the layout stages never
+# take a draw.
+GROUTE_DRAWS ?= 11 12
+GROUTE_DRAW_DIR := $(BUILD)/groute_draws
+
+groute_draws: $(PNR_DIR)/6_cts.odb | $(FLOW_JOB_TECH)
+	@for seed in $(GROUTE_DRAWS); do \
+	  dir=$(GROUTE_DRAW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
+	  echo "groute draw $$seed  $$dir"; \
+	  input=$(PNR_DIR)/6_cts.odb; \
+	  for stage in 7_grt:global_route 8_route:detailed_route; do \
+	    name=$${stage%%:*}; script=$${stage##*:}; \
+	    env TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$$dir/reports PLACEMENT_SEED= GROUTE_SEED=$$seed \
+	      DB_IN=$$input DB_OUT=$$dir/$$name.odb $(PNR) flow/$$script.tcl > $$dir/$$name.log 2>&1 \
+	      || { tail -n 20 $$dir/$$name.log; echo "FAILED: groute draw $$seed $$name"; exit 1; }; \
+	    input=$$dir/$$name.odb; \
+	  done; \
+	  grep -qx "global route draw $$seed" $$dir/7_grt.log || { echo "FAILED: groute draw $$seed: the global route took no draw"; exit 1; }; \
+	  $(MAKE) --no-print-directory rc_listing FLOW_RUN=$$dir FLOW_CHECK_DIR=$$dir/flow_checks LOGS=$$dir/logs || exit 1; \
+	done
+
 # STAGE MARGINS
 # The detailed-route margin is spent by the ECO's repair, which reads the
 # layout after the clock ECO on OpenROAD's extraction, so that stage is
