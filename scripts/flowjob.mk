@@ -41,10 +41,15 @@ $(eval $(call rc_dump,groute,$(FLOW_RUN)/7_grt.odb,global_route,propagated,$(RC_
 $(eval $(call rc_dump,groute_scaled,$(FLOW_RUN)/7_grt.odb,global_route,propagated,$(RC_SCALED_TABLE)))
 
 # FIT
+# RC_FIT_WITH names the check folders of more routes of the flow, such as
+# those of make groute_draws, whose long nets the fit takes as well.
+RC_FIT_WITH ?=
 rc_fit: $(FLOW_CHECK_DIR)/route_nets.tsv $(FLOW_CHECK_DIR)/fit_groute_nets.tsv
-	$(call run,rc fit   $(RC_TABLE_FILE),$(LOGS)/rc_fit.log,python3 scripts/rc_fit.py $< $(RC_TABLE_FILE) \
-	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv \
-	  --source "$(FLOW_RUN)/8_route.odb (md5 $$(md5sum < $(FLOW_RUN)/8_route.odb | cut -c1-12)) and 7_grt.odb")
+	@for dir in $(RC_FIT_WITH); do test -f $$dir/route_nets.tsv && test -f $$dir/groute_nets.tsv \
+	  || { echo "FAILED: rc fit: $$dir lacks route_nets.tsv or groute_nets.tsv"; exit 1; }; done
+	$(call run,rc fit   $(RC_TABLE_FILE),$(LOGS)/rc_fit.log,python3 scripts/rc_fit.py $< $(addsuffix /route_nets.tsv,$(RC_FIT_WITH)) $(RC_TABLE_FILE) \
+	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv $(addsuffix /groute_nets.tsv,$(RC_FIT_WITH)) \
+	  --source "$(FLOW_RUN)/8_route.odb (md5 $$(md5sum < $(FLOW_RUN)/8_route.odb | cut -c1-12)) and 7_grt.odb$(if $(RC_FIT_WITH), with the routes of $(RC_FIT_WITH))")
 	@sed -n '/^met\|^mcon\|^via\|within\|percentile/s/^/         /p' $(LOGS)/rc_fit.log
 
 # ESTIMATE AGAINST EXTRACTION

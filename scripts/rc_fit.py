@@ -64,8 +64,9 @@ def fit_within(matrix, target, start, tolerance):
 def main():
     parser = argparse.ArgumentParser(description="Fit per-layer wire resistance and capacitance and per-cut "
                                      "via resistance to extraction, and write the flow's RC table.")
-    parser.add_argument("dump", help="nets file of an extracted dump of the routed database")
-    parser.add_argument("--estimate", help="nets file of a global-route dump of the same run, whose "
+    parser.add_argument("dump", nargs="+", help="nets files of extracted dumps of routed databases, one a run; "
+                        "the fit takes the long nets of all of them")
+    parser.add_argument("--estimate", nargs="+", help="nets files of global-route dumps of the same runs in the same order, whose "
                         "per-layer lengths the capacitance is then fitted on")
     parser.add_argument("table", help="Tcl table to write")
     parser.add_argument("--source", required=True, help="run named in the table's first line")
@@ -73,14 +74,21 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.10)
     args = parser.parse_args()
 
-    header, rows = read_dump(args.dump)
-    if header[:4] != ["net", "cap_ff", "res_ohm", "coupling_ff"]:
-        sys.exit(f"rc_fit: {args.dump} is not a nets dump")
+    # A net is named by its run and its name, so that the runs' nets stay apart.
+    header, rows = None, []
+    for number, path in enumerate(args.dump):
+        run_header, run_rows = read_dump(path)
+        if run_header[:4] != ["net", "cap_ff", "res_ohm", "coupling_ff"]:
+            sys.exit(f"rc_fit: {path} is not a nets dump")
+        if header is not None and run_header != header:
+            sys.exit(f"rc_fit: {path} has other columns than {args.dump[0]}")
+        header = run_header
+        rows += [[f"{number}:{row[0]}"] + row[1:] for row in run_rows]
     columns = header[4:]
     wire_layers = [name for name in columns if name.startswith("met")]
     cut_layers = [name for name in columns if name not in wire_layers]
     if not wire_layers or not cut_layers:
-        sys.exit(f"rc_fit: {args.dump} gives no lengths or via counts; was it written with extracted parasitics?")
+        sys.exit(f"rc_fit: {' '.join(args.dump)} give no lengths or via counts; were they written with extracted parasitics?")
 
     names = [row[0] for row in rows]
     try:
@@ -90,7 +98,7 @@ def main():
         lengths = numpy.array([[float(row[4 + columns.index(name)]) for name in wire_layers] for row in rows])
         cuts = numpy.array([[float(row[4 + columns.index(name)]) for name in cut_layers] for row in rows])
     except ValueError as error:
-        sys.exit(f"rc_fit: {args.dump}: {error}; was it written with extracted parasitics?")
+        sys.exit(f"rc_fit: {' '.join(args.dump)}: {error}; were they written with extracted parasitics?")
 
     # Long nets only, and only those the extraction saw
     chosen = (lengths.sum(axis=1) >= args.min_length) & (cap > 0) & (res > 0)
@@ -108,18 +116,21 @@ def main():
     # nets within the tolerance, which is what the check counts.
     cap_lengths = lengths
     if args.estimate:
-        estimate_header, estimate_rows = read_dump(args.estimate)
-        if estimate_header != header:
-            sys.exit(f"rc_fit: {args.estimate} has other columns than {args.dump}")
+        if len(args.estimate) != len(args.dump):
+            sys.exit(f"rc_fit: {len(args.estimate)} global-route dumps for {len(args.dump)} extracted dumps")
         estimate_lengths = {}
-        for row in estimate_rows:
-            try:
-                estimate_lengths[row[0]] = [float(row[4 + columns.index(name)]) for name in wire_layers]
-            except ValueError:
-                continue
+        for number, path in enumerate(args.estimate):
+            estimate_header, estimate_rows = read_dump(path)
+            if estimate_header != header:
+                sys.exit(f"rc_fit: {path} has other columns than {args.dump[number]}")
+            for row in estimate_rows:
+                try:
+                    estimate_lengths[f"{number}:{row[0]}"] = [float(row[4 + columns.index(name)]) for name in wire_layers]
+                except ValueError:
+                    continue
         missing = [name for name, used in zip(names, chosen) if used and name not in estimate_lengths]
         if len(missing) > 0.05 * count:
-            sys.exit(f"rc_fit: {len(missing)} of {count} long nets have no global-route lengths in {args.estimate}")
+            sys.exit(f"rc_fit: {len(missing)} of {count} long nets have no global-route lengths in {' '.join(args.estimate)}")
         chosen &= numpy.array([name in estimate_lengths for name in names])
         count = int(chosen.sum())
         cap_lengths = numpy.array([estimate_lengths.get(name, [0.0] * len(wire_layers)) for name in names])
@@ -129,6 +140,7 @@ def main():
     cap_median = fit_relative(cap_lengths[chosen], cap[chosen])
     cap_per_um = fit_within(cap_lengths[chosen], cap[chosen], cap_median, args.tolerance)
     cap_predicted = cap_lengths[chosen] @ cap_per_um
+    run_of = numpy.array([int(name.split(":", 1)[0]) for name in names])[chosen]
 
     # RESISTANCE
     res_values = fit_relative(numpy.hstack([lengths[chosen], cuts[chosen]]), res[chosen])
@@ -148,6 +160,11 @@ def main():
         print(f"{name:5s} {value:.3f} ohm/cut")
     print(f"capacitance from {'global-route' if args.estimate else 'routed'} lengths within {100 * args.tolerance:g}%: {100 * within(cap_predicted, cap[chosen], args.tolerance):.1f}% of nets "
           f"({100 * within(cap_lengths[chosen] @ cap_median, cap[chosen], args.tolerance):.1f}% with the median fit)")
+    if len(args.dump) > 1:
+        for number, path in enumerate(args.dump):
+            mine = run_of == number
+            print(f"  of {path}: {int(mine.sum())} nets, "
+                  f"{100 * within(cap_predicted[mine], cap[chosen][mine], args.tolerance):.1f}% within {100 * args.tolerance:g}%")
     print(f"resistance from routed lengths within {100 * args.tolerance:g}%: {100 * within(res_predicted, res[chosen], args.tolerance):.1f}% of nets")
     spread = cap[chosen] / cap_predicted
     print("extracted / fitted capacitance, 5th 50th 95th percentile: "
