@@ -74,12 +74,16 @@ rc_check_bad: $(FLOW_CHECK_DIR)/groute_scaled_endpoints.tsv $(FLOW_CHECK_DIR)/ro
 # rc_listing writes the check's per-net listing and the net boxes of a run
 # and fails only where it cannot (the check's figure itself is rc_check's).
 # make rc_compare RC_COMPARE_WITH=DIR compares, net by net, the fit of the
-# run in DIR (a build folder) with this run's (scripts/rc_compare.py), both
-# on this checkout's table; DIR's dumps are written under this build.
+# run in DIR (a folder with 7_grt.odb and 8_route.odb, such as another
+# build's pnr folder or a global-route draw) with this run's
+# (scripts/rc_compare.py), both on this checkout's table; DIR's dumps are
+# written under this build.
 NET_BOXES := scripts/net_boxes.tcl
 RC_COMPARE_WITH ?=
 RC_COMPARE_NAMES ?= base this
-RC_COMPARE_DIR := $(FLOW_CHECK_DIR)/compare_with
+# Each other run has its own dump folder, so that no dump of one is taken
+# for another's.
+RC_COMPARE_DIR = $(FLOW_CHECK_DIR)/compare_with/$(subst /,_,$(abspath $(RC_COMPARE_WITH)))
 
 .PHONY: rc_listing rc_compare groute_draws
 
@@ -95,10 +99,10 @@ rc_listing: $(FLOW_CHECK_DIR)/groute_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpo
 	@echo "         $(FLOW_RUN): $$(grep '^estimate within' $(LOGS)/rc_listing.log)"
 
 rc_compare: rc_listing
-	@test -n "$(RC_COMPARE_WITH)" || { echo "FAILED: rc_compare needs RC_COMPARE_WITH, the build folder of another run"; exit 1; }
-	@test -f $(RC_COMPARE_WITH)/pnr/7_grt.odb && test -f $(RC_COMPARE_WITH)/pnr/8_route.odb \
-	  || { echo "FAILED: $(RC_COMPARE_WITH)/pnr lacks 7_grt.odb or 8_route.odb"; exit 1; }
-	@$(MAKE) --no-print-directory rc_listing FLOW_RUN=$(RC_COMPARE_WITH)/pnr FLOW_CHECK_DIR=$(RC_COMPARE_DIR) LOGS=$(RC_COMPARE_DIR)/logs
+	@test -n "$(RC_COMPARE_WITH)" || { echo "FAILED: rc_compare needs RC_COMPARE_WITH, the folder of another run's databases"; exit 1; }
+	@test -f $(RC_COMPARE_WITH)/7_grt.odb && test -f $(RC_COMPARE_WITH)/8_route.odb \
+	  || { echo "FAILED: $(RC_COMPARE_WITH) lacks 7_grt.odb or 8_route.odb"; exit 1; }
+	@$(MAKE) --no-print-directory rc_listing FLOW_RUN=$(RC_COMPARE_WITH) FLOW_CHECK_DIR=$(RC_COMPARE_DIR) LOGS=$(RC_COMPARE_DIR)/logs
 	$(call run,rc compare  $(RC_COMPARE_WITH) with $(FLOW_RUN),$(LOGS)/rc_compare.log,python3 scripts/rc_compare.py \
 	  --run $(word 1,$(RC_COMPARE_NAMES)) $(RC_COMPARE_DIR)/groute_compare.tsv $(RC_COMPARE_DIR)/net_boxes.tsv \
 	  --run $(word 2,$(RC_COMPARE_NAMES)) $(FLOW_CHECK_DIR)/groute_compare.tsv $(FLOW_CHECK_DIR)/net_boxes.tsv)
