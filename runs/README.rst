@@ -478,6 +478,17 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 546,938
      - `r45_release.rst`_
+   * - r46
+     - 0a68777 pulled to 93dad6c, and f5d15de, clean checkouts; trial p from 541373e
+     - RC table's fit of r43 and r45 net by net, global-route draws, refit
+       trial; ``make rc_check`` only (r45's layout unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `r46_rc_fit.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -524,3 +535,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r43_release.rst: r43_release.rst
 .. _r44_tree_splits.rst: r44_tree_splits.rst
 .. _r45_release.rst: r45_release.rst
+.. _r46_rc_fit.rst: r46_rc_fit.rst

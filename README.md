@@ -88,7 +88,7 @@ runs in `runs/README.rst`, and the design in `doc/`.
 - Clock cells on `clk` 1,894 against 1,300, and the tree-stage spread 0.677 ns against 0.25 ns (`signoff/pending`, `runs/r45_release.rst`).
 - At placement seed 3 the same flow draws 19.27 mW in the clock network over the window, over the goal of 18.9 mW, with 384 delay cells from the clock ECO; seed 2 is the release layout (`runs/r45_release.rst`).
 - The clock root drives the two trunks at 0.69 ns of slew at ss (limit 0.75); the tree stage does not split the root (`runs/r45_release.rst`).
-- RC table: 62.3% of nets within 10% against 90%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`).
+- RC table: 62.3% of nets within 10% against 90%, below release 1.8's 63.2% and release 1.7's 63.0%, after three attempts (`signoff/pending`, `runs/r08_rc_table.rst`). The release flow gives 62.1% to 62.4% over five routes, and release 1.8's own layout gives 62.3% at another global-route draw; no flow change was found that brings the figure back to 63.0% (`runs/r46_rc_fit.rst`).
 - Mutants 24 and 92 survive and rest on arguments (`doc/verification.rst`).
 - The register block's reset race is mended by design and shown by a register listing; the flow has no simulation with the layout's delays to show it fail (`runs/r42_rtl_repairs.rst`).
 - The gate proofs hold with `scan_en` low and a window reach of 64; the netlists are compared with the RTL by the equivalence check, not with release 1.4 (`runs/r36_gate_proofs.rst`).
