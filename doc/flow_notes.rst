@@ -269,8 +269,20 @@ adjustments derived from the routed use with a fit to the share of nets
 within 10%. Each net's capacitance follows its neighbours (0.11 to 0.24
 fF/um on every layer), which no per-layer value can carry. The global-route
 estimate also ignores via capacitance. ``make rc_fit FLOW_RUN=DIR`` refits
-the table to a run, and the table is an input of every layout stage, so a
-new fit redoes the layout.
+the table to a run, and ``RC_FIT_WITH`` adds the check folders of more
+routes of the flow to the fit. The table is an input of every layout stage,
+so a new fit redoes the layout.
+
+The share moves with the global route's draw. ``make groute_draws`` routes
+the run's clock tree database again at other draws of the global router's
+net order (``GROUTE_DRAWS``, 11 and 12 by default; ``GROUTE_SEED``, which
+the layout stages clear), each in ``build/groute_draws/``, and measures the
+share on each. ``make rc_compare RC_COMPARE_WITH=DIR`` compares the run's
+fit with that of the databases in DIR net by net, by kind of net, pins and
+zone of the die between and beside the macro rows. On release 1.8.1 the
+flow gives 62.1% to 62.4% over five routes; between the macro rows 69% of
+nets come within 10%, and in and beside the macro rows 31% to 42%, where
+the estimate runs 9% to 16% over extraction (run r46).
 
 Clock and reset trees
 ---------------------
@@ -454,9 +466,10 @@ the block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (63.5% against 90%) on the release
-  1.1 layout (run r15); its slack half passes (largest difference
-  0.334 ns).
+* The RC table misses its net target (62.3% against 90%) on the release
+  1.8.1 layout (run r45); its slack half passes (largest difference
+  0.194 ns). The figure moves by a few tenths of a point between draws of
+  the global route (run r46).
 * The timing models cannot carry the SDCs' delay bounds on the resets.
   Their reset arcs are compared with the block's plain setup and recovery
   checks (run r17), and the chip times the bounds from the views' SDCs.
