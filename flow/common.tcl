@@ -74,6 +74,25 @@ if {[file exists $rc_table]} {
   set_wire_rc -clock -layers {met3 met4}
 }
 
+# WIRE DENSITY
+# Where the table gives shares for isolated and dense wires and the router
+# takes them, each wire is priced between the two by its neighbours. Once
+# set, the router keeps them for the session.
+set wire_density_in_force 0
+if {[env_or PNR_HOOKS ""] ne ""} {
+  source $::env(PNR_HOOKS)
+}
+if {[info exists wire_density]} {
+  if {[info commands set_wire_density] eq ""} {
+    puts "NOTE: the router takes no wire density, so wires are priced at the table's values"
+  } else {
+    foreach {layer shares} $wire_density {
+      set_wire_density $layer {*}$shares
+    }
+    set wire_density_in_force 1
+  }
+}
+
 set_dont_use $dont_use_cells
 
 proc dbu {microns} {

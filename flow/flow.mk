@@ -5,7 +5,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
-PNR_SETTINGS := flow/block.tcl flow/common.tcl
+PNR_SETTINGS := flow/block.tcl flow/common.tcl $(PNR_TOOL_FILES)
 PNR_ENV = TECH_DIR=$(BUILD)/tech SDC_FILE=$(PNR_SDC) REPORT_DIR=$(PNR_DIR)/reports PLACEMENT_SEED= GROUTE_SEED=
 
 PLACED_NETLIST := $(PNR_DIR)/5_place.v

@@ -45,12 +45,12 @@ $(eval $(call rc_dump,groute_scaled,$(FLOW_RUN)/7_grt.odb,global_route,propagate
 # those of make groute_draws, whose long nets the fit takes as well.
 RC_FIT_WITH ?=
 rc_fit: $(FLOW_CHECK_DIR)/route_nets.tsv $(FLOW_CHECK_DIR)/fit_groute_nets.tsv
-	@for dir in $(RC_FIT_WITH); do test -f $$dir/route_nets.tsv && test -f $$dir/groute_nets.tsv \
-	  || { echo "FAILED: rc fit: $$dir lacks route_nets.tsv or groute_nets.tsv"; exit 1; }; done
+	@for dir in $(RC_FIT_WITH); do test -f $$dir/route_nets.tsv && test -f $$dir/fit_groute_nets.tsv \
+	  || { echo "FAILED: rc fit: $$dir lacks route_nets.tsv or fit_groute_nets.tsv"; exit 1; }; done
 	$(call run,rc fit   $(RC_TABLE_FILE),$(LOGS)/rc_fit.log,python3 scripts/rc_fit.py $< $(addsuffix /route_nets.tsv,$(RC_FIT_WITH)) $(RC_TABLE_FILE) \
-	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv $(addsuffix /groute_nets.tsv,$(RC_FIT_WITH)) \
+	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv $(addsuffix /fit_groute_nets.tsv,$(RC_FIT_WITH)) \
 	  --source "$(FLOW_RUN)/8_route.odb (md5 $$(md5sum < $(FLOW_RUN)/8_route.odb | cut -c1-12)) and 7_grt.odb$(if $(RC_FIT_WITH), with the routes of $(RC_FIT_WITH))")
-	@sed -n '/^met\|^mcon\|^via\|within\|percentile/s/^/         /p' $(LOGS)/rc_fit.log
+	@sed -n '/^met\|^mcon\|^via\|within\|percentile\|density/s/^/         /p' $(LOGS)/rc_fit.log
 
 # ESTIMATE AGAINST EXTRACTION
 RC_CHECK = python3 scripts/rc_check.py $(FLOW_CHECK_DIR)/$(1)_nets.tsv $(FLOW_CHECK_DIR)/$(1)_endpoints.tsv \
@@ -90,7 +90,8 @@ RC_COMPARE_DIR = $(FLOW_CHECK_DIR)/compare_with/$(subst /,_,$(abspath $(RC_COMPA
 $(FLOW_CHECK_DIR)/net_boxes.tsv: $(FLOW_RUN)/8_route.odb $(NET_BOXES)
 	$(call run,net boxes  $<,$(LOGS)/net_boxes.log,env DB_IN=$< BOXES_OUT=$@ $(PNR) $(NET_BOXES))
 
-rc_listing: $(FLOW_CHECK_DIR)/groute_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv $(FLOW_CHECK_DIR)/net_boxes.tsv
+rc_listing: $(FLOW_CHECK_DIR)/groute_endpoints.tsv $(FLOW_CHECK_DIR)/route_endpoints.tsv $(FLOW_CHECK_DIR)/net_boxes.tsv \
+  $(FLOW_CHECK_DIR)/fit_groute_nets.tsv
 	@mkdir -p $(LOGS)
 	@rm -f $(FLOW_CHECK_DIR)/groute_compare.tsv
 	@$(call RC_CHECK,groute) > $(LOGS)/rc_listing.log 2>&1; \

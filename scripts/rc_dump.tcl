@@ -85,7 +85,20 @@ set caps [wire_caps]
 # comes after the slacks. Every other routing layer is zeroed, li1 and met5
 # included, because the estimate leads a few stubs at the SRAM pins over
 # met5.
+proc layer_lengths {layer} {
+  foreach other $::all_routing_layers {
+    set_layer_rc -layer $other -capacitance [expr {$other eq $layer ? 1e-3 : 0.0}]
+  }
+  estimate_parasitics -global_routing
+  return [wire_caps]
+}
+
+# Where the router prices wires by density, the same is done with all of a
+# layer's value on isolated wires and then all on dense wires. Density
+# stays in force once set, so the plain lengths come first, and only from a
+# session without it.
 set estimate_lengths {}
+set density_columns {}
 if {$parasitics eq "global_route"} {
   set all_routing_layers {}
   foreach layer [$tech getLayers] {
@@ -93,13 +106,24 @@ if {$parasitics eq "global_route"} {
       lappend all_routing_layers [$layer getName]
     }
   }
-  foreach layer $routing_layers {
-    foreach other $all_routing_layers {
-      set_layer_rc -layer $other -capacitance [expr {$other eq $layer ? 1e-3 : 0.0}]
+  if {!$wire_density_in_force} {
+    foreach layer $routing_layers {
+      dict for {name cap} [layer_lengths $layer] {
+        dict set estimate_lengths $name $layer $cap
+      }
     }
-    estimate_parasitics -global_routing
-    dict for {name cap} [wire_caps] {
-      dict set estimate_lengths $name $layer $cap
+  }
+  if {[info commands set_wire_density] ne ""} {
+    foreach {kind shares} {isolated {1 0} dense {0 1}} {
+      foreach layer $all_routing_layers {
+        set_wire_density $layer {*}$shares
+      }
+      foreach layer $routing_layers {
+        lappend density_columns ${layer}_$kind
+        dict for {name cap} [layer_lengths $layer] {
+          dict set estimate_lengths $name ${layer}_$kind $cap
+        }
+      }
     }
   }
 }
@@ -156,7 +180,7 @@ proc value_or_zero {values key} {
 
 # NETS
 set out [open $nets_out w]
-puts $out [join [concat net cap_ff res_ohm coupling_ff $routing_layers $cut_layers] \t]
+puts $out [join [concat net cap_ff res_ohm coupling_ff $routing_layers $cut_layers $density_columns] \t]
 dict for {name cap} $caps {
   set row [list $name [format %.4f $cap]]
   if {$parasitics eq "extracted"} {
@@ -170,13 +194,17 @@ dict for {name cap} $caps {
       lappend row [value_or_zero $cuts $layer]
     }
   } elseif {[dict exists $estimate_lengths $name]} {
+    set lengths [dict get $estimate_lengths $name]
     lappend row - -
     foreach layer $routing_layers {
-      lappend row [format %.3f [value_or_zero [dict get $estimate_lengths $name] $layer]]
+      lappend row [expr {$wire_density_in_force ? "-" : [format %.3f [value_or_zero $lengths $layer]]}]
     }
     lappend row {*}[lrepeat [llength $cut_layers] -]
+    foreach column $density_columns {
+      lappend row [format %.3f [value_or_zero $lengths $column]]
+    }
   } else {
-    lappend row - - {*}[lrepeat [expr {[llength $routing_layers] + [llength $cut_layers]}] -]
+    lappend row - - {*}[lrepeat [expr {[llength $routing_layers] + [llength $cut_layers] + [llength $density_columns]}] -]
   }
   puts $out [join $row \t]
 }

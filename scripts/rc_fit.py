@@ -119,15 +119,27 @@ def main():
         if len(args.estimate) != len(args.dump):
             sys.exit(f"rc_fit: {len(args.estimate)} global-route dumps for {len(args.dump)} extracted dumps")
         estimate_lengths = {}
+        density_lengths = {}
+        density_columns = None
         for number, path in enumerate(args.estimate):
             estimate_header, estimate_rows = read_dump(path)
-            if estimate_header != header:
+            if estimate_header[: len(header)] != header:
                 sys.exit(f"rc_fit: {path} has other columns than {args.dump[number]}")
+            extra = estimate_header[len(header):]
+            if density_columns is not None and extra != density_columns:
+                sys.exit(f"rc_fit: {path} has other density columns than {args.estimate[0]}")
+            density_columns = extra
             for row in estimate_rows:
+                key = f"{number}:{row[0]}"
                 try:
-                    estimate_lengths[f"{number}:{row[0]}"] = [float(row[4 + columns.index(name)]) for name in wire_layers]
+                    estimate_lengths[key] = [float(row[4 + columns.index(name)]) for name in wire_layers]
                 except ValueError:
                     continue
+                if extra:
+                    density_lengths[key] = [float(value) for value in row[len(header):]]
+        expected = [f"{name}_{kind}" for kind in ("isolated", "dense") for name in wire_layers]
+        if density_columns and density_columns != expected:
+            sys.exit(f"rc_fit: density columns {' '.join(density_columns)}, expected {' '.join(expected)}")
         missing = [name for name, used in zip(names, chosen) if used and name not in estimate_lengths]
         if len(missing) > 0.05 * count:
             sys.exit(f"rc_fit: {len(missing)} of {count} long nets have no global-route lengths in {' '.join(args.estimate)}")
@@ -141,6 +153,26 @@ def main():
     cap_per_um = fit_within(cap_lengths[chosen], cap[chosen], cap_median, args.tolerance)
     cap_predicted = cap_lengths[chosen] @ cap_per_um
     run_of = numpy.array([int(name.split(":", 1)[0]) for name in names])[chosen]
+
+    # WIRE DENSITY
+    # Where the router prices each wire between an isolated and a dense
+    # value by its neighbours, both are fitted per layer on the lengths
+    # that it gives each kind, in the same way.
+    density_shares = None
+    if args.estimate and density_columns:
+        missing = [name for name, used in zip(names, chosen) if used and name not in density_lengths]
+        if missing:
+            sys.exit(f"rc_fit: {len(missing)} long nets have no isolated and dense lengths, first {missing[0]}")
+        density_matrix = numpy.array([density_lengths[name] for name, used in zip(names, chosen) if used])
+        density_median = fit_relative(density_matrix, cap[chosen])
+        density_per_um = fit_within(density_matrix, cap[chosen], numpy.maximum(density_median, 1e-3), args.tolerance)
+        if (density_per_um <= 0).any():
+            sys.exit(f"rc_fit: a fitted density value is not positive: {density_per_um}")
+        density_predicted = density_matrix @ density_per_um
+        layers = len(wire_layers)
+        density_shares = numpy.stack([density_per_um[:layers], density_per_um[layers:]], axis=1) / cap_per_um[:, None]
+    elif args.estimate:
+        print("the global-route dumps give no isolated and dense lengths, so the table has no wire density")
 
     # RESISTANCE
     res_values = fit_relative(numpy.hstack([lengths[chosen], cuts[chosen]]), res[chosen])
@@ -165,6 +197,18 @@ def main():
             mine = run_of == number
             print(f"  of {path}: {int(mine.sum())} nets, "
                   f"{100 * within(cap_predicted[mine], cap[chosen][mine], args.tolerance):.1f}% within {100 * args.tolerance:g}%")
+    if density_shares is not None:
+        for index, name in enumerate(wire_layers):
+            print(f"{name:5s} isolated {density_per_um[index]:.4f} fF/um, dense {density_per_um[len(wire_layers) + index]:.4f} fF/um "
+                  f"(shares {density_shares[index, 0]:.3f} and {density_shares[index, 1]:.3f})")
+        print(f"capacitance with wire density within {100 * args.tolerance:g}%: "
+              f"{100 * within(density_predicted, cap[chosen], args.tolerance):.1f}% of nets "
+              f"({100 * within(density_matrix @ density_median, cap[chosen], args.tolerance):.1f}% with the median fit)")
+        for number, path in enumerate(args.dump):
+            mine = run_of == number
+            if len(args.dump) > 1:
+                print(f"  of {path}: {int(mine.sum())} nets, "
+                      f"{100 * within(density_predicted[mine], cap[chosen][mine], args.tolerance):.1f}% within {100 * args.tolerance:g}%")
     print(f"resistance from routed lengths within {100 * args.tolerance:g}%: {100 * within(res_predicted, res[chosen], args.tolerance):.1f}% of nets")
     spread = cap[chosen] / cap_predicted
     print("extracted / fitted capacitance, 5th 50th 95th percentile: "
@@ -234,6 +278,11 @@ def main():
             table.write(f"set_layer_rc -via {name} -resistance {res_per_cut[index] / 1e3:.4e}\n")
         table.write("set_wire_rc -signal -layers {met2 met3}\n")
         table.write("set_wire_rc -clock -layers {met3 met4}\n")
+        if density_shares is not None:
+            table.write("# Capacitance of an isolated and of a dense wire on each layer, as shares of its value above, fitted on\n"
+                        "# the global route's lengths of each kind in the same way\n")
+            table.write("set wire_density {" + " ".join(
+                f"{name} {{{density_shares[index, 0]:.4f} {density_shares[index, 1]:.4f}}}" for index, name in enumerate(wire_layers)) + "}\n")
 
 
 if __name__ == "__main__":
