@@ -42,15 +42,19 @@ $(eval $(call rc_dump,groute_scaled,$(FLOW_RUN)/7_grt.odb,global_route,propagate
 
 # FIT
 # RC_FIT_WITH names the check folders of more routes of the flow, such as
-# those of make groute_draws, whose long nets the fit takes as well.
+# those of make groute_draws, whose long nets the fit takes as well. With
+# RC_FIT_KEEP_VALUES=1 the table's per-layer and via values stay, and only
+# the shares for isolated and dense wires are fitted.
 RC_FIT_WITH ?=
+RC_FIT_KEEP_VALUES ?=
 rc_fit: $(FLOW_CHECK_DIR)/route_nets.tsv $(FLOW_CHECK_DIR)/fit_groute_nets.tsv
 	@for dir in $(RC_FIT_WITH); do test -f $$dir/route_nets.tsv && test -f $$dir/fit_groute_nets.tsv \
 	  || { echo "FAILED: rc fit: $$dir lacks route_nets.tsv or fit_groute_nets.tsv"; exit 1; }; done
 	$(call run,rc fit   $(RC_TABLE_FILE),$(LOGS)/rc_fit.log,python3 scripts/rc_fit.py $< $(addsuffix /route_nets.tsv,$(RC_FIT_WITH)) $(RC_TABLE_FILE) \
 	  --estimate $(FLOW_CHECK_DIR)/fit_groute_nets.tsv $(addsuffix /fit_groute_nets.tsv,$(RC_FIT_WITH)) \
+	  $(if $(filter 1,$(RC_FIT_KEEP_VALUES)),--keep-values $(RC_TABLE_FILE)) \
 	  --source "$(FLOW_RUN)/8_route.odb (md5 $$(md5sum < $(FLOW_RUN)/8_route.odb | cut -c1-12)) and 7_grt.odb$(if $(RC_FIT_WITH), with the routes of $(RC_FIT_WITH))")
-	@sed -n '/^met\|^mcon\|^via\|within\|percentile\|density/s/^/         /p' $(LOGS)/rc_fit.log
+	@sed -n '/^met\|^mcon\|^via\|within\|percentile\|density\|kept/s/^/         /p' $(LOGS)/rc_fit.log
 
 # ESTIMATE AGAINST EXTRACTION
 RC_CHECK = python3 scripts/rc_check.py $(FLOW_CHECK_DIR)/$(1)_nets.tsv $(FLOW_CHECK_DIR)/$(1)_endpoints.tsv \
