@@ -234,13 +234,25 @@ RC table
 
 Before extraction the timer estimates wire parasitics from
 ``flow/rc_table.tcl``: a resistance and capacitance per um for met1 to
-met4 and a resistance per cut for each via. ``scripts/rc_fit.py`` writes
-the table from a routed run, ``make rc_fit FLOW_RUN=DIR``. It fits each
-layer's capacitance on the global router's layer lengths of
-``7_grt.odb`` against the extracted capacitance of ``8_route.odb``, and
-the resistances on the routed lengths and cuts, over the nets with more
-than 100 um of wire. The fit works on the relative error and reweights
-towards the median, so that a few nets far off the line do not pull it.
+met4, a resistance per cut for each via, and for each layer the
+capacitance of an isolated and of a dense wire as shares of its value
+(``wire_density``). The router prices each wire of the global route
+between the two by its neighbours, through the hook of
+``tools/pnr_hooks.tcl``. The placement's estimate does not use the
+shares, so the placement and the clock tree stage see the plain values.
+
+``scripts/rc_fit.py`` writes the table from a routed run, ``make rc_fit
+FLOW_RUN=DIR``. It fits each layer's capacitance on the global router's
+layer lengths of ``7_grt.odb`` against the extracted capacitance of
+``8_route.odb``, and the resistances on the routed lengths and cuts, over
+the nets with more than 100 um of wire. The fit works on the relative
+error and reweights towards the median, so that a few nets far off the
+line do not pull it, and then raises the share of nets within 10%. The
+isolated and dense values are fitted the same way on the lengths that the
+router gives each kind. ``RC_FIT_WITH`` adds the check folders of more
+routes of the flow to the fit, and ``RC_FIT_KEEP_VALUES=1`` keeps the
+table's per-layer and via values and fits only the shares. The table is an
+input of every layout stage, so a new fit redoes the layout.
 
 ``make rc_check`` measures the table on a run: the global-route estimate
 of ``7_grt.odb`` with the table against extraction of ``8_route.odb``. It
@@ -252,26 +264,26 @@ capacitance and the 100 worst setup endpoints' slacks agree within 0.4 ns.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Measure (run r09)
+   * - Measure (run r48)
      - Target
      - Result
    * - nets over 100 um within 10% of extraction
      - 90%
-     - 66.1%
+     - 66.7%
    * - 100 worst setup slacks within 0.4 ns
      - 100
-     - 100 (largest 0.377 ns)
+     - 100 (largest 0.132 ns)
 
-A per-layer table cannot reach the net target. Three attempts are on
-record (``runs/r06_final_signoff.rst`` and ``runs/r08_rc_table.rst``): a
-per-layer least-squares fit, the router's rule-based estimate, and layer
-adjustments derived from the routed use with a fit to the share of nets
-within 10%. Each net's capacitance follows its neighbours (0.11 to 0.24
-fF/um on every layer), which no per-layer value can carry. The global-route
-estimate also ignores via capacitance. ``make rc_fit FLOW_RUN=DIR`` refits
-the table to a run, and ``RC_FIT_WITH`` adds the check folders of more
-routes of the flow to the fit. The table is an input of every layout stage,
-so a new fit redoes the layout.
+The per-layer values are run r08's. With one value per layer the release
+1.8.1 flow gave 62.1% to 62.4% over five routes, because each net's
+capacitance follows its neighbours (0.11 to 0.24 fF/um on every layer). In
+and beside the macro rows, where a wire has few others beside and beneath
+it, the estimate ran 9% to 16% over extraction, and in the spine 2% under
+it (runs r08 and r46). The shares for isolated and dense wires bring the
+same routes to 65.5% to 66.9% (run r47), and the release 1.8.2 flow gives
+65.4% to 66.7% over four routes of its own (run r48). The global-route estimate still
+ignores via capacitance, and the clock nets, which run mostly on met3 and
+met4, stay about 8% over extraction.
 
 The share moves with the global route's draw. ``make groute_draws`` routes
 the run's clock tree database again at other draws of the global router's
@@ -279,10 +291,7 @@ net order (``GROUTE_DRAWS``, 11 and 12 by default; ``GROUTE_SEED``, which
 the layout stages clear), each in ``build/groute_draws/``, and measures the
 share on each. ``make rc_compare RC_COMPARE_WITH=DIR`` compares the run's
 fit with that of the databases in DIR net by net, by kind of net, pins and
-zone of the die between and beside the macro rows. On release 1.8.1 the
-flow gives 62.1% to 62.4% over five routes; between the macro rows 69% of
-nets come within 10%, and in and beside the macro rows 31% to 42%, where
-the estimate runs 9% to 16% over extraction (run r46).
+zone of the die between and beside the macro rows.
 
 Clock and reset trees
 ---------------------
@@ -393,43 +402,47 @@ repairs and with them the losses. The derivation is in the specification
    * - Stage
      - Margin (ns)
      - Uncertainty (ns)
-     - Largest loss, run r38 (ns)
+     - Largest loss, run r48 (ns)
      - Result
    * - placement
      - 0.46
      - 0.81
-     - 0.206
+     - 0.280
      - met
    * - clock tree
      - 0.37
      - 0.72
-     - 0.178
-     - met
+     - 0.374
+     - one endpoint over
    * - global route
      - 0.22
      - 0.57
-     - 0.194
-     - met
+     - 0.222
+     - one endpoint over
    * - detailed route (the ECO)
      - 0.10
      - 0.45
-     - 0.001
+     - 0.000
      - met
    * - hold, global route
      - 0.09
      - 0.14
-     - 0.038
+     - 0.036
      - met
    * - hold, ECO
      - 0.05
      - 0.10
-     - 0.001
+     - 0.000
      - met
 
 The margins were derived from release 1.5.1's layout (run r34) on
 sign-off's extraction (``flow/block.tcl``, MARGINS BY STAGE, and the
 specification, Stage margins), and the losses above are those of the
-release run r38.
+release run r48. Release 1.8.2 keeps release 1.8.1's placement and tree,
+and its global-route balance on the new RC table moved clock arrivals, so
+two endpoints that end over +2.5 ns lost 4 and 2 ps more than their
+stage's margin. The margins were not derived again, which would change
+every stage's repair (``runs/r48_release.rst``).
 
 Hand-off views
 --------------
@@ -466,10 +479,10 @@ the block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (62.3% against 90%) on the release
-  1.8.1 layout (run r45); its slack half passes (largest difference
-  0.194 ns). The figure moves by a few tenths of a point between draws of
-  the global route (run r46).
+* The RC table misses its net target (66.7% against 90%) on the release
+  1.8.2 layout (run r48); its slack half passes (largest difference
+  0.132 ns). The figure moves by a few tenths of a point between draws of
+  the global route (runs r46 and r47).
 * The timing models cannot carry the SDCs' delay bounds on the resets.
   Their reset arcs are compared with the block's plain setup and recovery
   checks (run r17), and the chip times the bounds from the views' SDCs.

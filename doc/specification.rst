@@ -668,11 +668,13 @@ behind them run more often (leaves 10.95 against 6.47 mW, gates 2.42
 against 1.58 mW, delay cells 1.21 against 0.71 mW by level). The free
 levels above them do not change.
 
-Release 1.8.1 (run r45) draws 173.64 mW over the window, with 18.70 mW in
-the clock network: 11.15 mW in its leaves, 2.40 mW in its gates, 0.86 mW
-in its 402 delay cells and 2.32 mW in its 36 taps by level. The tree's
-splits by slew give it six more taps and four more branch and trunk
-buffers than release 1.8's, and the clock ECO 157 fewer delay cells.
+Release 1.8.2 (run r48) draws 173.36 mW over the window, with 18.56 mW in
+the clock network: 11.13 mW in its leaves, 2.40 mW in its gates, 0.68 mW
+in its 309 delay cells and 2.34 mW in its 36 taps by level. Its tree stage
+is release 1.8.1's, whose splits by slew give six more taps and four more
+branch and trunk buffers than release 1.8's. On the RC table's isolated
+and dense wires the global-route balance leaves the clock ECO 59 delay
+cells to add, against 174 in release 1.8.1.
 
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
@@ -1009,14 +1011,12 @@ On release 1.6's layout (r38) the routed spread before the ECO was 0.658
 ns (derated); the first round brought it to 0.328 ns with 172 delay
 cells, and three more rounds to 0.310 ns with 4 more. Sign-off skew is 0.296 ns, the mean insertion
 3.865 ns and the clock cells 1,939. At seed 3 the ECO needed 488 delay
-cells (run r37). On release 1.8.1's layout (r45) the routed spread before
-the ECO was 0.389 ns (derated, 3.694 to 4.082 ns), with 21 drivers over
-0.21 ns of slew at their registers. Four rounds brought it to 0.354 ns
-with 174 delay cells, and left five queue leaves at ``clkbuf_16`` over
-the slew. Sign-off skew is 0.335 ns, the mean
-insertion 3.693 ns and the clock cells 1,894. At seed 3 the ECO needed
-384 delay cells, and the clock network drew 19.27 mW over the window
-(``runs/r45_release.rst``).
+cells (run r37). On release 1.8.2's layout (r48) the routed spread before
+the ECO was 0.438 ns (derated, 3.688 to 4.126 ns). Four rounds brought it
+to 0.349 ns with 59 delay cells, two taken out and 35 drivers resized.
+Sign-off skew is 0.332 ns, the mean insertion 3.666 ns and the clock cells
+1,805. At seed 3 the ECO needed 474 delay cells, and the clock network
+drew 19.38 mW over the window (``runs/r48_release.rst``).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

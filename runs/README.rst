@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r45 (release 1.8.1) for the
+``signoff.csv`` holds the main figures of run r48 (release 1.8.2) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -489,6 +489,28 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - n/a
      - n/a
      - `r46_rc_fit.rst`_
+   * - r47
+     - c27623a (trial q), 91164d6 (trial r), clones with r45's synthesis
+     - RC table with isolated and dense wires; trials q, q' and r to GDS;
+       sign-off checks ``slack``, ``power``, ``electrical`` and ``clocks``
+       only
+     - +2.464 (r)
+     - 0
+     - +0.062 (r)
+     - 0
+     - n/a
+     - n/a
+     - `r47_wire_density.rst`_
+   * - r48
+     - 91164d6 (layout and sign-off), clean checkout
+     - release 1.8.2, whole sign-off with ``--record``
+     - +2.464
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 542,562
+     - `r48_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -536,3 +558,5 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r44_tree_splits.rst: r44_tree_splits.rst
 .. _r45_release.rst: r45_release.rst
 .. _r46_rc_fit.rst: r46_rc_fit.rst
+.. _r47_wire_density.rst: r47_wire_density.rst
+.. _r48_release.rst: r48_release.rst
