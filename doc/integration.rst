@@ -11,88 +11,100 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.8.1 (run r45) is release 1.8 with a new clock tree. Its RTL,
-SDCs, outline, pin settings and placement are those of release 1.8. The
-tree stage now splits each tap, branch and trunk net whose loads see a
-slow edge, and splits leaves at 0.175 ns of estimated slew. The clock ECO
-first sizes every register driver over 0.21 ns at ss (specification, Clock
-tree, and ``runs/r44_tree_splits.rst``). The clock tree, the insertion, the
-port timing, the input loads and the power are therefore new, and every
-measured table below is r45's.
+Release 1.8.2 (run r48) is release 1.8.1 with a new RC table. Its RTL,
+SDCs, outline, pin settings, placement and clock tree stage are those of
+release 1.8.1, and r48's ``5_place.def`` is byte-identical to r45's. The
+table keeps run r08's per-layer and via values and adds, for each layer,
+the capacitance of an isolated and of a dense wire as shares of the
+layer's value. The router prices each wire of the global route between
+the two by its neighbours there (``runs/r47_wire_density.rst``). The
+global route, its clock balance, the detailed route, the clock ECO and the
+repairs are therefore new, and with them the routed clock tree, the
+insertion, the port timing, the input loads, the power and the IR drop.
+Every measured table below is r48's.
 
-Run r45 was built by ``make all`` from a clean clone of commit 32c93f8 with
-an empty build folder. The checkout was then pulled to f74c1e6, which
-changes documents only and leaves ``final.def`` as built, and ``make
-signoff SIGNOFF_FLAGS=--record`` ran on it. Sign-off gives SIGNOFF PASS
-with 29 checks passed (``runs/r45_release.rst``). Against release 1.8 (run
-r43, ``runs/r43_release.rst``) the main figures are:
+Run r48 was built by ``make all`` from a clean clone of commit 91164d6 with
+an empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran on
+the same checkout. Sign-off gives SIGNOFF PASS with 29 checks passed.
+Against release 1.8.1 (run r45, ``runs/r45_release.rst``) the main figures
+are:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - r43 (1.8)
      - r45 (1.8.1)
+     - r48 (1.8.2)
    * - power over the throughput window (mW)
-     - 173.61
      - 173.64
+     - 173.36
    * - clock network (mW)
-     - 18.76
      - 18.70
+     - 18.56
    * - static IR drop on ``VDD``
-     - 0.83%
      - 0.83% (14.97 mV)
+     - 0.83% (14.96 mV)
    * - setup slack at ss (ns)
-     - +2.368
      - +3.079
+     - +2.464
    * - hold slack at ff (ns)
-     - +0.051
      - +0.057
+     - +0.062
    * - clock skew (ns)
-     - 0.341
      - 0.335
+     - 0.332
    * - port skew (ns)
      - 0.120
-     - 0.120
+     - 0.122
    * - worst clock-pin slew at tt (ps)
-     - 148.4
      - 137.9
+     - 138.6
    * - placed cells
-     - 42,593
      - 43,012
+     - 42,482
+   * - nets over 100 um within 10% of extraction (``make rc_check``)
+     - 62.3%
+     - 66.7%
+   * - clock cells on ``clk``, routed (``make clock_check``)
+     - 1,894
+     - 1,805
+   * - ``clk`` spread at the clock tree stage (ns)
+     - 0.677
+     - 0.677
+   * - mean ``clk`` insertion at ss, routed (ns)
+     - 3.693
+     - 3.666
 
-Two of the project's own checks failed in the same ``make signoff`` and
-are listed in ``signoff/pending`` (see Estimates), so the block is not
-signed off.
+Three of the project's own checks failed in the same ``make signoff``, so
+the block is not signed off (see Estimates).
 
-Release 1.8 (run r43) changed the RTL of the hit port and the register
-block (interface, Registers and Resets, and ``runs/r42_rtl_repairs.rst``),
-so its layout was new. Its sign-off failed on the slew of two loads of one
-clock tap net (0.7501 ns against 0.75 ns at ss), which r45's tree no longer
-shows. Figures of release 1.7 and earlier are kept below only for
-comparison and name their runs.
+Release 1.8.1 (run r45) also gave SIGNOFF PASS and failed ``make
+rc_check`` and ``make clock_check``. Figures of release 1.8.1 and earlier
+are kept below only for comparison and name their runs.
 
-We compared r45's pin order file, abstract and SDCs with r43's. The pin
-order file is byte-identical. The abstract has the same die, the same 350
-pins (348 signal pins and the two supply nets) with the same names,
-directions, layers and shapes, and the same obstructions on every layer. It
-differs only in the antenna figures of 146 pins, which follow the new
-routes to those pins. The func and shift SDCs are equal line for line
-except for the register that the ``clk`` budgets count from
-(``-reference_pin``), which is chosen on each layout (see Hand-off views).
-The ``s_axi_aclk`` budgets count from the same register as in r43.
+We compared r48's pin order file, abstract and SDCs with r45's. For this,
+r45's views were written from a rebuild of its layout whose ``final.def``
+equals r45's (md5 9a042301...). The pin order file is
+byte-identical, as the placement is. The abstract has the same die, the
+same 350 pins (348 signal pins and the two supply nets) with the same
+names, directions, layers and shapes, and the same obstructions on every
+layer. It differs only in the antenna figures of 79 pins, which follow
+the new routes to those pins. The func and shift SDCs are equal line for
+line except for the registers that the budgets count from
+(``-reference_pin``), which are chosen on each layout (see Hand-off
+views). Both clocks count from a new register in r48.
 
-Figures marked r45 come from that run: its views (with the comparison that
+Figures marked r48 come from that run: its views (with the comparison that
 ``make liberty_compare`` wrote there), its sign-off report and the clock
 reports of its routed database at ss and ff. ``make handoff_tables`` prints
 every measured table of these notes from them, and ``make signoff`` ran it
-on r45. The clock power by level, the abstract checks, the repeated clock
+on r48. The clock power by level, the abstract checks, the repeated clock
 reports and the LVS of the views come from the other checks of that ``make
 signoff``. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
 report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
 the clock reports that it wrote. Two figures were not measured again on
-r45: the repeatability of the views' checksums rests on run r13 (see
+r48: the repeatability of the views' checksums rests on run r13 (see
 Hand-off views), and the whole-run power on release 1.7's layout (runs r39
 and r41, see Power).
 
@@ -100,7 +112,7 @@ Pins and edges
 --------------
 
 Every signal pin lies on the bottom or the left edge, 348 in all. Positions
-are the pin centres along the edge, from r45's pin order file.
+are the pin centres along the edge, from r48's pin order file.
 
 .. list-table::
    :header-rows: 1
@@ -132,16 +144,14 @@ are the pin centres along the edge, from r45's pin order file.
 
 The bottom edge follows the seed-lookup block's order, and every bus runs
 with bit 0 on the left. The left-edge pins run from bottom to top in the
-order above. Earlier editions of these notes gave the left-edge pitch as
-3.4 um, which the pin order files of r43 and r45 do not show. A bottom pin
-is 0.14 um wide and 0.49 um deep, a left pin 0.30 um high and 0.80 um deep.
-The pin order file (``hsp_engine.pin_order``) gives one line a pin (edge,
-position in um, layer, name) and is the reference for the neighbour's
-pins.
+order above. A bottom pin is 0.14 um wide and 0.49 um deep, a left pin
+0.30 um high and 0.80 um deep. The pin order file
+(``hsp_engine.pin_order``) gives one line a pin (edge, position in um,
+layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r45):
+these input capacitances in fF (r48):
 
 .. list-table::
    :header-rows: 1
@@ -156,62 +166,65 @@ these input capacitances in fF (r45):
    * - ``hit_``
      - 86
      - 3.4
-     - 12.4
-     - 21.2
-     - 29.3
+     - 12.7
+     - 20.3
+     - 28.3
    * - ``subj_``
      - 66
      - 3.4
-     - 15.2
-     - 37.2
-     - 52.0
+     - 14.8
+     - 38.0
+     - 52.3
    * - ``hsp_``
      - 1
-     - 26.2
-     - 26.2
-     - 26.2
-     - 26.2
+     - 23.9
+     - 23.9
+     - 23.9
+     - 23.9
    * - ``s_axi_``
      - 65
      - 0.1
      - 5.0
-     - 7.6
-     - 10.4
+     - 7.8
+     - 9.2
    * - ``scan_``
      - 10
      - 3.4
      - 5.6
      - 24.9
-     - 45.3
+     - 45.9
    * - ``resets``
      - 2
      - 4.1
-     - 4.8
-     - 5.6
-     - 5.6
+     - 5.2
+     - 6.2
+     - 6.2
    * - ``clocks``
      - 2
-     - 4.5
-     - 6.9
+     - 3.6
+     - 6.4
      - 9.3
      - 9.3
    * - every input but clocks
      - 230
      - 0.1
-     - 7.4
-     - 25.3
-     - 52.0
+     - 7.5
+     - 25.4
+     - 52.3
 
 The four inputs of 0.1 fF are the low address bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
 reads. Each presents 0.1 fF at ss, tt and ff, where the least of the other
-inputs presents 3.3 fF at ss and ff and 3.4 fF at tt (r45). The largest
-loads are ``subj_data[0]`` with 52.0 fF and ``scan_in[5]`` with 45.3 fF.
-Each drives a single input buffer (a ``buf_1`` and a ``clkbuf_4``), so
-nearly all of its load is the wire from the pin to that buffer. In release
-1.7 the largest load was ``scan_en`` with 42.7 fF, and the subject inputs
-had a median of 7.5 fF against 15.2 fF now (r38). The clock pins present
-these loads in fF (r45):
+inputs presents 3.3 fF at ss and ff and 3.4 fF at tt (r48). The largest
+loads are ``subj_data[0]`` with 52.3 fF, ``subj_data[3]`` with 46.8 fF and
+``scan_in[5]`` with 45.9 fF. Each drives a single input buffer (a
+``buf_1``, a ``buf_1`` and a ``clkbuf_4``), so nearly all of its load is
+the wire from the pin to that buffer. Against r45 the group medians moved
+by 0.5 fF at most, except at the single ``hsp_`` input (``hsp_ready``),
+which fell from 26.2 to 23.9 fF, and the largest load rose by 0.3 fF. The
+repairs and routes after the placement are new, and some input buffers
+were sized or moved again. The clock pins present these loads in fF
+(r48):
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +239,11 @@ these loads in fF (r45):
      - 9.3
      - 9.3
    * - ``s_axi_aclk``
-     - 4.5
-     - 4.4
-     - 4.3
+     - 3.6
+     - 3.6
+     - 3.5
 
-In release 1.7 ``s_axi_aclk`` presented 3.5 to 3.6 fF (r38).
+In release 1.8.1 ``s_axi_aclk`` presented 4.3 to 4.5 fF (r45).
 
 The pin order file is for the block placed unmirrored (R0). A copy mirrored
 about the y axis reverses the bottom-edge order and moves the left-edge pins
@@ -259,7 +272,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r45's views carry exactly these budgets on every
+The func and shift SDCs of r48's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -304,7 +317,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r45):
+clock pins, which we give from three sources (ns, r48):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -322,62 +335,68 @@ clock pins, which we give from three sources (ns, r45):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.55 to 3.92, 3.69
-     - 3.43 to 4.07
-     - 3.73
+     - 3.50 to 3.88, 3.67
+     - 3.38 to 4.05
+     - 3.70
    * - ``clk``
      - ff
-     - 1.25 to 1.38, 1.32
-     - 1.21 to 1.46
+     - 1.25 to 1.38, 1.31
+     - 1.20 to 1.45
      - 1.34
    * - ``s_axi_aclk``
      - ss
-     - 3.62 to 3.69, 3.66
-     - 3.53 to 3.60
-     - 3.61
+     - 3.81 to 3.87, 3.84
+     - 3.72 to 3.78
+     - 3.79
    * - ``s_axi_aclk``
      - ff
-     - 1.29 to 1.32, 1.31
-     - 1.26 to 1.29
-     - 1.30
+     - 1.36 to 1.38, 1.37
+     - 1.32 to 1.35
+     - 1.36
 
-The clock reports written a second time from r45's routed database at ss
-and ff (``make clock_report_repeat``) equal those that r45 wrote, and so do
-the parasitics that they extract (six files, r45). The chip's clock budget
+The clock reports written a second time from r48's routed database at ss
+and ff (``make clock_report_repeat``) equal those that r48 wrote, and so do
+the parasitics that they extract (six files, r48). The chip's clock budget
 for each engine can take the clock report's means:
 
-* ``clk``: 3.69 ns at ss and 1.32 ns at ff,
-* ``s_axi_aclk``: 3.66 ns at ss and 1.31 ns at ff.
+* ``clk``: 3.67 ns at ss and 1.31 ns at ff,
+* ``s_axi_aclk``: 3.84 ns at ss and 1.37 ns at ff.
 
-The routed mean on ``clk`` at ss is 3.693 ns by ``make clock_check``
-against 4.000 ns in release 1.8 (r43), 0.307 ns earlier. The split taps and
-branches bring the late end of the tree forward, so the clock ECO delays
-the rest of the tree less (``runs/r44_tree_splits.rst``). Against release
-1.7 (3.87 ns at ss and 1.37 ns at ff, r38) the mean is 0.18 ns earlier at
-ss and 0.05 ns earlier at ff, and the range at ss has narrowed from 3.74 to
-4.04 ns to 3.55 to 3.92 ns. The AXI root chain is set again after the
-balance, towards the mean of ``clk`` (specification, Clock tree, Balance).
-At ss ``s_axi_aclk`` arrives 0.03 ns before ``clk`` by the clock report and
-0.12 ns before it by the sign-off means. These differences are computed
-from the figures given.
+The routed mean on ``clk`` at ss is 3.666 ns by ``make clock_check``
+against 3.693 ns in release 1.8.1 (r45), and its range at ss has moved
+from 3.55 to 3.92 ns to 3.50 to 3.88 ns. The clock tree stage's database
+is r45's. The balance on the global route works on the new estimate, and
+the clock ECO on the routes that follow from it. Together they leave 309
+delay cells in the tree against 402 in r45 (``make clock_power_levels``),
+so the routed tree has 1,805 clock cells against 1,894.
+
+The AXI root chain is set again on the global route, towards the mean of
+``clk`` there (specification, Clock tree, Balance). In r48 that mean is
+3.769 ns at ss (``make clock_check``), and the routed mean of ``clk`` is
+0.10 ns earlier, while ``s_axi_aclk`` stays at 3.84 ns (3.840 ns on the
+global route and 3.837 ns routed). At ss ``s_axi_aclk`` therefore arrives
+0.17 ns after ``clk`` by the clock report and 0.09 ns after it by the
+sign-off means, where in r45 it arrived 0.03 ns and 0.12 ns before it.
+These differences are computed from the figures given. Paths between the
+two domains are timed inside the block and pass sign-off.
 
 The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
 0.03 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
-above the report's latest sink, by about 0.15 ns at ss and 0.08 ns at ff
+above the report's latest sink, by about 0.17 ns at ss and 0.07 ns at ff
 (computed from the table), and we have not traced the pin at which it ends.
 The chip's budget should therefore take the clock report's figures.
 
 ``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, which
-feeds two trunk cells, 7 branch cells and 36 taps in r45 (``make
-clock_power_levels``). ``s_axi_aclk`` drives a chain of 14 ``clkbuf_2``
-delay cells ahead of its ``clkbuf_16`` root, against 15 in release 1.7
-(r38), since the chain is set again after the balance. The specification
-(Clock tree) says what sets the insertion, and runs r11, r18, r23, r27 and
-r44 compare the trees tried.
+feeds two trunk cells, 7 branch cells and 36 taps in r48, as in r45
+(``make clock_power_levels``). ``s_axi_aclk`` drives a chain of 15
+``clkbuf_2`` delay cells ahead of its ``clkbuf_16`` root, against 14 in
+release 1.8.1 (r45), since the chain is set again after the balance. The
+specification (Clock tree) says what sets the insertion, and runs r11,
+r18, r23, r27 and r44 compare the trees tried.
 
 The sign-off report gives the port skew as the largest distance of a port
 register's clock arrival from the mean over the port registers, against its
-limit. In func mode it gives (ns, r45):
+limit. In func mode it gives (ns, r48):
 
 .. list-table::
    :header-rows: 1
@@ -394,59 +413,59 @@ limit. In func mode it gives (ns, r45):
    * - func
      - ss
      - ``clk``
-     - 0.120
+     - 0.122
      - 0.5
      - 924
-     - 3.847, 3.727
+     - 3.820, 3.698
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.035
+     - 0.031
      - 0.75
      - 104
-     - 3.649, 3.614
+     - 3.819, 3.788
      - 0
    * - func
      - tt
      - ``clk``
-     - 0.073
+     - 0.088
      - 0.5
      - 924
-     - 2.138, 2.065
+     - 2.137, 2.049
      - 0
    * - func
      - tt
      - ``s_axi_aclk``
-     - 0.019
+     - 0.022
      - 0.75
      - 104
-     - 1.941, 1.959
+     - 2.032, 2.053
      - 0
    * - func
      - ff
      - ``clk``
-     - 0.061
+     - 0.065
      - 0.5
      - 924
-     - 1.405, 1.344
+     - 1.400, 1.335
      - 0
    * - func
      - ff
      - ``s_axi_aclk``
-     - 0.016
+     - 0.018
      - 0.75
      - 104
-     - 1.285, 1.301
+     - 1.344, 1.362
      - 0
 
 Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
 furthest port register arrives after the mean at every corner. On
 ``s_axi_aclk`` it arrives after the mean at ss and before it at tt and ff.
-The port skew on ``clk`` at ss is 0.120 ns, as in release 1.8 (r43),
-against 0.150 ns in release 1.7 (r38). The clock skew that the sign-off
-takes over all register and latch clock pins is 0.335 ns (r45), against
-0.341 ns in release 1.8 (r43) and 0.296 ns in release 1.7 (r38).
+The port skew on ``clk`` at ss is 0.122 ns, against 0.120 ns in release
+1.8.1 (r45). The clock skew that the sign-off takes over all register and
+latch clock pins is 0.332 ns (r48), against 0.335 ns in release 1.8.1
+(r45).
 
 The neighbour's port flops must be clocked with the block's registers, so
 the chip tree must reach the block's clock pins earlier than those flops by
@@ -500,7 +519,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,675 in r45, traced from
+The eight chains hold every flop of the block, 11,675 in r48, traced from
 each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 to
 2 have 1,460 flops and chains 3 to 7 have 1,459. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
@@ -521,15 +540,16 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-The block draws 173.64 mW at tt in sustained traffic (r45, an estimate,
+The block draws 173.36 mW at tt in sustained traffic (r48, an estimate,
 with each macro taken as 8 mW on top of its Liberty power), of which
-18.70 mW is in its clock network. Both are within the block's own goals of
-177.8 mW and 18.9 mW. From release 1.7 sign-off takes these figures over
-the testbench's throughput window, which in r45 runs from 70,456.25 to
+18.56 mW is in its clock network. Both are within the block's own goals of
+177.8 mW and 18.9 mW, and 0.28 mW and 0.14 mW below release 1.8.1 (r45).
+From release 1.7 sign-off takes these figures over the testbench's
+throughput window, which in r48 runs from 70,456.25 to
 100,381.25 ns (2,394 cycles) with 3.93 hits per cycle and one extension in
 16.281 cycles. The workload's matrix and substitutions make every X-drop
 lane and matrix port switch there (specification, Power). The sign-off
-report divides the power as follows (r45):
+report divides the power as follows (r48):
 
 .. list-table::
    :header-rows: 1
@@ -539,19 +559,19 @@ report divides the power as follows (r45):
      - mW
      - % of block
    * - clock network
-     - 18.70
-     - 10.8
+     - 18.56
+     - 10.7
    * - registers
-     - 27.18
+     - 27.16
      - 15.7
    * - logic
-     - 15.75
-     - 9.1
+     - 15.62
+     - 9.0
    * - SRAM macros
      - 112.01
-     - 64.5
+     - 64.6
    * - block
-     - 173.64
+     - 173.36
      - 100.0
 
 The SRAM macros' figure holds 32.01 mW from their Liberty power and the
@@ -560,11 +580,11 @@ averages over the whole workload run, about 60% of which is matrix and
 query set-up over AXI4-Lite with the engine idle. On release 1.7's layout
 the whole run gave 145.16 mW against 173.26 mW in the window, and
 12.79 mW against 18.61 mW in the clock network (r39 and r41, estimates).
-This was not measured again on r45. The chip's power budget should use the
+This was not measured again on r48. The chip's power budget should use the
 sustained-traffic figure. The specification (Power) divides the power by
 the flow's own groups.
 
-The abstract carries each strap end as a port of its own (r45):
+The abstract carries each strap end as a port of its own (r48):
 
 .. list-table::
    :header-rows: 1
@@ -588,9 +608,9 @@ port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back. The
 abstract check (``make lef_check``, ``scripts/lef_check.py``) passes the
-cut-back abstract and refuses r45's abstract as written for its blocked
+cut-back abstract and refuses r48's abstract as written for its blocked
 ports alone, since the obstruction covers all 88 VDD and 92 VSS port
-shapes (``make lef_check_written``, r45), as it did in earlier releases.
+shapes (``make lef_check_written``, r48), as it did in earlier releases.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -603,7 +623,7 @@ gets what the block leaves of the 3% (the limit less the block's drop):
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r45)
+     - Block drop (r48)
      - Limit
      - Left to the chip grid
    * - ``VDD``
@@ -616,10 +636,10 @@ gets what the block leaves of the 3% (the limit less the block's drop):
      - 41.9 mV (2.33%)
 
 The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
-at ``u_extender.u_window_loader.u_query.u_macro``. Release 1.7 gave the
-same figures at the same macros (r41).
+at ``u_extender.u_window_loader.u_query.u_macro``. Releases 1.7 and 1.8.1
+gave the same figures at the same macros (r41 and r45).
 
-The block's drop rests on 173.64 mW (r45, an estimate), or about 96 mA on
+The block's drop rests on 173.36 mW (r48, an estimate), or about 96 mA on
 each rail at 1.80 V. Spread over 44 VDD and 46 VSS strap ends this is about
 2.2 mA an end (both computed), against about 32 mA of average current that
 a 3.2 um met5 strap may carry (the kit's limit at 90 C). The drop figure
@@ -636,7 +656,7 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The views of r45 have no manifest, because ``make signoff`` builds
+(r13). The views of r48 have no manifest, because ``make signoff`` builds
 the views that its checks read but not the manifest.
 
 .. list-table::
@@ -677,9 +697,10 @@ the views that its checks read but not the manifest.
 Each SDC stands alone. It sources no file and names no driving cell, and
 the views session fails if it does. Its port budgets count from the clock
 arrival at one register near the mean arrival, named in the file with
-``-reference_pin`` and chosen at ss. In r45 the ``clk`` budgets count from
-``u_extender.u_extend_control.record[6]`` (``u_regs.threshold[6]`` in r43)
-and the ``s_axi_aclk`` budgets from ``u_regs.s_axi_rdata[16]``, as in r43.
+``-reference_pin`` and chosen at ss. In r48 the ``clk`` budgets count from
+``u_bank2.decision_word[17]`` (``u_extender.u_extend_control.record[6]`` in
+r45) and the ``s_axi_aclk`` budgets from ``u_regs.s_axi_rdata[9]``
+(``u_regs.s_axi_rdata[16]`` in r45).
 The timing models were written from the same constraints without a driving
 cell, so no driver of the block's own is counted into their arcs.
 
@@ -690,7 +711,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r45):
+(r48):
 
 .. list-table::
    :header-rows: 1
@@ -707,156 +728,156 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.508 to 0.153
-     - -0.905 to -0.039
-     - -0.658 to -0.102
+     - -1.480 to 0.635
+     - -0.888 to 0.181
+     - -0.650 to 0.060
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 1.770 to 2.745
-     - 1.055 to 1.559
-     - 0.711 to 1.037
+     - 1.605 to 2.725
+     - 0.980 to 1.551
+     - 0.666 to 1.033
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.020
-     - 3.221
-     - 2.079
+     - 5.978
+     - 3.218
+     - 2.071
    * - ``hit_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.865
-     - 3.152
-     - 2.029
+     - 5.927
+     - 3.183
+     - 2.058
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.368 to 0.151
-     - -1.376 to -0.076
-     - -0.946 to -0.126
+     - -2.352 to 0.637
+     - -1.370 to 0.122
+     - -0.945 to -0.011
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.613 to 3.176
-     - 1.495 to 1.800
-     - 0.992 to 1.195
+     - 2.439 to 3.110
+     - 1.412 to 1.768
+     - 0.936 to 1.175
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.088
-     - 3.255
-     - 2.114
+     - 6.059
+     - 3.229
+     - 2.090
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.503
-     - 2.947
-     - 1.899
+     - 5.615
+     - 3.011
+     - 1.943
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.116
-     - -0.057
-     - -0.122
+     - 0.706
+     - 0.248
+     - 0.034
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.432
-     - 1.342
-     - 0.884
+     - 2.513
+     - 1.408
+     - 0.925
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.243 to 5.978
-     - 2.793 to 3.167
-     - 1.799 to 2.035
+     - 5.123 to 5.945
+     - 2.726 to 3.167
+     - 1.758 to 2.040
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 5.114 to 5.878
-     - 2.745 to 3.136
-     - 1.780 to 2.029
+     - 4.953 to 5.815
+     - 2.666 to 3.111
+     - 1.730 to 2.007
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -2.871 to -1.106
-     - -1.581 to -0.700
-     - -1.054 to -0.539
+     - -3.045 to -1.279
+     - -1.674 to -0.793
+     - -1.114 to -0.599
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 2.715 to 3.518
-     - 1.521 to 1.906
-     - 1.039 to 1.263
+     - 2.908 to 3.710
+     - 1.626 to 2.009
+     - 1.107 to 1.329
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.469 to 4.809
-     - 2.361 to 2.556
-     - 1.541 to 1.679
+     - 4.654 to 4.991
+     - 2.460 to 2.654
+     - 1.605 to 1.742
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.391 to 4.763
-     - 2.335 to 2.546
-     - 1.532 to 1.667
+     - 4.573 to 4.942
+     - 2.434 to 2.643
+     - 1.596 to 1.730
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -1.966 to -0.452
-     - -1.133 to -0.356
-     - -0.750 to -0.255
+     - -2.299 to -0.300
+     - -1.298 to -0.283
+     - -0.853 to -0.216
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.384 to 2.715
-     - 0.832 to 1.523
-     - 0.551 to 0.998
+     - 1.245 to 2.969
+     - 0.757 to 1.642
+     - 0.511 to 1.075
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.125 to 6.005
-     - 2.739 to 3.232
-     - 1.764 to 2.071
+     - 5.103 to 5.886
+     - 2.722 to 3.171
+     - 1.756 to 2.047
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 4.959 to 5.928
-     - 2.672 to 3.184
-     - 1.733 to 2.057
+     - 4.937 to 5.866
+     - 2.655 to 3.163
+     - 1.724 to 2.036
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 1
-     - 4.962
-     - 2.616
-     - 1.704
+     - 5.145
+     - 2.714
+     - 1.768
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 1
-     - 4.859
-     - 2.571
-     - 1.681
+     - 5.041
+     - 2.669
+     - 1.745
 
 The shift models give the same figures. ``scan_en``, ``scan_mode`` and the
 four unread address bits have no arcs in either mode. The resets are given
@@ -873,7 +894,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r45). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r48). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -893,224 +914,224 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.153
-     - 0.503
+     - 0.626
+     - 0.976
      - -0.350
-     - -0.039
-     - 0.311
+     - 0.181
+     - 0.531
      - -0.350
-     - -0.102
-     - 0.248
+     - 0.060
+     - 0.410
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.228
-     - 2.278
+     - 2.139
+     - 2.189
      - -0.050
-     - 1.271
-     - 1.321
+     - 1.228
+     - 1.278
      - -0.050
-     - 0.836
-     - 0.885
+     - 0.818
+     - 0.868
      - -0.050
    * - ``hit_ready``
      - max
-     - 6.020
-     - 6.661
-     - -0.641
-     - 3.221
-     - 3.729
-     - -0.508
-     - 2.079
-     - 2.532
+     - 5.978
+     - 6.617
+     - -0.639
+     - 3.218
+     - 3.728
+     - -0.509
+     - 2.071
+     - 2.522
      - -0.452
    * - ``hit_ready``
      - min
-     - 5.865
-     - 5.522
-     - 0.343
-     - 3.152
-     - 2.945
-     - 0.207
-     - 2.030
-     - 1.878
-     - 0.151
+     - 5.927
+     - 5.581
+     - 0.346
+     - 3.183
+     - 2.974
+     - 0.209
+     - 2.058
+     - 1.905
+     - 0.153
    * - ``subj_data[63]``
      - setup
-     - -2.336
-     - -1.986
+     - -2.271
+     - -1.921
      - -0.350
-     - -1.365
-     - -1.015
+     - -1.328
+     - -0.978
      - -0.350
-     - -0.945
-     - -0.595
+     - -0.918
+     - -0.568
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.166
-     - 3.216
+     - 3.095
+     - 3.145
      - -0.050
-     - 1.799
-     - 1.849
+     - 1.758
+     - 1.808
      - -0.050
-     - 1.195
-     - 1.245
+     - 1.166
+     - 1.216
      - -0.050
    * - ``subj_ready``
      - max
-     - 6.088
-     - 6.732
-     - -0.644
-     - 3.255
-     - 3.764
-     - -0.510
-     - 2.114
-     - 2.568
-     - -0.454
+     - 6.059
+     - 6.702
+     - -0.643
+     - 3.229
+     - 3.737
+     - -0.508
+     - 2.090
+     - 2.543
+     - -0.453
    * - ``subj_ready``
      - min
-     - 5.503
-     - 5.178
-     - 0.325
-     - 2.947
-     - 2.750
-     - 0.197
-     - 1.899
-     - 1.754
-     - 0.145
+     - 5.615
+     - 5.284
+     - 0.331
+     - 3.011
+     - 2.811
+     - 0.200
+     - 1.943
+     - 1.796
+     - 0.147
    * - ``hsp_ready``
      - setup
-     - 0.116
-     - 0.466
+     - 0.706
+     - 1.056
      - -0.350
-     - -0.057
-     - 0.293
+     - 0.247
+     - 0.598
      - -0.350
-     - -0.122
-     - 0.228
+     - 0.034
+     - 0.384
      - -0.350
    * - ``hsp_ready``
      - hold
-     - 2.432
-     - 2.482
+     - 2.513
+     - 2.563
      - -0.050
-     - 1.342
-     - 1.392
+     - 1.408
+     - 1.458
      - -0.050
-     - 0.884
-     - 0.934
+     - 0.925
+     - 0.975
      - -0.050
    * - ``hsp_data[0]``
      - max
-     - 5.429
-     - 6.043
-     - -0.614
-     - 2.885
-     - 3.378
+     - 5.363
+     - 5.973
+     - -0.611
+     - 2.873
+     - 3.366
      - -0.493
      - 1.862
      - 2.304
      - -0.442
    * - ``hsp_data[0]``
      - min
-     - 5.294
-     - 4.979
-     - 0.315
-     - 2.830
-     - 2.639
-     - 0.191
-     - 1.835
-     - 1.694
-     - 0.142
+     - 5.200
+     - 4.890
+     - 0.310
+     - 2.787
+     - 2.598
+     - 0.189
+     - 1.811
+     - 1.670
+     - 0.141
    * - ``s_axi_wdata[0]``
      - setup
-     - -2.841
-     - -2.491
+     - -3.015
+     - -2.665
      - -0.350
-     - -1.565
-     - -1.215
+     - -1.658
+     - -1.308
      - -0.350
-     - -1.044
-     - -0.694
+     - -1.105
+     - -0.754
      - -0.350
    * - ``s_axi_wdata[0]``
      - hold
-     - 3.489
-     - 3.539
+     - 3.681
+     - 3.731
      - -0.050
-     - 1.890
-     - 1.940
+     - 1.993
+     - 2.043
      - -0.050
-     - 1.253
-     - 1.303
+     - 1.320
+     - 1.370
      - -0.050
    * - ``s_axi_rdata[0]``
      - max
-     - 4.507
-     - 5.082
-     - -0.575
-     - 2.378
-     - 2.846
-     - -0.468
-     - 1.551
-     - 1.979
-     - -0.427
+     - 4.696
+     - 5.280
+     - -0.584
+     - 2.479
+     - 2.952
+     - -0.473
+     - 1.617
+     - 2.047
+     - -0.430
    * - ``s_axi_rdata[0]``
      - min
-     - 4.413
-     - 4.144
-     - 0.269
-     - 2.347
-     - 2.180
-     - 0.167
-     - 1.539
-     - 1.412
-     - 0.127
+     - 4.600
+     - 4.321
+     - 0.278
+     - 2.446
+     - 2.275
+     - 0.172
+     - 1.604
+     - 1.474
+     - 0.130
    * - ``scan_in[0]``
      - setup
-     - -0.452
-     - -0.102
+     - -0.300
+     - 0.050
      - -0.350
-     - -0.356
-     - -0.006
+     - -0.283
+     - 0.067
      - -0.350
-     - -0.255
-     - 0.095
+     - -0.216
+     - 0.134
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 1.384
-     - 1.434
+     - 1.246
+     - 1.296
      - -0.050
-     - 0.832
-     - 0.882
+     - 0.757
+     - 0.807
      - -0.050
-     - 0.551
-     - 0.601
+     - 0.511
+     - 0.561
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 6.005
-     - 6.645
-     - -0.640
-     - 3.232
-     - 3.742
-     - -0.510
-     - 2.071
-     - 2.523
-     - -0.452
+     - 5.886
+     - 6.519
+     - -0.633
+     - 3.171
+     - 3.678
+     - -0.507
+     - 2.043
+     - 2.494
+     - -0.450
    * - ``scan_out[0]``
      - min
-     - 5.928
-     - 5.582
-     - 0.346
-     - 3.184
-     - 2.975
-     - 0.209
-     - 2.057
-     - 1.904
-     - 0.153
+     - 5.866
+     - 5.523
+     - 0.343
+     - 3.163
+     - 2.956
+     - 0.208
+     - 2.036
+     - 1.885
+     - 0.152
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1121,24 +1142,24 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.221 to 0.304 ns at ss, 0.117 to
-  0.163 ns at tt, 0.077 to 0.106 ns at ff) to the uncertainty.
+  5% of the clock-to-output time (0.230 to 0.302 ns at ss, 0.122 to
+  0.161 ns at tt, 0.080 to 0.104 ns at ff) to the uncertainty.
 * With these two taken out, 168 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r45). The other 12 are max
-  clock-to-output figures at ss, on which the model lies 3.3 to 9.9 ps
+  ports in both modes agree within 3 ps (r48). The other 12 are max
+  clock-to-output figures at ss, on which the model lies 3.3 to 10.2 ps
   above the block (on the safe side), worst on ``scan_out[0]``.
   ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 1.4 to 3.5 ns at ss (see Port
+  is small or negative and hold is large, 1.2 to 3.7 ns at ss (see Port
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew,
   and from the port's own net to 0.670 pF of output load at ss, 0.316 pF
   at tt and 0.417 pF at ff. The own net is 1.2 to 22.0 fF at ss, 1.1 to
   19.5 fF at tt and 1.1 to 18.1 fF at ff. At the SDC's 10 fF the
-  clock-to-output rises by 0.021 to 0.115 ns at ss, 0.019 to 0.070 ns at
-  tt and 0.018 to 0.053 ns at ff. Twenty-three outputs have an own net
+  clock-to-output rises by 0.019 to 0.115 ns at ss, 0.019 to 0.070 ns at
+  tt and 0.018 to 0.052 ns at ff. Twenty-three outputs have an own net
   above 10 fF, so their tables begin above the SDC's load: ``hsp_valid``,
   18 bits of ``hsp_data`` and ``s_axi_rdata[15]``, ``[17]``, ``[18]`` and
   ``[19]``.
@@ -1148,7 +1169,7 @@ models of their corner, within 0.1 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r45):
+after the lockup latch (r48):
 
 .. list-table::
    :header-rows: 1
@@ -1164,36 +1185,36 @@ after the lockup latch (r45):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -1.924
-     - -1.574
+     - -2.299
+     - -1.949
      - -0.350
-     - -0.739
-     - -0.389
+     - -0.853
+     - -0.503
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.598
-     - 2.648
+     - 2.969
+     - 3.019
      - -0.050
-     - 0.935
-     - 0.985
+     - 1.075
+     - 1.125
      - -0.050
    * - ``scan_out[7]``
      - max
-     - 4.962
-     - 5.559
-     - -0.597
-     - 1.704
-     - 2.139
-     - -0.435
+     - 5.145
+     - 5.752
+     - -0.607
+     - 1.768
+     - 2.206
+     - -0.438
    * - ``scan_out[7]``
      - min
-     - 4.859
-     - 4.567
-     - 0.291
-     - 1.681
-     - 1.548
-     - 0.134
+     - 5.041
+     - 4.741
+     - 0.300
+     - 1.745
+     - 1.608
+     - 0.137
 
 Reset inputs
 ~~~~~~~~~~~~
@@ -1207,7 +1228,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r45):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r48):
 
 .. list-table::
    :header-rows: 1
@@ -1226,53 +1247,53 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r45):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.311
-     - -2.961
+     - -3.289
+     - -2.939
      - -0.350
-     - -1.813
-     - -1.463
+     - -1.800
+     - -1.450
      - -0.350
-     - -1.171
-     - -0.821
+     - -1.164
+     - -0.814
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.746
-     - -2.396
+     - -2.923
+     - -2.573
      - -0.350
-     - -1.542
-     - -1.192
+     - -1.637
+     - -1.287
      - -0.350
-     - -1.035
-     - -0.685
+     - -1.096
+     - -0.746
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.659
-     - -2.309
+     - -2.712
+     - -2.362
      - -0.350
-     - -1.529
-     - -1.179
+     - -1.557
+     - -1.207
      - -0.350
-     - -1.016
-     - -0.666
+     - -1.036
+     - -0.685
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.551
-     - -3.201
+     - -3.729
+     - -3.379
      - -0.350
-     - -1.914
-     - -1.564
+     - -2.010
+     - -1.660
      - -0.350
-     - -1.256
-     - -0.906
+     - -1.317
+     - -0.968
      - -0.350
 
 In shift mode the resets bypass their synchronisers, so the worst path of
 each reset against its own clock ends at a data input of the register
 block (``u_regs``). The worst setup path of each reset against each clock
-ends here (r45):
+ends here (r48):
 
 .. list-table::
    :header-rows: 1
@@ -1333,11 +1354,11 @@ ends here (r45):
      - ``u_regs.req`` (D)
      - ``u_regs.req`` (D)
 
-The endpoint of ``rst_n`` against ``clk`` in shift mode was
-``u_regs.matrix_busy`` in release 1.7 (r38) and is ``u_regs.ack`` in r45,
-and we have not traced which change moved it. In shift mode the figures are
-as follows, and the two that cross domains equal those of func mode (ns,
-r45):
+The endpoints are those of r45. The endpoint of ``rst_n`` against ``clk``
+in shift mode was ``u_regs.matrix_busy`` in release 1.7 (r38), and we have
+not traced which change moved it to ``u_regs.ack``. In shift mode the
+figures are as follows, and the two that cross domains equal those of func
+mode (ns, r48):
 
 .. list-table::
    :header-rows: 1
@@ -1356,47 +1377,47 @@ r45):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 2.394
-     - 2.744
+     - 2.303
+     - 2.653
      - -0.350
-     - 1.178
-     - 1.528
+     - 1.130
+     - 1.480
      - -0.350
-     - 0.706
-     - 1.056
+     - 0.677
+     - 1.027
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.746
-     - -2.396
+     - -2.923
+     - -2.573
      - -0.350
-     - -1.542
-     - -1.192
+     - -1.637
+     - -1.287
      - -0.350
-     - -1.035
-     - -0.685
+     - -1.096
+     - -0.746
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.659
-     - -2.309
+     - -2.712
+     - -2.362
      - -0.350
-     - -1.529
-     - -1.179
+     - -1.557
+     - -1.207
      - -0.350
-     - -1.016
-     - -0.666
+     - -1.036
+     - -0.685
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -0.673
-     - -0.323
+     - -0.851
+     - -0.501
      - -0.350
-     - -0.514
-     - -0.165
+     - -0.611
+     - -0.261
      - -0.350
-     - -0.393
-     - -0.043
+     - -0.455
+     - -0.104
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1408,8 +1429,8 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 173.64 mW = 0.69 W
-in sustained traffic (an estimate from r45, computed), and take 4 x
+ports at its strap ends. The four copies draw about 4 x 173.36 mW = 0.69 W
+in sustained traffic (an estimate from r48, computed), and take 4 x
 5.52 mm2 = 22.1 mm2. The chip grid must keep its drop to every strap end
 of every copy within the share in the table above, and the chip clock tree
 must meet the clock relations above at each copy.
@@ -1423,20 +1444,26 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r45, and two of the project's own checks, listed in
-``signoff/pending``, failed in its ``make signoff``, so the block is not
-signed off:
+SIGNOFF PASS on r48, and three of the project's own checks failed in its
+``make signoff``, so the block is not signed off:
 
-* ``make rc_check``: 62.3% of nets over 100 um have a global-route
-  capacitance estimate within 10% of extraction, against 90%.
+* ``make rc_check``: 66.7% of nets over 100 um have a global-route
+  capacitance estimate within 10% of extraction, against 90% (62.3% in
+  r45). The 100 worst setup slacks agree within 0.132 ns, against 0.4 ns.
+  This miss is listed in ``signoff/pending``.
 * ``make clock_check``: the ``clk`` spread at the clock tree stage is
-  0.677 ns against 0.25 ns, and the routed tree has 1,894 clock cells
-  against 1,300. The routed mean insertion of 3.693 ns now meets its aim
-  of 3.8 ns.
+  0.677 ns against 0.25 ns, and the routed tree has 1,805 clock cells
+  against 1,300. Both misses are listed in ``signoff/pending``. The routed
+  mean insertion of 3.666 ns meets its aim of 3.8 ns.
+* ``make margin_check``: of the 200 worst endpoints of each stage, one
+  loses more by sign-off than its stage's margin covers, at the clock tree
+  stage 0.374 ns against 0.370 ns (``u_ingress.steer_entry[96]``) and on
+  the global route 0.222 ns against 0.220 ns
+  (``u_extender.u_subject_fill.ready_q``). It passed on r45 and is not
+  listed in ``signoff/pending``.
 
-``make margin_check`` passed on r45. The worst clock-pin slew, 137.9 ps at
-tt (r45), now meets the release aim of 140 ps, which releases 1.7 and 1.8
-missed. The netlist with supply pins matches the GDS in an LVS run of its
-own (``make views_lvs``, r45), in which the SRAMs are compared by their
-pins only. The sign-off LVS of r45 compared 323,880 instances, 44,124 nets
+The worst clock-pin slew, 138.6 ps at tt (r48), meets the release aim of
+140 ps. The netlist with supply pins matches the GDS in an LVS run of its
+own (``make views_lvs``, r48), in which the SRAMs are compared by their
+pins only. The sign-off LVS of r48 compared 323,798 instances, 43,606 nets
 and 350 ports and passed, also with the SRAMs as black boxes.
