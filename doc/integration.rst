@@ -25,8 +25,8 @@ Every measured table below is r48's.
 
 Run r48 was built by ``make all`` from a clean clone of commit 91164d6 with
 an empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran on
-the same checkout. Sign-off gives SIGNOFF PASS with 29 checks passed.
-Against release 1.8.1 (run r45, ``runs/r45_release.rst``) the main figures
+the same checkout. Sign-off gives SIGNOFF PASS with 29 checks passed
+(``runs/r48_release.rst``). Against release 1.8.1 (run r45, ``runs/r45_release.rst``) the main figures
 are:
 
 .. list-table::
