@@ -110,7 +110,10 @@ set synchronizer_second_stage *stage2*
 # by sign-off timing, measured by margin_check, plus a guard of 0.1 ns.
 # Sign-off's side is timed on OpenROAD's extraction, as sign-off extracts.
 # On release 1.5.1's layout (run r34) the losses were 0.363, 0.274 and
-# 0.115 ns at placement, clock tree and global route. The ECO's repair
+# 0.115 ns at placement, clock tree and global route. With the RC table's
+# isolated and dense wires (run r48) the clock tree stage lost 0.374 ns and
+# the global route 0.222 ns, and placement 0.280 ns, which 0.46 still
+# covers with the guard. The ECO's repair
 # reads the routed layout on that same extraction, so its loss is only what
 # its own changes and fill cost (none on r34), and the detailed-route
 # margin is the guard alone. Hold lost 0.065 ns from global route to
@@ -118,8 +121,8 @@ set synchronizer_second_stage *stage2*
 # sign-off's extraction; r34's repair lost up to 0.029 ns on the layout
 # tool's own.
 set setup_margin_place 0.46
-set setup_margin_cts 0.37
-set setup_margin_groute 0.22
+set setup_margin_cts 0.48
+set setup_margin_groute 0.33
 set setup_margin_droute 0.10
 set hold_margin 0.09
 set hold_margin_eco 0.05
