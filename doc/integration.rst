@@ -11,23 +11,30 @@ The function, ports, registers and reset behaviour are specified in the
 interface description (``interface.rst``), and the design, floorplan and
 budgets in the specification (``specification.rst``).
 
-Release 1.8.2 (run r48) is release 1.8.1 with a new RC table. Its RTL,
-SDCs, outline, pin settings, placement and clock tree stage are those of
-release 1.8.1, and r48's ``5_place.def`` is byte-identical to r45's. The
-table keeps run r08's per-layer and via values and adds, for each layer,
-the capacitance of an isolated and of a dense wire as shares of the
-layer's value. The router prices each wire of the global route between
-the two by its neighbours there (``runs/r47_wire_density.rst``). The
-global route, its clock balance, the detailed route, the clock ECO and the
-repairs are therefore new, and with them the routed clock tree, the
+Release 1.8.2 (run r49) is release 1.8.1 with a new RC table and new
+setup margins at the clock tree stage and the global route. Its RTL, SDCs,
+outline and pin settings are those of release 1.8.1, r49's
+``5_place.def`` is byte-identical to r45's, and the tree stage builds r45's
+clock tree. The table keeps run r08's per-layer and via values and adds,
+for each layer, the capacitance of an isolated and of a dense wire as
+shares of the layer's value. The router prices each wire of the global
+route between the two by its neighbours there
+(``runs/r47_wire_density.rst``). A stage's setup margin is the largest
+loss by sign-off among its 200 worst endpoints plus a guard of 0.1 ns. Run
+r48 built the block with the new table at release 1.8.1's margins, and its
+worst endpoints lost 0.374 ns at the tree stage and 0.222 ns on the global
+route, so these two margins are now 0.48 ns and 0.33 ns instead of 0.37 ns
+and 0.22 ns (``runs/r48_release.rst``). The repairs at the tree stage and
+after, the global route and its clock balance, the detailed route and the
+clock ECO are therefore new, and with them the routed clock tree, the
 insertion, the port timing, the input loads, the power and the IR drop.
-Every measured table below is r48's.
+Every measured table below is r49's.
 
-Run r48 was built by ``make all`` from a clean clone of commit 91164d6 with
+Run r49 was built by ``make all`` from a clean clone of commit 7ebfd0d with
 an empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran on
 the same checkout. Sign-off gives SIGNOFF PASS with 29 checks passed
-(``runs/r48_release.rst``). Against release 1.8.1 (run r45, ``runs/r45_release.rst``) the main figures
-are:
+(``runs/r49_release.rst``). Against release 1.8.1 (run r45,
+``runs/r45_release.rst``) the main figures are:
 
 .. list-table::
    :header-rows: 1
@@ -35,76 +42,77 @@ are:
 
    * - Figure
      - r45 (1.8.1)
-     - r48 (1.8.2)
+     - r49 (1.8.2)
    * - power over the throughput window (mW)
      - 173.64
-     - 173.36
+     - 173.67
    * - clock network (mW)
      - 18.70
-     - 18.56
+     - 18.82
    * - static IR drop on ``VDD``
      - 0.83% (14.97 mV)
-     - 0.83% (14.96 mV)
+     - 0.83% (14.97 mV)
    * - setup slack at ss (ns)
      - +3.079
-     - +2.464
+     - +2.664
    * - hold slack at ff (ns)
      - +0.057
-     - +0.062
+     - +0.060
    * - clock skew (ns)
      - 0.335
-     - 0.332
+     - 0.333
    * - port skew (ns)
      - 0.120
-     - 0.122
+     - 0.103
    * - worst clock-pin slew at tt (ps)
      - 137.9
-     - 138.6
+     - 137.7
    * - placed cells
      - 43,012
-     - 42,482
+     - 42,589
    * - nets over 100 um within 10% of extraction (``make rc_check``)
      - 62.3%
-     - 66.7%
+     - 66.2%
    * - clock cells on ``clk``, routed (``make clock_check``)
      - 1,894
-     - 1,805
+     - 1,909
    * - ``clk`` spread at the clock tree stage (ns)
      - 0.677
      - 0.677
    * - mean ``clk`` insertion at ss, routed (ns)
      - 3.693
-     - 3.666
+     - 3.685
 
-Three of the project's own checks failed in the same ``make signoff``, so
-the block is not signed off (see Estimates).
+Two of the project's own checks failed in the same ``make signoff``,
+``make rc_check`` and ``make clock_check``, so the block is not signed off
+(see Estimates).
 
 Release 1.8.1 (run r45) also gave SIGNOFF PASS and failed ``make
 rc_check`` and ``make clock_check``. Figures of release 1.8.1 and earlier
 are kept below only for comparison and name their runs.
 
-We compared r48's pin order file, abstract and SDCs with r45's. For this,
+We compared r49's pin order file, abstract and SDCs with r45's. For this,
 r45's views were written from a rebuild of its layout whose ``final.def``
-equals r45's (md5 9a042301...). The pin order file is
-byte-identical, as the placement is. The abstract has the same die, the
-same 350 pins (348 signal pins and the two supply nets) with the same
-names, directions, layers and shapes, and the same obstructions on every
-layer. It differs only in the antenna figures of 79 pins, which follow
-the new routes to those pins. The func and shift SDCs are equal line for
-line except for the registers that the budgets count from
-(``-reference_pin``), which are chosen on each layout (see Hand-off
-views). Both clocks count from a new register in r48.
+equals r45's (md5 9a042301...). The pin order file is byte-identical, as
+the placement is. The abstract has the same die, the same 350 pins (348
+signal pins and the two supply nets) with the same names, directions,
+layers and shapes, and the same obstructions on every layer. It differs
+only in the antenna figures of 59 pins, which follow the new routes to
+those pins. The func and shift SDCs are equal line for line except for the
+registers that the budgets count from (``-reference_pin``), which are
+chosen on each layout (see Hand-off views). Both clocks count from a new
+register in r49.
 
-Figures marked r48 come from that run: its views (with the comparison that
+Figures marked r49 come from that run: its views (with the comparison that
 ``make liberty_compare`` wrote there), its sign-off report and the clock
 reports of its routed database at ss and ff. ``make handoff_tables`` prints
 every measured table of these notes from them, and ``make signoff`` ran it
-on r48. The clock power by level, the abstract checks, the repeated clock
+on r49. The clock power by level, the abstract checks, the repeated clock
 reports and the LVS of the views come from the other checks of that ``make
 signoff``. ``VIEWS``, ``REPORT`` and ``FLOW_RUN`` name the views, the
 report and the routed database of another run, and ``CLOCK_REPEAT_FIRST``
 the clock reports that it wrote. Two figures were not measured again on
-r48: the repeatability of the views' checksums rests on run r13 (see
+r49: the repeatability of the views' checksums rests on run r13 (see
 Hand-off views), and the whole-run power on release 1.7's layout (runs r39
 and r41, see Power).
 
@@ -112,7 +120,7 @@ Pins and edges
 --------------
 
 Every signal pin lies on the bottom or the left edge, 348 in all. Positions
-are the pin centres along the edge, from r48's pin order file.
+are the pin centres along the edge, from r49's pin order file.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +159,7 @@ layer, name) and is the reference for the neighbour's pins.
 
 Every input goes straight to a flop and every output comes from a flop, so
 the block has no path from an input to an output. The func model at ss gives
-these input capacitances in fF (r48):
+these input capacitances in fF (r49):
 
 .. list-table::
    :header-rows: 1
@@ -165,34 +173,34 @@ these input capacitances in fF (r48):
      - Max
    * - ``hit_``
      - 86
-     - 3.4
-     - 12.7
-     - 20.3
-     - 28.3
+     - 3.2
+     - 12.4
+     - 20.8
+     - 26.3
    * - ``subj_``
      - 66
      - 3.4
-     - 14.8
+     - 15.3
      - 38.0
-     - 52.3
+     - 54.7
    * - ``hsp_``
      - 1
-     - 23.9
-     - 23.9
-     - 23.9
-     - 23.9
+     - 26.2
+     - 26.2
+     - 26.2
+     - 26.2
    * - ``s_axi_``
      - 65
      - 0.1
      - 5.0
-     - 7.8
-     - 9.2
+     - 7.7
+     - 10.4
    * - ``scan_``
      - 10
      - 3.4
      - 5.6
      - 24.9
-     - 45.9
+     - 45.6
    * - ``resets``
      - 2
      - 4.1
@@ -208,23 +216,22 @@ these input capacitances in fF (r48):
    * - every input but clocks
      - 230
      - 0.1
-     - 7.5
-     - 25.4
-     - 52.3
+     - 7.4
+     - 25.5
+     - 54.7
 
 The four inputs of 0.1 fF are the low address bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which the block never
 reads. Each presents 0.1 fF at ss, tt and ff, where the least of the other
-inputs presents 3.3 fF at ss and ff and 3.4 fF at tt (r48). The largest
-loads are ``subj_data[0]`` with 52.3 fF, ``subj_data[3]`` with 46.8 fF and
-``scan_in[5]`` with 45.9 fF. Each drives a single input buffer (a
-``buf_1``, a ``buf_1`` and a ``clkbuf_4``), so nearly all of its load is
-the wire from the pin to that buffer. Against r45 the group medians moved
-by 0.5 fF at most, except at the single ``hsp_`` input (``hsp_ready``),
-which fell from 26.2 to 23.9 fF, and the largest load rose by 0.3 fF. The
-repairs and routes after the placement are new, and some input buffers
-were sized or moved again. The clock pins present these loads in fF
-(r48):
+inputs (``hit_mask[2]``) presents 3.2 fF at ss and 3.1 fF at tt and ff
+(r49). The largest loads are ``subj_data[0]`` with 54.7 fF and
+``scan_in[5]`` with 45.6 fF. Each drives a single input buffer (a
+``buf_1`` and a ``clkbuf_4``), so nearly all of its load is the wire from
+the pin to that buffer. Against r45 the group medians moved by 0.5 fF at
+most, and the largest load rose by 2.7 fF. The repairs and routes after
+the placement are new, and the input buffers of ``hit_valid``,
+``hit_mask[0]``, ``hit_mask[2]`` and ``scan_in[7]`` were sized again. The
+clock pins present these loads in fF (r49):
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +279,7 @@ Port budgets and latencies
      - 0.2 ns, 10.0 ns from ``clk``
      - 0 ns, 10.0 ns from ``clk``
 
-The func and shift SDCs of r48's views carry exactly these budgets on every
+The func and shift SDCs of r49's views carry exactly these budgets on every
 port. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The hit, subject and HSP budgets assume
 abutment, with the neighbour's own port flops next to the shared edge and
@@ -317,7 +324,7 @@ mode the tester drives both clocks at 25 MHz, in phase.
 
 The block's own clock trees are long. The chip's clock budget needs their
 insertion delay from each clock pin to the registers, latches and SRAM
-clock pins, which we give from three sources (ns, r48):
+clock pins, which we give from three sources (ns, r49):
 
 * the clock report of the routed database (``make clock_report``, no
   derate), with its minimum, maximum and mean over the sinks,
@@ -335,18 +342,18 @@ clock pins, which we give from three sources (ns, r48):
      - Sign-off mean arrival
    * - ``clk``
      - ss
-     - 3.50 to 3.88, 3.67
-     - 3.38 to 4.05
-     - 3.70
+     - 3.54 to 3.88, 3.69
+     - 3.41 to 4.01
+     - 3.72
    * - ``clk``
      - ff
      - 1.25 to 1.38, 1.31
-     - 1.20 to 1.45
+     - 1.21 to 1.44
      - 1.34
    * - ``s_axi_aclk``
      - ss
      - 3.81 to 3.87, 3.84
-     - 3.72 to 3.78
+     - 3.71 to 3.78
      - 3.79
    * - ``s_axi_aclk``
      - ff
@@ -354,40 +361,41 @@ clock pins, which we give from three sources (ns, r48):
      - 1.32 to 1.35
      - 1.36
 
-The clock reports written a second time from r48's routed database at ss
-and ff (``make clock_report_repeat``) equal those that r48 wrote, and so do
-the parasitics that they extract (six files, r48). The chip's clock budget
+The clock reports written a second time from r49's routed database at ss
+and ff (``make clock_report_repeat``) equal those that r49 wrote, and so do
+the parasitics that they extract (six files, r49). The chip's clock budget
 for each engine can take the clock report's means:
 
-* ``clk``: 3.67 ns at ss and 1.31 ns at ff,
+* ``clk``: 3.69 ns at ss and 1.31 ns at ff,
 * ``s_axi_aclk``: 3.84 ns at ss and 1.37 ns at ff.
 
-The routed mean on ``clk`` at ss is 3.666 ns by ``make clock_check``
+The routed mean on ``clk`` at ss is 3.685 ns by ``make clock_check``
 against 3.693 ns in release 1.8.1 (r45), and its range at ss has moved
-from 3.55 to 3.92 ns to 3.50 to 3.88 ns. The clock tree stage's database
-is r45's. The balance on the global route works on the new estimate, and
-the clock ECO on the routes that follow from it. Together they leave 309
-delay cells in the tree against 402 in r45 (``make clock_power_levels``),
-so the routed tree has 1,805 clock cells against 1,894.
+from 3.55 to 3.92 ns to 3.54 to 3.88 ns. The clock tree stage builds r45's
+tree. The balance on the global route works on the new estimate, and the
+clock ECO on the routes that follow from it. Together they leave 408 delay
+cells in the tree against 402 in r45 (``make clock_power_levels``), and the
+tree has 466 gates and gate copies against 457, so the routed tree has
+1,909 clock cells against 1,894.
 
 The AXI root chain is set again on the global route, towards the mean of
-``clk`` there (specification, Clock tree, Balance). In r48 that mean is
-3.769 ns at ss (``make clock_check``), and the routed mean of ``clk`` is
-0.10 ns earlier, while ``s_axi_aclk`` stays at 3.84 ns (3.840 ns on the
-global route and 3.837 ns routed). At ss ``s_axi_aclk`` therefore arrives
-0.17 ns after ``clk`` by the clock report and 0.09 ns after it by the
+``clk`` there (specification, Clock tree, Balance). In r49 that mean is
+3.765 ns at ss (``make clock_check``), and the routed mean of ``clk`` is
+0.08 ns earlier, while ``s_axi_aclk`` stays at 3.84 ns (3.840 ns on the
+global route and 3.836 ns routed). At ss ``s_axi_aclk`` therefore arrives
+0.15 ns after ``clk`` by the clock report and 0.07 ns after it by the
 sign-off means, where in r45 it arrived 0.03 ns and 0.12 ns before it.
 These differences are computed from the figures given. Paths between the
 two domains are timed inside the block and pass sign-off.
 
 The model's minimum clock tree paths, and both paths on ``s_axi_aclk``, lie
 0.03 to 0.12 ns below the clock report. Its maximum path on ``clk`` lies
-above the report's latest sink, by about 0.17 ns at ss and 0.07 ns at ff
+above the report's latest sink, by about 0.13 ns at ss and 0.06 ns at ff
 (computed from the table), and we have not traced the pin at which it ends.
 The chip's budget should therefore take the clock report's figures.
 
 ``clk`` drives one ``clkbuf_16`` at the pin, the root of its tree, which
-feeds two trunk cells, 7 branch cells and 36 taps in r48, as in r45
+feeds two trunk cells, 7 branch cells and 36 taps in r49, as in r45
 (``make clock_power_levels``). ``s_axi_aclk`` drives a chain of 15
 ``clkbuf_2`` delay cells ahead of its ``clkbuf_16`` root, against 14 in
 release 1.8.1 (r45), since the chain is set again after the balance. The
@@ -396,7 +404,7 @@ r18, r23, r27 and r44 compare the trees tried.
 
 The sign-off report gives the port skew as the largest distance of a port
 register's clock arrival from the mean over the port registers, against its
-limit. In func mode it gives (ns, r48):
+limit. In func mode it gives (ns, r49):
 
 .. list-table::
    :header-rows: 1
@@ -413,58 +421,58 @@ limit. In func mode it gives (ns, r48):
    * - func
      - ss
      - ``clk``
-     - 0.122
+     - 0.103
      - 0.5
      - 924
-     - 3.820, 3.698
+     - 3.819, 3.716
      - 0
    * - func
      - ss
      - ``s_axi_aclk``
-     - 0.031
+     - 0.030
      - 0.75
      - 104
-     - 3.819, 3.788
+     - 3.818, 3.787
      - 0
    * - func
      - tt
      - ``clk``
-     - 0.088
+     - 0.079
      - 0.5
      - 924
-     - 2.137, 2.049
+     - 2.138, 2.059
      - 0
    * - func
      - tt
      - ``s_axi_aclk``
-     - 0.022
+     - 0.021
      - 0.75
      - 104
-     - 2.032, 2.053
+     - 2.031, 2.052
      - 0
    * - func
      - ff
      - ``clk``
-     - 0.065
+     - 0.059
      - 0.5
      - 924
-     - 1.400, 1.335
+     - 1.401, 1.342
      - 0
    * - func
      - ff
      - ``s_axi_aclk``
-     - 0.018
+     - 0.017
      - 0.75
      - 104
-     - 1.344, 1.362
+     - 1.344, 1.361
      - 0
 
 Shift mode gives the same skews against a limit of 1.2 ns. On ``clk`` the
 furthest port register arrives after the mean at every corner. On
 ``s_axi_aclk`` it arrives after the mean at ss and before it at tt and ff.
-The port skew on ``clk`` at ss is 0.122 ns, against 0.120 ns in release
+The port skew on ``clk`` at ss is 0.103 ns, against 0.120 ns in release
 1.8.1 (r45). The clock skew that the sign-off takes over all register and
-latch clock pins is 0.332 ns (r48), against 0.335 ns in release 1.8.1
+latch clock pins is 0.333 ns (r49), against 0.335 ns in release 1.8.1
 (r45).
 
 The neighbour's port flops must be clocked with the block's registers, so
@@ -519,7 +527,7 @@ Scan
    * - ``scan_out[i]``
      - output of chain i
 
-The eight chains hold every flop of the block, 11,675 in r48, traced from
+The eight chains hold every flop of the block, 11,675 in r49, traced from
 each ``scan_in`` to its ``scan_out`` in the hand-off netlist. Chains 0 to
 2 have 1,460 flops and chains 3 to 7 have 1,459. Chain 7
 passes from the ``clk`` domain to the ``s_axi_aclk`` domain through one
@@ -540,16 +548,16 @@ straps, and the chip grid connects there on met5. Signals inside the block
 use met1 to met4, and the abstract obstructs every layer up to met5 over
 the whole die, so the chip routes nothing over the block.
 
-The block draws 173.36 mW at tt in sustained traffic (r48, an estimate,
+The block draws 173.67 mW at tt in sustained traffic (r49, an estimate,
 with each macro taken as 8 mW on top of its Liberty power), of which
-18.56 mW is in its clock network. Both are within the block's own goals of
-177.8 mW and 18.9 mW, and 0.28 mW and 0.14 mW below release 1.8.1 (r45).
+18.82 mW is in its clock network. Both are within the block's own goals of
+177.8 mW and 18.9 mW, and 0.03 mW and 0.12 mW above release 1.8.1 (r45).
 From release 1.7 sign-off takes these figures over the testbench's
-throughput window, which in r48 runs from 70,456.25 to
+throughput window, which in r49 runs from 70,456.25 to
 100,381.25 ns (2,394 cycles) with 3.93 hits per cycle and one extension in
 16.281 cycles. The workload's matrix and substitutions make every X-drop
 lane and matrix port switch there (specification, Power). The sign-off
-report divides the power as follows (r48):
+report divides the power as follows (r49):
 
 .. list-table::
    :header-rows: 1
@@ -559,19 +567,19 @@ report divides the power as follows (r48):
      - mW
      - % of block
    * - clock network
-     - 18.56
-     - 10.7
+     - 18.82
+     - 10.8
    * - registers
-     - 27.16
-     - 15.7
+     - 27.18
+     - 15.6
    * - logic
-     - 15.62
+     - 15.66
      - 9.0
    * - SRAM macros
      - 112.01
-     - 64.6
+     - 64.5
    * - block
-     - 173.36
+     - 173.67
      - 100.0
 
 The SRAM macros' figure holds 32.01 mW from their Liberty power and the
@@ -580,11 +588,11 @@ averages over the whole workload run, about 60% of which is matrix and
 query set-up over AXI4-Lite with the engine idle. On release 1.7's layout
 the whole run gave 145.16 mW against 173.26 mW in the window, and
 12.79 mW against 18.61 mW in the clock network (r39 and r41, estimates).
-This was not measured again on r48. The chip's power budget should use the
+This was not measured again on r49. The chip's power budget should use the
 sustained-traffic figure. The specification (Power) divides the power by
 the flow's own groups.
 
-The abstract carries each strap end as a port of its own (r48):
+The abstract carries each strap end as a port of its own (r49):
 
 .. list-table::
    :header-rows: 1
@@ -608,9 +616,9 @@ port and covers the rest of the die. The abstract as written by the
 router blocked met5 over the ports as well. ``scripts/lef_supply_pins.py``
 gives the abstract its strap-end ports and cuts the obstruction back. The
 abstract check (``make lef_check``, ``scripts/lef_check.py``) passes the
-cut-back abstract and refuses r48's abstract as written for its blocked
+cut-back abstract and refuses r49's abstract as written for its blocked
 ports alone, since the obstruction covers all 88 VDD and 92 VSS port
-shapes (``make lef_check_written``, r48), as it did in earlier releases.
+shapes (``make lef_check_written``, r49), as it did in earlier releases.
 
 The static IR limit is 3% of the supply on each rail (54 mV at 1.80 V),
 with each macro taken as 8 mW. The block's own drop is measured from its
@@ -623,7 +631,7 @@ gets what the block leaves of the 3% (the limit less the block's drop):
    :widths: 16 28 28 28
 
    * - Rail
-     - Block drop (r48)
+     - Block drop (r49)
      - Limit
      - Left to the chip grid
    * - ``VDD``
@@ -639,7 +647,7 @@ The worst drop on ``VDD`` is at ``u_bank2.u_table.u_macro`` and on ``VSS``
 at ``u_extender.u_window_loader.u_query.u_macro``. Releases 1.7 and 1.8.1
 gave the same figures at the same macros (r41 and r45).
 
-The block's drop rests on 173.36 mW (r48, an estimate), or about 96 mA on
+The block's drop rests on 173.67 mW (r49, an estimate), or about 96 mA on
 each rail at 1.80 V. Spread over 44 VDD and 46 VSS strap ends this is about
 2.2 mA an end (both computed), against about 32 mA of average current that
 a 3.2 um met5 strap may carry (the kit's limit at 90 C). The drop figure
@@ -656,7 +664,7 @@ hash of the commit that the views were built from, followed by ``dirty``
 when tracked files differed from it, then the date written into the GDS
 and the checksum of each view. The GDS carries the commit time of that
 commit as its date, so two builds of one commit give the same checksums
-(r13). The views of r48 have no manifest, because ``make signoff`` builds
+(r13). The views of r49 have no manifest, because ``make signoff`` builds
 the views that its checks read but not the manifest.
 
 .. list-table::
@@ -697,10 +705,11 @@ the views that its checks read but not the manifest.
 Each SDC stands alone. It sources no file and names no driving cell, and
 the views session fails if it does. Its port budgets count from the clock
 arrival at one register near the mean arrival, named in the file with
-``-reference_pin`` and chosen at ss. In r48 the ``clk`` budgets count from
-``u_bank2.decision_word[17]`` (``u_extender.u_extend_control.record[6]`` in
-r45) and the ``s_axi_aclk`` budgets from ``u_regs.s_axi_rdata[9]``
-(``u_regs.s_axi_rdata[16]`` in r45).
+``-reference_pin`` and chosen at ss. In r49 the ``clk`` budgets count from
+``u_extender.u_window_set0.g_array[3].g_word[3].word_q[5]``
+(``u_extender.u_extend_control.record[6]`` in r45) and the ``s_axi_aclk``
+budgets from ``u_regs.s_axi_rdata[9]`` (``u_regs.s_axi_rdata[16]`` in
+r45).
 The timing models were written from the same constraints without a driving
 cell, so no driver of the block's own is counted into their arcs.
 
@@ -711,7 +720,7 @@ The func models give these arcs at each group of data and scan ports, as
 the range over the group's pins. They are read as ``make liberty_compare``
 reads them, at zero slew on clock and data and at the first load point,
 with setup and hold from the clock edge at the clock pin. Figures in ns
-(r48):
+(r49):
 
 .. list-table::
    :header-rows: 1
@@ -728,142 +737,142 @@ with setup and hold from the clock edge at the clock pin. Figures in ns
      - ``clk``
      - setup
      - 86
-     - -1.480 to 0.635
-     - -0.888 to 0.181
-     - -0.650 to 0.060
+     - -1.644 to 0.429
+     - -0.975 to 0.043
+     - -0.703 to -0.018
    * - ``hit_``
      - ``clk``
      - hold
      - 86
-     - 1.605 to 2.725
-     - 0.980 to 1.551
-     - 0.666 to 1.033
+     - 2.033 to 2.890
+     - 1.170 to 1.637
+     - 0.788 to 1.086
    * - ``hit_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 5.978
-     - 3.218
-     - 2.071
+     - 6.265
+     - 3.348
+     - 2.148
    * - ``hit_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.927
-     - 3.183
-     - 2.058
+     - 6.168
+     - 3.320
+     - 2.130
    * - ``subj_``
      - ``clk``
      - setup
      - 66
-     - -2.352 to 0.637
-     - -1.370 to 0.122
-     - -0.945 to -0.011
+     - -2.346 to 0.391
+     - -1.366 to -0.005
+     - -0.943 to -0.095
    * - ``subj_``
      - ``clk``
      - hold
      - 66
-     - 2.439 to 3.110
-     - 1.412 to 1.768
-     - 0.936 to 1.175
+     - 2.502 to 3.105
+     - 1.441 to 1.763
+     - 0.956 to 1.174
    * - ``subj_``
      - ``clk``
      - clock-to-output max
      - 1
-     - 6.059
-     - 3.229
-     - 2.090
+     - 6.198
+     - 3.315
+     - 2.155
    * - ``subj_``
      - ``clk``
      - clock-to-output min
      - 1
-     - 5.615
-     - 3.011
-     - 1.943
+     - 5.670
+     - 3.040
+     - 1.958
    * - ``hsp_``
      - ``clk``
      - setup
      - 1
-     - 0.706
-     - 0.248
-     - 0.034
+     - 0.694
+     - 0.267
+     - 0.057
    * - ``hsp_``
      - ``clk``
      - hold
      - 1
-     - 2.513
-     - 1.408
-     - 0.925
+     - 2.576
+     - 1.424
+     - 0.939
    * - ``hsp_``
      - ``clk``
      - clock-to-output max
      - 65
-     - 5.123 to 5.945
-     - 2.726 to 3.167
-     - 1.758 to 2.040
+     - 5.219 to 6.204
+     - 2.780 to 3.299
+     - 1.796 to 2.117
    * - ``hsp_``
      - ``clk``
      - clock-to-output min
      - 65
-     - 4.953 to 5.815
-     - 2.666 to 3.111
-     - 1.730 to 2.007
+     - 5.104 to 6.074
+     - 2.745 to 3.220
+     - 1.785 to 2.073
    * - ``s_axi_``
      - ``s_axi_aclk``
      - setup
      - 61
-     - -3.045 to -1.279
-     - -1.674 to -0.793
+     - -3.044 to -1.279
+     - -1.673 to -0.793
      - -1.114 to -0.599
    * - ``s_axi_``
      - ``s_axi_aclk``
      - hold
      - 61
-     - 2.908 to 3.710
-     - 1.626 to 2.009
-     - 1.107 to 1.329
+     - 2.896 to 3.709
+     - 1.619 to 2.008
+     - 1.103 to 1.329
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output max
      - 41
-     - 4.654 to 4.991
-     - 2.460 to 2.654
-     - 1.605 to 1.742
+     - 4.657 to 4.996
+     - 2.463 to 2.657
+     - 1.606 to 1.743
    * - ``s_axi_``
      - ``s_axi_aclk``
      - clock-to-output min
      - 41
-     - 4.573 to 4.942
-     - 2.434 to 2.643
-     - 1.596 to 1.730
+     - 4.578 to 4.949
+     - 2.435 to 2.646
+     - 1.597 to 1.732
    * - ``scan_``
      - ``clk``
      - setup
      - 8
-     - -2.299 to -0.300
-     - -1.298 to -0.283
-     - -0.853 to -0.216
+     - -2.301 to -0.306
+     - -1.299 to -0.282
+     - -0.854 to -0.216
    * - ``scan_``
      - ``clk``
      - hold
      - 8
-     - 1.245 to 2.969
-     - 0.757 to 1.642
-     - 0.511 to 1.075
+     - 1.280 to 2.972
+     - 0.774 to 1.643
+     - 0.518 to 1.076
    * - ``scan_``
      - ``clk``
      - clock-to-output max
      - 7
-     - 5.103 to 5.886
-     - 2.722 to 3.171
-     - 1.756 to 2.047
+     - 5.083 to 6.037
+     - 2.709 to 3.272
+     - 1.750 to 2.123
    * - ``scan_``
      - ``clk``
      - clock-to-output min
      - 7
-     - 4.937 to 5.866
-     - 2.655 to 3.163
-     - 1.724 to 2.036
+     - 4.918 to 5.987
+     - 2.642 to 3.232
+     - 1.719 to 2.092
    * - ``scan_``
      - ``s_axi_aclk``
      - clock-to-output max
@@ -894,7 +903,7 @@ pin, zero slew on data and clock, and no external load, which are the first
 points of the model's tables. The block is timed as signed off, with 5% OCV
 and the clock uncertainty. Setup and hold are given at the port, from the
 clock edge at the clock pin, and clock-to-output as the latest (max) and
-earliest (min) change. All figures are in ns (r48). ``make handoff_tables``
+earliest (min) change. All figures are in ns (r49). ``make handoff_tables``
 prints these tables from ``compare/compare.tsv`` of the views.
 
 .. list-table::
@@ -914,154 +923,154 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - ff diff.
    * - ``hit_valid``
      - setup
-     - 0.626
-     - 0.976
+     - 0.429
+     - 0.779
      - -0.350
-     - 0.181
-     - 0.531
+     - 0.043
+     - 0.393
      - -0.350
-     - 0.060
-     - 0.410
+     - -0.018
+     - 0.332
      - -0.350
    * - ``hit_valid``
      - hold
-     - 2.139
-     - 2.189
+     - 2.336
+     - 2.386
      - -0.050
-     - 1.228
-     - 1.278
+     - 1.332
+     - 1.382
      - -0.050
-     - 0.818
-     - 0.868
+     - 0.872
+     - 0.922
      - -0.050
    * - ``hit_ready``
      - max
-     - 5.978
-     - 6.617
-     - -0.639
-     - 3.218
-     - 3.728
-     - -0.509
-     - 2.071
-     - 2.522
-     - -0.452
+     - 6.265
+     - 6.918
+     - -0.653
+     - 3.348
+     - 3.862
+     - -0.514
+     - 2.148
+     - 2.603
+     - -0.456
    * - ``hit_ready``
      - min
-     - 5.927
-     - 5.581
-     - 0.346
-     - 3.183
-     - 2.974
-     - 0.209
-     - 2.058
-     - 1.905
-     - 0.153
+     - 6.168
+     - 5.810
+     - 0.358
+     - 3.320
+     - 3.104
+     - 0.216
+     - 2.130
+     - 1.974
+     - 0.156
    * - ``subj_data[63]``
      - setup
-     - -2.271
-     - -1.921
+     - -2.268
+     - -1.918
      - -0.350
-     - -1.328
-     - -0.978
+     - -1.325
+     - -0.975
      - -0.350
-     - -0.918
-     - -0.568
+     - -0.917
+     - -0.567
      - -0.350
    * - ``subj_data[63]``
      - hold
-     - 3.095
-     - 3.145
+     - 3.091
+     - 3.141
      - -0.050
-     - 1.758
-     - 1.808
+     - 1.755
+     - 1.805
      - -0.050
-     - 1.166
-     - 1.216
+     - 1.165
+     - 1.214
      - -0.050
    * - ``subj_ready``
      - max
-     - 6.059
-     - 6.702
-     - -0.643
-     - 3.229
-     - 3.737
-     - -0.508
-     - 2.090
-     - 2.543
-     - -0.453
+     - 6.198
+     - 6.847
+     - -0.649
+     - 3.315
+     - 3.829
+     - -0.514
+     - 2.155
+     - 2.611
+     - -0.456
    * - ``subj_ready``
      - min
-     - 5.615
-     - 5.284
-     - 0.331
-     - 3.011
-     - 2.811
+     - 5.670
+     - 5.336
+     - 0.333
+     - 3.041
+     - 2.839
+     - 0.202
+     - 1.958
+     - 1.810
+     - 0.148
+   * - ``hsp_ready``
+     - setup
+     - 0.694
+     - 1.044
+     - -0.350
+     - 0.267
+     - 0.617
+     - -0.350
+     - 0.057
+     - 0.407
+     - -0.350
+   * - ``hsp_ready``
+     - hold
+     - 2.576
+     - 2.626
+     - -0.050
+     - 1.424
+     - 1.474
+     - -0.050
+     - 0.939
+     - 0.989
+     - -0.050
+   * - ``hsp_data[0]``
+     - max
+     - 5.673
+     - 6.299
+     - -0.626
+     - 3.029
+     - 3.529
+     - -0.500
+     - 1.964
+     - 2.412
+     - -0.448
+   * - ``hsp_data[0]``
+     - min
+     - 5.661
+     - 5.328
+     - 0.333
+     - 3.010
+     - 2.810
      - 0.200
-     - 1.943
-     - 1.796
+     - 1.946
+     - 1.799
      - 0.147
-   * - ``hsp_ready``
-     - setup
-     - 0.706
-     - 1.056
-     - -0.350
-     - 0.247
-     - 0.598
-     - -0.350
-     - 0.034
-     - 0.384
-     - -0.350
-   * - ``hsp_ready``
-     - hold
-     - 2.513
-     - 2.563
-     - -0.050
-     - 1.408
-     - 1.458
-     - -0.050
-     - 0.925
-     - 0.975
-     - -0.050
-   * - ``hsp_data[0]``
-     - max
-     - 5.363
-     - 5.973
-     - -0.611
-     - 2.873
-     - 3.366
-     - -0.493
-     - 1.862
-     - 2.304
-     - -0.442
-   * - ``hsp_data[0]``
-     - min
-     - 5.200
-     - 4.890
-     - 0.310
-     - 2.787
-     - 2.598
-     - 0.189
-     - 1.811
-     - 1.670
-     - 0.141
    * - ``s_axi_wdata[0]``
      - setup
-     - -3.015
-     - -2.665
+     - -3.014
+     - -2.664
      - -0.350
      - -1.658
      - -1.308
      - -0.350
-     - -1.105
+     - -1.104
      - -0.754
      - -0.350
    * - ``s_axi_wdata[0]``
      - hold
-     - 3.681
-     - 3.731
+     - 3.680
+     - 3.730
      - -0.050
-     - 1.993
-     - 2.043
+     - 1.992
+     - 2.042
      - -0.050
      - 1.320
      - 1.370
@@ -1080,7 +1089,7 @@ prints these tables from ``compare/compare.tsv`` of the views.
    * - ``s_axi_rdata[0]``
      - min
      - 4.600
-     - 4.321
+     - 4.322
      - 0.278
      - 2.446
      - 2.275
@@ -1090,48 +1099,48 @@ prints these tables from ``compare/compare.tsv`` of the views.
      - 0.130
    * - ``scan_in[0]``
      - setup
-     - -0.300
-     - 0.050
+     - -0.306
+     - 0.044
      - -0.350
-     - -0.283
-     - 0.067
+     - -0.282
+     - 0.068
      - -0.350
      - -0.216
      - 0.134
      - -0.350
    * - ``scan_in[0]``
      - hold
-     - 1.246
-     - 1.296
+     - 1.280
+     - 1.330
      - -0.050
-     - 0.757
-     - 0.807
+     - 0.774
+     - 0.824
      - -0.050
-     - 0.511
-     - 0.561
+     - 0.518
+     - 0.568
      - -0.050
    * - ``scan_out[0]``
      - max
-     - 5.886
-     - 6.519
-     - -0.633
-     - 3.171
-     - 3.678
-     - -0.507
-     - 2.043
-     - 2.494
-     - -0.450
+     - 5.957
+     - 6.595
+     - -0.638
+     - 3.219
+     - 3.729
+     - -0.509
+     - 2.069
+     - 2.521
+     - -0.452
    * - ``scan_out[0]``
      - min
-     - 5.866
-     - 5.523
-     - 0.343
-     - 3.163
-     - 2.956
-     - 0.208
-     - 2.036
-     - 1.885
-     - 0.152
+     - 5.946
+     - 5.599
+     - 0.347
+     - 3.207
+     - 2.997
+     - 0.210
+     - 2.062
+     - 1.909
+     - 0.153
 
 The run also covers ``hit_qpos[39]``, ``hsp_valid``, ``s_axi_arvalid`` and
 ``s_axi_bvalid``, with the same pattern. The differences have these
@@ -1142,23 +1151,23 @@ causes:
   hold and min figure 0.05 ns below.
 * The model keeps the block's 5% OCV on its setup and hold times, but not
   on its clock-to-output times. The max and min differences therefore add
-  5% of the clock-to-output time (0.230 to 0.302 ns at ss, 0.122 to
-  0.161 ns at tt, 0.080 to 0.104 ns at ff) to the uncertainty.
+  5% of the clock-to-output time (0.230 to 0.313 ns at ss, 0.122 to
+  0.167 ns at tt, 0.080 to 0.108 ns at ff) to the uncertainty.
 * With these two taken out, 168 of the 180 figures of the data and scan
-  ports in both modes agree within 3 ps (r48). The other 12 are max
-  clock-to-output figures at ss, on which the model lies 3.3 to 10.2 ps
-  above the block (on the safe side), worst on ``scan_out[0]``.
+  ports in both modes agree within 3 ps (r49). The other 12 are max
+  clock-to-output figures at ss, on which the model lies 3.3 to 10.0 ps
+  above the block (on the safe side), worst on ``hit_ready``.
   ``make liberty_compare`` fails beyond 20 ps.
 * The input arcs include the block's clock insertion delay. An input's
   data reaches its flop about as late as the flop's clock does, so setup
-  is small or negative and hold is large, 1.2 to 3.7 ns at ss (see Port
+  is small or negative and hold is large, 1.3 to 3.7 ns at ss (see Port
   timing). The neighbour meets that hold only when its flops are clocked
   with the block's registers (see Clocks).
 * The model is characterised at zero to 0.75 ns of clock and data slew,
   and from the port's own net to 0.670 pF of output load at ss, 0.316 pF
-  at tt and 0.417 pF at ff. The own net is 1.2 to 22.0 fF at ss, 1.1 to
-  19.5 fF at tt and 1.1 to 18.1 fF at ff. At the SDC's 10 fF the
-  clock-to-output rises by 0.019 to 0.115 ns at ss, 0.019 to 0.070 ns at
+  at tt and 0.417 pF at ff. The own net is 1.2 to 22.3 fF at ss, 1.1 to
+  19.8 fF at tt and 1.1 to 18.5 fF at ff. At the SDC's 10 fF the
+  clock-to-output rises by 0.020 to 0.115 ns at ss, 0.019 to 0.070 ns at
   tt and 0.018 to 0.052 ns at ff. Twenty-three outputs have an own net
   above 10 fF, so their tables begin above the SDC's load: ``hsp_valid``,
   18 bits of ``hsp_data`` and ``s_axi_rdata[15]``, ``[17]``, ``[18]`` and
@@ -1169,7 +1178,7 @@ models of their corner, within 0.1 ps at the compared ports, since every
 input goes straight to a flop and every output comes from one, and a scan
 flop checks both its data and its scan input in either mode. The shift
 comparison also covers chain 7, whose output is launched by ``s_axi_aclk``
-after the lockup latch (r48):
+after the lockup latch (r49):
 
 .. list-table::
    :header-rows: 1
@@ -1185,19 +1194,19 @@ after the lockup latch (r48):
      - ff diff.
    * - ``scan_in[7]``
      - setup
-     - -2.299
-     - -1.949
+     - -2.301
+     - -1.951
      - -0.350
-     - -0.853
-     - -0.503
+     - -0.854
+     - -0.504
      - -0.350
    * - ``scan_in[7]``
      - hold
-     - 2.969
-     - 3.019
+     - 2.971
+     - 3.022
      - -0.050
-     - 1.075
-     - 1.125
+     - 1.076
+     - 1.126
      - -0.050
    * - ``scan_out[7]``
      - max
@@ -1209,7 +1218,7 @@ after the lockup latch (r48):
      - -0.438
    * - ``scan_out[7]``
      - min
-     - 5.041
+     - 5.042
      - 4.741
      - 0.300
      - 1.745
@@ -1228,7 +1237,7 @@ reaches, from the clock edge at the clock pin. ``make liberty_compare``
 times the block in that way too: the bound is taken off the setup side,
 and the reset is launched by one clock at a time and held to that clock's
 registers. It fails if either side has a hold figure for a reset. The 24
-reset figures of both modes agree within 0.1 ps. Figures in ns (r48):
+reset figures of both modes agree within 0.1 ps. Figures in ns (r49):
 
 .. list-table::
    :header-rows: 1
@@ -1247,53 +1256,53 @@ reset figures of both modes agree within 0.1 ps. Figures in ns (r48):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - -3.289
-     - -2.939
+     - -3.306
+     - -2.956
      - -0.350
-     - -1.800
-     - -1.450
+     - -1.810
+     - -1.460
      - -0.350
-     - -1.164
-     - -0.814
+     - -1.170
+     - -0.820
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.923
-     - -2.573
+     - -2.925
+     - -2.575
      - -0.350
-     - -1.637
-     - -1.287
+     - -1.638
+     - -1.288
      - -0.350
-     - -1.096
-     - -0.746
+     - -1.097
+     - -0.747
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.712
-     - -2.362
+     - -2.690
+     - -2.340
      - -0.350
-     - -1.557
-     - -1.207
+     - -1.541
+     - -1.191
      - -0.350
-     - -1.036
-     - -0.685
+     - -1.029
+     - -0.679
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -3.729
-     - -3.379
+     - -3.728
+     - -3.378
      - -0.350
-     - -2.010
-     - -1.660
+     - -2.009
+     - -1.659
      - -0.350
      - -1.317
-     - -0.968
+     - -0.967
      - -0.350
 
 In shift mode the resets bypass their synchronisers, so the worst path of
 each reset against its own clock ends at a data input of the register
 block (``u_regs``). The worst setup path of each reset against each clock
-ends here (r48):
+ends here (r49):
 
 .. list-table::
    :header-rows: 1
@@ -1358,7 +1367,7 @@ The endpoints are those of r45. The endpoint of ``rst_n`` against ``clk``
 in shift mode was ``u_regs.matrix_busy`` in release 1.7 (r38), and we have
 not traced which change moved it to ``u_regs.ack``. In shift mode the
 figures are as follows, and the two that cross domains equal those of func
-mode (ns, r48):
+mode (ns, r49):
 
 .. list-table::
    :header-rows: 1
@@ -1377,47 +1386,47 @@ mode (ns, r48):
      - ff diff.
    * - ``rst_n``
      - setup (clk)
-     - 2.303
-     - 2.653
+     - 2.329
+     - 2.678
      - -0.350
-     - 1.130
-     - 1.480
+     - 1.145
+     - 1.495
      - -0.350
-     - 0.677
-     - 1.027
+     - 0.683
+     - 1.033
      - -0.350
    * - ``rst_n``
      - setup (s_axi_aclk)
-     - -2.923
-     - -2.573
+     - -2.925
+     - -2.575
      - -0.350
-     - -1.637
-     - -1.287
+     - -1.638
+     - -1.288
      - -0.350
-     - -1.096
-     - -0.746
+     - -1.097
+     - -0.747
      - -0.350
    * - ``s_axi_aresetn``
      - setup (clk)
-     - -2.712
-     - -2.362
+     - -2.690
+     - -2.340
      - -0.350
-     - -1.557
-     - -1.207
+     - -1.541
+     - -1.191
      - -0.350
-     - -1.036
-     - -0.685
+     - -1.029
+     - -0.679
      - -0.350
    * - ``s_axi_aresetn``
      - setup (s_axi_aclk)
-     - -0.851
-     - -0.501
+     - -0.850
+     - -0.500
      - -0.350
-     - -0.611
-     - -0.261
+     - -0.610
+     - -0.260
      - -0.350
      - -0.455
-     - -0.104
+     - -0.105
      - -0.350
 
 The chip times the resets against their bounds with the netlist, SPEF and
@@ -1429,8 +1438,8 @@ Four engines on the card
 The card's search ASIC places four copies of the block. Each copy has its
 own seed-lookup neighbour on its bottom edge, its own AXI4-Lite port on the
 host bridge, its own resets, its own eight scan chains and its own supply
-ports at its strap ends. The four copies draw about 4 x 173.36 mW = 0.69 W
-in sustained traffic (an estimate from r48, computed), and take 4 x
+ports at its strap ends. The four copies draw about 4 x 173.67 mW = 0.69 W
+in sustained traffic (an estimate from r49, computed), and take 4 x
 5.52 mm2 = 22.1 mm2. The chip grid must keep its drop to every strap end
 of every copy within the share in the table above, and the chip clock tree
 must meet the clock relations above at each copy.
@@ -1444,26 +1453,27 @@ read and setup times wherever a path passes through a macro, so the models'
 internal figures (minimum period among them) are estimates there. The port
 arcs above do not pass through a macro. The block's power and IR drop rest
 on the macros' typical power and are estimates too. Sign-off gives
-SIGNOFF PASS on r48, and three of the project's own checks failed in its
+SIGNOFF PASS on r49, and two of the project's own checks failed in its
 ``make signoff``, so the block is not signed off:
 
-* ``make rc_check``: 66.7% of nets over 100 um have a global-route
+* ``make rc_check``: 66.2% of nets over 100 um have a global-route
   capacitance estimate within 10% of extraction, against 90% (62.3% in
-  r45). The 100 worst setup slacks agree within 0.132 ns, against 0.4 ns.
+  r45). The 100 worst setup slacks agree within 0.231 ns, against 0.4 ns.
   This miss is listed in ``signoff/pending``.
 * ``make clock_check``: the ``clk`` spread at the clock tree stage is
-  0.677 ns against 0.25 ns, and the routed tree has 1,805 clock cells
+  0.677 ns against 0.25 ns, and the routed tree has 1,909 clock cells
   against 1,300. Both misses are listed in ``signoff/pending``. The routed
-  mean insertion of 3.666 ns meets its aim of 3.8 ns.
-* ``make margin_check``: of the 200 worst endpoints of each stage, one
-  loses more by sign-off than its stage's margin covers, at the clock tree
-  stage 0.374 ns against 0.370 ns (``u_ingress.steer_entry[96]``) and on
-  the global route 0.222 ns against 0.220 ns
-  (``u_extender.u_subject_fill.ready_q``). It passed on r45 and is not
-  listed in ``signoff/pending``.
+  mean insertion of 3.685 ns meets its aim of 3.8 ns.
 
-The worst clock-pin slew, 138.6 ps at tt (r48), meets the release aim of
+``make margin_check`` passes on r49. Of the 200 worst endpoints of each
+stage, none loses more by sign-off than its stage's margin covers. The
+largest loss is 0.209 ns at the clock tree stage against its margin of
+0.48 ns, and 0.094 ns on the global route against 0.33 ns. At placement
+every one of the 200 gains slack by sign-off (largest loss -0.004 ns,
+margin 0.46 ns).
+
+The worst clock-pin slew, 137.7 ps at tt (r49), meets the release aim of
 140 ps. The netlist with supply pins matches the GDS in an LVS run of its
-own (``make views_lvs``, r48), in which the SRAMs are compared by their
-pins only. The sign-off LVS of r48 compared 323,798 instances, 43,606 nets
+own (``make views_lvs``, r49), in which the SRAMs are compared by their
+pins only. The sign-off LVS of r49 compared 323,654 instances, 43,715 nets
 and 350 ports and passed, also with the SRAMs as black boxes.
