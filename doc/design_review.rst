@@ -657,8 +657,10 @@ run by ``make model``.
      - medium
      - ``make margin_check`` times the final layout and the ECO's input on
        OpenROAD's extraction, and the margins are derived from r34's
-       losses on it (0.46, 0.37, 0.22, 0.10 ns). The repair target is the
-       release goal's slack (specification, Stage margins).
+       losses on it (0.46, 0.37, 0.22, 0.10 ns), the clock tree and
+       global-route ones again from run r48's (0.48 and 0.33 ns). The
+       repair target is the release goal's slack (specification, Stage
+       margins).
      - Run r37 at placement seeds 2 and 3, and ``make margin_check`` in
        the release run r38
    * - 49

@@ -264,15 +264,15 @@ capacitance and the 100 worst setup endpoints' slacks agree within 0.4 ns.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Measure (run r48)
+   * - Measure (run r49)
      - Target
      - Result
    * - nets over 100 um within 10% of extraction
      - 90%
-     - 66.7%
+     - 66.2%
    * - 100 worst setup slacks within 0.4 ns
      - 100
-     - 100 (largest 0.132 ns)
+     - 100 (largest 0.231 ns)
 
 The per-layer values are run r08's. With one value per layer the release
 1.8.1 flow gave 62.1% to 62.4% over five routes, because each net's
@@ -280,10 +280,11 @@ capacitance follows its neighbours (0.11 to 0.24 fF/um on every layer). In
 and beside the macro rows, where a wire has few others beside and beneath
 it, the estimate ran 9% to 16% over extraction, and in the spine 2% under
 it (runs r08 and r46). The shares for isolated and dense wires bring the
-same routes to 65.5% to 66.9% (run r47), and the release 1.8.2 flow gives
-65.4% to 66.7% over four routes of its own (run r48). The global-route estimate still
-ignores via capacitance, and the clock nets, which run mostly on met3 and
-met4, stay about 8% over extraction.
+same routes to 65.5% to 66.9% (run r47), and release 1.8.2's table gives
+65.4% to 66.7% over six routes of its own, two placement seeds and two
+global-route draws among them (runs r48 and r49). The global-route
+estimate still ignores via capacitance, and the clock nets, which run
+mostly on met3 and met4, stay about 8% over extraction.
 
 The share moves with the global route's draw. ``make groute_draws`` routes
 the run's clock tree database again at other draws of the global router's
@@ -402,23 +403,23 @@ repairs and with them the losses. The derivation is in the specification
    * - Stage
      - Margin (ns)
      - Uncertainty (ns)
-     - Largest loss, run r48 (ns)
+     - Largest loss, run r49 (ns)
      - Result
    * - placement
      - 0.46
      - 0.81
-     - 0.280
+     - -0.004
      - met
    * - clock tree
-     - 0.37
-     - 0.72
-     - 0.374
-     - one endpoint over
+     - 0.48
+     - 0.83
+     - 0.209
+     - met
    * - global route
-     - 0.22
-     - 0.57
-     - 0.222
-     - one endpoint over
+     - 0.33
+     - 0.68
+     - 0.094
+     - met
    * - detailed route (the ECO)
      - 0.10
      - 0.45
@@ -427,22 +428,20 @@ repairs and with them the losses. The derivation is in the specification
    * - hold, global route
      - 0.09
      - 0.14
-     - 0.036
+     - 0.046
      - met
    * - hold, ECO
      - 0.05
      - 0.10
-     - 0.000
+     - 0.001
      - met
 
-The margins were derived from release 1.5.1's layout (run r34) on
-sign-off's extraction (``flow/block.tcl``, MARGINS BY STAGE, and the
-specification, Stage margins), and the losses above are those of the
-release run r48. Release 1.8.2 keeps release 1.8.1's placement and tree,
-and its global-route balance on the new RC table moved clock arrivals, so
-two endpoints that end over +2.5 ns lost 4 and 2 ps more than their
-stage's margin. The margins were not derived again, which would change
-every stage's repair (``runs/r48_release.rst``).
+The placement, detailed-route and hold margins were derived from release
+1.5.1's layout (run r34), and the clock tree and global-route margins from
+run r48, the first whole run with the RC table's isolated and dense wires,
+where they lost 0.374 and 0.222 ns against 0.37 and 0.22 ns
+(``flow/block.tcl``, MARGINS BY STAGE, and the specification, Stage
+margins). The losses above are those of the release run r49.
 
 Hand-off views
 --------------
@@ -479,10 +478,10 @@ the block's timing, are in ``integration.rst``.
 Open results
 ------------
 
-* The RC table misses its net target (66.7% against 90%) on the release
-  1.8.2 layout (run r48); its slack half passes (largest difference
-  0.132 ns). The figure moves by a few tenths of a point between draws of
-  the global route (runs r46 and r47).
+* The RC table misses its net target (66.2% against 90%) on the release
+  1.8.2 layout (run r49); its slack half passes (largest difference
+  0.231 ns). The figure moves by up to a point between routes of one
+  flow (runs r46, r48 and r49).
 * The timing models cannot carry the SDCs' delay bounds on the resets.
   Their reset arcs are compared with the block's plain setup and recovery
   checks (run r17), and the chip times the bounds from the views' SDCs.

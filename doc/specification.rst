@@ -668,13 +668,11 @@ behind them run more often (leaves 10.95 against 6.47 mW, gates 2.42
 against 1.58 mW, delay cells 1.21 against 0.71 mW by level). The free
 levels above them do not change.
 
-Release 1.8.2 (run r48) draws 173.36 mW over the window, with 18.56 mW in
-the clock network: 11.13 mW in its leaves, 2.40 mW in its gates, 0.68 mW
-in its 309 delay cells and 2.34 mW in its 36 taps by level. Its tree stage
+Release 1.8.2 (run r49) draws 173.67 mW over the window, with 18.82 mW in
+the clock network: 11.18 mW in its leaves, 2.39 mW in its gates, 0.90 mW
+in its 408 delay cells and 2.36 mW in its 36 taps by level. Its tree stage
 is release 1.8.1's, whose splits by slew give six more taps and four more
-branch and trunk buffers than release 1.8's. On the RC table's isolated
-and dense wires the global-route balance leaves the clock ECO 59 delay
-cells to add, against 174 in release 1.8.1.
+branch and trunk buffers than release 1.8's.
 
 The clock network is the logic's largest group after the registers. The
 tree of release 1.3 halved its cells, took smaller ones where sizing
@@ -1011,12 +1009,12 @@ On release 1.6's layout (r38) the routed spread before the ECO was 0.658
 ns (derated); the first round brought it to 0.328 ns with 172 delay
 cells, and three more rounds to 0.310 ns with 4 more. Sign-off skew is 0.296 ns, the mean insertion
 3.865 ns and the clock cells 1,939. At seed 3 the ECO needed 488 delay
-cells (run r37). On release 1.8.2's layout (r48) the routed spread before
-the ECO was 0.438 ns (derated, 3.688 to 4.126 ns). Four rounds brought it
-to 0.349 ns with 59 delay cells, two taken out and 35 drivers resized.
-Sign-off skew is 0.332 ns, the mean insertion 3.666 ns and the clock cells
-1,805. At seed 3 the ECO needed 474 delay cells, and the clock network
-drew 19.38 mW over the window (``runs/r48_release.rst``).
+cells (run r37). On release 1.8.2's layout (r49) the routed spread before
+the ECO was 0.462 ns (derated, 3.677 to 4.139 ns). Four rounds brought it
+to 0.350 ns with 165 delay cells, 9 taken out and 80 drivers resized.
+Sign-off skew is 0.333 ns, the mean insertion 3.685 ns and the clock cells
+1,909. At seed 3 the ECO needed 405 delay cells, and the clock network
+drew 19.32 mW over the window (``runs/r49_release.rst``).
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1255,28 +1253,28 @@ repairs touch, the next run must again show every loss inside its margin.
    * - Stage
      - Margin
      - Uncertainty timed
-     - Loss measured (r34)
-     - Loss in the next run (r38)
+     - Loss measured
+     - Loss in the release run (r49)
    * - placement (ideal clocks)
      - 0.46 ns
      - 0.81 ns
-     - 0.363 ns
-     - 0.206 ns
+     - 0.363 ns (r34)
+     - -0.004 ns
    * - clock tree
-     - 0.37 ns
-     - 0.72 ns
-     - 0.274 ns
-     - 0.178 ns
+     - 0.48 ns
+     - 0.83 ns
+     - 0.374 ns (r48)
+     - 0.209 ns
    * - global route
-     - 0.22 ns
-     - 0.57 ns
-     - 0.115 ns
-     - 0.194 ns
+     - 0.33 ns
+     - 0.68 ns
+     - 0.222 ns (r48)
+     - 0.094 ns
    * - detailed route (the ECO)
      - 0.10 ns
      - 0.45 ns
+     - 0.000 ns (r34)
      - 0.000 ns
-     - 0.001 ns
    * - sign-off
      - none
      - 0.35 ns
@@ -1285,25 +1283,28 @@ repairs touch, the next run must again show every loss inside its margin.
    * - hold, after global route
      - 0.09 ns
      - 0.14 ns
-     - 0.065 ns
-     - 0.038 ns
+     - 0.065 ns (r34)
+     - 0.046 ns
    * - hold, in the ECO
      - 0.05 ns
      - 0.10 ns
-     - 0.029 ns (layout tool's extraction)
+     - 0.029 ns (r34, layout tool's extraction)
      - 0.001 ns
 
-The losses of r34 were taken on release 1.5.1's layout, and those of the
-next run on the release 1.6 layout of run r38 (run r37 at placement seed 3:
--0.556, -0.414, 0.159 and 0.002 ns, hold 0.037 and 0.000 ns). Release 1.5.1
-had timed sign-off's side on the layout tool's own extraction and the
-detailed-route stage before the clock ECO, and read losses of 0.461,
-0.393, 0.292 and 0.226 ns from the same layout. The hold loss in the ECO of
-r34 was that of its repair on the layout tool's extraction; the ECO now
-extracts in OpenROAD. The global-route and ECO repairs aim at
+The losses of r34 were taken on release 1.5.1's layout. The clock tree
+and global-route margins were derived again from run r48, the first whole
+run with the RC table's isolated and dense wires, whose global-route
+balance moved clock arrivals: there placement lost 0.280 ns, which 0.46 ns
+still covers with the guard, and the clock tree stage and global route
+lost 0.374 and 0.222 ns, over their former margins of 0.37 and 0.22 ns.
+Release 1.5.1 had timed sign-off's side on the layout tool's own
+extraction and the detailed-route stage before the clock ECO, and read
+losses of 0.461, 0.393, 0.292 and 0.226 ns from its layout. The hold loss
+in the ECO of r34 was that of its repair on the layout tool's extraction;
+the ECO now extracts in OpenROAD. The global-route and ECO repairs aim at
 ``setup_target`` on top of their margins. With the margins carrying the
 stage losses, the target is the slack that sign-off is to keep, the release
-goal of +2.037 ns, so 2.04 ns. Sign-off keeps +2.520 ns (run r38).
+goal of +2.037 ns, so 2.04 ns. Sign-off keeps +2.664 ns (run r49).
 
 Latency
 ~~~~~~~

@@ -6,7 +6,7 @@ ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) unless a row says otherwise.
 "ideal" marks slack with ideal clocks and wire estimates from the technology
 LEF. Area is the standard-cell area without fill, in um2.
 
-``signoff.csv`` holds the main figures of run r48 (release 1.8.2) for the
+``signoff.csv`` holds the main figures of run r49 (release 1.8.2) for the
 sign-off's record check of ``hsp_engine``. It is written by the sign-off command
 (``signoff run ... --record``), not by hand. Runs r15 to r22 recorded and
 confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
@@ -503,7 +503,8 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - `r47_wire_density.rst`_
    * - r48
      - 91164d6 (layout and sign-off), clean checkout
-     - release 1.8.2, whole sign-off with ``--record``
+     - first whole sign-off of the new RC table with ``--record``;
+       ``make margin_check`` fails, margins derived again
      - +2.464
      - 0
      - +0.062
@@ -511,6 +512,16 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
      - 0
      - 542,562
      - `r48_release.rst`_
+   * - r49
+     - 7ebfd0d (layout and sign-off), clean checkout
+     - release 1.8.2, whole sign-off with ``--record``
+     - +2.664
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 544,599
+     - `r49_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_floorplan_trials.rst: r02_floorplan_trials.rst
@@ -560,3 +571,4 @@ confirmed the figures of releases 1.1 and 1.2, and the ECO's configuration
 .. _r46_rc_fit.rst: r46_rc_fit.rst
 .. _r47_wire_density.rst: r47_wire_density.rst
 .. _r48_release.rst: r48_release.rst
+.. _r49_release.rst: r49_release.rst

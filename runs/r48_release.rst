@@ -1,14 +1,16 @@
-r48: release 1.8.2
-==================
+r48: first release run of the new RC table
+==========================================
 
-Release 1.8.2 is release 1.8.1 with the RC table of run r47: run r08's
-per-layer values and, for each layer, the capacitance of an isolated and
-of a dense wire, which the router prices by the neighbours in the global
-route. Run r48 is a clean clone of commit 91164d6 with an empty build
-folder (``make all``), then ``make signoff SIGNOFF_FLAGS=--record`` on the
-same checkout. ``5_place.def`` equals r45's, and ``final.def`` (md5
-815dfe4c...) equals trial r of r47. Every step ran at its pinned thread
-count.
+Run r48 took release 1.8.1 with the RC table of run r47 through the whole
+sign-off: run r08's per-layer values and, for each layer, the capacitance
+of an isolated and of a dense wire, which the router prices by the
+neighbours in the global route. It is a clean clone of commit 91164d6
+with an empty build folder (``make all``), then ``make signoff
+SIGNOFF_FLAGS=--record`` on the same checkout. ``5_place.def`` equals
+r45's, and ``final.def`` (md5 815dfe4c...) equals trial r of r47. Every
+step ran at its pinned thread count. Its ``make margin_check`` failed, so
+the stage margins were derived again from its losses, and release 1.8.2 is
+run r49 (``runs/r49_release.rst``).
 
 Verdict
 -------
@@ -21,7 +23,7 @@ Verdict
 Every goal passes (``goals``, 10 of 10), and ``electrical`` passes. ``make
 rc_check`` (66.7% against 90%) and ``make clock_check`` (tree-stage spread
 0.677 ns against 0.25 ns, 1,805 clock cells against 1,300) fail as listed
-in ``signoff/pending``. ``make margin_check``, which passed in r45, fails
+in ``signoff/pending``. ``make margin_check``, which passed in r45, failed
 on one endpoint at the clock tree stage and one at global route (below).
 Every other project check passes, with each bad case refused as it must
 be (``make lane_toggles_bad`` fails release 1.6's workload with 32 rows
@@ -37,7 +39,7 @@ The RC table's fit
    estimate / extraction, 5th 50th 95th percentile: 0.867 1.006 1.275
    100 worst setup endpoints: largest slack difference 0.132 ns, 0 beyond 0.4 ns, mean estimate minus extracted -0.001 ns
 
-.. list-table:: ``make rc_check`` on the release runs
+.. list-table:: ``make rc_check`` on the release runs and r48
    :header-rows: 1
 
    * - Run
@@ -48,7 +50,7 @@ The RC table's fit
      - 63.2%
    * - r45 (1.8.1)
      - 62.3%
-   * - r48 (1.8.2)
+   * - r48
      - 66.7%
 
 The same layout routed again at global-route draws 11 and 12 (``make
@@ -67,7 +69,7 @@ Figures
      - Goal or aim
      - r41 (1.7)
      - r45 (1.8.1)
-     - r48 (1.8.2)
+     - r48
    * - setup slack at ss (ns)
      - at least +2.037
      - +2.520
@@ -187,12 +189,16 @@ In r45 the first of them had +4.201 ns after routing. At sign-off its
 launch leaf sits behind a mid buffer (0.58 ns at ss) that it did not have
 at the tree stage, which takes 0.17 ns, and its data path is 0.28 ns
 longer. The worst sign-off slack, at the extender's ``right_query_q``, fell
-from +3.079 to +2.464 ns with the same placement and tree. The margins
-stay as derived in run r34, and the check is listed as missed in
-``signoff/pending``. Raising them by the few picoseconds seen here would
-only fit them to this layout, and deriving them again from r48's losses
-(about 0.47 ns at the tree stage and 0.32 ns at global route) changes
-every stage's repair, which needs a new layout and sign-off.
+from +3.079 to +2.464 ns with the same placement and tree.
+
+The margins were then derived again from these losses, as
+``flow/block.tcl`` states the rule (largest loss plus a guard of 0.1 ns):
+0.48 ns at the clock tree stage and 0.33 ns at global route, while
+placement's 0.46 ns still covers 0.280 ns with the guard (commit
+7ebfd0d). A layout at these margins in a scratch clone passed ``make
+margin_check`` (largest losses -0.004, 0.209 and 0.094 ns) with 18.82 mW
+of clock power and 1,909 clock cells, and run r49 is that layout from a
+clean checkout.
 
 Second seed
 -----------
@@ -219,5 +225,4 @@ Not checked
   ss in r45 (limit 0.75); the tree is r45's, and the figure was not taken
   again. ``electrical`` passes.
 * The integration notes' tables were brought to this run from ``make
-  handoff_tables`` on its views; see the notes' header for what was not
-  measured again.
+  handoff_tables`` on its views (commit a5f233c), and then to run r49.

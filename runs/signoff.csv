@@ -4,19 +4,19 @@ hsp_engine,bench_hits_per_cycle,3.93
 hsp_engine,bench_window_end_ns,100381
 hsp_engine,bench_window_reach,64
 hsp_engine,bench_window_start_ns,70456.2
-hsp_engine,cell_area_um2,542562
+hsp_engine,cell_area_um2,544599
 hsp_engine,core_area_um2,5.42035e+06
 hsp_engine,die_area_um2,5.52211e+06
 hsp_engine,excepted_endpoints,1062
 hsp_engine,exceptions,8
-hsp_engine,hold_slack_ns,0.062086
+hsp_engine,hold_slack_ns,0.059876
 hsp_engine,max_delays_ns,25
 hsp_engine,period_ns,12.5
-hsp_engine,power_mw,173.356
-hsp_engine,setup_slack_ns,2.46424
+hsp_engine,power_mw,173.675
+hsp_engine,setup_slack_ns,2.66416
 hsp_engine,synth_cells,31879
-hsp_engine,timed_endpoints,49708
-hsp_engine,wire_length_um,3.0128e+06
+hsp_engine,timed_endpoints,49718
+hsp_engine,wire_length_um,3.01274e+06
 hsp_engine_eco1,bench_cycles_per_extension,16.281
 hsp_engine_eco1,bench_hits_per_cycle,3.93
 hsp_engine_eco1,bench_window_reach,64

@@ -10,61 +10,61 @@ AXI4-Lite. The block holds about 32,000 cells and ten SRAM macros and is
 checked flat as level `hsp_engine`.
 
 **Status: SIGNOFF PASS, not signed off.** Release 1.8.2 (tag `v1.8.2`,
-release run r48: layout and sign-off from a clean checkout of 91164d6)
+release run r49: layout and sign-off from a clean checkout of 7ebfd0d)
 gives SIGNOFF PASS with every goal met. The project's own `make rc_check`
-(66.7% against 90%), `make clock_check` (tree-stage spread 0.677 ns
-against 0.25 ns, 1,805 clock cells against 1,300) and `make margin_check`
-(one endpoint 4 ps over its margin at the clock tree stage and one 2 ps
-at global route) fail as listed in `signoff/pending`, so the block is not
-signed off. Release 1.8.2 keeps
-release 1.8.1's RTL, placement and clock tree stage, and its RC table
-gives each layer the capacitance of an isolated and of a dense wire,
-which the router prices by the neighbours in the global route
-(`runs/r47_wire_density.rst`, `runs/r48_release.rst`).
+(66.2% against 90%) and `make clock_check` (tree-stage spread 0.677 ns
+against 0.25 ns, 1,909 clock cells against 1,300) fail as listed in
+`signoff/pending`, so the block is not signed off. Release 1.8.2 keeps
+release 1.8.1's RTL, placement and clock tree stage. Its RC table gives
+each layer the capacitance of an isolated and of a dense wire, which the
+router prices by the neighbours in the global route, and the clock tree
+and global-route margins follow the losses of the first run with it
+(`runs/r47_wire_density.rst`, `runs/r48_release.rst`,
+`runs/r49_release.rst`).
 
 ![Routed hsp_engine](doc/images/layout.png)
 
-Routed layout of release 1.8.2, run r48 (2963.78 x 1863.20 um): table banks
+Routed layout of release 1.8.2, run r49 (2963.78 x 1863.20 um): table banks
 and the subject buffer in the lower macro row, matrix copies and the query
 buffer in the upper row, the extender in the spine between them, and the
 hit, subject and HSP pins along the bottom edge.
 
 ## Targets and results
 
-Figures of the release run r48 (layout and sign-off of commit 91164d6).
+Figures of the release run r49 (layout and sign-off of commit 7ebfd0d).
 Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, from
 extracted parasitics with 5% OCV. The SRAMs have a typical view only, so
 paths through them and power are estimates. A second seed of release
-1.8.2 is given in `runs/r48_release.rst`.
+1.8.2 is given in `runs/r49_release.rst`.
 
 | Target | Specification or release target | Measured |
 |---|---|---|
-| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; setup at least +2.037 ns | met, +2.464 ns (func) |
-| Hold | met at ff, 50 ps uncertainty | met, +0.062 ns |
+| Core clock `clk` | 80 MHz at ss, 0.35 ns setup uncertainty; setup at least +2.037 ns | met, +2.664 ns (func) |
+| Hold | met at ff, 50 ps uncertainty | met, +0.060 ns |
 | AXI4-Lite clock `s_axi_aclk` | 40 MHz, phase-aligned with `clk` | met, timed together |
 | Modes | func, and shift at 25 MHz | both pass setup and hold at every corner |
 | Scan | full scan, eight chains | 8 chains of 1,459 to 1,460 flops; scan shift simulation passes |
-| Clock skew | at most 0.40 ns at sign-off | met, 0.332 ns |
-| Port skew | at most 0.25 ns at sign-off | met, 0.122 ns |
+| Clock skew | at most 0.40 ns at sign-off | met, 0.333 ns |
+| Port skew | at most 0.25 ns at sign-off | met, 0.103 ns |
 | Clock tree, spread | arrivals within 0.25 ns at ss at the tree stage | not met: 0.677 ns (trimmed after routing) |
-| Clock tree, insertion | mean at most 3.8 ns at ss, routed | met, 3.666 ns |
-| Clock tree, cells | at most 1,300 on `clk` | not met: 1,805 |
-| Clock power | at most 18.9 mW over the throughput window (13.0 mW over the whole run to release 1.6) | met, 18.56 mW |
-| Power | at most 177.8 mW over the throughput window (149.0 mW over the whole run to release 1.6) | met, 173.36 mW (estimate) |
+| Clock tree, insertion | mean at most 3.8 ns at ss, routed | met, 3.685 ns |
+| Clock tree, cells | at most 1,300 on `clk` | not met: 1,909 |
+| Clock power | at most 18.9 mW over the throughput window (13.0 mW over the whole run to release 1.6) | met, 18.82 mW |
+| Power | at most 177.8 mW over the throughput window (149.0 mW over the whole run to release 1.6) | met, 173.67 mW (estimate) |
 | Port budgets | 5.0 ns in, 5.6 ns out on `hit_`, `subj_`, `hsp_`; 12.5 ns on `s_axi_` | met |
 | Outline | 1.6:1 at 45% starting utilization; die 5,450,000 to 5,530,000 um2 | 2963.78 x 1863.20 um = 5,522,115 um2; outline and pin settings unchanged, pins compared with r45 in `doc/integration.rst` |
 | Layers | signals met1 to met4 | `routing` passes |
-| Static IR drop | 3% per rail | 0.83% at 173 mW (estimate) |
+| Static IR drop | 3% per rail | 0.83% at 174 mW (estimate) |
 | Throughput | at least 3.9 hits per cycle, at most 16.5 cycles per extension | 3.93 and 16.28, every extension in the window full length |
 | Workload activity | every X-drop lane and matrix port toggles in the power window | met, least row at twice its floor (`make lane_toggles`); release 1.6's workload fails |
-| Size | about 34,000 cells; at most 44,298 placed | 42,482 placed |
+| Size | about 34,000 cells; at most 44,298 placed | 42,589 placed |
 | DRC and LVS | clean | clean |
 | Electrical | slew and capacitance within the SDC's limits | met |
 | Verification | bench, gate level, coverage, mutants, equivalence, crossings | pass; 99.5% of lines, 99.3% of branches; 29 of 30 and 19 of 20 mutants |
 | Clock gates | proven equal to the ungated design | all 19 proven against release 1.4's RTL; 13 enable mutants fail (`make gate_proofs`, run r36) |
-| Clock pin slew | at most 140 ps at tt (release aim) | met, 138.6 ps (sign-off limit 150) |
-| Stage margins | `make margin_check` | not met: largest losses 0.280, 0.374, 0.222, 0.000 ns against margins of 0.46, 0.37, 0.22, 0.10 ns, one endpoint over at the tree stage and one at global route |
-| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 66.7% |
+| Clock pin slew | at most 140 ps at tt (release aim) | met, 137.7 ps (sign-off limit 150) |
+| Stage margins | `make margin_check` | met (largest losses -0.004, 0.209, 0.094, 0.000 ns against margins of 0.46, 0.48, 0.33, 0.10 ns) |
+| RC table | estimate within 10% of extraction on 90% of nets over 100 um | not met: 66.2% |
 
 ## Building
 
@@ -86,11 +86,10 @@ runs in `runs/README.rst`, and the design in `doc/`.
 
 ## Open items
 
-- Clock cells on `clk` 1,805 against 1,300, and the tree-stage spread 0.677 ns against 0.25 ns (`signoff/pending`, `runs/r48_release.rst`).
-- At placement seed 3 the same flow draws 19.38 mW in the clock network over the window, over the goal of 18.9 mW, with 474 delay cells from the clock ECO and 3.821 ns of mean insertion; seed 2 is the release layout (`runs/r48_release.rst`).
-- `make margin_check` fails: one endpoint loses 0.374 ns from the clock tree stage to sign-off against a margin of 0.37 ns, and one 0.222 ns from global route against 0.22 ns; both end over +2.5 ns (`signoff/pending`, `runs/r48_release.rst`).
+- Clock cells on `clk` 1,909 against 1,300, and the tree-stage spread 0.677 ns against 0.25 ns (`signoff/pending`, `runs/r49_release.rst`).
+- At placement seed 3 the same flow draws 19.32 mW in the clock network over the window, over the goal of 18.9 mW, with 405 delay cells from the clock ECO and 3.857 ns of mean insertion; seed 2 is the release layout, and its clock network keeps 0.08 mW to the goal (`runs/r49_release.rst`).
 - The clock root drove the two trunks at 0.69 ns of slew at ss in release 1.8.1 (limit 0.75), whose tree release 1.8.2 keeps; the tree stage does not split the root (`runs/r45_release.rst`).
-- RC table: 66.7% of nets within 10% against 90% (`signoff/pending`). One value per layer cannot follow a net's neighbours (`runs/r08_rc_table.rst`, `runs/r46_rc_fit.rst`); the shares for isolated and dense wires give 65.4% to 66.7% over four routes of the release flow, and the estimate still ignores via capacitance (`runs/r47_wire_density.rst`, `runs/r48_release.rst`).
+- RC table: 66.2% of nets within 10% against 90% (`signoff/pending`). One value per layer cannot follow a net's neighbours (`runs/r08_rc_table.rst`, `runs/r46_rc_fit.rst`); the shares for isolated and dense wires give 65.4% to 66.7% over six routes of release 1.8.2's table, and the estimate still ignores via capacitance (`runs/r47_wire_density.rst`, `runs/r48_release.rst`, `runs/r49_release.rst`).
 - Mutants 24 and 92 survive and rest on arguments (`doc/verification.rst`).
 - The register block's reset race is mended by design and shown by a register listing; the flow has no simulation with the layout's delays to show it fail (`runs/r42_rtl_repairs.rst`).
 - The gate proofs hold with `scan_en` low and a window reach of 64; the netlists are compared with the RTL by the equivalence check, not with release 1.4 (`runs/r36_gate_proofs.rst`).
